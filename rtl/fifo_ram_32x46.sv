@@ -1,0 +1,25 @@
+// Wrapper of one 32x46 two-clock register file, written and read as whole words
+module fifo_ram_32x46 (
+  input  logic        write_clk,
+  input  logic        write,
+  input  logic [4:0]  write_addr,
+  input  logic [45:0] write_data,
+  input  logic        read_clk,
+  input  logic        read,
+  input  logic [4:0]  read_addr,
+  output logic [45:0] read_data
+);
+
+  fakeregfile_32x46 u_macro (
+    .wclk     (write_clk),
+    .wen_in   (write),
+    .waddr_in (write_addr),
+    .wdata_in (write_data),
+    .wmask_in ({46{1'b1}}),
+    .rclk     (read_clk),
+    .ren_in   (read),
+    .raddr_in (read_addr),
+    .rdata_out(read_data)
+  );
+
+endmodule
