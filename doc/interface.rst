@@ -1,0 +1,744 @@
+Bayamo-RS interface specification
+=================================
+
+Bayamo-RS is one stop of a unidirectional ring of 24 stops. It passes ring
+traffic from its ring input to its ring output, serves the two-core cluster
+behind it, and is home for one twenty-fourth of memory. This document gives
+what is seen at the block's ports and registers, fully enough to build a
+testbench from. The design behind it is in ``doc/plan.rst``.
+
+Ports
+-----
+
+Every channel is valid/ready. A transfer happens in a cycle in which both
+valid and ready are high at the rising edge of the channel's clock. An offered
+flit is held, with its payload unchanged, until it is taken. Every ready and
+valid output comes from a flop and is forced low while the logic behind the
+port is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``ring_clk``, ``clu_clk``, ``cfg_clk``
+     - in
+     -
+     - ring, cluster and configuration clocks, asynchronous to each other
+   * - ``ring_rst_n``, ``clu_rst_n``, ``cfg_rst_n``
+     - in
+     - async
+     - active-low resets, one per clock domain
+   * - ``ring_in_req_*`` (64 bits)
+     - in
+     - ring
+     - requests from the upstream stop
+   * - ``ring_in_rsp_*`` (32 bits)
+     - in
+     - ring
+     - responses from the upstream stop
+   * - ``ring_in_dat_*`` (272 bits)
+     - in
+     - ring
+     - data beats from the upstream stop
+   * - ``ring_out_req_*``, ``ring_out_rsp_*``, ``ring_out_dat_*``
+     - out
+     - ring
+     - the same three channels to the downstream stop
+   * - ``clu_in_req_*`` (46 bits)
+     - in
+     - cluster
+     - cluster requests
+   * - ``clu_in_rsp_*`` (24 bits)
+     - in
+     - cluster
+     - cluster responses (snoop answers, fill done, memory write done)
+   * - ``clu_in_dat_*`` (264 bits)
+     - in
+     - cluster
+     - data from the cluster (supplied lines, memory read data)
+   * - ``clu_out_snp_*`` (46 bits)
+     - out
+     - cluster
+     - snoops and memory commands to the cluster
+   * - ``clu_out_cmp_*`` (24 bits)
+     - out
+     - cluster
+     - completions of the cluster's requests
+   * - ``clu_out_dat_*`` (264 bits)
+     - out
+     - cluster
+     - data to the cluster (fills, memory write data)
+   * - ``cfg_req``, ``cfg_ack``, ``cfg_write``, ``cfg_addr[7:0]``,
+       ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - in/out
+     - cfg
+     - configuration port, four-phase handshake
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in/out
+     - all
+     - scan shift; ``scan_en`` is 0 in functional mode
+
+Each channel ``X`` has ``X_valid``, ``X_ready`` and ``X_data``.
+
+Addresses and homes
+-------------------
+
+A line address ``L`` is 38 bits (a 44-bit physical address without its six
+offset bits). The home stop of a line is
+
+``home(L) = 8 * (L[37:3] mod 3) + (L[2:0] xor L[5:3])``
+
+so every home number lies in 0 to 23. The snoop tags hold 512 sets of 8 ways.
+Bank ``L[0]`` and row ``L[8:1]`` select the set, and the tag is ``L[37:9]``.
+
+Line states are I (invalid), S (shared, clean), E (exclusive, clean or
+silently dirtied) and O (owned: dirty and possibly shared). A stop's snoop
+tags hold the state of its cluster's copy of each line.
+
+Flit formats
+------------
+
+Ring request, 64 bits
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode: 1 RDS (read shared), 2 RDX (read exclusive), 3 UPG (upgrade
+       from S or O to E, no data), 4 WB (write back a dirty line)
+   * - 59:22
+     - line address
+   * - 21:17
+     - requester stop
+   * - 16:13
+     - requester tag (the index of the requester's local request table entry)
+   * - 12:11
+     - retry count, raised by the requester on every resend, saturating at 3
+   * - 10
+     - leg: 0 ordering (requester to home), 1 snoop (home round the ring to
+       the home)
+   * - 9
+     - record attached: 1 when bits 8:1 hold the outcome record, 0 when the
+       record follows on the response channel
+   * - 8:1
+     - outcome record when bit 9 is 1, otherwise 0
+   * - 0
+     - stale: set on a WB whose line was taken by another stop's exclusive
+       snoop before the WB was ordered
+
+Outcome record, 8 bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Field
+   * - 7
+     - supplied: a stop sends the line's data to the requester
+   * - 6:2
+     - supplier stop, valid when bit 7 is 1
+   * - 1
+     - shared: a stop other than the requester keeps a copy after its snoop
+   * - 0
+     - writeback hit: the supplier answered from its cluster's writeback
+       buffer
+
+Ring response, 32 bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode (table below)
+   * - 27:23
+     - stop: the destination stop, or for REC the requester stop
+   * - 22:19
+     - requester tag
+   * - 18:13
+     - home tracker index
+   * - 12:5
+     - outcome record
+   * - 4:0
+     - source stop
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 18 64
+
+   * - Code
+     - Name
+     - From, to
+     - Meaning
+   * - 1
+     - REC
+     - stop, next stops to the home
+     - trailing outcome record of a forwarded snoop-leg request, matched by
+       requester stop and tag
+   * - 2
+     - RETRY
+     - home, requester
+     - the request was dropped; send it again
+   * - 3
+     - GNT_S
+     - home, requester
+     - ordered; the line is granted in S; two data beats follow
+   * - 4
+     - GNT_E
+     - home, requester
+     - ordered; the line is granted in E; two data beats follow
+   * - 5
+     - GNT_U
+     - home, requester
+     - upgrade ordered; the line is granted in E; no data
+   * - 6
+     - WB_GO
+     - home, requester
+     - writeback ordered; send the two beats to the home
+   * - 7
+     - WB_DROP
+     - home, requester
+     - writeback dropped (stale); nothing is written
+   * - 8
+     - ACK
+     - requester, home
+     - the transaction is complete at the requester
+   * - 9
+     - ACK_W
+     - requester, home
+     - complete, and the data that an orphan received comes back to the
+       home as a memory write under the same tracker entry
+   * - 10
+     - NODATA
+     - supplier, home
+     - the supplier's cluster was reset and cannot send the data it owes;
+       the index field holds the requester stop, and record bit 0 set means
+       the owed data was a writeback
+
+In every response the source stop is the sender, and a field that the
+opcode does not use is 0. A REC carries only its stop, tag, record and
+source. RETRY, WB_GO and WB_DROP carry no record, and RETRY and WB_DROP no
+index. A grant carries the final record.
+
+Ring data, 272 bits
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 271:16
+     - 256 data bits (half a line)
+   * - 15:11
+     - destination stop
+   * - 10:7
+     - requester tag
+   * - 6
+     - beat (0 for bytes 0 to 31, 1 for bytes 32 to 63)
+   * - 5:1
+     - source stop
+   * - 0
+     - write: 0 a fill for the requester, 1 write data for the home
+
+The home matches write data by source stop and tag, and the requester matches
+a fill by tag alone. Beats of different lines may interleave.
+
+Cluster request in and snoop out, 46 bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:43
+     - opcode
+   * - 42:5
+     - line address
+   * - 4:0
+     - tag
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - Request in
+     - Meaning
+   * - 1
+     - RDS
+     - read shared
+   * - 2
+     - RDX
+     - read exclusive
+   * - 3
+     - UPG
+     - upgrade a copy held in S or O
+   * - 4
+     - WB
+     - write back a dirty line held in E or O; the data waits in the
+       cluster's writeback buffer under the request's tag
+   * - 5
+     - EVICT
+     - a clean line left the L2; tag ignored, no completion
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - Snoop out
+     - Meaning
+   * - 1
+     - INV
+     - invalidate the line; answer with no data
+   * - 2
+     - SHARE
+     - send the line (two beats) and keep it, moving E to O
+   * - 3
+     - TAKE
+     - send the line (two beats) and invalidate it
+   * - 4
+     - WBBUF
+     - send the line (two beats) from the writeback buffer, where the
+       cluster finds it by line address
+   * - 5
+     - MEM_RD
+     - memory read of the line (the stop is its home); answer with two data
+       beats of kind memory read
+   * - 6
+     - MEM_WR
+     - memory write of the line; two data beats of kind memory write follow
+       on the data channel; answer MEM_ACK
+
+The tag of a snoop or memory command is the stop's command index. The cluster
+answers every command in the order received: INV, SHARE, TAKE and WBBUF with a
+SNOOP_ACK, MEM_WR with a MEM_ACK, and MEM_RD with its two data beats alone.
+Its data beats carry the command's tag.
+
+Cluster response in and completion out, 24 bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:21
+     - opcode
+   * - 20:16
+     - tag
+   * - 15:13
+     - way
+   * - 12:11
+     - state (0 I, 1 S, 2 E, 3 O)
+   * - 10:9
+     - count of data beats that follow (0 or 2)
+   * - 8:0
+     - reserved, 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Code
+     - Name
+     - Meaning
+   * - 1
+     - SNOOP_ACK (in)
+     - answer to INV, SHARE, TAKE or WBBUF; tag is the command index, beats
+       is 2 when data follows
+   * - 2
+     - FILL_DONE (in)
+     - the granted line is in the L2 in the given way and state; tag is the
+       request's cluster tag
+   * - 3
+     - MEM_ACK (in)
+     - the memory write with this command index is done
+   * - 1
+     - GRANT (out)
+     - the request with this cluster tag is granted in the given state;
+       beats is 2 when fill data follows (way is 0)
+   * - 2
+     - WB_DONE (out)
+     - the writeback with this tag is finished or dropped; the buffer entry
+       is free
+
+Cluster data in and data out, 264 bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 263:8
+     - 256 data bits
+   * - 7:3
+     - tag (cluster tag for a fill, command index otherwise)
+   * - 2
+     - beat
+   * - 1:0
+     - kind: 0 fill (out), 1 supply (in), 2 memory read (in), 3 memory
+       write (out)
+
+Transactions
+------------
+
+A cluster request becomes a ring transaction with two legs. On the ordering
+leg it travels from its requester to its home. Other stops pass it without a
+lookup. The home orders it or retries it. On the snoop leg it makes one full
+loop from the home back to the home, and every stop other than the requester
+looks it up in its snoop tags, the home last. The home then sends the grant
+to the requester, the data follows from a supplier or from memory, and the
+requester acknowledges the home, which frees the tracker entry.
+
+An ordering-leg request carries no record (bits 9:1 are 0). The home starts
+the snoop leg with the record attached and empty, and keeps every other field.
+Every flit that a stop sends to itself (its own home, its own requester)
+travels once round the ring like any other flit.
+
+Example: read shared served from memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stop 5 reads line ``0x90`` (home 2) and no other cluster holds it.
+
+1. The cluster sends RDS with tag 9. Stop 5 allocates table entry 3 and sends
+   a request (RDS, line 0x90, stop 5, tag 3, retry 0, leg 0).
+2. Stops 6 to 23 and 0 to 1 pass it. Home 2 finds no busy entry, allocates
+   tracker entry 7 and sends the request on its snoop leg (leg 1, attached,
+   empty record).
+3. Every stop from 3 round to 1 looks the line up and finds nothing. Home 2
+   then looks it up itself, sends MEM_RD to its cluster, and sends GNT_E
+   (stop 5, tag 3, index 7, record 0) to stop 5.
+4. Memory data returns to home 2, which sends both beats to stop 5 (write 0).
+5. Stop 5 passes both beats to its cluster as fill data with tag 9 and the
+   completion GRANT (tag 9, state E, beats 2). The cluster answers
+   FILL_DONE (tag 9, way 4, state E). Stop 5 writes its tag and sends ACK
+   (stop 2, index 7) to the home, which frees entry 7.
+
+Snoop outcome at each stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stop that is neither requester nor home of a snoop-leg request, and the home
+at the end of the loop, look the line up and act as follows. A hit in a way
+whose parity is wrong counts as a miss; it sets the parity error flag, counts
+the event and writes the way back as invalid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 40
+
+   * - Request
+     - Own state
+     - New state
+     - Snoop to cluster
+     - Record
+   * - RDS
+     - I
+     - I
+     - none
+     - unchanged
+   * - RDS
+     - S
+     - S
+     - none
+     - shared
+   * - RDS
+     - E or O
+     - O
+     - SHARE
+     - supplied, supplier, shared
+   * - RDX
+     - S
+     - I
+     - INV
+     - unchanged
+   * - RDX
+     - E or O
+     - I
+     - TAKE
+     - supplied, supplier
+   * - UPG
+     - S, E or O
+     - I
+     - INV
+     - unchanged
+   * - any
+     - I, with a pending WB of the line in the local request table
+     - I
+     - WBBUF (RDS or RDX); none (UPG)
+     - supplied, supplier, writeback hit; RDX and UPG also mark the
+       writeback stale
+
+A snoop-leg request at its own requester is passed without lookup, apart from
+the local request table check in the last row.
+
+Grant at the home
+~~~~~~~~~~~~~~~~~
+
+When the home has its own outcome and the whole record, it sends the grant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Request
+     - Record
+     - Grant and data
+   * - RDS
+     - supplied
+     - GNT_S; the supplier sends the data
+   * - RDS
+     - not supplied, shared
+     - GNT_S; the home reads memory and sends the data
+   * - RDS
+     - not supplied, not shared
+     - GNT_E; the home reads memory and sends the data
+   * - RDX
+     - supplied
+     - GNT_E; the supplier sends the data
+   * - RDX
+     - not supplied
+     - GNT_E; the home reads memory and sends the data
+   * - UPG
+     - any
+     - GNT_U; no data
+
+A NODATA for an entry whose grant said supplied makes the home read memory and
+send the data itself.
+
+Ordering at the home
+~~~~~~~~~~~~~~~~~~~~
+
+The home compares every ordering-leg request for its lines against its
+tracker, in the cycle after the previous request was compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tracker state for the line
+     - Outcome
+   * - WB with the stale bit
+     - WB_DROP, no entry
+   * - hold bit set, or link down
+     - RETRY
+   * - an active entry for the line
+     - RETRY; the requester joins the entry's waiting set
+   * - an entry reserved for this requester
+     - ordered in that entry
+   * - an entry reserved for another stop
+     - RETRY; the requester joins the waiting set
+   * - no entry, and a free entry exists
+     - ordered in the lowest free entry
+   * - no entry, tracker full
+     - RETRY
+
+When a transaction completes and its waiting set is not empty, the entry is
+reserved for the first waiting stop after the last winner, counting upwards
+modulo 24, and that stop is removed from the set. Its next request for the
+line takes the entry, whatever its opcode. A retried requester sends the
+request again with its retry count raised. Two requests that meet on one line
+are therefore ordered first come, first served at the home, and losers are
+served in rotating order of their stop numbers.
+
+WB
+~~
+
+An ordered WB gets WB_GO. The requester sends WBBUF to its cluster and the two
+beats to the home (write 1). The home sends MEM_WR and the beats to its
+cluster and frees the entry when MEM_ACK returns. The requester sends WB_DONE
+to its cluster when the beats have left. A WB whose line is no longer in E or
+O when it enters the local request table is finished at once with WB_DONE and
+never leaves the stop.
+
+Local requests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Request
+     - Handling at entry to the local request table
+   * - RDS, RDX
+     - entry allocated; request sent
+   * - UPG
+     - with the line in S or O, sent as UPG; otherwise sent as RDX
+   * - WB
+     - with the line in E or O, entry allocated, tag written to I; otherwise
+       WB_DONE at once
+   * - EVICT
+     - tag written to I; no entry, no completion
+
+The table allocates its lowest free entry, and the ring tag of a request is
+that entry's index. The command index of a snoop or memory command is any
+free one of 32, so a testbench must not predict it.
+
+A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
+is ordered is sent again as RDX. Each request is checked against the snoop
+tags as it enters the table, including updates still queued.
+
+The completion GRANT of a request is delivered to the cluster only after the
+cluster has answered every snoop sent to it before the grant arrived. A fill's
+data beats may reach the cluster before or after its GRANT.
+
+Ordering rules where requests meet
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - two requests for one line at the home
+     - the first compared is ordered, the other retried
+   * - retry against a reservation
+     - only the reserved stop orders; others are retried and join the set
+   * - full tracker
+     - retried; no reservation is made
+   * - full local request table
+     - the cluster request input stays not ready
+   * - full record table
+     - the ring request input stays not ready
+   * - one tag bank used by a train of updates
+     - one request every two cycles at worst; none lost
+   * - a local and a through request in one cycle
+     - the through request goes first; the local one waits for an empty slot
+   * - a local and a through response or data beat in one cycle
+     - through first
+   * - forwarded and held requests of different lines
+     - the order on the ring output is free
+   * - two data beats of different lines
+     - free; each beat carries its tag and beat number
+
+Latency and throughput
+----------------------
+
+Without contention a snoop-leg request that is forwarded leaves the ring
+output 4 ring cycles after it is taken at the ring input, and one held for the
+lookup leaves 6 cycles after. An ordering-leg request for another home also
+leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
+local flit only into an empty slot, and only while its input skid buffer of
+that channel has a free entry. A local flit that has waited 32 cycles makes
+the stop take no input on that channel for one cycle, so that it gets an
+empty slot.
+
+The snoop predictor (256 entries of two bits, indexed by
+``L[7:0] xor L[15:8]``) holds an attached-record request for the lookup when
+its counter is 2 or 3, and forwards it otherwise. A request that arrives with
+its record trailing is always forwarded. A lookup that supplies raises the
+entry's counter and one that does not lowers it, saturating.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ring alone
+     - clears the ring-domain state and registers, flushes the crossing
+       FIFOs on both sides, and clears the tags by a walk of 256 rows while
+       the ring request input stays not ready; the cluster link stays down
+       until the cluster domain is reset too
+   * - cluster alone
+     - flushes the crossing FIFOs; the stop answers NODATA for every snoop
+       that still owed data, resends unanswered memory reads once the link
+       is up, sets the lost-write flag for a lost memory write (its tracker
+       entry still completes), and makes the local requests outstanding
+       orphans; the tags are cleared by a walk, and lookups meanwhile miss
+   * - configuration alone
+     - the registers keep their values; the access in flight completes or is
+       dropped
+
+An orphan keeps its ring tag and is sent again after a retry. It absorbs the
+grant and the data, writes no tag and acknowledges the home. Data that it
+received from a supplier goes back to the home as a memory write, and it then
+acknowledges with ACK_W, so that the home frees the entry only after that
+memory write is done.
+
+Before a planned cluster reset, software sets the hold bit, waits for the
+drained status bit and then resets the cluster. While hold is set the home
+retries every new request for its lines, and all other work goes on.
+
+Configuration registers
+-----------------------
+
+The port uses a four-phase handshake on ``cfg_clk``. The host raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` held steady,
+waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
+``cfg_ack`` to fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Word
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - PARAMS
+     - RO
+     - [7:0] tracker depth, [15:8] local request table depth, [23:16]
+       predictor entries / 8
+   * - 0x01
+     - CTRL
+     - RW
+     - [4:0] stop number, [8] enable, [10:9] predictor mode (0 predict, 1
+       always forward, 2 always hold, 3 as 0), [12] hold
+   * - 0x02
+     - STATUS
+     - RO
+     - [0] drained, [1] link up, [2] tag walk busy, [3] reserved (reads 0)
+   * - 0x03
+     - ERROR
+     - W1C
+     - [0] tag parity, [1] lost memory write, [2] unexpected message
+   * - 0x04
+     - FORWARDED
+     - RW
+     - requests forwarded at once
+   * - 0x05
+     - HELD
+     - RW
+     - requests held for the lookup
+   * - 0x06
+     - RETRIES
+     - RW
+     - retries sent by this home
+   * - 0x07
+     - ORDERED
+     - RW
+     - transactions ordered by this home
+   * - 0x08
+     - PARITY
+     - RW
+     - tag parity errors
+   * - 0x09
+     - COMMANDS
+     - RW
+     - snoops and memory commands sent to the cluster
+   * - 0x0A
+     - MAX_WAIT
+     - RW
+     - longest local injection wait in cycles; a write clears it
+
+A stop with enable 0 passes every flit on unchanged and takes no cluster
+request.
