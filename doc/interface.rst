@@ -322,7 +322,9 @@ Cluster request in and snoop out, 46 bits
      - memory write of the line; two data beats of kind memory write follow
        on the data channel; answer MEM_ACK
 
-The tag of a snoop or memory command is the stop's command index. The cluster
+A cluster answers SHARE and TAKE from its writeback buffer when the line has
+left the L2 and its WB is not finished. The tag of a snoop or memory command
+is the stop's command index. The cluster
 answers every command in the order received: INV, SHARE, TAKE and WBBUF with a
 SNOOP_ACK, MEM_WR with a MEM_ACK, and MEM_RD with its two data beats alone.
 Its data beats carry the command's tag.
@@ -532,7 +534,8 @@ tracker, in the cycle after the previous request was compared.
    * - Tracker state for the line
      - Outcome
    * - WB with the stale bit
-     - WB_DROP, no entry
+     - WB_DROP, no entry; a reservation of the line for this requester
+       passes to the next waiting stop, or the entry is freed
    * - hold bit set, or link down
      - RETRY
    * - an active entry for the line
@@ -542,7 +545,7 @@ tracker, in the cycle after the previous request was compared.
    * - an entry reserved for another stop
      - RETRY; the requester joins the waiting set
    * - no entry, and a free entry exists
-     - ordered in the lowest free entry
+     - ordered in the lowest entry that was free in the previous cycle
    * - no entry, tracker full
      - RETRY
 
@@ -634,8 +637,8 @@ lookup leaves 6 cycles after. An ordering-leg request for another home also
 leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
 local flit only into an empty slot, and only while its input skid buffer of
 that channel has a free entry. A local flit that has waited 32 cycles makes
-the stop take no input on that channel for one cycle, so that it gets an
-empty slot.
+the stop take no input on that channel until the flit has been injected, so
+that it gets an empty slot.
 
 The snoop predictor (256 entries of two bits, indexed by
 ``L[7:0] xor L[15:8]``) holds an attached-record request for the lookup when
@@ -667,6 +670,8 @@ Resets
      - the registers keep their values; the access in flight completes or is
        dropped
 
+An orphan WB that gets WB_GO answers NODATA with the writeback bit set, and
+the home then frees the entry and sets its lost memory write flag.
 An orphan keeps its ring tag and is sent again after a retry. It absorbs the
 grant and the data, writes no tag and acknowledges the home. Data that it
 received from a supplier goes back to the home as a memory write, and it then
@@ -739,6 +744,13 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
      - MAX_WAIT
      - RW
      - longest local injection wait in cycles; a write clears it
+
+Every register resets to 0 on a ring reset, so the stop number and enable
+must be written again after one. STATUS.drained is 1 when hold is set, the
+local request table and the command table are empty, both directions of the
+crossing FIFOs are empty, and no tracker entry still needs a memory command or
+its answer. STATUS.link_up is 1 when both domains are out of reset and a
+cluster reset has followed the last ring reset.
 
 A stop with enable 0 passes every flit on unchanged and takes no cluster
 request.

@@ -1,0 +1,209 @@
+Bayamo-RS design review
+=======================
+
+The plan was reviewed before any design work by independent passes that had
+no part in it and worked only from the requirements and the plan. Each pass
+worked concrete cases through the design step by step and reported only the
+faults that it could show with a failing case. Findings 1 to 13 came from the
+first passes and 14 to 19 from a further reading of the plan. Each was fixed in
+the specification before the units concerned were built, and later findings
+are added as rows at the end.
+
+Bench runs are named by their ``+test=`` argument. The message model and the
+pipeline model are the two protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Stop R waits for lines X and Y from two suppliers, whose beats arrive
+       interleaved (Y0, X0, Y1, X1). With bare data in the crossing FIFO the
+       cluster builds one line from Y0 and X0.
+     - high
+     - Every beat carries its tag, beat number and kind across the boundary.
+       The data memories hold the data, and a flop FIFO on the same pointers
+       holds the header.
+     - ``+test=interleave``, with the cluster clock slower than the ring
+       clock
+   * - 2
+     - Stop E evicts dirty V and refills the way, so its tags miss V. A read
+       of V ordered first gets stale memory data, and E's late writeback then
+       overwrites newer data.
+     - high
+     - A snoop that matches a pending writeback in the local request table is
+       an owner hit, supplied from the writeback buffer. An exclusive snoop
+       also marks the writeback stale, and the home drops it.
+     - message model counterexample, ``+test=wb_race``
+   * - 3
+     - S forwards request R while S+1 is not ready, and R's record reaches
+       S+1 first and waits at the head of its response input. Responses back
+       up round the ring until the home that would free S+1 cannot send.
+     - high
+     - A stop reserves a record slot when it accepts a snoop-leg request,
+       sends a record only after the next stop has accepted the request, and
+       matches records by requester stop and tag.
+     - pipeline model deadlock check, ``+test=backpressure``
+   * - 4
+     - About 190 request buffers round the ring face 384 outstanding requests.
+       Once every skid buffer is full, every ready is low and nothing moves.
+     - high
+     - A stop injects on any channel, under any anti-starvation rule, only
+       while one entry of that channel's skid buffer stays free.
+     - message model deadlock check with a full ring, ``+test=saturate``
+       (longest injection wait)
+   * - 5
+     - Requests ordered back to back at one home all use the bank fixed by
+       the home number. Five invalidating hits fill the 4-entry update queue
+       with no free bank cycle, so an update is lost.
+     - medium
+     - The home function folds L[5:3] into L[2:0], so one home's lines use
+       both banks. At three queued updates the request input is held for a
+       cycle. The worst case, one request every two cycles, is specified.
+     - ``+test=bank_train``
+   * - 6
+     - A held request leaves at cycle 6, and a forwarded one a cycle behind
+       it cannot pass and leaves 6 cycles after arrival. A one-entry stage E
+       also stalls stage D and the tracker loop.
+     - medium
+     - A forwarded request may overtake a held one, because only one snoop
+       leg per line runs. Records are matched by requester stop and tag, and
+       stage E has two entries.
+     - ``+test=latency``, assertions of the 4-cycle and 6-cycle bounds
+   * - 7
+     - The stop hits A in E and snoops its cluster, which is reset before the
+       second beat. The requester never acknowledges, and A's tracker entry
+       stays busy for ever. Memory commands are lost the same way.
+     - high
+     - A planned reset follows a drain (hold, then drained). Without it the
+       stop answers NODATA for owed snoops, resends unanswered memory reads,
+       flags a lost memory write, and every tracker entry completes.
+     - ``+test=clu_reset``, with and without the drain, and an access in the
+       first cycle after
+   * - 8
+     - The cluster reads A with tag 3, is reset and reuses tag 3 for B. A
+       kept entry fills B with A's data, and a cleared one never acknowledges,
+       which locks A for the whole chip.
+     - high
+     - Outstanding entries become orphans. They keep their ring tag, finish
+       their transaction on the ring, write no tag and return supplied data to
+       the home.
+     - ``+test=clu_reset_orphan``
+   * - 9
+     - The cluster holds A dirty in E, and the ring domain alone is reset.
+       The tag walk clears A, and another stop's read misses here and gets
+       stale memory data.
+     - high
+     - After a ring reset the cluster link stays down until the cluster
+       domain has been reset too.
+     - ``+test=ring_reset``, with accesses at both ports in the first cycle
+       after
+   * - 10
+     - The 84 um tag memories, the 28 um FIFO row and a 30 um north band need
+       142 um in one column of a 125 um core, and leave 11 um for the tracker.
+     - high
+     - The die is split by x. The tags stand at x = 0 to 91 um under the ring
+       in pins, the FIFO row under the cluster pins, and the tracker and
+       tables under the FIFO row.
+     - first floorplan run, ``scripts/check_floorplan.py``
+   * - 11
+     - The tracker loop is close to the period at the slow corner. One or two
+       spare gates and their detour add 65 to 115 ps, which a metal-only
+       change cannot win back by resizing.
+     - high
+     - The base carries a kept OR gate on the reservation check with one
+       input tied low, driven in stepping B from an early retry-count decode,
+       and closes the loop with at least 30 ps of slack.
+     - the routed base's timing report of the tracker loop, then stepping
+       B's own sign-off run
+   * - 12
+     - A grid node moved off a 16.72 um tag memory leaves its far edge
+       16.4 um from the nearest spare group, and abutting memories leave a
+       centre line 16.72 um away.
+     - medium
+     - Spare groups also stand along both long edges of every memory, at
+       most 24 um apart, with placeable rows between back-to-back memories.
+     - the spare coverage script
+   * - 13
+     - Hold buffers at 1,292 memory inputs, a buffer at about 1,400 switching
+       ports, shift-mode hold and the clock trees come to 7,200 to 11,100
+       cells, against 4,000 planned.
+     - medium
+     - 9,000 layout cells are budgeted apart from the 50,000 synthesized, the
+       outline is sized with them, each FIFO pin edge keeps 4 um of rows, and
+       the memory clock pins hang on the register tree.
+     - cell counts at synthesis and after routing, in runs/
+   * - 14
+     - Cluster A evicts dirty X while its local request table is full, so the
+       writeback waits in the cluster request FIFO. B's exclusive snoop takes
+       X from A's writeback buffer and finds nothing to mark stale, and A's
+       writeback later overwrites B's newer value. An upgrade waiting there
+       loses its copy unseen in the same way.
+     - high
+     - Each cluster request is checked against the tags, queued updates
+       included, as it enters the table. A writeback whose line is no longer
+       in E or O finishes at once, and an upgrade without a copy is sent as
+       RDX.
+     - ``+test=wb_race``, with the table full and a writeback and an upgrade
+       held in the FIFO
+   * - 15
+     - A holds X in S when B takes X exclusively. The S hit sends nothing to
+       A's cluster, and snoops queue behind memory commands, so A can see B's
+       later flag through a fill whose completion arrived first and then read
+       its stale X.
+     - high
+     - A hit in S on an RDX or UPG snoop sends INV. A GRANT reaches the
+       cluster only after the cluster has answered every snoop sent before
+       the grant arrived.
+     - ``+test=home_race``, with a flag and a data line, and the bench's
+       check of completion order in every run
+   * - 16
+     - Data flits carried no source stop, and the tag is a table index that
+       every stop uses. Writebacks from stops 3 and 9 with tag 5, homed at
+       stop 0, interleave, and the home can write one line's data at the
+       other's address or take them for its own fill with tag 5.
+     - high
+     - Data flits carry the source stop and a write flag. The home matches
+       write data by source stop and tag, and a requester matches a fill by
+       tag alone.
+     - ``+test=interleave``, two writebacks and a fill with one tag
+   * - 17
+     - P and Q share a set. P's update is queued after Q has read the row and
+       written before Q compares, so Q finds no queued update and writes the
+       old row back with P valid again. A check of the queue at stage D fails
+       too, since P's update is not queued yet.
+     - high
+     - The row written in the previous cycle is kept for one cycle, and L2
+       takes the newest of queued update, written row and memory row. The
+       queue writes no bank while a lookup is stalled between its read and
+       its compare.
+     - pipeline model, ``+test=bank_train`` with P and Q two cycles apart on
+       one set
+   * - 18
+     - After a correct drain at stop H, H still orders new requests for its
+       lines. A writeback from stop 7 is ordered, and its beats have only the
+       crossing FIFO as a store, which the reset flushes, or they block the
+       data ring until the cluster returns.
+     - high
+     - While hold is set the home retries every new request for its lines.
+       Transactions ordered earlier, writebacks included, reach memory before
+       drained is reported.
+     - ``+test=clu_reset``, with another stop's writeback ordered just before
+       hold
+   * - 19
+     - An orphan holds the only dirty copy of X, acknowledges, and returns
+       the data as a memory write. The acknowledgement can arrive first and
+       free the entry, so a third stop reads old memory data and the late
+       write can overwrite its newer value. A separate write request would be
+       retried for ever against X's busy entry.
+     - high
+     - The orphan returns the data under the existing tracker entry and
+       acknowledges with ACK_W. The home frees the entry only after the
+       memory write has completed.
+     - ``+test=clu_reset_orphan``, with the orphan supplied by a dirty owner
+       and then a read of the line by a third stop

@@ -1,0 +1,1223 @@
+Bayamo-RS design specification
+==============================
+
+Bayamo-RS is one stop of the coherent ring of a 48-core server processor. The
+ring has 24 stops and carries traffic in one direction. Each stop serves a
+two-core cluster that shares a 256 KB L2, keeps snoop tags that duplicate that
+L2, and is home for one twenty-fourth of memory. The stop is one flat block,
+``bayamo_rs``, built in ASAP7 with 14 kit memories and about 50,000 synthesized
+cells. Its ring clock runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Every port, field, code and register is defined in the *Bayamo-RS interface
+specification*, and this document does not repeat those tables. It explains
+how the stop works and why, and derives its sizes and margins.
+
+
+The ring and the stop
+---------------------
+
+The ring carries three channels side by side: requests (64-bit flits),
+responses (32 bits) and data (272 bits, half a line each). Each channel is
+valid/ready and moves one flit per ring cycle from a stop's ring output to the
+next stop's ring input. No stop orders the ring as a whole. Instead every line
+has a home stop, computed from its line address, which orders all transactions
+on that line. The home function of the interface specification sends eight
+consecutive lines to eight consecutive stops and picks one of the three groups
+of eight by the rest of the address modulo 3. It also folds L[5:3] into
+L[2:0], so that the lines of one home fall on both tag banks (selected by L[0])
+and a train of requests to one home does not load a single bank.
+
+A stop contains the following units, each a module of its own:
+
+* the ring ingress, with a port register and a 2-entry skid buffer on each
+  channel,
+* the request pipeline, which orders requests for the stop's own lines and
+  looks up passing snoops,
+* the home tracker, ``TRACKER_DEPTH`` entries (planned 32),
+* the local request table, 16 entries, one per outstanding cluster request,
+* the supplier predictor, 256 two-bit counters in flops,
+* the snoop tags (512 sets of 8 ways in two banks, each bank two 256x128
+  memories of four ways) with their update queue,
+* the record table, 16 slots for snoop outcomes that trail their request,
+* the command table, 32 entries for snoops and memory commands sent to the
+  cluster,
+* the response path, the data path and the ring egress,
+* the cluster bridge with its crossing FIFOs and synchronizers,
+* the configuration port and registers, reset synchronizers and clock gate
+  wrappers.
+
+The stop passes one request, one response and one data flit per cycle, and as
+home it holds ``TRACKER_DEPTH`` transactions at once.
+
+
+Transactions
+------------
+
+A cluster request becomes a ring transaction with two legs. On the ordering leg
+the request travels from its requester to its home, and the stops in between
+pass it without a lookup. The home compares it against its tracker and either
+orders it or retries it. An ordered request leaves the home on its snoop leg,
+makes one full loop of the ring, and is looked up at every stop on the way,
+the home last. The home then sends the grant to the requester, the data
+follows from a supplier or from the home's memory, and the requester
+acknowledges, which frees the tracker entry. Because every snoop belongs to a
+transaction that its home has already ordered, a stop may supply data,
+invalidate or downgrade at the moment the snoop passes.
+
+A flit that a stop sends to itself (a request for one of its own lines, an
+acknowledgement to itself as home) goes once round the ring like any other.
+We accepted the extra loop to keep one path for every flit.
+
+Ordering at the home
+~~~~~~~~~~~~~~~~~~~~
+
+The home compares each ordering-leg request for its lines against every tracker
+entry in stage D, and the outcome for each case is listed in the interface
+specification. In short, the first request compared for a free line is ordered
+and later ones are retried until that transaction completes. A retried
+requester is recorded in the entry's waiting set (one bit per stop) and sends
+the request again with its retry count raised. When the transaction completes
+and stops are waiting, the entry stays reserved for the first waiting stop
+after the last winner, counting upwards modulo 24. Only that stop's next
+request for the line can take it. A full tracker retries without recording the
+requester.
+
+Example: three stops race for one line. Line X has home 6, and stops 3, 9 and
+15 each send RDX for it.
+
+1. Stop 3's request reaches stage D of stop 6 first. No entry holds X, so it
+   is ordered in free entry 2 and leaves on its snoop leg.
+2. Stop 9's request arrives five cycles later, finds entry 2 active for X, and
+   is retried. Bit 9 of the waiting set is set, and stop 9 sends again with
+   retry count 1.
+3. Stop 15's request meets the same entry, is retried and sets bit 15.
+4. Stop 3 acknowledges. In its completion cycle entry 2 is reserved for the
+   first waiting stop after the last winner (3), which is 9, and bit 9 is
+   cleared.
+5. Stop 15's resend arrives first. The entry is reserved for another stop, so
+   it is retried again and stays in the set.
+6. Stop 9's resend takes entry 2, and 9 becomes the last winner. When 9
+   acknowledges, the entry is reserved for 15, whose next request for X takes
+   it whatever its opcode.
+
+Every stop is served, in rotating order after the first, and a waiting stop is
+passed over at most once by each other stop.
+
+The snoop leg and its records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each stop on the snoop leg the supplier predictor chooses between holding
+the request for the lookup and forwarding it at once. A request whose record
+is attached and whose predictor counter is 2 or 3 is held, goes through the
+lookup and leaves with its own outcome merged into the attached record. Any
+other request is forwarded at once with the record flag cleared, and its
+outcome follows as a REC response. There is exactly one outcome record per
+transaction. It rides either on the request or behind it, and each stop merges
+its own outcome into it.
+
+A trailing record must never wait for its request at the head of a response
+input, because responses back up round the ring and the home that would free
+the blocked input can no longer send. We avoid this with two rules. A stop
+accepts a snoop-leg request only when it can reserve a record table slot for
+it, and it sends a REC only after the next stop has accepted the request. An
+arriving REC therefore always finds its reserved slot, is matched to it by
+requester stop and tag, and is taken at once. Every other response is taken by
+the unit that it names (a tracker entry, a table entry or the command table)
+without waiting for anything else, so the response channel always drains.
+
+Because the home lets only one snoop leg per line run at a time, records of
+different lines are independent, and a forwarded request may overtake a held
+one at the egress. The egress has two entries so that a held and a forwarded
+request that become ready in one cycle both move on.
+
+When the snoop leg returns to its home, the home looks the line up last. Its
+record slot takes the attached record, or waits for the REC, which it matches
+by requester stop and tag, and hands the merged record to the tracker entry.
+The home then sends the grant given in the interface specification. If no stop
+supplied the line, the home sends MEM_RD to its cluster and passes the two
+beats to the requester itself.
+
+Writebacks
+~~~~~~~~~~
+
+A writeback takes the ordering leg only. The home answers WB_GO, the
+requester fetches the line from its cluster's writeback buffer (WBBUF) and
+sends both beats to the home with the write flag set, and the home writes them
+to memory through its cluster (MEM_WR). The entry is freed when MEM_ACK
+returns, so no other transaction on the line can be ordered until memory holds
+the new data.
+
+While a writeback waits in the local request table, the cluster's tags already
+show the line as invalid. A snoop that passes the stop then hits the pending
+writeback in the table and is answered from the writeback buffer, with the
+writeback-hit bit set in its record. An RDX or UPG snoop also marks the
+writeback stale. A stale writeback carries its stale bit on the next resend,
+and the home drops it with WB_DROP. It cannot have been ordered already,
+because the snoop that marked it belongs to a transaction that held the line's
+tracker entry.
+
+Ordering towards the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stop's tags record its cluster's copies, but the cluster acts on snoops
+later, after they cross its FIFO. Three rules keep the cluster's view in order
+with the ring's.
+
+* Each cluster request is checked against the snoop tags, including updates
+  still queued, as it enters the local request table. A writeback whose line is
+  no longer in E or O is finished at once with WB_DONE, and an upgrade whose
+  copy is gone is sent as RDX. Without this check, a writeback that waited in
+  the cluster request FIFO while another stop took its line would later write
+  old data over newer data.
+* A hit in S on an RDX or UPG snoop sends INV to the cluster, not only a hit
+  in E or O.
+* A GRANT is delivered to the cluster only after the cluster has answered
+  every snoop sent to it before the grant arrived at the stop. The grant takes
+  a snapshot of the snoop entries then open in the command table and waits
+  until they are all answered. Without this, a core could see a flag written
+  after a line was invalidated and still read its stale copy of the line.
+
+Hold, drain and orphans
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold bit (CTRL[12]) prepares a cluster reset. While it is set, the home
+retries every new ordering-leg request for its lines, including writebacks,
+and all other work goes on. Snoops and memory commands for transactions ordered
+earlier are still sent, so that a writeback accepted just before hold reaches
+memory. We keep commands flowing because a writeback that has been ordered has
+no store other than the crossing FIFO, which the reset would flush. STATUS
+reports drained when hold is set and nothing is owed across the link, which
+means that the local request table, the command table and both directions of
+the crossing FIFOs are empty and no tracker entry still needs a memory command
+or its answer.
+
+A cluster reset without the drain is survived, though the data that the
+cluster held is lost. The stop answers NODATA to the home for every snoop that
+still owed data, and the home then reads memory and sends the line itself. A
+supplier sends a line onto the ring only when both of its beats have crossed,
+so a reset loses both beats of a supply or neither, and a requester never
+receives three beats. Memory reads that were not answered are sent again when
+the link is up. A memory write that was lost sets ERROR[1] at the home, and its
+tracker entry completes anyway.
+
+Local requests that were outstanding become orphans. An orphan keeps its ring
+tag, so its home can still match it, and is sent again after a retry, because
+its home may hold a reservation for it. It absorbs the grant and the data,
+writes no tag and sends nothing to the new cluster. If its data came from a
+supplier, that data may be the only current copy, so the orphan sends both
+beats back to the home with the write flag set and acknowledges with ACK_W.
+The home then keeps the tracker entry until the memory write has completed,
+and only then can another request for the line be ordered. An orphan writeback
+that gets WB_GO has no data to send and answers NODATA with the writeback-hit
+bit set, and the home completes the entry and sets ERROR[1].
+
+Unexpected messages
+~~~~~~~~~~~~~~~~~~~
+
+Each of the four tables below lists every message that a state accepts. A
+message that matches an entry in a state that does not expect it, or matches
+no entry, sets ERROR[2] and is dropped.
+
+
+State machines
+--------------
+
+Home tracker entry
+~~~~~~~~~~~~~~~~~~
+
+An entry holds the line address, opcode, requester stop and tag, the outcome
+record, the waiting set, the last winner and a few flags (supplier failed,
+beats received, memory write acknowledged). "Busy" below means any state other
+than FREE and RESERVED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - State
+     - Event
+     - Action
+     - Next state
+   * - FREE
+     - ordering-leg RDS, RDX or UPG for a line with no entry, hold clear,
+       link up, this entry first in the free list
+     - record the transaction, send it on its snoop leg with an empty
+       attached record
+     - SNOOP
+   * - FREE
+     - ordering-leg WB, not stale, same conditions
+     - send WB_GO
+     - WB_DATA
+   * - busy
+     - ordering-leg request for the line, from any stop
+     - send RETRY, set the requester's waiting bit
+     - unchanged
+   * - SNOOP
+     - the snoop leg returns to the home
+     - home lookup, take the attached record or open the REC match
+     - FINAL
+   * - SNOOP, FINAL
+     - NODATA for this transaction
+     - set supplier failed, and ERROR[1] when its writeback-hit bit is set
+     - unchanged
+   * - FINAL
+     - own outcome known and the record complete
+     - send the grant, and MEM_RD when nothing was supplied or the supplier
+       failed
+     - WAIT_ACK
+   * - WAIT_ACK
+     - NODATA
+     - send MEM_RD, and set ERROR[1] when its writeback-hit bit is set
+     - WAIT_ACK
+   * - WAIT_ACK
+     - memory read data from the own cluster
+     - send both beats to the requester
+     - WAIT_ACK
+   * - WAIT_ACK
+     - write beat from the requester (an orphan)
+     - pass it to the cluster, and send MEM_WR with the second beat
+     - WAIT_ACK
+   * - WAIT_ACK
+     - ACK
+     -
+     - DONE
+   * - WAIT_ACK
+     - ACK_W
+     -
+     - WB_DATA (beats missing), WB_MEM (write open) or DONE (write
+       acknowledged)
+   * - WB_DATA
+     - write beat matched by source stop and tag
+     - pass it to the cluster, and send MEM_WR with the second beat
+     - WB_MEM after the second beat
+   * - WB_DATA
+     - NODATA with writeback hit
+     - set ERROR[1]
+     - DONE
+   * - WB_MEM
+     - MEM_ACK, or the write lost in a cluster reset (ERROR[1] set)
+     -
+     - DONE
+   * - DONE
+     - next cycle, waiting set empty
+     -
+     - FREE
+   * - DONE
+     - next cycle, waiting set not empty
+     - reserve for the first waiting stop after the last winner and clear
+       its bit
+     - RESERVED
+   * - RESERVED
+     - ordering-leg request for the line from the reserved stop
+     - as in FREE, by opcode, and record the last winner
+     - SNOOP or WB_DATA
+   * - RESERVED
+     - stale WB for the line from the reserved stop
+     - send WB_DROP
+     - DONE, which passes the reservation on
+   * - RESERVED
+     - ordering-leg request for the line from another stop
+     - send RETRY, set its waiting bit
+     - RESERVED
+
+A stale WB for a line without a reservation for its stop gets WB_DROP and
+takes no entry. With hold set or the link down, every ordering-leg request is
+retried without touching the waiting set. DONE lasts one cycle, and a request
+compared in that cycle is retried and joins the set, so it is counted in the
+reservation that follows.
+
+Local request table entry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry index is the ring tag of the request. The entry keeps the cluster
+tag, the line, the opcode, the retry count, the grant's tracker index and
+record, and the flags copy lost, stale and orphan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - State
+     - Event
+     - Action
+     - Next state
+   * - FREE
+     - RDS, RDX, UPG or WB taken at stage D
+     - allocate, keep the cluster tag
+     - CHECK
+   * - CHECK
+     - row at L2: RDS, RDX, UPG with the line in S or O, or WB with the line
+       in E or O
+     - send the request (a WB also writes its tag to I)
+     - ORDER
+   * - CHECK
+     - row at L2: UPG with the line not in S or O
+     - send it as RDX
+     - ORDER
+   * - CHECK
+     - row at L2: WB with the line not in E or O
+     - WB_DONE to the cluster
+     - FREE
+   * - ORDER
+     - RETRY
+     - raise the retry count, saturating at 3
+     - RESEND
+   * - RESEND
+     - empty slot at stage D
+     - send again, as RDX if copy lost, with the stale bit if stale
+     - ORDER
+   * - ORDER, RESEND
+     - another stop's RDX or UPG snoop of the line passes an UPG
+     - set copy lost
+     - unchanged
+   * - ORDER, RESEND
+     - another stop's snoop of the line passes a WB
+     - WBBUF to the cluster (RDS, RDX), set stale (RDX, UPG)
+     - unchanged
+   * - ORDER
+     - GNT_S, GNT_E or GNT_U
+     - queue the GRANT completion behind earlier snoops
+     - GRANTED
+   * - GRANTED
+     - fill beat
+     - pass it to the cluster as a fill with the cluster tag
+     - GRANTED
+   * - GRANTED
+     - FILL_DONE after the GRANT and both beats have gone
+     - queue the tag write at stage D
+     - ACKING
+   * - ACKING
+     - the tag write passes L2
+     - send ACK to the home
+     - FREE
+   * - ORDER
+     - WB_GO
+     - WBBUF to the cluster through the command table
+     - WB_SEND
+   * - WB_SEND
+     - both beats have left for the home
+     - WB_DONE to the cluster
+     - FREE
+   * - ORDER
+     - WB_DROP
+     - WB_DONE to the cluster
+     - FREE
+
+A cluster reset sets the orphan flag in every entry that is not FREE and
+drops its queued completions. An orphan then follows the same states with
+these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - State
+     - Event
+     - Action
+     - Next state
+   * - GRANTED
+     - both beats received (or GNT_U), record not supplied
+     - send ACK
+     - FREE
+   * - GRANTED
+     - both beats received, record supplied
+     - send both beats to the home with the write flag, then ACK_W
+     - FREE when all three have left
+   * - ORDER
+     - WB_GO
+     - send NODATA with the writeback-hit bit
+     - FREE
+   * - ORDER
+     - WB_DROP
+     -
+     - FREE
+   * - WB_SEND
+     - the WBBUF data is lost in the reset
+     - the command table sends NODATA
+     - FREE
+
+Record table slot
+~~~~~~~~~~~~~~~~~
+
+Every snoop-leg request takes a slot, at its home too. At the home the merged
+record goes to the tracker entry instead of leaving as a REC. At the requester,
+the stop's own outcome is the result of the local request table check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - State
+     - Event
+     - Action
+     - Next state
+   * - FREE
+     - a snoop-leg request is accepted at the ring input
+     - reserve the slot for its requester stop and tag
+     - RESERVED
+   * - RESERVED
+     - stage D holds the request for the lookup
+     - the record rides on the request
+     - FREE
+   * - RESERVED
+     - stage D forwards the request
+     - keep the attached record, if any
+     - WAIT
+   * - WAIT
+     - own outcome from L2
+     - merge it
+     - WAIT
+   * - WAIT
+     - REC matched by requester stop and tag
+     - merge it
+     - WAIT
+   * - WAIT
+     - the next stop accepts the request
+     - note it
+     - WAIT
+   * - WAIT
+     - away from the home, all three have happened (an attached record
+       counts as the REC)
+     - queue the merged REC at the response egress
+     - SEND
+   * - WAIT
+     - at the home, own outcome and the record complete
+     - hand the record to the tracker entry
+     - FREE
+   * - SEND
+     - the next stop accepts the REC
+     -
+     - FREE
+
+The ring request input is not ready while no slot is free. We size the table
+at 16 slots. A forwarded request's slot lives from acceptance until its REC
+leaves, which without contention is the 6-cycle lookup and a few cycles of
+REC lag, so 16 slots carry one snoop-leg request per cycle with room to spare.
+
+Command table entry
+~~~~~~~~~~~~~~~~~~~
+
+The entry index is the tag of the command at the cluster. Commands are issued
+in order through the 32x46 snoop FIFO, and each MEM_WR is followed by its two
+beats in the ring to cluster data FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - State
+     - Event
+     - Action
+     - Next state
+   * - FREE
+     - a lookup needs INV, SHARE, TAKE or WBBUF, or the home needs MEM_RD or
+       MEM_WR
+     - write the command into the snoop FIFO
+     - ISSUED
+   * - ISSUED
+     - SNOOP_ACK
+     - release the GRANTs that wait for this entry
+     - FREE for INV, otherwise ISSUED
+   * - ISSUED
+     - SNOOP_ACK taken and both supply beats crossed (SHARE, TAKE, WBBUF)
+     - send the pair to the requester, or to the home with the write flag
+       for the stop's own WB
+     - SENDING
+   * - ISSUED
+     - both memory read beats
+     - send the pair to the requester
+     - SENDING
+   * - SENDING
+     - both beats have left
+     -
+     - FREE
+   * - ISSUED
+     - MEM_ACK
+     - tell the tracker entry
+     - FREE
+   * - ISSUED
+     - cluster reset, INV
+     -
+     - FREE
+   * - ISSUED
+     - cluster reset, SHARE, TAKE or WBBUF
+     - send NODATA to the home (writeback-hit bit for WBBUF)
+     - FREE
+   * - ISSUED
+     - cluster reset, MEM_RD
+     -
+     - RELINK
+   * - RELINK
+     - link up
+     - write the command again
+     - ISSUED
+   * - ISSUED
+     - cluster reset, MEM_WR
+     - set ERROR[1], tell the tracker entry
+     - FREE
+
+The table has 32 entries, the depth of the snoop FIFO and the range of the
+5-bit command tag, so a command never waits for a tag when the FIFO has room.
+
+
+Request pipeline
+----------------
+
+The request channel runs through six stages on ``ring_clk``. A forwarded
+request goes I, D, E, O and leaves 4 cycles after it was taken. A held request
+goes I, D, L1, L2, E, O and leaves after 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - I
+     - Port register and 2-entry skid buffer on each ring input, so that
+       every ready output comes from a flop. The home stop, predictor index,
+       tag bank and row are computed, and a record slot is reserved for a
+       snoop-leg request.
+   * - D
+     - A local operation merges into an empty slot. The home tracker compares,
+       decides and updates in this one cycle. The local request table is
+       compared against the snoop, the predictor is read and chooses hold or
+       forward, and the tag row address goes to the memory of its bank.
+   * - L1
+     - The tag memory is read, and its data is captured in flops beside the
+       memory pins.
+   * - L2
+     - 8-way compare and parity, the outcome (new state, cluster command,
+       record), the row update queued and the predictor counter updated.
+   * - E
+     - Egress with two entries. Through traffic goes first.
+   * - O
+     - Ring output register.
+
+A forwarded request leaves stage D for E at once, while its lookup continues
+through L1 and L2 and ends in its record slot. Local operations take stage D
+only in a cycle with no through request. They are the tag writes that follow
+FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
+order because the first two bring table entries nearer to being freed. A local
+request then travels the held path, so its L2 result decides what it sends,
+and a returning snoop leg at its home ends at L2 as well.
+
+The response and data channels have their own paths. Through flits pass from
+the port register to the egress, and each channel has one extra pipeline
+register in the middle of the die, because the ring in and ring out pins are
+about 200 um apart. Local responses and data enter at the egress into empty
+slots.
+
+A stop injects a local flit on any channel only while one entry of that
+channel's input skid buffer stays free, so that a full ring always keeps a free
+buffer in its loop and can move. A local flit or operation that has waited 32
+cycles makes the stop take no input on that channel, and the stop keeps taking
+none there until the flit has been injected. Each such cycle removes one
+buffered flit, so the empty slot reaches the merge point once the port
+register and the skid buffer have drained, a few cycles later. MAX_WAIT
+records the longest wait, and the testbench reports it.
+
+The tracker loop
+~~~~~~~~~~~~~~~~
+
+The loop runs from the tracker state registers through the compare of the
+stage D address against every entry, the match reduction, the decision (order,
+retry or reservation) and the write of the next state back into the entries.
+It must close in one cycle, because the next request, one cycle later, may be
+for the same line and must see the entry that this one allocated or the
+waiting bit that it set. A two-cycle loop would need a bypass from its second
+cycle into its first, which is the same compare on the same path, or would
+halve the request rate.
+
+Three measures keep the loop short. The stage D address register is
+replicated so that each copy drives at most 8 entries. The free entry for the
+next allocation is found a cycle early from the registered state (the lowest
+free entry other than the one being allocated), which takes the 32-way
+priority encoder out of the loop. An entry freed in one cycle is therefore
+first allocated from the cycle after next. The reservation check passes
+through the kept OR gate of stepping B, whose cost is already in the base.
+
+Tag update queue and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag memory has no write mask, so every tag change is a whole row written
+back. L2 builds the new row from the row it compared and places it in a
+4-entry update queue. The queue writes a bank in a cycle in which stage D does
+not read that bank. When it holds three entries, the ring request input is
+held for one cycle, which frees a bank cycle. A train of updates to one bank
+therefore runs at one request every two cycles, and ordinary traffic, which
+spreads over both banks, keeps one request per cycle.
+
+A lookup reads the memory at the end of stage D and compares at L2, two
+cycles later, so a row can change between its read and its compare. L2
+therefore takes the newest of three versions of its set:
+
+1. the newest queued update for the set,
+2. the row written to the memory in the previous cycle, which is kept in a
+   register for one cycle after its write,
+3. the row read from the memory.
+
+The written-row register covers the case in which an update leaves the queue
+between a lookup's read and its compare. For example, P (way 0) and Q (way 5)
+share a set. P is in D in cycle 0 and L2 in cycle 2, and its update is queued
+in cycle 3. Q is in D in cycle 2 and reads the old row. In cycle 3 P's update
+is written. Q reaches L2 in cycle 4, finds no queued update, and would write
+the old row back with P still valid. With the register, Q takes P's row from
+cycle 3. Checking the queue at stage D would not help, because P's update is
+not yet queued in cycle 2.
+
+While a lookup is stalled between its read and its compare (stage E full),
+the queue writes neither bank, so the one-cycle register is enough. The stall
+adds no updates, because no new lookup enters, and so cannot fill the queue.
+
+
+Memories
+--------
+
+All 14 memories are kit macros behind wrappers with their own behavioural
+models. Every signal pin of these macros is on one long edge (the west edge in
+R0), so each memory stands in R0 or MY with that edge facing its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 18 32
+
+   * - Memories
+     - Use
+     - Clocks
+     - Place
+   * - 4 x fakeram_256x128
+     - snoop tags, bank L[0], each bank two memories of four ways
+     - ring_clk
+     - south edge, x = 0 to 91 um, each bank as MY and R0 facing a shared
+       channel
+   * - 4 x fakeregfile_64x64
+     - ring to cluster data (256 bits)
+     - write ring_clk, read clu_clk
+     - FIFO row under the cluster pins, west half
+   * - 4 x fakeregfile_64x64
+     - cluster to ring data
+     - write clu_clk, read ring_clk
+     - FIFO row, east half
+   * - 1 x fakeregfile_32x46
+     - snoops and memory commands to the cluster
+     - write ring_clk, read clu_clk
+     - under the west end of the FIFO row
+   * - 1 x fakeregfile_32x46
+     - cluster requests
+     - write clu_clk, read ring_clk
+     - under the east end of the FIFO row
+
+The 8 header bits of every data beat (tag, beat, kind) travel in a flop FIFO
+beside the data memories, moved by the same pointers, so that interleaved
+beats of different lines keep their pairing. The cluster response and
+completion channels cross in flop FIFOs. The write mask inputs of the
+register files are tied high, since every word is written whole.
+
+The memory views are typical only. Their timing is derated by 10%, and every
+figure that rests on them is an estimate.
+
+
+Clocking
+--------
+
+The block has three clocks, all asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``ring_clk``
+     - 1.0 ns
+     - ring ports, request pipeline, tracker, tables, tags, registers
+   * - ``clu_clk``
+     - 1.0 ns or longer
+     - cluster ports and the cluster sides of the crossing FIFOs
+   * - ``cfg_clk``
+     - 5.0 ns
+     - configuration port and its side of the handshake
+
+Every crossing between ring_clk and clu_clk is a FIFO with binary pointers
+converted to Gray code and passed through two-flop synchronizers, as in the
+dual-clock FIFOs of "Hardware and Applications of AsAP: An Asynchronous Array
+of Simple Processors" (section "Architectural details", slide "Inter-processor
+Communication"). That design reports no FIFO failures without synchronizer
+registers. We keep the two flops anyway, because our clocks may run at any
+ratio and the failure rate of a single flop at 1.0 GHz in this kit is not
+known to us.
+
+Each FIFO is written in its source domain and read in its destination. The
+destination reads an entry no earlier than two of its own edges after the
+write pointer that announces it reaches the first synchronizer flop. This
+gives the bounds in the table below, which the constraints set with a maximum
+delay that ignores clock latency and no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Path
+     - Bound
+     - Reason
+   * - Gray pointer register to its first synchronizer flop
+     - 500 ps
+     - The bits of one pointer must arrive within much less than one source
+       period (1.0 ns at the fastest), so that the destination samples the old
+       or the new code. Half a period leaves room for launch skew and derates.
+   * - flop FIFO entry (headers, cluster responses, completions) to its
+       destination register
+     - 1.0 ns
+     - The entry is read at least two destination edges after its pointer
+       arrives, so one period of the faster clock is safe.
+   * - configuration request and acknowledge to their synchronizers
+     - 1.0 ns
+     - Four-phase levels, each held until the other side answers.
+   * - held configuration address, write data and read data to their
+       capture registers
+     - 1.0 ns
+     - Captured at least two ring (or configuration) edges after the
+       synchronized request (or acknowledge) changes.
+   * - reset of one domain into the other's synchronizer
+     - 1.0 ns
+     - Assertion is asynchronous, and release passes two flops.
+   * - link state into the cluster domain
+     - 1.0 ns
+     - A level that changes only at resets, passed through two flops.
+
+The configuration port registers ``cfg_req``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` on cfg_clk. The ring side synchronizes the request level,
+captures address and data on its rising edge (the host holds them steady),
+performs the access on the ring-domain registers, places the read data in a
+register and raises its acknowledge level. The configuration side synchronizes
+the acknowledge, captures the read data and drives ``cfg_ack`` and
+``cfg_rdata`` from flops. The host then lowers ``cfg_req`` and waits for
+``cfg_ack`` to fall. One access takes about five cfg_clk cycles.
+
+Clock gates are ICGx1 cells behind a wrapper, with their test enable on
+``scan_en``. They gate the tracker entries, the local request table entries
+and the predictor in groups of 8 entries.
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each domain that it clears. All other flops reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+Every valid and ready output is gated by its domain's synchronized reset,
+whose assertion is asynchronous, so that a port stops offering and accepting
+in the cycle in which its reset is asserted. A crossing FIFO is flushed on
+both sides when either side is reset, and no port accepts a transfer while the
+logic behind it, or the far side of its FIFO, is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset alone
+     - Effect
+     - Reason
+   * - ring
+     - Clears all ring-domain state and the registers (stop number 0, enable
+       0), flushes the crossing FIFOs, and clears the tags by a walk of 256
+       rows with both banks written together while the ring request input
+       stays not ready. The cluster link stays down until the cluster domain
+       has been reset too.
+     - The cleared tags no longer mirror the L2, so the cluster must lose its
+       lines as well before it may take part again. The transactions that the
+       stop held as home are lost, so a ring reset is meant for every stop at
+       once.
+   * - cluster
+     - Flushes the crossing FIFOs, answers NODATA for owed snoops, resends
+       unanswered memory reads once the link is up, sets ERROR[1] for a lost
+       memory write, makes outstanding local requests orphans, and clears the
+       tags by a walk during which lookups answer a miss. The link comes up
+       when the walk has ended.
+     - Every transaction that the ring is owed still completes, so the rest
+       of the chip carries on. The walk may use only the bank that stage D
+       leaves free, so it takes 256 to 512 cycles.
+   * - configuration
+     - The registers keep their values. An access in flight completes or is
+       dropped.
+     - The registers live in the ring domain. Only the handshake side on
+       cfg_clk is reset, and the ring side sees the request fall.
+
+The link is up when both domains are out of reset, a cluster reset has
+followed the last ring reset, and no tag walk is running. While it is down the
+cluster request input is not ready and the home retries every request for its
+lines.
+
+
+Floorplan
+---------
+
+Outline and split
+~~~~~~~~~~~~~~~~~
+
+The core is planned at about 250 x 125 um (2:1) with the origin at its south
+west corner. Its final size is set after the first synthesis, as derived under
+Sizes and margins below. Every ring and cluster pin is on the north edge, and
+the configuration, test, clock and reset pins are on the south edge.
+
+The tag memories are 84 um tall. Stacked under the north band (about 35 um)
+and the FIFO row (28 um), they would need 147 um in one column of a 125 um
+core, so the die is split by x instead.
+
+* Tag column, x = 0 to 91 um. The four tag memories stand at the south edge
+  (y = 0 to 84 um). Each bank is an MY memory and an R0 memory facing a 10 um
+  channel that holds the capture flops, compare and update queue. The two
+  banks stand back to back with 4 um of placeable rows between them. The north
+  band above them (y = 86 to 125 um) holds the ring input registers, the skid
+  buffers and stage D, under the ring in pins.
+* FIFO row, x = 91 to 197 um, y = 85 to 113 um, under the cluster pins. The
+  eight 64x64 memories stand as four pairs (MY then R0) with their pins facing
+  an 8 um channel, which gives each pin edge at least 4 um of rows for its
+  hold buffers. Ring to cluster pairs are on the west side and cluster to ring
+  pairs on the east side, with 2 um of rows between back-to-back pairs. The
+  32x46 memories stand under the two ends of the row. The cluster port
+  registers take the 12 um band above the row.
+* Under the FIFO row, beside the tag channels, are the home tracker, the local
+  request table, the predictor and the command table. The configuration logic
+  sits in the south middle.
+* East part, x = 197 to 250 um, under the ring out pins, holds the egress, the
+  response and data paths and the output registers.
+
+Pins
+~~~~
+
+The north edge carries, west to east, the ring inputs (request, response,
+data), the cluster links (snoop out, completion out, data out, data in,
+response in, request in) and the ring outputs (request, response, data). The
+ring in and ring out groups keep the same channel order, so the wires between
+neighbouring stops run parallel. Pins alternate between M5 and M7 and are
+spread evenly over their group's span: ring in over x = 2 to 90 um (0.24 um per
+pin), cluster links over 92 to 196 um (0.15 um) and ring out over 198 to
+248 um (0.13 um). At 0.13 um, alternate pins on one layer are 0.27 um apart,
+which is four M7 or five M5 tracks. The pin script keeps M7 pins clear of the
+supply straps.
+
+The south edge carries, west to east from x = 95 um, the resets, the three
+clocks, the configuration port and the scan ports. The clock pins sit near
+x = 120 um so that each tree starts near the middle of its sinks.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails on every row, M5 straps (0.12 um wide, 4.32 um
+pitch per net) and M6 straps (0.288 um, 4.32 um) over the whole core and over
+the memories, whose supply pins are on M4, and M7 straps (0.544 um, the widest
+that the kit allows, 21.6 um pitch per net) that are the block's supply pins.
+The grid is sized for 3% static drop per rail (18.9 mV at 0.63 V), with 4 mW
+for each 256x128 memory and 2 mW for each two-clock memory.
+
+We size it roughly as follows. The memories draw 36 mW. For the cells we
+assume 20 mW at 1.0 GHz, about 0.34 uW per cell, until the workload run gives
+the activity. That is 56 mW, or 89 mA per rail. The supply enters at every M7
+strap, so the drop inside the block is the path from an M7 strap down to a
+cell or memory pin. The densest load is a 64x64 memory, 2 mW over 8.36 x 28 um,
+which draws 13.6 uA/um2 per rail. Sheet resistances are taken from the kit
+platform's layer RC figures (M5 0.46, M6 0.38 and M7 0.40 ohm per square), and
+single cuts from its via figures (V4 and V5 11.8 ohm, V6 8.2 ohm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Part of the path over a 64x64 memory
+     - Drop
+     - Basis
+   * - M6 between M7 straps, 21.6 um apart, loaded along its whole span
+     - 4.5 mV
+     - 58.8 uA/um on 1.32 ohm/um, w L^2 / 8
+   * - M6 to M7 via array (4 cuts), 1.27 mA per crossing
+     - 2.6 mV
+     - 13.6 uA/um2 x 4.32 x 21.6 um
+   * - M5 to M6 vias (2 cuts), 0.25 mA per crossing
+     - 1.5 mV
+     - 13.6 uA/um2 x 4.32 x 4.32 um
+   * - M5 between M6 straps
+     - 0.5 mV
+     - 0.25 mA over 16.7 ohm, distributed
+   * - M4 pin to M5 (1 cut), 83 uA per crossing
+     - 1.0 mV
+     - 3.2 mA over 38 crossings
+   * - total
+     - 10.1 mV
+     - 1.6% of 0.63 V
+
+Over a tag memory the drop is about a third of this, and over standard cells
+(1.35 uA/um2) about 1 mV, since the rails are fed every 4.32 um. A 32x46 memory
+between two M7 straps sees about 9 mV. We leave the other 1.4% for the cell
+power, which is a placeholder, and for the typical-only memory powers. The M7
+straps carry no lateral drop in the block's own check, because the check feeds
+the net over the pins. Their drop along their length belongs to the top (see
+the integration notes).
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds one scan flop, two NAND2, two NOR2, two inverters and a
+two-input multiplexer function, with inputs tied, about 0.8 um2. Groups are
+placed after global placement on a grid of at most 21 um, so that any point is
+within 21 x 0.707 = 14.8 um of a node. Nodes that fall on a memory move off it,
+and groups are also placed along both long edges of every memory, at most
+24 um apart. The middle of a 16.72 um tag memory is then at most
+sqrt(8.36^2 + 12^2) = 14.6 um from a group. The grid gives about 55 groups
+outside the memories and the memory edges about 65, so about 120 groups in
+all, 100 um2 or 2.1% of the placeholder cell area. The spare flops are
+clocked by the domain around them and sit on the scan chains. The project's
+own script measures the coverage, memories included.
+
+Scan and clock trees
+~~~~~~~~~~~~~~~~~~~~
+
+Scan flops are swapped in after the floorplan, and 12 chains are stitched by
+location after global placement, equal in length within 10%. A chain that
+passes from one clock domain to another does so through a lockup latch. The
+ASAP7 scan flop (SDFHx1) has only a QN output, so the data inverts at every
+flop, and the shift check predicts each chain's output from its length. In
+shift mode every clock port runs at 100 MHz and ``scan_en`` is held at 1.
+``scan_en`` gets a buffer tree of its own.
+
+Each clock has its own tree from its south pin. The port registers on the
+north edge must arrive within 30 ps of their clock's mean arrival, because the
+port budgets are counted from that mean. The memories' clock pins hang on the
+register tree, not on a separate branch, so that the hold requirement at their
+inputs (50 ps at every corner) needs only a few buffers per pin.
+
+
+Stepping B
+----------
+
+The metal-only respin changes only spare cells and the wires above M1. One
+spare gate and its detour on the tracker loop would cost 60 to 100 ps that a
+metal-only change cannot win back by resizing, so the base already carries the
+hooks.
+
+* The reservation check of the order decision passes through an OR gate that
+  synthesis keeps, with its second input tied low. Stepping B drives that input
+  from spare gates that decode a retry count of 3, which is ready early from
+  the stage D register and does not lengthen the loop.
+* The read multiplexer input of STATUS[3] is tied low and kept. Stepping B
+  connects it to a spare flop that holds the sticky flag.
+* The signals that the flag's set condition needs (the retry count of 3, the
+  reservation mismatch and the order strobe) are kept by name, and spare groups
+  stand near the tracker and near the status multiplexer.
+
+What becomes of a displaced reservation is specified with stepping B.
+
+
+Sizes and margins
+-----------------
+
+Pin count
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Group
+     - Per channel
+     - Channels
+     - Pins
+   * - ring in (request 64, response 32, data 272, each with valid and ready)
+     - 66, 34, 274
+     - 3
+     - 374
+   * - cluster in (request 46, response 24, data 264)
+     - 48, 26, 266
+     - 3
+     - 340
+   * - cluster out (snoop 46, completion 24, data 264)
+     - 48, 26, 266
+     - 3
+     - 340
+   * - ring out
+     - 66, 34, 274
+     - 3
+     - 374
+   * - north edge
+     -
+     -
+     - 1,428
+   * - configuration (req, ack, write, 8 address, 32 write data, 32 read
+       data)
+     -
+     -
+     - 75
+   * - scan (scan_en, 12 in, 12 out), clocks 3, resets 3
+     -
+     -
+     - 31
+   * - south edge
+     -
+     -
+     - 106
+
+The north edge carries 1,428 signal pins, 5.8 per um of a 246 um usable edge.
+
+Core area
+~~~~~~~~~
+
+The core is sized so that standard cells and memories fill 52% of it. The
+average cell area below is a placeholder, to be replaced by the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - synthesized cells, 50,000, and layout cells, 9,000, at 0.08 um2
+     - 4,720 um2
+   * - spare groups, 2% of cell area
+     - 94 um2
+   * - 4 x 256x128 memories, 16.72 x 84 um
+     - 5,618 um2
+   * - 8 x 64x64 memories, 8.36 x 28 um
+     - 1,873 um2
+   * - 2 x 32x46 memories, 6.08 x 16.8 um
+     - 204 um2
+   * - total
+     - 12,509 um2
+   * - core at 52%
+     - 24,056 um2, 219 x 110 um at 2:1
+
+This core is too short. The tag column needs 84 um of memory, about 35 um of
+north band and a few um of halo, about 123 um, and the widths of the tag
+column, the FIFO row and the east part add up to about 250 um. The planned
+250 x 125 um core is filled to 52% when the cells take 8,390 um2 (spares
+apart), an average of 0.142 um2 per cell. A count of the flops that the units
+need (about 13,000, at 0.36 um2 for a scan flop) already suggests about
+0.13 um2, which gives 244 x 122 um. The outline is therefore the larger of
+the 52% area and the floorplan's own minimum. If the first synthesis lands
+well below 0.14 um2, we narrow the bank and pair channels and the north band
+before we accept a lower utilization.
+
+Layout cells
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Cells
+   * - hold buffers at 1,292 driven memory inputs, about 3 each
+     - 3,900
+   * - a buffer at every switching port
+     - 1,500
+   * - shift-mode hold and lockup latches
+     - 1,100
+   * - clock trees for about 13,000 sinks
+     - 1,500
+   * - margin
+     - 1,000
+   * - total
+     - 9,000
+
+The 1,292 driven memory inputs are 138 on each tag memory, 78 on each 64x64
+and 58 on each 32x46 (write masks tied).
+
+Tracker loop
+~~~~~~~~~~~~
+
+The loop has 1000 ps, less 30 ps of setup uncertainty and 30 ps kept as slack
+for stepping B, so 940 ps for the path. The table is the budget at the slow
+corner for 32 entries. The placed run replaces it with measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Budget
+   * - clock to Q of the replicated address and entry registers
+     - 60 ps
+   * - address fanout, 8 entries per copy
+     - 50 ps
+   * - 38-bit compare in each entry
+     - 170 ps
+   * - match with busy and reservation state
+     - 40 ps
+   * - reduction over 32 entries
+     - 140 ps
+   * - decision, including the kept OR gate
+     - 120 ps
+   * - next state and write enables to 32 entries
+     - 170 ps
+   * - wires
+     - 80 ps
+   * - setup
+     - 40 ps
+   * - 5% derate
+     - 45 ps
+   * - total
+     - 915 ps
+
+The budget leaves 25 ps beyond the 30 ps reserve. The loop may use SLVT cells,
+within the limit of 28% of all cells. At 48 entries the loop is
+about 25 ps longer and uses that margin up, which is one reason why 48 is the
+largest depth accepted.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+Each tracker entry costs about 230 cells, so ``TRACKER_DEPTH`` moves the count
+by about 1,800 cells per 8 entries. After the first synthesis the depth is set
+within 24 to 48 to come nearest 50,000 synthesized cells. The 6-bit tracker
+index covers every accepted depth, and PARAMS reports the depth in use.
+
+Port paths
+~~~~~~~~~~
+
+The external delays count from the mean arrival of the port's clock at its
+port registers, which arrive within 30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 22 34
+
+   * - Ports
+     - External
+     - Left in the block
+     - Planned use
+   * - ring inputs and outputs
+     - 450 ps
+     - 490 ps
+     - pin to flop or flop to pin, under 40 um and one buffer, about 100 ps
+   * - cluster inputs and outputs
+     - 400 ps
+     - 540 ps
+     - the same, about 100 ps
+   * - configuration
+     - 2.0 ns
+     - 2.94 ns
+     - port registers beside the south pins
+
+The figure left in the block is the period less the external delay, the 30 ps
+setup uncertainty and the 30 ps of port register skew, and it includes clock
+to Q or setup. Every port goes straight to or from a flop, so these paths are
+short, and the buffer at each port counts among the layout cells.
+
+Hold
+~~~~
+
+Hold uncertainty is 10 ps. The memory inputs need 50 ps of hold at every
+corner, which the buffers counted above provide. In shift mode the chains
+carry their own hold buffers, and a lockup latch at each change of clock
+domain absorbs the skew between the trees.
+
+
+Protocol model findings
+-----------------------
+
+.. note::
+
+   This section is completed when the protocol models have run. The models,
+   what each checks and what each leaves out are described in doc/models.rst.
