@@ -220,10 +220,17 @@ Ring response, 32 bits
        home as a memory write under the same tracker entry
    * - 10
      - NODATA
-     - supplier, home
-     - the supplier's cluster was reset and cannot send the data it owes;
-       the index field holds the requester stop, and record bit 0 set means
-       the owed data was a writeback
+     - supplier, requester; requester, home
+     - data that was owed will not come. A supplier whose cluster was reset
+       sends it to the requester, which passes it to the home with the
+       tracker index of its grant. A writeback's own stop sends it to the
+       home when it cannot send the data (record bit 0 set)
+   * - 11
+     - WR_DONE
+     - home, requester
+     - the memory write of a writeback, or of an orphan's returned data, is
+       done, or the home gave up the write after a NODATA; the requester
+       may now reuse the tag
 
 In every response the source stop is the sender, and a field that the
 opcode does not use is 0. A REC carries only its stop, tag, record and
@@ -473,10 +480,15 @@ the event and writes the way back as invalid.
      - TAKE
      - supplied, supplier
    * - UPG
-     - S, E or O
+     - S
      - I
      - INV
      - unchanged
+   * - UPG
+     - E or O
+     - I
+     - TAKE
+     - supplied, supplier
    * - any
      - I, with a pending WB of the line in the local request table
      - I
@@ -485,7 +497,11 @@ the event and writes the way back as invalid.
        writeback stale
 
 A snoop-leg request at its own requester is passed without lookup, apart from
-the local request table check in the last row.
+the local request table check in the last row. An UPG whose copy was lost
+after it was sent (an RDX or UPG snoop of another stop invalidated it) is
+rewritten to RDX as its own snoop leg passes its requester, so that the stops
+after it and the home treat it as RDX. An owner supplies on an UPG so that an
+upgrade whose copy was lost still gets the current data.
 
 Grant at the home
 ~~~~~~~~~~~~~~~~~
@@ -515,11 +531,16 @@ When the home has its own outcome and the whole record, it sends the grant:
      - not supplied
      - GNT_E; the home reads memory and sends the data
    * - UPG
-     - any
+     - supplied
+     - GNT_E; the supplier sends the data
+   * - UPG
+     - not supplied
      - GNT_U; no data
 
 A NODATA for an entry whose grant said supplied makes the home read memory and
-send the data itself.
+send the data itself. The home matches a NODATA by its tracker index, never by
+requester stop and tag, because a requester may reuse a tag while its last
+acknowledgement is still on the ring.
 
 Ordering at the home
 ~~~~~~~~~~~~~~~~~~~~
@@ -562,10 +583,15 @@ WB
 
 An ordered WB gets WB_GO. The requester sends WBBUF to its cluster and the two
 beats to the home (write 1). The home sends MEM_WR and the beats to its
-cluster and frees the entry when MEM_ACK returns. The requester sends WB_DONE
-to its cluster when the beats have left. A WB whose line is no longer in E or
-O when it enters the local request table is finished at once with WB_DONE and
-never leaves the stop.
+cluster, and when MEM_ACK returns it frees the entry and sends WR_DONE to the
+requester. The requester sends WB_DONE to its cluster when the beats have
+left, and frees its table entry, and so the ring tag, only on WR_DONE. Without
+that a reused tag could match the old entry's write data at the home. A WB
+whose line is no longer in E or O when it enters the local request table is
+finished at once with WB_DONE and never leaves the stop. A WB that an
+exclusive snoop marked stale after its request left answers WB_GO with NODATA
+(record bit 0 set), and the home frees the entry without a write and sends
+WR_DONE.
 
 Local requests
 ~~~~~~~~~~~~~~
@@ -661,26 +687,29 @@ Resets
        the ring request input stays not ready; the cluster link stays down
        until the cluster domain is reset too
    * - cluster alone
-     - flushes the crossing FIFOs; the stop answers NODATA for every snoop
-       that still owed data, resends unanswered memory reads once the link
-       is up, sets the lost-write flag for a lost memory write (its tracker
+     - flushes the crossing FIFOs; the stop sends NODATA to the requester
+       of every snoop that still owed data, resends unanswered memory reads
+       once the link is up, sets the lost-write flag for a lost memory write (its tracker
        entry still completes), and makes the local requests outstanding
        orphans; the tags are cleared by a walk, and lookups meanwhile miss
    * - configuration alone
      - the registers keep their values; the access in flight completes or is
        dropped
 
-An orphan WB that gets WB_GO answers NODATA with the writeback bit set, and
-the home then frees the entry and sets its lost memory write flag.
+An orphan WB that gets WB_GO answers NODATA with the writeback bit set and
+sets its own lost memory write flag, and the home frees the entry and answers
+WR_DONE.
 An orphan keeps its ring tag and is sent again after a retry. It absorbs the
 grant and the data, writes no tag and acknowledges the home. Data that it
 received from a supplier goes back to the home as a memory write, and it then
 acknowledges with ACK_W, so that the home frees the entry only after that
-memory write is done.
+memory write is done. The home then sends WR_DONE, and the orphan's entry and
+tag are freed.
 
 Before a planned cluster reset, software sets the hold bit, waits for the
 drained status bit and then resets the cluster. While hold is set the home
-retries every new request for its lines, and all other work goes on.
+retries every new request for its lines, and all other work goes on,
+including the memory commands of entries already ordered.
 
 Configuration registers
 -----------------------
@@ -748,8 +777,8 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
 Every register resets to 0 on a ring reset, so the stop number and enable
 must be written again after one. STATUS.drained is 1 when hold is set, the
 local request table and the command table are empty, both directions of the
-crossing FIFOs are empty, and no tracker entry still needs a memory command or
-its answer. STATUS.link_up is 1 when both domains are out of reset and a
+crossing FIFOs are empty, and no tracker entry is active (reserved entries may
+remain). STATUS.link_up is 1 when both domains are out of reset and a
 cluster reset has followed the last ring reset.
 
 A stop with enable 0 passes every flit on unchanged and takes no cluster

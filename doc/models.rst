@@ -1,0 +1,259 @@
+Protocol models
+===============
+
+The ring protocol and the request pipeline of one stop are checked in Murphi
+before their RTL is written. There are two models in ``models/``. The message
+model (``ring_messages.m``) follows every request, response, record and data
+flit of the ring and the cluster links at the smallest size at which requests
+collide. The pipeline model (``stop_pipeline.m``) follows one stop's request
+pipeline cycle by cycle, with the tables that it reads and writes. Both are run
+by ``make model`` (rules in ``models/model.mk``), which uses rumur, compiles
+its C with ``cc -O2 -mcx16`` and runs each check on four threads with a limit
+of 300 s. A check fails on a property, a deadlock, a crash or the time limit.
+
+Message model
+-------------
+
+The model has three stops on one unidirectional ring. Stop 0 is home for every
+line, and its cluster serves memory only. Stops 1 and 2 have clusters that read,
+write, upgrade and evict. Every stop has snoop tags, and the requesting stops
+have a local request table with one entry (ring tag 0). The home has the
+tracker, a memory command queue to its cluster and the waiting set of each
+entry. Data values are versions (0 or 1 per line), so a stale read shows up as
+a wrong version.
+
+A request works as in the plan:
+
+* The local request table injects the request on the ordering leg. Each ring
+  input holds one request flit, and a stop injects only while its own input
+  is empty, which is the free-slot rule for a one-entry buffer.
+* The home compares the request against the tracker. A busy line is retried
+  and the requester joins the waiting set. A free entry is allocated, and a
+  full tracker retries. When a transaction completes with stops waiting, the
+  entry is reserved for the next waiting stop after the last winner. The retry
+  count rides in the request and saturates at 3. With ``STEPPING_B`` a request
+  with count 3 takes a reserved entry from the waiting stop.
+* The snoop leg visits stops 1 and 2, then the home. Each stop either looks the
+  request up before passing it on (held, record attached) or passes it at once
+  (forwarded). A forwarded request leaves its record in the stop's record
+  table, and the record follows on the response channel once the stop's
+  lookup is merged and the request was accepted by the next stop. A stop
+  accepts a snoop-leg request only with a free record slot (one per stop).
+* Hits in E or O supply data (SHARE or TAKE to the cluster). A miss that finds
+  a writeback in the local request table is an owner hit and supplies from the
+  writeback buffer, and an exclusive snoop marks that writeback stale.
+* The home sends the final response, and memory data where nobody supplied.
+  The requester writes its tags, queues the completion to its cluster and
+  acknowledges the home.
+* A writeback gets WB_GO or, when stale, WB_DROP. Its data goes to the home
+  as a write flit and the home writes memory through its cluster.
+
+Cluster resets are modelled in two forms. A drained reset of the home's
+cluster sets the hold bit, waits for the drained status and flushes the memory
+command queue. A reset of stop 1's cluster without a drain clears its L2, its
+writeback buffer and its link queue, turns its table entries into orphans and
+answers owed supply snoops with no data. Each reset happens at most once in a
+run. Lines whose only dirty copy is lost in an undrained reset are marked, and
+data checks skip them from then on.
+
+The model is checked in four configurations, set through its constants.
+
+=======================  ==============================================  ========================
+configuration            size                                            progress check
+=======================  ==============================================  ========================
+messages_one_line        1 line, 1 tracker entry, both cluster resets    liveness (every state can return to idle)
+messages_stepping_b      1 line, 1 tracker entry, retry-3 override       liveness
+messages_reader_writer   2 lines, 2 entries, stop 1 only reads,          deadlock only
+                         stop 2 only writes and evicts
+messages_two_lines       2 lines, 2 entries, all operations,             deadlock only
+                         searched to a depth of 56 rules
+=======================  ==============================================  ========================
+
+The full two-line configuration has more than 20 million states and does not
+finish in five minutes, so it is searched to a depth of 56 rules, about half
+again as deep as its longest counterexample (41 rules). The reader-writer
+configuration covers the two-line ordering case completely. The progress check
+(rumur ``liveness``) is run only on the one-line configurations, because its
+proof does not finish at the two-line size.
+
+Pipeline model
+--------------
+
+The pipeline model has one stop with the stages I (2-entry skid buffer), D, L1,
+L2, E (two entries) and O. Lines P and Q share one tag row of bank 0, so every
+lookup competes with the update queue for that bank. The tables are:
+
+* the tag memory and a 4-entry update queue, written in a cycle in which stage
+  D reads the other bank or nothing, with the ring input held for a cycle
+  while the queue holds three updates,
+* the home tracker (two entries) with its free entry found a cycle early,
+* one local request table entry for a cluster writeback, which enters the
+  table at D and gets its stale check at L2.
+
+Each cycle the environment chooses an arrival (an ordering-leg request for P
+or Q, or an exclusive snoop of P or Q, held or forwarded), whether the ring
+output is ready, a local writeback or fill and a tracker acknowledgement. A run
+has at most four arrivals and one fill, which bounds the search. A request that
+enters an empty stop is followed as a probe while nothing else is inside and
+the output stays ready.
+
+Properties
+----------
+
+=====================  ==============================================================
+model                  property
+=====================  ==============================================================
+messages (ownership)   At most one L2 holds a line in E, and every other copy has an
+                       invalidation queued to its cluster. At most one tag entry per
+                       line is E or O, and only S may sit beside an O.
+messages (data)        Every fill carries the latest version of its own line. Every
+                       memory write carries the latest version of the line it is
+                       written to. Every valid L2 copy is current or has an
+                       invalidation queued.
+messages (order)       No completion reaches a cluster ahead of an earlier
+                       invalidation of a line that the cluster still holds stale.
+messages (protocol)    Every message finds a state that expects it (assertions on
+                       responses, supplies, fills, grants and memory commands).
+                       Queues and ring buffers stay within their sizes.
+messages (progress)    No state is stuck. In the one-line runs every state can reach
+                       a state with no active tracker entry, no table entry and an
+                       empty memory queue.
+pipeline               Every lookup compares at L2 against the newest row. The tag
+                       memory plus the queued updates always equals the newest rows.
+                       The update queue never overflows. No tracker entry is
+                       allocated twice. An exclusive snoop never leaves a checked,
+                       unmarked writeback behind. A forwarded request leaves within
+                       4 cycles and a held one within 6 without contention. Every
+                       cycle with the output ready and no new input moves something.
+=====================  ==============================================================
+
+What the models leave out
+-------------------------
+
+* Clean evictions of shared lines, and the home's own cluster as a requester.
+* More than one local request table entry per stop, so the table is never
+  searched for a second free entry.
+* Response and data channel capacity. Only the request ring has bounded
+  buffers, and it never fills at this size.
+* The bit-level formats, the beats of a line, the crossing FIFOs and their
+  clocks (a line moves as one data message).
+* Cluster resets other than the two named above, a ring reset and the tag walk
+  (lookups simply miss after the reset).
+* In the pipeline model, the response path and the record table timing, shared
+  snoops (downgrades) and the second bank's contents.
+* The two-line configurations have no progress check, and the full one is
+  searched to a bounded depth only.
+
+Run figures
+-----------
+
+The figures below are from ``make -f models/model.mk model`` run on
+2026-12-19 on the build machine with four threads. The whole target took 8 min
+33 s with compilation. The states are those explored and the seconds are the
+wall time of each check. The depth-bounded run spreads its last level over the
+threads, so its state count moves by about 1% from run to run.
+
+=======================  ===========  =======
+check                    states       seconds
+=======================  ===========  =======
+messages_one_line        1,717,899    88
+messages_stepping_b      485,925      13
+messages_reader_writer   5,596,712    106
+messages_two_lines       5,175,814    95
+stop_pipeline            3,495,654    113
+=======================  ===========  =======
+
+Findings and decisions
+----------------------
+
+Each counterexample below is kept in the model behind a switch constant. To see
+it, set the switch to false, for example::
+
+   sh models/run_model.sh cex models/ring_messages.m stuck LINES=1 TRACKER=1 FIX_STALE_WB=false
+
+The trace is in ``build/models/cex.log``. The two-line runs also need
+``MODEL_PROGRESS=0`` in the environment. Every switch below was seen to fail
+within about a minute, and the latency bounds were seen to fail when set one cycle
+lower. Each counterexample has a directed test description in ``tests/cases``.
+
+=================  ============================================  =====================================
+switch             run with                                      test description
+=================  ============================================  =====================================
+FIX_WB_OWNER       LINES=1 TRACKER=1                             model_cex_wb_owner_hit.txt
+FIX_STALE_WB       LINES=1 TRACKER=1                             model_cex_stale_writeback.txt
+FIX_STALE_GO       LINES=1 TRACKER=1                             model_cex_stale_after_send.txt
+FIX_ENTRY_CHECK    LINES=1 TRACKER=1                             model_cex_entry_check.txt
+FIX_S_INV          LINES=1 TRACKER=1                             model_cex_shared_invalidate.txt
+FIX_CMP_ORDER      READER_WRITER=true, MODEL_PROGRESS=0          model_cex_completion_order.txt
+FIX_DATA_SOURCE    MODEL_PROGRESS=0                              model_cex_write_source.txt
+FIX_TAG_REUSE      MODEL_PROGRESS=0                              model_cex_tag_reuse.txt
+FIX_NODATA_PATH    ORPHAN_RESET=true, MODEL_PROGRESS=0           model_cex_nodata_path.txt
+FIX_HOLD_RETRY     LINES=1 TRACKER=1 DRAIN_RESET=true            model_cex_hold_writeback.txt
+FIX_ORPHAN_WB      LINES=1 TRACKER=1 ORPHAN_RESET=true           model_cex_orphan_write.txt
+FIX_TAG_BYPASS     stop_pipeline.m, deadlock ``off``             model_cex_tag_bypass.txt
+FIX_FREE_SEARCH    stop_pipeline.m, deadlock ``off``             model_cex_free_search.txt
+=================  ============================================  =====================================
+
+The rules that the specification and the RTL must follow:
+
+1. A snoop that misses in the tags but matches a pending writeback in the local
+   request table is an owner hit and is supplied from the writeback buffer. An
+   exclusive snoop also marks that writeback stale, and the home drops a
+   writeback that arrives stale (WB_DROP) without a memory write.
+2. A writeback that is marked stale after its request left answers the home's
+   WB_GO with a no-data response, and the home frees the entry without a write.
+3. A cluster request is checked against the snoop tags, queued updates
+   included, as it enters the local request table. A writeback whose line is no
+   longer E or O is marked stale, and an upgrade whose line is no longer S or O
+   is marked lost and sent as RDX. In the pipeline the request enters the table
+   at stage D and takes its check at L2 from the newest row, in order with the
+   snoops around it.
+4. An exclusive snoop that hits S sends an invalidation to the cluster, like
+   E and O hits do.
+5. A stop delivers completions and snoops to its cluster in the order in which
+   it queued them. A completion waits until the cluster has acknowledged every
+   snoop queued before it.
+6. The home matches write data by source stop and tag (DAT_SRC, DAT_TAG) and
+   only when the write flag (DAT_WRITE) is set.
+7. A stop keeps the local request table entry of a writeback, and so its ring
+   tag, until the home answers that the memory write is done. The same holds
+   for an orphan that returns data and for a writeback answered with no data.
+   This needs a response code for the write-done answer (for example
+   ``POP_WR_DONE = 4'hB``), sent after the memory acknowledgement.
+8. A stop that cannot supply owed data after an undrained cluster reset sends
+   the no-data response to the requester, not to the home. The requester passes
+   it to the home under the tracker index of its final response, and the home
+   then reads memory. The home cannot match it by requester and tag, because
+   the requester may reuse its tag while its previous acknowledgement is still
+   on the ring.
+9. While the hold bit is set the home retries every new request, writebacks
+   included, and keeps sending the memory reads and writes of the entries it
+   has already accepted. The status bit reports drained only when no tracker
+   entry is active (reserved entries may remain) and the memory command FIFO
+   is empty. Stopping the memory commands of accepted entries would hold the
+   tracker busy for ever, so the drain would never end.
+10. An orphan that receives data from an E or O supplier on an exclusive grant
+    answers ACK_W and returns the data under the same tracker entry. The home
+    frees the entry only after the memory write is acknowledged.
+11. A lookup that has read the tag memory takes every later write to its row
+    until it has compared at L2, and L2 takes the newest queued row over it. A
+    check of the queue at L2 alone misses a row written while the lookup was in
+    L1.
+12. An update enters the queue at the end of L2 and is written at the earliest
+    in the next cycle. While the queue holds three updates, no request moves
+    from I to D and no local request merges into D, so that D leaves a bank
+    free. Fills wait while the queue holds three.
+13. The free entry that the tracker finds a cycle early must exclude the entry
+    allocated in that same cycle, otherwise two back-to-back requests for
+    different lines share one entry.
+14. A request whose record trails stays forwarded for the rest of its loop, and
+    every later stop merges into the trailing record. There is exactly one
+    record per transaction.
+15. A pending upgrade that loses its copy, before or after it is sent, is
+    rewritten to RDX when it is sent again or when its own snoop passes its
+    stop. An E or O owner answers an upgrade's snoop by supplying data, so the
+    upgrade gets the current copy whenever an owner exists.
+16. A supply snoop that is still queued to a cluster when it is reset without a
+    drain is answered with no data. Dirty data that was only in the L2, the
+    writeback buffer or a queued completion of that cluster is lost and the
+    line's memory value stands.
