@@ -220,16 +220,19 @@ Ring response, 32 bits
        home as a memory write under the same tracker entry
    * - 10
      - NODATA
-     - supplier, requester; requester, home
-     - data that was owed will not come. A supplier whose cluster was reset
-       sends it to the requester, which passes it to the home with the
-       tracker index of its grant. A writeback's own stop sends it to the
-       home when it cannot send the data (record bit 0 set)
+     - supplier, requester
+     - the supplier's cluster was reset and the data it owed will not come
+   * - 12
+     - NODATA_HOME
+     - requester, home
+     - with record bit 0 clear, a NODATA passed on under the tracker index
+       of the grant, so that the home reads memory; with bit 0 set, a
+       writeback that cannot send its data
    * - 11
      - WR_DONE
      - home, requester
      - the memory write of a writeback, or of an orphan's returned data, is
-       done, or the home gave up the write after a NODATA; the requester
+       done, or the home gave up the write after a NODATA_HOME; the requester
        may now reuse the tag
 
 In every response the source stop is the sender, and a field that the
@@ -537,10 +540,10 @@ When the home has its own outcome and the whole record, it sends the grant:
      - not supplied
      - GNT_U; no data
 
-A NODATA for an entry whose grant said supplied makes the home read memory and
-send the data itself. The home matches a NODATA by its tracker index, never by
-requester stop and tag, because a requester may reuse a tag while its last
-acknowledgement is still on the ring.
+A NODATA_HOME for an entry whose grant said supplied makes the home read
+memory and send the data itself. The home matches it by its tracker index,
+never by requester stop and tag, because a requester may reuse a tag while its
+last acknowledgement is still on the ring.
 
 Ordering at the home
 ~~~~~~~~~~~~~~~~~~~~
@@ -589,8 +592,8 @@ left, and frees its table entry, and so the ring tag, only on WR_DONE. Without
 that a reused tag could match the old entry's write data at the home. A WB
 whose line is no longer in E or O when it enters the local request table is
 finished at once with WB_DONE and never leaves the stop. A WB that an
-exclusive snoop marked stale after its request left answers WB_GO with NODATA
-(record bit 0 set), and the home frees the entry without a write and sends
+exclusive snoop marked stale after its request left answers WB_GO with
+NODATA_HOME (record bit 0 set), and the home frees the entry without a write and sends
 WR_DONE.
 
 Local requests
@@ -696,7 +699,7 @@ Resets
      - the registers keep their values; the access in flight completes or is
        dropped
 
-An orphan WB that gets WB_GO answers NODATA with the writeback bit set and
+An orphan WB that gets WB_GO answers NODATA_HOME with record bit 0 set and
 sets its own lost memory write flag, and the home frees the entry and answers
 WR_DONE.
 An orphan keeps its ring tag and is sent again after a retry. It absorbs the

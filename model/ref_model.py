@@ -14,7 +14,8 @@ STOPS = 24
 # Ring request opcodes
 RDS, RDX, UPG, WB = 1, 2, 3, 4
 # Ring response opcodes
-REC, RETRY, GNT_S, GNT_E, GNT_U, WB_GO, WB_DROP, ACK, ACK_W, NODATA = range(1, 11)
+REC, RETRY, GNT_S, GNT_E, GNT_U, WB_GO, WB_DROP, ACK, ACK_W, NODATA, WR_DONE, NODATA_HOME = \
+    range(1, 13)
 # Cluster request opcodes
 C_RDS, C_RDX, C_UPG, C_WB, C_EVICT = 1, 2, 3, 4, 5
 # Snoop and memory command opcodes
@@ -135,6 +136,8 @@ class LocalEntry:
         self.retry = 0
         self.stale = False
         self.orphan = False
+        self.lost = False
+        self.nodata = False
         self.granted = None
         self.index = 0
         self.record = 0
@@ -246,11 +249,16 @@ class Stop:
                 supplied = True
         elif op == UPG:
             self.set_tag(line, way, ST_I)
-            self.command(S_INV, line, dict(dest=f["stop"], tag=f["tag"], write=0))
+            if state == ST_S:
+                self.command(S_INV, line, dict(dest=f["stop"], tag=f["tag"], write=0))
+            else:
+                self.command(S_TAKE, line, dict(dest=f["stop"], tag=f["tag"], write=0))
+                record = pack_record(1, self.stop_id, 0, 0)
+                supplied = True
         if op in (RDX, UPG):
             for entry in self.local:
                 if entry and entry.op == UPG and entry.line == line and entry.granted is None:
-                    entry.op = RDX
+                    entry.lost = True
         count = self.predictor[index]
         self.predictor[index] = min(3, count + 1) if supplied else max(0, count - 1)
         return record
@@ -276,6 +284,11 @@ class Stop:
         return self.predictor[predictor_index(f["line"])] >= 2
 
     def pass_snoop_leg(self, f, outcome):
+        if f["stop"] == self.stop_id and f["op"] == UPG:
+            entry = self.local[f["tag"]]
+            if entry is not None and entry.lost:
+                f = dict(f, op=RDX)
+                entry.op = RDX
         held = self.hold_for_lookup(f) if f["stop"] != self.stop_id else bool(f["attached"])
         key = (f["stop"], f["tag"])
         if f["attached"] and held:
@@ -358,14 +371,14 @@ class Stop:
         supplied = bool(record >> 7)
         shared = bool(record & 2)
         entry.supplied = supplied
-        if entry.op == UPG:
+        if entry.op == UPG and not supplied:
             op = GNT_U
         elif entry.op == RDS and (supplied or shared):
             op = GNT_S
         else:
             op = GNT_E
         self.emit("ring_out_rsp", pack_rsp(op, entry.stop, entry.tag, index, record, self.stop_id))
-        if entry.op != UPG and not supplied:
+        if op != GNT_U and not supplied:
             self.command(S_MEM_RD, entry.line, dict(dest=entry.stop, tag=entry.tag, write=0))
 
     def free(self, index):
@@ -407,7 +420,7 @@ class Stop:
         if f["stop"] != self.stop_id:
             self.emit("ring_out_rsp", value)
             return
-        if op in (RETRY, GNT_S, GNT_E, GNT_U, WB_GO, WB_DROP):
+        if op in (RETRY, GNT_S, GNT_E, GNT_U, WB_GO, WB_DROP, WR_DONE):
             self.local_response(f)
         elif op in (ACK, ACK_W):
             entry = self.tracker[f["index"]]
@@ -416,12 +429,33 @@ class Stop:
             else:
                 entry.wait_write = True
                 self.try_home_write(f["index"])
+        elif op == NODATA_HOME:
+            self.home_nodata(f)
         elif op == NODATA:
-            index, entry = self.entry_for(f["index"] & 0x1F, f["tag"])
-            if f["record"] & 1:
-                self.free(index)
-            else:
-                self.command(S_MEM_RD, entry.line, dict(dest=entry.stop, tag=entry.tag, write=0))
+            self.local_nodata(f)
+
+
+    def home_nodata(self, f):
+        index = f["index"]
+        entry = self.tracker[index]
+        if f["record"] & 1:
+            self.emit("ring_out_rsp", pack_rsp(WR_DONE, entry.stop, entry.tag, index, 0,
+                                               self.stop_id))
+            self.free(index)
+        else:
+            self.command(S_MEM_RD, entry.line, dict(dest=entry.stop, tag=entry.tag, write=0))
+
+    def local_nodata(self, f):
+        entry = self.local[f["tag"]]
+        entry.nodata = True
+        self.forward_nodata(f["tag"])
+
+    def forward_nodata(self, tag):
+        entry = self.local[tag]
+        if entry.nodata and entry.granted is not None:
+            entry.nodata = False
+            self.emit("ring_out_rsp", pack_rsp(NODATA_HOME, home_of(entry.line), tag, entry.index,
+                                               0, self.stop_id))
 
     def local_response(self, f):
         entry = self.local[f["tag"]]
@@ -431,7 +465,14 @@ class Stop:
             self.send_local(f["tag"])
         elif op == WB_GO:
             entry.index = f["index"]
-            self.command(S_WBBUF, entry.line, dict(dest=home_of(entry.line), tag=f["tag"], write=1))
+            if entry.stale or entry.orphan:
+                self.emit("ring_out_rsp", pack_rsp(NODATA_HOME, home_of(entry.line), f["tag"],
+                                                   f["index"], 1, self.stop_id))
+            else:
+                self.command(S_WBBUF, entry.line, dict(dest=home_of(entry.line), tag=f["tag"],
+                                                       write=1))
+        elif op == WR_DONE:
+            self.local[f["tag"]] = None
         elif op == WB_DROP:
             self.emit("clu_out_cmp", pack_crsp(WB_DONE, entry.cluster_tag))
             self.local[f["tag"]] = None
@@ -439,10 +480,13 @@ class Stop:
             entry.granted = op
             entry.index = f["index"]
             entry.record = f["record"]
+            self.forward_nodata(f["tag"])
             self.try_complete(f["tag"])
 
     def send_local(self, tag):
         entry = self.local[tag]
+        if entry.op == UPG and entry.lost:
+            entry.op = RDX
         self.emit("ring_out_req", pack_req(entry.op, entry.line, self.stop_id, tag, entry.retry,
                                            0, 0, 0, int(entry.stale)))
 
@@ -460,8 +504,9 @@ class Stop:
                     self.emit("ring_out_dat", pack_dat(entry.beats[beat], home, tag, beat,
                                                        self.stop_id, 1))
                 self.emit("ring_out_rsp", pack_rsp(ACK_W, home, tag, entry.index, 0, self.stop_id))
-            else:
-                self.emit("ring_out_rsp", pack_rsp(ACK, home, tag, entry.index, 0, self.stop_id))
+                entry.granted = None
+                return
+            self.emit("ring_out_rsp", pack_rsp(ACK, home, tag, entry.index, 0, self.stop_id))
             self.local[tag] = None
             return
         state = ST_S if entry.granted == GNT_S else ST_E
@@ -532,6 +577,9 @@ class Stop:
             raise AssertionError("FILL_DONE without a granted request")
         elif f["op"] == MEM_ACK:
             command = self.commands.pop(f["tag"])
+            entry = self.tracker[command["index"]]
+            self.emit("ring_out_rsp", pack_rsp(WR_DONE, entry.stop, entry.tag, command["index"], 0,
+                                               self.stop_id))
             self.free(command["index"])
 
     def clu_dat(self, value):
@@ -545,7 +593,6 @@ class Stop:
             if command["write"]:
                 entry = self.local[command["tag"]]
                 self.emit("clu_out_cmp", pack_crsp(WB_DONE, entry.cluster_tag))
-                self.local[command["tag"]] = None
 
 
 # Trace replay

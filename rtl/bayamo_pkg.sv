@@ -72,6 +72,8 @@ package bayamo_pkg;
   localparam logic [3:0] POP_ACK = 4'h8;
   localparam logic [3:0] POP_ACK_W = 4'h9;
   localparam logic [3:0] POP_NODATA = 4'hA;
+  localparam logic [3:0] POP_WR_DONE = 4'hB;
+  localparam logic [3:0] POP_NODATA_HOME = 4'hC;
 
   // Ring data flit, 272 bits
   localparam int DAT_W = 272;
@@ -153,5 +155,53 @@ package bayamo_pkg;
   localparam logic [1:0] ST_S = 2'd1;
   localparam logic [1:0] ST_E = 2'd2;
   localparam logic [1:0] ST_O = 2'd3;
+
+  // Home stop of a line: 8 * (L[37:3] mod 3) + (L[2:0] xor L[5:3])
+  function automatic logic [STOP_W-1:0] line_home(input logic [LINE_W-1:0] line);
+    logic [1:0] residue;
+    residue = 2'(line[37:3] % 35'd3);
+    return {residue, line[2:0] ^ line[5:3]};
+  endfunction
+
+  // Residue of a 2-bit chunk modulo 3
+  function automatic logic [1:0] chunk_mod3(input logic [1:0] chunk);
+    return (chunk == 2'd3) ? 2'd0 : chunk;
+  endfunction
+
+  // Sum of two residues modulo 3
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // Ring response built from its fields
+  function automatic logic [RSP_W-1:0] make_response(
+    input logic [3:0]        opcode,
+    input logic [STOP_W-1:0] stop,
+    input logic [RTAG_W-1:0] tag,
+    input logic [5:0]        index,
+    input logic [REC_W-1:0]  record,
+    input logic [STOP_W-1:0] source
+  );
+    return {opcode, stop, tag, index, record, source};
+  endfunction
+
+  // Snoop or memory command to the cluster
+  function automatic logic [CREQ_W-1:0] make_command(
+    input logic [2:0]        opcode,
+    input logic [LINE_W-1:0] line,
+    input logic [CTAG_W-1:0] index
+  );
+    return {opcode, line, index};
+  endfunction
+
+  // Depth of the command table, one entry per command tag
+  localparam int CMD_DEPTH = 32;
+  localparam int CMD_IDX_W = 5;
+
+  // Depth of the record table
+  localparam int REC_DEPTH = 16;
+  localparam int REC_IDX_W = 4;
 
 endpackage
