@@ -1,0 +1,45 @@
+# Tools of the flow and the recipes that run them
+
+# Synthesis: gatesyn, driven by its own script
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,FOLDER,SDC,SOURCES)
+define synthesize
+rm -rf $(1)/stages
+mkdir -p $(1)
+$(SYNTH) $(SYNTH_SCRIPT) $(1) $(TRACKER_DEPTH) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
+grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
+endef
+
+# Place and route: laypnr runs one stage script, as $(PNR) script.tcl
+PNR_THREADS ?= 8
+PNR := laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+# Simulation: Poppy compiles and runs at once; signoff's bench runs in Verilator
+SIM := poppy sim
+
+# $(SIM_CMD) FILE_LIST PLUSARGS.. runs the testbench
+SIM_CMD = $(SIM) --top $(BENCH_TOP) -f
+
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+define simulate
+$(SIM) --top $(2) --seed $(3) -f $(1) $(4)
+endef
+
+# Equivalence: eqcheck, from a job that tools/eqcheck/prove.py writes
+EQUIV := python3 tools/eqcheck/prove.py
+
+# $(call prove_equal,NETLIST,FOLDER,STAGES,SOURCES)
+define prove_equal
+$(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH)
+endef
+
+# The equivalence targets under the tool's name. Saving the default goal
+# keeps these from becoming the including Makefile's first target.
+tools_default_goal := $(.DEFAULT_GOAL)
+.PHONY: eqcheck-synth eqcheck-place eqcheck
+eqcheck-synth: equiv-synth
+eqcheck-place: equiv-place
+eqcheck: equiv
+.DEFAULT_GOAL := $(tools_default_goal)
