@@ -1,0 +1,74 @@
+# Bayamo-RS sign-off of the block bayamo_rs
+include = "signoff/bayamo_rs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bayamo_rs.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/mem/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/mem/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/mem/fakeregfile_32x46.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and the chains between the scan ports are added by the layout flow"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["clu_rst_n"]
+to = ["u_clu_bridge.u_clu_reset_sync.first*"]
+reason = "the raw cluster reset, sampled in ring_clk so that the link comes up only after a cluster reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "clu_rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, released through two-flop reset synchronizers in each domain they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ctrl.write_gray*", "*u_ctrl.read_gray*"]
+reason = "Gray-coded pointers of the two-clock FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clu_bridge.u_clu_link_reset.rst_out_n*", "u_clu_bridge.ring_open_q*"]
+reason = "link opening: the cluster side's link reset seen in ring_clk, and the open ring side seen in clu_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request*", "u_cfg_port.ring_ack*"]
+reason = "request and acknowledge of the four-phase configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*_fifo.store*", "*_fifo.g_header.store*"]
+reason = "FIFO entries in flops, read only after their write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.access_*", "u_cfg_port.ring_rdata*"]
+reason = "configuration address, flag and data, and the read data, held from request to acknowledge"
