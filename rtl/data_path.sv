@@ -1,0 +1,273 @@
+// Data path: the ring data channel and the data that crosses to and from the cluster.
+// A beat at the head of the ring input is classified, and the next stage passes it on,
+// delivers it to the cluster or drops it: fills go to the cluster under the request's
+// cluster tag, write data for this home under its MEM_WR tag, and an orphan's supplied
+// fill goes back to the home as write data. Beats from the cluster take their destination from
+// the command table and enter the ring in empty slots, and through beats cross the
+// middle of the die in a pipeline register.
+module data_path
+  import bayamo_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [STOP_W-1:0]    stop_id,
+  input  logic                 enable,
+  input  logic                 link_ok,
+
+  // Stage I data
+  input  logic                 i_valid,
+  output logic                 i_pop,
+  input  logic [DAT_W-1:0]     i_flit,
+
+  // Fills, looked up by ring tag
+  output logic [RTAG_W-1:0]    fill_index,
+  input  logic                 fill_expected,
+  input  logic                 fill_orphan,
+  input  logic                 fill_supplied,
+  input  logic [CTAG_W-1:0]    fill_cluster_tag,
+  input  logic [STOP_W-1:0]    fill_home,
+  output logic                 fill_beat_valid,
+  output logic [RTAG_W-1:0]    fill_beat_index,
+  output logic                 fill_beat,
+  output logic                 fill_redirected,
+
+  // Write data, matched in the tracker by source stop and tag
+  output logic [STOP_W-1:0]    write_source,
+  output logic [RTAG_W-1:0]    write_tag,
+  input  logic                 write_match,
+  input  logic [TRK_IDX_W-1:0] write_match_index,
+  output logic [TRK_IDX_W-1:0] write_index,
+  input  logic                 write_open,
+  input  logic [CMD_IDX_W-1:0] write_command,
+  output logic                 write_seen,
+  output logic                 write_lost,
+
+  // Ring data to the cluster
+  output logic                 cdout_valid,
+  input  logic                 cdout_ready,
+  output logic [CDAT_W-1:0]    cdout_data,
+
+  // Cluster data to the ring
+  input  logic                 cdin_valid,
+  output logic                 cdin_ready,
+  input  logic [CDAT_W-1:0]    cdin_data,
+  output logic [CMD_IDX_W-1:0] command_index,
+  input  logic                 command_known,
+  input  logic [STOP_W-1:0]    command_destination,
+  input  logic [RTAG_W-1:0]    command_tag,
+  input  logic                 command_write,
+  output logic                 command_sent,
+  output logic [CMD_IDX_W-1:0] command_sent_index,
+  output logic                 command_sent_beat,
+
+  // Through and local beats to stage E
+  output logic                 through_valid,
+  input  logic                 through_ready,
+  output logic [DAT_W-1:0]     through_data,
+  output logic                 local_valid,
+  input  logic                 local_ready,
+  output logic [DAT_W-1:0]     local_data,
+
+  output logic                 error_unexpected
+);
+
+  typedef enum logic [2:0] {
+    CLASS_PASS,
+    CLASS_FILL,
+    CLASS_REDIRECT,
+    CLASS_ABSORB,
+    CLASS_WRITE,
+    CLASS_DROP
+  } class_t;
+
+  // Stage I: classification
+  logic   i_for_me;
+  logic   i_write;
+  class_t i_class;
+
+  assign i_for_me = i_flit[DAT_DEST_HI:DAT_DEST_LO] == stop_id;
+  assign i_write = i_flit[DAT_WRITE];
+  assign fill_index = i_flit[DAT_TAG_HI:DAT_TAG_LO];
+  assign write_source = i_flit[DAT_SRC_HI:DAT_SRC_LO];
+  assign write_tag = i_flit[DAT_TAG_HI:DAT_TAG_LO];
+
+  always_comb begin
+    i_class = CLASS_PASS;
+    if (enable && i_for_me) begin
+      if (i_write) begin
+        i_class = write_match ? CLASS_WRITE : CLASS_DROP;
+      end else if (!fill_expected) begin
+        i_class = CLASS_DROP;
+      end else begin
+        i_class = !fill_orphan ? CLASS_FILL : fill_supplied ? CLASS_REDIRECT : CLASS_ABSORB;
+      end
+    end
+  end
+
+  // Stage R
+  logic                 r_valid;
+  class_t               r_class;
+  logic [DAT_W-1:0]     r_flit;
+  logic [CTAG_W-1:0]    r_cluster_tag;
+  logic [STOP_W-1:0]    r_home;
+  logic [TRK_IDX_W-1:0] r_write_index;
+  logic                 r_to_cluster;
+  logic                 r_through;
+  logic                 r_write_wait;
+  logic                 r_advance;
+  logic                 m_ready;
+  logic [DAT_W-1:0]     r_through_flit;
+  logic                 r_fresh;
+  logic                 r_write_open;
+  logic [CMD_IDX_W-1:0] r_write_command;
+
+  assign write_index = r_write_index;
+
+  // A write beat waits for its MEM_WR to be issued, and is dropped while the link is down.
+  // The MEM_WR is looked up from stage R and registered, so a write beat spends at least
+  // two cycles there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_write_open <= 1'b0;
+      r_write_command <= '0;
+    end else begin
+      r_write_open <= write_open;
+      r_write_command <= write_command;
+    end
+  end
+
+  assign r_write_wait = r_class == CLASS_WRITE && link_ok && (r_fresh || !r_write_open);
+  assign r_to_cluster = r_class == CLASS_FILL || (r_class == CLASS_WRITE && link_ok && !r_fresh && r_write_open);
+  assign r_through = r_class == CLASS_PASS || r_class == CLASS_REDIRECT;
+  assign r_advance = r_valid && !r_write_wait
+                  && (r_to_cluster ? cdout_ready : r_through ? m_ready : 1'b1);
+  assign i_pop = i_valid && (!r_valid || r_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_class <= CLASS_PASS;
+      r_flit <= '0;
+      r_cluster_tag <= '0;
+      r_home <= '0;
+      r_write_index <= '0;
+      r_fresh <= 1'b0;
+    end else if (!r_valid || r_advance) begin
+      r_valid <= i_valid;
+      r_fresh <= i_valid;
+      if (i_valid) begin
+        r_class <= i_class;
+        r_flit <= i_flit;
+        r_cluster_tag <= fill_cluster_tag;
+        r_home <= fill_home;
+        r_write_index <= write_match_index;
+      end
+    end else begin
+      r_fresh <= 1'b0;
+    end
+  end
+
+  // To the cluster
+  assign cdout_valid = r_valid && r_to_cluster;
+
+  always_comb begin
+    cdout_data = '0;
+    cdout_data[CDAT_DATA_HI:CDAT_DATA_LO] = r_flit[DAT_DATA_HI:DAT_DATA_LO];
+    cdout_data[CDAT_BEAT] = r_flit[DAT_BEAT];
+    if (r_class == CLASS_WRITE) begin
+      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = r_write_command;
+      cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_MEM_WR;
+    end else begin
+      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = r_cluster_tag;
+      cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_FILL;
+    end
+  end
+
+  // Fill and write notices
+  assign fill_beat_valid = r_advance && (r_class == CLASS_FILL || r_class == CLASS_REDIRECT || r_class == CLASS_ABSORB);
+  assign fill_beat_index = r_flit[DAT_TAG_HI:DAT_TAG_LO];
+  assign fill_beat = r_flit[DAT_BEAT];
+  assign fill_redirected = r_class == CLASS_REDIRECT;
+  assign write_seen = r_valid && r_write_wait && !r_fresh;
+  assign write_lost = r_valid && r_class == CLASS_WRITE && !link_ok;
+
+  // An orphan's fill goes back to the home as write data
+  always_comb begin
+    r_through_flit = r_flit;
+    if (r_class == CLASS_REDIRECT) begin
+      r_through_flit[DAT_DEST_HI:DAT_DEST_LO] = r_home;
+      r_through_flit[DAT_SRC_HI:DAT_SRC_LO] = stop_id;
+      r_through_flit[DAT_WRITE] = 1'b1;
+    end
+  end
+
+  // Middle of the die
+  skid_buffer #(
+    .WIDTH(DAT_W)
+  ) u_middle (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (r_valid && r_through),
+    .in_ready (m_ready),
+    .in_data  (r_through_flit),
+    .out_valid(through_valid),
+    .out_ready(through_ready),
+    .out_data (through_data)
+  );
+
+  // Cluster beats: captured first, then routed by their command index
+  logic              raw_valid;
+  logic [CDAT_W-1:0] raw_beat;
+  logic              raw_move;
+  logic              c_valid;
+  logic [DAT_W-1:0]  c_flit;
+  logic              c_known;
+  logic [CMD_IDX_W-1:0] c_index;
+  logic              c_beat;
+  logic              c_move;
+
+  assign c_move = !c_valid || !c_known || local_ready;
+  assign raw_move = !raw_valid || c_move;
+  assign cdin_ready = raw_move;
+  assign command_index = raw_beat[CDAT_TAG_HI:CDAT_TAG_LO];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_valid <= 1'b0;
+      raw_beat <= '0;
+    end else if (raw_move) begin
+      raw_valid <= cdin_valid;
+      if (cdin_valid) begin
+        raw_beat <= cdin_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_flit <= '0;
+      c_known <= 1'b0;
+      c_index <= '0;
+      c_beat <= 1'b0;
+    end else if (c_move) begin
+      c_valid <= raw_valid;
+      if (raw_valid) begin
+        c_known <= command_known;
+        c_index <= command_index;
+        c_beat <= raw_beat[CDAT_BEAT];
+        c_flit <= {raw_beat[CDAT_DATA_HI:CDAT_DATA_LO], command_destination, command_tag,
+                   raw_beat[CDAT_BEAT], stop_id, command_write};
+      end
+    end
+  end
+
+  assign local_valid = c_valid && c_known;
+  assign local_data = c_flit;
+  assign command_sent = local_valid && local_ready;
+  assign command_sent_index = c_index;
+  assign command_sent_beat = c_beat;
+
+  assign error_unexpected = (r_advance && r_class == CLASS_DROP) || (c_valid && !c_known);
+
+endmodule

@@ -1,0 +1,569 @@
+// Request pipeline: stages D, L1 and L2 of the ring request channel.
+// Stage D takes the request at the head of the ring input, or a local operation when
+// that slot is empty, and sends it on at once, hands it to the home tracker or holds it
+// for the tag lookup, and a forwarded snoop-leg request is looked up all the same for
+// the record table. L2 applies the snoop outcome table: the new tag state, the snoop to
+// the cluster, the merged record and the predictor training. A request enters stage D
+// only when stage E, the tracker's response queue and the command table are sure to
+// take what it may produce, so stages D to L2 never stall.
+module req_pipeline
+  import bayamo_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Configuration and link
+  input  logic [STOP_W-1:0]    stop_id,
+  input  logic                 enable,
+  input  logic [1:0]           predictor_mode,
+
+  // Stage I request
+  input  logic                 i_req_valid,
+  output logic                 i_req_pop,
+  input  logic [REQ_W-1:0]     i_req_flit,
+  input  logic                 i_req_has_slot,
+  input  logic [REC_IDX_W-1:0] i_req_slot,
+  input  logic [1:0]           i_residue_a,
+  input  logic [1:0]           i_residue_b,
+  input  logic [2:0]           i_fold,
+
+  // Admission
+  input  logic                 credit_available,
+  input  logic                 response_space,
+  input  logic                 command_space,
+  input  logic                 queue_high,
+  output logic                 credit_want,
+  output logic                 credit_return,
+  output logic                 credit_return_late,
+
+  // Stage E inputs
+  output logic                 forward_valid,
+  output logic [REQ_W-1:0]     forward_flit,
+  output logic                 forward_has_slot,
+  output logic [REC_IDX_W-1:0] forward_slot,
+  output logic                 held_valid,
+  output logic [REQ_W-1:0]     held_flit,
+
+  // Home tracker
+  output logic [REQ_W-1:0]     d_load_flit,
+  output logic                 d_order_valid,
+  output logic                 d_home_snoop_valid,
+  input  logic                 d_ordered,
+  input  logic                 d_consumed,
+  input  logic                 d_home_found,
+  input  logic [TRK_IDX_W-1:0] d_home_index,
+  output logic                 final_valid,
+  output logic [TRK_IDX_W-1:0] final_index,
+  output logic [REC_W-1:0]     final_record,
+  input  logic                 table_final_valid,
+  input  logic [TRK_IDX_W-1:0] table_final_index,
+  input  logic [REC_W-1:0]     table_final_record,
+  output logic                 table_final_ready,
+
+  // Local request table
+  input  logic                 local_valid,
+  input  logic [1:0]           local_kind,
+  input  logic [REQ_W-1:0]     local_flit,
+  input  logic [RTAG_W-1:0]    local_index,
+  input  logic [2:0]           local_way,
+  input  logic [1:0]           local_state,
+  output logic                 local_take,
+  output logic                 local_waiting,
+  output logic [RTAG_W-1:0]    prefetch_index,
+  output logic                 check_valid,
+  output logic [RTAG_W-1:0]    check_index,
+  output logic                 check_hit,
+  output logic [1:0]           check_state,
+  input  logic                 check_send,
+  input  logic                 check_as_rdx,
+  input  logic                 check_invalidate,
+  output logic                 d_snoop_valid,
+  output logic [3:0]           d_snoop_opcode,
+  output logic                 d_snoop_mine,
+  input  logic                 d_writeback_hit,
+  input  logic                 l2_writeback_hit,
+  output logic                 d_own_upgrade,
+  output logic [RTAG_W-1:0]    d_own_tag,
+  input  logic                 d_own_upgrade_lost,
+
+  // Record table
+  output logic                 resolve_valid,
+  output logic [REC_IDX_W-1:0] resolve_slot,
+  output logic                 resolve_release,
+  output logic                 resolve_attached,
+  output logic [REC_W-1:0]     resolve_record,
+  output logic                 resolve_home,
+  output logic [TRK_IDX_W-1:0] resolve_tracker_index,
+  output logic                 own_valid,
+  output logic [REC_IDX_W-1:0] own_slot,
+  output logic [REC_W-1:0]     own_record,
+
+  // Snoop tags
+  output logic                 lookup_valid,
+  output logic [LINE_W-1:0]    lookup_line,
+  input  logic                 result_valid,
+  input  logic                 result_hit,
+  input  logic [2:0]           result_way,
+  input  logic [1:0]           result_state,
+  input  logic                 result_parity_error,
+  output logic                 update_valid,
+  output logic [2:0]           update_way,
+  output logic [1:0]           update_state,
+
+  // Predictor
+  input  logic [1:0]           predictor_count,
+  output logic                 train_valid,
+  output logic [7:0]           train_index,
+  output logic                 train_supplied,
+
+  // Snoops to the cluster
+  output logic                 snoop_valid,
+  output logic [2:0]           snoop_opcode,
+  output logic [LINE_W-1:0]    snoop_line,
+  output logic [STOP_W-1:0]    snoop_requester,
+  output logic [RTAG_W-1:0]    snoop_tag,
+
+  // Events
+  output logic                 event_forwarded,
+  output logic                 event_held,
+  output logic                 event_parity,
+  output logic                 error_unexpected
+);
+
+  localparam logic [1:0] KIND_NEW = 2'd0;
+  localparam logic [1:0] KIND_RESEND = 2'd1;
+  localparam logic [1:0] KIND_TAG_WRITE = 2'd2;
+
+  // Jobs carried through L1 and L2
+  typedef enum logic [2:0] {
+    JOB_NONE,
+    JOB_HELD,
+    JOB_SHADOW,
+    JOB_HOME_FINAL,
+    JOB_HOME_SLOT,
+    JOB_CHECK,
+    JOB_TAG_WRITE
+  } job_t;
+
+  // Admission into stage D. The credit comes late, with the ready of the ring output,
+  // so the rest of the admission is formed without it.
+  logic ring_take;
+  logic d_load;
+  logic admission_ready;
+  logic admission_open;
+
+  // A request waits only for what it may need: an ordering-leg request for the tracker's
+  // response queue, and one with a lookup for the update queue and the command table.
+  logic i_lookup;
+  logic local_lookup;
+  logic i_ready;
+  logic local_ready;
+
+  assign i_lookup = enable && i_req_flit[REQ_LEG];
+  assign local_lookup = local_kind != KIND_RESEND;
+  assign i_ready = !(enable && !i_req_flit[REQ_LEG] && !response_space)
+                && !(i_lookup && (queue_high || !command_space));
+  assign local_ready = !(local_lookup && (queue_high || !command_space));
+  assign admission_ready = i_req_valid ? i_ready : local_ready;
+  assign admission_open = admission_ready && credit_available;
+  assign ring_take = i_req_valid && admission_open;
+  assign local_take = !i_req_valid && admission_open && local_valid;
+  // A local request counts as waiting for a slot only while nothing else holds it back
+  assign local_waiting = local_valid && local_ready && !local_take;
+  assign i_req_pop = ring_take;
+  assign credit_want = admission_ready && (i_req_valid || (local_valid && local_kind != KIND_TAG_WRITE));
+  assign d_load = ring_take || local_take;
+
+  // Stage D data loads in every cycle and only its valid bit waits for the admission,
+  // which depends on the late ready of the ring output.
+  assign d_load_flit = i_req_valid ? i_req_flit : local_flit;
+
+  // Stage D registers
+  logic                 d_valid;
+  logic                 d_local;
+  logic [1:0]           d_kind;
+  logic [REQ_W-1:0]     d_flit;
+  logic                 d_has_slot;
+  logic [REC_IDX_W-1:0] d_slot;
+  logic                 d_for_me;
+  logic [RTAG_W-1:0]    d_local_index;
+  logic [2:0]           d_way;
+  logic [1:0]           d_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_local <= 1'b0;
+      d_kind <= '0;
+      d_flit <= '0;
+      d_has_slot <= 1'b0;
+      d_slot <= '0;
+      d_for_me <= 1'b0;
+      d_local_index <= '0;
+      d_way <= '0;
+      d_state <= '0;
+    end else begin
+      d_valid <= d_load;
+      d_local <= !i_req_valid;
+      d_kind <= local_kind;
+      d_flit <= d_load_flit;
+      d_has_slot <= i_req_valid && i_req_has_slot;
+      d_slot <= i_req_slot;
+      d_for_me <= {add_mod3(i_residue_a, i_residue_b), i_fold} == stop_id;
+      d_local_index <= local_index;
+      d_way <= local_way;
+      d_state <= local_state;
+    end
+  end
+
+  // Stage D: classification
+  logic [3:0]        d_opcode;
+  logic [LINE_W-1:0] d_line;
+  logic [STOP_W-1:0] d_requester;
+  logic              d_mine;
+  logic              d_attached;
+  logic              d_ring;
+  logic              d_pass;
+  logic              d_order;
+  logic              d_snoop_home;
+  logic              d_snoop_pass;
+  logic              d_hold;
+  logic              d_predict_hold;
+  logic              d_keep_attached;
+
+  assign d_opcode = d_flit[REQ_OP_HI:REQ_OP_LO];
+  assign d_line = d_flit[REQ_ADDR_HI:REQ_ADDR_LO];
+  assign d_requester = d_flit[REQ_STOP_HI:REQ_STOP_LO];
+  assign d_mine = d_requester == stop_id;
+  assign d_attached = d_flit[REQ_ATTACHED];
+  assign d_ring = d_valid && !d_local;
+
+  assign d_pass = d_ring && (!enable || (!d_flit[REQ_LEG] && !d_for_me));
+  assign d_order = d_ring && enable && !d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_home = d_ring && enable && d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_pass = d_ring && enable && d_flit[REQ_LEG] && !d_for_me;
+
+  // Predictor: mode 1 always forwards, mode 2 always holds
+  always_comb begin
+    case (predictor_mode)
+      2'd1: d_predict_hold = 1'b0;
+      2'd2: d_predict_hold = 1'b1;
+      default: d_predict_hold = predictor_count[1];
+    endcase
+  end
+
+  // The requester passes its own snoop without a lookup, and holds it only when a
+  // pending writeback of the line has to add to its attached record. An upgrade that
+  // lost its copy after it was sent leaves its requester as RDX.
+  assign d_hold = d_snoop_pass && d_attached && (d_mine ? d_writeback_hit : d_predict_hold);
+  assign d_keep_attached = d_snoop_pass && d_mine && d_attached && !d_writeback_hit;
+  assign d_own_upgrade = d_snoop_pass && d_mine && d_opcode == ROP_UPG;
+  assign d_own_tag = d_flit[REQ_TAG_HI:REQ_TAG_LO];
+
+  logic [REQ_W-1:0] d_flit_out;
+
+  always_comb begin
+    d_flit_out = d_flit;
+    if (d_own_upgrade && d_own_upgrade_lost) begin
+      d_flit_out[REQ_OP_HI:REQ_OP_LO] = ROP_RDX;
+    end
+  end
+
+  assign d_order_valid = d_order;
+  assign d_home_snoop_valid = d_snoop_home;
+  assign d_snoop_valid = d_snoop_pass || d_snoop_home;
+  assign d_snoop_opcode = d_opcode;
+  assign d_snoop_mine = d_mine;
+
+  // Stage D: forward path to stage E
+  logic forward_snoop;
+  logic forward_ordered;
+  logic forward_resend;
+
+  assign forward_snoop = d_snoop_pass && !d_hold;
+  assign forward_ordered = d_ordered && d_opcode != ROP_WB;
+  assign forward_resend = d_valid && d_local && d_kind == KIND_RESEND;
+  assign forward_valid = d_pass || forward_snoop || forward_ordered || forward_resend;
+  assign forward_has_slot = forward_snoop && !d_keep_attached;
+  assign forward_slot = d_slot;
+
+  // The contents follow from the classification alone, and only the valid bit waits
+  // for the tracker's decision.
+  always_comb begin
+    forward_flit = d_flit_out;
+    if (d_order) begin
+      forward_flit[REQ_LEG] = 1'b1;
+      forward_flit[REQ_ATTACHED] = 1'b1;
+      forward_flit[REQ_REC_HI:REQ_REC_LO] = '0;
+      forward_flit[REQ_STALE] = 1'b0;
+    end else if (forward_snoop && !d_keep_attached) begin
+      forward_flit[REQ_ATTACHED] = 1'b0;
+      forward_flit[REQ_REC_HI:REQ_REC_LO] = '0;
+    end
+  end
+
+  // Stage D: consumed flits give their stage E credit back
+  assign credit_return = (d_order && d_consumed) || d_snoop_home;
+
+  // Stage D: lookup
+  logic d_lookup;
+  job_t d_job;
+
+  always_comb begin
+    d_job = JOB_NONE;
+    if (d_snoop_pass) begin
+      if (d_hold) begin
+        d_job = JOB_HELD;
+      end else if (!d_keep_attached) begin
+        d_job = JOB_SHADOW;
+      end
+    end else if (d_snoop_home) begin
+      d_job = d_attached ? JOB_HOME_FINAL : JOB_HOME_SLOT;
+    end else if (d_valid && d_local && d_kind == KIND_NEW) begin
+      d_job = JOB_CHECK;
+    end else if (d_valid && d_local && d_kind == KIND_TAG_WRITE) begin
+      d_job = JOB_TAG_WRITE;
+    end
+  end
+
+  assign d_lookup = (d_job != JOB_NONE) && !((d_snoop_pass || d_snoop_home) && d_mine);
+  assign lookup_valid = d_lookup;
+  assign lookup_line = d_line;
+
+  // Stage L1 registers
+  job_t                 l1_job;
+  logic                 l1_lookup;
+  logic [REQ_W-1:0]     l1_flit;
+  logic [REC_IDX_W-1:0] l1_slot;
+  logic [TRK_IDX_W-1:0] l1_tracker_index;
+  logic                 l1_home_found;
+  logic [RTAG_W-1:0]    l1_local_index;
+  logic [2:0]           l1_way;
+  logic [1:0]           l1_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_job <= JOB_NONE;
+      l1_lookup <= 1'b0;
+      l1_flit <= '0;
+      l1_slot <= '0;
+      l1_tracker_index <= '0;
+      l1_home_found <= 1'b0;
+      l1_local_index <= '0;
+      l1_way <= '0;
+      l1_state <= '0;
+      resolve_valid <= 1'b0;
+      resolve_slot <= '0;
+      resolve_release <= 1'b0;
+      resolve_attached <= 1'b0;
+      resolve_record <= '0;
+      resolve_home <= 1'b0;
+    end else begin
+      l1_job <= d_job;
+      l1_lookup <= d_lookup;
+      l1_flit <= d_flit_out;
+      l1_slot <= d_slot;
+      l1_tracker_index <= d_home_index;
+      l1_home_found <= d_home_found;
+      l1_local_index <= d_local_index;
+      l1_way <= d_way;
+      l1_state <= d_state;
+
+      // Record slot of the request, settled one cycle after stage D
+      resolve_valid <= d_has_slot && (d_snoop_pass || d_snoop_home);
+      resolve_slot <= d_slot;
+      resolve_release <= d_hold || d_keep_attached || (d_snoop_home && d_attached) || (d_snoop_home && !d_home_found);
+      resolve_attached <= d_attached;
+      resolve_record <= d_flit[REQ_REC_HI:REQ_REC_LO];
+      resolve_home <= d_snoop_home;
+    end
+  end
+
+  assign resolve_tracker_index = l1_tracker_index;
+  assign prefetch_index = l1_local_index;
+
+  // Stage L2 registers
+  job_t                 l2_job;
+  logic                 l2_lookup;
+  logic [REQ_W-1:0]     l2_flit;
+  logic [REC_IDX_W-1:0] l2_slot;
+  logic [TRK_IDX_W-1:0] l2_tracker_index;
+  logic                 l2_home_found;
+  logic [RTAG_W-1:0]    l2_local_index;
+  logic [2:0]           l2_way;
+  logic [1:0]           l2_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_job <= JOB_NONE;
+      l2_lookup <= 1'b0;
+      l2_flit <= '0;
+      l2_slot <= '0;
+      l2_tracker_index <= '0;
+      l2_home_found <= 1'b0;
+      l2_local_index <= '0;
+      l2_way <= '0;
+      l2_state <= '0;
+    end else begin
+      l2_job <= l1_job;
+      l2_lookup <= l1_lookup;
+      l2_flit <= l1_flit;
+      l2_slot <= l1_slot;
+      l2_tracker_index <= l1_tracker_index;
+      l2_home_found <= l1_home_found;
+      l2_local_index <= l1_local_index;
+      l2_way <= l1_way;
+      l2_state <= l1_state;
+    end
+  end
+
+  // Stage L2: snoop outcome
+  logic [3:0]       l2_opcode;
+  logic             l2_snoop;
+  logic             l2_hit;
+  logic             l2_owner;
+  logic             l2_buffer_hit;
+  logic [1:0]       l2_new_state;
+  logic             l2_change;
+  logic [2:0]       l2_command;
+  logic             l2_supplied;
+  logic             l2_shared;
+  logic [REC_W-1:0] l2_own_record;
+  logic [REC_W-1:0] l2_merged_record;
+
+  assign l2_opcode = l2_flit[REQ_OP_HI:REQ_OP_LO];
+  assign l2_snoop = l2_job == JOB_HELD || l2_job == JOB_SHADOW || l2_job == JOB_HOME_FINAL
+                 || l2_job == JOB_HOME_SLOT;
+  assign l2_hit = l2_lookup && result_valid && result_hit;
+  assign l2_owner = l2_hit && (result_state == ST_E || result_state == ST_O);
+  assign l2_buffer_hit = l2_snoop && !l2_hit && l2_writeback_hit;
+
+  always_comb begin
+    l2_new_state = result_state;
+    l2_command = '0;
+    l2_supplied = 1'b0;
+    l2_shared = 1'b0;
+    case (l2_opcode)
+      ROP_RDS: begin
+        if (l2_owner) begin
+          l2_new_state = ST_O;
+          l2_command = SOP_SHARE;
+          l2_supplied = 1'b1;
+          l2_shared = 1'b1;
+        end else if (l2_hit) begin
+          l2_shared = 1'b1;
+        end
+      end
+      ROP_RDX: begin
+        if (l2_owner) begin
+          l2_new_state = ST_I;
+          l2_command = SOP_TAKE;
+          l2_supplied = 1'b1;
+        end else if (l2_hit) begin
+          l2_new_state = ST_I;
+          l2_command = SOP_INV;
+        end
+      end
+      ROP_UPG: begin
+        if (l2_owner) begin
+          l2_new_state = ST_I;
+          l2_command = SOP_TAKE;
+          l2_supplied = 1'b1;
+        end else if (l2_hit) begin
+          l2_new_state = ST_I;
+          l2_command = SOP_INV;
+        end
+      end
+      default: begin
+      end
+    endcase
+    // An upgrade only marks a pending writeback stale
+    if (l2_buffer_hit && l2_opcode != ROP_UPG) begin
+      l2_supplied = 1'b1;
+      l2_command = SOP_WBBUF;
+    end
+  end
+
+  assign l2_change = l2_hit && l2_new_state != result_state;
+
+  always_comb begin
+    l2_own_record = '0;
+    l2_own_record[REC_SUPPLIED] = l2_supplied;
+    l2_own_record[REC_SUPPLIER_HI:REC_SUPPLIER_LO] = l2_supplied ? stop_id : '0;
+    l2_own_record[REC_SHARED] = l2_shared;
+    l2_own_record[REC_WBHIT] = l2_buffer_hit && l2_opcode != ROP_UPG;
+  end
+
+  assign l2_merged_record = l2_flit[REQ_REC_HI:REQ_REC_LO] | l2_own_record;
+
+  // Stage L2: tag update
+  always_comb begin
+    update_valid = 1'b0;
+    update_way = result_way;
+    update_state = l2_new_state;
+    if (l2_snoop) begin
+      update_valid = l2_change;
+    end else if (l2_job == JOB_CHECK) begin
+      update_valid = check_invalidate;
+      update_state = ST_I;
+    end else if (l2_job == JOB_TAG_WRITE) begin
+      update_valid = 1'b1;
+      update_way = l2_way;
+      update_state = l2_state;
+    end
+  end
+
+  // Stage L2: snoop to the cluster
+  assign snoop_valid = l2_snoop && l2_command != 3'd0;
+  assign snoop_opcode = l2_command;
+  assign snoop_line = l2_flit[REQ_ADDR_HI:REQ_ADDR_LO];
+  assign snoop_requester = l2_flit[REQ_STOP_HI:REQ_STOP_LO];
+  assign snoop_tag = l2_flit[REQ_TAG_HI:REQ_TAG_LO];
+
+  // Stage L2: predictor training on every lookup of a snoop
+  assign train_valid = l2_snoop && l2_lookup;
+  assign train_index = l2_flit[REQ_ADDR_LO +: 8] ^ l2_flit[REQ_ADDR_LO + 8 +: 8];
+  assign train_supplied = l2_supplied;
+
+  // Stage L2: entry check of a local request
+  assign check_valid = l2_job == JOB_CHECK;
+  assign check_index = l2_local_index;
+  assign check_hit = l2_hit;
+  assign check_state = result_state;
+
+  // Stage L2: a local request that is not sent gives its credit back
+  assign credit_return_late = l2_job == JOB_CHECK && !check_send;
+
+  // Stage L2: held requests and checked local requests leave for stage E
+  always_comb begin
+    held_valid = 1'b0;
+    held_flit = l2_flit;
+    if (l2_job == JOB_HELD) begin
+      held_valid = 1'b1;
+      held_flit[REQ_REC_HI:REQ_REC_LO] = l2_merged_record;
+    end else if (l2_job == JOB_CHECK && check_send) begin
+      held_valid = 1'b1;
+      if (check_as_rdx) begin
+        held_flit[REQ_OP_HI:REQ_OP_LO] = ROP_RDX;
+      end
+    end
+  end
+
+  // Stage L2: own outcome into the record slot
+  assign own_valid = l2_job == JOB_SHADOW || (l2_job == JOB_HOME_SLOT && l2_home_found);
+  assign own_slot = l2_slot;
+  assign own_record = l2_own_record;
+
+  // Final record to the tracker, from stage L2 first
+  assign final_valid = (l2_job == JOB_HOME_FINAL && l2_home_found) || table_final_valid;
+  assign final_index = (l2_job == JOB_HOME_FINAL) ? l2_tracker_index : table_final_index;
+  assign final_record = (l2_job == JOB_HOME_FINAL) ? l2_merged_record : table_final_record;
+  assign table_final_ready = l2_job != JOB_HOME_FINAL;
+
+  // Events
+  assign event_forwarded = forward_snoop && !d_mine;
+  assign event_held = d_hold && !d_mine;
+  assign event_parity = result_valid && result_parity_error;
+  assign error_unexpected = d_snoop_home && !d_home_found;
+
+endmodule
