@@ -20,5 +20,12 @@ include models/model.mk
 test:
 	scripts/run_tests.sh
 
+# Everything from a clean checkout to GDS, the ECO included, then the
+# sign-off command and the project's own checks
+SIGNOFF_JOBS ?= 4
+signoff: eco
+	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan own-checks
+
 clean:
 	rm -rf build/*
