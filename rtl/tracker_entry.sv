@@ -111,7 +111,10 @@ module tracker_entry
              && (!write_expected || write_done) && !write_done_pending
              && (!needs_write_done || write_closed);
   assign complete = done && !owner_changed;
-  assign hand_over = complete || release_pending;
+
+  // A stop that joins in the cycle of the completion must be counted in the reservation,
+  // so that completion waits for the waiting set to take it.
+  assign hand_over = (complete && !join_wait) || release_pending;
 
   // Next waiting stop after the last winner, counting upwards modulo 24: the lowest
   // waiting stop above the last winner, or else the lowest waiting stop. The choice is
@@ -157,7 +160,7 @@ module tracker_entry
   assign write_done_pending = active && !in_snoop_leg && needs_write_done && write_closed && !write_done_sent_flag;
 
   // Clock gates
-  assign owner_enable = !rst_n || (d_order_valid && (free_next || busy)) || hand_over || owner_changed;
+  assign owner_enable = !rst_n || (d_order_valid && (free_next || busy)) || complete || release_pending || owner_changed;
   assign transaction_enable = !rst_n || ordered || final_valid || grant_sent
                            || memory_read_issued || memory_read_done || memory_write_issued || memory_ack
                            || ack || ack_write || nodata || nodata_writeback || write_seen || write_lost
