@@ -642,6 +642,7 @@ module bayamo_rs
   logic [RTAG_W-1:0]    fill_index;
   logic                 fill_expected;
   logic                 fill_orphan;
+  logic                 fill_granted;
   logic                 fill_supplied;
   logic [CTAG_W-1:0]    fill_cluster_tag;
   logic [STOP_W-1:0]    fill_home;
@@ -706,6 +707,7 @@ module bayamo_rs
     .fill_index         (fill_index),
     .fill_expected      (fill_expected),
     .fill_orphan        (fill_orphan),
+    .fill_granted       (fill_granted),
     .fill_supplied      (fill_supplied),
     .fill_cluster_tag   (fill_cluster_tag),
     .fill_home          (fill_home),
@@ -931,6 +933,7 @@ module bayamo_rs
     .fill_index         (fill_index),
     .fill_expected      (fill_expected),
     .fill_orphan        (fill_orphan),
+    .fill_granted       (fill_granted),
     .fill_supplied      (fill_supplied),
     .fill_cluster_tag   (fill_cluster_tag),
     .fill_home          (fill_home),

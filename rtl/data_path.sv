@@ -2,7 +2,7 @@
 // A beat at the head of the ring input is classified, and the next stage passes it on,
 // delivers it to the cluster or drops it: fills go to the cluster under the request's
 // cluster tag, write data for this home under its MEM_WR tag, and an orphan's supplied
-// fill goes back to the home as write data. Beats from the cluster take their destination from
+// fill goes back to the home as write data once its grant has named the supplier. Beats from the cluster take their destination from
 // the command table and enter the ring in empty slots, and through beats cross the
 // middle of the die in a pipeline register.
 module data_path
@@ -23,6 +23,7 @@ module data_path
   output logic [RTAG_W-1:0]    fill_index,
   input  logic                 fill_expected,
   input  logic                 fill_orphan,
+  input  logic                 fill_granted,
   input  logic                 fill_supplied,
   input  logic [CTAG_W-1:0]    fill_cluster_tag,
   input  logic [STOP_W-1:0]    fill_home,
@@ -77,7 +78,9 @@ module data_path
     CLASS_REDIRECT,
     CLASS_ABSORB,
     CLASS_WRITE,
-    CLASS_DROP
+    CLASS_DROP,
+    CLASS_ENTRY,
+    CLASS_WAIT
   } class_t;
 
   // Stage I: classification
@@ -87,7 +90,6 @@ module data_path
 
   assign i_for_me = i_flit[DAT_DEST_HI:DAT_DEST_LO] == stop_id;
   assign i_write = i_flit[DAT_WRITE];
-  assign fill_index = i_flit[DAT_TAG_HI:DAT_TAG_LO];
   assign write_source = i_flit[DAT_SRC_HI:DAT_SRC_LO];
   assign write_tag = i_flit[DAT_TAG_HI:DAT_TAG_LO];
 
@@ -96,10 +98,8 @@ module data_path
     if (enable && i_for_me) begin
       if (i_write) begin
         i_class = write_match ? CLASS_WRITE : CLASS_DROP;
-      end else if (!fill_expected) begin
-        i_class = CLASS_DROP;
       end else begin
-        i_class = !fill_orphan ? CLASS_FILL : fill_supplied ? CLASS_REDIRECT : CLASS_ABSORB;
+        i_class = CLASS_ENTRY;
       end
     end
   end
@@ -107,9 +107,8 @@ module data_path
   // Stage R
   logic                 r_valid;
   class_t               r_class;
+  class_t               r_kind;
   logic [DAT_W-1:0]     r_flit;
-  logic [CTAG_W-1:0]    r_cluster_tag;
-  logic [STOP_W-1:0]    r_home;
   logic [TRK_IDX_W-1:0] r_write_index;
   logic                 r_to_cluster;
   logic                 r_through;
@@ -136,10 +135,30 @@ module data_path
     end
   end
 
-  assign r_write_wait = r_class == CLASS_WRITE && link_ok && (r_fresh || !r_write_open);
-  assign r_to_cluster = r_class == CLASS_FILL || (r_class == CLASS_WRITE && link_ok && !r_fresh && r_write_open);
-  assign r_through = r_class == CLASS_PASS || r_class == CLASS_REDIRECT;
-  assign r_advance = r_valid && !r_write_wait
+  // A fill is classified again in every cycle that it waits, so that a cluster reset
+  // turns it into an orphan's beat before it can reach the new cluster. An orphan keeps
+  // its beats here until the grant says whether they came from a supplier.
+  assign fill_index = r_flit[DAT_TAG_HI:DAT_TAG_LO];
+
+  always_comb begin
+    r_kind = r_class;
+    if (r_class == CLASS_ENTRY) begin
+      if (!fill_expected) begin
+        r_kind = CLASS_DROP;
+      end else if (!fill_orphan && link_ok) begin
+        r_kind = CLASS_FILL;
+      end else if (!fill_orphan || !fill_granted) begin
+        r_kind = CLASS_WAIT;
+      end else begin
+        r_kind = fill_supplied ? CLASS_REDIRECT : CLASS_ABSORB;
+      end
+    end
+  end
+
+  assign r_write_wait = r_kind == CLASS_WRITE && link_ok && (r_fresh || !r_write_open);
+  assign r_to_cluster = r_kind == CLASS_FILL || (r_kind == CLASS_WRITE && link_ok && !r_fresh && r_write_open);
+  assign r_through = r_kind == CLASS_PASS || r_kind == CLASS_REDIRECT;
+  assign r_advance = r_valid && !r_write_wait && r_kind != CLASS_WAIT
                   && (r_to_cluster ? cdout_ready : r_through ? m_ready : 1'b1);
   assign i_pop = i_valid && (!r_valid || r_advance);
 
@@ -148,8 +167,6 @@ module data_path
       r_valid <= 1'b0;
       r_class <= CLASS_PASS;
       r_flit <= '0;
-      r_cluster_tag <= '0;
-      r_home <= '0;
       r_write_index <= '0;
       r_fresh <= 1'b0;
     end else if (!r_valid || r_advance) begin
@@ -158,8 +175,6 @@ module data_path
       if (i_valid) begin
         r_class <= i_class;
         r_flit <= i_flit;
-        r_cluster_tag <= fill_cluster_tag;
-        r_home <= fill_home;
         r_write_index <= write_match_index;
       end
     end else begin
@@ -178,24 +193,24 @@ module data_path
       cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = r_write_command;
       cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_MEM_WR;
     end else begin
-      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = r_cluster_tag;
+      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = fill_cluster_tag;
       cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_FILL;
     end
   end
 
   // Fill and write notices
-  assign fill_beat_valid = r_advance && (r_class == CLASS_FILL || r_class == CLASS_REDIRECT || r_class == CLASS_ABSORB);
+  assign fill_beat_valid = r_advance && (r_kind == CLASS_FILL || r_kind == CLASS_REDIRECT || r_kind == CLASS_ABSORB);
   assign fill_beat_index = r_flit[DAT_TAG_HI:DAT_TAG_LO];
   assign fill_beat = r_flit[DAT_BEAT];
-  assign fill_redirected = r_class == CLASS_REDIRECT;
+  assign fill_redirected = r_kind == CLASS_REDIRECT;
   assign write_seen = r_valid && r_write_wait && !r_fresh;
-  assign write_lost = r_valid && r_class == CLASS_WRITE && !link_ok;
+  assign write_lost = r_valid && r_kind == CLASS_WRITE && !link_ok;
 
   // An orphan's fill goes back to the home as write data
   always_comb begin
     r_through_flit = r_flit;
-    if (r_class == CLASS_REDIRECT) begin
-      r_through_flit[DAT_DEST_HI:DAT_DEST_LO] = r_home;
+    if (r_kind == CLASS_REDIRECT) begin
+      r_through_flit[DAT_DEST_HI:DAT_DEST_LO] = fill_home;
       r_through_flit[DAT_SRC_HI:DAT_SRC_LO] = stop_id;
       r_through_flit[DAT_WRITE] = 1'b1;
     end
@@ -268,6 +283,6 @@ module data_path
   assign command_sent_index = c_index;
   assign command_sent_beat = c_beat;
 
-  assign error_unexpected = (r_advance && r_class == CLASS_DROP) || (c_valid && !c_known);
+  assign error_unexpected = (r_advance && r_kind == CLASS_DROP) || (c_valid && !c_known);
 
 endmodule

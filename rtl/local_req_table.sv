@@ -60,6 +60,7 @@ module local_req_table
   input  logic [RTAG_W-1:0]    fill_index,
   output logic                 fill_expected,
   output logic                 fill_orphan,
+  output logic                 fill_granted,
   output logic                 fill_supplied,
   output logic [CTAG_W-1:0]    fill_cluster_tag,
   output logic [STOP_W-1:0]    fill_home,
@@ -467,9 +468,10 @@ module local_req_table
                       && (phase[fill_index] == PHASE_WAIT || phase[fill_index] == PHASE_GRANTED);
   assign fill_orphan = orphan[fill_index];
 
-  // An orphan returns only supplied data to the home. Data that comes before the grant
-  // is taken as supplied, because memory data follows the grant out of the home.
-  assign fill_supplied = phase[fill_index] != PHASE_GRANTED || grant_supplied[fill_index];
+  // An orphan returns supplied data to the home only when it still holds both beats. A
+  // beat that reached the cluster before the reset is lost with it.
+  assign fill_granted = phase[fill_index] == PHASE_GRANTED;
+  assign fill_supplied = grant_supplied[fill_index] && (beats_seen[fill_index] == 2'b00 || redirected[fill_index]);
   assign fill_cluster_tag = cluster_tag[fill_index];
   assign fill_home = home[fill_index];
 
