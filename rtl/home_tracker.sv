@@ -215,6 +215,30 @@ module home_tracker
     );
   end
 
+  // Entry fields read by a registered index. The index has room for entries beyond the
+  // depth, so the fields are padded with zeros up to a power of two.
+  localparam int SLOTS = 2 ** INDEX_W;
+
+  logic [SLOTS-1:0]             grant_pending_slot;
+  logic [SLOTS-1:0]             write_done_pending_slot;
+  logic [SLOTS-1:0]             write_pending_slot;
+  logic [SLOTS-1:0]             read_pending_slot;
+  logic [SLOTS-1:0][LINE_W-1:0] line_slot;
+  logic [SLOTS-1:0][STOP_W-1:0] stop_slot;
+  logic [SLOTS-1:0][RTAG_W-1:0] tag_slot;
+  logic [SLOTS-1:0][3:0]        opcode_slot;
+  logic [SLOTS-1:0][REC_W-1:0]  record_slot;
+
+  assign grant_pending_slot = SLOTS'(grant_pending);
+  assign write_done_pending_slot = SLOTS'(write_done_pending);
+  assign write_pending_slot = SLOTS'(write_pending);
+  assign read_pending_slot = SLOTS'(read_pending);
+  assign line_slot = (SLOTS * LINE_W)'(entry_line);
+  assign stop_slot = (SLOTS * STOP_W)'(entry_stop);
+  assign tag_slot = (SLOTS * RTAG_W)'(entry_tag);
+  assign opcode_slot = (SLOTS * 4)'(entry_opcode);
+  assign record_slot = (SLOTS * REC_W)'(entry_record);
+
   // Free entry for the next allocation, chosen a cycle early. An entry freed in this
   // cycle becomes a candidate in the next one.
   logic             free_exists;
@@ -388,11 +412,11 @@ module home_tracker
     end
   end
 
-  assign grant_ready = grant_chosen && grant_pending[grant_index[INDEX_W-1:0]];
-  assign grant_record = entry_record[grant_index[INDEX_W-1:0]];
+  assign grant_ready = grant_chosen && grant_pending_slot[grant_index[INDEX_W-1:0]];
+  assign grant_record = record_slot[grant_index[INDEX_W-1:0]];
 
   always_comb begin
-    case (entry_opcode[grant_index[INDEX_W-1:0]])
+    case (opcode_slot[grant_index[INDEX_W-1:0]])
       ROP_UPG: grant_opcode = grant_record[REC_SUPPLIED] ? POP_GNT_E : POP_GNT_U;
       ROP_RDX: grant_opcode = POP_GNT_E;
       default: grant_opcode = (grant_record[REC_SUPPLIED] || grant_record[REC_SHARED]) ? POP_GNT_S : POP_GNT_E;
@@ -427,7 +451,7 @@ module home_tracker
     end
   end
 
-  assign done_ready = done_chosen && write_done_pending[done_index[INDEX_W-1:0]];
+  assign done_ready = done_chosen && write_done_pending_slot[done_index[INDEX_W-1:0]];
 
   // Response output register: stage D responses, then grants, then WR_DONE
   logic response_load;
@@ -445,12 +469,12 @@ module home_tracker
         response_data <= fifo_data[fifo_head];
       end else if (grant_ready) begin
         response_valid <= 1'b1;
-        response_data <= make_response(grant_opcode, entry_stop[grant_index[INDEX_W-1:0]], entry_tag[grant_index[INDEX_W-1:0]],
+        response_data <= make_response(grant_opcode, stop_slot[grant_index[INDEX_W-1:0]], tag_slot[grant_index[INDEX_W-1:0]],
                                        grant_index, grant_record, stop_id);
       end else if (done_ready) begin
         response_valid <= 1'b1;
-        response_data <= make_response(POP_WR_DONE, entry_stop[done_index[INDEX_W-1:0]],
-                                       entry_tag[done_index[INDEX_W-1:0]], done_index, '0, stop_id);
+        response_data <= make_response(POP_WR_DONE, stop_slot[done_index[INDEX_W-1:0]],
+                                       tag_slot[done_index[INDEX_W-1:0]], done_index, '0, stop_id);
       end else begin
         response_valid <= 1'b0;
       end
@@ -504,13 +528,13 @@ module home_tracker
     end
   end
 
-  assign pick_still_pending = pick_write ? write_pending[command_pick[INDEX_W-1:0]]
-                                         : read_pending[command_pick[INDEX_W-1:0]];
+  assign pick_still_pending = pick_write ? write_pending_slot[command_pick[INDEX_W-1:0]]
+                                         : read_pending_slot[command_pick[INDEX_W-1:0]];
   assign command_valid = link_ok && !link_reset && pick_valid && pick_still_pending;
   assign command_opcode = pick_write ? SOP_MEM_WR : SOP_MEM_RD;
-  assign command_line = entry_line[command_pick[INDEX_W-1:0]];
-  assign command_requester = entry_stop[command_pick[INDEX_W-1:0]];
-  assign command_tag = entry_tag[command_pick[INDEX_W-1:0]];
+  assign command_line = line_slot[command_pick[INDEX_W-1:0]];
+  assign command_requester = stop_slot[command_pick[INDEX_W-1:0]];
+  assign command_tag = tag_slot[command_pick[INDEX_W-1:0]];
   assign command_tracker_index = command_pick;
   assign command_taken = command_valid && command_ready;
 
