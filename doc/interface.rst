@@ -493,14 +493,16 @@ the event and writes the way back as invalid.
      - TAKE
      - supplied, supplier
    * - any
-     - I, with a pending WB of the line in the local request table
+     - I, with a pending WB of the line in the local request table that is
+       not stale
      - I
-     - WBBUF (RDS or RDX); none (UPG)
+     - WBBUF
      - supplied, supplier, writeback hit; RDX and UPG also mark the
        writeback stale
 
 A snoop-leg request at its own requester is passed without lookup, apart from
-the local request table check in the last row. An UPG whose copy was lost
+the local request table check in the last row. A stale WB owns nothing, so no
+snoop matches it. An UPG whose copy was lost
 after it was sent (an RDX or UPG snoop of another stop invalidated it) is
 rewritten to RDX as its own snoop leg passes its requester, so that the stops
 after it and the home treat it as RDX. An owner supplies on an UPG so that an
@@ -558,10 +560,12 @@ tracker, in the cycle after the previous request was compared.
    * - Tracker state for the line
      - Outcome
    * - WB with the stale bit
-     - WB_DROP, no entry; a reservation of the line for this requester
-       passes to the next waiting stop, or the entry is freed
+     - WB_DROP, no entry; the requester leaves the line's waiting set, and
+       a reservation of the line for it passes to the next waiting stop, or
+       the entry is freed
    * - hold bit set, or link down
-     - RETRY
+     - RETRY; the requester joins the waiting set of an entry of the line,
+       and every reservation stays
    * - an active entry for the line
      - RETRY; the requester joins the entry's waiting set
    * - an entry reserved for this requester
