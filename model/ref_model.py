@@ -269,8 +269,6 @@ class Stop:
             return 0
         if f["op"] in (RDX, UPG):
             entry.stale = True
-        if f["op"] == UPG:
-            return 0
         self.command(S_WBBUF, f["line"], dict(dest=f["stop"], tag=f["tag"], write=0))
         return pack_record(1, self.stop_id, 0, 1)
 
@@ -309,6 +307,12 @@ class Stop:
         line = f["line"]
         if f["op"] == WB and f["stale"]:
             self.emit("ring_out_rsp", pack_rsp(WB_DROP, f["stop"], f["tag"], 0, 0, self.stop_id))
+            for index, entry in enumerate(self.tracker):
+                if (entry.active or entry.reserved) and entry.line == line:
+                    entry.waiting.discard(f["stop"])
+                    if entry.reserved and not entry.active and entry.reserved_stop == f["stop"]:
+                        entry.stop = f["stop"]
+                        self.free(index)
             return
         if self.hold or not self.link_up:
             self.retry(f)
