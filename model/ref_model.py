@@ -315,6 +315,9 @@ class Stop:
                         self.free(index)
             return
         if self.hold or not self.link_up:
+            for entry in self.tracker:
+                if (entry.active or entry.reserved) and entry.line == line:
+                    entry.waiting.add(f["stop"])
             self.retry(f)
             return
         for index, entry in enumerate(self.tracker):
