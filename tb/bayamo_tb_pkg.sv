@@ -1,4 +1,4 @@
-// Flit layouts, shared world state and helpers of the bayamo_rs testbench
+// Flit layouts, shared state and common functions of the bayamo_rs testbench
 package bayamo_tb_pkg;
 
   // Channels

@@ -115,8 +115,6 @@ module cluster_model
   bit link_down_check = 0;
   bit no_take_check = 0;
   bit flush_mode = 0;
-  bit debug_memwr_bypass = 0;
-  initial debug_memwr_bypass = $test$plusargs("debug_memwr_bypass");
   int flush_left = 0;
   bit first_cycle_access = 0;
   longint fills_done = 0;
@@ -531,9 +529,7 @@ module cluster_model
     command_item_t item;
     int set;
     int way;
-    int rotations;
     value_t value;
-    rotations = 0;
     while (commands.size() > 0 && commands[0].ready <= clu_cycle) begin
       item = commands[0];
       case (item.command.op)
@@ -568,15 +564,7 @@ module cluster_model
         end
         SN_MEM_RD: answer_data(memory_read(item.command.line), item.command.tag, KD_MEM_RD, item.serial, item.id);
         SN_MEM_WR: begin
-          if (!memory_write_beats.exists(item.command.tag) || memory_write_beats[item.command.tag] < 2) begin
-            if (debug_memwr_bypass && commands.size() > 1 && rotations < commands.size()) begin
-              void'(commands.pop_front());
-              commands.push_back(item);
-              rotations++;
-              continue;
-            end
-            return;
-          end
+          if (!memory_write_beats.exists(item.command.tag) || memory_write_beats[item.command.tag] < 2) return;
           value = memory_write_value[item.command.tag];
           if (!expected_memory_write.exists(item.command.line))
             bench_error($sformatf("memory write of line %h that no writeback owes", item.command.line));

@@ -120,7 +120,6 @@ module ring_env
   int predictor_high [256];
   logic [7:0] record_own [int];
   int record_decision [int];
-  int lookup_serial [int];
 
   home_entry_t home_lines [line_t];
   arrival_t home_arrivals [$];
@@ -145,7 +144,7 @@ module ring_env
   guard_hold_t guard_holds [$];
 
 
-  // Key helpers
+  // Keys and printing
   function automatic int key_of(int stop, int tag);
     return stop * 16 + tag;
   endfunction
@@ -248,8 +247,6 @@ module ring_env
     item.filler = filler;
     item.decision = decision;
     item.merged = merged;
-    item.guard_serial = 0;
-    item.guard_line = 0;
     expected.push_back(item);
   endfunction
 
@@ -309,6 +306,14 @@ module ring_env
   function automatic void mirror_clear();
     for (int set = 0; set < 512; set++)
       for (int way = 0; way < 8; way++) mirror_state[set][way] = ST_I;
+  endfunction
+
+  // Whether the counters move while a fixed mode is selected is not specified, so they are unknown after a mode change
+  function automatic void predictor_unknown();
+    for (int k = 0; k < 256; k++) begin
+      predictor_low[k] = 0;
+      predictor_high[k] = 3;
+    end
   endfunction
 
   function automatic void predictor_clear();
@@ -499,8 +504,6 @@ module ring_env
     if (r.attached) out.rec = r.rec | own;
     else record_own[key] = own;
     expect_out(CH_REQ, {208'd0, out}, MATCH_REQUEST, 0, 0, decision, r.rec | own);
-    expected[expected.size() - 1].guard_serial = serial;
-    expected[expected.size() - 1].guard_line = 1;
     guard_hold(r.line, key, serial);
   endfunction
 
@@ -649,7 +652,6 @@ module ring_env
               latency = 6;
               if (r.rec != item.merged)
                 bench_error($sformatf("held request record %h, expected %h: %s", r.rec, item.merged, request_text(r)));
-              predictor_low[predictor_index(r.line)] = predictor_low[predictor_index(r.line)];
               if (item.decision == DECIDE_EITHER) predictor_seen(r.line, 1);
             end else begin
               forwarded_count++;
@@ -867,7 +869,6 @@ module ring_env
     bit exists;
     bit ambiguous;
     home_entry_t e;
-    home_entry_t freed;
     int outcome_kept;
     int outcome_freed;
     int occupied;
@@ -952,7 +953,6 @@ module ring_env
       outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain);
       outcome_freed = outcome_kept;
       if (ambiguous) begin
-        freed = e;
         if (e.waiting != 0) begin
           home_entry_t probe;
           probe = e;
@@ -1075,6 +1075,12 @@ module ring_env
 
   function automatic int home_find(int stop, int tag, output line_t line);
     foreach (home_lines[l])
+      if (home_lines[l].active && home_lines[l].done_cycle < 0 && !home_lines[l].granted &&
+          home_lines[l].requester == stop && home_lines[l].tag == tag) begin
+        line = l;
+        return 1;
+      end
+    foreach (home_lines[l])
       if (home_lines[l].active && home_lines[l].done_cycle < 0 && home_lines[l].requester == stop && home_lines[l].tag == tag) begin
         line = l;
         return 1;
@@ -1135,8 +1141,17 @@ module ring_env
         if (home_find(p.stop, p.tag, line)) home_check_index(line, p.index);
       end
       default: begin
+        bit found;
         home_resolve();
-        if (!home_find(p.stop, p.tag, line)) begin
+        // A requester may reuse its tag before its last ACK arrives, so only entries owed a grant match
+        found = 0;
+        foreach (home_lines[l])
+          if (!found && home_lines[l].active && home_lines[l].grant_expected && !home_lines[l].granted &&
+              home_lines[l].requester == p.stop && home_lines[l].tag == p.tag) begin
+            line = l;
+            found = 1;
+          end
+        if (!found && !home_find(p.stop, p.tag, line)) begin
           bench_error($sformatf("grant without ordered request: %s", response_text(p)));
           return;
         end
@@ -1183,7 +1198,6 @@ module ring_env
     if (e.op == OP_UPG && r.op == OP_RDX) e.op = OP_RDX;
     e.returned = 1;
     e.own_record = own;
-    e.guard_serial = serial;
     home_lines[line] = e;
     if (r.attached) home_record_complete(line, r.rec | own);
   endfunction
@@ -1203,7 +1217,6 @@ module ring_env
 
   function automatic void home_record_complete(line_t line, logic [7:0] record);
     home_entry_t e;
-    data_expect_t item;
     e = home_lines[line];
     e.record = record;
     e.record_complete = 1;
@@ -1533,6 +1546,7 @@ module ring_env
     end
     e.fill_value[d.beat*256 +: 256] = d.data;
     e.beats_in++;
+    e.fill_src = d.src;
     local_table[d.tag] = e;
     if (!e.orphan) expected_fill[{e.cluster_tag[4:0], d.beat}] = d.data;
     requester_progress(d.tag);
@@ -1543,7 +1557,24 @@ module ring_env
     local_entry_t e;
     data_expect_t item;
     e = local_table[t];
-    if (!e.orphan || !e.ordered || e.ack_expected || e.return_expected) return;
+    if (!e.orphan || e.ack_expected || e.return_expected) return;
+    // Data from a supplier goes back to the home as soon as both beats are in, grant or not
+    if (e.beats_in >= 2 && e.fill_src != home_of(e.line)) begin
+      e.return_expected = 1;
+      item.dest = home_of(e.line);
+      item.tag = t;
+      item.write = 1;
+      item.line = e.line;
+      item.kind = DATA_RETURN;
+      item.seen = 0;
+      item.value = e.fill_value;
+      item.check_golden = 0;
+      item.created = ring_cycle;
+      data_expected.push_back(item);
+      local_table[t] = e;
+      return;
+    end
+    if (!e.ordered) return;
     if (e.grant != RS_GNT_U && e.beats_in < 2) return;
     if (e.grant != RS_GNT_U && e.grant_record[7]) begin
       e.return_expected = 1;
@@ -1572,7 +1603,7 @@ module ring_env
 
   function automatic void requester_ack_out(rsp_t p);
     for (int t = 0; t < 16; t++) begin
-      if (local_table[t].valid && local_table[t].ack_expected && local_table[t].home == p.stop &&
+      if (local_table[t].valid && local_table[t].ack_expected && local_table[t].ordered && local_table[t].home == p.stop &&
           local_table[t].index == p.index) begin
         if (local_table[t].return_expected && p.op != RS_ACK_W)
           bench_error($sformatf("orphan returned supplied data but acknowledged with %s", response_text(p)));
@@ -2442,7 +2473,10 @@ module ring_env
         SN_MEM_WR: begin
           lost_write_expected = 1;
           expected_memory_write.delete(expected_commands[k].line);
-          if (home_lines.exists(expected_commands[k].line)) home_lines[expected_commands[k].line].done_cycle = ring_cycle;
+          if (home_lines.exists(expected_commands[k].line)) begin
+            home_lines[expected_commands[k].line].done_cycle = ring_cycle;
+            wr_done_owed.push_back(key_of(home_lines[expected_commands[k].line].requester, home_lines[expected_commands[k].line].tag));
+          end
           command_answered[expected_commands[k].serial] = 1;
           expected_commands.delete(k);
         end
@@ -2534,10 +2568,6 @@ module ring_env
     foreach (data_expected[k])
       $display("BENCH NOTE data to %0d tag %0d line %h kind %0d seen %b", data_expected[k].dest, data_expected[k].tag,
                data_expected[k].line, data_expected[k].kind, data_expected[k].seen);
-  endfunction
-
-  // Longest wait of a local request at the ring output
-  function automatic void local_wait_note(int tag);
   endfunction
 
   // Ring cycle

@@ -33,8 +33,6 @@ package ring_state_pkg;
     bit filler;
     int decision;
     logic [7:0] merged;
-    int guard_serial;
-    bit guard_line;
   } expect_t;
 
   localparam int MATCH_EXACT = 0;
@@ -116,7 +114,6 @@ package ring_state_pkg;
     bit write_command;
     bit ack_w;
     longint ordered_cycle;
-    int guard_serial;
   } home_entry_t;
 
   // Ordering-leg request taken by the stop under test as home
@@ -172,6 +169,7 @@ package ring_state_pkg;
     bit wr_done_expected;
     bit nodata_home_expected;
     longint stale_cycle;
+    int fill_src;
   } local_entry_t;
 
   // Cluster request waiting for its visible effect

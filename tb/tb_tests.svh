@@ -40,7 +40,10 @@
     logic [31:0] value;
     value = ctrl_word(stop, enable, mode, hold);
     if (hold != ctrl_shadow[12]) u_ring.hold_state = 2;
-    if (mode[1:0] != ctrl_shadow[10:9]) u_ring.predictor_mode = 9;
+    if (mode[1:0] != ctrl_shadow[10:9]) begin
+      u_ring.predictor_mode = 9;
+      u_ring.predictor_unknown();
+    end
     config_write(REG_CTRL, value);
     ctrl_shadow = value;
     u_ring.hold_state = hold;
@@ -73,7 +76,9 @@
     if (status[3] !== 1'b0) bench_error("STATUS reserved bit reads 1");
   endtask
 
+  // The resets fall just after time 0 so that their asynchronous assertion is an edge
   task automatic bring_up(int stop, int mode);
+    #0.1;
     ring_rst_n = 0;
     clu_rst_n = 0;
     cfg_rst_n = 0;
@@ -888,6 +893,7 @@
     drain(8000);
     write_ctrl(dut_stop, 0, 0, 0);
     make_pools(300, 60, 0, 0, 0);
+    ring_cycles(20);
     u_cluster.no_take_check = 1;
     u_cluster.issue(CQ_RDS, cluster_pool[0], -1);
     knob_env_request_rate = 30;
