@@ -39,7 +39,7 @@ pipeline model are the two protocol models.
      - A snoop that matches a pending writeback in the local request table is
        an owner hit, supplied from the writeback buffer. An exclusive snoop
        also marks the writeback stale, and the home drops it.
-     - message model counterexample, ``+test=wb_race``
+     - message model counterexample, ``+test=writeback``
    * - 3
      - S forwards request R while S+1 is not ready, and R's record reaches
        S+1 first and waits at the head of its response input. Responses back
@@ -65,7 +65,7 @@ pipeline model are the two protocol models.
      - The home function folds L[5:3] into L[2:0], so one home's lines use
        both banks. At three queued updates the request input is held for a
        cycle. The worst case, one request every two cycles, is specified.
-     - ``+test=bank_train``
+     - ``+test=lookup``
    * - 6
      - A held request leaves at cycle 6, and a forwarded one a cycle behind
        it cannot pass and leaves 6 cycles after arrival. A one-entry stage E
@@ -74,7 +74,7 @@ pipeline model are the two protocol models.
      - A forwarded request may overtake a held one, because only one snoop
        leg per line runs. Records are matched by requester stop and tag, and
        stage E has two entries.
-     - ``+test=latency``, assertions of the 4-cycle and 6-cycle bounds
+     - ``+test=lookup``, assertions of the 4-cycle and 6-cycle bounds
    * - 7
      - The stop hits A in E and snoops its cluster, which is reset before the
        second beat. The requester never acknowledges, and A's tracker entry
@@ -83,7 +83,7 @@ pipeline model are the two protocol models.
      - A planned reset follows a drain (hold, then drained). Without it the
        stop answers NODATA for owed snoops, resends unanswered memory reads,
        flags a lost memory write, and every tracker entry completes.
-     - ``+test=clu_reset``, with and without the drain, and an access in the
+     - ``+test=cluster_reset``, with and without the drain, and an access in the
        first cycle after
    * - 8
      - The cluster reads A with tag 3, is reset and reuses tag 3 for B. A
@@ -93,7 +93,7 @@ pipeline model are the two protocol models.
      - Outstanding entries become orphans. They keep their ring tag, finish
        their transaction on the ring, write no tag and return supplied data to
        the home.
-     - ``+test=clu_reset_orphan``
+     - ``+test=orphan``
    * - 9
      - The cluster holds A dirty in E, and the ring domain alone is reset.
        The tag walk clears A, and another stop's read misses here and gets
@@ -149,7 +149,7 @@ pipeline model are the two protocol models.
        included, as it enters the table. A writeback whose line is no longer
        in E or O finishes at once, and an upgrade without a copy is sent as
        RDX.
-     - ``+test=wb_race``, with the table full and a writeback and an upgrade
+     - ``+test=writeback``, with the table full and a writeback and an upgrade
        held in the FIFO
    * - 15
      - A holds X in S when B takes X exclusively. The S hit sends nothing to
@@ -160,7 +160,7 @@ pipeline model are the two protocol models.
      - A hit in S on an RDX or UPG snoop sends INV. A GRANT reaches the
        cluster only after the cluster has answered every snoop sent before
        the grant arrived.
-     - ``+test=home_race``, with a flag and a data line, and the bench's
+     - ``+test=config``, with a flag and a data line, and the bench's
        check of completion order in every run
    * - 16
      - Data flits carried no source stop, and the tag is a table index that
@@ -178,12 +178,12 @@ pipeline model are the two protocol models.
        old row back with P valid again. A check of the queue at stage D fails
        too, since P's update is not queued yet.
      - high
-     - The row written in the previous cycle is kept for one cycle, and L2
-       takes the newest of queued update, written row and memory row. The
-       queue writes no bank while a lookup is stalled between its read and
-       its compare.
-     - pipeline model, ``+test=bank_train`` with P and Q two cycles apart on
-       one set
+     - A written row stays available for matching until every lookup that
+       read the memory before the write has passed L2, and L2 takes the
+       newest of queued update, written row and memory row.
+     - pipeline model (``FIX_TAG_BYPASS``), the tag unit bench
+       ``tests/unit/tb_snoop_tags.sv`` with P and Q 1 to 8 cycles apart,
+       and ``+test=lookup``
    * - 18
      - After a correct drain at stop H, H still orders new requests for its
        lines. A writeback from stop 7 is ordered, and its beats have only the
@@ -193,7 +193,7 @@ pipeline model are the two protocol models.
      - While hold is set the home retries every new request for its lines.
        Transactions ordered earlier, writebacks included, reach memory before
        drained is reported.
-     - ``+test=clu_reset``, with another stop's writeback ordered just before
+     - ``+test=cluster_reset``, with another stop's writeback ordered just before
        hold
    * - 19
      - An orphan holds the only dirty copy of X, acknowledges, and returns
@@ -205,5 +205,5 @@ pipeline model are the two protocol models.
      - The orphan returns the data under the existing tracker entry and
        acknowledges with ACK_W. The home frees the entry only after the
        memory write has completed.
-     - ``+test=clu_reset_orphan``, with the orphan supplied by a dirty owner
+     - ``+test=orphan``, with the orphan supplied by a dirty owner
        and then a read of the line by a third stop

@@ -37,6 +37,16 @@ stage = "layout"
 reason = "scan flops, lockup latches and the chains between the scan ports are added by the layout flow"
 
 # Crossings
+# The last flop of a chain may belong to another clock than the output
+# delay of its scan_out port. The port is observed only in shift mode, where
+# every clock is the one tester clock, so in func it carries nothing.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan outputs are observed only in shift mode, where all clocks are one 100 MHz tester clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["clu_rst_n"]
@@ -72,3 +82,9 @@ reason = "FIFO entries in flops, read only after their write pointer has passed 
 scheme = "qualified"
 from = ["u_cfg_port.access_*", "u_cfg_port.ring_rdata*"]
 reason = "configuration address, flag and data, and the read data, held from request to acknowledge"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
