@@ -50,11 +50,31 @@
   ],
   "bench": {
     "top": "tb_bayamo_rs",
-    "files": ["tb/tb_bayamo_rs.sv"],
-    "inc": [],
+    "files": [
+      "tb/bayamo_tb_pkg.sv",
+      "tb/ring_state_pkg.sv",
+      "tb/ring_env.sv",
+      "tb/cluster_model.sv",
+      "tb/cfg_driver.sv",
+      "tb/tb_bayamo_rs.sv"
+    ],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=interleave +clu_ns=1.6",
+      "+test=writeback",
+      "+test=backpressure",
+      "+test=saturate",
+      "+test=lookup",
+      "+test=home",
+      "+test=cluster_reset +clu_ns=1.3",
+      "+test=orphan",
+      "+test=ring_reset",
+      "+test=config +clu_ns=0.7",
+      "+test=random +seed=7 +clu_ns=1.2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ref_model.py",
