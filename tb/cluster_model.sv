@@ -646,6 +646,7 @@ module cluster_model
         if (expected_fill[{beat.tag, beat.beat}] != beat.data)
           bench_error($sformatf("fill beat %0d for cluster tag %0d carries data of another line", beat.beat, tag));
         expected_fill.delete({beat.tag, beat.beat});
+        post_cluster_event(EV_FILL_BEAT, '0, crsp_t'({CR_FILL_DONE, beat.tag, 16'd0}), '0, int'(beat.beat));
         if (!pending[tag].valid) begin
           bench_error($sformatf("fill for cluster tag %0d with no request", tag));
           return;

@@ -118,6 +118,16 @@ module ring_env
   logic [1:0] mirror_state [512][8];
   int predictor_low [256];
   int predictor_high [256];
+
+  // Counter updates still inside the pipeline: the counter is read in D and written in L2, so a
+  // lookup may decide on a counter that earlier lookups have not trained yet
+  typedef struct {
+    int index;
+    bit supplied;
+    int key;
+    longint left;
+  } training_t;
+  training_t trainings [$];
   logic [7:0] record_own [int];
   int record_decision [int];
 
@@ -496,10 +506,15 @@ module ring_env
     else if (predictor_mode == 1) decision = DECIDE_FORWARD;
     else if (predictor_mode == 2) decision = DECIDE_HOLD;
     else if (predictor_mode > 3) decision = DECIDE_ANY;
-    else if (predictor_low[index] >= 2) decision = DECIDE_HOLD;
-    else if (predictor_high[index] <= 1) decision = DECIDE_FORWARD;
-    else decision = DECIDE_EITHER;
-    predictor_update(index, own[7], 1);
+    else decision = predictor_decision(index);
+    begin
+      training_t item;
+      item.index = index;
+      item.supplied = own[7];
+      item.key = key;
+      item.left = -1;
+      trainings.push_back(item);
+    end
     out = r;
     if (r.attached) out.rec = r.rec | own;
     else record_own[key] = own;
@@ -652,14 +667,15 @@ module ring_env
               latency = 6;
               if (r.rec != item.merged)
                 bench_error($sformatf("held request record %h, expected %h: %s", r.rec, item.merged, request_text(r)));
-              if (item.decision == DECIDE_EITHER) predictor_seen(r.line, 1);
+
             end else begin
               forwarded_count++;
               latency = 4;
               if (e.attached) record_own[key_of(r.stop, r.tag)] = item.merged;
-              if (item.decision == DECIDE_EITHER) predictor_seen(r.line, 0);
+
               if (e.attached) record_decision[key_of(r.stop, r.tag)] = 1;
             end
+            training_left(key_of(r.stop, r.tag));
             guard_left(key_of(r.stop, r.tag));
           end
           if (r.leg) request_left[key_of(r.stop, r.tag)] = ring_cycle;
@@ -711,15 +727,56 @@ module ring_env
     launch(channel, bits, dut_stop, ring_cycle + 1, filler);
   endfunction
 
-  function automatic void predictor_seen(line_t line, bit held);
-    int index;
-    index = predictor_index(line);
-    if (held) begin
-      if (predictor_high[index] < 2) bench_error($sformatf("request of line %h held with predictor at most %0d", line, predictor_high[index]));
-    end else begin
-      if (predictor_low[index] > 1) bench_error($sformatf("request of line %h forwarded with predictor at least %0d", line, predictor_low[index]));
+  // The decision may use the settled counter or the counter after any prefix of the trainings still
+  // in flight for its entry; only a decision that no such counter allows is an error
+  function automatic int predictor_decision(int index);
+    int low;
+    int high;
+    int saved_low;
+    int saved_high;
+    int lowest;
+    int highest;
+    saved_low = predictor_low[index];
+    saved_high = predictor_high[index];
+    lowest = saved_low;
+    highest = saved_high;
+    foreach (trainings[k])
+      if (trainings[k].index == index) begin
+        predictor_update(index, trainings[k].supplied, 1);
+        if (predictor_low[index] < lowest) lowest = predictor_low[index];
+        if (predictor_high[index] > highest) highest = predictor_high[index];
+      end
+    predictor_low[index] = saved_low;
+    predictor_high[index] = saved_high;
+    if (lowest >= 2) return DECIDE_HOLD;
+    if (highest <= 1) return DECIDE_FORWARD;
+    return DECIDE_EITHER;
+  endfunction
+
+  function automatic void training_left(int key);
+    foreach (trainings[k])
+      if (trainings[k].key == key && trainings[k].left < 0) begin
+        trainings[k].left = ring_cycle;
+        return;
+      end
+  endfunction
+
+  // A request has passed L2 once it is seen at the output, since both paths reach O after L2 at the
+  // earliest in the same cycle; two cycles of margin cover the read in D of the next request
+  function automatic void training_settle();
+    for (int k = 0; k < trainings.size(); k++) begin
+      bit earlier;
+      if (trainings[k].left < 0 || trainings[k].left + 2 > ring_cycle) continue;
+      earlier = 0;
+      for (int j = 0; j < k; j++)
+        if (trainings[j].index == trainings[k].index) earlier = 1;
+      if (earlier) continue;
+      predictor_update(trainings[k].index, trainings[k].supplied, 1);
+      trainings.delete(k);
+      k--;
     end
   endfunction
+
 
   // Trailing records from the stop under test
   function automatic void record_out(rsp_t p);
@@ -753,7 +810,12 @@ module ring_env
       if (data_expected[k].dest == d.dest && data_expected[k].tag == d.tag && data_expected[k].write == d.write) begin
         if (data_expected[k].seen[d.beat]) continue;
         if (data_expected[k].check_golden) want = golden_read(data_expected[k].line);
-        else want = data_expected[k].value;
+        else if (data_expected[k].kind == DATA_RETURN) begin
+          want = local_table[d.tag].fill_value;
+          if (!local_table[d.tag].beat_mask[d.beat])
+            bench_error($sformatf("orphan returned beat %0d of line %h before it arrived", d.beat, data_expected[k].line));
+          local_table[d.tag].return_optional = 0;
+        end else want = data_expected[k].value;
         if (!(data_expected[k].check_golden && is_lost(data_expected[k].line)) && d.data != want[d.beat*256 +: 256])
           bench_error($sformatf("data beat %0d of line %h to stop %0d tag %0d holds wrong data",
                                 d.beat, data_expected[k].line, d.dest, d.tag));
@@ -1546,7 +1608,9 @@ module ring_env
     end
     e.fill_value[d.beat*256 +: 256] = d.data;
     e.beats_in++;
+    e.beat_mask[d.beat] = 1;
     e.fill_src = d.src;
+    if (!e.orphan) e.early_beat = 1;
     local_table[d.tag] = e;
     if (!e.orphan) expected_fill[{e.cluster_tag[4:0], d.beat}] = d.data;
     requester_progress(d.tag);
@@ -1556,18 +1620,25 @@ module ring_env
   function automatic void requester_progress(int t);
     local_entry_t e;
     data_expect_t item;
+    bit supplied;
     e = local_table[t];
     if (!e.orphan || e.ack_expected || e.return_expected) return;
-    // Data from a supplier goes back to the home as soon as both beats are in, grant or not
-    if (e.beats_in >= 2 && e.fill_src != home_of(e.line)) begin
+
+    // Supplied data goes back to the home as a memory write only while both beats are still in the stop.
+    // A beat that reached the cluster before the reset is lost with it, and a beat that was taken before
+    // the reset but not yet seen at the cluster may have been flushed with the crossing FIFO, so both
+    // answers are accepted then. The return may start with the first beat, before the grant.
+    supplied = e.beats_in > 0 && (e.fill_src != home_of(e.line) || (e.ordered && e.grant != RS_GNT_U && e.grant_record[7]));
+    if (supplied && e.delivered == 0) begin
       e.return_expected = 1;
+      e.return_optional = e.early_beat;
       item.dest = home_of(e.line);
       item.tag = t;
       item.write = 1;
       item.line = e.line;
       item.kind = DATA_RETURN;
       item.seen = 0;
-      item.value = e.fill_value;
+      item.value = '0;
       item.check_golden = 0;
       item.created = ring_cycle;
       data_expected.push_back(item);
@@ -1576,19 +1647,7 @@ module ring_env
     end
     if (!e.ordered) return;
     if (e.grant != RS_GNT_U && e.beats_in < 2) return;
-    if (e.grant != RS_GNT_U && e.grant_record[7]) begin
-      e.return_expected = 1;
-      item.dest = e.home;
-      item.tag = t;
-      item.write = 1;
-      item.line = e.line;
-      item.kind = DATA_RETURN;
-      item.seen = 0;
-      item.value = e.fill_value;
-      item.check_golden = 0;
-      item.created = ring_cycle;
-      data_expected.push_back(item);
-    end else e.ack_expected = 1;
+    e.ack_expected = 1;
     local_table[t] = e;
   endfunction
 
@@ -1601,8 +1660,31 @@ module ring_env
     local_table[t] = e;
   endfunction
 
+  // Supplied data that an orphan does not return was the only current copy when its supplier gave it up
+  function automatic void orphan_data_lost(int t);
+    local_entry_t e;
+    e = local_table[t];
+    if (e.beats_in == 0 || e.grant == RS_GNT_U) return;
+    if (e.fill_src == home_of(e.line) && !e.grant_record[7]) return;
+    if (env_owns_dirty(e.line)) return;
+    lost[e.line] = 1;
+  endfunction
+
   function automatic void requester_ack_out(rsp_t p);
     for (int t = 0; t < 16; t++) begin
+      if (local_table[t].valid && local_table[t].return_optional && !local_table[t].ack_expected && p.op == RS_ACK &&
+          local_table[t].ordered && local_table[t].home == p.stop && local_table[t].index == p.index &&
+          (local_table[t].grant == RS_GNT_U || local_table[t].beats_in >= 2)) begin
+        foreach (data_expected[k])
+          if (data_expected[k].kind == DATA_RETURN && data_expected[k].tag == t && data_expected[k].seen == 0) begin
+            data_expected.delete(k);
+            break;
+          end
+        orphan_data_lost(t);
+        local_table[t].valid = 0;
+        tag_free_cycle[t] = ring_cycle;
+        return;
+      end
       if (local_table[t].valid && local_table[t].ack_expected && local_table[t].ordered && local_table[t].home == p.stop &&
           local_table[t].index == p.index) begin
         if (local_table[t].return_expected && p.op != RS_ACK_W)
@@ -1612,6 +1694,7 @@ module ring_env
         local_table[t].ack_expected = 0;
         if (p.op == RS_ACK_W) local_table[t].wr_done_expected = 1;
         else begin
+          if (local_table[t].orphan) orphan_data_lost(t);
           local_table[t].valid = 0;
           tag_free_cycle[t] = ring_cycle;
         end
@@ -1700,6 +1783,12 @@ module ring_env
           home_lines[ev.request.line].done_cycle = ring_cycle;
           wr_done_owed.push_back(key_of(home_lines[ev.request.line].requester, home_lines[ev.request.line].tag));
         end else bench_error($sformatf("MEM_ACK for line %h with no write owed", ev.request.line));
+      end
+      EV_FILL_BEAT: begin
+        for (int t = 0; t < 16; t++)
+          if (local_table[t].valid && !local_table[t].orphan && local_table[t].op != OP_WB &&
+              local_table[t].cluster_tag == ev.response.tag)
+            local_table[t].delivered[ev.command] = 1;
       end
       EV_RESET: cluster_reset_seen();
       default: ;
@@ -2507,6 +2596,7 @@ module ring_env
     end
     record_own.delete();
     record_decision.delete();
+    trainings.delete();
     request_accepted.delete();
     guard_holds.delete();
     ring_guard.delete();
@@ -2755,6 +2845,7 @@ module ring_env
     req_ready_low_at.delete(ring_cycle - 300);
     req_refused_at.delete(ring_cycle - 300);
     home_resolve();
+    training_settle();
     cluster_requests_tidy();
     guard_release();
     if (traffic_enabled) begin

@@ -170,6 +170,10 @@ package ring_state_pkg;
     bit nodata_home_expected;
     longint stale_cycle;
     int fill_src;
+    bit [1:0] beat_mask;
+    bit [1:0] delivered;
+    bit early_beat;
+    bit return_optional;
   } local_entry_t;
 
   // Cluster request waiting for its visible effect
