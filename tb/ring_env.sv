@@ -532,6 +532,15 @@ module ring_env
     if (channel == CH_REQ && first_req_take < 0) first_req_take = ring_cycle;
     if (entry.probe) return;
     if (!dut_enabled || entry.filler) begin
+      // A trailing record waits for its request at this input whether or not the stop is enabled
+      if (!entry.filler && channel == CH_REQ) begin
+        r = req_t'(entry.bits[63:0]);
+        if (r.leg && !r.attached) request_accepted[key_of(r.stop, r.tag)] = 1;
+      end
+      if (!entry.filler && channel == CH_RSP) begin
+        p = rsp_t'(entry.bits[31:0]);
+        if (p.op == RS_REC) request_accepted.delete(key_of(p.stop, p.tag));
+      end
       if (channel == CH_REQ) through_requests++;
       expect_out(channel, entry.bits, MATCH_EXACT, channel == CH_REQ ? 4 : 0, entry.filler, DECIDE_NONE, 8'd0);
       return;
@@ -2649,6 +2658,10 @@ module ring_env
       $display("BENCH NOTE home line %h: active %0d requester %0d returned %0d granted %0d done %0d",
                line, home_lines[line].active, home_lines[line].requester, home_lines[line].returned,
                home_lines[line].granted, home_lines[line].done_cycle);
+    foreach (env_homes[line])
+      $display("BENCH NOTE env home %0d line %h active %0d requester %0d returned %0d record %0d granted %0d write wait %0d reserved %0d",
+               home_of(line), line, env_homes[line].active, env_homes[line].requester, env_homes[line].returned,
+               env_homes[line].have_record, env_homes[line].granted, env_homes[line].write_wait, env_homes[line].reserved_for);
     foreach (env_requests[key])
       $display("BENCH NOTE env request stop %0d tag %0d line %h op %0d granted %0d beats %0d",
                key / 16, key % 16, env_requests[key].line, env_requests[key].op, env_requests[key].granted, env_requests[key].beats);

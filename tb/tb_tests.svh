@@ -44,6 +44,8 @@
       u_ring.predictor_mode = 9;
       u_ring.predictor_unknown();
     end
+    // An enable may act before the access completes, so the checker follows it from the start
+    if (enable) u_ring.dut_enabled = 1;
     config_write(REG_CTRL, value);
     ctrl_shadow = value;
     u_ring.hold_state = hold;
