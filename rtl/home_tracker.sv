@@ -265,6 +265,7 @@ module home_tracker
   logic any_reserved_match;
   logic stale_writeback;
   logic blocked;
+  logic join_allowed;
   logic decide;
   logic take_reserved;
   logic take_free;
@@ -274,13 +275,16 @@ module home_tracker
   assign reserved_for_this_requester = |(match & reserved_mine);
   assign stale_writeback = d_writeback && d_stale;
   assign blocked = hold || !link_ok;
-  assign decide = d_order_valid && !stale_writeback && !blocked;
+  assign join_allowed = d_order_valid && !stale_writeback;
+  assign decide = join_allowed && !blocked;
 
   assign take_reserved = any_reserved_match && may_take_reserved;
   assign take_free = !any_match && free_exists;
 
+  // A request retried for the hold bit or a down link still joins the waiting set, and
+  // a reservation for it stays, so that the order of the losers survives the drain.
   for (genvar e = 0; e < DEPTH; e++) begin : g_decide
-    assign join_wait[e] = decide && match[e] && (active[e] || (reserved[e] && !may_take_reserved));
+    assign join_wait[e] = join_allowed && match[e] && (active[e] || (reserved[e] && !may_take_reserved));
     assign order[e] = decide && ((match[e] && reserved[e] && may_take_reserved) || (free_next[e] && take_free));
   end
 
