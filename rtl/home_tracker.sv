@@ -139,6 +139,7 @@ module home_tracker
   logic [DEPTH-1:0]                 free_next;
   logic [DEPTH-1:0]                 order;
   logic [DEPTH-1:0]                 join_wait;
+  logic [DEPTH-1:0]                 leave_wait;
   logic [DEPTH-1:0]                 release_reservation;
   logic [DEPTH-1:0]                 final_select;
   logic [DEPTH-1:0]                 grant_select;
@@ -181,6 +182,7 @@ module home_tracker
       .free_next             (free_next[e]),
       .order                 (order[e]),
       .join_wait             (join_wait[e]),
+      .leave_wait            (leave_wait[e]),
       .release_reservation   (release_reservation[e]),
       .d_opcode              (d_opcode),
       .d_tag                 (d_tag),
@@ -288,7 +290,8 @@ module home_tracker
     assign order[e] = decide && ((match[e] && reserved[e] && may_take_reserved) || (free_next[e] && take_free));
   end
 
-  assign release_reservation = {DEPTH{d_order_valid && stale_writeback}} & match & reserved_mine;
+  assign leave_wait = {DEPTH{d_order_valid && stale_writeback}} & match;
+  assign release_reservation = leave_wait & reserved_mine;
 
   assign d_ordered = decide && (take_reserved || take_free);
   assign d_consumed = d_order_valid && !(d_ordered && !d_writeback);

@@ -25,6 +25,7 @@ module tracker_entry
   input  logic                 free_next,
   input  logic                 order,
   input  logic                 join_wait,
+  input  logic                 leave_wait,
   input  logic                 release_reservation,
   input  logic [3:0]           d_opcode,
   input  logic [RTAG_W-1:0]    d_tag,
@@ -85,6 +86,7 @@ module tracker_entry
   logic                 release_pending;
   logic                 ordered;
   logic                 joined;
+  logic                 left;
   logic                 took_other;
   logic                 was_reserved;
   logic [STOP_W-1:0]    event_stop;
@@ -100,12 +102,12 @@ module tracker_entry
 
   // Compare
   assign match = busy && line == d_line;
-  assign reserved_for_requester = reserved && reserved_stop == d_stop;
+  // A reservation that is being released no longer takes its stop's request, which is
+  // retried and joins the waiting set instead.
+  assign reserved_for_requester = reserved && !release_pending && reserved_stop == d_stop;
 
-  // Completion waits while the waiting set and the registered choice of the next stop
-  // catch up with a decision of the two cycles before. A stop that joins in the cycle of
-  // the completion stays in the waiting set for a later round. A release of the
-  // reservation acts one cycle after its request.
+  // Completion and the release of a reservation wait while the waiting set and the
+  // registered choice of the next stop catch up with a decision of the two cycles before.
   assign done = active && !in_snoop_leg && !grant_pending && !memory_read_pending && !memory_read_out
              && !ack_wait && !memory_write_pending && !memory_write_open
              && (!write_expected || write_done) && !write_done_pending
@@ -114,7 +116,7 @@ module tracker_entry
 
   // A stop that joins in the cycle of the completion must be counted in the reservation,
   // so that completion waits for the waiting set to take it.
-  assign hand_over = (complete && !join_wait) || release_pending;
+  assign hand_over = (complete || (release_pending && !owner_changed)) && !join_wait;
 
   // Next waiting stop after the last winner, counting upwards modulo 24: the lowest
   // waiting stop above the last winner, or else the lowest waiting stop. The choice is
@@ -150,7 +152,14 @@ module tracker_entry
 
   assign reserved_bit = STOPS'(1) << reserved_stop;
   assign event_stop_bit = STOPS'(1) << event_stop;
-  assign waiting_joined = joined ? (waiting | event_stop_bit) : waiting;
+  always_comb begin
+    waiting_joined = waiting;
+    if (joined) begin
+      waiting_joined = waiting | event_stop_bit;
+    end else if (left) begin
+      waiting_joined = waiting & ~event_stop_bit;
+    end
+  end
   assign read_needs_memory = (opcode == ROP_RDS || opcode == ROP_RDX) && !final_record[REC_SUPPLIED];
   assign write_lost_now = write_lost || (link_reset && memory_write_open);
 
@@ -228,21 +237,27 @@ module tracker_entry
       release_pending <= 1'b0;
       ordered <= 1'b0;
       joined <= 1'b0;
+      left <= 1'b0;
       took_other <= 1'b0;
       was_reserved <= 1'b0;
       event_stop <= '0;
       next_stop <= '0;
       next_found <= 1'b0;
     end else begin
-      owner_changed <= order || join_wait || release_reservation || hand_over || ordered || joined;
-      release_pending <= release_reservation;
+      owner_changed <= order || join_wait || leave_wait || hand_over || ordered || joined || left;
       ordered <= order;
       joined <= join_wait;
+      left <= leave_wait;
       took_other <= reserved && !reserved_for_requester;
       was_reserved <= reserved;
       event_stop <= d_stop;
       next_stop <= pick_stop;
       next_found <= pick_found;
+      if (release_reservation) begin
+        release_pending <= 1'b1;
+      end else if (hand_over || order) begin
+        release_pending <= 1'b0;
+      end
       if (order) begin
         busy <= 1'b1;
         active <= 1'b1;
