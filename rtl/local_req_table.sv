@@ -389,8 +389,9 @@ module local_req_table
   // that follows it into stage D carries the mark, and the writeback hit is used in L2.
   logic [1:0][LINE_W-1:0]       d_line_copy;
   logic [DEPTH-1:0]             d_match;
-  logic [DEPTH-1:0]             l1_match;
-  logic [DEPTH-1:0]             l2_match;
+  logic [DEPTH-1:0]             d_owner_hit;
+  logic [DEPTH-1:0]             l1_owner_hit;
+  logic [DEPTH-1:0]             l2_owner_hit;
   logic                         l1_snoop_valid;
   logic                         l2_snoop_valid;
   logic                         d_takes;
@@ -414,7 +415,8 @@ module local_req_table
     assign pending_upgrade[e] = opcode[e] == ROP_UPG && !upgrade_lost[e]
                              && (phase[e] == PHASE_SEND || phase[e] == PHASE_WAIT);
     assign d_match[e] = d_snoop_valid && line[e] == d_line_copy[e / 8];
-    assign mark_stale[e] = d_takes && d_match[e] && pending_writeback[e];
+    assign d_owner_hit[e] = d_match[e] && pending_writeback[e] && !stale[e];
+    assign mark_stale[e] = d_takes && d_owner_hit[e];
     assign mark_upgrade_lost[e] = d_takes && !d_snoop_mine && d_match[e] && pending_upgrade[e];
   end
 
@@ -432,18 +434,20 @@ module local_req_table
 
   assign d_takes = d_snoop_opcode == ROP_RDX || d_snoop_opcode == ROP_UPG;
   assign d_own_upgrade_lost = upgrade_lost[d_own_tag];
-  assign d_writeback_hit = |(d_match & pending_writeback);
-  assign l2_writeback_hit = l2_snoop_valid && |(l2_match & pending_writeback);
+  // A stale writeback owns nothing. The hit is taken in stage D, before the snoop's own
+  // stale mark, and L2 checks only that the writeback is still pending.
+  assign d_writeback_hit = |d_owner_hit;
+  assign l2_writeback_hit = l2_snoop_valid && |(l2_owner_hit & pending_writeback);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l1_match <= '0;
-      l2_match <= '0;
+      l1_owner_hit <= '0;
+      l2_owner_hit <= '0;
       l1_snoop_valid <= 1'b0;
       l2_snoop_valid <= 1'b0;
     end else begin
-      l1_match <= d_match;
-      l2_match <= l1_match;
+      l1_owner_hit <= d_owner_hit;
+      l2_owner_hit <= l1_owner_hit;
       l1_snoop_valid <= d_snoop_valid;
       l2_snoop_valid <= l1_snoop_valid;
     end

@@ -477,8 +477,7 @@ module req_pipeline
       default: begin
       end
     endcase
-    // An upgrade only marks a pending writeback stale
-    if (l2_buffer_hit && l2_opcode != ROP_UPG) begin
+    if (l2_buffer_hit) begin
       l2_supplied = 1'b1;
       l2_command = SOP_WBBUF;
     end
@@ -491,7 +490,7 @@ module req_pipeline
     l2_own_record[REC_SUPPLIED] = l2_supplied;
     l2_own_record[REC_SUPPLIER_HI:REC_SUPPLIER_LO] = l2_supplied ? stop_id : '0;
     l2_own_record[REC_SHARED] = l2_shared;
-    l2_own_record[REC_WBHIT] = l2_buffer_hit && l2_opcode != ROP_UPG;
+    l2_own_record[REC_WBHIT] = l2_buffer_hit;
   end
 
   assign l2_merged_record = l2_flit[REQ_REC_HI:REQ_REC_LO] | l2_own_record;
