@@ -204,6 +204,7 @@ module bayamo_rs
     .ring_rst_n       (ring_rst_n),
     .clu_rst_n        (clu_rst_n),
     .ring_rst_sync_n  (ring_rst_sync_n),
+    .enable           (enable),
     .clu_in_req_valid (clu_in_req_valid),
     .clu_in_req_ready (clu_in_req_ready),
     .clu_in_req_data  (clu_in_req_data),

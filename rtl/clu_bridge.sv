@@ -13,6 +13,7 @@ module clu_bridge
   input  logic              ring_rst_n,
   input  logic              clu_rst_n,
   input  logic              ring_rst_sync_n,
+  input  logic              enable,
 
   // Cluster to stop
   input  logic              clu_in_req_valid,
@@ -146,6 +147,18 @@ module clu_bridge
 
   assign clu_open = clu_link_rst_n & clu_open_q;
 
+  // A disabled stop takes no cluster request, so the port's ready follows enable
+  logic clu_enable;
+
+  sync_cell #(
+    .WIDTH(1)
+  ) u_enable_sync (
+    .clk  (clu_clk),
+    .rst_n(clu_link_rst_n),
+    .d    (enable),
+    .q    (clu_enable)
+  );
+
   // Cluster requests
   logic              req_skid_ready;
   logic              req_skid_valid;
@@ -164,7 +177,7 @@ module clu_bridge
   ) u_req_skid (
     .clk      (clu_clk),
     .rst_n    (clu_link_rst_n),
-    .in_valid (clu_in_req_valid & clu_open),
+    .in_valid (clu_in_req_valid & clu_open & clu_enable),
     .in_ready (req_skid_ready),
     .in_data  (clu_in_req_data),
     .out_valid(req_skid_valid),
@@ -172,7 +185,7 @@ module clu_bridge
     .out_data (req_skid_data)
   );
 
-  assign clu_in_req_ready = req_skid_ready & clu_open;
+  assign clu_in_req_ready = req_skid_ready & clu_open & clu_enable;
 
   cdc_fifo_macro #(
     .ADDR_W(CMD_ADDR_W),

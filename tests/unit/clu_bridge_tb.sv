@@ -75,6 +75,7 @@ module clu_bridge_tb;
     .ring_rst_n       (ring_rst_n),
     .clu_rst_n        (clu_rst_n),
     .ring_rst_sync_n  (ring_rst_sync_n),
+    .enable           (1'b1),
     .clu_in_req_valid (clu_in_req_valid),
     .clu_in_req_ready (clu_in_req_ready),
     .clu_in_req_data  (clu_in_req_data),
