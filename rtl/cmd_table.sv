@@ -410,7 +410,7 @@ module cmd_table
         nodata_owed[e] <= 1'b0;
       end else if (link_reset) begin
         used[e] <= 1'b0;
-        nodata_owed[e] <= nodata_owed[e] || (used[e] && owes_data);
+        nodata_owed[e] <= (nodata_owed[e] && !nodata_sent) || (used[e] && owes_data);
       end else if (nodata_sent) begin
         nodata_owed[e] <= 1'b0;
       end else if (allocate_here) begin

@@ -473,9 +473,11 @@ module local_req_table
   assign fill_orphan = orphan[fill_index];
 
   // An orphan returns supplied data to the home only when it still holds both beats. A
-  // beat that reached the cluster before the reset is lost with it.
+  // beat that reached the cluster before the reset is lost with it. After a NODATA the
+  // beats come from memory and are not returned.
   assign fill_granted = phase[fill_index] == PHASE_GRANTED;
-  assign fill_supplied = grant_supplied[fill_index] && (beats_seen[fill_index] == 2'b00 || redirected[fill_index]);
+  assign fill_supplied = grant_supplied[fill_index] && !nodata_seen[fill_index]
+                      && (beats_seen[fill_index] == 2'b00 || redirected[fill_index]);
   assign fill_cluster_tag = cluster_tag[fill_index];
   assign fill_home = home[fill_index];
 
