@@ -840,8 +840,15 @@ module ring_env
   endfunction
 
   // Home: arrivals and decisions
+  longint last_arrival_cycle = -10;
+  line_t last_arrival_line = '0;
+  longint adjacent_arrivals = 0;
+
   function automatic void home_arrival(req_t r);
     arrival_t a;
+    if (last_arrival_cycle == ring_cycle - 1 && last_arrival_line != r.line) adjacent_arrivals++;
+    last_arrival_cycle = ring_cycle;
+    last_arrival_line = r.line;
     a.request = r;
     a.taken = ring_cycle;
     a.hold = hold_state;
@@ -1597,6 +1604,13 @@ module ring_env
         tag_free_cycle[p.tag] = ring_cycle;
         if (!e.orphan) expected_wb_done[e.cluster_tag] = 1;
       end
+      RS_NODATA: begin
+        // Passed on to the home under the grant's index once the grant is in; the home then reads memory
+        if (e.nodata_in || e.orphan) bench_error($sformatf("NODATA the bench did not send: %s", response_text(p)));
+        e.nodata_in = 1;
+        e.nodata_pass_expected = 1;
+        lost[e.line] = 1;
+      end
       RS_WR_DONE: begin
         if (!e.wr_done_expected || e.nodata_home_expected || (e.wb_go && e.wb_beats_out < 2 && !e.stale && !e.orphan))
           bench_error($sformatf("WR_DONE before the write could finish: %s", response_text(p)));
@@ -1696,6 +1710,8 @@ module ring_env
       end
       if (local_table[t].valid && local_table[t].ack_expected && local_table[t].ordered && local_table[t].home == p.stop &&
           local_table[t].index == p.index) begin
+        if (local_table[t].nodata_pass_expected)
+          bench_error($sformatf("acknowledged before the NODATA was passed to the home: %s", response_text(p)));
         if (local_table[t].return_expected && p.op != RS_ACK_W)
           bench_error($sformatf("orphan returned supplied data but acknowledged with %s", response_text(p)));
         if (!local_table[t].return_expected && p.op != RS_ACK)
@@ -1714,6 +1730,14 @@ module ring_env
   endfunction
 
   function automatic void requester_nodata_home_out(rsp_t p);
+    for (int t = 0; t < 16; t++)
+      if (local_table[t].valid && local_table[t].nodata_pass_expected && local_table[t].ordered &&
+          local_table[t].index == p.index && local_table[t].home == p.stop) begin
+        if (p.rec[0]) bench_error($sformatf("NODATA passed on with record bit 0 set: %s", response_text(p)));
+        if (p.tag != t) bench_error($sformatf("NODATA_HOME with another tag: %s", response_text(p)));
+        local_table[t].nodata_pass_expected = 0;
+        return;
+      end
     for (int t = 0; t < 16; t++)
       if (local_table[t].valid && local_table[t].nodata_home_expected && local_table[t].index == p.index &&
           local_table[t].home == p.stop) begin
@@ -1847,6 +1871,9 @@ module ring_env
     end else env_state[key] = state;
   endfunction
 
+  // Lines whose next supplier among the other stops answers NODATA
+  bit env_nodata_lines [line_t];
+
   // Lookup by one of the other stops; returns its part of the record
   function automatic logic [7:0] env_lookup(int stop, req_t r);
     bit [42:0] key;
@@ -1871,7 +1898,13 @@ module ring_env
     if (supplies) begin
       if (writeback) value = env_writeback[key];
       else value = golden_read(r.line);
-      send_line(value, r.stop, r.tag, stop, 0, ring_cycle + random_range(2, 8));
+      if (env_nodata_lines.exists(r.line)) begin
+        // The supplier's cluster is taken to be reset without a drain: its copy is gone
+        env_nodata_lines.delete(r.line);
+        env_set_state(stop, r.line, ST_I);
+        env_writeback.delete(key);
+        send_response(RS_NODATA, r.stop, r.tag, 0, 8'd0, stop, ring_cycle + random_range(2, 8));
+      end else send_line(value, r.stop, r.tag, stop, 0, ring_cycle + random_range(2, 8));
     end
     return rec;
   endfunction
@@ -2570,6 +2603,7 @@ module ring_env
         SN_MEM_RD: expected_commands[k].sent = 0;
         SN_MEM_WR: begin
           lost_write_expected = 1;
+          if (memory_read(expected_commands[k].line) != golden_read(expected_commands[k].line)) lost[expected_commands[k].line] = 1;
           expected_memory_write.delete(expected_commands[k].line);
           if (home_lines.exists(expected_commands[k].line)) begin
             home_lines[expected_commands[k].line].done_cycle = ring_cycle;

@@ -174,6 +174,8 @@ package ring_state_pkg;
     bit [1:0] delivered;
     bit early_beat;
     bit return_optional;
+    bit nodata_in;
+    bit nodata_pass_expected;
   } local_entry_t;
 
   // Cluster request waiting for its visible effect

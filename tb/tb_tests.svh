@@ -298,6 +298,7 @@
   endtask
 
   // Two suppliers interleave their beats at a slow cluster; two writers share a tag at this home
+  // (model_cex_write_source)
   task automatic test_interleave();
     line_t lines [$];
     bring_up(14, 0);
@@ -348,7 +349,9 @@
     finish_run(1);
   endtask
 
-  // Reads racing a writeback, and a writeback or upgrade still in the cluster request FIFO
+  // Reads racing a writeback (model_cex_wb_owner_hit, model_cex_stale_writeback, model_cex_stale_after_send),
+  // and a writeback or upgrade still in the cluster request FIFO (model_cex_entry_check). The writeback's
+  // table entry and ring tag are checked to stay taken until WR_DONE (model_cex_tag_reuse).
   task automatic test_writeback();
     line_t lines [$];
     line_t holders [$];
@@ -483,7 +486,7 @@
     bring_up(20, 0);
     make_pools(300, 80, 40, 5, 10);
 
-    // Train of invalidating hits in bank 0
+    // Train of invalidating hits in bank 0; each S hit must send INV (model_cex_shared_invalidate)
     helper = other_stop();
     for (int k = 0; k < 40; k++) begin
       line_t line;
@@ -548,7 +551,9 @@
     end
     knob_forward_percent = 30;
 
-    // Two hits in one set whose updates cross in the tag pipeline
+    // Two hits in one set whose updates cross in the tag pipeline (model_cex_tag_bypass). From the ports
+    // only the arrival gap can be set; the exact cycle of the model's trace, a lookup in L1 while the queue
+    // writes its row, depends on the update queue and is checked by tests/unit/tb_snoop_tags.sv.
     for (int gap = 0; gap < 5; gap++) begin
       for (int bank = 0; bank < 2; bank++) begin
         line_t p;
@@ -613,8 +618,28 @@
       wait_quiet(lines, 6000);
     end
 
-    // Full tracker
+    // Back-to-back requests for two lines take two entries (model_cex_free_search)
     quiet_traffic();
+    drain(6000);
+    knob_loop_jitter = 0;
+    start = u_ring.adjacent_arrivals;
+    for (int round = 0; round < 6; round++) begin
+      line_t a;
+      line_t b;
+      int stop;
+      a = fresh_line(dut_stop);
+      b = fresh_line(dut_stop);
+      stop = other_stop();
+      u_ring.issue_request(stop, a, round % 2 ? OP_RDX : OP_RDS, 0);
+      u_ring.issue_request(stop, b, OP_RDS, 0);
+      lines = '{a, b};
+      wait_quiet(lines, 4000);
+    end
+    knob_loop_jitter = 4;
+    $display("FIGURE adjacent_home_arrivals %0d", u_ring.adjacent_arrivals - start);
+    if (u_ring.adjacent_arrivals == start) bench_error("no two requests for different lines reached this home in adjacent cycles");
+
+    // Full tracker
     drain(6000);
     knob_ack_delay = 1200;
     lines.delete();
@@ -654,7 +679,7 @@
     knob_cluster_request_rate = 20;
     ring_cycles(800);
 
-    // A writeback from another stop whose beats arrive after hold is set
+    // A writeback from another stop whose beats arrive after hold is set (model_cex_hold_writeback)
     w = fresh_line(dut_stop);
     u_ring.env_own(7, w, ST_E, 1);
     u_ring.env_write_delay = 500;
@@ -688,7 +713,8 @@
     knob_cluster_request_rate = 20;
     ring_cycles(800);
 
-    // Without the drain, with a memory write held at the cluster
+    // Without the drain, with a memory write held at the cluster; owed supplies go out as NODATA to
+    // their requesters, which pass them to the home under the grant's index (model_cex_nodata_path)
     v = fresh_line(dut_stop);
     u_ring.env_own(4, v, ST_E, 1);
     u_ring.issue_request(4, v, OP_WB, 0);
@@ -713,11 +739,31 @@
       if (value[1]) bench_error("lost memory write flag not cleared by writing 1");
       u_ring.lost_write_expected = 0;
     end
-    ring_cycles(1000);
+    ring_cycles(600);
+
+    // A supplier among the other stops lost its cluster and answers NODATA; this stop passes it to the
+    // home under the grant's tracker index (model_cex_nodata_path)
+    begin
+      int allowed;
+      allowed = u_ring.nodata_allowed;
+      u_ring.nodata_allowed = 1;
+      for (int k = 0; k < 4; k++) begin
+        line_t x;
+        x = fresh_line(k == 3 ? dut_stop : other_stop());
+        u_ring.env_own(other_stop_than(home_of(x), -1), x, ST_E, 1);
+        u_ring.env_nodata_lines[x] = 1;
+        u_cluster.issue(k % 2 ? CQ_RDX : CQ_RDS, x, -1);
+        lines = '{x};
+        wait_quiet(lines, 4000);
+      end
+      u_ring.nodata_allowed = allowed;
+    end
+    ring_cycles(400);
     finish_run(0);
   endtask
 
-  // Cluster reset with requests outstanding, then reuse of their cluster tags
+  // Cluster reset with requests outstanding, then reuse of their cluster tags; an orphan's supplied
+  // line goes back under its tracker entry with ACK_W (model_cex_orphan_write)
   task automatic test_orphan();
     line_t lines [$];
     line_t fresh [$];
@@ -864,7 +910,7 @@
     if (value != ctrl_shadow) bench_error($sformatf("CTRL reads %h after configuration reset, written %h", value, ctrl_shadow));
     ring_cycles(600);
 
-    // Snoop answered late while a grant arrives: the grant waits for it
+    // Snoop answered late while a grant arrives: the grant waits for it (model_cex_completion_order)
     x = fresh_line(other_stop());
     u_ring.env_own(other_stop_than(home_of(x), -1), x, ST_S, 0);
     u_cluster.issue(CQ_RDS, x, -1);
