@@ -73,6 +73,9 @@ module tracker_entry
   logic [STOP_W-1:0]    last_winner;
   logic [STOP_W-1:0]    reserved_stop;
   logic [STOPS-1:0]     reserved_bit;
+  logic                 held;
+  logic                 active_flag;
+  logic                 rejoin;
   logic                 memory_write_open;
   logic                 memory_read_out;
   logic                 ack_wait;
@@ -100,6 +103,13 @@ module tracker_entry
   logic                 read_needs_memory;
   logic                 write_lost_now;
 
+  // An entry freed in the cycle in which a stop joined its waiting set is reserved for
+  // that stop one cycle later, from registered state. In between it still holds its line
+  // as if active, so that every request for the line is retried.
+  assign rejoin = joined && !held;
+  assign busy = held || rejoin;
+  assign active = active_flag || rejoin;
+
   // Compare
   assign match = busy && line == d_line;
   // A reservation that is being released no longer takes its stop's request, which is
@@ -108,15 +118,14 @@ module tracker_entry
 
   // Completion and the release of a reservation wait while the waiting set and the
   // registered choice of the next stop catch up with a decision of the two cycles before.
-  assign done = active && !in_snoop_leg && !grant_pending && !memory_read_pending && !memory_read_out
+  assign done = active_flag && !in_snoop_leg && !grant_pending && !memory_read_pending && !memory_read_out
              && !ack_wait && !memory_write_pending && !memory_write_open
              && (!write_expected || write_done) && !write_done_pending
              && (!needs_write_done || write_closed);
   assign complete = done && !owner_changed;
 
-  // A stop that joins in the cycle of the completion must be counted in the reservation,
-  // so that completion waits for the waiting set to take it.
-  assign hand_over = (complete || (release_pending && !owner_changed)) && !join_wait;
+  // A stop that joins in the cycle of the hand-over is taken up by the rejoin above
+  assign hand_over = complete || (release_pending && !owner_changed);
 
   // Next waiting stop after the last winner, counting upwards modulo 24: the lowest
   // waiting stop above the last winner, or else the lowest waiting stop. The choice is
@@ -166,7 +175,7 @@ module tracker_entry
   // A writeback, and an orphan's returned data, end with WR_DONE to the requester once
   // the memory write is done, lost or given up.
   assign needs_write_done = opcode == ROP_WB || ack_write_seen;
-  assign write_done_pending = active && !in_snoop_leg && needs_write_done && write_closed && !write_done_sent_flag;
+  assign write_done_pending = active_flag && !in_snoop_leg && needs_write_done && write_closed && !write_done_sent_flag;
 
   // Clock gates
   assign owner_enable = !rst_n || (d_order_valid && (free_next || busy)) || complete || release_pending || owner_changed;
@@ -229,8 +238,8 @@ module tracker_entry
   // Ownership and reservation
   always_ff @(posedge owner_clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      active <= 1'b0;
+      held <= 1'b0;
+      active_flag <= 1'b0;
       reserved <= 1'b0;
       reserved_stop <= '0;
       owner_changed <= 1'b0;
@@ -259,18 +268,21 @@ module tracker_entry
         release_pending <= 1'b0;
       end
       if (order) begin
-        busy <= 1'b1;
-        active <= 1'b1;
+        held <= 1'b1;
+        active_flag <= 1'b1;
         reserved <= 1'b0;
       end else if (hand_over) begin
-        active <= 1'b0;
-        if (next_found) begin
-          reserved <= 1'b1;
-          reserved_stop <= next_stop;
-        end else begin
-          busy <= 1'b0;
-          reserved <= 1'b0;
-        end
+        active_flag <= 1'b0;
+        held <= next_found;
+        reserved <= next_found;
+      end else if (rejoin) begin
+        held <= 1'b1;
+        reserved <= 1'b1;
+      end
+      if (hand_over) begin
+        reserved_stop <= next_stop;
+      end else if (rejoin) begin
+        reserved_stop <= event_stop;
       end
     end
   end
@@ -293,6 +305,8 @@ module tracker_entry
       end
     end else if (hand_over && next_found) begin
       waiting <= waiting_joined & ~(STOPS'(1) << next_stop);
+    end else if (rejoin) begin
+      waiting <= waiting;
     end else begin
       waiting <= waiting_joined;
     end
@@ -393,7 +407,7 @@ module tracker_entry
     end
   end
 
-  assign write_window = active && !in_snoop_leg && !write_done;
+  assign write_window = active_flag && !in_snoop_leg && !write_done;
 
   // Lost write flag pulse
   always_ff @(posedge transaction_clk) begin
