@@ -60,7 +60,7 @@
     ],
     "inc": ["tb"],
     "data": [],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=interleave +clu_ns=1.6",

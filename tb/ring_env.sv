@@ -2738,6 +2738,12 @@ module ring_env
   // Flits the stop under test has of its own for each channel, known to the checker
   int own_pending [3];
 
+  // Output slots left empty with the output ready, and those while the stop owed flits for 8 cycles
+  longint empty_count [3] = '{0, 0, 0};
+  longint empty_owed_count [3] = '{0, 0, 0};
+  longint owed_since [3] = '{-1, -1, -1};
+  bit report_empty = 0;
+
   function automatic void count_own_pending();
     own_pending = '{0, 0, 0};
     while (request_gap_due.size() > 0 && request_gap_due[0] <= ring_cycle) begin
@@ -2745,6 +2751,12 @@ module ring_env
       request_gap_credit++;
     end
     own_pending[CH_REQ] = request_gap_credit;
+    if (!knob_filler_polite) begin
+      foreach (cluster_requests[k])
+        if (!cluster_requests[k].resolved && cluster_requests[k].request.op != CQ_EVICT &&
+            ring_cycle - cluster_requests[k].cycle > 10) own_pending[CH_REQ]++;
+      foreach (local_table[t]) if (local_table[t].valid && local_table[t].retry_pending) own_pending[CH_REQ]++;
+    end
     foreach (local_table[t])
       if (local_table[t].valid && local_table[t].ack_expected) own_pending[CH_RSP]++;
     foreach (record_decision[key]) if (request_left.exists(key) && request_left[key] < ring_cycle) own_pending[CH_RSP]++;
@@ -2871,6 +2883,15 @@ module ring_env
         req_stall_last = ring_cycle;
       end
       if (!in_valid[ch]) idle_count[ch]++;
+      if (out_ready[ch] && out_valid[ch] !== 1'b1) begin
+        empty_count[ch]++;
+        if (owed_since[ch] >= 0 && ring_cycle - owed_since[ch] >= 8) begin
+          empty_owed_count[ch]++;
+          if (report_empty && empty_owed_count[ch] <= 5)
+            $display("BENCH NOTE empty slot on %s at cycle %0d while the stop owed %0d flits since cycle %0d",
+                     CHANNEL_OUT[ch], ring_cycle, own_pending[ch], owed_since[ch]);
+        end
+      end
       if (ch == CH_REQ && !out_ready[ch]) begin
         req_ready_low_at[ring_cycle] = 1;
         req_stall_last = ring_cycle;
@@ -2904,6 +2925,9 @@ module ring_env
 
     // Next offers and readies
     count_own_pending();
+    for (int ch = 0; ch < 3; ch++)
+      if (own_pending[ch] == 0) owed_since[ch] = -1;
+      else if (owed_since[ch] < 0) owed_since[ch] = ring_cycle;
     data_gather_step();
     for (int ch = 0; ch < 3; ch++) begin
       next_valid[ch] = in_valid[ch] && !taken_in[ch];

@@ -267,16 +267,20 @@
     longint start_refused [3];
     longint start_idle [3];
     longint start_own [3];
+    longint start_empty [3];
+    longint start_owed [3];
     longint rate;
     int window;
     string names [3] = '{"req", "rsp", "dat"};
     window = 5000;
     bring_up(5, 0);
-    make_pools(700, 0, 350, 1, 1);
+    // Every ring input is offered in every cycle and every output is ready; the cluster keeps its
+    // request FIFO supplied, so a slot freed here finds a local flit waiting
+    make_pools(700, 400, 350, 1, 1);
     knob_env_request_rate = 45;
-    knob_cluster_request_rate = 15;
-    knob_filler = '{4, 4, 4};
-    knob_filler_polite = 1;
+    knob_cluster_request_rate = 60;
+    knob_filler = '{6, 6, 6};
+    knob_filler_polite = 0;
     ring_cycles(1000);
     for (int ch = 0; ch < 3; ch++) begin
       start[ch] = u_ring.egress_count[ch];
@@ -284,12 +288,18 @@
       start_refused[ch] = u_ring.refused_count[ch];
       start_idle[ch] = u_ring.idle_count[ch];
       start_own[ch] = u_ring.own_egress[ch];
+      start_empty[ch] = u_ring.empty_count[ch];
+      start_owed[ch] = u_ring.empty_owed_count[ch];
     end
+    u_ring.report_empty = 1;
     ring_cycles(window);
+    u_ring.report_empty = 0;
     for (int ch = 0; ch < 3; ch++) begin
       $display("BENCH NOTE %s: %0d flits in, %0d cycles refused by the stop, %0d cycles with nothing offered, %0d own flits out",
                names[ch], u_ring.ingress_count[ch] - start_in[ch], u_ring.refused_count[ch] - start_refused[ch],
                u_ring.idle_count[ch] - start_idle[ch], u_ring.own_egress[ch] - start_own[ch]);
+      $display("BENCH NOTE %s: %0d empty output slots, %0d of them while the stop owed a flit for 8 cycles",
+               names[ch], u_ring.empty_count[ch] - start_empty[ch], u_ring.empty_owed_count[ch] - start_owed[ch]);
       rate = (u_ring.egress_count[ch] - start[ch]) * 1000 / window;
       $display("FIGURE %s_flits_per_kcycle %0d", names[ch], rate);
     end
@@ -349,9 +359,11 @@
     finish_run(1);
   endtask
 
-  // Reads racing a writeback (model_cex_wb_owner_hit, model_cex_stale_writeback, model_cex_stale_after_send),
-  // and a writeback or upgrade still in the cluster request FIFO (model_cex_entry_check). The writeback's
-  // table entry and ring tag are checked to stay taken until WR_DONE (model_cex_tag_reuse).
+  // Reads racing a writeback (model_cex_wb_owner_hit, model_cex_stale_writeback), and a writeback or upgrade
+  // still in the cluster request FIFO (model_cex_entry_check). The writeback's table entry and ring tag must
+  // stay taken until WR_DONE (model_cex_tag_reuse). A writeback marked stale after it left
+  // (model_cex_stale_after_send) needs the snoop to pass between its send and its order at the home, which
+  // these runs do not reach yet, so the NODATA_HOME answer to its WB_GO is still unchecked.
   task automatic test_writeback();
     line_t lines [$];
     line_t holders [$];
@@ -962,6 +974,26 @@
     config_write(REG_ERROR, 32'h4);
     config_read(REG_ERROR, value);
     if (value[2]) bench_error("unexpected message flag not cleared by writing 1");
+
+    // Event counters are writable; the checker's own counts follow the written values
+    drain(8000);
+    begin
+      logic [7:0] counters [5] = '{REG_FORWARDED, REG_HELD, REG_RETRIES, REG_ORDERED, REG_PARITY};
+      foreach (counters[k]) begin
+        logic [31:0] written;
+        written = counters[k] == REG_PARITY ? 32'd0 : 32'h100 * (k + 1);
+        config_write(counters[k], written);
+        config_read(counters[k], value);
+        if (value != written) bench_error($sformatf("counter %0d reads %h after writing %h", counters[k], value, written));
+      end
+      u_ring.forwarded_count = 32'h100;
+      u_ring.through_requests = 0;
+      u_ring.held_count = 32'h200;
+      u_ring.home_retries = 32'h300;
+      u_ring.home_ordered = 32'h400;
+      config_write(REG_COMMANDS, u_cluster.commands_seen + 5);
+      u_cluster.commands_seen += 5;
+    end
 
     // Tag parity errors cannot be made from the ports; PARITY and ERROR[0] must stay 0
     $display("BENCH NOTE tag parity is not reachable from the ports");
