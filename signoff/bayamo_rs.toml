@@ -1,6 +1,8 @@
 # Bayamo-RS sign-off of the block bayamo_rs
 include = "signoff/bayamo_rs.limits.toml"
 design = "design.json"
+# About 85,000 cells after layout: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/synth/bayamo_rs.v"
@@ -88,3 +90,8 @@ reason = "configuration address, flag and data, and the read data, held from req
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["clu_in_dat_data[0]", "clu_in_dat_data[1]", "clu_in_rsp_data[0]", "clu_in_rsp_data[1]", "clu_in_rsp_data[2]", "clu_in_rsp_data[3]", "clu_in_rsp_data[4]", "clu_in_rsp_data[5]", "clu_in_rsp_data[6]", "clu_in_rsp_data[7]", "clu_in_rsp_data[8]", "clu_in_rsp_data[9]", "clu_in_rsp_data[10]"]
+reason = "the kind of a data beat from the cluster and the beat count of a response follow from the command that they answer, and response bits 8:0 are reserved"
