@@ -207,3 +207,62 @@ pipeline model are the two protocol models.
        memory write has completed.
      - ``+test=orphan``, with the orphan supplied by a dirty owner
        and then a read of the line by a third stop
+   * - 20
+     - A writeback frees its table entry when its beats leave, and the stop
+       reuses the tag for another writeback to the same home. The home
+       matches the new beats by source stop and tag to the old entry and
+       writes one line's data at the other's address.
+     - high
+     - The requester keeps a writeback's entry, and so its tag, until the
+       home's new WR_DONE response, sent after the memory write is done.
+     - message model (``FIX_TAG_REUSE``), ``+test=writeback``
+   * - 21
+     - After an undrained cluster reset the supplier sends NODATA to the
+       home, which matches it by requester stop and tag. The requester has
+       reused the tag while its last acknowledgement is still on the ring,
+       so the home reads memory for the wrong entry.
+     - high
+     - The supplier sends NODATA to the requester, which passes it to the
+       home as NODATA_HOME under the tracker index of its grant.
+     - message model (``FIX_NODATA_PATH``), ``+test=cluster_reset``
+   * - 22
+     - The tracker picks the next free entry a cycle early. Two requests for
+       different lines in consecutive cycles both take the entry that the
+       first one is allocated in.
+     - high
+     - The early pick excludes the entry allocated in the same cycle.
+     - pipeline model (``FIX_FREE_SEARCH``), ``+test=home`` with six
+       adjacent pairs of requests
+   * - 23
+     - A pending writeback that an exclusive snoop has marked stale still
+       matches later snoops, and its stop supplies the line a second time
+       from a buffer entry that the cluster has already freed.
+     - medium
+     - A stale writeback owns nothing, so no snoop matches it.
+     - ``+test=workload`` with a second seed (seen there first),
+       ``+test=writeback``
+   * - 24
+     - An upgrade meets a pending writeback of its line at a stop before its
+       own requester. The old rule recorded no supply, the upgrade is later
+       rewritten to RDX because its copy was lost, and the home reads memory,
+       which the stale writeback never updates.
+     - high
+     - An upgrade that meets a pending writeback is supplied from the
+       writeback buffer, and the home grants E with that data.
+     - reasoning on the specification; reference model; no bench run drives
+       the case yet
+   * - 25
+     - A stale writeback is dropped while its stop is in the line's waiting
+       set. The entry is later reserved for that stop, which never comes
+       back, and the line is blocked for good.
+     - high
+     - WB_DROP takes the stop out of the waiting set and passes a
+       reservation for it on.
+     - reference model; no bench run drives the case yet
+   * - 26
+     - A stop is retried in the cycle in which the line's entry completes.
+       The completion does not see the new waiting bit, the entry is freed,
+       and the retried stop loses its turn.
+     - medium
+     - The completion waits for a join in the same cycle.
+     - ``+test=home`` and ``+test=cluster_reset``
