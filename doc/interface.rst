@@ -708,10 +708,12 @@ sets its own lost memory write flag, and the home frees the entry and answers
 WR_DONE.
 An orphan keeps its ring tag and is sent again after a retry. It absorbs the
 grant and the data, writes no tag and acknowledges the home. Data that it
-received from a supplier goes back to the home as a memory write, and it then
+received from a supplier, and still holds both beats of, goes back to the
+home as a memory write, and it then
 acknowledges with ACK_W, so that the home frees the entry only after that
 memory write is done. The home then sends WR_DONE, and the orphan's entry and
-tag are freed.
+tag are freed. A beat that already reached the cluster before its reset is
+lost with it, and the orphan then answers ACK, so memory's value stands.
 
 Before a planned cluster reset, software sets the hold bit, waits for the
 drained status bit and then resets the cluster. While hold is set the home
