@@ -154,14 +154,17 @@ module req_pipeline
 
   // A request waits only for what it may need: an ordering-leg request for the tracker's
   // response queue, and one with a lookup for the update queue and the command table.
+  logic i_for_me;
   logic i_lookup;
   logic local_lookup;
   logic i_ready;
   logic local_ready;
 
+  // Only an ordering-leg request for this home may need the tracker's response queue
+  assign i_for_me = {add_mod3(i_residue_a, i_residue_b), i_fold} == stop_id;
   assign i_lookup = enable && i_req_flit[REQ_LEG];
   assign local_lookup = local_kind != KIND_RESEND;
-  assign i_ready = !(enable && !i_req_flit[REQ_LEG] && !response_space)
+  assign i_ready = !(enable && !i_req_flit[REQ_LEG] && i_for_me && !response_space)
                 && !(i_lookup && (queue_high || !command_space));
   assign local_ready = !(local_lookup && (queue_high || !command_space));
   assign admission_ready = i_req_valid ? i_ready : local_ready;
@@ -209,7 +212,7 @@ module req_pipeline
       d_flit <= d_load_flit;
       d_has_slot <= i_req_valid && i_req_has_slot;
       d_slot <= i_req_slot;
-      d_for_me <= {add_mod3(i_residue_a, i_residue_b), i_fold} == stop_id;
+      d_for_me <= i_for_me;
       d_local_index <= local_index;
       d_way <= local_way;
       d_state <= local_state;
