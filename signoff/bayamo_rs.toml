@@ -72,6 +72,12 @@ reason = "link opening: the cluster side's link reset seen in ring_clk, and the 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_cfg_regs.enable*"]
+to = ["u_clu_bridge.u_enable_sync.first*"]
+reason = "the enable bit of CTRL, which gates the cluster request port in clu_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_port.request*", "u_cfg_port.ring_ack*"]
 reason = "request and acknowledge of the four-phase configuration handshake"
 
