@@ -880,20 +880,91 @@ module ring_env
     return count;
   endfunction
 
+  // Hand-over window. A retried request reaches stage D at the earliest in the cycle after it was
+  // taken, and at the latest in the cycle before its RETRY leaves. A completion acts in the tracker
+  // 1 to 8 cycles after its ACK was taken at the ring input, or up to 16 cycles after a MEM_ACK,
+  // which crosses from the cluster clock. Only a retry whose stage D range overlaps the completion
+  // range may have joined on either side of the hand-over. It is kept in pending_joiners, and the
+  // stops the entry may then be reserved for are kept in reserve_options until one of them is
+  // ordered or retried.
+  localparam int COMPLETE_RING_MAX = 8;
+  localparam int COMPLETE_CROSSING_MAX = 16;
+  int pending_joiners [line_t][$];
+  logic [23:0] reserve_options [line_t];
+
+  function automatic int next_waiting(logic [23:0] waiting, int last_winner);
+    for (int step = 1; step <= STOPS; step++) begin
+      int stop;
+      stop = (last_winner + step) % STOPS;
+      if (waiting[stop]) return stop;
+    end
+    return -1;
+  endfunction
+
+  // One candidate for each place the completion can take among the open joiners
+  function automatic logic [23:0] handover_options(home_entry_t e);
+    logic [23:0] joined;
+    logic [23:0] options;
+    int queue [$];
+    joined = e.waiting;
+    options = '0;
+    if (pending_joiners.exists(e.line)) queue = pending_joiners[e.line];
+    for (int k = 0; k <= queue.size(); k++) begin
+      if (joined != 0) options[next_waiting(joined, e.last_winner)] = 1;
+      if (k < queue.size()) joined[queue[k]] = 1;
+    end
+    return options;
+  endfunction
+
+  // 0 compared before the completion, 1 after it, 2 either
+  function automatic int handover_side(home_entry_t e, longint taken, longint answered);
+    longint complete_last;
+    complete_last = e.done_cycle + (e.done_crossing ? COMPLETE_CROSSING_MAX : COMPLETE_RING_MAX);
+    if (answered - 1 < e.done_cycle + 1) return 0;
+    if (taken + 1 > complete_last) return 1;
+    return 2;
+  endfunction
+
+  // An open hand-over is settled by a candidate's next answer
+  function automatic void settle_handover(line_t line, int stop, bit ordered);
+    home_entry_t e;
+    logic [23:0] options;
+    if (!reserve_options.exists(line) || !home_lines.exists(line)) return;
+    e = home_lines[line];
+    options = reserve_options[line];
+    if (e.active || !options[stop]) return;
+    if (ordered) begin
+      options = '0;
+      options[stop] = 1;
+    end else options[stop] = 0;
+    e.waiting[e.reserved_for] = 1;
+    e.reserved_for = next_waiting(options, e.last_winner);
+    e.waiting[e.reserved_for] = 0;
+    if ($countones(options) > 1) reserve_options[line] = options;
+    else reserve_options.delete(line);
+    note_line(line, $sformatf("home hand-over settled by stop %0d (ordered %0d): reserved %0d", stop, ordered, e.reserved_for));
+    home_lines[line] = e;
+  endfunction
+
   function automatic void home_free(line_t line);
     home_entry_t e;
+    logic [23:0] options;
+    logic [23:0] joined;
     e = home_lines[line];
-    note_line(line, $sformatf("home frees entry (waiting %h, last winner %0d)", e.waiting, e.last_winner));
-    if (e.waiting != 0) begin
-      for (int step = 1; step <= STOPS; step++) begin
-        int stop;
-        stop = (e.last_winner + step) % STOPS;
-        if (e.waiting[stop]) begin
-          e.reserved_for = stop;
-          e.waiting[stop] = 0;
-          break;
-        end
-      end
+    options = handover_options(e);
+    joined = e.waiting;
+    if (pending_joiners.exists(line)) begin
+      foreach (pending_joiners[line][k]) joined[pending_joiners[line][k]] = 1;
+      pending_joiners.delete(line);
+    end
+    reserve_options.delete(line);
+    note_line(line, $sformatf("home frees entry (waiting %h, open joiners %h, last winner %0d, candidates %h)",
+                              e.waiting, joined & ~e.waiting, e.last_winner, options));
+    if (joined != 0) begin
+      e.reserved_for = next_waiting(joined, e.last_winner);
+      e.waiting = joined;
+      e.waiting[e.reserved_for] = 0;
+      if ($countones(options) > 1) reserve_options[line] = options;
       e.active = 0;
       e.done_cycle = -1;
       e.returned = 0;
@@ -954,6 +1025,7 @@ module ring_env
     bit hold_uncertain;
     bit held;
     bit room_uncertain;
+    int side;
     longint limit_cycle;
     int restarts;
     restarts = 0;
@@ -1030,31 +1102,34 @@ module ring_env
       if (exists) e = home_lines[a.request.line];
       outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain);
       outcome_freed = outcome_kept;
+      held = hold_applies(a, hold_uncertain);
+      if (exists && !e.active && reserve_options.exists(a.request.line) && !held && !hold_uncertain) begin
+        settle_handover(a.request.line, a.request.stop, seen.kind != SEEN_RETRY);
+        e = home_lines[a.request.line];
+        outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain);
+        outcome_freed = outcome_kept;
+      end
+      side = 0;
       if (ambiguous) begin
-        if (e.waiting != 0) begin
+        logic [23:0] options;
+        options = handover_options(e);
+        side = handover_side(e, a.taken, seen.cycle);
+        if (options != 0) begin
           home_entry_t probe;
           probe = e;
-          for (int step = 1; step <= STOPS; step++) begin
-            int stop;
-            stop = (e.last_winner + step) % STOPS;
-            if (e.waiting[stop]) begin
-              probe.reserved_for = stop;
-              probe.waiting[stop] = 0;
-              break;
-            end
-          end
           probe.active = 0;
+          probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
           outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain);
         end else outcome_freed = home_outcome(a.request, 0, e, occupied - 1, room_uncertain);
       end
-      held = hold_applies(a, hold_uncertain);
 
       // Map the visible answer onto the allowed outcomes
       chosen = -1;
       case (seen.kind)
         SEEN_RETRY: begin
-          if (outcome_kept == 1 || outcome_kept == 2 || outcome_kept == 6) chosen = 0;
-          else if (ambiguous && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6)) chosen = 1;
+          if (ambiguous && side == 2 && !held && !hold_uncertain && outcome_kept == 1 && outcome_freed == 1) chosen = 3;
+          else if ((outcome_kept == 1 || outcome_kept == 2 || outcome_kept == 6) && !(ambiguous && side == 1)) chosen = 0;
+          else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6)) chosen = 1;
           else if (held || hold_uncertain) chosen = 2;
         end
         SEEN_WB_DROP: begin
@@ -1062,18 +1137,19 @@ module ring_env
         end
         default: begin
           if (held && !hold_uncertain) chosen = -1;
-          else if (outcome_kept == 3 || outcome_kept == 4 || outcome_kept == 6) chosen = 0;
-          else if (ambiguous && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6)) chosen = 1;
+          else if ((outcome_kept == 3 || outcome_kept == 4 || outcome_kept == 6) && !(ambiguous && side == 1)) chosen = 0;
+          else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6)) chosen = 1;
           if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
         end
       endcase
       if (chosen < 0) begin
-        bench_error($sformatf("home answered %0d (1 retry, 2 ordered, 3 WB_GO, 4 WB_DROP) to %s; allowed %0d/%0d, held %0d",
-                              seen.kind, request_text(a.request), outcome_kept, ambiguous ? outcome_freed : outcome_kept, held));
+        bench_error($sformatf("home answered %0d (1 retry, 2 ordered, 3 WB_GO, 4 WB_DROP) to %s; allowed %0d/%0d, held %0d, side of completion %0d",
+                              seen.kind, request_text(a.request), outcome_kept, ambiguous ? outcome_freed : outcome_kept, held, side));
         continue;
       end
       if (chosen == 1) begin
         home_free(a.request.line);
+        if (!held && !hold_uncertain) settle_handover(a.request.line, a.request.stop, seen.kind != SEEN_RETRY);
         exists = home_lines.exists(a.request.line);
         if (exists) e = home_lines[a.request.line];
       end
@@ -1084,7 +1160,13 @@ module ring_env
       // Apply it
       if (seen.kind == SEEN_RETRY) begin
         home_retries++;
-        if (chosen != 2 && exists && (outcome_kept == 1 || (chosen == 1 && outcome_freed == 1))) begin
+        if (chosen == 3) pending_joiners[a.request.line].push_back(a.request.stop);
+        else if (chosen != 2 && exists && (outcome_kept == 1 || (chosen == 1 && outcome_freed == 1))) begin
+          // A joiner surely ahead of the completion puts every open joiner ahead of it too
+          if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
+            foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
+            pending_joiners.delete(a.request.line);
+          end
           e.waiting[a.request.stop] = 1;
           home_lines[a.request.line] = e;
         end
@@ -1100,6 +1182,7 @@ module ring_env
         end
       end else begin
         home_ordered++;
+        reserve_options.delete(a.request.line);
         if (!exists) begin
           e = '{default: 0};
           e.line = a.request.line;
@@ -1352,6 +1435,7 @@ module ring_env
       if (home_lines[line].index >= 0 && p.index != home_lines[line].index)
         bench_error($sformatf("ACK names entry %0d, line %h is in %0d", p.index, line, home_lines[line].index));
       home_lines[line].done_cycle = ring_cycle;
+      home_lines[line].done_crossing = 0;
     end else if (p.op == RS_ACK_W) begin
       home_lines[line].ack_w = 1;
       home_lines[line].write_wait = 1;
@@ -1364,6 +1448,7 @@ module ring_env
           break;
         end
       home_lines[line].done_cycle = ring_cycle;
+      home_lines[line].done_crossing = 0;
       wr_done_owed.push_back(key_of(home_lines[line].requester, home_lines[line].tag));
     end else begin
       home_lines[line].data_from_memory = 1;
@@ -1814,6 +1899,7 @@ module ring_env
       EV_MEM_ACK: begin
         if (home_lines.exists(ev.request.line) && home_lines[ev.request.line].write_sent) begin
           home_lines[ev.request.line].done_cycle = ring_cycle;
+          home_lines[ev.request.line].done_crossing = 1;
           wr_done_owed.push_back(key_of(home_lines[ev.request.line].requester, home_lines[ev.request.line].tag));
         end else bench_error($sformatf("MEM_ACK for line %h with no write owed", ev.request.line));
       end
@@ -2607,6 +2693,7 @@ module ring_env
           expected_memory_write.delete(expected_commands[k].line);
           if (home_lines.exists(expected_commands[k].line)) begin
             home_lines[expected_commands[k].line].done_cycle = ring_cycle;
+            home_lines[expected_commands[k].line].done_crossing = 1;
             wr_done_owed.push_back(key_of(home_lines[expected_commands[k].line].requester, home_lines[expected_commands[k].line].tag));
           end
           command_answered[expected_commands[k].serial] = 1;
@@ -2627,6 +2714,8 @@ module ring_env
     foreach (local_table[t]) local_table[t].valid = 0;
     home_lines.delete();
     home_arrivals.delete();
+    pending_joiners.delete();
+    reserve_options.delete();
     home_decisions.delete();
     for (int k = 0; k < 64; k++) index_used[k] = 0;
     cluster_requests.delete();

@@ -99,6 +99,7 @@ package ring_state_pkg;
     int index;
     bit index_known;
     longint done_cycle;
+    bit done_crossing;
     bit returned;
     bit record_complete;
     logic [7:0] record;
