@@ -384,6 +384,7 @@ package bayamo_tb_pkg;
   bit knob_env_quiet = 0;
   int knob_loop_jitter = 4;
   bit knob_filler_polite = 0;
+  bit knob_balance = 0;
   longint cluster_beats_taken = 0;
 
   // Line pools

@@ -529,6 +529,7 @@ module ring_env
     dat_t d;
     int key;
     ingress_count[channel]++;
+    if (consumed_here(channel, entry)) consumed_count[channel]++;
     if (channel == CH_REQ && first_req_take < 0) first_req_take = ring_cycle;
     if (entry.probe) return;
     if (!dut_enabled || entry.filler) begin
@@ -2864,8 +2865,41 @@ module ring_env
     return own_pending[ch] > $countones(gap_history[ch][5:0]);
   endfunction
 
+  // Flits that end at the stop under test. A REC is merged here and replaced by the stop's own.
+  function automatic bit consumed_here(int ch, in_entry_t entry);
+    req_t r;
+    rsp_t p;
+    if (entry.filler || entry.probe) return 0;
+    case (ch)
+      CH_REQ: begin
+        r = req_t'(entry.bits[63:0]);
+        return home_of(r.line) == dut_stop;
+      end
+      CH_RSP: begin
+        p = rsp_t'(entry.bits[31:0]);
+        return p.op == RS_REC || p.stop == dut_stop;
+      end
+      default: return entry.bits[15:11] == dut_stop;
+    endcase
+  endfunction
+
+  // Balanced load. Every input stays offered, and a flit that ends here is held back behind the
+  // filler until the stop owes a flit on that channel that no earlier such flit has made room for,
+  // or until it has waited BALANCE_WAIT cycles, so that a stop with nothing to send still gets its
+  // answers. A REC is never held, because the stop's own REC for the request waits for it.
+  localparam int BALANCE_WAIT = 16;
+  longint consumed_count [3] = '{0, 0, 0};
+
+  function automatic bit balance_allows(int ch, in_entry_t entry);
+    if (!knob_balance || !consumed_here(ch, entry)) return 1;
+    if (ch == CH_RSP && entry.bits[31:28] == RS_REC) return 1;
+    if (ring_cycle - entry.ready_cycle >= BALANCE_WAIT) return 1;
+    return own_egress[ch] + own_pending[ch] > consumed_count[ch];
+  endfunction
+
   function automatic bit eligible(int ch, in_entry_t entry);
     if (entry.ready_cycle > ring_cycle) return 0;
+    if (!balance_allows(ch, entry)) return 0;
     if (entry.filler && polite_gap(ch)) return 0;
     if (entry.wait_key >= 0 && !request_accepted.exists(entry.wait_key)) return 0;
     if (entry.lookup && guarded_by_cluster(entry.line)) return 0;

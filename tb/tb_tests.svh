@@ -269,18 +269,24 @@
     longint start_own [3];
     longint start_empty [3];
     longint start_owed [3];
+    longint start_consumed [3];
     longint rate;
     int window;
     string names [3] = '{"req", "rsp", "dat"};
     window = 5000;
     bring_up(5, 0);
-    // Every ring input is offered in every cycle and every output is ready; the cluster keeps its
-    // request FIFO supplied, so a slot freed here finds a local flit waiting
-    make_pools(700, 400, 350, 1, 1);
+    // Every ring input is offered in every cycle and every output is ready. The load is balanced as on
+    // a uniform ring, where the flits that end here make the room for those the stop sends. This home
+    // gets its share of the lines (4 %, about one in 24), and the other stops forward 95 % of the
+    // attached requests, as this stop's predictor does when its lookups seldom supply, so that records
+    // are started about as often here as elsewhere.
+    make_pools(700, 400, 350, 4, 4);
     knob_env_request_rate = 45;
     knob_cluster_request_rate = 60;
     knob_filler = '{6, 6, 6};
     knob_filler_polite = 0;
+    knob_balance = 1;
+    knob_forward_percent = 95;
     ring_cycles(1000);
     for (int ch = 0; ch < 3; ch++) begin
       start[ch] = u_ring.egress_count[ch];
@@ -290,6 +296,7 @@
       start_own[ch] = u_ring.own_egress[ch];
       start_empty[ch] = u_ring.empty_count[ch];
       start_owed[ch] = u_ring.empty_owed_count[ch];
+      start_consumed[ch] = u_ring.consumed_count[ch];
     end
     u_ring.report_empty = 1;
     ring_cycles(window);
@@ -298,6 +305,8 @@
       $display("BENCH NOTE %s: %0d flits in, %0d cycles refused by the stop, %0d cycles with nothing offered, %0d own flits out",
                names[ch], u_ring.ingress_count[ch] - start_in[ch], u_ring.refused_count[ch] - start_refused[ch],
                u_ring.idle_count[ch] - start_idle[ch], u_ring.own_egress[ch] - start_own[ch]);
+      $display("BENCH NOTE %s: %0d flits ended here, %0d own flits sent", names[ch],
+               u_ring.consumed_count[ch] - start_consumed[ch], u_ring.own_egress[ch] - start_own[ch]);
       $display("BENCH NOTE %s: %0d empty output slots, %0d of them while the stop owed a flit for 8 cycles",
                names[ch], u_ring.empty_count[ch] - start_empty[ch], u_ring.empty_owed_count[ch] - start_owed[ch]);
       rate = (u_ring.egress_count[ch] - start[ch]) * 1000 / window;
