@@ -581,6 +581,8 @@
         line_t q;
         int home;
         int set_bits;
+        int first;
+        int second;
         home = other_stop();
         set_bits = ((gap * 8 + bank * 4 + 17) << 4) | (((home & 1) ^ bank) << 3);
         p = make_line(home, set_bits, 3000000 + pool_number * 4);
@@ -591,11 +593,14 @@
         lines = '{p, q};
         wait_cluster_holds(lines, 4000);
         u_ring.gather_start(2, gap, 0);
-        u_ring.issue_request(other_stop_than(home, -1), bank ? q : p, OP_RDX, 0);
-        u_ring.issue_request(other_stop_than(home, -1), bank ? p : q, OP_RDX, 0);
+        first = other_stop_than(home, -1);
+        second = other_stop_than(home, first);
+        u_ring.issue_request(first, bank ? q : p, OP_RDX, 0);
+        u_ring.issue_request(second, bank ? p : q, OP_RDX, 0);
         wait_quiet(lines, 4000);
-        u_ring.issue_request(other_stop_than(home, -1), p, OP_RDS, 0);
-        u_ring.issue_request(other_stop_than(home, -1), q, OP_RDS, 3);
+        // The readers hold no copy, because a stop that read a line again would lose its dirty data
+        u_ring.issue_request(other_stop_than(first, second), p, OP_RDS, 0);
+        u_ring.issue_request(other_stop_than(first, second), q, OP_RDS, 3);
         wait_quiet(lines, 4000);
       end
     end
