@@ -627,8 +627,9 @@ A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
 is ordered is sent again as RDX. Each request is checked against the snoop
 tags as it enters the table, including updates still queued.
 
-The completion GRANT of a request is delivered to the cluster only after the
-cluster has answered every snoop sent to it before the grant arrived. A fill's
+A completion, GRANT or WB_DONE, is delivered to the cluster only after the
+cluster has answered every snoop sent to it before the completion was
+queued. A fill's
 data beats may reach the cluster before or after its GRANT.
 
 Ordering rules where requests meet
