@@ -357,7 +357,8 @@ module cmd_table
       wbbuf_sent_valid <= 1'b0;
       wbbuf_sent_index <= '0;
     end else begin
-      wbbuf_sent_valid <= sent_own_done && !link_reset;
+      // Kept in the first cycle of a link reset, when the table still takes it
+      wbbuf_sent_valid <= sent_own_done;
       wbbuf_sent_index <= RTAG_W'(owner_index[sent_index]);
     end
   end

@@ -2,11 +2,11 @@
 // A cluster request takes an entry, whose index is its ring tag, enters stage D in an
 // empty slot for its check through the snoop tags, and then follows the home's answers
 // until it writes its tag and acknowledges the home, or for a writeback until the home's
-// WR_DONE frees the tag. Every passing snoop is compared
-// against the entries, so that a pending writeback can supply the line or be marked
-// stale, and a pending upgrade that lost its copy asks for data. After a cluster reset
-// the outstanding entries become orphans, which finish without the cluster and return
-// any data they receive to the home.
+// WR_DONE frees the tag. An EVICT takes no entry and only writes its tag through stage D.
+// Every passing snoop is compared against the entries, so that a pending writeback can
+// supply the line or be marked stale, and a pending upgrade that lost its copy asks for
+// data. After a cluster reset the outstanding entries become orphans, which finish
+// without the cluster and return any data they receive to the home.
 module local_req_table
   import bayamo_pkg::*;
 (
@@ -148,6 +148,7 @@ module local_req_table
   logic [DEPTH-1:0]               then_wait;
   logic [DEPTH-1:0]               lost_write;
   logic [DEPTH-1:0]               wbbuf_pending;
+  logic [DEPTH-1:0]               write_done_seen;
 
   // Cluster request holding register
   logic              new_valid;
@@ -158,6 +159,7 @@ module local_req_table
   logic [STOP_W-1:0] new_home;
   logic [3:0]        new_opcode;
   logic              new_load;
+  logic              new_evict;
 
   assign creq_ready = !new_valid && enable;
 
@@ -181,6 +183,7 @@ module local_req_table
   );
 
   assign new_home = {add_mod3(new_residue_a, new_residue_b), new_fold};
+  assign new_evict = new_opcode == OP_EVICT;
 
   always_comb begin
     case (new_data[CREQ_OP_HI:CREQ_OP_LO])
@@ -206,7 +209,11 @@ module local_req_table
   logic                 taken;
   logic [DEPTH-1:0]     excluded;
 
-  assign excluded = (op_valid || taken) ? (DEPTH'(1) << op_index) : '0;
+  logic                 op_evict;
+
+  // An EVICT holds no entry, so it keeps none out of the search
+  assign op_evict = op_kind == KIND_NEW && op_flit[REQ_OP_HI:REQ_OP_LO] == OP_EVICT;
+  assign excluded = ((op_valid || taken) && !op_evict) ? (DEPTH'(1) << op_index) : '0;
 
   // Free entry and entries waiting for a stage D slot
   logic                 free_any;
@@ -253,7 +260,7 @@ module local_req_table
       pick_kind <= KIND_NEW;
       pick_index <= '0;
     end else begin
-      pick_valid <= tag_write_any || resend_any || (new_valid && free_any);
+      pick_valid <= tag_write_any || resend_any || (new_valid && (free_any || new_evict));
       if (tag_write_any) begin
         pick_kind <= KIND_TAG_WRITE;
         pick_index <= tag_write_index;
@@ -271,7 +278,7 @@ module local_req_table
     case (pick_kind)
       KIND_TAG_WRITE: pick_ready = phase[pick_index] == PHASE_TAG_WRITE && !orphan[pick_index];
       KIND_RESEND: pick_ready = phase[pick_index] == PHASE_SEND;
-      default: pick_ready = new_valid && phase[pick_index] == PHASE_FREE;
+      default: pick_ready = new_valid && (phase[pick_index] == PHASE_FREE || new_evict);
     endcase
   end
 
@@ -325,6 +332,23 @@ module local_req_table
   assign local_way = op_way;
   assign local_state = op_state;
 
+  // An EVICT leaves its entry free, so its opcode follows it down the pipeline instead
+  logic taken_evict;
+  logic l1_evict;
+  logic check_evict;
+
+  assign taken_evict = taken && op_evict;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_evict <= 1'b0;
+      check_evict <= 1'b0;
+    end else begin
+      l1_evict <= taken_evict;
+      check_evict <= l1_evict;
+    end
+  end
+
   // Entry check, with the entry's fields read one cycle ahead
   logic [3:0] check_opcode;
   logic       check_owned;
@@ -335,7 +359,7 @@ module local_req_table
       check_opcode <= '0;
       check_orphan <= 1'b0;
     end else begin
-      check_opcode <= opcode[prefetch_index];
+      check_opcode <= l1_evict ? OP_EVICT : opcode[prefetch_index];
       check_orphan <= orphan[prefetch_index] || link_reset;
     end
   end
@@ -378,7 +402,7 @@ module local_req_table
       checked_send <= 1'b0;
       checked_as_rdx <= 1'b0;
     end else begin
-      checked_valid <= check_valid;
+      checked_valid <= check_valid && !check_evict;
       checked_index <= check_index;
       checked_send <= check_send;
       checked_as_rdx <= check_as_rdx;
@@ -460,7 +484,11 @@ module local_req_table
 
   assign response_opcode = response_data[RSP_OP_HI:RSP_OP_LO];
   assign response_index = response_data[RSP_TAG_HI:RSP_TAG_LO];
-  assign response_known = response_opcode == POP_WR_DONE ? phase[response_index] == PHASE_WRITE_WAIT
+  // WR_DONE can come back while the entry still waits to send its WB_DONE
+  assign response_known = response_opcode == POP_WR_DONE ? (phase[response_index] == PHASE_WRITE_WAIT
+                                                            || (phase[response_index] == PHASE_FINISH
+                                                                && then_wait[response_index]
+                                                                && !write_done_seen[response_index]))
                         : response_opcode == POP_NODATA ? (phase[response_index] == PHASE_WAIT
                                                            || phase[response_index] == PHASE_GRANTED)
                         : phase[response_index] == PHASE_WAIT;
@@ -510,7 +538,7 @@ module local_req_table
   assign wbbuf_index = wbbuf_pick;
   assign wbbuf_home = home[wbbuf_pick];
 
-  // Completions: a grant waits for the answers to every snoop sent before it arrived
+  // Completions: a grant or WB_DONE waits for the answers to every snoop queued before it
   logic [DEPTH-1:0]     completion_ready_entry;
   logic                 completion_any;
   logic [RTAG_W-1:0]    completion_pick;
@@ -518,8 +546,8 @@ module local_req_table
   for (genvar e = 0; e < DEPTH; e++) begin : g_completion
     logic [5:0] unanswered;
     assign unanswered = snapshot[e] - snoops_answered;
-    assign completion_ready_entry[e] = completion_done[e]
-                                    || (completion_grant[e] && (unanswered == 6'd0 || unanswered[5]));
+    assign completion_ready_entry[e] = (completion_done[e] || completion_grant[e])
+                                    && (unanswered == 6'd0 || unanswered[5]);
   end
 
   always_comb begin
@@ -598,7 +626,7 @@ module local_req_table
     logic orphan_now;
     logic finished;
 
-    assign take_new = taken && op_kind == KIND_NEW && op_index == RTAG_W'(e);
+    assign take_new = taken && op_kind == KIND_NEW && !taken_evict && op_index == RTAG_W'(e);
     assign take_local = taken && op_kind != KIND_NEW && op_index == RTAG_W'(e);
     assign checked = checked_valid && checked_index == RTAG_W'(e);
     assign response_here = response_valid && response_index == RTAG_W'(e);
@@ -641,6 +669,7 @@ module local_req_table
         then_wait[e] <= 1'b0;
         lost_write[e] <= 1'b0;
         wbbuf_pending[e] <= 1'b0;
+        write_done_seen[e] <= 1'b0;
       end else if (take_new) begin
         phase[e] <= PHASE_CHECK;
         opcode[e] <= op_flit[REQ_OP_HI:REQ_OP_LO];
@@ -662,6 +691,7 @@ module local_req_table
         then_wait[e] <= 1'b0;
         lost_write[e] <= 1'b0;
         wbbuf_pending[e] <= 1'b0;
+        write_done_seen[e] <= 1'b0;
       end else begin
         lost_write[e] <= 1'b0;
         if (link_reset && phase[e] != PHASE_FREE) begin
@@ -720,6 +750,7 @@ module local_req_table
               end else if (opcode[e] == ROP_WB && !orphan_now) begin
                 phase[e] <= PHASE_FINISH;
                 completion_done[e] <= 1'b1;
+                snapshot[e] <= snoops_sent;
                 then_wait[e] <= 1'b0;
               end else begin
                 phase[e] <= PHASE_FREE;
@@ -768,6 +799,7 @@ module local_req_table
                 default: begin
                   phase[e] <= orphan_now ? PHASE_FREE : PHASE_FINISH;
                   completion_done[e] <= !orphan_now;
+                  snapshot[e] <= snoops_sent;
                   then_wait[e] <= 1'b0;
                 end
               endcase
@@ -797,26 +829,32 @@ module local_req_table
             end
           end
 
+          // The notice of beats that left just before the link went down arrives a
+          // cycle late, so a writeback gives its data up one cycle into the reset.
           PHASE_WB_DATA: begin
-            if (wbbuf_issued) begin
+            if (wbbuf_issued || link_reset) begin
               wbbuf_pending[e] <= 1'b0;
             end
-            if (link_reset) begin
-              wbbuf_pending[e] <= 1'b0;
+            if (wbbuf_done) begin
+              phase[e] <= PHASE_FINISH;
+              completion_done[e] <= !orphan_now;
+              snapshot[e] <= snoops_sent;
+              then_wait[e] <= 1'b1;
+            end else if (orphan[e]) begin
               phase[e] <= PHASE_FINISH;
               writeback_give_up[e] <= 1'b1;
               lost_write[e] <= 1'b1;
-              then_wait[e] <= 1'b1;
-            end else if (wbbuf_done) begin
-              phase[e] <= PHASE_FINISH;
-              completion_done[e] <= 1'b1;
               then_wait[e] <= 1'b1;
             end
           end
 
           PHASE_FINISH: begin
+            if (response_here && response_opcode == POP_WR_DONE && then_wait[e]) begin
+              write_done_seen[e] <= 1'b1;
+            end
             if (finished) begin
-              phase[e] <= then_wait[e] ? PHASE_WRITE_WAIT : PHASE_FREE;
+              phase[e] <= (then_wait[e] && !write_done_seen[e]
+                           && !(response_here && response_opcode == POP_WR_DONE)) ? PHASE_WRITE_WAIT : PHASE_FREE;
             end
           end
 
@@ -834,7 +872,7 @@ module local_req_table
   end
 
   always_comb begin
-    idle = !new_valid && !op_valid;
+    idle = !new_valid && !op_valid && !taken_evict && !l1_evict && !check_evict;
     for (int e = 0; e < DEPTH; e++) begin
       if (phase[e] != PHASE_FREE) begin
         idle = 1'b0;
