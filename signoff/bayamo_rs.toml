@@ -1,8 +1,9 @@
 # Bayamo-RS sign-off of the block bayamo_rs
 include = "signoff/bayamo_rs.limits.toml"
 design = "design.json"
-# About 85,000 cells after layout: every tool gets three times its usual time
-patience = 3
+# The timing audit walks each of the 1,534 ports of about 85,000 cells and
+# took more than an hour in func mode, so every tool gets five times its time
+patience = 5
 
 [files]
 synth = "build/synth/bayamo_rs.v"
