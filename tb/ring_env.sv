@@ -2689,6 +2689,11 @@ module ring_env
       case (expected_commands[k].op)
         SN_MEM_RD: expected_commands[k].sent = 0;
         SN_MEM_WR: begin
+          // A write whose beats have not reached the home was never given to the cluster, so the
+          // reset loses nothing. The entry waits for the beats or for a NODATA_HOME instead.
+          if (!expected_commands[k].sent && home_lines.exists(expected_commands[k].line) &&
+              home_lines[expected_commands[k].line].write_beats < 2)
+            continue;
           lost_write_expected = 1;
           if (memory_read(expected_commands[k].line) != golden_read(expected_commands[k].line)) lost[expected_commands[k].line] = 1;
           expected_memory_write.delete(expected_commands[k].line);
