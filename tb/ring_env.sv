@@ -531,6 +531,10 @@ module ring_env
     ingress_count[channel]++;
     if (consumed_here(channel, entry)) consumed_count[channel]++;
     if (channel == CH_REQ && first_req_take < 0) first_req_take = ring_cycle;
+    if (channel == CH_REQ) begin
+      if (req_ahead_home >= 0 && home_unanswered.exists(req_ahead_home)) req_behind_home[ring_cycle] = 1;
+      req_ahead_home = -1;
+    end
     if (entry.probe) return;
     if (!dut_enabled || entry.filler) begin
       // A trailing record waits for its request at this input whether or not the stop is enabled
@@ -614,6 +618,11 @@ module ring_env
   bit req_refused_at [longint];
   longint req_stall_last = -1000;
 
+  // Requests taken behind a request for this home whose answer had not left yet
+  int req_ahead_home = -1;
+  bit home_unanswered [int];
+  bit req_behind_home [longint];
+
   function automatic void latency_check(longint taken, int latency, req_t r);
     longint slot;
     bit contended;
@@ -625,8 +634,11 @@ module ring_env
       return;
     end
     if (ring_cycle == slot) return;
-    // Contention is a busy slot, a stalled output, or the stop holding its input around the request
-    contended = req_out_at.exists(slot) || req_stall_last >= taken - 8;
+    // Contention is a busy slot, a stalled output, the stop holding its input around the request,
+    // or a request for this home ahead of it in the input buffer. That request leaves the buffer only
+    // once its answer can be queued, so a busy response output delays everything behind it.
+    contended = req_out_at.exists(slot) || req_stall_last >= taken - 8 || req_behind_home.exists(taken);
+    req_behind_home.delete(taken);
     for (longint cycle = taken - 8; cycle <= slot; cycle++)
       if (req_ready_low_at.exists(cycle) || req_refused_at.exists(cycle)) contended = 1;
     if (!contended)
@@ -856,6 +868,8 @@ module ring_env
     a.link = link_state;
     a.relaxed = 0;
     home_arrivals.push_back(a);
+    req_ahead_home = key_of(r.stop, r.tag);
+    home_unanswered[req_ahead_home] = 1;
     transaction_line[key_of(r.stop, r.tag)] = r.line;
   endfunction
 
@@ -868,6 +882,7 @@ module ring_env
     item.cycle = ring_cycle;
     item.request = r;
     home_decisions.push_back(item);
+    home_unanswered.delete(key_of(stop, tag));
   endfunction
 
   function automatic void home_snoop_out(req_t r);
@@ -1293,6 +1308,7 @@ module ring_env
         int inferred;
         inferred = -1;
         foreach (inferred_retries[k]) if (inferred < 0 && inferred_retries[k] == key_of(p.stop, p.tag)) inferred = k;
+        home_unanswered.delete(key_of(p.stop, p.tag));
         if (inferred >= 0) inferred_retries.delete(inferred);
         else home_decision(SEEN_RETRY, p.stop, p.tag, line, none);
       end
