@@ -405,8 +405,8 @@ module ring_env
     endcase
     if (own == ST_I && writeback) begin
       rec = record_of(1, stop, 0, 1);
-      command = (op == OP_UPG) ? SN_NONE : SN_WBBUF;
-      supplies = (op != OP_UPG);
+      command = SN_WBBUF;
+      supplies = 1;
       mark_stale = (op == OP_RDX || op == OP_UPG);
     end
   endfunction
@@ -1338,9 +1338,7 @@ module ring_env
           bench_error($sformatf("grant before the record was complete: %s", response_text(p)));
           return;
         end
-        // An UPG answered from a writeback buffer is recorded as supplied although no data moves,
-        // so either grant is taken there
-        if ((p.op != e.grant_op && !(e.op == OP_UPG && e.record[0] && p.op == RS_GNT_U)) || p.rec != e.record)
+        if (p.op != e.grant_op || p.rec != e.record)
           bench_error($sformatf("grant %s, expected op %0d record %h", response_text(p), e.grant_op, e.record));
         e.grant_expected = 0;
         e.granted = 1;
@@ -2138,7 +2136,7 @@ module ring_env
     case (e.op)
       OP_RDS: op = (e.record[7] || e.record[1]) ? RS_GNT_S : RS_GNT_E;
       OP_RDX: op = RS_GNT_E;
-      default: op = (e.record[7] && !e.record[0]) ? RS_GNT_E : RS_GNT_U;
+      default: op = e.record[7] ? RS_GNT_E : RS_GNT_U;
     endcase
     due = ring_cycle + 2;
     if (env_grant_hold.exists(line)) due = ring_cycle + env_grant_hold[line];
@@ -2372,13 +2370,6 @@ module ring_env
         e.home = p.src;
         env_requests[key] = e;
         if (e.nodata) send_response(RS_NODATA_HOME, e.home, p.tag, e.index, 8'd0, stop, ring_cycle + 2);
-        // An UPG answered from a writeback buffer keeps its own copy and gets no data
-        if (e.op == OP_UPG && p.op == RS_GNT_E && p.rec[0]) begin
-          e.grant = RS_GNT_U;
-          env_requests[key] = e;
-          env_requester_finish(stop, key);
-          return;
-        end
         if (p.op == RS_GNT_U || e.beats == 2) env_requester_finish(stop, key);
       end
     endcase
