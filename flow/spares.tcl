@@ -72,9 +72,14 @@ foreach site $sites {
 
 # Contents
 # A group holds copies of one scan flop, NAND2, NOR2, two inverters and the
-# AO22, as many as bring the spares to SPARE_AREA_PCT of the cell area, with
-# a tie cell for their inputs.
+# AO22, with a tie cell for their inputs. The copies that bring the spares to
+# SPARE_AREA_PCT of the cell area are dealt out over the groups, so that some
+# groups hold one more than others.
 set base_cells {SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R}
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -82,12 +87,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
-set base_area 0.0
-foreach name [concat $base_cells TIELOx1_ASAP7_75t_R] {
-    set master [$db findMaster $name]
-    set base_area [expr {$base_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+set copy_area 0.0
+foreach name $base_cells {
+    set copy_area [expr {$copy_area + [master_area $name]}]
 }
-set copies [expr {max(1, round($cell_area * $::env(SPARE_AREA_PCT) / 100.0 / [llength $groups] / $base_area))}]
+set tie_area [master_area TIELOx1_ASAP7_75t_R]
+set all_copies [expr {max([llength $groups], round(($cell_area * $::env(SPARE_AREA_PCT) / 100.0
+                                                      - [llength $groups] * $tie_area) / $copy_area))}]
 
 # Flops take the clock of the nearest placed scan flop.
 set clocks [register_clocks SDF*]
@@ -111,6 +117,67 @@ proc nearest_clock {x y} {
     return $best
 }
 
+# Rows, by their height in DBU: orientation, extents, and the spans that
+# taps, memories with their halo and spares already placed take
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set row_orient {}
+set row_extents {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_orient [$box yMin] [$row getOrient]
+    dict lappend row_extents [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_y0 [tcl::mathfunc::min {*}[dict keys $row_orient]]
+set row_x0 [tcl::mathfunc::min {*}[lmap extents [dict values $row_extents] {lindex $extents 0 0}]]
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round($keep_out * $dbu)}]
+        dict for {row_y orient} $row_orient {
+            if {$row_y + $row_height > [$box yMin] - $halo && $row_y < [$box yMax] + $halo} {
+                dict lappend taken $row_y [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+            }
+        }
+    } elseif {[$inst isFixed]} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc span_free {row_y x0 x1} {
+    if {![dict exists $::row_extents $row_y]} {
+        return 0
+    }
+    set inside 0
+    foreach extent [dict get $::row_extents $row_y] {
+        lassign $extent start end
+        if {$x0 >= $start && $x1 <= $end && ($x0 - $start) % $::site_width == 0} {
+            set inside 1
+        }
+    }
+    if {!$inside || ![dict exists $::taken $row_y]} {
+        return $inside
+    }
+    foreach span [dict get $::taken $row_y] {
+        lassign $span span_x0 span_x1
+        if {$x0 < $span_x1 && $x1 > $span_x0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Offsets in rows and sites, nearest first, for the search of a free span
+set offsets {}
+for {set dy -12} {$dy <= 12} {incr dy} {
+    for {set dx -100} {$dx <= 100} {incr dx} {
+        lappend offsets [list [expr {abs($dx) * 0.054 + abs($dy) * 0.27}] $dy $dx]
+    }
+}
+set offsets [lsort -real -index 0 $offsets]
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_area 0.0
 set index 0
@@ -122,6 +189,7 @@ foreach group $groups {
     [$tie findITerm L] connect $low
     set members [list $tie]
     set clock_net [clock_root [nearest_clock $x $y]]
+    set copies [expr {($index + 1) * $all_copies / [llength $groups] - $index * $all_copies / [llength $groups]}]
     for {set copy 0} {$copy < $copies} {incr copy} {
         set position 0
         foreach name $base_cells {
@@ -142,31 +210,61 @@ foreach group $groups {
     }
     $low setDoNotTouch 1
 
-    # One row for each copy, the tie at the end
-    set dbu [$block getDbUnitsPerMicron]
-    set row 0
-    set left [expr {$x - [llength $base_cells] * 0.27}]
-    set cursor $left
-    foreach inst [concat [lrange $members 1 end] $tie] {
-        set master [$inst getMaster]
-        if {$inst ne $tie && [string match SDF* [$master getName]] && $cursor > $left} {
-            incr row
-            set cursor $left
+    # One row for each copy, the tie at the end, centred on the site. Each
+    # cell takes the nearest free span of its width to its place in that
+    # pattern, in the row's orientation, so that a group beside a memory
+    # folds into the narrow rows there. Spares stay fixed: legalization
+    # moves the logic around a group, never the group itself.
+    set rows {}
+    foreach inst [lrange $members 1 end] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend rows {}
         }
-        $inst setLocation [expr {round(round($cursor / 0.054) * 0.054 * $dbu)}] \
-            [expr {round(round($y / 0.27 + $row) * 0.27 * $dbu)}]
-        $inst setPlacementStatus PLACED
-        if {![string match SDF* [$master getName]]} {
-            $inst setDoNotTouch 1
+        lset rows end [concat [lindex $rows end] [list $inst]]
+    }
+    lset rows end [concat [lindex $rows end] [list $tie]]
+    set row_index [expr {-([llength $rows] / 2)}]
+    foreach row_members $rows {
+        set length 0
+        foreach inst $row_members {
+            incr length [[$inst getMaster] getWidth]
         }
-        set cursor [expr {$cursor + [microns [$master getWidth]]}]
-        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set want_y [expr {$row_y0 + (round(($y * $dbu - $row_y0) / $row_height) + $row_index) * $row_height}]
+        set want_x [expr {round($x * $dbu) - $length / 2}]
+        set want_x [expr {$want_x - ($want_x - $row_x0) % $site_width}]
+        foreach inst $row_members {
+            set master [$inst getMaster]
+            set width [$master getWidth]
+            set found 0
+            foreach offset $offsets {
+                lassign $offset distance dy dx
+                set row_y [expr {$want_y + $dy * $row_height}]
+                set row_x [expr {$want_x + $dx * $site_width}]
+                if {[span_free $row_y $row_x [expr {$row_x + $width}]]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                error "no free site for spare [$inst getName]"
+            }
+            dict lappend taken $row_y [list $row_x [expr {$row_x + $width}]]
+            $inst setOrient [dict get $row_orient $row_y]
+            $inst setLocation $row_x $row_y
+            $inst setPlacementStatus FIRM
+            if {![string match SDF* [$master getName]]} {
+                $inst setDoNotTouch 1
+            }
+            incr want_x $width
+            set spare_area [expr {$spare_area + [microns $width] * [microns [$master getHeight]]}]
+        }
+        incr row_index
     }
     incr index
 }
 global_connect
-puts [format "spares: %d groups of %d copies, %.0f um2, %.2f%% of the cell area" \
-          [llength $groups] $copies $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+puts [format "spares: %d groups, %d copies, %.0f um2, %.2f%% of the cell area" \
+          [llength $groups] $all_copies $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 
 # Coverage
 # Farthest point of the core, on a 1 um raster, from the nearest group
