@@ -10,6 +10,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Spares and chains
 source flow/spares.tcl
 source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
 
 # Port buffers, electrical and setup repair
 estimate_parasitics -placement
