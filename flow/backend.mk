@@ -39,7 +39,7 @@ cts: $(PNR_DIR)/3_cts.odb
 
 # Routing
 $(PNR_DIR)/4_route.inputs: FORCE | $(PNR_DIR)/3_cts.odb
-	$(call content_stamp,$@,flow/route.tcl $(PNR_DIR)/3_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE),$(STAGE_SETTINGS))
+	$(call content_stamp,$@,flow/route.tcl flow/electrical.tcl $(PNR_DIR)/3_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE),$(STAGE_SETTINGS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_route.inputs
 	$(call layout_stage,flow/route.tcl,$(PNR_DIR)/4_route.log)
@@ -58,7 +58,7 @@ finish: $(PNR_DIR)/final.odb
 # ECO on the routed database, then the final views again from it. A later
 # plain finish takes the final views back to the routed database.
 $(PNR_DIR)/5_eco.inputs: FORCE | $(PNR_DIR)/4_route.odb
-	$(call content_stamp,$@,flow/eco.tcl $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE),$(STAGE_SETTINGS))
+	$(call content_stamp,$@,flow/eco.tcl flow/electrical.tcl $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE),$(STAGE_SETTINGS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.inputs
 	$(call layout_stage,flow/eco.tcl,$(PNR_DIR)/5_eco.log)

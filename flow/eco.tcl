@@ -31,6 +31,7 @@ foreach mode {shift func} {
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/electrical.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 
 report_worst_slack -max
@@ -66,7 +67,9 @@ foreach inst [$block getInsts] {
 
 # Repairs
 global_route -start_incremental
+release_scan_enable {func 0 shift 1}
 repair_design
+hold_scan_enable {func 0 shift 1}
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
@@ -122,4 +125,6 @@ foreach corner {slow fast shift_fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+release_scan_enable {func 0 shift 1}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+hold_scan_enable {func 0 shift 1}

@@ -58,7 +58,7 @@ PNR_STAGES := 1_1_floorplan 1_2_pins 1_3_pdn 1_4_scan 2_place
 1_3_pdn_SCRIPT := flow/pdn.tcl
 1_4_scan_SCRIPT := flow/scan.tcl
 2_place_SCRIPT := flow/place.tcl
-2_place_EXTRA := flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+2_place_EXTRA := flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/electrical.tcl
 
 $(PNR_DIR)/1_1_floorplan.odb: $(SYNTH_NETLIST)
 $(PNR_DIR)/1_2_pins.odb: $(PNR_DIR)/1_1_floorplan.odb

@@ -15,7 +15,11 @@ source flow/scan_enable.tcl
 # Port buffers, electrical and setup repair
 estimate_parasitics -placement
 buffer_ports
+source flow/electrical.tcl
+release_scan_enable {"" 0}
 repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+hold_scan_enable {"" 0}
 repair_timing -setup
 
 # Legal placement

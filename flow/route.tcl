@@ -27,6 +27,7 @@ foreach mode {shift func} {
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/electrical.tcl
 
 # Layers
 # Signals stay on M2 to M7. Clock trunks take M5 to M7, as the tree was
@@ -49,7 +50,9 @@ report_worst_slack -min
 
 # Repair on global routes
 global_route -start_incremental
+release_scan_enable {func 0 shift 1}
 repair_design
+hold_scan_enable {func 0 shift 1}
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
@@ -92,4 +95,6 @@ foreach corner {slow fast shift_fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+release_scan_enable {func 0 shift 1}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+hold_scan_enable {func 0 shift 1}
