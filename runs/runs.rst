@@ -71,6 +71,16 @@ Cells count every standard cell but fill, taps and decap.
      - 0
      - 52.9
      - 85,465 (12,539)
+   * - r6
+     - commit f17dcb5
+     - routed, ECO, GDS
+     - +88.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 53.2
+     - 99,188 (14,130)
 
 Runs r1 to r4 used RTL that was still being written, so their netlists cannot
 be rebuilt. They are kept because each decided something about the flow.
@@ -133,6 +143,71 @@ From ``make layout-report REPORT_STAGE=5_eco``::
    figure utilization_pct                    52.94
    figure slvt_cells_pct                     0.00
 
-``doc/layout.png`` is this run's routed layout, drawn by
-``scripts/layout_picture.tcl`` (``make gds`` writes ``build/pnr/final.png``)
-and reduced to 700 pixels with 48 colours by ImageMagick.
+
+The whole sign-off of this layout (``signoff run``, 96 minutes on 4 cores)
+gave 13 checks passed. Among the layout checks placement, grid, routing,
+macros, lvs, drc, parasitics, corners and slack passed (setup +50.7 ps,
+hold +9.2 ps). Its failures and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - Sign-off's report
+     - Fix
+   * - electrical
+     - 20 pins over the 0.32 ns slew limit, on the scan enable nets
+     - a buffer tree for ``scan_en`` and repair with its case analysis
+       lifted (r6)
+   * - structure
+     - lockup latches and 13 unread cluster inputs not listed
+     - listed with their reasons
+   * - crossings
+     - chain-end flops of one clock driving ``scan_out`` timed on another
+     - scan outputs taken as carrying nothing in func mode
+   * - rtl
+     - 826 registers unlike the RTL, among them PARAMS bits 3 to 5
+     - synthesis ran at depth 24 while the RTL's default is 32; both are
+       now 32
+   * - clocks, sdc, constrained, exceptions
+     - the func timing audit stopped after an hour at port 1,449 of 1,534
+     - five times the tools' time
+   * - bench, coverage, mutants, gatesim, power, ir
+     - the bench did not build in the sign-off's Verilator
+     - the bench's file list in design.json; the bench now passes
+   * - goals, record
+     - no workload figures (bench), no recorded run
+     - open
+
+r6: scan enable and spares
+--------------------------
+
+With ``scan_en`` held by case analysis the timer gives its nets no slew, so
+repair left them as chains of buffers up to ten deep, and sign-off found 20
+pins over the slew limit. ``flow/scan_enable.tcl`` now removes those buffers
+and builds a tree of groups of at most 40 pins by location (585 buffers in
+four levels), and the electrical repair and its report run with the case
+analysis lifted. Spare cells now take fixed legal sites, since detailed
+placement had spread each group by up to 7 um and left a core corner 15.5 um
+from the nearest group. The tracker is back at its planned depth of 32, so
+synthesis gave 85,834 cells. The flow ran from a clean worktree of commit
+f17dcb5 in 8 minutes.
+
+From ``make layout-report REPORT_STAGE=5_eco``::
+
+   figure setup_worst_slack_slow_ps          88.8
+   figure hold_worst_slack_fast_ps           10.0
+   figure hold_worst_slack_shift_fast_ps     10.0
+   figure global_route_overflow_edges        0
+   figure router_drc_markers                 0
+   figure cells                              99188
+   figure utilization_pct                    53.23
+   figure slvt_cells_pct                     0.00
+
+The 12 chains hold 1,481 or 1,482 flops each. Port registers arrive within
+-7.3 to +12.5 ps of their clock's mean, and the memories' clock pins within
+-7.3 to +18.2 ps, at both corners. ``doc/layout.png`` is this run's routed
+layout, drawn by ``scripts/layout_picture.tcl`` (``make gds`` writes
+``build/pnr/final.png``) and reduced to 700 pixels with 48 colours by
+ImageMagick. Its whole sign-off was started on the same worktree.

@@ -26,7 +26,7 @@ step() {
 # Sources and bench
 step "reference model" python3 -m pytest -q tests
 step "signoff sources and bench" signoff run signoff/bayamo_rs.toml -j "$JOBS" \
-    --only "${SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci
+    --only "${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci
 
 # Flow through global placement, its proof and its constraints
 step "layout through placement" make place
