@@ -211,3 +211,12 @@ The 12 chains hold 1,481 or 1,482 flops each. Port registers arrive within
 layout, drawn by ``scripts/layout_picture.tcl`` (``make gds`` writes
 ``build/pnr/final.png``) and reduced to 700 pixels with 48 colours by
 ImageMagick. Its whole sign-off was started on the same worktree.
+
+The project's own checks on this layout (``make check-floorplan own-checks``)
+all pass::
+
+   84 passed, 0 failed
+   PASS scan shift: 12 of 12 chains shift, 17778 flops, 1546 cycles at 100 MHz
+   PASS reset check: 0 unknown control outputs after reset (RTL and netlist)
+   PASS spares: 1.89% of standard-cell area in 122 groups, every core point within 14.8 um, 345 of 345 flops clocked and chained
+   PASS threshold share: SLVT 0.0% of cells, limit 28%
