@@ -244,9 +244,9 @@ enable from ``scan_en``.
 Not yet known
 -------------
 
-The following figures are to be filled from the first placed run:
-
-* the die outline and the core area (planned about 250 x 125 um of core),
-* the position of every signal pin and of every M7 supply strap,
-* the length and the inversion of each scan chain,
-* the power of the cells from the workload's activity.
+Run r6 of ``runs/runs.rst`` gives a die of 292.1 x 148.2 um and a core of
+287.8 x 143.9 um, and the flow writes each chain's length and inversion to
+``build/pnr/2_place.chains`` (12 chains of 1,481 or 1,482 flops). Pin
+positions come from ``flow/pins.tcl`` and change with the outline, so the top
+should read them from the block's LEF rather than from this document. The
+power of the cells from the workload's activity is not measured yet.

@@ -1064,8 +1064,11 @@ Core area
 ~~~~~~~~~
 
 The core is sized so that standard cells and memories fill 52% of it. The
-average cell area below is a placeholder, to be replaced by the first
-synthesis.
+table below was the estimate before any synthesis, at an assumed 0.08 um2 per
+cell. The first synthesis replaced it: at depth 32 the netlist has 85,834
+cells of 0.12 um2 on average, and the floorplan script sizes the core from
+the netlist's own area, the 9,000 layout cells and 2% of spares, which gave a
+core of 287.8 x 143.9 um (run r6 in ``runs/runs.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1168,9 +1171,13 @@ largest depth accepted.
 Tracker depth
 ~~~~~~~~~~~~~
 
-Each tracker entry costs about 230 cells, so ``TRACKER_DEPTH`` moves the count
-by about 1,800 cells per 8 entries. After the first synthesis the depth is set
-within 24 to 48 to come nearest 50,000 synthesized cells. The 6-bit tracker
+The plan estimated 230 cells per tracker entry. Synthesis gives about 820 at
+depth 32 and 660 at depth 24, because each entry holds about 130 flops, every
+one with the inverter that the kit's QN-only flops need, and its own compare
+and reservation logic. Depth 24 gives about 76,000 cells against 86,000 at 32,
+both far above the planned 50,000. The block stays at the planned depth of 32
+for now, because at 24 three bench runs fail on tracker allocation that is not
+yet understood. The 6-bit tracker
 index covers every accepted depth, and PARAMS reports the depth in use.
 
 Port paths
