@@ -1224,7 +1224,14 @@ domain absorbs the skew between the trees.
 Protocol model findings
 -----------------------
 
-.. note::
-
-   This section is completed when the protocol models have run. The models,
-   what each checks and what each leaves out are described in doc/models.rst.
+The two Murphi models, what each checks and what each leaves out are
+described in ``doc/models.rst``, with the rules they led to and the switch
+that shows each counterexample again. The rules changed the protocol in four
+places, all now in the interface specification. A writeback keeps its table
+entry and tag until the home's WR_DONE, since a reused tag could match the
+old entry's write data at the home. A supplier whose cluster was reset sends
+NODATA to the requester, which passes it to the home under the tracker index
+of its grant, since the home cannot tell two uses of one tag apart. An owner
+supplies data on an upgrade, and an upgrade whose copy was lost is rewritten
+to RDX as its snoop leg passes its requester. The tracker's early pick of a
+free entry leaves out the entry allocated in the same cycle.
