@@ -266,3 +266,14 @@ pipeline model are the two protocol models.
      - medium
      - The completion waits for a join in the same cycle.
      - ``+test=home`` and ``+test=cluster_reset``
+   * - 27
+     - A writeback's tracker entry stays busy until its WR_DONE is loaded
+       for sending, and WR_DONE has the lowest priority among the home's
+       responses. Under response back-pressure it waited 665 cycles, the
+       tracker stayed full, and requests that should have been ordered were
+       retried, which refilled the response queue ahead of WR_DONE.
+     - high
+     - open: free the entry on MEM_ACK and queue WR_DONE apart, as the
+       specification's order (free, then send WR_DONE) already says
+     - ``+test=random`` (seed 7) on the RTL as the sign-off's Yosys reads
+       it, whose configuration timing leads to this traffic
