@@ -210,7 +210,22 @@ The 12 chains hold 1,481 or 1,482 flops each. Port registers arrive within
 -7.3 to +18.2 ps, at both corners. ``doc/layout.png`` is this run's routed
 layout, drawn by ``scripts/layout_picture.tcl`` (``make gds`` writes
 ``build/pnr/final.png``) and reduced to 700 pixels with 48 colours by
-ImageMagick. Its whole sign-off was started on the same worktree.
+ImageMagick.
+
+Its whole sign-off (``signoff run -j 4``, patience 5) ran on the same
+worktree. When this record was written these checks had ended: lock, size,
+design, placement, structure, lvs, equiv, crossings, grid, rtl, bench (17 of
+17), coverage, parasitics, electrical (13 of 13), slack (42 of 42), corners,
+routing and power passed, and ir failed. Setup slack is +89.1 ps in func and
++696.5 ps in shift at SS, and hold +9.7 ps and +9.9 ps at FF::
+
+   FAIL  ir           0 of 2 items passed, 3411 s
+           fail drop/VDD: 5.9561 % (at most 3), 41.7 mV at u_clu_bridge.u_req_ram.u_macro (216.502, 125.184)
+           fail drop/VSS: 4.4389 % (at most 3), 31.1 mV at u_clu_bridge.u_snp_ram.u_macro (105.64, 124.416)
+
+drc, clocks, sdc, constrained, exceptions, gatesim, mutants, macros and
+goals were still running. The mutant check is expected to stop as the
+pending list says, and the goals on throughput are open.
 
 The project's own checks on this layout (``make check-floorplan own-checks``)
 all pass::
