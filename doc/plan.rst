@@ -326,6 +326,13 @@ retried without touching the waiting set. DONE lasts one cycle, and a request
 compared in that cycle is retried and joins the set, so it is counted in the
 reservation that follows.
 
+A writeback's entry, and an orphan's that returned data, leave WB_MEM only
+once their WR_DONE is in an 8-entry queue in front of the response output.
+The entry is then free while the WR_DONE waits for a response slot, so a
+response channel that is slow to drain cannot fill the tracker with finished
+writebacks. The response output takes stage D's answers first, then grants,
+then the WR_DONE queue, except that a full WR_DONE queue goes first.
+
 Local request table entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

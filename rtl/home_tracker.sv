@@ -5,7 +5,8 @@
 // replicated so that each copy drives eight entries, and the free entry for the next
 // allocation is chosen a cycle early from the registered busy flags. Entries then take
 // the final record, send the grant and the memory commands, follow the write data and
-// complete on ACK, ACK_W or MEM_ACK.
+// complete on ACK, ACK_W or MEM_ACK. A WR_DONE waits in a queue of its own, so that its
+// entry is free before it is sent.
 module home_tracker
   import bayamo_pkg::*;
 #(
@@ -430,12 +431,29 @@ module home_tracker
     endcase
   end
 
-  // WR_DONE of the lowest entry whose memory write is over, chosen a cycle ahead
+  // WR_DONE of the lowest entry whose memory write is over, chosen a cycle ahead. The
+  // entry is freed once its WR_DONE is queued, so that a WR_DONE waiting for the
+  // response port never holds tracker entries. While the queue is full, its head goes
+  // out ahead of every other response.
+  localparam int DONE_DEPTH = 8;
+  localparam int DONE_W = STOP_W + RTAG_W + TRK_IDX_W;
+
   logic                 done_any;
   logic [TRK_IDX_W-1:0] done_next;
   logic                 done_chosen;
   logic [TRK_IDX_W-1:0] done_index;
   logic                 done_ready;
+  logic                 done_push;
+  logic                 done_pop;
+  logic                 done_full;
+  logic                 done_first;
+  logic [DONE_W-1:0]    done_data [DONE_DEPTH];
+  logic [2:0]           done_head;
+  logic [2:0]           done_tail;
+  logic [3:0]           done_count;
+  logic [STOP_W-1:0]    done_stop;
+  logic [RTAG_W-1:0]    done_tag;
+  logic [TRK_IDX_W-1:0] done_entry;
 
   always_comb begin
     done_any = 1'b0;
@@ -459,39 +477,66 @@ module home_tracker
   end
 
   assign done_ready = done_chosen && write_done_pending_slot[done_index[INDEX_W-1:0]];
+  assign done_full = done_count == 4'(DONE_DEPTH);
+  assign done_push = done_ready && !done_full;
+  assign {done_stop, done_tag, done_entry} = done_data[done_head];
 
-  // Response output register: stage D responses, then grants, then WR_DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_head <= '0;
+      done_tail <= '0;
+      done_count <= '0;
+      for (int slot = 0; slot < DONE_DEPTH; slot++) begin
+        done_data[slot] <= '0;
+      end
+    end else begin
+      if (done_push) begin
+        done_data[done_tail] <= {stop_slot[done_index[INDEX_W-1:0]], tag_slot[done_index[INDEX_W-1:0]], done_index};
+        done_tail <= done_tail + 3'd1;
+      end
+      if (done_pop) begin
+        done_head <= done_head + 3'd1;
+      end
+      done_count <= done_count + 4'(done_push) - 4'(done_pop);
+    end
+  end
+
+  // Response output register: a full WR_DONE queue, then stage D responses, then
+  // grants, then WR_DONE
   logic response_load;
+  logic fifo_first;
+  logic grant_first;
 
   assign response_load = !response_valid || response_ready;
-  assign fifo_pop = response_load && fifo_count != 3'd0;
+  assign done_first = done_full;
+  assign fifo_first = !done_first && fifo_count != 3'd0;
+  assign grant_first = !done_first && fifo_count == 3'd0 && grant_ready;
+  assign fifo_pop = response_load && fifo_first;
+  assign done_pop = response_load && done_count != 4'd0 && !fifo_first && !grant_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       response_data <= '0;
     end else if (response_load) begin
-      if (fifo_count != 3'd0) begin
+      if (fifo_first) begin
         response_valid <= 1'b1;
         response_data <= fifo_data[fifo_head];
-      end else if (grant_ready) begin
+      end else if (grant_first) begin
         response_valid <= 1'b1;
         response_data <= make_response(grant_opcode, stop_slot[grant_index[INDEX_W-1:0]], tag_slot[grant_index[INDEX_W-1:0]],
                                        grant_index, grant_record, stop_id);
-      end else if (done_ready) begin
+      end else if (done_count != 4'd0) begin
         response_valid <= 1'b1;
-        response_data <= make_response(POP_WR_DONE, stop_slot[done_index[INDEX_W-1:0]],
-                                       tag_slot[done_index[INDEX_W-1:0]], done_index, '0, stop_id);
+        response_data <= make_response(POP_WR_DONE, done_stop, done_tag, done_entry, '0, stop_id);
       end else begin
         response_valid <= 1'b0;
       end
     end
   end
 
-  assign grant_select = {DEPTH{response_load && fifo_count == 3'd0 && grant_ready}}
-                      & (DEPTH'(1) << grant_index);
-  assign write_done_select = {DEPTH{response_load && fifo_count == 3'd0 && !grant_ready && done_ready}}
-                           & (DEPTH'(1) << done_index);
+  assign grant_select = {DEPTH{response_load && grant_first}} & (DEPTH'(1) << grant_index);
+  assign write_done_select = {DEPTH{done_push}} & (DEPTH'(1) << done_index);
 
   // Memory commands, writes first. The choice of entry is registered, and an entry
   // whose command was issued in the cycle before is checked again. None goes out while
@@ -574,7 +619,7 @@ module home_tracker
 
 
   // Status and events
-  assign idle = !(|active);
+  assign idle = !(|active) && done_count == 4'd0;
   assign event_ordered = d_ordered;
   assign event_retry = d_order_valid && !d_ordered && !stale_writeback;
   assign error_lost_write = |lost_write;
