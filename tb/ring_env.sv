@@ -298,12 +298,16 @@ module ring_env
     int set;
     set = set_of(line);
     for (int way = 0; way < 8; way++)
-      if (mirror_state[set][way] != ST_I && mirror_line[set][way] == line) mirror_state[set][way] = state;
+      if (mirror_state[set][way] != ST_I && mirror_line[set][way] == line) begin
+        if (mirror_state[set][way] != state) tag_update_at.push_back(ring_cycle);
+        mirror_state[set][way] = state;
+      end
   endfunction
 
   function automatic void mirror_fill(line_t line, int way, logic [1:0] state);
     int set;
     set = set_of(line);
+    tag_update_at.push_back(ring_cycle);
     for (int other = 0; other < 8; other++)
       if (other != way && mirror_state[set][other] != ST_I && mirror_line[set][other] == line) begin
         bench_error($sformatf("fill of line %h into way %0d while way %0d still holds it", line, way, other));
@@ -613,6 +617,8 @@ module ring_env
   endfunction
 
   // Latency of through requests: never early, and late only behind contention
+  longint tag_update_at [$];
+  longint latency_excused_by_updates = 0;
   bit req_out_at [longint];
   bit req_ready_low_at [longint];
   bit req_refused_at [longint];
@@ -641,6 +647,21 @@ module ring_env
     req_behind_home.delete(taken);
     for (longint cycle = taken - 8; cycle <= slot; cycle++)
       if (req_ready_low_at.exists(cycle) || req_refused_at.exists(cycle)) contended = 1;
+    // The tag update queue holds the request input for a cycle when it holds three rows.
+    // Its bank timing is internal, and a fill's tag write waits for an empty request
+    // slot, so a lookup is taken as contended when at least two other tag rows changed
+    // in the mirror within the 32 cycles before it.
+    if (!contended && r.leg) begin
+      int updates;
+      updates = 0;
+      while (tag_update_at.size() > 0 && tag_update_at[0] < taken - 64) void'(tag_update_at.pop_front());
+      foreach (tag_update_at[k])
+        if (tag_update_at[k] >= taken - 32 && tag_update_at[k] < taken) updates++;
+      if (updates >= 2) begin
+        contended = 1;
+        latency_excused_by_updates++;
+      end
+    end
     if (!contended)
       bench_error($sformatf("request left %0d cycles after it was taken with its slot %0d free, expected %0d: %s",
                             ring_cycle - taken, slot, latency, request_text(r)));

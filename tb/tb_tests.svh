@@ -241,9 +241,9 @@
     drain(30000);
     data_check();
     register_check(commands_exact);
-    $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks, %0d fills, %0d commands",
+    $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks (%0d late behind tag updates), %0d fills, %0d commands",
              ring_cycle, u_ring.lookups, u_ring.held_count, u_ring.forwarded_count, u_ring.home_ordered, u_ring.home_retries,
-             u_ring.latency_checked, u_cluster.fills_done, u_cluster.commands_seen);
+             u_ring.latency_checked, u_ring.latency_excused_by_updates, u_cluster.fills_done, u_cluster.commands_seen);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
