@@ -1,6 +1,6 @@
 # Bayamo-RS block build
 
-TRACKER_DEPTH ?= 32
+TRACKER_DEPTH ?= 24
 
 .PHONY: all test signoff clean
 

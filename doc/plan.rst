@@ -1182,9 +1182,10 @@ The plan estimated 230 cells per tracker entry. Synthesis gives about 820 at
 depth 32 and 660 at depth 24, because each entry holds about 130 flops, every
 one with the inverter that the kit's QN-only flops need, and its own compare
 and reservation logic. Depth 24 gives about 76,000 cells against 86,000 at 32,
-both far above the planned 50,000. The block stays at the planned depth of 32
-for now, because at 24 three bench runs fail on tracker allocation that is not
-yet understood. The 6-bit tracker
+both far above the planned 50,000, so the block is built at 24, the accepted
+depth nearest that count. Three bench runs had failed at 24 until the
+writeback entry was freed as soon as its WR_DONE was queued (review row 27),
+and all of them pass at 24 since. The 6-bit tracker
 index covers every accepted depth, and PARAMS reports the depth in use.
 
 Port paths

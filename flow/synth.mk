@@ -1,6 +1,6 @@
 # Synthesis of bayamo_rs and its proof against the RTL
 
-TRACKER_DEPTH ?= 32
+TRACKER_DEPTH ?= 24
 SYNTH_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/bayamo_rs.v

@@ -2,7 +2,7 @@
 module bayamo_rs
   import bayamo_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // Clocks and resets
   input  logic                 ring_clk,

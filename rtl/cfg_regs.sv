@@ -1,6 +1,6 @@
 // Configuration and status registers of the stop, in ring_clk
 module cfg_regs #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Unit testbench of the configuration port and registers
 module cfg_port_tb;
 
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 24;
 
   logic ring_clk = 1'b0;
   logic cfg_clk = 1'b0;
