@@ -4,6 +4,7 @@
 # make bench-sim   every run in the simulator; SIM_CMD comes from the tools include and is
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
 # make bench-list  the runs as plusargs strings, as they go into design.json
+# make bench-seeds every run again with other seeds, the random run with many
 
 BENCH_TOP := tb_bayamo_rs
 BENCH_DIR ?= build/bench
@@ -82,9 +83,24 @@ define bench_loop
 	test $$failed -eq 0
 endef
 
-.PHONY: bench bench-sim bench-list
+# Seed sweep. The sign-off runs each test with one seed only, and the random
+# run with seed 7 passed while about one seed in five failed.
+BENCH_SWEEP_SEEDS ?= 2 3 4
+BENCH_RANDOM_SEEDS ?= $(shell seq 1 40)
+BENCH_SWEEP_RUNS := \
+  $(foreach run,$(filter-out test=random%,$(BENCH_RUNS)),$(foreach seed,$(BENCH_SWEEP_SEEDS),$(run):seed=$(seed))) \
+  $(foreach seed,$(BENCH_RANDOM_SEEDS),test=random:seed=$(seed):clu_ns=1.2)
+
+.PHONY: bench bench-sim bench-list bench-seeds
 
 bench: $(BENCH_BINARY)
+	$(call bench_loop,verilator,$(BENCH_BINARY))
+
+bench-seeds: $(BENCH_BINARY)
+	$(MAKE) --no-print-directory bench-loop-seeds BENCH_RUNS="$(BENCH_SWEEP_RUNS)"
+
+.PHONY: bench-loop-seeds
+bench-loop-seeds: $(BENCH_BINARY)
 	$(call bench_loop,verilator,$(BENCH_BINARY))
 
 bench-sim: $(BENCH_DIR)/bench.f
