@@ -289,3 +289,13 @@ pipeline model are the two protocol models.
        of 8,980 checks in that run and none in the others. A design that holds
        the input too often right after tag changes is not caught by it.
      - every bench run (the excused count is printed at the end)
+   * - 29
+     - The bench fixed a snoop-leg request's hold or forward decision with the
+       predictor mode of the cycle in which the request was taken. The stop
+       decides in stage D, and a request that waited 77 cycles in the input
+       buffer behind a stalled output met a mode written in between
+       (``+test=random`` seed 8).
+     - low (bench)
+     - fixed in the bench: a mode change makes every request still in flight
+       free to be held or forwarded
+     - ``make bench-seeds`` (random seed 8)

@@ -330,6 +330,12 @@ module ring_env
     end
   endfunction
 
+  // A request taken before a predictor mode change may reach stage D after it
+  function automatic void decisions_unknown();
+    foreach (expected[k])
+      if (expected[k].channel == CH_REQ && expected[k].decision != DECIDE_NONE) expected[k].decision = DECIDE_ANY;
+  endfunction
+
   function automatic void predictor_clear();
     for (int k = 0; k < 256; k++) begin
       predictor_low[k] = 0;

@@ -43,6 +43,7 @@
     if (mode[1:0] != ctrl_shadow[10:9]) begin
       u_ring.predictor_mode = 9;
       u_ring.predictor_unknown();
+      u_ring.decisions_unknown();
     end
     // An enable may act before the access completes, so the checker follows it from the start
     if (enable) u_ring.dut_enabled = 1;
