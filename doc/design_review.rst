@@ -299,3 +299,17 @@ pipeline model are the two protocol models.
      - fixed in the bench: a mode change makes every request still in flight
        free to be held or forwarded
      - ``make bench-seeds`` (random seed 8)
+   * - 30
+     - A writeback's two beats wait in the egress for an empty data slot,
+       and the stop sends WB_DONE meanwhile. The specification said WB_DONE
+       follows once the beats have left, which the bench read as the ring
+       output, so 11 of 200 random runs reported a WB_DONE that no writeback
+       owed.
+     - low (bench)
+     - The specification now says WB_DONE may follow as soon as the stop has
+       taken both beats from the cluster, which is all the buffer needs and
+       what the design and the reference model do. The bench accepts
+       WB_DONE from then on, still checks that both beats reach the home,
+       and expects no NODATA_HOME after a cluster reset that follows it.
+     - ``+test=random +clu_ns=1.2`` seeds 30, 44, 86 and 100 among others. A
+       design that sends WB_DONE on WB_GO fails it.

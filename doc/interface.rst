@@ -591,9 +591,12 @@ WB
 An ordered WB gets WB_GO. The requester sends WBBUF to its cluster and the two
 beats to the home (write 1). The home sends MEM_WR and the beats to its
 cluster, and when MEM_ACK returns it frees the entry and sends WR_DONE to the
-requester. The requester sends WB_DONE to its cluster when the beats have
-left, and frees its table entry, and so the ring tag, only on WR_DONE. Without
-that a reused tag could match the old entry's write data at the home. A WB
+requester. The requester sends WB_DONE to its cluster once it has taken both
+beats from the cluster, because the buffer entry is then no longer needed. The
+beats may still be waiting for an empty slot on the data ring, and a cluster
+reset after WB_DONE no longer affects the writeback. The requester frees its
+table entry, and so the ring tag, only on WR_DONE. Without that a reused tag
+could match the old entry's write data at the home. A WB
 whose line is no longer in E or O when it enters the local request table is
 finished at once with WB_DONE and never leaves the stop. A WB that an
 exclusive snoop marked stale after its request left answers WB_GO with

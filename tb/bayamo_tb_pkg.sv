@@ -312,6 +312,9 @@ package bayamo_tb_pkg;
 
   cluster_event_t cluster_events [$];
 
+  // Ring cycle at which the cluster handed over the last beat of a WBBUF answer, by writeback tag
+  longint writeback_handed [int];
+
   function automatic void post_cluster_event(int kind, creq_t request, crsp_t response, value_t value, int command);
     cluster_event_t event_item;
     event_item.kind = kind;

@@ -92,6 +92,8 @@ module cluster_model
     cdat_t beat;
     int serial;
     int id;
+    bit writeback;
+    int writeback_tag;
   } data_item_t;
   data_item_t data_queue [$];
 
@@ -508,6 +510,8 @@ module cluster_model
       item.beat.kind = kind;
       item.serial = (beat == 1) ? serial : 0;
       item.id = (beat == 1) ? id : 0;
+      item.writeback = 0;
+      item.writeback_tag = 0;
       data_queue.push_back(item);
     end
   endfunction
@@ -549,10 +553,13 @@ module cluster_model
         end
         SN_WBBUF: begin
           bit found;
+          int buffer_tag;
           found = 0;
+          buffer_tag = 0;
           foreach (writeback_line[t])
             if (!found && writeback_line[t] == item.command.line) begin
               value = writeback_value[t];
+              buffer_tag = t;
               found = 1;
             end
           if (!found) begin
@@ -561,6 +568,10 @@ module cluster_model
           end
           answer_response(CR_SNOOP_ACK, item.command.tag, 2, item.serial, ANSWER_SNOOP, item.command.line, item.id);
           answer_data(value, item.command.tag, KD_SUPPLY, 0, 0);
+          if (found) begin
+            data_queue[data_queue.size() - 1].writeback = 1;
+            data_queue[data_queue.size() - 1].writeback_tag = buffer_tag;
+          end
         end
         SN_MEM_RD: answer_data(memory_read(item.command.line), item.command.tag, KD_MEM_RD, item.serial, item.id);
         SN_MEM_WR: begin
@@ -788,6 +799,7 @@ module cluster_model
         trace_xfer("clu_in_dat", $sformatf("%066h", dat_current.beat));
         cluster_beats_taken++;
         if (dat_current.id != 0) answered_by_id(dat_current.id, dat_current.serial);
+        if (dat_current.writeback) writeback_handed[dat_current.writeback_tag] = ring_cycle;
       end
       if (taken_snp) begin
         trace_xfer("clu_out_snp", $sformatf("%012h", clu_out_snp_data));

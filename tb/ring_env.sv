@@ -1703,6 +1703,7 @@ module ring_env
         data_expect_t item;
         e.ordered = 1;
         e.wb_go = 1;
+        e.wb_go_cycle = ring_cycle;
         e.index = p.index;
         e.home = p.src;
         e.wr_done_expected = 1;
@@ -1806,7 +1807,7 @@ module ring_env
     e = local_table[t];
     e.wb_beats_out = 2;
     if (e.return_expected) e.ack_expected = 1;
-    else expected_wb_done[e.cluster_tag] = 1;
+    else if (!e.wb_done_seen) expected_wb_done[e.cluster_tag] = 1;
     local_table[t] = e;
   endfunction
 
@@ -1934,6 +1935,16 @@ module ring_env
               guard_add_cluster(cluster_requests[k].request.line, -1);
             end
             cluster_requests.delete(k);
+            return;
+          end
+        // The stop may finish an ordered writeback once it holds both beats, before they reach the ring
+        for (int t = 0; t < 16; t++)
+          if (local_table[t].valid && local_table[t].op == OP_WB && local_table[t].wb_go && !local_table[t].orphan &&
+              !local_table[t].stale && !local_table[t].wb_done_seen && local_table[t].wb_beats_out < 2 &&
+              local_table[t].cluster_tag == ev.response.tag && writeback_handed.exists(ev.response.tag) &&
+              writeback_handed[ev.response.tag] > local_table[t].wb_go_cycle) begin
+            local_table[t].wb_done_seen = 1;
+            writeback_handed.delete(ev.response.tag);
             return;
           end
         bench_error($sformatf("WB_DONE for cluster tag %0d that owes none", ev.response.tag));
@@ -2693,7 +2704,7 @@ module ring_env
       if (local_table[t].valid) begin
         if (local_table[t].op == OP_WB) begin
           lost_write_expected = 1;
-          if (local_table[t].wb_go && local_table[t].wb_beats_out < 2) begin
+          if (local_table[t].wb_go && local_table[t].wb_beats_out < 2 && !local_table[t].wb_done_seen) begin
             local_table[t].nodata_home_expected = 1;
             foreach (data_expected[k])
               if (data_expected[k].kind == DATA_WRITEBACK && data_expected[k].tag == t) begin

@@ -162,6 +162,8 @@ package ring_state_pkg;
     value_t fill_value;
     bit ack_expected;
     bit wb_go;
+    longint wb_go_cycle;
+    bit wb_done_seen;
     int wb_beats_out;
     value_t wb_value;
     longint sent_cycle;
