@@ -313,3 +313,14 @@ pipeline model are the two protocol models.
        and expects no NODATA_HOME after a cluster reset that follows it.
      - ``+test=random +clu_ns=1.2`` seeds 30, 44, 86 and 100 among others. A
        design that sends WB_DONE on WB_GO fails it.
+   * - NN
+     - The table frees an entry once its ACK is queued, and the next request
+       took the same ring tag and left in the same cycle as that ACK. The
+       bench still held the old entry and reported a request sent again
+       without a retry, followed by thousands of errors.
+     - low (bench)
+     - The specification says that a ring tag may leave with a new request
+       before the ACK of its last use. The bench keeps a finished entry that
+       owes only its ACK apart, and matches that ACK by home, tracker index
+       and tag.
+     - ``+test=random +clu_ns=1.2`` seed 154

@@ -623,8 +623,10 @@ Local requests
      - tag written to I; no entry, no completion
 
 The table allocates its lowest free entry, and the ring tag of a request is
-that entry's index. The command index of a snoop or memory command is any
-free one of 32, so a testbench must not predict it.
+that entry's index. An entry is free again once its ACK is queued for the
+ring, so a new request with the same ring tag may leave the stop in the same
+cycle as that ACK or ahead of it. The command index of a snoop or memory
+command is any free one of 32, so a testbench must not predict it.
 
 A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
 is ordered is sent again as RDX. Each request is checked against the snoop

@@ -153,6 +153,14 @@ module ring_env
   } guard_hold_t;
   guard_hold_t guard_holds [$];
 
+  // Finished entries whose ACK is still inside the stop. The table frees an entry once its ACK
+  // is queued, so a new request with the same ring tag can leave ahead of that ACK.
+  typedef struct {
+    int tag;
+    local_entry_t entry;
+  } parked_t;
+  parked_t acks_owed [$];
+
 
   // Keys and printing
   function automatic int key_of(int stop, int tag);
@@ -1534,6 +1542,13 @@ module ring_env
     int t;
     local_entry_t e;
     t = r.tag;
+    if (local_table[t].valid && ack_only_left(local_table[t])) begin
+      parked_t parked;
+      parked.tag = t;
+      parked.entry = local_table[t];
+      acks_owed.push_back(parked);
+      local_table[t].valid = 0;
+    end
     if (local_table[t].valid) begin
       e = local_table[t];
       if (!e.retry_pending) begin
@@ -1812,16 +1827,38 @@ module ring_env
   endfunction
 
   // Supplied data that an orphan does not return was the only current copy when its supplier gave it up
-  function automatic void orphan_data_lost(int t);
-    local_entry_t e;
-    e = local_table[t];
+  function automatic void orphan_data_lost(local_entry_t e);
     if (e.beats_in == 0 || e.grant == RS_GNT_U) return;
     if (e.fill_src == home_of(e.line) && !e.grant_record[7]) return;
     if (env_owns_dirty(e.line)) return;
     lost[e.line] = 1;
   endfunction
 
+  // An entry that owes nothing but its ACK: an orphan that may drop its supplied data, or a
+  // finished request whose NODATA, if any, goes out ahead of the ACK
+  function automatic bit ack_only_left(local_entry_t e);
+    if (e.return_optional && !e.ack_expected && e.ordered && (e.grant == RS_GNT_U || e.beats_in >= 2)) return 1;
+    return e.ack_expected && !e.return_expected;
+  endfunction
+
   function automatic void requester_ack_out(rsp_t p);
+    foreach (acks_owed[k]) begin
+      local_entry_t e;
+      e = acks_owed[k].entry;
+      if (e.home != p.stop || e.index != p.index || p.tag != acks_owed[k].tag) continue;
+      if (p.op != RS_ACK) bench_error($sformatf("acknowledge %s, expected ACK", response_text(p)));
+      if (e.nodata_pass_expected)
+        bench_error($sformatf("acknowledged before the NODATA was passed to the home: %s", response_text(p)));
+      if (e.return_optional)
+        foreach (data_expected[j])
+          if (data_expected[j].kind == DATA_RETURN && data_expected[j].tag == acks_owed[k].tag && data_expected[j].seen == 0) begin
+            data_expected.delete(j);
+            break;
+          end
+      if (e.orphan) orphan_data_lost(e);
+      acks_owed.delete(k);
+      return;
+    end
     for (int t = 0; t < 16; t++) begin
       if (local_table[t].valid && local_table[t].return_optional && !local_table[t].ack_expected && p.op == RS_ACK &&
           local_table[t].ordered && local_table[t].home == p.stop && local_table[t].index == p.index &&
@@ -1831,7 +1868,7 @@ module ring_env
             data_expected.delete(k);
             break;
           end
-        orphan_data_lost(t);
+        orphan_data_lost(local_table[t]);
         local_table[t].valid = 0;
         tag_free_cycle[t] = ring_cycle;
         return;
@@ -1847,7 +1884,7 @@ module ring_env
         local_table[t].ack_expected = 0;
         if (p.op == RS_ACK_W) local_table[t].wr_done_expected = 1;
         else begin
-          if (local_table[t].orphan) orphan_data_lost(t);
+          if (local_table[t].orphan) orphan_data_lost(local_table[t]);
           local_table[t].valid = 0;
           tag_free_cycle[t] = ring_cycle;
         end
@@ -1858,6 +1895,13 @@ module ring_env
   endfunction
 
   function automatic void requester_nodata_home_out(rsp_t p);
+    foreach (acks_owed[k])
+      if (acks_owed[k].entry.nodata_pass_expected && acks_owed[k].entry.index == p.index && acks_owed[k].entry.home == p.stop) begin
+        if (p.rec[0]) bench_error($sformatf("NODATA passed on with record bit 0 set: %s", response_text(p)));
+        if (p.tag != acks_owed[k].tag) bench_error($sformatf("NODATA_HOME with another tag: %s", response_text(p)));
+        acks_owed[k].entry.nodata_pass_expected = 0;
+        return;
+      end
     for (int t = 0; t < 16; t++)
       if (local_table[t].valid && local_table[t].nodata_pass_expected && local_table[t].ordered &&
           local_table[t].index == p.index && local_table[t].home == p.stop) begin
@@ -2763,6 +2807,7 @@ module ring_env
     mirror_clear();
     predictor_clear();
     foreach (local_table[t]) local_table[t].valid = 0;
+    acks_owed.delete();
     home_lines.delete();
     home_arrivals.delete();
     pending_joiners.delete();
@@ -2811,6 +2856,7 @@ module ring_env
     count = walk_items.size() + env_requests.size() + env_homes.size() + home_lines.size() + home_arrivals.size();
     count += in_queue.size() + expected.size();
     foreach (local_table[t]) if (local_table[t].valid) count++;
+    count += acks_owed.size();
     count += data_expected.size() + expected_commands.size() + expected_wb_done.size();
     return count;
   endfunction
