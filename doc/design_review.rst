@@ -324,3 +324,17 @@ pipeline model are the two protocol models.
        owes only its ACK apart, and matches that ACK by home, tracker index
        and tag.
      - ``+test=random +clu_ns=1.2`` seed 154
+   * - NN
+     - A retried UPG took an empty stage D slot while another stop's RDX
+       snoop of the line still waited in the input buffer, and so left as
+       UPG, as it should. The bench marked the copy lost when it took the
+       snoop in and wanted RDX.
+     - low (bench)
+     - The specification says that a resend already in the pipeline stays
+       an UPG, and the rewrite on its own snoop leg covers it. The bench
+       accepts an UPG resend only until the snoop that took the copy leaves
+       the stop, or until its grant when the stop is its home. A resend that
+       enters stage D just behind a held snoop and overtakes it is not
+       caught.
+     - ``+test=random +clu_ns=1.2`` seed 187. A design that never marks the
+       copy lost fails it.

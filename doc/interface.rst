@@ -629,8 +629,12 @@ cycle as that ACK or ahead of it. The command index of a snoop or memory
 command is any free one of 32, so a testbench must not predict it.
 
 A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
-is ordered is sent again as RDX. Each request is checked against the snoop
-tags as it enters the table, including updates still queued.
+is ordered is sent again as RDX. A resend that was already in the stop's
+pipeline when the snoop arrived is still sent as UPG. It leaves the ring
+output before the snoop does, or before the snoop's grant when this stop is
+the line's home, and the rewrite on its own snoop leg covers it. Each request
+is checked against the snoop tags as it enters the table, including updates
+still queued.
 
 A completion, GRANT or WB_DONE, is delivered to the cluster only after the
 cluster has answered every snoop sent to it before the completion was

@@ -504,8 +504,11 @@ module ring_env
     end
     if (r.op == OP_RDX || r.op == OP_UPG)
       for (int t = 0; t < 16; t++)
-        if (local_table[t].valid && local_table[t].op == OP_UPG && !local_table[t].ordered && local_table[t].line == r.line)
+        if (local_table[t].valid && local_table[t].op == OP_UPG && !local_table[t].ordered && local_table[t].line == r.line) begin
           local_table[t].upgrade_lost = 1;
+          local_table[t].lost_snoop_key = key_of(r.stop, r.tag);
+          local_table[t].lost_snoop_inside = 1;
+        end
     lookups++;
     return rec;
   endfunction
@@ -697,6 +700,7 @@ module ring_env
     own_flit = 1;
     if (channel == CH_REQ) begin
       r = req_t'(bits[63:0]);
+      if (r.leg == 1) lost_snoop_left(key_of(r.stop, r.tag));
       if (dut_enabled && r.leg == 0 && r.stop == dut_stop) requester_request_out(r);
       else if (dut_enabled && r.leg == 1 && home_of(r.line) == dut_stop) home_snoop_out(r);
       else begin
@@ -1355,6 +1359,7 @@ module ring_env
       end
       default: begin
         bit found;
+        lost_snoop_left(key_of(p.stop, p.tag));
         home_resolve();
         // A requester may reuse its tag before its last ACK arrives, so only entries owed a grant match
         found = 0;
@@ -1559,8 +1564,9 @@ module ring_env
         bench_error($sformatf("retry count %0d after %0d: %s", r.retry, e.retry, request_text(r)));
       if (r.line != e.line) bench_error($sformatf("resent request changed its line: %s", request_text(r)));
       if (e.op == OP_UPG && e.upgrade_lost) begin
-        if (r.op != OP_RDX) bench_error($sformatf("upgrade that lost its copy not sent as RDX: %s", request_text(r)));
-        e.op = OP_RDX;
+        if (r.op == OP_RDX) e.op = OP_RDX;
+        else if (!e.lost_snoop_inside)
+          bench_error($sformatf("upgrade that lost its copy not sent as RDX: %s", request_text(r)));
       end else if (e.op == OP_UPG && r.op == OP_RDX) begin
         if (mirror_of(e.line) != ST_I) bench_error($sformatf("upgrade resent as RDX while the copy is kept: %s", request_text(r)));
         e.op = OP_RDX;
@@ -1579,6 +1585,15 @@ module ring_env
     e.sent_cycle = ring_cycle;
     local_table[t] = e;
     transaction_line[key_of(dut_stop, t)] = r.line;
+  endfunction
+
+  // The snoop that took a pending upgrade's copy passes stage D before it leaves the stop, or before
+  // the grant when this stop is its home. A resend that leaves ahead of it entered stage D first and
+  // may still be an UPG.
+  function automatic void lost_snoop_left(int key);
+    for (int t = 0; t < 16; t++)
+      if (local_table[t].valid && local_table[t].lost_snoop_inside && local_table[t].lost_snoop_key == key)
+        local_table[t].lost_snoop_inside = 0;
   endfunction
 
   // Resolve cluster requests in order up to the one that produced this ring request

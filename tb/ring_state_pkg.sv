@@ -152,6 +152,8 @@ package ring_state_pkg;
     bit retry_pending;
     bit ordered;
     bit upgrade_lost;
+    int lost_snoop_key;
+    bit lost_snoop_inside;
     bit stale;
     bit orphan;
     int home;
