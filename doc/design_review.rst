@@ -338,3 +338,14 @@ pipeline model are the two protocol models.
        caught.
      - ``+test=random +clu_ns=1.2`` seed 187. A design that never marks the
        copy lost fails it.
+   * - NN
+     - A write beat for this home waits at the head of the ring data input
+       for its MEM_WR, and the MEM_WR waits behind a MEM_RD for eight free
+       command entries. The other entries hold supplied and memory read data
+       that cannot be injected while that input is full, so the data channel
+       stops for good and WBBUFs and grants wait behind it.
+     - high
+     - The last command entry is kept for MEM_WR, which waits in a holding
+       register of its own. The kept entry frees on MEM_ACK, which does not
+       depend on the ring.
+     - ``+test=random`` (seeds 40 and 171 hung the stop)

@@ -508,6 +508,14 @@ The entry index is the tag of the command at the cluster. Commands are issued
 in order through the 32x46 snoop FIFO, and each MEM_WR is followed by its two
 beats in the ring to cluster data FIFO.
 
+Entry 31 is kept for MEM_WR, and a MEM_WR waits in a holding register of its
+own rather than behind a MEM_RD or WBBUF. The write beat that asks for the
+MEM_WR sits at the head of the ring data input, so data beats queue behind it
+and the stop cannot inject while that input is full. Supply and memory read
+entries free only when their beats have been injected, so without the kept
+entry they could fill the table and no MEM_WR could ever be allocated. The
+kept entry frees on MEM_ACK, which does not wait for the ring.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 38 30 18

@@ -4,8 +4,10 @@
 // requester, writeback buffer data to the home, and MEM_ACK to the tracker. Snoops from
 // stage L2 are registered and cannot wait, so a lookup is admitted only while five
 // entries and five queue places are sure to be free, and the other commands wait in a
-// holding register for a cycle without a snoop. When the link goes down, snoops that still owed data are
-// answered with NODATA.
+// holding register for a cycle without a snoop. The last entry is kept for memory writes, and
+// a memory write waits in a register of its own, so that write data at the ring input never
+// waits for entries that only leave with data the ring input holds up. When the link goes
+// down, snoops that still owed data are answered with NODATA.
 module cmd_table
   import bayamo_pkg::*;
 (
@@ -86,6 +88,7 @@ module cmd_table
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int WRITE_ENTRY = CMD_DEPTH - 1;
 
   typedef enum logic [2:0] {
     COMMAND_INVALIDATE,
@@ -114,8 +117,10 @@ module cmd_table
   logic [3:0]               queue_count;
   logic                     room_for_lookups;
   logic                     room_for_others;
+  logic                     queue_room;
 
-  assign free_mask = ~used & ~nodata_owed;
+  // The write entry is left out of the counts and of the search
+  assign free_mask = ~used & ~nodata_owed & ~(CMD_DEPTH'(1) << WRITE_ENTRY);
 
   function automatic logic [3:0] group_free_next(input logic [7:0] mask);
     logic [3:0] count;
@@ -140,6 +145,7 @@ module cmd_table
       group_free <= '0;
       room_for_lookups <= 1'b0;
       room_for_others <= 1'b0;
+      queue_room <= 1'b0;
     end else begin
       for (int group = 0; group < 4; group++) begin
         group_free[group] <= group_free_next(free_mask[group * 8 +: 8]);
@@ -148,6 +154,7 @@ module cmd_table
                        && queue_count <= 4'(QUEUE_DEPTH - 6);
       room_for_others <= 6'(group_free[0]) + 6'(group_free[1]) + 6'(group_free[2]) + 6'(group_free[3]) >= 6'd8
                       && queue_count <= 4'(QUEUE_DEPTH - 7);
+      queue_room <= queue_count <= 4'(QUEUE_DEPTH - 7);
     end
   end
 
@@ -176,7 +183,9 @@ module cmd_table
     end
   end
 
-  // Holding register for memory commands and writeback buffer reads
+  // Holding register for memory reads and writeback buffer reads
+  logic                 memory_write;
+  logic                 memory_read_valid;
   logic                 held_valid;
   logic                 held_memory;
   logic [2:0]           held_opcode;
@@ -186,9 +195,14 @@ module cmd_table
   logic [TRK_IDX_W-1:0] held_owner;
   logic                 held_take;
 
-  assign memory_ready = !held_valid && !link_reset;
-  assign wbbuf_ready = !held_valid && !memory_valid && !link_reset;
-  assign held_take = held_valid && !snoop_q && room_for_others;
+  logic                 held_write_valid;
+  logic                 held_write_take;
+
+  assign memory_write = memory_opcode == SOP_MEM_WR;
+  assign memory_read_valid = memory_valid && !memory_write;
+  assign memory_ready = (memory_write ? !held_write_valid : !held_valid) && !link_reset;
+  assign wbbuf_ready = !held_valid && !memory_read_valid && !link_reset;
+  assign held_take = held_valid && !snoop_q && !held_write_take && room_for_others;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_reset) begin
@@ -200,9 +214,9 @@ module cmd_table
       held_tag <= '0;
       held_owner <= '0;
     end else if (!held_valid) begin
-      held_valid <= memory_valid || wbbuf_valid;
-      held_memory <= memory_valid;
-      if (memory_valid) begin
+      held_valid <= memory_read_valid || wbbuf_valid;
+      held_memory <= memory_read_valid;
+      if (memory_read_valid) begin
         held_opcode <= memory_opcode;
         held_line <= memory_line;
         held_destination <= memory_requester;
@@ -220,18 +234,53 @@ module cmd_table
     end
   end
 
-  // Allocation: stage L2 snoops first
+  // Memory write register. A write takes the write entry when that is free, and any
+  // other entry only with the room that the other commands need.
+  logic [LINE_W-1:0]    held_write_line;
+  logic [STOP_W-1:0]    held_write_destination;
+  logic [RTAG_W-1:0]    held_write_tag;
+  logic [TRK_IDX_W-1:0] held_write_owner;
+  logic [CMD_IDX_W-1:0] write_entry_index;
+
+  assign held_write_take = held_write_valid && !snoop_q && (room_for_others || (!used[WRITE_ENTRY] && queue_room));
+  assign write_entry_index = used[WRITE_ENTRY] ? free_index : CMD_IDX_W'(WRITE_ENTRY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_reset) begin
+      held_write_valid <= 1'b0;
+      held_write_line <= '0;
+      held_write_destination <= '0;
+      held_write_tag <= '0;
+      held_write_owner <= '0;
+    end else if (!held_write_valid) begin
+      held_write_valid <= memory_valid && memory_write;
+      held_write_line <= memory_line;
+      held_write_destination <= memory_requester;
+      held_write_tag <= memory_tag;
+      held_write_owner <= memory_tracker_index;
+    end else if (held_write_take) begin
+      held_write_valid <= 1'b0;
+    end
+  end
+
+  // Allocation: stage L2 snoops first, then memory writes
   logic                 allocate;
+  logic [CMD_IDX_W-1:0] allocate_index;
   logic [CREQ_W-1:0]    allocate_word;
   logic                 allocate_snoop;
+
+  assign allocate_index = (!snoop_q && held_write_take) ? write_entry_index : free_index;
 
   always_comb begin
     allocate = 1'b1;
     allocate_snoop = 1'b1;
     if (snoop_q) begin
-      allocate_word = make_command(snoop_opcode_q, snoop_line_q, free_index);
+      allocate_word = make_command(snoop_opcode_q, snoop_line_q, allocate_index);
+    end else if (held_write_take) begin
+      allocate_word = make_command(SOP_MEM_WR, held_write_line, allocate_index);
+      allocate_snoop = 1'b0;
     end else if (held_take) begin
-      allocate_word = make_command(held_opcode, held_line, free_index);
+      allocate_word = make_command(held_opcode, held_line, allocate_index);
       allocate_snoop = held_opcode == SOP_WBBUF;
     end else begin
       allocate = 1'b0;
@@ -390,7 +439,7 @@ module cmd_table
     logic [1:0] beats_next;
     logic owes_data;
 
-    assign allocate_here = allocate && free_index == CMD_IDX_W'(e);
+    assign allocate_here = allocate && allocate_index == CMD_IDX_W'(e);
     assign answer_here = answer_q && answer_index_q == CMD_IDX_W'(e) && used[e];
     assign sent_here = data_sent && sent_index == CMD_IDX_W'(e) && used[e];
     assign nodata_sent = nodata_valid && nodata_ready && nodata_pick == CMD_IDX_W'(e);
@@ -424,8 +473,14 @@ module cmd_table
           tag[e] <= snoop_tag_q;
           requester[e] <= snoop_requester_q;
           owner_index[e] <= '0;
+        end else if (held_write_take) begin
+          kind[e] <= COMMAND_MEMORY_WRITE;
+          destination[e] <= held_write_destination;
+          tag[e] <= held_write_tag;
+          requester[e] <= held_write_destination;
+          owner_index[e] <= held_write_owner;
         end else if (held_memory) begin
-          kind[e] <= held_opcode == SOP_MEM_WR ? COMMAND_MEMORY_WRITE : COMMAND_MEMORY_READ;
+          kind[e] <= COMMAND_MEMORY_READ;
           destination[e] <= held_destination;
           tag[e] <= held_tag;
           requester[e] <= held_destination;
@@ -467,7 +522,7 @@ module cmd_table
   end
 
   always_comb begin
-    idle = queue_count == 4'd0 && !nodata_any && !held_valid && !snoop_q && !(|used);
+    idle = queue_count == 4'd0 && !nodata_any && !held_valid && !held_write_valid && !snoop_q && !(|used);
   end
 
 endmodule
