@@ -349,3 +349,12 @@ pipeline model are the two protocol models.
        register of its own. The kept entry frees on MEM_ACK, which does not
        depend on the ring.
      - ``+test=random`` (seeds 40 and 171 hung the stop)
+   * - NN
+     - A WB_GO reaches the requester while the command table is nearly full,
+       and its WBBUF waits about 40 cycles for an entry. A grant that arrives
+       meanwhile takes its snapshot of the snoop count without the WBBUF, so
+       the GRANT reaches the cluster first.
+     - low
+     - While a WBBUF waits, the grants wait too and take their snapshot
+       again.
+     - ``+test=random`` (seeds 1, 26 and 138 at 32 tracker entries)

@@ -173,9 +173,11 @@ with the ring's.
   in E or O.
 * A GRANT is delivered to the cluster only after the cluster has answered
   every snoop sent to it before the grant arrived at the stop. The grant takes
-  a snapshot of the snoop entries then open in the command table and waits
-  until they are all answered. Without this, a core could see a flag written
-  after a line was invalidated and still read its stale copy of the line.
+  a snapshot of the snoop count of the command table and waits until that many
+  snoops are answered. A WBBUF can wait for a command entry long after its
+  WB_GO, so while one waits the grants wait too and take the snapshot again.
+  Without this, a core could see a flag written after a line was invalidated
+  and still read its stale copy of the line.
 
 Hold, drain and orphans
 ~~~~~~~~~~~~~~~~~~~~~~~

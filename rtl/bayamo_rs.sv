@@ -659,6 +659,7 @@ module bayamo_rs
   logic [STOP_W-1:0]    wbbuf_home;
   logic                 wbbuf_sent_valid;
   logic [RTAG_W-1:0]    wbbuf_sent_index;
+  logic                 wbbuf_held;
   logic [5:0]           snoops_sent;
   logic [5:0]           snoops_answered;
   logic                 table_ack_valid;
@@ -727,6 +728,7 @@ module bayamo_rs
     .wbbuf_home         (wbbuf_home),
     .wbbuf_sent_valid   (wbbuf_sent_valid),
     .wbbuf_sent_index   (wbbuf_sent_index),
+    .wbbuf_held         (wbbuf_held),
     .snoops_sent        (snoops_sent),
     .snoops_answered    (snoops_answered),
     .completion_valid   (ccmp_valid),
@@ -836,6 +838,7 @@ module bayamo_rs
     .wbbuf_home          (wbbuf_home),
     .wbbuf_sent_valid    (wbbuf_sent_valid),
     .wbbuf_sent_index    (wbbuf_sent_index),
+    .wbbuf_held          (wbbuf_held),
     .snp_valid           (snp_valid),
     .snp_ready           (snp_ready),
     .snp_data            (snp_data),

@@ -52,6 +52,7 @@ module cmd_table
   input  logic [STOP_W-1:0]    wbbuf_home,
   output logic                 wbbuf_sent_valid,
   output logic [RTAG_W-1:0]    wbbuf_sent_index,
+  output logic                 wbbuf_held,
 
   // Commands to the cluster
   output logic                 snp_valid,
@@ -203,6 +204,7 @@ module cmd_table
   assign memory_ready = (memory_write ? !held_write_valid : !held_valid) && !link_reset;
   assign wbbuf_ready = !held_valid && !memory_read_valid && !link_reset;
   assign held_take = held_valid && !snoop_q && !held_write_take && room_for_others;
+  assign wbbuf_held = held_valid && !held_memory;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_reset) begin

@@ -83,6 +83,7 @@ module local_req_table
   output logic [STOP_W-1:0]    wbbuf_home,
   input  logic                 wbbuf_sent_valid,
   input  logic [RTAG_W-1:0]    wbbuf_sent_index,
+  input  logic                 wbbuf_held,
 
   // Snoop counts for the grant ordering
   input  logic [5:0]           snoops_sent,
@@ -538,15 +539,30 @@ module local_req_table
   assign wbbuf_index = wbbuf_pick;
   assign wbbuf_home = home[wbbuf_pick];
 
-  // Completions: a grant or WB_DONE waits for the answers to every snoop queued before it
+  // Completions: a grant or WB_DONE waits for the answers to every snoop queued before it.
+  // For a grant a WBBUF counts from its WB_GO, so while one waits for a command entry the
+  // grants wait too and take their snapshot again. The cycle after it leaves the holding
+  // register is included, because the snoop count follows the allocation by a cycle.
   logic [DEPTH-1:0]     completion_ready_entry;
   logic                 completion_any;
   logic [RTAG_W-1:0]    completion_pick;
+  logic                 wbbuf_waiting;
+  logic                 wbbuf_waiting_last;
+
+  assign wbbuf_waiting = (|wbbuf_pending) || wbbuf_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbbuf_waiting_last <= 1'b0;
+    end else begin
+      wbbuf_waiting_last <= wbbuf_waiting;
+    end
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_completion
     logic [5:0] unanswered;
     assign unanswered = snapshot[e] - snoops_answered;
-    assign completion_ready_entry[e] = (completion_done[e] || completion_grant[e])
+    assign completion_ready_entry[e] = (completion_done[e] || (completion_grant[e] && !wbbuf_waiting && !wbbuf_waiting_last))
                                     && (unanswered == 6'd0 || unanswered[5]);
   end
 
@@ -696,6 +712,9 @@ module local_req_table
         lost_write[e] <= 1'b0;
         if (link_reset && phase[e] != PHASE_FREE) begin
           orphan[e] <= 1'b1;
+        end
+        if (completion_grant[e] && (wbbuf_waiting || wbbuf_waiting_last)) begin
+          snapshot[e] <= snoops_sent;
         end
 
         // Snoop effects, and an upgrade rewritten as its snoop leg passes here
