@@ -358,3 +358,13 @@ pipeline model are the two protocol models.
      - While a WBBUF waits, the grants wait too and take their snapshot
        again.
      - ``+test=random`` (seeds 1, 26 and 138 at 32 tracker entries)
+   * - NN
+     - The bench took a lookup's snoop as owed from the cycle in which its
+       request was taken at the ring input. A request that the stop held there
+       for command table room (75 cycles in one run) had not been looked up,
+       and the bench reported a GRANT ahead of its snoop.
+     - low (bench)
+     - A lookup's snoop is owed from the cycle in which its request leaves
+       the ring output, or at the home in which its grant leaves, and the
+       specification now says so.
+     - every bench run that checks grants

@@ -637,9 +637,16 @@ is checked against the snoop tags as it enters the table, including updates
 still queued.
 
 A completion, GRANT or WB_DONE, is delivered to the cluster only after the
-cluster has answered every snoop sent to it before the completion was
-queued. A fill's
-data beats may reach the cluster before or after its GRANT.
+cluster has answered every snoop that the stop owed before the completion was
+queued. The stop owes the snoop of a lookup from the cycle in which the
+looked-up request leaves its ring output (as the home, in which the grant of
+that transaction leaves), and a WBBUF from the cycle in which its WB_GO is
+taken at the ring input. Every snoop owed 8 ring cycles before a grant is
+taken at the ring input is therefore answered before that GRANT reaches the
+cluster. Note that a request which the stop holds at its ring input, waiting for
+room in the command table, has not been looked up, and its snoop may reach the
+cluster after a later GRANT. A fill's data beats may reach the cluster before
+or after its GRANT.
 
 Ordering rules where requests meet
 ----------------------------------

@@ -355,6 +355,14 @@ package bayamo_tb_pkg;
     return command_serial;
   endfunction
 
+  // A snoop from a lookup is owed to the grant ordering only from the cycle given here
+  localparam longint NOT_DUE = 64'h7fff_ffff_ffff_ffff;
+
+  function automatic void command_due(int serial, longint cycle);
+    foreach (expected_commands[k])
+      if (expected_commands[k].serial == serial) expected_commands[k].created = cycle;
+  endfunction
+
   // What the cluster must receive
   value_t expected_memory_write [line_t];
   logic [1:0] expected_grant_state [int];
@@ -362,8 +370,8 @@ package bayamo_tb_pkg;
   beat_t expected_fill [bit [5:0]];
   bit expected_wb_done [int];
 
-  // Grant ordering against earlier snoops, by cluster tag
-  int grant_needs_serial [int];
+  // Grant ordering: snoops owed up to this cycle are answered first, by cluster tag
+  longint grant_due_cycle [int];
 
   // Knobs shared by the environment, the cluster model and the test sequences
   int knob_in_gap [3] = '{0, 0, 0};

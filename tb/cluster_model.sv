@@ -620,12 +620,12 @@ module cluster_model
           bench_error($sformatf("GRANT tag %0d state %0d beats %0d, expected state %0d beats %0d", tag,
                                 completion.state, completion.beats, expected_grant_state[tag], expected_grant_beats[tag]));
         foreach (expected_commands[k])
-          if (expected_commands[k].op <= SN_WBBUF && expected_commands[k].serial <= grant_needs_serial[tag])
+          if (expected_commands[k].op <= SN_WBBUF && expected_commands[k].created <= grant_due_cycle[tag])
             bench_error($sformatf("GRANT tag %0d delivered before the cluster answered snoop op %0d of line %h",
                                   tag, expected_commands[k].op, expected_commands[k].line));
         expected_grant_state.delete(tag);
         expected_grant_beats.delete(tag);
-        grant_needs_serial.delete(tag);
+        grant_due_cycle.delete(tag);
         if (!pending[tag].valid || pending[tag].granted) begin
           bench_error($sformatf("GRANT for cluster tag %0d with no request", tag));
           return;

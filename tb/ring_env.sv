@@ -450,6 +450,7 @@ module ring_env
     foreach (guard_holds[k])
       if (guard_holds[k].key == key && !guard_holds[k].left) begin
         guard_holds[k].left = 1;
+        if (guard_holds[k].serial != 0) command_due(guard_holds[k].serial, ring_cycle);
         return;
       end
   endfunction
@@ -488,6 +489,9 @@ module ring_env
     serial = 0;
     if (command != SN_NONE) begin
       serial = expect_command(command, r.line);
+      // The stop may hold the request at its input for admission, so the snoop is owed
+      // once the request has left the ring output, or at the home once its grant has
+      command_due(serial, NOT_DUE);
       commands_expected++;
     end
     if (supplies) begin
@@ -1692,15 +1696,6 @@ module ring_env
     if (cluster_guard[line] <= 0) cluster_guard.delete(line);
   endfunction
 
-  function automatic int snoop_serial_before(longint cycle);
-    int serial;
-    serial = 0;
-    foreach (expected_commands[k])
-      if (expected_commands[k].created <= cycle && expected_commands[k].op <= SN_WBBUF && expected_commands[k].serial > serial)
-        serial = expected_commands[k].serial;
-    return serial;
-  endfunction
-
   function automatic void requester_response_in(rsp_t p);
     local_entry_t e;
     e = local_table[p.tag];
@@ -1723,7 +1718,7 @@ module ring_env
         if (!e.orphan) begin
           expected_grant_state[e.cluster_tag] = (p.op == RS_GNT_S) ? ST_S : ST_E;
           expected_grant_beats[e.cluster_tag] = (p.op == RS_GNT_U) ? 0 : 2;
-          grant_needs_serial[e.cluster_tag] = snoop_serial_before(ring_cycle - 8);
+          grant_due_cycle[e.cluster_tag] = ring_cycle - 8;
         end
         local_table[p.tag] = e;
         requester_progress(p.tag);
@@ -2786,7 +2781,7 @@ module ring_env
     expected_wb_done.delete();
     expected_grant_state.delete();
     expected_grant_beats.delete();
-    grant_needs_serial.delete();
+    grant_due_cycle.delete();
 
     // Snoops are answered with NODATA, memory reads are sent again, memory writes are lost
     for (int k = expected_commands.size() - 1; k >= 0; k--) begin
