@@ -368,3 +368,14 @@ pipeline model are the two protocol models.
        the ring output, or at the home in which its grant leaves, and the
        specification now says so.
      - every bench run that checks grants
+   * - NN
+     - The second beat of a memory read leaves the stop in the first cycle of
+       a cluster link reset. The command table drops the read's done, the
+       tracker entry sends MEM_RD again once the link is up, and the
+       requester gets the line a second time, after it may have reused the
+       tag.
+     - high
+     - A beat that has crossed still leaves during a link reset and is
+       counted. The read's done is no longer masked by the reset, and it
+       cancels the resend that the reset asked for.
+     - ``+test=orphan`` (seed 5)

@@ -384,7 +384,7 @@ module cmd_table
       memory_ack <= 1'b0;
       memory_ack_index <= '0;
     end else begin
-      memory_read_done <= sent_read_done && !link_reset;
+      memory_read_done <= sent_read_done;
       memory_read_index <= owner_index[sent_index];
       memory_ack <= answer_memory_ack;
       memory_ack_index <= owner_index[answer_index_q];
@@ -437,6 +437,7 @@ module cmd_table
     logic allocate_here;
     logic answer_here;
     logic sent_here;
+    logic sent_late;
     logic nodata_sent;
     logic [1:0] beats_next;
     logic owes_data;
@@ -444,6 +445,7 @@ module cmd_table
     assign allocate_here = allocate && allocate_index == CMD_IDX_W'(e);
     assign answer_here = answer_q && answer_index_q == CMD_IDX_W'(e) && used[e];
     assign sent_here = data_sent && sent_index == CMD_IDX_W'(e) && used[e];
+    assign sent_late = data_sent && sent_index == CMD_IDX_W'(e);
     assign nodata_sent = nodata_valid && nodata_ready && nodata_pick == CMD_IDX_W'(e);
     assign beats_next = beats_sent[e] | (sent_here ? (data_sent_beat ? 2'b10 : 2'b01) : 2'b00);
     // A writeback of this stop's own is given up by the local request table instead
@@ -463,6 +465,11 @@ module cmd_table
       end else if (link_reset) begin
         used[e] <= 1'b0;
         nodata_owed[e] <= (nodata_owed[e] && !nodata_sent) || (used[e] && owes_data);
+        // Beats already past the crossing still leave during a link reset, and a memory
+        // read whose second beat leaves then is answered, so it is not sent again.
+        if (sent_late) begin
+          beats_sent[e] <= beats_sent[e] | (data_sent_beat ? 2'b10 : 2'b01);
+        end
       end else if (nodata_sent) begin
         nodata_owed[e] <= 1'b0;
       end else if (allocate_here) begin

@@ -338,7 +338,8 @@ module tracker_entry
     end
   end
 
-  // Memory read
+  // Memory read. A read whose beats crossed before a link reset still completes, and
+  // its done then cancels the resend that the reset asked for.
   always_ff @(posedge transaction_clk) begin
     if (!rst_n) begin
       memory_read_pending <= 1'b0;
@@ -348,13 +349,14 @@ module tracker_entry
       memory_read_out <= 1'b0;
     end else if (final_valid) begin
       memory_read_pending <= read_needs_memory;
-    end else if (link_reset && memory_read_out) begin
-      memory_read_pending <= 1'b1;
-      memory_read_out <= 1'b0;
     end else if (memory_read_issued) begin
       memory_read_pending <= 1'b0;
       memory_read_out <= 1'b1;
     end else if (memory_read_done) begin
+      memory_read_pending <= 1'b0;
+      memory_read_out <= 1'b0;
+    end else if (link_reset && memory_read_out) begin
+      memory_read_pending <= 1'b1;
       memory_read_out <= 1'b0;
     end else if (nodata && record[REC_SUPPLIED] && opcode != ROP_WB && !memory_read_out) begin
       memory_read_pending <= 1'b1;
