@@ -379,3 +379,22 @@ pipeline model are the two protocol models.
        counted. The read's done is no longer masked by the reset, and it
        cancels the resend that the reset asked for.
      - ``+test=orphan`` (seed 5)
+   * - NN
+     - With 24 entries the tracker is often full, and the bench's home model
+       then misjudged legal answers. It took a retry that met a completion as
+       joined although a full tracker may have retried it after the
+       completion, freed a reservation given up by WB_DROP at once, left out
+       the entries that earlier unanswered requests may have taken, did not
+       let another candidate of an open hand-over take the reservation, and
+       while the link state was uncertain placed every retry before the
+       completion and learned nothing from an order. 14 of 200 random
+       seeds and ``+test=ring_reset`` seed 5 failed on correct behaviour.
+     - low (bench)
+     - Such a retry is kept as an optional joiner, and an entry that only
+       optional joiners may hold stays free or reserved until an answer for
+       the line or the reuse of its index tells. The interface specification
+       now states the completion window and the order of a RETRY against an
+       earlier request's answer, and the bench follows it.
+     - ``+test=random`` seeds 1 to 200, ``+test=ring_reset`` seeds 2 to 6,
+       and a tracker that drops one stop's reservations, which the bench
+       still finds

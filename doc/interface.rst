@@ -663,6 +663,16 @@ Ordering rules where requests meet
      - only the reserved stop orders; others are retried and join the set
    * - full tracker
      - retried; no reservation is made
+   * - a request for a line whose entry completes, which happens 1 to 8
+       ring cycles after the ACK or ACK_W is taken (up to 16 after the
+       cluster answers the MEM_ACK of a writeback), and at the latest 4
+       cycles after a WB_DROP that gives up a reservation has left
+     - either order is correct. Compared first, the request is retried and
+       joins the waiting set. Compared after, it meets the reserved or free
+       entry, and a full tracker retries it without a reservation
+   * - requests for different lines at one home
+     - the RETRY of a later request may leave before the snoop leg or
+       WB_GO of an earlier one, which may have taken the last free entry
    * - full local request table
      - the cluster request input stays not ready
    * - full record table

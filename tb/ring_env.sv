@@ -946,10 +946,16 @@ module ring_env
   // range may have joined on either side of the hand-over. It is kept in pending_joiners, and the
   // stops the entry may then be reserved for are kept in reserve_options until one of them is
   // ordered or retried.
+  //
+  // A retry in that window that a full tracker or hold would also explain after the completion may
+  // not have joined at all. Its stop is kept in optional_joiners until its next answer.
+  // An entry whose only joiners are optional is either free or reserved for one of them. It is kept
+  // with maybe_free set until an answer for its line, or its index given to another line, tells.
   localparam int COMPLETE_RING_MAX = 8;
   localparam int COMPLETE_CROSSING_MAX = 16;
   int pending_joiners [line_t][$];
   logic [23:0] reserve_options [line_t];
+  logic [23:0] optional_joiners [line_t];
 
   function automatic int next_waiting(logic [23:0] waiting, int last_winner);
     for (int step = 1; step <= STOPS; step++) begin
@@ -979,6 +985,7 @@ module ring_env
   function automatic int handover_side(home_entry_t e, longint taken, longint answered);
     longint complete_last;
     complete_last = e.done_cycle + (e.done_crossing ? COMPLETE_CROSSING_MAX : COMPLETE_RING_MAX);
+    if (e.done_last > complete_last) complete_last = e.done_last;
     if (answered - 1 < e.done_cycle + 1) return 0;
     if (taken + 1 > complete_last) return 1;
     return 2;
@@ -1009,6 +1016,7 @@ module ring_env
     home_entry_t e;
     logic [23:0] options;
     logic [23:0] joined;
+    logic [23:0] optional;
     e = home_lines[line];
     options = handover_options(e);
     joined = e.waiting;
@@ -1016,16 +1024,26 @@ module ring_env
       foreach (pending_joiners[line][k]) joined[pending_joiners[line][k]] = 1;
       pending_joiners.delete(line);
     end
+    optional = optional_joiners.exists(line) ? optional_joiners[line] & ~joined : '0;
     reserve_options.delete(line);
-    note_line(line, $sformatf("home frees entry (waiting %h, open joiners %h, last winner %0d, candidates %h)",
-                              e.waiting, joined & ~e.waiting, e.last_winner, options));
+    note_line(line, $sformatf("home frees entry (waiting %h, open joiners %h, optional joiners %h, last winner %0d, candidates %h)",
+                              e.waiting, joined & ~e.waiting, optional, e.last_winner, options));
+    e.maybe_free = 0;
+    if (joined == 0 && optional != 0) begin
+      joined = optional;
+      options = optional;
+      e.maybe_free = 1;
+    end else
+      for (int stop = 0; stop < STOPS; stop++)
+        if (optional[stop]) options[next_waiting(joined | (24'd1 << stop), e.last_winner)] = 1;
     if (joined != 0) begin
       e.reserved_for = next_waiting(joined, e.last_winner);
-      e.waiting = joined;
+      e.waiting = e.maybe_free ? '0 : joined;
       e.waiting[e.reserved_for] = 0;
       if ($countones(options) > 1) reserve_options[line] = options;
       e.active = 0;
       e.done_cycle = -1;
+      e.done_last = 0;
       e.returned = 0;
       e.record_complete = 0;
       e.grant_expected = 0;
@@ -1042,6 +1060,117 @@ module ring_env
     end
   endfunction
 
+  function automatic void mark_optional(line_t line, int stop, bit value);
+    logic [23:0] stops;
+    stops = optional_joiners.exists(line) ? optional_joiners[line] : '0;
+    stops[stop] = value;
+    if (stops != 0) optional_joiners[line] = stops;
+    else optional_joiners.delete(line);
+  endfunction
+
+  // An entry that was free after all: its optional joiners never joined
+  function automatic void home_forget(line_t line);
+    home_entry_t e;
+    e = home_lines[line];
+    note_line(line, "home entry was free");
+    if (e.index >= 0 && index_used[e.index] && index_line[e.index] == line) index_used[e.index] = 0;
+    home_lines.delete(line);
+    reserve_options.delete(line);
+    optional_joiners.delete(line);
+  endfunction
+
+  // Answer for a line whose entry may be free or reserved for an optional joiner. Returns 1 when
+  // the answer has been taken up here, 0 when the line is settled and the answer is still to apply.
+  function automatic bit home_maybe_free(arrival_t a, decision_t seen, bit held, bit hold_uncertain, int occupied,
+                                         bit room_uncertain, int pending);
+    home_entry_t e;
+    logic [23:0] candidates;
+    bit reserved_retry;
+    bit reserved_order;
+    bit free_retry;
+    bit free_order;
+    int free_view;
+    line_t line;
+    int stop;
+    line = a.request.line;
+    stop = a.request.stop;
+    e = home_lines[line];
+    candidates = reserve_options.exists(line) ? reserve_options[line] : 24'd1 << e.reserved_for;
+    if (seen.kind == SEEN_WB_DROP) begin
+      candidates[stop] = 0;
+      mark_optional(line, stop, 0);
+      if (candidates == 0) home_forget(line);
+      else begin
+        e.reserved_for = next_waiting(candidates, e.last_winner);
+        home_lines[line] = e;
+        if ($countones(candidates) > 1) reserve_options[line] = candidates;
+        else reserve_options.delete(line);
+      end
+      return 0;
+    end
+    reserved_retry = held || hold_uncertain || !candidates[stop] || $countones(candidates) > 1;
+    reserved_order = !(held && !hold_uncertain) && candidates[stop];
+    free_view = home_outcome(a.request, 0, e, occupied - 1, room_uncertain, pending);
+    free_retry = held || hold_uncertain || free_view == 2 || free_view == 6;
+    free_order = !(held && !hold_uncertain) && (free_view == 4 || free_view == 6);
+    if (seen.kind == SEEN_RETRY) begin
+      if (!reserved_retry && !free_retry) begin
+        bench_error($sformatf("home retried %s; its line's entry, free or reserved for %h, would order it",
+                              request_text(a.request), candidates));
+        return 1;
+      end
+      if (!free_retry) begin
+        e.maybe_free = 0;
+        if (!held && !hold_uncertain) candidates[stop] = 0;
+        e.reserved_for = next_waiting(candidates, e.last_winner);
+        home_lines[line] = e;
+        if ($countones(candidates) > 1) reserve_options[line] = candidates;
+        else reserve_options.delete(line);
+        return 0;
+      end
+      if (!reserved_retry) begin
+        home_forget(line);
+        return 0;
+      end
+      home_retries++;
+      mark_optional(line, stop, 1);
+      if (!held && !hold_uncertain) candidates[stop] = 0;
+      if (candidates == 0) home_forget(line);
+      else begin
+        e.reserved_for = next_waiting(candidates, e.last_winner);
+        home_lines[line] = e;
+        if ($countones(candidates) > 1) reserve_options[line] = candidates;
+        else reserve_options.delete(line);
+      end
+      note_line(line, $sformatf("home resolves %s as a retry that may have joined (candidates %h)",
+                                request_text(a.request), candidates));
+      return 1;
+    end
+    if (!reserved_order && !free_order) begin
+      bench_error($sformatf("home ordered %s; its line's entry, free or reserved for %h, would retry it",
+                            request_text(a.request), candidates));
+      return 1;
+    end
+    if (!free_order) begin
+      e.maybe_free = 0;
+      e.reserved_for = stop;
+      home_lines[line] = e;
+      reserve_options.delete(line);
+    end else if (!reserved_order) home_forget(line);
+    else begin
+      // Ordered in the reserved entry or in a free one, so the index is not known
+      if (e.index >= 0 && index_used[e.index] && index_line[e.index] == line) index_used[e.index] = 0;
+      e.index = -1;
+      e.index_known = 0;
+      index_predictable = 0;
+      e.maybe_free = 0;
+      e.reserved_for = stop;
+      home_lines[line] = e;
+      reserve_options.delete(line);
+    end
+    return 0;
+  endfunction
+
   function automatic void home_apply_frees(longint limit_cycle);
     line_t lines [$];
     foreach (home_lines[line])
@@ -1054,14 +1183,16 @@ module ring_env
     return a.hold == 1 || a.link == 0;
   endfunction
 
-  // Outcome under one view of the line's entry: 1 retry and join, 2 retry alone, 3 order in the entry, 4 order new, 5 drop
-  function automatic int home_outcome(req_t r, bit exists, home_entry_t e, int occupied, bit room_uncertain);
+  // Outcome under one view of the line's entry: 1 retry and join, 2 retry alone, 3 order in the entry, 4 order new,
+  // 5 drop, 6 order new or retry alone, 7 order in the entry or retry and join. Earlier arrivals still unanswered
+  // (pending) may have taken entries before this request was compared.
+  function automatic int home_outcome(req_t r, bit exists, home_entry_t e, int occupied, bit room_uncertain, int pending);
     if (r.op == OP_WB && r.stale) return 5;
     if (exists && e.active) return 1;
     if (exists && e.reserved_for != r.stop) return 1;
     if (exists) return 3;
-    if (occupied < tracker_depth) return 4;
-    return room_uncertain ? 6 : 2;
+    if (occupied + pending < tracker_depth) return 4;
+    return (room_uncertain || occupied < tracker_depth) ? 6 : 2;
   endfunction
 
   function automatic bit decision_seen(req_t r);
@@ -1084,9 +1215,12 @@ module ring_env
     bit hold_uncertain;
     bit held;
     bit room_uncertain;
+    bit freed_empty;
+    bit settles;
     int side;
     longint limit_cycle;
     int restarts;
+    int pending;
     restarts = 0;
     limit_cycle = ring_cycle - AMBIGUITY_WINDOW;
     if (home_arrivals.size() > 0 && home_arrivals[0].taken - AMBIGUITY_WINDOW < limit_cycle)
@@ -1134,7 +1268,11 @@ module ring_env
         end
       end
       if (blocked) continue;
-      for (int earlier = 0; earlier < position; earlier++) home_arrivals[earlier].relaxed = 1;
+      pending = 0;
+      for (int earlier = 0; earlier < position; earlier++) begin
+        home_arrivals[earlier].relaxed = 1;
+        if (!(home_arrivals[earlier].request.op == OP_WB && home_arrivals[earlier].request.stale)) pending++;
+      end
       if (position > 0) a.relaxed = 1;
       seen = home_decisions[found];
       home_decisions.delete(found);
@@ -1152,23 +1290,34 @@ module ring_env
       exists = home_lines.exists(a.request.line);
       ambiguous = 0;
       room_uncertain = a.relaxed;
-      foreach (home_lines[line])
+      foreach (home_lines[line]) begin
         if (home_lines[line].done_cycle >= 0 && home_lines[line].done_cycle <= seen.cycle) begin
           if (line == a.request.line) ambiguous = 1;
           else room_uncertain = 1;
         end
+        if (home_lines[line].maybe_free) room_uncertain = 1;
+      end
       occupied = occupied_count();
-      if (exists) e = home_lines[a.request.line];
-      outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain);
-      outcome_freed = outcome_kept;
       held = hold_applies(a, hold_uncertain);
-      if (exists && !e.active && reserve_options.exists(a.request.line) && !held && !hold_uncertain) begin
+      if (exists && home_lines[a.request.line].maybe_free) begin
+        if (home_maybe_free(a, seen, held, hold_uncertain, occupied, room_uncertain, pending)) continue;
+        exists = home_lines.exists(a.request.line);
+        occupied = occupied_count();
+      end
+      if (exists) e = home_lines[a.request.line];
+      outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain, pending);
+      outcome_freed = outcome_kept;
+      // An order shows the reservation even while hold or the link was uncertain, and a retry
+      // shows nothing then
+      settles = !held && (!hold_uncertain || seen.kind != SEEN_RETRY);
+      if (exists && !e.active && reserve_options.exists(a.request.line) && settles) begin
         settle_handover(a.request.line, a.request.stop, seen.kind != SEEN_RETRY);
         e = home_lines[a.request.line];
-        outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain);
+        outcome_kept = home_outcome(a.request, exists, e, occupied, room_uncertain, pending);
         outcome_freed = outcome_kept;
       end
       side = 0;
+      freed_empty = 0;
       if (ambiguous) begin
         logic [23:0] options;
         options = handover_options(e);
@@ -1178,17 +1327,28 @@ module ring_env
           probe = e;
           probe.active = 0;
           probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
-          outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain);
-        end else outcome_freed = home_outcome(a.request, 0, e, occupied - 1, room_uncertain);
+          outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain, pending);
+          if (outcome_freed == 3 && $countones(options) > 1) outcome_freed = 7;
+        end else if (optional_joiners.exists(a.request.line) && optional_joiners[a.request.line] != 0) outcome_freed = 8;
+        else begin
+          outcome_freed = home_outcome(a.request, 0, e, occupied - 1, room_uncertain, pending);
+          freed_empty = 1;
+        end
       end
 
-      // Map the visible answer onto the allowed outcomes
+      // Map the visible answer onto the allowed outcomes. Outcome 8 is a freed entry that may be
+      // free or reserved for an optional joiner, which home_maybe_free settles after the free.
       chosen = -1;
       case (seen.kind)
         SEEN_RETRY: begin
-          if (ambiguous && side == 2 && !held && !hold_uncertain && outcome_kept == 1 && outcome_freed == 1) chosen = 3;
+          if (ambiguous && side == 2 && outcome_kept == 1 &&
+              (outcome_freed == 1 || (outcome_freed == 7 && !held && !hold_uncertain))) chosen = 3;
+          else if (ambiguous && side == 2 && outcome_kept == 1 &&
+                   (outcome_freed == 8 || (freed_empty && (outcome_freed == 2 || outcome_freed == 6 || held || hold_uncertain))))
+            chosen = 4;
           else if ((outcome_kept == 1 || outcome_kept == 2 || outcome_kept == 6) && !(ambiguous && side == 1)) chosen = 0;
-          else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6)) chosen = 1;
+          else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6 ||
+                                              outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
           else if (held || hold_uncertain) chosen = 2;
         end
         SEEN_WB_DROP: begin
@@ -1197,7 +1357,8 @@ module ring_env
         default: begin
           if (held && !hold_uncertain) chosen = -1;
           else if ((outcome_kept == 3 || outcome_kept == 4 || outcome_kept == 6) && !(ambiguous && side == 1)) chosen = 0;
-          else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6)) chosen = 1;
+          else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6 ||
+                                              outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
           if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
         end
       endcase
@@ -1208,10 +1369,14 @@ module ring_env
       end
       if (chosen == 1) begin
         home_free(a.request.line);
-        if (!held && !hold_uncertain) settle_handover(a.request.line, a.request.stop, seen.kind != SEEN_RETRY);
+        if (home_lines.exists(a.request.line) && home_lines[a.request.line].maybe_free) begin
+          occupied = occupied_count();
+          if (home_maybe_free(a, seen, held, hold_uncertain, occupied, 1, pending)) continue;
+        end else if (settles) settle_handover(a.request.line, a.request.stop, seen.kind != SEEN_RETRY);
         exists = home_lines.exists(a.request.line);
         if (exists) e = home_lines[a.request.line];
       end
+      mark_optional(a.request.line, a.request.stop, 0);
 
       note_line(a.request.line, $sformatf("home resolves %s as %0d (choice %0d, outcomes %0d/%0d, exists %0d active %0d reserved %0d waiting %h)",
                                           request_text(a.request), seen.kind, chosen, outcome_kept, outcome_freed, exists,
@@ -1220,7 +1385,8 @@ module ring_env
       if (seen.kind == SEEN_RETRY) begin
         home_retries++;
         if (chosen == 3) pending_joiners[a.request.line].push_back(a.request.stop);
-        else if (chosen != 2 && exists && (outcome_kept == 1 || (chosen == 1 && outcome_freed == 1))) begin
+        else if (chosen == 4) mark_optional(a.request.line, a.request.stop, 1);
+        else if (chosen != 2 && exists && (outcome_kept == 1 || (chosen == 1 && (outcome_freed == 1 || outcome_freed == 7)))) begin
           // A joiner surely ahead of the completion puts every open joiner ahead of it too
           if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
             foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
@@ -1230,13 +1396,16 @@ module ring_env
           home_lines[a.request.line] = e;
         end
       end else if (seen.kind == SEEN_WB_DROP) begin
-        // A stale writeback from the reserved stop uses up its reservation
+        // A stale writeback from the reserved stop uses up its reservation. The entry passes it on
+        // a few cycles after the drop was decided, at the latest 4 cycles after the WB_DROP left.
         if (exists) begin
           e.waiting[a.request.stop] = 0;
           home_lines[a.request.line] = e;
           if (!e.active && e.reserved_for == a.request.stop) begin
             home_lines[a.request.line].last_winner = a.request.stop;
-            home_free(a.request.line);
+            home_lines[a.request.line].done_cycle = a.taken;
+            home_lines[a.request.line].done_crossing = 0;
+            home_lines[a.request.line].done_last = seen.cycle + 4;
           end
         end
       end else begin
@@ -1266,6 +1435,7 @@ module ring_env
         e.last_winner = a.request.stop;
         e.reserved_for = -1;
         e.done_cycle = -1;
+        e.done_last = 0;
         e.returned = 0;
         e.record_complete = 0;
         e.grant_expected = 0;
@@ -1317,6 +1487,9 @@ module ring_env
     if (e.index >= 0 && e.index_known && e.index != index)
       bench_error($sformatf("line %h moved from tracker entry %0d to %0d", line, e.index, index));
     if (e.index < 0) begin
+      if (index_used[index] && index_line[index] != line && home_lines.exists(index_line[index]) &&
+          home_lines[index_line[index]].maybe_free)
+        home_forget(index_line[index]);
       if (index_used[index] && index_line[index] != line && home_lines.exists(index_line[index]) &&
           home_lines[index_line[index]].done_cycle < 0)
         bench_error($sformatf("tracker entry %0d given to line %h while line %h holds it", index, line, index_line[index]));
@@ -2822,6 +2995,7 @@ module ring_env
     home_arrivals.delete();
     pending_joiners.delete();
     reserve_options.delete();
+    optional_joiners.delete();
     home_decisions.delete();
     for (int k = 0; k < 64; k++) index_used[k] = 0;
     cluster_requests.delete();

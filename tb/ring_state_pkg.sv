@@ -100,6 +100,8 @@ package ring_state_pkg;
     bit index_known;
     longint done_cycle;
     bit done_crossing;
+    longint done_last;
+    bit maybe_free;
     bit returned;
     bit record_complete;
     logic [7:0] record;
