@@ -284,10 +284,11 @@ pipeline model are the two protocol models.
        WR_DONE queue changed the traffic, ``+test=config`` saw a lookup leave
        one cycle late with its slot free.
      - low (bench)
-     - The check takes a lookup as contended when two other tag rows changed
-       in the bench's mirror within the 32 cycles before it. It excused one
-       of 8,980 checks in that run and none in the others. A design that holds
-       the input too often right after tag changes is not caught by it.
+     - The check takes a request as contended when two tag rows changed in
+       the bench's mirror within the 32 cycles before it, since a held
+       lookup also delays the requests behind it (``+test=config`` seed 2).
+       It excuses at most two of about 9,000 checks in a run. A design that
+       holds the input too often right after tag changes is not caught by it.
      - every bench run (the excused count is printed at the end)
    * - 29
      - The bench fixed a snoop-leg request's hold or forward decision with the
@@ -313,7 +314,7 @@ pipeline model are the two protocol models.
        and expects no NODATA_HOME after a cluster reset that follows it.
      - ``+test=random +clu_ns=1.2`` seeds 30, 44, 86 and 100 among others. A
        design that sends WB_DONE on WB_GO fails it.
-   * - NN
+   * - 31
      - The table frees an entry once its ACK is queued, and the next request
        took the same ring tag and left in the same cycle as that ACK. The
        bench still held the old entry and reported a request sent again
@@ -324,7 +325,7 @@ pipeline model are the two protocol models.
        owes only its ACK apart, and matches that ACK by home, tracker index
        and tag.
      - ``+test=random +clu_ns=1.2`` seed 154
-   * - NN
+   * - 32
      - A retried UPG took an empty stage D slot while another stop's RDX
        snoop of the line still waited in the input buffer, and so left as
        UPG, as it should. The bench marked the copy lost when it took the
@@ -338,7 +339,7 @@ pipeline model are the two protocol models.
        caught.
      - ``+test=random +clu_ns=1.2`` seed 187. A design that never marks the
        copy lost fails it.
-   * - NN
+   * - 33
      - A write beat for this home waits at the head of the ring data input
        for its MEM_WR, and the MEM_WR waits behind a MEM_RD for eight free
        command entries. The other entries hold supplied and memory read data
@@ -349,7 +350,7 @@ pipeline model are the two protocol models.
        register of its own. The kept entry frees on MEM_ACK, which does not
        depend on the ring.
      - ``+test=random`` (seeds 40 and 171 hung the stop)
-   * - NN
+   * - 34
      - A WB_GO reaches the requester while the command table is nearly full,
        and its WBBUF waits about 40 cycles for an entry. A grant that arrives
        meanwhile takes its snapshot of the snoop count without the WBBUF, so
@@ -358,7 +359,7 @@ pipeline model are the two protocol models.
      - While a WBBUF waits, the grants wait too and take their snapshot
        again.
      - ``+test=random`` (seeds 1, 26 and 138 at 32 tracker entries)
-   * - NN
+   * - 35
      - The bench took a lookup's snoop as owed from the cycle in which its
        request was taken at the ring input. A request that the stop held there
        for command table room (75 cycles in one run) had not been looked up,
@@ -368,7 +369,7 @@ pipeline model are the two protocol models.
        the ring output, or at the home in which its grant leaves, and the
        specification now says so.
      - every bench run that checks grants
-   * - NN
+   * - 36
      - The second beat of a memory read leaves the stop in the first cycle of
        a cluster link reset. The command table drops the read's done, the
        tracker entry sends MEM_RD again once the link is up, and the
@@ -379,7 +380,7 @@ pipeline model are the two protocol models.
        counted. The read's done is no longer masked by the reset, and it
        cancels the resend that the reset asked for.
      - ``+test=orphan`` (seed 5)
-   * - NN
+   * - 37
      - With 24 entries the tracker is often full, and the bench's home model
        then misjudged legal answers. It took a retry that met a completion as
        joined although a full tracker may have retried it after the
@@ -398,3 +399,15 @@ pipeline model are the two protocol models.
      - ``+test=random`` seeds 1 to 200, ``+test=ring_reset`` seeds 2 to 6,
        and a tracker that drops one stop's reservations, which the bench
        still finds
+   * - 38
+     - A requester frees its ring tag once the ACK of a read is queued. A
+       writeback under the same tag can reach the home while that ACK still
+       waits on a saturated response ring, and the read's entry still takes
+       write data (for an orphan's returned line). The home matched the beats
+       by stop and tag and took the highest matching entry, which could be the
+       read's. The bench took the first and failed ``+test=random`` seed 145.
+     - high
+     - fixed: a writeback entry wins over any other entry that matches, in the
+       home tracker and in the bench
+     - ``make bench-seeds`` and random seed 145; no run yet orders the ACK
+       after the beats, so the design side is covered only by reasoning

@@ -605,18 +605,30 @@ module home_tracker
   assign nodata_select = {DEPTH{nodata_valid && !nodata_writeback}} & (DEPTH'(1) << response_index);
   assign nodata_writeback_select = {DEPTH{nodata_valid && nodata_writeback}} & (DEPTH'(1) << response_index);
 
-  // Write data match
+  // Write data match. A requester frees its ring tag once the ACK of a read is queued,
+  // so a writeback under the same tag can reach this home while that ACK is still on the
+  // ring and the read's entry still takes write data. A writeback entry therefore wins
+  // over any other entry that matches.
+  logic [DEPTH-1:0] write_hit;
+  logic [DEPTH-1:0] writeback_hit;
+  logic [DEPTH-1:0] write_chosen;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_write_match
+    assign write_hit[e] = write_window[e] && entry_stop[e] == write_source && entry_tag[e] == write_tag;
+    assign writeback_hit[e] = write_hit[e] && entry_opcode[e] == ROP_WB;
+  end
+
+  assign write_chosen = |writeback_hit ? writeback_hit : write_hit;
+
   always_comb begin
-    write_match = 1'b0;
+    write_match = |write_hit;
     write_match_index = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (write_window[e] && entry_stop[e] == write_source && entry_tag[e] == write_tag) begin
-        write_match = 1'b1;
+      if (write_chosen[e]) begin
         write_match_index = TRK_IDX_W'(e);
       end
     end
   end
-
 
   // Status and events
   assign idle = !(|active) && done_count == 4'd0;

@@ -668,11 +668,11 @@ module ring_env
     req_behind_home.delete(taken);
     for (longint cycle = taken - 8; cycle <= slot; cycle++)
       if (req_ready_low_at.exists(cycle) || req_refused_at.exists(cycle)) contended = 1;
-    // The tag update queue holds the request input for a cycle when it holds three rows.
-    // Its bank timing is internal, and a fill's tag write waits for an empty request
-    // slot, so a lookup is taken as contended when at least two other tag rows changed
-    // in the mirror within the 32 cycles before it.
-    if (!contended && r.leg) begin
+    // The tag update queue holds the request input for a cycle when it holds three rows,
+    // which delays every request behind the held lookup. Its bank timing is internal, and a
+    // fill's tag write waits for an empty request slot, so a request is taken as contended
+    // when at least two tag rows changed in the mirror within the 32 cycles before it.
+    if (!contended) begin
       int updates;
       updates = 0;
       while (tag_update_at.size() > 0 && tag_update_at[0] < taken - 64) void'(tag_update_at.pop_front());
@@ -1692,9 +1692,16 @@ module ring_env
     bit found;
     line_t line;
     found = 0;
+    // A writeback takes the data ahead of a read whose tag was reused before its ACK arrived
     foreach (home_lines[l])
       if (!found && home_lines[l].active && home_lines[l].requester == d.src && home_lines[l].tag == d.tag &&
-          (home_lines[l].op == OP_WB || home_lines[l].granted)) begin
+          home_lines[l].op == OP_WB) begin
+        line = l;
+        found = 1;
+      end
+    foreach (home_lines[l])
+      if (!found && home_lines[l].active && home_lines[l].requester == d.src && home_lines[l].tag == d.tag &&
+          home_lines[l].granted) begin
         line = l;
         found = 1;
       end
