@@ -411,3 +411,56 @@ pipeline model are the two protocol models.
        home tracker and in the bench
      - ``make bench-seeds`` and random seed 145; no run yet orders the ACK
        after the beats, so the design side is covered only by reasoning
+
+Open weaknesses
+---------------
+
+These were found by reasoning or by probing the design while the rows above
+were fixed. None is reached by a bench run yet, and none is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 60 36
+
+   * - No.
+     - Case
+     - Status
+   * - W1
+     - RECs always go first at the response egress, and the 32-cycle wait
+       counter restarts at every local response, so a steady train of RECs
+       can hold a home answer or a table ACK back without bound. The home's
+       answer queue then fills and stalls the request input, or no table
+       entry frees. The workload's throughput swings with the seed for this
+       reason (request channel 702 to 933 flits per 1,000 cycles over seeds
+       1 to 7).
+     - open. Serving RECs in turn and letting a home answer or an ACK that
+       waited 32 cycles go first was tried together with an earlier
+       injection of starved local flits; it removed the collapse but raised
+       new failures in ``make bench-seeds`` that were not explained, so
+       neither change was taken.
+   * - W2
+     - A grant waits while a WBBUF waits for a command entry (row 35). A
+       steady stream of writebacks can hold grants back for a long time,
+       though it cannot deadlock.
+     - open
+   * - W3
+     - The grant-ordering counters are 6 bits and compared modulo 64. If
+       the cluster's answers run more than 32 ahead of a waiting snapshot, an
+       entry could be held back wrongly.
+     - open
+   * - W4
+     - A cluster reset after the first beat of a writeback is queued and
+       before the second arrives gives up the write with NODATA_HOME while
+       the first beat still goes to the home as write data. The stray beat
+       could meet a freed tracker entry.
+     - open
+   * - W5
+     - The data path moves beats one at a time, so a supply or memory read
+       whose first beat left before a cluster reset is sent again whole, and
+       the requester can receive the first beat twice.
+     - open
+   * - W6
+     - A beat still in the data path's output stage when the link comes back
+       could match a command index that was reused meanwhile. Only very long
+       ring back-pressure leads there.
+     - open
