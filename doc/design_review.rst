@@ -411,6 +411,19 @@ pipeline model are the two protocol models.
        home tracker and in the bench
      - ``make bench-seeds`` and random seed 145; no run yet orders the ACK
        after the beats, so the design side is covered only by reasoning
+   * - 39
+     - A cluster holds X in E, never writes it and sends EVICT. Its data may
+       have come from a dirty supplier's TAKE, which the grant does not
+       show, so memory is stale. The EVICT also waits for stage D behind
+       the cluster requests ahead of it, and a read that meets the old E tag
+       sends SHARE to a cluster that no longer holds X.
+     - high
+     - The interface specification now allows EVICT only for a line in S,
+       and a line in E leaves with WB. No snoop can then ask the cluster for
+       an evicted line. The testbench's cluster evicts only S and keeps no
+       data of evicted lines, so a supply snoop for a line that it does not
+       hold is an error.
+     - every bench run with cluster traffic
 
 Open weaknesses
 ---------------

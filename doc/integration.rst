@@ -128,8 +128,8 @@ Cluster reset
 A cluster reset alone is preceded by a drain, so that no data owed across the
 link is lost.
 
-1. Stop the cluster's cores and flush its L2, so that every dirty line has been
-   written back and every clean line evicted.
+1. Stop the cluster's cores and flush its L2, so that every line in E or O has
+   been written back and every line in S evicted.
 2. Set CTRL.hold (bit 12). The stop's home now retries every new request for
    its lines, while transactions already ordered go on, writebacks included.
 3. Wait until STATUS.drained (bit 0) reads 1.

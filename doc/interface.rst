@@ -297,11 +297,11 @@ Cluster request in and snoop out, 46 bits
      - upgrade a copy held in S or O
    * - 4
      - WB
-     - write back a dirty line held in E or O; the data waits in the
+     - write back a line held in E or O; the data waits in the
        cluster's writeback buffer under the request's tag
    * - 5
      - EVICT
-     - a clean line left the L2; tag ignored, no completion
+     - a line held in S left the L2; tag ignored, no completion
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +621,11 @@ Local requests
        WB_DONE at once
    * - EVICT
      - tag written to I; no entry, no completion
+
+A line in E leaves the L2 with WB even when the cluster has not written it.
+Its data may have come from a dirty supplier, and the grant does not say so,
+so memory may be stale. An EVICT is therefore only for a line in S, and no
+snoop can ask the cluster to supply a line that it has evicted.
 
 The table allocates its lowest free entry, and the ring tag of a request is
 that entry's index. An entry is free again once its ACK is queued for the

@@ -50,7 +50,6 @@ module cluster_model
   pending_t pending [32];
   value_t writeback_value [int];
   line_t writeback_line [int];
-  value_t victim [line_t];
 
   // Requests waiting to be offered
   typedef struct {
@@ -157,7 +156,6 @@ module cluster_model
     for (int t = 0; t < 32; t++) pending[t].valid = 0;
     writeback_value.delete();
     writeback_line.delete();
-    victim.delete();
     settle.delete();
     foreach (request_queue[k]) guard_release(request_queue[k].request.line);
     if (req_valid) guard_release(req_current.request.line);
@@ -244,7 +242,7 @@ module cluster_model
     guard_take(line);
   endfunction
 
-  // Give up a line in place: dirty lines are written back, clean ones evicted
+  // Give up a line in place. Only S is evicted, because an E line may hold a dirty supplier's data.
   function automatic bit release_line(line_t line);
     int set;
     int way;
@@ -253,16 +251,13 @@ module cluster_model
     way = way_of(line);
     if (way < 0) return 1;
     if (guarded_by_ring(line) || line_busy(line)) return 0;
-    if (l2_dirty[set][way] || l2_state[set][way] == ST_O) begin
+    if (l2_dirty[set][way] || l2_state[set][way] != ST_S) begin
       tag = free_tag(-1);
       if (tag < 0) return 0;
       writeback_value[tag] = l2_value[set][way];
       writeback_line[tag] = line;
       send_request(CQ_WB, line, tag, l2_value[set][way]);
-    end else begin
-      victim[line] = l2_value[set][way];
-      send_request(CQ_EVICT, line, 0, '0);
-    end
+    end else send_request(CQ_EVICT, line, 0, '0);
     l2_state[set][way] = ST_I;
     l2_dirty[set][way] = 0;
     return 1;
@@ -496,7 +491,6 @@ module cluster_model
       return value;
     end
     foreach (writeback_line[t]) if (writeback_line[t] == line) return writeback_value[t];
-    if (victim.exists(line)) return victim[line];
     bench_error($sformatf("snoop asks the cluster for line %h that it does not own", line));
     return golden_read(line);
   endfunction
