@@ -424,6 +424,21 @@ pipeline model are the two protocol models.
        data of evicted lines, so a supply snoop for a line that it does not
        hold is an error.
      - every bench run with cluster traffic
+   * - 40
+     - The bench took a line as invalid from the cycle in which the cluster
+       sent its EVICT. The stop applied the EVICT about 1,170 cycles later,
+       behind requests waiting for table entries, so a lookup in between
+       legally sent INV or set the shared bit, and the bench reported it.
+     - low (bench)
+     - A lookup of a line whose EVICT is pending may find S or I. The record
+       shows which where the two differ, an INV that a later GRANT has
+       overtaken never comes, and the EVICT counts as applied once a later
+       cluster request has left the stop, as the interface specification
+       now states. An EVICT of a line that the tags hold in E or O is an
+       error.
+     - ``+test=random`` seeds 178, 181 and 190, ``+test=writeback`` (three
+       snoops that meet a pending EVICT, one at this home), and a stop that
+       ignores EVICTs, which the bench still finds
 
 Open weaknesses
 ---------------

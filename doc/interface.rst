@@ -627,6 +627,16 @@ Its data may have come from a dirty supplier, and the grant does not say so,
 so memory may be stale. An EVICT is therefore only for a line in S, and no
 snoop can ask the cluster to supply a line that it has evicted.
 
+Cluster requests, EVICT included, pass the stop in the order in which the
+cluster sent them. An EVICT writes its tag only when it reaches stage D,
+behind the requests ahead of it, which may wait for a table entry, and then
+only in an empty request slot. This can take more than a thousand ring cycles,
+and a lookup in that time may still find the line in S. An RDS then sets the
+shared bit, and an RDX or UPG sends INV, which the cluster answers as for any
+line that it does not hold. An EVICT has been applied once the ring request of
+a later cluster request has left the ring output, or a later WB has been
+finished at once with WB_DONE.
+
 The table allocates its lowest free entry, and the ring tag of a request is
 that entry's index. An entry is free again once its ACK is queued for the
 ring, so a new request with the same ring tag may leave the stop in the same

@@ -335,6 +335,7 @@ package bayamo_tb_pkg;
     bit sent;
     bit answered;
     longint answered_cycle;
+    bit optional;
   } expected_command_t;
 
   expected_command_t expected_commands [$];
@@ -351,6 +352,7 @@ package bayamo_tb_pkg;
     item.sent = 0;
     item.answered = 0;
     item.answered_cycle = 0;
+    item.optional = 0;
     expected_commands.push_back(item);
     return command_serial;
   endfunction

@@ -613,10 +613,16 @@ module cluster_model
         if (completion.state != expected_grant_state[tag] || completion.beats != expected_grant_beats[tag][1:0])
           bench_error($sformatf("GRANT tag %0d state %0d beats %0d, expected state %0d beats %0d", tag,
                                 completion.state, completion.beats, expected_grant_state[tag], expected_grant_beats[tag]));
-        foreach (expected_commands[k])
-          if (expected_commands[k].op <= SN_WBBUF && expected_commands[k].created <= grant_due_cycle[tag])
-            bench_error($sformatf("GRANT tag %0d delivered before the cluster answered snoop op %0d of line %h",
-                                  tag, expected_commands[k].op, expected_commands[k].line));
+        // An INV that a lookup may have left out, and that is not here by now, never comes
+        for (int k = expected_commands.size() - 1; k >= 0; k--)
+          if (expected_commands[k].op <= SN_WBBUF && expected_commands[k].created <= grant_due_cycle[tag]) begin
+            if (expected_commands[k].optional && !expected_commands[k].sent) begin
+              command_answered[expected_commands[k].serial] = 1;
+              expected_commands.delete(k);
+            end else
+              bench_error($sformatf("GRANT tag %0d delivered before the cluster answered snoop op %0d of line %h",
+                                    tag, expected_commands[k].op, expected_commands[k].line));
+          end
         expected_grant_state.delete(tag);
         expected_grant_beats.delete(tag);
         grant_due_cycle.delete(tag);

@@ -328,6 +328,87 @@ module ring_env
   function automatic void mirror_clear();
     for (int set = 0; set < 512; set++)
       for (int way = 0; way < 8; way++) mirror_state[set][way] = ST_I;
+    evicts_pending.delete();
+  endfunction
+
+  // EVICTs not yet known to be applied. The stop writes an EVICT's tag in stage D, which it
+  // reaches behind the cluster requests ahead of it and then only in an empty request slot, so
+  // the mirror keeps S and a lookup of the line may find S or I.
+  typedef struct {
+    line_t line;
+    int order;
+  } evict_pending_t;
+  evict_pending_t evicts_pending [$];
+  int request_order = 0;
+
+  // Lookups that met a pending EVICT, by transaction key, until their record shows which state the stop found
+  typedef struct {
+    line_t line;
+    logic [7:0] own_kept;
+    int serial;
+  } evict_lookup_t;
+  evict_lookup_t evict_lookups [int];
+  longint evict_lookup_count = 0;
+
+  localparam int SETTLE_UNKNOWN = 0;
+  localparam int SETTLE_KEPT = 1;
+  localparam int SETTLE_EVICTED = 2;
+
+  function automatic bit evict_pending(line_t line);
+    foreach (evicts_pending[k]) if (evicts_pending[k].line == line) return 1;
+    return 0;
+  endfunction
+
+  // Cluster requests pass stage D in order, so every EVICT sent before request number order has been applied
+  function automatic void evicts_applied(int order);
+    while (evicts_pending.size() > 0 && evicts_pending[0].order < order) begin
+      note_line(evicts_pending[0].line, "EVICT applied");
+      mirror_write(evicts_pending[0].line, ST_I);
+      void'(evicts_pending.pop_front());
+    end
+  endfunction
+
+  function automatic void evict_lookup_settle(int key, int outcome);
+    evict_lookup_t x;
+    if (!evict_lookups.exists(key)) return;
+    x = evict_lookups[key];
+    evict_lookups.delete(key);
+    if (outcome == SETTLE_UNKNOWN) begin
+      note_line(x.line, $sformatf("lookup for key %0d found S or I", key));
+      return;
+    end
+    note_line(x.line, $sformatf("lookup for key %0d found %s", key, outcome == SETTLE_KEPT ? "S" : "I"));
+    foreach (expected_commands[k])
+      if (expected_commands[k].serial == x.serial) begin
+        if (outcome == SETTLE_KEPT) expected_commands[k].optional = 0;
+        else begin
+          if (expected_commands[k].sent) bench_error($sformatf("INV of line %h sent although the record shows a miss", x.line));
+          expected_commands.delete(k);
+          command_answered[x.serial] = 1;
+        end
+        break;
+      end
+    if (outcome == SETTLE_EVICTED)
+      foreach (evicts_pending[k])
+        if (evicts_pending[k].line == x.line) begin
+          evicts_applied(evicts_pending[k].order + 1);
+          break;
+        end
+  endfunction
+
+  // A record that met a pending EVICT may show the outcome of S or that of I
+  function automatic bit evict_record_ok(int key, logic [7:0] seen, logic [7:0] base);
+    logic [7:0] kept;
+    if (!evict_lookups.exists(key)) return seen == base;
+    kept = base | evict_lookups[key].own_kept;
+    if (seen == kept && seen == base) evict_lookup_settle(key, SETTLE_UNKNOWN);
+    else if (seen == kept) evict_lookup_settle(key, SETTLE_KEPT);
+    else if (seen == base) evict_lookup_settle(key, SETTLE_EVICTED);
+    else begin
+      evict_lookup_settle(key, SETTLE_UNKNOWN);
+      return 0;
+    end
+    return 1;
   endfunction
 
   // Whether the counters move while a fixed mode is selected is not specified, so they are unknown after a mode change
@@ -474,6 +555,7 @@ module ring_env
     logic [7:0] rec;
     bit supplies;
     bit mark_stale;
+    bit unsure;
     int writeback;
     data_expect_t item;
     own = mirror_of(r.line);
@@ -486,6 +568,7 @@ module ring_env
       local_table[writeback].stale = 1;
       local_table[writeback].stale_cycle = ring_cycle;
     end
+    unsure = own == ST_S && writeback < 0 && evict_pending(r.line);
     serial = 0;
     if (command != SN_NONE) begin
       serial = expect_command(command, r.line);
@@ -493,6 +576,13 @@ module ring_env
       // once the request has left the ring output, or at the home once its grant has
       command_due(serial, NOT_DUE);
       commands_expected++;
+    end
+    if (unsure) begin
+      evict_lookups[key] = '{line: r.line, own_kept: rec, serial: serial};
+      evict_lookup_count++;
+      note_line(r.line, $sformatf("lookup for key %0d meets a pending EVICT", key));
+      foreach (expected_commands[k]) if (expected_commands[k].serial == serial) expected_commands[k].optional = 1;
+      rec = 8'd0;
     end
     if (supplies) begin
       item.dest = r.stop;
@@ -730,7 +820,7 @@ module ring_env
             if (r.attached) begin
               held_count++;
               latency = 6;
-              if (r.rec != item.merged)
+              if (!evict_record_ok(key_of(r.stop, r.tag), r.rec, item.merged))
                 bench_error($sformatf("held request record %h, expected %h: %s", r.rec, item.merged, request_text(r)));
 
             end else begin
@@ -856,12 +946,12 @@ module ring_env
     if (k >= 0) begin
       q = rsp_t'(expected[k].bits[31:0]);
       expected.delete(k);
-      if (p.rec != q.rec) bench_error($sformatf("merged record %h, expected %h: %s", p.rec, q.rec, response_text(p)));
+      if (!evict_record_ok(key, p.rec, q.rec)) bench_error($sformatf("merged record %h, expected %h: %s", p.rec, q.rec, response_text(p)));
       return;
     end
     if (record_decision.exists(key)) begin
       record_decision.delete(key);
-      if (p.rec != record_own[key]) bench_error($sformatf("record %h, expected %h: %s", p.rec, record_own[key], response_text(p)));
+      if (!evict_record_ok(key, p.rec, record_own[key])) bench_error($sformatf("record %h, expected %h: %s", p.rec, record_own[key], response_text(p)));
       record_own.delete(key);
       return;
     end
@@ -1555,6 +1645,14 @@ module ring_env
           bench_error($sformatf("grant before the record was complete: %s", response_text(p)));
           return;
         end
+        if (e.grant_unsure) begin
+          e.grant_unsure = 0;
+          if (p.op == grant_of(e.op, e.record_kept) && p.rec == e.record_kept) begin
+            evict_lookup_settle(key_of(p.stop, p.tag), SETTLE_KEPT);
+            e.record = e.record_kept;
+            e.grant_op = p.op;
+          end else evict_lookup_settle(key_of(p.stop, p.tag), SETTLE_EVICTED);
+        end
         if (p.op != e.grant_op || p.rec != e.record)
           bench_error($sformatf("grant %s, expected op %0d record %h", response_text(p), e.grant_op, e.record));
         e.grant_expected = 0;
@@ -1608,17 +1706,30 @@ module ring_env
     home_record_complete(line, p.rec | home_lines[line].own_record);
   endfunction
 
+  function automatic logic [3:0] grant_of(logic [3:0] op, logic [7:0] record);
+    case (op)
+      OP_RDS: return (record[7] || record[1]) ? RS_GNT_S : RS_GNT_E;
+      OP_RDX: return RS_GNT_E;
+      default: return record[7] ? RS_GNT_E : RS_GNT_U;
+    endcase
+  endfunction
+
   function automatic void home_record_complete(line_t line, logic [7:0] record);
     home_entry_t e;
+    int key;
     e = home_lines[line];
+    key = key_of(e.requester, e.tag);
     e.record = record;
     e.record_complete = 1;
     e.grant_expected = 1;
-    case (e.op)
-      OP_RDS: e.grant_op = (record[7] || record[1]) ? RS_GNT_S : RS_GNT_E;
-      OP_RDX: e.grant_op = RS_GNT_E;
-      default: e.grant_op = record[7] ? RS_GNT_E : RS_GNT_U;
-    endcase
+    e.grant_op = grant_of(e.op, record);
+    e.grant_unsure = 0;
+    // The home's own lookup found S or I, which only the shared bit of an RDS grant tells apart
+    if (evict_lookups.exists(key)) begin
+      e.record_kept = record | evict_lookups[key].own_kept;
+      if (e.record_kept == record) evict_lookup_settle(key, SETTLE_UNKNOWN);
+      else e.grant_unsure = 1;
+    end
     e.data_from_memory = (e.op != OP_UPG) && !record[7];
     home_lines[line] = e;
     if (e.data_from_memory) home_memory_read(line);
@@ -1788,6 +1899,7 @@ module ring_env
     for (int k = 0; k < cluster_requests.size(); k++) begin
       if (cluster_requests[k].resolved) continue;
       c = cluster_requests[k];
+      if (c.request.op != CQ_EVICT) evicts_applied(c.order);
       own = mirror_of(c.request.line);
       case (c.request.op)
         CQ_EVICT: begin
@@ -2134,8 +2246,12 @@ module ring_env
         c.resolved = 0;
         c.immediate_done = 0;
         c.resolved_cycle = 0;
-        if (ev.request.op == CQ_EVICT) mirror_write(ev.request.line, ST_I);
-        else if (knob_filler_polite) request_gap_due.push_back(ring_cycle + 10);
+        c.order = ++request_order;
+        if (ev.request.op == CQ_EVICT) begin
+          if (mirror_of(ev.request.line) == ST_E || mirror_of(ev.request.line) == ST_O)
+            bench_error($sformatf("EVICT of line %h, which the tags hold in %0d", ev.request.line, mirror_of(ev.request.line)));
+          if (mirror_of(ev.request.line) == ST_S) evicts_pending.push_back('{line: ev.request.line, order: c.order});
+        end else if (knob_filler_polite) request_gap_due.push_back(ring_cycle + 10);
         cluster_requests.push_back(c);
       end
       EV_FILL_DONE: begin
@@ -2158,6 +2274,7 @@ module ring_env
               !(cluster_requests[k].resolved && !cluster_requests[k].immediate_done)) begin
             if (!cluster_requests[k].resolved) begin
               logic [1:0] own;
+              evicts_applied(cluster_requests[k].order);
               own = mirror_of(cluster_requests[k].request.line);
               if (own == ST_E || own == ST_O)
                 bench_error($sformatf("WB of line %h finished at once although its tag is %0d", cluster_requests[k].request.line, own));
@@ -2201,7 +2318,8 @@ module ring_env
     endcase
   endfunction
 
-  // An EVICT takes effect once all ahead of it did and the table has had room for a while
+  // An EVICT's guard ends once all ahead of it took effect and the table has had room for a while.
+  // The EVICT may still wait for stage D then, which the mirror follows on its own.
   longint table_full_last = 0;
 
   function automatic void cluster_requests_tidy();
@@ -3048,7 +3166,8 @@ module ring_env
     count += in_queue.size() + expected.size();
     foreach (local_table[t]) if (local_table[t].valid) count++;
     count += acks_owed.size();
-    count += data_expected.size() + expected_commands.size() + expected_wb_done.size();
+    count += data_expected.size() + expected_wb_done.size();
+    foreach (expected_commands[k]) if (!expected_commands[k].optional || expected_commands[k].sent) count++;
     return count;
   endfunction
 

@@ -117,6 +117,8 @@ package ring_state_pkg;
     bit write_command;
     bit ack_w;
     longint ordered_cycle;
+    bit grant_unsure;
+    logic [7:0] record_kept;
   } home_entry_t;
 
   // Ordering-leg request taken by the stop under test as home
@@ -193,6 +195,7 @@ package ring_state_pkg;
     bit resolved;
     bit immediate_done;
     longint resolved_cycle;
+    int order;
   } cluster_request_t;
 
   // Data beats the stop under test must send

@@ -245,6 +245,7 @@
     $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks (%0d late behind tag updates), %0d fills, %0d commands",
              ring_cycle, u_ring.lookups, u_ring.held_count, u_ring.forwarded_count, u_ring.home_ordered, u_ring.home_retries,
              u_ring.latency_checked, u_ring.latency_excused_by_updates, u_cluster.fills_done, u_cluster.commands_seen);
+    $display("BENCH NOTE %0d lookups met a pending EVICT", u_ring.evict_lookup_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
@@ -434,6 +435,44 @@
       u_ring.issue_request(taker, x, OP_RDX, 0);
       do ring_cycles(4); while (!u_ring.line_quiet(x) || u_ring.env_state_of(taker, x) == ST_I);
       u_ring.issue_request(taker, x, OP_WB, 20);
+      foreach (holders[k]) lines.push_back(holders[k]);
+      wait_quiet(lines, 6000);
+      races_allowed = 0;
+      foreach (holders[k]) u_ring.env_grant_hold.delete(holders[k]);
+      knob_cluster_request_rate = 3;
+    end
+
+    // Snoops that meet an EVICT of an S line still waiting behind a request for a full table, the
+    // last with this stop as the line's home. The other sharer drops its copy first, so that the
+    // record of an RDS shows which state the lookup found.
+    for (int round = 0; round < 3; round++) begin
+      line_t x;
+      line_t blocked;
+      int taker;
+      x = fresh_line(round == 2 ? dut_stop : other_stop());
+      taker = other_stop_than(home_of(x), -1);
+      u_ring.env_own(taker, x, ST_S, 0);
+      u_cluster.issue(CQ_RDS, x, -1);
+      lines = '{x};
+      wait_cluster_holds(lines, 3000);
+      u_ring.env_own(taker, x, ST_I, 0);
+      knob_cluster_request_rate = 0;
+      holders.delete();
+      for (int k = 0; k < 16; k++) begin
+        line_t h;
+        h = fresh_line(other_stop());
+        holders.push_back(h);
+        u_ring.env_grant_hold[h] = 700;
+        u_cluster.issue(CQ_RDS, h, -1);
+      end
+      do ring_cycles(4); while (u_ring.local_count() < 16);
+      blocked = fresh_line(other_stop());
+      u_cluster.issue(CQ_RDS, blocked, -1);
+      races_allowed = 1;
+      u_cluster.issue(CQ_EVICT, x, -1);
+      ring_cycles(40);
+      u_ring.issue_request(other_stop_than(home_of(x), taker), x, round == 1 ? OP_RDX : OP_RDS, 0);
+      lines = '{x, blocked};
       foreach (holders[k]) lines.push_back(holders[k]);
       wait_quiet(lines, 6000);
       races_allowed = 0;
