@@ -492,3 +492,21 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        could match a command index that was reused meanwhile. Only very long
        ring back-pressure leads there.
      - open
+   * - W7
+     - FILL_DONE and EVICT cross the link in different FIFOs. An EVICT sent
+       right after a fill could reach stage D before the fill's tag write and
+       leave a stale tag. The bench's cluster waits 48 cycles after a fill
+       before it evicts the line, so no run reaches this, and the
+       specification does not order the two.
+     - open
+   * - W8
+     - A SNOOP_ACK with no beats for a supply snoop never frees its command
+       entry, and the requester waits for good. A cluster that follows the
+       specification (EVICT only from S) never sends it.
+     - open
+   * - W9
+     - The bench's pending-EVICT window: an RDX or UPG that meets a pending
+       EVICT gives the same record either way, so an INV left out with no
+       later GRANT goes unchecked, and an EVICT with no later cluster request
+       stays pending to the end of the run.
+     - open (bench)

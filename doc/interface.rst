@@ -112,7 +112,7 @@ Ring request, 64 bits
      - Field
    * - 63:60
      - opcode: 1 RDS (read shared), 2 RDX (read exclusive), 3 UPG (upgrade
-       from S or O to E, no data), 4 WB (write back a dirty line)
+       from S or O to E, no data), 4 WB (write back a line held in E or O)
    * - 59:22
      - line address
    * - 21:17
