@@ -28,6 +28,9 @@ step "reference model" python3 -m pytest -q tests
 step "signoff sources and bench" signoff run signoff/bayamo_rs.toml -j "$JOBS" \
     --only "${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci
 
+# Every bench run with more seeds than the sign-off uses
+step "bench over more seeds" make bench-seeds BENCH_JOBS="$JOBS"
+
 # Flow through global placement, its proof and its constraints
 step "layout through placement" make place
 step "floorplan and scan rules" make check-floorplan
