@@ -81,6 +81,26 @@ Cells count every standard cell but fill, taps and decap.
      - 0
      - 53.2
      - 99,188 (14,130)
+   * - r7
+     - commit cc1b0fb
+     - routed, ECO, GDS
+     - +69.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 53.0
+     - 89,543 (12,982)
+   * - r8
+     - commit df7c83f
+     - routed, ECO, GDS
+     - +54.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 53.0
+     - 88,707 (13,048)
 
 Runs r1 to r4 used RTL that was still being written, so their netlists cannot
 be rebuilt. They are kept because each decided something about the flow.
@@ -235,3 +255,64 @@ all pass::
    PASS reset check: 0 unknown control outputs after reset (RTL and netlist)
    PASS spares: 1.89% of standard-cell area in 122 groups, every core point within 14.8 um, 345 of 345 flops clocked and chained
    PASS threshold share: SLVT 0.0% of cells, limit 28%
+
+r7: tracker depth 24 with the WR_DONE queue
+-------------------------------------------
+
+A writeback's tracker entry now frees once its WR_DONE is queued (review row
+27). That also cured the three bench runs that had failed at depth 24, so the
+tracker is built at 24, the accepted depth nearest 50,000 cells. Synthesis of
+commit cc1b0fb gave 77,114 cells, against 85,834 at 32, and layout 89,543. The
+flow ran from a clean worktree in 10 minutes 45 seconds on 4 threads::
+
+   figure setup_worst_slack_slow_ps          69.0
+   figure hold_worst_slack_fast_ps           9.9
+   figure hold_worst_slack_shift_fast_ps     9.9
+   figure global_route_overflow_edges        0
+   figure router_drc_markers                 0
+   figure cells                              89543
+   figure utilization_pct                    53.03
+
+Its whole sign-off passed lock, size, design, placement, structure, grid,
+crossings, lvs, rtl, power, parasitics, electrical, slack, corners, equiv,
+macros, routing, bench and coverage, and ir failed as in r6 (5.96% and
+4.49%). While it ran, a seed sweep of the bench showed that the random run
+failed for about one seed in five, so the RTL and bench moved on, and the
+rest of this run was not used.
+
+r8: seed sweep fixes and the new power grid
+-------------------------------------------
+
+``make bench-seeds`` runs every test with three more seeds and the random run
+with 40. At commit cc1b0fb it passed 64 of 73 runs, and the random run failed
+32 of seeds 1 to 200. The causes, each a row of ``doc/design_review.rst``
+(28 to 40), were five design faults (a data ring that could stop on write
+data waiting for a command entry, a grant that overtook a WBBUF, memory read
+beats lost in a link reset, write data matched to a read's entry under a
+reused tag, and the EVICT of an E line, now forbidden) and eight checks of the
+bench that were stricter than the specification. At commit 57086af the sweep
+passes 73 of 73, and the random run passes all of seeds 1 to 200.
+
+The power grid gives the register files M5 straps of their own every 1.08 um
+and halves the M7 pitch to 10.8 um (``flow/pdn.tcl``). A sign-off run of
+power and ir on a layout with this grid read 1.36% on VDD and 2.02% on VSS,
+against 5.96% and 4.44% before. The M7 straps cost 6.5% of that layer's
+routing capacity, of which the signal wires use under 10%.
+
+Commit df7c83f, from a clean worktree, 4 threads::
+
+   figure setup_worst_slack_slow_ps          54.1
+   figure hold_worst_slack_fast_ps           10.1
+   figure hold_worst_slack_shift_fast_ps     10.1
+   figure global_route_overflow_edges        0
+   figure router_drc_markers                 0
+   figure cells                              88707
+   figure cell_area_um2                      13048.0
+   figure utilization_pct                    53.04
+   figure slvt_cells_pct                     0.00
+
+Setup is 15 ps below r7's. The worst path now runs inside the home tracker,
+from a waiting-set bit to the registered choice of the next stop, and has not
+been looked at further. The die is 285.282 x 144.990 um and the core 280.962
+x 140.670 um (39,523 um2). A second build of the same sources in another
+worktree gave a byte-identical placed database.
