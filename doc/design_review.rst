@@ -439,6 +439,18 @@ pipeline model are the two protocol models.
      - ``+test=random`` seeds 178, 181 and 190, ``+test=writeback`` (three
        snoops that meet a pending EVICT, one at this home), and a stop that
        ignores EVICTs, which the bench still finds
+   * - 41
+     - The sign-off's gate-level runs start every variable from random values
+       or all ones, the bench's own included. An entry that the bench created
+       by writing one field of a new associative-array element took the other
+       fields from those start values, so a freed line came back reserved for
+       a random stop, and every run failed at both netlists.
+     - high (bench)
+     - Every member of the bench's unpacked structures has an initial value,
+       which is what a zero start gave before. ``make bench-seeds`` runs each
+       test once from random values as well.
+     - ``make bench-seeds`` (the bench before the fix fails ``+test=home``
+       there with 11,980 errors)
 
 Open weaknesses
 ---------------

@@ -291,12 +291,12 @@ package bayamo_tb_pkg;
 
   // Events from the cluster model to the ring checker
   typedef struct {
-    int kind;
-    longint cycle;
-    creq_t request;
-    crsp_t response;
-    value_t value;
-    int command;
+    int kind = '0;
+    longint cycle = '0;
+    creq_t request = '0;
+    crsp_t response = '0;
+    value_t value = '0;
+    int command = '0;
   } cluster_event_t;
 
   localparam int EV_REQUEST   = 1;
@@ -328,14 +328,14 @@ package bayamo_tb_pkg;
 
   // Commands the stop owes its cluster, checked by the cluster model
   typedef struct {
-    int serial;
-    logic [2:0] op;
-    line_t line;
-    longint created;
-    bit sent;
-    bit answered;
-    longint answered_cycle;
-    bit optional;
+    int serial = '0;
+    logic [2:0] op = '0;
+    line_t line = '0;
+    longint created = '0;
+    bit sent = '0;
+    bit answered = '0;
+    longint answered_cycle = '0;
+    bit optional = '0;
   } expected_command_t;
 
   expected_command_t expected_commands [$];

@@ -87,9 +87,12 @@ endef
 # run with seed 7 passed while about one seed in five failed.
 BENCH_SWEEP_SEEDS ?= 2 3 4
 BENCH_RANDOM_SEEDS ?= $(shell seq 1 40)
+# Each run also starts once from random values in every variable, the bench's
+# own included, as a gate-level simulation does.
 BENCH_SWEEP_RUNS := \
   $(foreach run,$(filter-out test=random%,$(BENCH_RUNS)),$(foreach seed,$(BENCH_SWEEP_SEEDS),$(run):seed=$(seed))) \
-  $(foreach seed,$(BENCH_RANDOM_SEEDS),test=random:seed=$(seed):clu_ns=1.2)
+  $(foreach seed,$(BENCH_RANDOM_SEEDS),test=random:seed=$(seed):clu_ns=1.2) \
+  $(foreach run,$(BENCH_RUNS),$(run):verilator+rand+reset+2:verilator+seed+5)
 
 .PHONY: bench bench-sim bench-list bench-seeds
 

@@ -37,15 +37,15 @@ module cluster_model
 
   // Outstanding requests by cluster tag
   typedef struct {
-    bit valid;
-    logic [2:0] op;
-    line_t line;
-    int way;
-    bit granted;
-    logic [1:0] state;
-    int beats_expected;
-    int beats;
-    value_t value;
+    bit valid = '0;
+    logic [2:0] op = '0;
+    line_t line = '0;
+    int way = '0;
+    bit granted = '0;
+    logic [1:0] state = '0;
+    int beats_expected = '0;
+    int beats = '0;
+    value_t value = '0;
   } pending_t;
   pending_t pending [32];
   value_t writeback_value [int];
@@ -53,54 +53,54 @@ module cluster_model
 
   // Requests waiting to be offered
   typedef struct {
-    creq_t request;
-    value_t value;
+    creq_t request = '0;
+    value_t value = '0;
   } request_item_t;
   request_item_t request_queue [$];
 
   // Commands received, answered in order
   typedef struct {
-    creq_t command;
-    int serial;
-    longint ready;
-    int id;
+    creq_t command = '0;
+    int serial = '0;
+    longint ready = '0;
+    int id = '0;
   } command_item_t;
   command_item_t commands [$];
 
   // Commands seen before the checker expected them, matched once it does
   typedef struct {
-    int id;
-    creq_t command;
-    longint cycle;
-    bit answered;
+    int id = '0;
+    creq_t command = '0;
+    longint cycle = '0;
+    bit answered = '0;
   } late_command_t;
   late_command_t late_commands [$];
   int command_id = 0;
   int late_serial [int];
 
   typedef struct {
-    crsp_t response;
-    int serial;
-    int kind;
-    line_t line;
-    int id;
+    crsp_t response = '0;
+    int serial = '0;
+    int kind = '0;
+    line_t line = '0;
+    int id = '0;
   } response_item_t;
   response_item_t response_queue [$];
 
   typedef struct {
-    cdat_t beat;
-    int serial;
-    int id;
-    bit writeback;
-    int writeback_tag;
+    cdat_t beat = '0;
+    int serial = '0;
+    int id = '0;
+    bit writeback = '0;
+    int writeback_tag = '0;
   } data_item_t;
   data_item_t data_queue [$];
 
   // Directed requests of the test sequences
   typedef struct {
-    logic [2:0] op;
-    line_t line;
-    int way;
+    logic [2:0] op = '0;
+    line_t line = '0;
+    int way = '0;
   } directed_t;
   directed_t directed [$];
 

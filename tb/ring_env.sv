@@ -122,10 +122,10 @@ module ring_env
   // Counter updates still inside the pipeline: the counter is read in D and written in L2, so a
   // lookup may decide on a counter that earlier lookups have not trained yet
   typedef struct {
-    int index;
-    bit supplied;
-    int key;
-    longint left;
+    int index = '0;
+    bit supplied = '0;
+    int key = '0;
+    longint left = '0;
   } training_t;
   training_t trainings [$];
   logic [7:0] record_own [int];
@@ -146,18 +146,18 @@ module ring_env
   data_expect_t data_expected [$];
 
   typedef struct {
-    line_t line;
-    int key;
-    int serial;
-    bit left;
+    line_t line = '0;
+    int key = '0;
+    int serial = '0;
+    bit left = '0;
   } guard_hold_t;
   guard_hold_t guard_holds [$];
 
   // Finished entries whose ACK is still inside the stop. The table frees an entry once its ACK
   // is queued, so a new request with the same ring tag can leave ahead of that ACK.
   typedef struct {
-    int tag;
-    local_entry_t entry;
+    int tag = '0;
+    local_entry_t entry = '0;
   } parked_t;
   parked_t acks_owed [$];
 
@@ -335,17 +335,17 @@ module ring_env
   // reaches behind the cluster requests ahead of it and then only in an empty request slot, so
   // the mirror keeps S and a lookup of the line may find S or I.
   typedef struct {
-    line_t line;
-    int order;
+    line_t line = '0;
+    int order = '0;
   } evict_pending_t;
   evict_pending_t evicts_pending [$];
   int request_order = 0;
 
   // Lookups that met a pending EVICT, by transaction key, until their record shows which state the stop found
   typedef struct {
-    line_t line;
-    logic [7:0] own_kept;
-    int serial;
+    line_t line = '0;
+    logic [7:0] own_kept = '0;
+    int serial = '0;
   } evict_lookup_t;
   evict_lookup_t evict_lookups [int];
   longint evict_lookup_count = 0;
@@ -1107,7 +1107,9 @@ module ring_env
     logic [23:0] options;
     logic [23:0] joined;
     logic [23:0] optional;
-    e = home_lines[line];
+    // A line without an entry frees as an empty one, whatever the start values
+    e = '{default: 0};
+    if (home_lines.exists(line)) e = home_lines[line];
     options = handover_options(e);
     joined = e.waiting;
     if (pending_joiners.exists(line)) begin
@@ -2942,11 +2944,11 @@ module ring_env
 
   // Directed requests of the test sequences
   typedef struct {
-    int stop;
-    line_t line;
-    logic [3:0] op;
-    int delay;
-    int tag;
+    int stop = '0;
+    line_t line = '0;
+    logic [3:0] op = '0;
+    int delay = '0;
+    int tag = '0;
   } directed_t;
   directed_t directed [$];
 

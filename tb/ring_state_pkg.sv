@@ -4,35 +4,35 @@ package ring_state_pkg;
 
   // Entry of a ring input queue
   typedef struct {
-    int channel;
-    logic [271:0] bits;
-    longint ready_cycle;
-    bit filler;
-    int wait_key;
-    bit lookup;
-    bit probe;
-    line_t line;
+    int channel = '0;
+    logic [271:0] bits = '0;
+    longint ready_cycle = '0;
+    bit filler = '0;
+    int wait_key = '0;
+    bit lookup = '0;
+    bit probe = '0;
+    line_t line = '0;
   } in_entry_t;
 
   // Flit that travels through the other stops
   typedef struct {
-    int channel;
-    logic [271:0] bits;
-    int position;
-    longint due;
-    bit filler;
+    int channel = '0;
+    logic [271:0] bits = '0;
+    int position = '0;
+    longint due = '0;
+    bit filler = '0;
   } walk_item_t;
 
   // Flit expected at the ring output
   typedef struct {
-    int channel;
-    logic [271:0] bits;
-    int match;
-    longint taken;
-    int latency;
-    bit filler;
-    int decision;
-    logic [7:0] merged;
+    int channel = '0;
+    logic [271:0] bits = '0;
+    int match = '0;
+    longint taken = '0;
+    int latency = '0;
+    bit filler = '0;
+    int decision = '0;
+    logic [7:0] merged = '0;
   } expect_t;
 
   localparam int MATCH_EXACT = 0;
@@ -47,97 +47,97 @@ package ring_state_pkg;
 
   // Transaction of a requester among the other stops
   typedef struct {
-    bit valid;
-    line_t line;
-    logic [3:0] op;
-    int retry;
-    int home;
-    bit granted;
-    logic [3:0] grant;
-    logic [7:0] grant_record;
-    int index;
-    int beats;
-    value_t value;
-    longint issued;
-    bit nodata;
-    bit wb_sent;
+    bit valid = '0;
+    line_t line = '0;
+    logic [3:0] op = '0;
+    int retry = '0;
+    int home = '0;
+    bit granted = '0;
+    logic [3:0] grant = '0;
+    logic [7:0] grant_record = '0;
+    int index = '0;
+    int beats = '0;
+    value_t value = '0;
+    longint issued = '0;
+    bit nodata = '0;
+    bit wb_sent = '0;
   } env_request_t;
 
   // Tracker entry of a home among the other stops
   typedef struct {
-    bit occupied;
-    bit active;
-    int requester;
-    int tag;
-    logic [3:0] op;
-    logic [23:0] waiting;
-    int last_winner;
-    int reserved_for;
-    int index;
-    bit returned;
-    bit have_record;
-    logic [7:0] record;
-    bit pending_record;
-    logic [7:0] early_record;
-    logic [7:0] own_record;
-    bit write_wait;
-    int write_beats;
-    value_t write_value;
-    bit granted;
+    bit occupied = '0;
+    bit active = '0;
+    int requester = '0;
+    int tag = '0;
+    logic [3:0] op = '0;
+    logic [23:0] waiting = '0;
+    int last_winner = '0;
+    int reserved_for = '0;
+    int index = '0;
+    bit returned = '0;
+    bit have_record = '0;
+    logic [7:0] record = '0;
+    bit pending_record = '0;
+    logic [7:0] early_record = '0;
+    logic [7:0] own_record = '0;
+    bit write_wait = '0;
+    int write_beats = '0;
+    value_t write_value = '0;
+    bit granted = '0;
   } env_home_t;
 
   // Tracker entry of the stop under test, by line
   typedef struct {
-    bit active;
-    int requester;
-    int tag;
-    logic [3:0] op;
-    line_t line;
-    logic [23:0] waiting;
-    int last_winner;
-    int reserved_for;
-    int index;
-    bit index_known;
-    longint done_cycle;
-    bit done_crossing;
-    longint done_last;
-    bit maybe_free;
-    bit returned;
-    bit record_complete;
-    logic [7:0] record;
-    logic [7:0] own_record;
-    bit grant_expected;
-    logic [3:0] grant_op;
-    bit granted;
-    bit data_from_memory;
-    bit write_wait;
-    int write_beats;
-    value_t write_value;
-    bit write_sent;
-    bit write_command;
-    bit ack_w;
-    longint ordered_cycle;
-    bit grant_unsure;
-    logic [7:0] record_kept;
+    bit active = '0;
+    int requester = '0;
+    int tag = '0;
+    logic [3:0] op = '0;
+    line_t line = '0;
+    logic [23:0] waiting = '0;
+    int last_winner = '0;
+    int reserved_for = '0;
+    int index = '0;
+    bit index_known = '0;
+    longint done_cycle = '0;
+    bit done_crossing = '0;
+    longint done_last = '0;
+    bit maybe_free = '0;
+    bit returned = '0;
+    bit record_complete = '0;
+    logic [7:0] record = '0;
+    logic [7:0] own_record = '0;
+    bit grant_expected = '0;
+    logic [3:0] grant_op = '0;
+    bit granted = '0;
+    bit data_from_memory = '0;
+    bit write_wait = '0;
+    int write_beats = '0;
+    value_t write_value = '0;
+    bit write_sent = '0;
+    bit write_command = '0;
+    bit ack_w = '0;
+    longint ordered_cycle = '0;
+    bit grant_unsure = '0;
+    logic [7:0] record_kept = '0;
   } home_entry_t;
 
   // Ordering-leg request taken by the stop under test as home
   typedef struct {
-    req_t request;
-    longint taken;
-    int hold;
-    int link;
-    bit relaxed;
+    req_t request = '0;
+    longint taken = '0;
+    int hold = '0;
+    int link = '0;
+    bit relaxed = '0;
   } arrival_t;
 
   // Visible decision of the stop under test as home
   typedef struct {
-    int kind;
-    int stop;
-    int tag;
-    line_t line;
-    longint cycle;
-    req_t request;
+    int kind = '0;
+    int stop = '0;
+    int tag = '0;
+    line_t line = '0;
+    longint cycle = '0;
+    req_t request = '0;
   } decision_t;
 
   localparam int SEEN_RETRY = 1;
@@ -147,68 +147,68 @@ package ring_state_pkg;
 
   // Local request table entry as seen from the ports
   typedef struct {
-    bit valid;
-    line_t line;
-    logic [3:0] op;
-    int cluster_tag;
-    logic [2:0] cluster_op;
-    int retry;
-    bit retry_pending;
-    bit ordered;
-    bit upgrade_lost;
-    int lost_snoop_key;
-    bit lost_snoop_inside;
-    bit stale;
-    bit orphan;
-    int home;
-    int index;
-    logic [3:0] grant;
-    logic [7:0] grant_record;
-    int beats_in;
-    value_t fill_value;
-    bit ack_expected;
-    bit wb_go;
-    longint wb_go_cycle;
-    bit wb_done_seen;
-    int wb_beats_out;
-    value_t wb_value;
-    longint sent_cycle;
-    bit return_expected;
-    int return_beats;
-    bit wr_done_expected;
-    bit nodata_home_expected;
-    longint stale_cycle;
-    int fill_src;
-    bit [1:0] beat_mask;
-    bit [1:0] delivered;
-    bit early_beat;
-    bit return_optional;
-    bit nodata_in;
-    bit nodata_pass_expected;
+    bit valid = '0;
+    line_t line = '0;
+    logic [3:0] op = '0;
+    int cluster_tag = '0;
+    logic [2:0] cluster_op = '0;
+    int retry = '0;
+    bit retry_pending = '0;
+    bit ordered = '0;
+    bit upgrade_lost = '0;
+    int lost_snoop_key = '0;
+    bit lost_snoop_inside = '0;
+    bit stale = '0;
+    bit orphan = '0;
+    int home = '0;
+    int index = '0;
+    logic [3:0] grant = '0;
+    logic [7:0] grant_record = '0;
+    int beats_in = '0;
+    value_t fill_value = '0;
+    bit ack_expected = '0;
+    bit wb_go = '0;
+    longint wb_go_cycle = '0;
+    bit wb_done_seen = '0;
+    int wb_beats_out = '0;
+    value_t wb_value = '0;
+    longint sent_cycle = '0;
+    bit return_expected = '0;
+    int return_beats = '0;
+    bit wr_done_expected = '0;
+    bit nodata_home_expected = '0;
+    longint stale_cycle = '0;
+    int fill_src = '0;
+    bit [1:0] beat_mask = '0;
+    bit [1:0] delivered = '0;
+    bit early_beat = '0;
+    bit return_optional = '0;
+    bit nodata_in = '0;
+    bit nodata_pass_expected = '0;
   } local_entry_t;
 
   // Cluster request waiting for its visible effect
   typedef struct {
-    creq_t request;
-    longint cycle;
-    value_t value;
-    bit resolved;
-    bit immediate_done;
-    longint resolved_cycle;
-    int order;
+    creq_t request = '0;
+    longint cycle = '0;
+    value_t value = '0;
+    bit resolved = '0;
+    bit immediate_done = '0;
+    longint resolved_cycle = '0;
+    int order = '0;
   } cluster_request_t;
 
   // Data beats the stop under test must send
   typedef struct {
-    int dest;
-    int tag;
-    bit write;
-    line_t line;
-    int kind;
-    bit [1:0] seen;
-    value_t value;
-    bit check_golden;
-    longint created;
+    int dest = '0;
+    int tag = '0;
+    bit write = '0;
+    line_t line = '0;
+    int kind = '0;
+    bit [1:0] seen = '0;
+    value_t value = '0;
+    bit check_golden = '0;
+    longint created = '0;
   } data_expect_t;
 
   localparam int DATA_SUPPLY = 1;
