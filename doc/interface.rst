@@ -826,7 +826,8 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
      - longest local injection wait in cycles; a write clears it
 
 Every register resets to 0 on a ring reset, so the stop number and enable
-must be written again after one. STATUS.drained is 1 when hold is set, the
+must be written again after one. A word that the table does not list reads
+as 0, and a write to it is ignored. STATUS.drained is 1 when hold is set, the
 local request table and the command table are empty, both directions of the
 crossing FIFOs are empty, and no tracker entry is active (reserved entries may
 remain). STATUS.link_up is 1 when both domains are out of reset and a

@@ -1049,6 +1049,26 @@
       u_cluster.commands_seen += 5;
     end
 
+    // Unlisted words read 0 and ignore writes, also where they differ from a register in a high bit
+    begin
+      logic [7:0] unlisted [$];
+      for (int word = 8'h0B; word < 8'h10; word++) unlisted.push_back(8'(word));
+      for (int word = 0; word <= 8'h0A; word++)
+        for (int bit_index = 4; bit_index < 8; bit_index++) unlisted.push_back(8'(word) | (8'd1 << bit_index));
+      config_write(REG_PARITY, 32'h5a5);
+      foreach (unlisted[k]) begin
+        config_read(unlisted[k], value);
+        if (value != 0) bench_error($sformatf("unlisted word %h reads %h", unlisted[k], value));
+      end
+      config_write(8'h81, 32'h0);
+      config_write(8'h88, 32'h0);
+      config_read(REG_CTRL, value);
+      if (value != ctrl_shadow) bench_error($sformatf("CTRL reads %h after a write to word 81, written %h", value, ctrl_shadow));
+      config_read(REG_PARITY, value);
+      if (value != 32'h5a5) bench_error($sformatf("PARITY reads %h after a write to word 88, written 5a5", value));
+      config_write(REG_PARITY, 32'h0);
+    end
+
     // Tag parity errors cannot be made from the ports; PARITY and ERROR[0] must stay 0
     $display("BENCH NOTE tag parity is not reachable from the ports");
     knob_env_request_rate = 20;
