@@ -132,6 +132,16 @@
     knob_filler = '{0, 0, 0};
   endfunction
 
+  // Memory read beats taken from the cluster, counted only while a run asks for it
+  longint memory_beats_in = 0;
+
+  task automatic count_memory_beats();
+    forever begin
+      @(posedge clu_clk);
+      if (clu_in_dat_valid && clu_in_dat_ready && clu_in_dat_data[1:0] == 2'd2) memory_beats_in++;
+    end
+  endtask
+
   // Conditions polled by the sequences, evaluated once a ring cycle
   line_t watch_lines [$];
   bit watch_busy = 0;
@@ -518,6 +528,7 @@
   // Saturated ring input with local injection
   task automatic test_saturate();
     logic [31:0] value;
+    string names [3] = '{"req", "rsp", "dat"};
     bring_up(11, 0);
     make_pools(800, 300, 100, 5, 25);
     knob_env_request_rate = 50;
@@ -535,6 +546,39 @@
     if (u_ring.max_local_wait > 1000) bench_error($sformatf("a local request waited %0d cycles", u_ring.max_local_wait));
     config_write(REG_MAX_WAIT, 0);
     config_read(REG_MAX_WAIT, value);
+
+    // Short waits on one channel alone. The egress takes two flits while its output is blocked,
+    // and the next local flit waits for the output, here for fewer than 17 cycles.
+    drain(20000);
+    fork
+      count_memory_beats();
+    join_none
+    for (int ch = CH_RSP; ch <= CH_DAT; ch++) begin
+      line_t lines [$];
+      longint seen;
+      longint blocked;
+      if (ch == CH_RSP) write_ctrl(dut_stop, 1, 0, 1);
+      config_write(REG_MAX_WAIT, 0);
+      knob_out_block[ch] = 1;
+      blocked = ring_cycle;
+      seen = ch == CH_RSP ? u_ring.ingress_count[CH_REQ] : memory_beats_in;
+      for (int k = 0; k < (ch == CH_RSP ? 4 : 2); k++) begin
+        lines.push_back(fresh_line(dut_stop));
+        u_ring.issue_request(other_stop(), lines[k], OP_RDS, 0);
+      end
+      if (ch == CH_RSP) while (u_ring.ingress_count[CH_REQ] < seen + 4 && ring_cycle - blocked < 500) ring_cycles(1);
+      else while (memory_beats_in < seen + 4 && ring_cycle - blocked < 500) ring_cycles(1);
+      ring_cycles(ch == CH_RSP ? 10 : 14);
+      knob_out_block[ch] = 0;
+      blocked = ring_cycle - blocked;
+      if (ch == CH_RSP) write_ctrl(dut_stop, 1, 0, 0);
+      wait_quiet(lines, 4000);
+      config_read(REG_MAX_WAIT, value);
+      $display("BENCH NOTE %s output blocked for %0d cycles, MAX_WAIT %0d", names[ch], blocked, value);
+      if (value == 0 || value > blocked)
+        bench_error($sformatf("MAX_WAIT %0d after the %s output was blocked for %0d cycles with local flits waiting",
+                              value, names[ch], blocked));
+    end
     finish_run(1);
   endtask
 
