@@ -763,6 +763,22 @@
     knob_ack_delay = 0;
     wait_quiet(lines, 12000);
 
+    // Writebacks through every tracker entry, their beats late so that the entries fill up
+    u_ring.env_write_delay = 300;
+    lines.delete();
+    for (int k = 0; k < tracker_depth + 2; k++) begin
+      line_t w;
+      int stop;
+      w = fresh_line(dut_stop);
+      stop = other_stop();
+      u_ring.env_own(stop, w, ST_E, 1);
+      u_ring.issue_request(stop, w, OP_WB, 0);
+      lines.push_back(w);
+    end
+    ring_cycles(200);
+    u_ring.env_write_delay = 0;
+    wait_quiet(lines, 12000);
+
     // Hold bit
     knob_env_request_rate = 20;
     ring_cycles(300);
