@@ -644,15 +644,19 @@
     write_ctrl(dut_stop, 1, 0, 0);
     drain(8000);
 
-    // Predictor training on lines that always supply
+    // Predictor training on lines that always supply, one line in each group of eight counters
     lines.delete();
-    for (int k = 0; k < 6; k++) lines.push_back(fresh_line(other_stop()));
+    for (int group = 0; group < 32; group++) begin
+      line_t line;
+      do line = fresh_line(other_stop()); while (predictor_index(line) / 8 != group);
+      lines.push_back(line);
+    end
     foreach (lines[k]) u_cluster.issue(CQ_RDX, lines[k], -1);
-    wait_cluster_holds(lines, 4000);
+    wait_cluster_holds(lines, 6000);
     knob_forward_percent = 0;
     for (int round = 0; round < 4; round++) begin
       foreach (lines[k]) u_ring.issue_request(other_stop_than(home_of(lines[k]), -1), lines[k], round == 3 ? OP_RDX : OP_RDS, 2);
-      wait_quiet(lines, 4000);
+      wait_quiet(lines, 6000);
     end
     knob_forward_percent = 30;
 
