@@ -248,10 +248,22 @@
     end
   endtask
 
+  // Once traffic has drained, hold must report drained, which needs an empty command table
+  task automatic drained_check();
+    logic [31:0] status;
+    longint start;
+    write_ctrl(dut_stop, ctrl_shadow[8], ctrl_shadow[10:9], 1);
+    start = ring_cycle;
+    do config_read(REG_STATUS, status); while (!status[0] && ring_cycle - start < 2000);
+    if (!status[0]) bench_error($sformatf("STATUS drained not set under hold after the traffic drained (STATUS %h)", status));
+    write_ctrl(dut_stop, ctrl_shadow[8], ctrl_shadow[10:9], 0);
+  endtask
+
   task automatic finish_run(bit commands_exact);
     drain(30000);
     data_check();
     register_check(commands_exact);
+    drained_check();
     $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks (%0d late behind tag updates), %0d fills, %0d commands",
              ring_cycle, u_ring.lookups, u_ring.held_count, u_ring.forwarded_count, u_ring.home_ordered, u_ring.home_retries,
              u_ring.latency_checked, u_ring.latency_excused_by_updates, u_cluster.fills_done, u_cluster.commands_seen);
@@ -498,6 +510,7 @@
   task automatic test_backpressure();
     string names [3] = '{"req", "rsp", "dat"};
     longint counted [3];
+    line_t supplied [$];
     bring_up(17, 0);
     make_pools(800, 250, 150, 8, 15);
     knob_env_request_rate = 35;
@@ -505,10 +518,17 @@
     knob_filler = '{2, 2, 2};
     knob_in_gap = '{10, 10, 10};
     ring_cycles(600);
+    for (int k = 0; k < 12; k++) supplied.push_back(fresh_line(other_stop()));
+    foreach (supplied[k]) u_cluster.issue(CQ_RDX, supplied[k], -1);
+    wait_cluster_holds(supplied, 4000);
     for (int blocked = 0; blocked < 3; blocked++) begin
       knob_out_block[blocked] = 1;
       ring_cycles(2);
       for (int ch = 0; ch < 3; ch++) counted[ch] = u_ring.egress_count[ch];
+      // Supplies whose beats wait behind the blocked data output while their snoops are answered,
+      // enough of them to hold a dozen command indexes at once
+      if (blocked == CH_DAT)
+        foreach (supplied[k]) u_ring.issue_request(other_stop_than(home_of(supplied[k]), -1), supplied[k], OP_RDS, 0);
       ring_cycles(600);
       knob_out_block[blocked] = 0;
       for (int ch = 0; ch < 3; ch++) begin
