@@ -923,55 +923,41 @@ x = 120 um so that each tree starts near the middle of its sinks.
 Power grid
 ~~~~~~~~~~
 
-The grid uses M1 and M2 rails on every row, M5 straps (0.12 um wide, 4.32 um
-pitch per net) and M6 straps (0.288 um, 4.32 um) over the whole core and over
-the memories, whose supply pins are on M4, and M7 straps (0.544 um, the widest
-that the kit allows, 21.6 um pitch per net) that are the block's supply pins.
-The grid is sized for 3% static drop per rail (18.9 mV at 0.63 V), with 4 mW
-for each 256x128 memory and 2 mW for each two-clock memory.
+The grid uses M1 and M2 rails on every row, M5 straps (0.12 um wide, 5.4 um
+pitch) and M6 straps (0.288 um, 5.4 um) over the whole core, and M7 straps
+(0.544 um, 10.8 um pitch) that are the block's supply pins. The memories'
+supply pins are M4 bars across the macro. Each register file also gets M5
+straps of its own every 1.08 um, joined to its bars and to M6, and a tag
+memory takes three core M5 straps of each net. The grid is sized for 3%
+static drop per rail (18.9 mV at 0.63 V).
 
-We size it roughly as follows. The memories draw 36 mW. For the cells we
-assume 20 mW at 1.0 GHz, about 0.34 uW per cell, until the workload run gives
-the activity. That is 56 mW, or 89 mA per rail. The supply enters at every M7
-strap, so the drop inside the block is the path from an M7 strap down to a
-cell or memory pin. The densest load is a 64x64 memory, 2 mW over 8.36 x 28 um,
-which draws 13.6 uA/um2 per rail. Sheet resistances are taken from the kit
-platform's layer RC figures (M5 0.46, M6 0.38 and M7 0.40 ohm per square), and
-single cuts from its via figures (V4 and V5 11.8 ohm, V6 8.2 ohm).
+The sign-off loads each register file with its Liberty power plus the planned
+2 mW, 7.5 mW in all, or 10.7 mA per rail. A 32x46 draws that over 6 x 17 um,
+which makes it the densest load. Over the core's M5 alone its current would
+cross one thin strap of each net and then up to 10 um of M6, about 42 mV. With
+its own straps the path from the nearest M7 strap is about 12 mV:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 18 32
+   :widths: 60 20
 
-   * - Part of the path over a 64x64 memory
+   * - Part of the path over a 32x46 memory
      - Drop
-     - Basis
-   * - M6 between M7 straps, 21.6 um apart, loaded along its whole span
-     - 4.5 mV
-     - 58.8 uA/um on 1.32 ohm/um, w L^2 / 8
-   * - M6 to M7 via array (4 cuts), 1.27 mA per crossing
-     - 2.6 mV
-     - 13.6 uA/um2 x 4.32 x 21.6 um
-   * - M5 to M6 vias (2 cuts), 0.25 mA per crossing
-     - 1.5 mV
-     - 13.6 uA/um2 x 4.32 x 4.32 um
-   * - M5 between M6 straps
-     - 0.5 mV
-     - 0.25 mA over 16.7 ohm, distributed
-   * - M4 pin to M5 (1 cut), 83 uA per crossing
-     - 1.0 mV
-     - 3.2 mA over 38 crossings
-   * - total
-     - 10.1 mV
-     - 1.6% of 0.63 V
+   * - M4 bars to the own M5 straps, with their vias
+     - 3 mV
+   * - M5 straps to the M6 straps every 5.4 um, with their vias
+     - 2 mV
+   * - M6 to M7 over 5.4 um, with the vias
+     - 7 mV
 
-Over a tag memory the drop is about a third of this, and over standard cells
-(1.35 uA/um2) about 1 mV, since the rails are fed every 4.32 um. A 32x46 memory
-between two M7 straps sees about 9 mV. We leave the other 1.4% for the cell
-power, which is a placeholder, and for the typical-only memory powers. The M7
-straps carry no lateral drop in the block's own check, because the check feeds
-the net over the pins. Their drop along their length belongs to the top (see
-the integration notes).
+The logic around it adds about 5 mV. The sign-off's static analysis, fed over
+the M7 pins, read 1.36% on VDD and 2.02% on VSS on the first layout with this
+grid (``runs/runs.rst``, r8).
+The M7 straps cost 6.5% of that layer's routing capacity, where the signal
+wires use under 10%, so the denser straps went to M7 rather than to M6, the
+busiest signal layer. The M7 straps carry no lateral drop in the block's own
+check, because the check feeds the net over the pins. Their drop along their
+length belongs to the top (see the integration notes).
 
 Spare groups
 ~~~~~~~~~~~~
