@@ -316,3 +316,7 @@ from a waiting-set bit to the registered choice of the next stop, and has not
 been looked at further. The die is 285.282 x 144.990 um and the core 280.962
 x 140.670 um (39,523 um2). A second build of the same sources in another
 worktree gave a byte-identical placed database.
+
+``doc/layout.png`` is this run's routed layout (``make gds`` writes
+``build/pnr/final.png``, reduced to 700 pixels with 48 colours by
+ImageMagick).
