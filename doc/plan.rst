@@ -1239,3 +1239,20 @@ of its grant, since the home cannot tell two uses of one tag apart. An owner
 supplies data on an upgrade, and an upgrade whose copy was lost is rewritten
 to RDX as its snoop leg passes its requester. The tracker's early pick of a
 free entry leaves out the entry allocated in the same cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit e6fbdf4, which the commit that
+declares the freeze leaves unchanged. At that point the 12 bench runs, the 85
+runs of the seed sweep and the random run with seeds 1 to 200 pass, the bench
+covers 98.8% of lines and 97.6% of branches, and the mutant check catches 27
+of 30 mutants over all modules and 18 of 20 in control logic. The gate-level
+runs pass on the synthesized and on the final netlist.
+
+From here on every RTL change names, in its commit message and in
+``doc/design_review.rst``, the sign-off report, review finding or failing
+test that called for it. Open at the freeze are the throughput goal on the
+request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
+the review, and the five mutants that survive (listed there too). A change
+for any of them counts as such a change.
