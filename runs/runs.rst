@@ -276,9 +276,21 @@ flow ran from a clean worktree in 10 minutes 45 seconds on 4 threads::
 Its whole sign-off passed lock, size, design, placement, structure, grid,
 crossings, lvs, rtl, power, parasitics, electrical, slack, corners, equiv,
 macros, routing, bench and coverage, and ir failed as in r6 (5.96% and
-4.49%). While it ran, a seed sweep of the bench showed that the random run
-failed for about one seed in five, so the RTL and bench moved on, and the
-rest of this run was not used.
+4.49%). drc passed later. While it ran, a seed sweep of the bench showed that
+the random run failed for about one seed in five, so the RTL and bench moved
+on. Its gate-level runs then failed 20 of 24, every one from random start
+values and from all ones::
+
+   FAIL  gatesim      4 of 24 items passed, 6150 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 267 errors,
+           after: BENCH ERROR at ring cycle 1120: home answered 2 (1 retry, 2 ordered, 3 WB_GO,
+           4 WB_DROP) to op 1 line 007a22facc stop 7 tag 3 ...; allowed 1/1
+
+The cause was in the bench: a new entry of an associative array of
+structures took its other fields from the random start values, so a freed
+home line came back reserved for a random stop (review row 41). The bench's
+structures now start at zero, and ``make bench-seeds`` runs each test once
+from random values.
 
 r8: seed sweep fixes and the new power grid
 -------------------------------------------
@@ -320,3 +332,66 @@ worktree gave a byte-identical placed database.
 ``doc/layout.png`` is this run's routed layout (``make gds`` writes
 ``build/pnr/final.png``, reduced to 700 pixels with 48 colours by
 ImageMagick).
+
+Its whole sign-off (``signoff run -j 4 --record``, patience 5) ran from a
+clean worktree at commit 57086af, which builds the same layout as df7c83f
+(the content stamps rebuilt nothing). When this record was written these
+checks had passed: lock, size, placement, structure, grid, design, lvs,
+equiv, crossings, routing, power, parasitics, electrical, slack, corners,
+macros, ir, rtl and bench. Worst slack from its timing reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +64.4 ps
+     - +31.1 ps
+   * - func
+     - FF
+     - +278.2 ps
+     - +9.9 ps
+   * - shift
+     - SS
+     - +700.9 ps
+     - +31.1 ps
+   * - shift
+     - FF
+     - +856.6 ps
+     - +9.9 ps
+
+drc, clocks, sdc, constrained, exceptions, gatesim, mutants and goals had
+not ended. Its bench is that of commit 57086af, before the fix of review row
+41 and the mutant tests, so its gatesim and mutants results will not stand
+for the frozen design.
+
+The function group ran again at commit 331f672, with the bench's last changes
+(``signoff run --only bench,coverage,mutants,gatesim,power,goals``, 35
+minutes)::
+
+   PASS  bench        17 of 17 items passed, 1094 s
+   PASS  coverage     3 of 3 items passed, 1262 s
+   PASS  gatesim      24 of 24 items passed, 1461 s
+   PASS  power        5 of 5 items passed, 1770 s
+   PASS  mutants      2 of 2 items passed, 2080 s
+   OPEN  goals        1 of 3 items passed, 0 s
+           fail bench_req_flits_per_kcycle: 875 (at least 980)
+           fail bench_dat_flits_per_kcycle: 965 (at least 980)
+
+Coverage is 98.8% of lines and 97.6% of branches, the mutant check caught 27
+of 30 over all modules and 18 of 20 in control logic, and the workload draws
+132.1 mW at TT, 102.4 mW of it in the memories.
+
+The project's own checks on this layout (``make check-floorplan own-checks``)
+all pass::
+
+   84 passed, 0 failed
+   PASS scan shift: 12 of 12 chains shift, 16869 flops, 1470 cycles at 100 MHz
+   PASS reset check: 0 unknown control outputs after reset (RTL and netlist)
+   PASS spares: 1.88% of standard-cell area in 123 groups, every core point within 14.7 um, 317 of 317 flops clocked and chained
+   PASS threshold share: SLVT 0.0% of cells, limit 28%
