@@ -337,8 +337,8 @@ Its whole sign-off (``signoff run -j 4 --record``, patience 5) ran from a
 clean worktree at commit 57086af, which builds the same layout as df7c83f
 (the content stamps rebuilt nothing). When this record was written these
 checks had passed: lock, size, placement, structure, grid, design, lvs,
-equiv, crossings, routing, power, parasitics, electrical, slack, corners,
-macros, ir, rtl and bench. Worst slack from its timing reports:
+equiv, crossings, routing, coverage, power, parasitics, electrical, slack,
+corners, macros, ir, rtl and bench. Worst slack from its timing reports:
 
 .. list-table::
    :header-rows: 1
