@@ -338,7 +338,7 @@ clean worktree at commit 57086af, which builds the same layout as df7c83f
 (the content stamps rebuilt nothing). When this record was written these
 checks had passed: lock, size, placement, structure, grid, design, lvs,
 equiv, crossings, routing, coverage, power, parasitics, electrical, slack,
-corners, macros, ir, rtl and bench. Worst slack from its timing reports:
+corners, macros, ir, rtl, bench and drc. Worst slack from its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +365,8 @@ corners, macros, ir, rtl and bench. Worst slack from its timing reports:
      - +856.6 ps
      - +9.9 ps
 
-drc, clocks, sdc, constrained, exceptions, gatesim, mutants and goals had
-not ended. Its bench is that of commit 57086af, before the fix of review row
+clocks, sdc, constrained, exceptions, mutants and goals had not ended, and
+gatesim failed 22 of 24 as in r7. Its bench is that of commit 57086af, before the fix of review row
 41 and the mutant tests, so its gatesim and mutants results will not stand
 for the frozen design.
 
