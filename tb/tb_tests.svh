@@ -819,6 +819,8 @@
   // Cluster reset with and without the drain
   task automatic test_cluster_reset();
     line_t lines [$];
+    line_t held [$];
+    int sharers [4];
     line_t w;
     line_t v;
     logic [31:0] status;
@@ -863,6 +865,18 @@
     knob_cluster_request_rate = 20;
     ring_cycles(800);
 
+    // Lines that the cluster still holds when it is reset without the drain
+    held.delete();
+    for (int k = 0; k < 4; k++) begin
+      line_t h;
+      h = fresh_line(k == 3 ? dut_stop : other_stop());
+      sharers[k] = other_stop_than(home_of(h), -1);
+      if (k % 2) u_ring.env_own(sharers[k], h, ST_S, 0);
+      u_cluster.issue(k % 2 ? CQ_RDS : CQ_RDX, h, -1);
+      held.push_back(h);
+    end
+    wait_cluster_holds(held, 4000);
+
     // Without the drain, with a memory write held at the cluster; owed supplies go out as NODATA to
     // their requesters, which pass them to the home under the grant's index (model_cex_nodata_path)
     v = fresh_line(dut_stop);
@@ -889,6 +903,10 @@
       if (value[1]) bench_error("lost memory write flag not cleared by writing 1");
       u_ring.lost_write_expected = 0;
     end
+
+    // The walk after the reset has cleared the tags, so lookups of the lines held before it miss
+    foreach (held[k]) u_ring.issue_request(other_stop_than(home_of(held[k]), sharers[k]), held[k], k % 2 ? OP_RDX : OP_RDS, 0);
+    wait_quiet(held, 4000);
     ring_cycles(600);
 
     // A supplier among the other stops lost its cluster and answers NODATA; this stop passes it to the
