@@ -501,6 +501,59 @@
       foreach (holders[k]) u_ring.env_grant_hold.delete(holders[k]);
       knob_cluster_request_rate = 3;
     end
+
+    // EVICTs that fill the cluster request FIFO behind a full local request table
+    begin
+      line_t evicted [$];
+      line_t blocked;
+      line_t last;
+      int sharers [$];
+      int padding;
+      for (int k = 0; k < 36; k++) begin
+        line_t x;
+        x = fresh_line(other_stop());
+        sharers.push_back(other_stop_than(home_of(x), -1));
+        u_ring.env_own(sharers[k], x, ST_S, 0);
+        u_cluster.issue(CQ_RDS, x, -1);
+        evicted.push_back(x);
+      end
+      wait_cluster_holds(evicted, 6000);
+      foreach (evicted[k]) u_ring.env_own(sharers[k], evicted[k], ST_I, 0);
+
+      // Padding requests set where the read pointer stops, so that the fill also covers the pointer
+      // values for which a wrong full flag would come late
+      drain(8000);
+      for (int attempt = 0; attempt < 3 && (u_cluster.requests_sent + 16) % 32 != 8; attempt++) begin
+        padding = (8 - 16 - int'(u_cluster.requests_sent % 32) + 64) % 32;
+        for (int k = 0; k < padding; k++) u_cluster.issue(CQ_RDS, fresh_line(other_stop()), -1);
+        drain(8000);
+      end
+      if ((u_cluster.requests_sent + 16) % 32 != 8) bench_error("cluster request count not placed for the FIFO fill");
+
+      holders.delete();
+      for (int k = 0; k < 16; k++) begin
+        line_t h;
+        h = fresh_line(other_stop());
+        holders.push_back(h);
+        u_ring.env_grant_hold[h] = 400;
+        u_cluster.issue(CQ_RDS, h, -1);
+      end
+      do ring_cycles(4); while (u_ring.local_count() < 16);
+      blocked = fresh_line(other_stop());
+      u_cluster.issue(CQ_RDS, blocked, -1);
+      foreach (evicted[k]) u_cluster.issue(CQ_EVICT, evicted[k], -1);
+      last = fresh_line(other_stop());
+      u_cluster.issue(CQ_RDS, last, -1);
+      lines = '{blocked, last};
+      foreach (holders[k]) lines.push_back(holders[k]);
+      wait_quiet(lines, 6000);
+      foreach (holders[k]) u_ring.env_grant_hold.delete(holders[k]);
+
+      // Every EVICT was applied, so none of the lines is found shared
+      foreach (evicted[k]) u_ring.issue_request(other_stop_than(home_of(evicted[k]), sharers[k]), evicted[k], OP_RDS, k % 8);
+      wait_quiet(evicted, 4000);
+    end
+
     knob_env_write_percent = 50;
     ring_cycles(300);
     finish_run(1);
