@@ -383,6 +383,7 @@ package bayamo_tb_pkg;
   int knob_env_home_share = 25;
   int knob_filler [3] = '{0, 0, 0};
   int knob_forward_percent = 30;
+  int knob_rec_delay = 0;
   int knob_env_write_percent = 50;
   int knob_env_retry_dut = 0;
   int knob_ack_delay = 0;

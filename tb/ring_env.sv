@@ -100,6 +100,7 @@ module ring_env
   expect_t expected [$];
   walk_item_t walk_items [$];
   bit request_accepted [int];
+  int trailing_peak = 0;
   longint request_left [int];
   line_t transaction_line [int];
 
@@ -676,7 +677,10 @@ module ring_env
             expect_out(CH_REQ, entry.bits, MATCH_EXACT, 4, 0, DECIDE_NONE, 8'd0);
           end
         end else begin
-          if (!r.attached) request_accepted[key] = 1;
+          if (!r.attached) begin
+            request_accepted[key] = 1;
+            if (request_accepted.size() > trailing_peak) trailing_peak = request_accepted.size();
+          end
           if (home_of(r.line) == dut_stop) home_return(r);
           else if (r.stop == dut_stop) begin
             req_t passed;
@@ -2409,7 +2413,7 @@ module ring_env
       r.rec = r.rec | rec;
       if (random_chance(knob_forward_percent)) begin
         r.attached = 0;
-        send_response(RS_REC, r.stop, r.tag, 0, r.rec, stop, ring_cycle + 1);
+        send_response(RS_REC, r.stop, r.tag, 0, r.rec, stop, ring_cycle + 1 + knob_rec_delay);
         r.rec = 8'd0;
       end
     end else if (rec != 0) env_merge[stop * 4096 + key_of(r.stop, r.tag)] = rec;

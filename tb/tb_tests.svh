@@ -707,6 +707,27 @@
     wait_quiet(lines, 8000);
     knob_forward_percent = 30;
 
+    // Requests whose records trail far behind fill the 16 record slots, and the input then waits
+    knob_forward_percent = 100;
+    knob_rec_delay = 600;
+    u_ring.trailing_peak = 0;
+    lines.delete();
+    for (int k = 0; k < 32; k++) begin
+      line_t line;
+      int home;
+      // Two stops or more between the home and this one, so that the record has left the request
+      do home = other_stop(); while ((dut_stop - home + STOPS) % STOPS <= 2);
+      line = fresh_line(home);
+      lines.push_back(line);
+      u_ring.issue_request(other_stop_than(home, -1), line, OP_RDS, 0);
+    end
+    ring_cycles(550);
+    knob_rec_delay = 0;
+    wait_quiet(lines, 8000);
+    knob_forward_percent = 30;
+    if (u_ring.trailing_peak != 16)
+      bench_error($sformatf("%0d requests with trailing records taken at once, the record table has 16 slots", u_ring.trailing_peak));
+
     // Each predictor mode under random traffic
     knob_env_request_rate = 25;
     knob_cluster_request_rate = 10;
