@@ -365,8 +365,24 @@ corners, macros, ir, rtl, bench and drc. Worst slack from its timing reports:
      - +856.6 ps
      - +9.9 ps
 
-clocks, sdc, constrained, exceptions, mutants and goals had not ended, and
-gatesim failed 22 of 24 as in r7. Its bench is that of commit 57086af, before the fix of review row
+The run ended in 2 hours 1 minute::
+
+   PASS  drc          3 of 3 items passed, 6620 s
+   PASS  exceptions   3 of 3 items passed, 6893 s
+   PASS  constrained  19 of 19 items passed, 6895 s
+   PASS  clocks       22 of 22 items passed, 6895 s
+   PASS  sdc          22 of 22 items passed, 6898 s
+   OPEN  mutants      1 of 2 items passed, 7254 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row bayamo_rs:record: remove the row
+   SIGNOFF FAIL bayamo_rs (not signed off): 25 passed; failed: gatesim, record; open: mutants, goals
+
+The timing audit passed for the first time (each of its two runs took about
+70 minutes). gatesim failed 22 of 24 as in r7, and the mutant check fell
+short, both on the bench of this commit. ``runs/signoff.csv`` is this run's
+figures as ``signoff run --record`` wrote them, and the pending row for the
+record is gone. Its bench is that of commit 57086af, before the fix of review row
 41 and the mutant tests, so its gatesim and mutants results will not stand
 for the frozen design.
 
