@@ -526,9 +526,11 @@ were fixed. None is reached by a bench run yet, and none is fixed.
 Surviving mutants
 -----------------
 
-The mutant check of commit 331f672 (sign-off run of the function group)
-caught 27 of 30 mutants over all modules and 18 of 20 in control logic, above
-both bars. The survivors have no test yet.
+The mutant check of commit 829b148 (sign-off run of the function group)
+caught 29 of 30 mutants over all modules and 18 of 20 in control logic, above
+both bars. Survivors 5, 16 and 104 of the run at commit 331f672 have checks
+since, each seen to fail on its mutant (``+test=writeback``,
+``+test=cluster_reset`` and ``+test=lookup``). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -537,23 +539,15 @@ both bars. The survivors have no test yet.
    * - Mutant
      - Change
      - Why no run sees it
-   * - 5
-     - bit 4 of the cluster request FIFO's synchronized read pointer
-       inverted
-     - the FIFO must fill past 32 entries, and only EVICTs can do that while
-       the local request table is full; no run sends that many
    * - 8
      - the ring side's link reset synchronizer is never reset
-     - the flush moves to one cycle after reset, and other signals already
-       close the ring side of the link then
-   * - 16
-     - the rising edge of the cluster link reset stuck at 0 in the start of
-       the tag walk
+     - the ring side sees a cluster reset up to one ring cycle late, inside
+       a window that the specification leaves open, since a request taken
+       just before the reset may still hit
+   * - 100
+     - the memory command pick of the home tracker always finds a read
+       pending
      - not yet looked at
-   * - 104
-     - record table slot 8 always in use
-     - the table shrinks from 16 slots to 15, which no rule in the
-       specification makes visible
    * - 108
      - the RETRY case of the local table's retry count taken for every
        response

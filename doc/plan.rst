@@ -1244,15 +1244,16 @@ RTL freeze
 ----------
 
 The RTL is frozen at the sources of commit e6fbdf4, which the commit that
-declares the freeze leaves unchanged. At that point the 12 bench runs, the 85
-runs of the seed sweep and the random run with seeds 1 to 200 pass, the bench
-covers 98.8% of lines and 97.6% of branches, and the mutant check catches 27
-of 30 mutants over all modules and 18 of 20 in control logic. The gate-level
-runs pass on the synthesized and on the final netlist.
+declares the freeze leaves unchanged. With the bench of commit 829b148 the 12
+bench runs, the 85 runs of the seed sweep and the random run with seeds 1 to
+200 pass, the bench covers 98.8% of lines and 97.4% of branches, and the
+mutant check catches 29 of 30 mutants over all modules and 18 of 20 in
+control logic. The gate-level runs pass on the synthesized and on the final
+netlist.
 
 From here on every RTL change names, in its commit message and in
 ``doc/design_review.rst``, the sign-off report, review finding or failing
 test that called for it. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
-the review, and the five mutants that survive (listed there too). A change
+the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.

@@ -411,3 +411,17 @@ all pass::
    PASS reset check: 0 unknown control outputs after reset (RTL and netlist)
    PASS spares: 1.88% of standard-cell area in 123 groups, every core point within 14.7 um, 317 of 317 flops clocked and chained
    PASS threshold share: SLVT 0.0% of cells, limit 28%
+
+After three more bench checks (survivors 5, 16 and 104), the function group
+ran once more at commit 829b148 (33 minutes)::
+
+   PASS  coverage     3 of 3 items passed, 1256 s
+   PASS  bench        17 of 17 items passed, 1277 s
+   PASS  gatesim      24 of 24 items passed, 1452 s
+   PASS  power        5 of 5 items passed, 1693 s
+   PASS  mutants      2 of 2 items passed, 1959 s
+   OPEN  goals        1 of 3 items passed, 0 s
+
+The mutant check caught 29 of 30 and 18 of 20, coverage is 98.8% of lines
+and 97.4% of branches, and every bench figure equals the one recorded in
+``runs/signoff.csv``.
