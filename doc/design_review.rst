@@ -110,7 +110,8 @@ pipeline model are the two protocol models.
      - The die is split by x. The tags stand at x = 0 to 91 um under the ring
        in pins, the FIFO row under the cluster pins, and the tracker and
        tables under the FIFO row.
-     - first floorplan run, ``scripts/check_floorplan.py``
+     - first floorplan run, ``scripts/check_floorplan.py``; it passes on
+       run r8
    * - 11
      - The tracker loop is close to the period at the slow corner. One or two
        spare gates and their detour add 65 to 115 ps, which a metal-only
@@ -120,7 +121,9 @@ pipeline model are the two protocol models.
        input tied low, driven in stepping B from an early retry-count decode,
        and closes the loop with at least 30 ps of slack.
      - the routed base's timing report of the tracker loop, then stepping
-       B's own sign-off run
+       B's own sign-off run. In run r8 the worst setup slack anywhere is
+       +64.4 ps at SS (whole sign-off), on a path inside the tracker; stepping
+       B has not been run
    * - 12
      - A grid node moved off a 16.72 um tag memory leaves its far edge
        16.4 um from the nearest spare group, and abutting memories leave a
@@ -128,7 +131,8 @@ pipeline model are the two protocol models.
      - medium
      - Spare groups also stand along both long edges of every memory, at
        most 24 um apart, with placeable rows between back-to-back memories.
-     - the spare coverage script
+     - the spare coverage script; in run r8 every core point lies within
+       14.7 um of a group
    * - 13
      - Hold buffers at 1,292 memory inputs, a buffer at about 1,400 switching
        ports, shift-mode hold and the clock trees come to 7,200 to 11,100
@@ -137,7 +141,9 @@ pipeline model are the two protocol models.
      - 9,000 layout cells are budgeted apart from the 50,000 synthesized, the
        outline is sized with them, each FIFO pin edge keeps 4 um of rows, and
        the memory clock pins hang on the register tree.
-     - cell counts at synthesis and after routing, in runs/
+     - cell counts at synthesis and after routing, in runs/. Run r8 added
+       11,613 layout cells (77,094 synthesized, 88,707 routed), above the
+       9,000 budgeted, and routed at 53.04% utilization against 52%
    * - 14
      - Cluster A evicts dirty X while its local request table is full, so the
        writeback waits in the cluster request FIFO. B's exclusive snoop takes
