@@ -1,7 +1,7 @@
 # Bayamo-RS coherent ring stop: the specification's limits for the block bayamo_rs.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 100000                 # ceiling; about 77,000 synthesized at tracker depth 24
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
@@ -93,3 +93,11 @@ min = 980
 [[goal]]
 figure = "bench_dat_flits_per_kcycle"
 min = 980
+
+# Outline at RTL freeze: 52% utilization of the frozen netlist's routed cell
+# and memory area (20,963 um2) gives a core of about 40,310 um2 at 2:1, and a
+# die of about 42,170 um2 with its 2.16 um margins.
+[[goal]]
+figure = "die_area_um2"
+min = 41700
+max = 42700
