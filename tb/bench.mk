@@ -1,6 +1,6 @@
 # Testbench runs of bayamo_rs
 #
-# make bench       every run in Verilator
+# make bench       every run in Verilator, BENCH_JOBS of them side by side
 # make bench-sim   every run in the simulator; SIM_CMD comes from the tools include and is
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
 # make bench-list  the runs as plusargs strings, as they go into design.json
@@ -63,24 +63,15 @@ $(BENCH_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(RTL_FILES) $(addprefix '-v ',$(KIT_CELL_FILES)) $(BENCH_FILES) > $@
 
-# A run passes when its log ends in BENCH PASS and holds no BENCH FAIL
+# Runs go side by side, as many as $(3), each with its own log; one that
+# reports nothing counts as failed.
+# $(call bench_loop,SUFFIX,COMMAND,JOBS)
 define bench_loop
-	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  args=$$(echo "+$$run" | sed 's/:/ +/g'); \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr '=:' '_-').$(1).log; \
-	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_TIMEOUT) $(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    passed=$$((passed + 1)); printf 'PASS %-40s %6.1f s\n' "$$args" $$seconds; \
-	  else \
-	    failed=$$((failed + 1)); printf 'FAIL %-40s %6.1f s  %s\n' "$$args" $$seconds "$$log"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_RUNS) \
+	  | xargs -P $(3) -I @run@ scripts/bench_run.sh @run@ $(BENCH_DIR) $(1) $(BENCH_TIMEOUT) $(BENCH_PERIOD_NS) $(2) \
+	  | awk -v runs=$(words $(BENCH_RUNS)) '{ print; fflush() } /^PASS / { passed++ } \
+	      END { printf "%d passed, %d failed\n", passed, runs - passed; exit (passed != runs) }'
 endef
 
 # Seed sweep. The sign-off runs each test with one seed only, and the random
@@ -97,17 +88,17 @@ BENCH_SWEEP_RUNS := \
 .PHONY: bench bench-sim bench-list bench-seeds
 
 bench: $(BENCH_BINARY)
-	$(call bench_loop,verilator,$(BENCH_BINARY))
+	$(call bench_loop,verilator,$(BENCH_BINARY),$(BENCH_JOBS))
 
 bench-seeds: $(BENCH_BINARY)
 	$(MAKE) --no-print-directory bench-loop-seeds BENCH_RUNS="$(BENCH_SWEEP_RUNS)"
 
 .PHONY: bench-loop-seeds
 bench-loop-seeds: $(BENCH_BINARY)
-	$(call bench_loop,verilator,$(BENCH_BINARY))
+	$(call bench_loop,verilator,$(BENCH_BINARY),$(BENCH_JOBS))
 
 bench-sim: $(BENCH_DIR)/bench.f
-	$(call bench_loop,sim,$(SIM_CMD) $(BENCH_DIR)/bench.f)
+	$(call bench_loop,sim,$(SIM_CMD) $(BENCH_DIR)/bench.f,1)
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
