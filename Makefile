@@ -21,11 +21,11 @@ test:
 	scripts/run_tests.sh
 
 # Everything from a clean checkout to GDS, the ECO included, then the
-# sign-off command and the project's own checks
+# sign-off command, the project's own checks and the whole seed sweep
 SIGNOFF_JOBS ?= 4
 signoff: eco
 	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan own-checks
+	$(MAKE) check-floorplan own-checks bench-seeds
 
 clean:
 	rm -rf build/*

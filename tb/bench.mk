@@ -5,6 +5,7 @@
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
 # make bench-list  the runs as plusargs strings, as they go into design.json
 # make bench-seeds every run again with other seeds, the random run with many
+# make bench-seeds-sample  a fixed part of that sweep, for CI
 
 BENCH_TOP := tb_bayamo_rs
 BENCH_DIR ?= build/bench
@@ -85,13 +86,24 @@ BENCH_SWEEP_RUNS := \
   $(foreach seed,$(BENCH_RANDOM_SEEDS),test=random:seed=$(seed):clu_ns=1.2) \
   $(foreach run,$(BENCH_RUNS),$(run):verilator+rand+reset+2:verilator+seed+5)
 
-.PHONY: bench bench-sim bench-list bench-seeds
+# Sample of the sweep for CI: every run with the first of the other seeds
+# and from random start values, and the random run with its first ten seeds.
+# make bench-seeds and make signoff run the whole sweep.
+BENCH_SAMPLE_RUNS := \
+  $(foreach run,$(filter-out test=random%,$(BENCH_RUNS)),$(run):seed=$(firstword $(BENCH_SWEEP_SEEDS))) \
+  $(foreach seed,$(wordlist 1,10,$(BENCH_RANDOM_SEEDS)),test=random:seed=$(seed):clu_ns=1.2) \
+  $(foreach run,$(BENCH_RUNS),$(run):verilator+rand+reset+2:verilator+seed+5)
+
+.PHONY: bench bench-sim bench-list bench-seeds bench-seeds-sample
 
 bench: $(BENCH_BINARY)
 	$(call bench_loop,verilator,$(BENCH_BINARY),$(BENCH_JOBS))
 
 bench-seeds: $(BENCH_BINARY)
 	$(MAKE) --no-print-directory bench-loop-seeds BENCH_RUNS="$(BENCH_SWEEP_RUNS)"
+
+bench-seeds-sample: $(BENCH_BINARY)
+	$(MAKE) --no-print-directory bench-loop-seeds BENCH_RUNS="$(BENCH_SAMPLE_RUNS)"
 
 .PHONY: bench-loop-seeds
 bench-loop-seeds: $(BENCH_BINARY)
