@@ -1,7 +1,7 @@
 # Synthesis of bayamo_rs at the slow corner
 lassign $argv folder tracker_depth sdc
 set sources [lrange $argv 3 end]
-set_thread_count 8
+set_thread_count $env(SYNTH_THREADS)
 
 # Libraries: SS, RVT and LVT, memories last
 # SLVT is left to repair in the layout, which keeps it under 28% of cells.

@@ -3,6 +3,7 @@
 # Synthesis: gatesyn, driven by its own script
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+export SYNTH_THREADS ?= 8
 
 # $(call synthesize,FOLDER,SDC,SOURCES)
 define synthesize
@@ -29,10 +30,11 @@ endef
 
 # Equivalence: eqcheck, from a job that tools/eqcheck/prove.py writes
 EQUIV := python3 tools/eqcheck/prove.py
+EQUIV_THREADS ?= 8
 
 # $(call prove_equal,NETLIST,FOLDER,STAGES,SOURCES)
 define prove_equal
-$(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH)
+$(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH) --threads $(EQUIV_THREADS)
 endef
 
 # The equivalence targets under the tool's name. Saving the default goal
