@@ -711,9 +711,15 @@ output 4 ring cycles after it is taken at the ring input, and one held for the
 lookup leaves 6 cycles after. An ordering-leg request for another home also
 leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
 local flit only into an empty slot, and only while its input skid buffer of
-that channel has a free entry. A local flit that has waited 32 cycles makes
-the stop take no input on that channel until the flit has been injected, so
-that it gets an empty slot.
+that channel has a free entry. The local sources of a channel take the empty
+slots in turn, and each counts its own wait, which only its own injection
+clears. While any local source of a channel has waited 32 cycles, the stop
+takes no input on that channel, so that empty slots reach the waiting
+sources. Counting only cycles in which the ring output is ready, a response
+at the head of its source is injected within 44 cycles and a data beat within
+41, as derived in the *Bayamo-RS design specification* (section "Local
+injection"). A write beat for this home that waits for its MEM_WR adds that
+wait.
 
 The snoop predictor (256 entries of two bits, indexed by
 ``L[7:0] xor L[15:8]``) holds an attached-record request for the lookup when
@@ -823,7 +829,7 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
    * - 0x0A
      - MAX_WAIT
      - RW
-     - longest local injection wait in cycles; a write clears it
+     - longest wait of any local source in cycles; a write clears it
 
 Every register resets to 0 on a ring reset, so the stop number and enable
 must be written again after one. A word that the table does not list reads

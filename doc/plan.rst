@@ -332,8 +332,9 @@ A writeback's entry, and an orphan's that returned data, leave WB_MEM only
 once their WR_DONE is in an 8-entry queue in front of the response output.
 The entry is then free while the WR_DONE waits for a response slot, so a
 response channel that is slow to drain cannot fill the tracker with finished
-writebacks. The response output takes stage D's answers first, then grants,
-then the WR_DONE queue, except that a full WR_DONE queue goes first.
+writebacks. The response output serves three queues in turn: stage D's
+answers, grants and the WR_DONE queue. Grants are picked in rotating order of
+their entries.
 
 Local request table entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,10 +615,12 @@ goes I, D, L1, L2, E, O and leaves after 6.
 A forwarded request leaves stage D for E at once, while its lookup continues
 through L1 and L2 and ends in its record slot. Local operations take stage D
 only in a cycle with no through request. They are the tag writes that follow
-FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
-order because the first two bring table entries nearer to being freed. A local
-request then travels the held path, so its L2 result decides what it sends,
-and a returning snoop leg at its home ends at L2 as well.
+FILL_DONE, resends, and new cluster requests (EVICT included). Tag writes go
+first, because they bring table entries nearer to being freed and because an
+EVICT must not pass the tag write of its own line. Resends and new requests
+then take turns, as described under local injection below. A local request
+travels the held path, so its L2 result decides what it sends, and a
+returning snoop leg at its home ends at L2 as well.
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline
@@ -625,14 +628,119 @@ register in the middle of the die, because the ring in and ring out pins are
 about 200 um apart. Local responses and data enter at the egress into empty
 slots.
 
-A stop injects a local flit on any channel only while one entry of that
-channel's input skid buffer stays free, so that a full ring always keeps a free
-buffer in its loop and can move. A local flit or operation that has waited 32
-cycles makes the stop take no input on that channel, and the stop keeps taking
-none there until the flit has been injected. Each such cycle removes one
-buffered flit, so the empty slot reaches the merge point once the port
-register and the skid buffer have drained, a few cycles later. MAX_WAIT
-records the longest wait, and the testbench reports it.
+Local injection
+~~~~~~~~~~~~~~~
+
+Through traffic goes first on every channel, and a local flit takes only an
+empty slot, and only while one entry of that channel's input skid buffer stays
+free, so that a full ring always keeps a free buffer in its loop and can move.
+On a saturated ring an empty slot comes only when a flit ends at the stop, so
+a local flit could wait for ever. The stop therefore also makes slots for
+flits that have waited too long, and shares every slot among its local
+sources in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 46
+
+   * - Channel
+     - Local sources that take turns
+     - Order inside a source
+   * - request
+     - resends and new cluster requests, after any tag write
+     - resends in rotating order of their entries, new requests in the order
+       the cluster sent them
+   * - response
+     - record table (REC), home tracker, local request table (ACK, ACK_W,
+       NODATA_HOME), command table (NODATA)
+     - RECs in rotating order of their slots. The home serves its stage D
+       answers, grants and WR_DONE queue in turn, grants in rotating order of
+       their entries. ACKs in rotating order of their entries. NODATA lowest
+       entry first.
+   * - data
+     - the cluster's beats
+     - the order in which they crossed
+
+Taking turns means that the source served last goes to the back: the arbiter
+keeps a pointer to the source after the last one served and serves the first
+waiting source from there. The same rule, over slots or entries, orders the
+flits inside a source.
+
+Each source has its own wait counter. It counts every cycle in which the
+source offers a flit that is not taken, and it clears only when that source's
+flit is taken. Serving another source never clears it. (Until review W1 each
+channel had one counter, cleared whenever any local flit left, and RECs always
+went first, so a train of RECs could hold the home's answers and the table's
+ACKs back without bound. The home's answer queue then filled and held the
+request input.) On the request channel the counter holds its value in cycles
+in which the operation waits for room in the tag update queue or the command
+table, because a ring request with a lookup waits for the same room and an
+empty slot would not help it. MAX_WAIT records the highest count of any
+source, and the testbench reports it.
+
+Once any counter of a channel reaches 32, the stop takes no input on that
+channel, and it keeps taking none while any source of the channel is at 32 or
+more. The through flits already inside the stop drain through the output, and
+the empty slots that follow go to the waiting sources in their turn.
+
+**Bounds.** We count cycles in which the ring output is ready. On the response
+channel the block is a registered signal and the input ready is a flop, so one
+more flit can enter in the cycle after the block is set. Between the port and
+the merge point at most 7 through flits wait: 2 in the input buffer, 1 in
+stage R, 2 in the middle register and 2 in stage E. The last through flit has
+therefore moved into stage E no more than 9 cycles after the block, and the
+slot behind it is empty. The starved source is then at most three turns away.
+A flit at the head of a response source is taken into stage E within
+32 + 9 + 3 = 44 cycles, which is what its counter measures.
+A flit with k flits of its own source ahead of it in turn waits for at most
+k + 1 such head waits. A REC behind the 15 other record slots, for example,
+is taken within 16 x 44 = 704 cycles, and an ACK within the same. A grant
+behind 23 other entries needs at most 24 grant turns of the home, each one
+of three home turns, so it is taken within 24 x 3 x 44 = 3,168 cycles. NODATA
+entries are made only by a cluster reset, at most 32, so the lowest-first pick
+among them ends.
+
+The data channel has the same depths and a single source, so the beat at the
+head is taken within 32 + 9 = 41 cycles. A write beat for this home that waits
+in stage R for its MEM_WR adds that wait, which depends only on the cluster
+(review row 33). On the request channel a local operation takes stage D once
+the input buffer (2 entries) is empty and a credit is free, 4 cycles after the
+block, so it is taken within 32 + 4 cycles, plus the cycles in which it waits
+for the tag update queue or the command table. Tag writes go ahead of the
+turns, but at most 16 can be pending, one for each table entry whose fill has
+finished, and none can follow while no new request is sent, so a resend or new
+request waits for at most 16 tag writes and one other turn.
+
+**No deadlock.** Blocking an input waits only for flits already inside the
+stop to leave through its output. None of them waits for a local flit: every
+response is taken at once by its unit, a through beat needs only the output,
+and a write beat for this home waits only for its MEM_WR, which has a command
+entry of its own. The free-entry rule still gates every injection, starved
+ones included, so every loop of the ring keeps a free buffer (review row 4).
+The turns change only which local flit takes an empty slot, never whether one
+is taken.
+
+**No order that the protocol needs changes.** The turns decide only among
+flits that are already allowed to leave, and every order that the protocol
+needs is settled before a flit is allowed:
+
+* A trailing REC is offered only after the next stop has accepted its request
+  (record slot state SEND), so it still cannot reach a stop ahead of it.
+* The home offers a GRANT only after its merged record is complete, and the
+  requester hands it to its cluster only after the cluster has answered the
+  snoops owed before it. Neither depends on the order of responses at an
+  egress.
+* Two responses of one transaction are never offered by one stop at the same
+  time. A RETRY or WB_GO is the only answer to its request, an ACK follows
+  its grant, and a WR_DONE follows MEM_ACK, which follows the beats that
+  WB_GO started. Turns can therefore only reorder responses of different
+  transactions, which the interface specification leaves free. A supplier's
+  NODATA could already leave before its REC when the REC waited for the next
+  stop, and the requester keeps it until the grant names the tracker entry.
+* Tag writes still go ahead of new requests, so an EVICT cannot pass the tag
+  write of its line, and new requests keep the cluster's order among
+  themselves. A resend and a new request belong to different transactions,
+  so their order is free.
 
 The tracker loop
 ~~~~~~~~~~~~~~~~
