@@ -695,9 +695,10 @@ Ordering rules where requests meet
    * - one tag bank used by a train of updates
      - one request every two cycles at worst; none lost
    * - a local and a through request in one cycle
-     - the through request goes first; the local one waits for an empty slot
+     - the through request goes first, and the local one waits for an empty
+       slot, unless 32 requests have passed it
    * - a local and a through response or data beat in one cycle
-     - through first
+     - through first, unless 32 flits have passed the local one
    * - forwarded and held requests of different lines
      - the order on the ring output is free
    * - two data beats of different lines
@@ -710,16 +711,14 @@ Without contention a snoop-leg request that is forwarded leaves the ring
 output 4 ring cycles after it is taken at the ring input, and one held for the
 lookup leaves 6 cycles after. An ordering-leg request for another home also
 leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
-local flit only into an empty slot, and only while its input skid buffer of
-that channel has a free entry. The local sources of a channel take the empty
-slots in turn, and each counts its own wait, which only its own injection
-clears. While any local source of a channel has waited 32 cycles, the stop
-takes no input on that channel, so that empty slots reach the waiting
-sources. Counting only cycles in which the ring output is ready, a response
-at the head of its source is injected within 44 cycles and a data beat within
-41, as derived in the *Bayamo-RS design specification* (section "Local
-injection"). A write beat for this home that waits for its MEM_WR adds that
-wait.
+local flit only while its input skid buffer of that channel has a free entry,
+and normally only into an empty slot. The local sources of a channel take the
+slots in turn, and each counts the flits that take a slot ahead of it while it
+offers one. A source whose count has reached 32 goes ahead of one through
+flit, which waits inside the stop, and the ring input stays open. A flit at
+the head of a response source is injected before 40 flits have passed it,
+and a data beat before 34, as derived in the *Bayamo-RS design
+specification* (section "Local injection"). MAX_WAIT holds the highest count.
 
 The snoop predictor (256 entries of two bits, indexed by
 ``L[7:0] xor L[15:8]``) holds an attached-record request for the lookup when
@@ -829,7 +828,7 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
    * - 0x0A
      - MAX_WAIT
      - RW
-     - longest wait of any local source in cycles; a write clears it
+     - highest count of flits that passed a waiting local flit; a write clears it
 
 Every register resets to 0 on a ring reset, so the stop number and enable
 must be written again after one. A word that the table does not list reads

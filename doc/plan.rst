@@ -333,8 +333,8 @@ once their WR_DONE is in an 8-entry queue in front of the response output.
 The entry is then free while the WR_DONE waits for a response slot, so a
 response channel that is slow to drain cannot fill the tracker with finished
 writebacks. The response output serves three queues in turn: stage D's
-answers, grants and the WR_DONE queue. Grants are picked in rotating order of
-their entries.
+answers, grants and the WR_DONE queue, except that a full WR_DONE queue goes
+first. Grants are picked in rotating order of their entries.
 
 Local request table entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,12 +615,12 @@ goes I, D, L1, L2, E, O and leaves after 6.
 A forwarded request leaves stage D for E at once, while its lookup continues
 through L1 and L2 and ends in its record slot. Local operations take stage D
 only in a cycle with no through request. They are the tag writes that follow
-FILL_DONE, resends, and new cluster requests (EVICT included). Tag writes go
-first, because they bring table entries nearer to being freed and because an
-EVICT must not pass the tag write of its own line. Resends and new requests
-then take turns, as described under local injection below. A local request
-travels the held path, so its L2 result decides what it sends, and a
-returning snoop leg at its home ends at L2 as well.
+FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
+order because the first two bring table entries nearer to being freed. A local
+request then travels the held path, so its L2 result decides what it sends,
+and a returning snoop leg at its home ends at L2 as well. A local operation
+that has waited too long may go ahead of a through request (see local
+injection below).
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline
@@ -635,9 +635,9 @@ Through traffic goes first on every channel, and a local flit takes only an
 empty slot, and only while one entry of that channel's input skid buffer stays
 free, so that a full ring always keeps a free buffer in its loop and can move.
 On a saturated ring an empty slot comes only when a flit ends at the stop, so
-a local flit could wait for ever. The stop therefore also makes slots for
-flits that have waited too long, and shares every slot among its local
-sources in turn.
+a local flit could wait for ever. The stop therefore lets a local flit that
+has been passed over too often go ahead of one through flit, and shares the
+slots among its local sources in turn.
 
 .. list-table::
    :header-rows: 1
@@ -647,82 +647,84 @@ sources in turn.
      - Local sources that take turns
      - Order inside a source
    * - request
-     - resends and new cluster requests, after any tag write
-     - resends in rotating order of their entries, new requests in the order
-       the cluster sent them
+     - the local request table's operation register (one source)
+     - tag writes, then resends, then new requests, each lowest entry first;
+       new requests in the order the cluster sent them
    * - response
      - record table (REC), home tracker, local request table (ACK, ACK_W,
        NODATA_HOME), command table (NODATA)
      - RECs in rotating order of their slots. The home serves its stage D
-       answers, grants and WR_DONE queue in turn, grants in rotating order of
-       their entries. ACKs in rotating order of their entries. NODATA lowest
-       entry first.
+       answers, grants and WR_DONE queue in turn, except that a full WR_DONE
+       queue goes first, and grants go in rotating order of their entries.
+       ACKs and NODATA lowest entry first.
    * - data
      - the cluster's beats
      - the order in which they crossed
 
 Taking turns means that the source served last goes to the back: the arbiter
 keeps a pointer to the source after the last one served and serves the first
-waiting source from there. The same rule, over slots or entries, orders the
-flits inside a source.
+offering source from there. The same rule, over slots or entries, orders the
+RECs and the grants.
 
-Each source has its own wait counter. It counts every cycle in which the
-source offers a flit that is not taken, and it clears only when that source's
-flit is taken. Serving another source never clears it. (Until review W1 each
-channel had one counter, cleared whenever any local flit left, and RECs always
-went first, so a train of RECs could hold the home's answers and the table's
-ACKs back without bound. The home's answer queue then filled and held the
-request input.) On the request channel the counter holds its value in cycles
-in which the operation waits for room in the tag update queue or the command
-table, because a ring request with a lookup waits for the same room and an
-empty slot would not help it. MAX_WAIT records the highest count of any
-source, and the testbench reports it.
+Each source has its own wait counter. It counts the flits, through or local,
+that take a slot ahead of it while it offers one, so a cycle in which the
+output is not ready counts nothing. It clears when its flit is taken or when
+the source stops offering, for example when a cluster reset flushes the
+crossing FIFO. Serving another source never clears it. MAX_WAIT records the
+highest count of any source, and the testbench reports it.
 
-Once any counter of a channel reaches 32, the stop takes no input on that
-channel, and it keeps taking none while any source of the channel is at 32 or
-more. The through flits already inside the stop drain through the output, and
-the empty slots that follow go to the waiting sources in their turn.
+Once a source's count reaches 32, that source goes ahead of through traffic
+at the merge point: stage E (response, data) or stage D (request) takes the
+local flit, and the through flit waits in the middle register or in the input
+buffer. The free-entry rule still holds, so the starved flit is taken only
+while the input skid buffer keeps its free entry. The input is never closed:
+it keeps taking flits as its buffer room allows, and no stop waits for another
+stop's input to open.
 
-**Bounds.** We count cycles in which the ring output is ready. On the response
-channel the block is a registered signal and the input ready is a flop, so one
-more flit can enter in the cycle after the block is set. Between the port and
-the merge point at most 7 through flits wait: 2 in the input buffer, 1 in
-stage R, 2 in the middle register and 2 in stage E. The last through flit has
-therefore moved into stage E no more than 9 cycles after the block, and the
-slot behind it is empty. The starved source is then at most three turns away.
-A flit at the head of a response source is taken into stage E within
-32 + 9 + 3 = 44 cycles, which is what its counter measures.
-A flit with k flits of its own source ahead of it in turn waits for at most
-k + 1 such head waits. A REC behind the 15 other record slots, for example,
-is taken within 16 x 44 = 704 cycles, and an ACK within the same. A grant
-behind 23 other entries needs at most 24 grant turns of the home, each one
-of three home turns, so it is taken within 24 x 3 x 44 = 3,168 cycles. NODATA
-entries are made only by a cluster reset, at most 32, so the lowest-first pick
-among them ends.
+Until review W1 each channel had one counter that counted every cycle and
+cleared whenever any local flit left, RECs always went first, and a starved
+flit made the stop take no input on its channel until the flit was injected.
+A train of RECs could then hold the home's answers and the table's ACKs back
+without bound, the home's answer queue filled and held the request input, and
+every starved flit cost several empty output slots while the stop refilled.
+Closing the input could also deadlock a ring whose stops all closed at once.
 
-The data channel has the same depths and a single source, so the beat at the
-head is taken within 32 + 9 = 41 cycles. A write beat for this home that waits
-in stage R for its MEM_WR adds that wait, which depends only on the cluster
-(review row 33). On the request channel a local operation takes stage D once
-the input buffer (2 entries) is empty and a credit is free, 4 cycles after the
-block, so it is taken within 32 + 4 cycles, plus the cycles in which it waits
-for the tag update queue or the command table. Tag writes go ahead of the
-turns, but at most 16 can be pending, one for each table entry whose fill has
-finished, and none can follow while no new request is sent, so a resend or new
-request waits for at most 16 tag writes and one other turn.
+**Bounds.** The bounds are counts of flits that pass a waiting one, the
+quantity that MAX_WAIT holds. A response source at 32 is served in its turn
+among the starved sources, at most three others ahead of it. In each of those
+turns the local flit is taken as soon as stage E has room and the input
+buffer has its free entry. A through flit that waits fills that entry at most
+once, and the through flit that then goes empties it, so every starved flit
+lets at most one more through flit pass. A flit at the head of a response
+source is therefore taken once at most 32 + 4 x 1 + 3 = 39 flits have passed
+it. A flit with k flits of its own source ahead of it in turn waits for at
+most k + 1 such head waits. A REC behind the 15 other record slots, for
+example, lets at most 16 x 39 = 624 flits pass. A grant needs at most
+TRACKER_DEPTH grant turns of the home, each one of at most three home turns,
+plus the 8 WR_DONE of a full queue, so it lets at most
+(TRACKER_DEPTH x 3 + 8) x 39 flits pass (3,120 at the built depth of 24,
+4,056 at 32). NODATA entries are made only by a cluster reset, at most 31, so
+the lowest-first pick among them ends.
 
-**No deadlock.** Blocking an input waits only for flits already inside the
-stop to leave through its output. None of them waits for a local flit: every
-response is taken at once by its unit, a through beat needs only the output,
-and a write beat for this home waits only for its MEM_WR, which has a command
-entry of its own. The free-entry rule still gates every injection, starved
-ones included, so every loop of the ring keeps a free buffer (review row 4).
-The turns change only which local flit takes an empty slot, never whether one
-is taken.
+The data channel has a single source, so the beat at the head lets at most
+32 + 1 flits pass. On the request channel the operation in the register goes
+ahead of stage I once its count is 32 and it has a credit and room in the tag
+update queue and the command table. A request that passes it while it waits
+for that room counts too, so the bound is 32 + 1 passes plus those made while
+it waits for room, which depend on the cluster and on the tag banks, not on
+the ring.
 
-**No order that the protocol needs changes.** The turns decide only among
-flits that are already allowed to leave, and every order that the protocol
-needs is settled before a flit is allowed:
+**No deadlock.** A starved flit takes a slot only when the stage it enters has
+room, and the through flit that it passes waits in a buffer of its own stop,
+which drains as soon as the output moves. No stop ever waits for another stop
+to open its input, so a ring in which every stop starves at once still moves
+one flit per stop and cycle. The free-entry rule still gates every injection,
+starved ones included, so every loop of the ring keeps a free buffer (review
+row 4). The turns change only which local flit takes a slot.
+
+**No order that the protocol needs changes.** The turns and the starved
+injection decide only among flits that are already allowed to leave, and
+every order that the protocol needs is settled before a flit is allowed:
 
 * A trailing REC is offered only after the next stop has accepted its request
   (record slot state SEND), so it still cannot reach a stop ahead of it.
@@ -737,10 +739,12 @@ needs is settled before a flit is allowed:
   transactions, which the interface specification leaves free. A supplier's
   NODATA could already leave before its REC when the REC waited for the next
   stop, and the requester keeps it until the grant names the tracker entry.
-* Tag writes still go ahead of new requests, so an EVICT cannot pass the tag
-  write of its line, and new requests keep the cluster's order among
-  themselves. A resend and a new request belong to different transactions,
-  so their order is free.
+* A starved local request can now enter stage D ahead of a snoop that already
+  waits at stage I. That is the order that a slightly earlier local request
+  would have had anyway. An UPG resend that leaves ahead of an RDX or UPG
+  snoop of its line is retried or ordered after that snoop's transaction,
+  whose home holds the line, and its own snoop leg rewrites it to RDX as it
+  passes its requester.
 
 The tracker loop
 ~~~~~~~~~~~~~~~~
@@ -1365,3 +1369,15 @@ test that called for it. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
 the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.
+
+Changes since the freeze:
+
+* Local injection (review W1, the throughput goals in ``signoff/pending``,
+  and review row 42 from random seed 131 of ``make bench-seeds``): the
+  response sources take turns, RECs and grants rotate, each local source
+  counts the flits that pass it, a source passed 32 times goes ahead of one
+  through flit instead of closing the input, and a stale writeback that gets
+  WB_GO sends its WB_DONE. Files ``response_arbiter.sv``, ``ring_egress.sv``,
+  ``req_pipeline.sv``, ``record_table.sv``, ``home_tracker.sv``,
+  ``local_req_table.sv``, ``ring_ingress.sv``, ``stop_control.sv`` and
+  ``bayamo_rs.sv``.

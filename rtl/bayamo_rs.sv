@@ -249,8 +249,6 @@ module bayamo_rs
 
   // Ring ingress
   logic                 allow_req;
-  logic                 allow_rsp;
-  logic                 allow_dat;
   logic                 slot_reserve;
   logic [STOP_W-1:0]    slot_requester;
   logic [RTAG_W-1:0]    slot_tag;
@@ -290,8 +288,6 @@ module bayamo_rs
     .ring_in_dat_ready(ring_in_dat_ready_raw),
     .ring_in_dat_data (ring_in_dat_data),
     .allow_req        (allow_req),
-    .allow_rsp        (allow_rsp),
-    .allow_dat        (allow_dat),
     .slot_reserve     (slot_reserve),
     .slot_requester   (slot_requester),
     .slot_tag         (slot_tag),
@@ -353,7 +349,9 @@ module bayamo_rs
   logic [2:0]           local_way;
   logic [1:0]           local_state;
   logic                 local_take;
-  logic                 req_local_waiting;
+  logic                 req_local_pending;
+  logic                 req_local_passed;
+  logic                 req_local_first;
   logic [RTAG_W-1:0]    prefetch_index;
   logic                 check_valid;
   logic [RTAG_W-1:0]    check_index;
@@ -451,7 +449,9 @@ module bayamo_rs
     .local_way            (local_way),
     .local_state          (local_state),
     .local_take           (local_take),
-    .local_waiting        (req_local_waiting),
+    .local_pending        (req_local_pending),
+    .local_passed         (req_local_passed),
+    .local_first          (req_local_first),
     .prefetch_index       (prefetch_index),
     .check_valid          (check_valid),
     .check_index          (check_index),
@@ -870,6 +870,9 @@ module bayamo_rs
   logic                 rsp_local_valid;
   logic                 rsp_local_ready;
   logic [RSP_W-1:0]     rsp_local_data;
+  logic                 rsp_starving;
+  logic                 rsp_slot_taken;
+  logic [15:0]          rsp_longest_wait;
   logic                 response_unexpected;
 
   resp_path u_resp_path (
@@ -899,6 +902,8 @@ module bayamo_rs
   );
 
   response_arbiter u_response_arbiter (
+    .clk         (ring_clk),
+    .rst_n       (ring_rst_sync_n),
     .record_valid(rec_valid),
     .record_ready(rec_ready),
     .record_data (rec_data),
@@ -913,7 +918,10 @@ module bayamo_rs
     .nodata_data (nodata_response_data),
     .out_valid   (rsp_local_valid),
     .out_ready   (rsp_local_ready),
-    .out_data    (rsp_local_data)
+    .out_data    (rsp_local_data),
+    .slot_taken  (rsp_slot_taken),
+    .starving    (rsp_starving),
+    .longest_wait(rsp_longest_wait)
   );
 
   // Data path
@@ -978,7 +986,6 @@ module bayamo_rs
   );
 
   // Ring egress
-  logic [2:0]  block_input;
   logic        ring_out_req_valid_raw;
   logic        ring_out_rsp_valid_raw;
   logic        ring_out_dat_valid_raw;
@@ -1011,8 +1018,12 @@ module bayamo_rs
     .dat_local_ready   (dat_local_ready),
     .dat_local_data    (dat_local_data),
     .input_has_free    (input_has_free),
-    .req_local_waiting (req_local_waiting),
-    .block_input       (block_input),
+    .req_local_pending (req_local_pending),
+    .req_local_passed  (req_local_passed),
+    .rsp_starving      (rsp_starving),
+    .rsp_slot_taken    (rsp_slot_taken),
+    .rsp_longest_wait  (rsp_longest_wait),
+    .req_local_first   (req_local_first),
     .injection_wait    (injection_wait),
     .ring_out_req_valid(ring_out_req_valid_raw),
     .ring_out_req_ready(ring_out_req_ready),
@@ -1040,11 +1051,8 @@ module bayamo_rs
     .table_idle   (table_idle),
     .command_idle (command_idle),
     .record_space (record_space),
-    .block_input  (block_input),
     .walk_start   (walk_start),
     .allow_req    (allow_req),
-    .allow_rsp    (allow_rsp),
-    .allow_dat    (allow_dat),
     .drained      (drained)
   );
 

@@ -389,10 +389,15 @@ module home_tracker
     end
   end
 
-  // Grant of the lowest entry whose final record is in. The choice is registered and
-  // checked again when the grant is sent.
+  // Grant of an entry whose final record is in, in rotating order of the entries so
+  // that no entry waits behind lower ones for ever. The choice is registered and checked
+  // again when the grant is sent.
   logic                 grant_any;
   logic [TRK_IDX_W-1:0] grant_next;
+  logic                 grant_above_any;
+  logic [TRK_IDX_W-1:0] grant_above;
+  logic [TRK_IDX_W-1:0] grant_lowest;
+  logic [TRK_IDX_W-1:0] grant_turn;
   logic                 grant_chosen;
   logic [TRK_IDX_W-1:0] grant_index;
   logic                 grant_ready;
@@ -401,14 +406,22 @@ module home_tracker
 
   always_comb begin
     grant_any = 1'b0;
-    grant_next = '0;
+    grant_lowest = '0;
+    grant_above_any = 1'b0;
+    grant_above = '0;
     for (int e = DEPTH - 1; e >= 0; e--) begin
       if (grant_pending[e]) begin
         grant_any = 1'b1;
-        grant_next = TRK_IDX_W'(e);
+        grant_lowest = TRK_IDX_W'(e);
+        if (TRK_IDX_W'(e) >= grant_turn) begin
+          grant_above_any = 1'b1;
+          grant_above = TRK_IDX_W'(e);
+        end
       end
     end
   end
+
+  assign grant_next = grant_above_any ? grant_above : grant_lowest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -433,8 +446,7 @@ module home_tracker
 
   // WR_DONE of the lowest entry whose memory write is over, chosen a cycle ahead. The
   // entry is freed once its WR_DONE is queued, so that a WR_DONE waiting for the
-  // response port never holds tracker entries. While the queue is full, its head goes
-  // out ahead of every other response.
+  // response port never holds tracker entries.
   localparam int DONE_DEPTH = 8;
   localparam int DONE_W = STOP_W + RTAG_W + TRK_IDX_W;
 
@@ -501,34 +513,73 @@ module home_tracker
     end
   end
 
-  // Response output register: a full WR_DONE queue, then stage D responses, then
-  // grants, then WR_DONE
-  logic response_load;
-  logic fifo_first;
-  logic grant_first;
+  // Response output register. Stage D answers, grants and WR_DONE take turns, the queue
+  // served last going to the back. A full WR_DONE queue goes first, because the entries
+  // behind it stay busy until their WR_DONE is queued.
+  localparam logic [1:0] TURN_ANSWER = 2'd0;
+  localparam logic [1:0] TURN_GRANT = 2'd1;
+  localparam logic [1:0] TURN_DONE = 2'd2;
+
+  logic       response_load;
+  logic       fifo_wants;
+  logic       done_wants;
+  logic       fifo_first;
+  logic       grant_first;
+  logic [1:0] response_turn;
 
   assign response_load = !response_valid || response_ready;
-  assign done_first = done_full;
-  assign fifo_first = !done_first && fifo_count != 3'd0;
-  assign grant_first = !done_first && fifo_count == 3'd0 && grant_ready;
+  assign fifo_wants = fifo_count != 3'd0;
+  assign done_wants = done_count != 4'd0;
+
+  always_comb begin
+    fifo_first = 1'b0;
+    grant_first = 1'b0;
+    done_first = 1'b0;
+    if (done_full) begin
+      done_first = 1'b1;
+    end else case (response_turn)
+      TURN_GRANT: begin
+        grant_first = grant_ready;
+        done_first = !grant_ready && done_wants;
+        fifo_first = !grant_ready && !done_wants && fifo_wants;
+      end
+      TURN_DONE: begin
+        done_first = done_wants;
+        fifo_first = !done_wants && fifo_wants;
+        grant_first = !done_wants && !fifo_wants && grant_ready;
+      end
+      default: begin
+        fifo_first = fifo_wants;
+        grant_first = !fifo_wants && grant_ready;
+        done_first = !fifo_wants && !grant_ready && done_wants;
+      end
+    endcase
+  end
+
   assign fifo_pop = response_load && fifo_first;
-  assign done_pop = response_load && done_count != 4'd0 && !fifo_first && !grant_first;
+  assign done_pop = response_load && done_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       response_data <= '0;
+      response_turn <= TURN_ANSWER;
+      grant_turn <= '0;
     end else if (response_load) begin
       if (fifo_first) begin
         response_valid <= 1'b1;
         response_data <= fifo_data[fifo_head];
+        response_turn <= TURN_GRANT;
       end else if (grant_first) begin
         response_valid <= 1'b1;
         response_data <= make_response(grant_opcode, stop_slot[grant_index[INDEX_W-1:0]], tag_slot[grant_index[INDEX_W-1:0]],
                                        grant_index, grant_record, stop_id);
-      end else if (done_count != 4'd0) begin
+        response_turn <= TURN_DONE;
+        grant_turn <= grant_index + TRK_IDX_W'(1);
+      end else if (done_first) begin
         response_valid <= 1'b1;
         response_data <= make_response(POP_WR_DONE, done_stop, done_tag, done_entry, '0, stop_id);
+        response_turn <= TURN_ANSWER;
       end else begin
         response_valid <= 1'b0;
       end

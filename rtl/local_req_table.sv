@@ -804,12 +804,15 @@ module local_req_table
                   nodata_forward[e] <= nodata_seen[e];
                 end
                 POP_WB_GO: begin
-                  // A stale or orphaned writeback gives its data up under the entry
+                  // A stale or orphaned writeback gives its data up under the entry. The
+                  // cluster of a stale one still waits for its WB_DONE.
                   if (orphan_now || stale[e]) begin
                     phase[e] <= PHASE_FINISH;
                     writeback_give_up[e] <= 1'b1;
                     lost_write[e] <= orphan_now;
                     then_wait[e] <= 1'b1;
+                    completion_done[e] <= !orphan_now;
+                    snapshot[e] <= snoops_sent;
                   end else begin
                     phase[e] <= PHASE_WB_DATA;
                     wbbuf_pending[e] <= 1'b1;

@@ -133,21 +133,44 @@ module record_table
 
   assign upstream_match = |upstream_hit;
 
-  // Lowest ready slot first
+  // RECs leave in turn: the first ready slot at or after the one behind the last REC
+  // sent, so that no slot waits behind a train of lower ones. Final records go lowest
+  // first, since the tracker takes one in every cycle.
+  logic [REC_IDX_W-1:0] send_turn;
+  logic                 send_above_any;
+  logic [REC_IDX_W-1:0] send_above;
+  logic [REC_IDX_W-1:0] send_lowest;
+
   always_comb begin
     send_any = 1'b0;
-    send_index = '0;
+    send_lowest = '0;
+    send_above_any = 1'b0;
+    send_above = '0;
     home_any = 1'b0;
     home_index = '0;
     for (int slot = REC_DEPTH - 1; slot >= 0; slot--) begin
       if (send_ready[slot]) begin
         send_any = 1'b1;
-        send_index = REC_IDX_W'(slot);
+        send_lowest = REC_IDX_W'(slot);
+        if (REC_IDX_W'(slot) >= send_turn) begin
+          send_above_any = 1'b1;
+          send_above = REC_IDX_W'(slot);
+        end
       end
       if (home_ready[slot]) begin
         home_any = 1'b1;
         home_index = REC_IDX_W'(slot);
       end
+    end
+  end
+
+  assign send_index = send_above_any ? send_above : send_lowest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_turn <= '0;
+    end else if (send_taken) begin
+      send_turn <= send_index + REC_IDX_W'(1);
     end
   end
 

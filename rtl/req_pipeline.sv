@@ -68,7 +68,9 @@ module req_pipeline
   input  logic [2:0]           local_way,
   input  logic [1:0]           local_state,
   output logic                 local_take,
-  output logic                 local_waiting,
+  output logic                 local_pending,
+  output logic                 local_passed,
+  input  logic                 local_first,
   output logic [RTAG_W-1:0]    prefetch_index,
   output logic                 check_valid,
   output logic [RTAG_W-1:0]    check_index,
@@ -148,6 +150,7 @@ module req_pipeline
   // Admission into stage D. The credit comes late, with the ready of the ring output,
   // so the rest of the admission is formed without it.
   logic ring_take;
+  logic i_through;
   logic d_load;
   logic admission_ready;
   logic admission_open;
@@ -167,19 +170,22 @@ module req_pipeline
   assign i_ready = !(enable && !i_req_flit[REQ_LEG] && i_for_me && !response_space)
                 && !(i_lookup && (queue_high || !command_space));
   assign local_ready = !(local_lookup && (queue_high || !command_space));
-  assign admission_ready = i_req_valid ? i_ready : local_ready;
+  // A local operation that has been passed over 32 times goes ahead of the request at
+  // stage I, which waits in the input buffer.
+  assign i_through = i_req_valid && !(local_first && local_valid && local_ready);
+  assign admission_ready = i_through ? i_ready : local_ready;
   assign admission_open = admission_ready && credit_available;
-  assign ring_take = i_req_valid && admission_open;
-  assign local_take = !i_req_valid && admission_open && local_valid;
-  // A local request counts as waiting for a slot only while nothing else holds it back
-  assign local_waiting = local_valid && local_ready && !local_take;
+  assign ring_take = i_through && admission_open;
+  assign local_take = !i_through && admission_open && local_valid;
+  assign local_pending = local_valid && !local_take;
+  assign local_passed = local_valid && ring_take;
   assign i_req_pop = ring_take;
-  assign credit_want = admission_ready && (i_req_valid || (local_valid && local_kind != KIND_TAG_WRITE));
+  assign credit_want = admission_ready && (i_through || (local_valid && local_kind != KIND_TAG_WRITE));
   assign d_load = ring_take || local_take;
 
   // Stage D data loads in every cycle and only its valid bit waits for the admission,
   // which depends on the late ready of the ring output.
-  assign d_load_flit = i_req_valid ? i_req_flit : local_flit;
+  assign d_load_flit = i_through ? i_req_flit : local_flit;
 
   // Stage D registers
   logic                 d_valid;
@@ -207,10 +213,10 @@ module req_pipeline
       d_state <= '0;
     end else begin
       d_valid <= d_load;
-      d_local <= !i_req_valid;
+      d_local <= !i_through;
       d_kind <= local_kind;
       d_flit <= d_load_flit;
-      d_has_slot <= i_req_valid && i_req_has_slot;
+      d_has_slot <= i_through && i_req_has_slot;
       d_slot <= i_req_slot;
       d_for_me <= i_for_me;
       d_local_index <= local_index;

@@ -3,8 +3,8 @@
 // pipeline never meets a full stage E, and because a held request keeps its credit for
 // five cycles the request stage E has four entries. Responses and data take through
 // traffic first and let a local flit in only into an empty slot, and only while that
-// channel's input buffer keeps a free entry. A local flit that has waited 32 cycles
-// makes the stop take no input on its channel until it has been injected.
+// channel's input buffer keeps a free entry. A local source that has been passed over
+// 32 times goes ahead of the through flit, which waits in the middle register.
 module ring_egress
   import bayamo_pkg::*;
 (
@@ -41,10 +41,14 @@ module ring_egress
   output logic                 dat_local_ready,
   input  logic [DAT_W-1:0]     dat_local_data,
 
-  // Input buffers with a free entry, local requests waiting, input blocks
+  // Input buffers with a free entry and the waits of the local sources
   input  logic [2:0]           input_has_free,
-  input  logic                 req_local_waiting,
-  output logic [2:0]           block_input,
+  input  logic                 req_local_pending,
+  input  logic                 req_local_passed,
+  output logic                 req_local_first,
+  input  logic                 rsp_starving,
+  output logic                 rsp_slot_taken,
+  input  logic [15:0]          rsp_longest_wait,
   output logic [15:0]          injection_wait,
 
   // Ring outputs
@@ -117,9 +121,13 @@ module ring_egress
   logic [1:0] rsp_count;
   logic       rsp_local_take;
 
-  assign rsp_through_ready = rsp_count != 2'd2;
-  assign rsp_local_ready = !rsp_through_valid && rsp_count != 2'd2 && input_has_free[1];
+  logic       rsp_first;
+
+  assign rsp_first = rsp_starving && input_has_free[1];
+  assign rsp_through_ready = rsp_count != 2'd2 && !rsp_first;
+  assign rsp_local_ready = (!rsp_through_valid || rsp_first) && rsp_count != 2'd2 && input_has_free[1];
   assign rsp_local_take = rsp_local_valid && rsp_local_ready;
+  assign rsp_slot_taken = (rsp_through_valid && rsp_through_ready) || rsp_local_take;
 
   egress_queue #(
     .WIDTH(RSP_W)
@@ -140,9 +148,13 @@ module ring_egress
   logic [1:0] dat_count;
   logic       dat_local_take;
 
-  assign dat_through_ready = dat_count != 2'd2;
-  assign dat_local_ready = !dat_through_valid && dat_count != 2'd2 && input_has_free[2];
+  logic       dat_first;
+  logic       dat_through_take;
+
+  assign dat_through_ready = dat_count != 2'd2 && !dat_first;
+  assign dat_local_ready = (!dat_through_valid || dat_first) && dat_count != 2'd2 && input_has_free[2];
   assign dat_local_take = dat_local_valid && dat_local_ready;
+  assign dat_through_take = dat_through_valid && dat_through_ready;
 
   egress_queue #(
     .WIDTH(DAT_W)
@@ -159,36 +171,40 @@ module ring_egress
     .out_ready   (ring_out_dat_ready)
   );
 
-  // Injection waits, one counter per channel
-  logic [2:0]        waiting;
-  logic [2:0][15:0]  wait_count;
+  // Waits of the local request and the local beat. Each counts the flits that took a
+  // slot ahead of it, and clears once its flit has been taken or is no longer offered.
+  logic [15:0] req_wait;
+  logic [15:0] dat_wait;
 
-  assign waiting = {dat_local_valid && !dat_local_ready,
-                    rsp_local_valid && !rsp_local_ready,
-                    req_local_waiting};
+  assign req_local_first = req_wait >= 16'd32 && input_has_free[0];
+  assign dat_first = dat_local_valid && dat_wait >= 16'd32 && input_has_free[2];
 
-  for (genvar channel = 0; channel < 3; channel++) begin : g_wait
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wait_count[channel] <= '0;
-        block_input[channel] <= 1'b0;
-      end else begin
-        if (!waiting[channel]) begin
-          wait_count[channel] <= '0;
-        end else if (wait_count[channel] != 16'hffff) begin
-          wait_count[channel] <= wait_count[channel] + 16'd1;
-        end
-        block_input[channel] <= waiting[channel] && wait_count[channel] >= 16'd31;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_wait <= '0;
+      dat_wait <= '0;
+    end else begin
+      if (!req_local_pending) begin
+        req_wait <= '0;
+      end else if (req_local_passed && req_wait != 16'hffff) begin
+        req_wait <= req_wait + 16'd1;
+      end
+
+      if (!dat_local_valid || dat_local_take) begin
+        dat_wait <= '0;
+      end else if (dat_through_take && dat_wait != 16'hffff) begin
+        dat_wait <= dat_wait + 16'd1;
       end
     end
   end
 
   always_comb begin
-    injection_wait = wait_count[0];
-    for (int channel = 1; channel < 3; channel++) begin
-      if (wait_count[channel] > injection_wait) begin
-        injection_wait = wait_count[channel];
-      end
+    injection_wait = req_wait;
+    if (rsp_longest_wait > injection_wait) begin
+      injection_wait = rsp_longest_wait;
+    end
+    if (dat_wait > injection_wait) begin
+      injection_wait = dat_wait;
     end
   end
 

@@ -24,8 +24,6 @@ module ring_ingress
 
   // Input gating, for the next cycle
   input  logic                 allow_req,
-  input  logic                 allow_rsp,
-  input  logic                 allow_dat,
 
   // Record slot taken by an arriving snoop-leg request
   output logic                 slot_reserve,
@@ -110,7 +108,7 @@ module ring_ingress
     .in_valid (ring_in_rsp_valid),
     .in_ready (ring_in_rsp_ready),
     .in_data  (ring_in_rsp_data),
-    .allow    (allow_rsp),
+    .allow    (1'b1),
     .out_valid(i_rsp_valid),
     .out_pop  (i_rsp_pop),
     .out_data (i_rsp_flit),
@@ -126,7 +124,7 @@ module ring_ingress
     .in_valid (ring_in_dat_valid),
     .in_ready (ring_in_dat_ready),
     .in_data  (ring_in_dat_data),
-    .allow    (allow_dat),
+    .allow    (1'b1),
     .out_valid(i_dat_valid),
     .out_pop  (i_dat_pop),
     .out_data (i_dat_flit),

@@ -9,12 +9,9 @@ module stop_control (
   input  logic       table_idle,
   input  logic       command_idle,
   input  logic       record_space,
-  input  logic [2:0] block_input,
 
   output logic       walk_start,
   output logic       allow_req,
-  output logic       allow_rsp,
-  output logic       allow_dat,
   output logic       drained
 );
 
@@ -40,9 +37,7 @@ module stop_control (
 
   assign walk_start = walk_pending || (link_in_reset && !link_in_reset_q);
 
-  assign allow_req = !first_walk && record_space && !block_input[0];
-  assign allow_rsp = !block_input[1];
-  assign allow_dat = !block_input[2];
+  assign allow_req = !first_walk && record_space;
 
   assign drained = hold && tracker_idle && table_idle && command_idle;
 

@@ -734,6 +734,8 @@ module ring_env
   // Latency of through requests: never early, and late only behind contention
   longint tag_update_at [$];
   longint latency_excused_by_updates = 0;
+  longint latency_excused_by_local = 0;
+  longint req_owed_since = -1;
   bit req_out_at [longint];
   bit req_ready_low_at [longint];
   bit req_refused_at [longint];
@@ -776,6 +778,13 @@ module ring_env
         contended = 1;
         latency_excused_by_updates++;
       end
+    end
+    // A local operation that 32 requests have passed goes ahead of the next one, one cycle. The
+    // stop's count is internal, so a request is excused one cycle when the stop has owed a local
+    // request, resend, tag write or ACK for the 30 cycles before it was taken.
+    if (!contended && ring_cycle == slot + 1 && req_owed_since >= 0 && taken - req_owed_since >= 30) begin
+      contended = 1;
+      latency_excused_by_local++;
     end
     if (!contended)
       bench_error($sformatf("request left %0d cycles after it was taken with its slot %0d free, expected %0d: %s",
@@ -3460,6 +3469,13 @@ module ring_env
 
     // Next offers and readies
     count_own_pending();
+    begin
+      bit owed;
+      owed = own_pending[CH_REQ] > 0;
+      foreach (local_table[t]) if (local_table[t].valid && local_table[t].ack_expected) owed = 1;
+      if (!owed) req_owed_since = -1;
+      else if (req_owed_since < 0) req_owed_since = ring_cycle;
+    end
     for (int ch = 0; ch < 3; ch++)
       if (own_pending[ch] == 0) owed_since[ch] = -1;
       else if (owed_since[ch] < 0) owed_since[ch] = ring_cycle;

@@ -264,9 +264,9 @@
     data_check();
     register_check(commands_exact);
     drained_check();
-    $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks (%0d late behind tag updates), %0d fills, %0d commands",
+    $display("BENCH NOTE %0d ring cycles, %0d lookups (%0d held, %0d forwarded), %0d ordered and %0d retried at this home, %0d latency checks (%0d late behind tag updates, %0d behind starved local operations), %0d fills, %0d commands",
              ring_cycle, u_ring.lookups, u_ring.held_count, u_ring.forwarded_count, u_ring.home_ordered, u_ring.home_retries,
-             u_ring.latency_checked, u_ring.latency_excused_by_updates, u_cluster.fills_done, u_cluster.commands_seen);
+             u_ring.latency_checked, u_ring.latency_excused_by_updates, u_ring.latency_excused_by_local, u_cluster.fills_done, u_cluster.commands_seen);
     $display("BENCH NOTE %0d lookups met a pending EVICT", u_ring.evict_lookup_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
@@ -620,8 +620,8 @@
     config_write(REG_MAX_WAIT, 0);
     config_read(REG_MAX_WAIT, value);
 
-    // Short waits on one channel alone. The egress takes two flits while its output is blocked,
-    // and the next local flit waits for the output, here for fewer than 17 cycles.
+    // One channel's output blocked with local flits waiting. MAX_WAIT counts the flits that took a
+    // slot ahead of a waiting one, and stage E takes at most two while its output is blocked.
     drain(20000);
     fork
       count_memory_beats();
@@ -648,8 +648,8 @@
       wait_quiet(lines, 4000);
       config_read(REG_MAX_WAIT, value);
       $display("BENCH NOTE %s output blocked for %0d cycles, MAX_WAIT %0d", names[ch], blocked, value);
-      if (value == 0 || value > blocked)
-        bench_error($sformatf("MAX_WAIT %0d after the %s output was blocked for %0d cycles with local flits waiting",
+      if (value > 2)
+        bench_error($sformatf("MAX_WAIT %0d after the %s output was blocked for %0d cycles, with no through traffic to pass the local flits",
                               value, names[ch], blocked));
     end
     finish_run(1);
