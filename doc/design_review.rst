@@ -458,6 +458,19 @@ pipeline model are the two protocol models.
      - ``make bench-seeds`` (the bench before the fix fails ``+test=home``
        there with 11,980 errors)
 
+   * - 42
+     - A WB leaves, and an RDX snoop of another stop then marks it stale at
+       its own stop, before the home orders it. The home answers WB_GO, the
+       requester gives the data up with NODATA_HOME and frees its entry on
+       WR_DONE, but never sends WB_DONE, so the cluster's writeback waits for
+       good. No run reached the case until the local injection change moved
+       the timing.
+     - high
+     - fixed: a stale writeback that gets WB_GO also queues its WB_DONE,
+       after the snoops owed to the cluster, as a dropped one does
+     - ``make bench-seeds``, random seed 131 (the cluster's WB of line
+       7a14e346 with tag 31 waited for its WB_DONE to the end of the run)
+
 Open weaknesses
 ---------------
 
@@ -479,11 +492,20 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        entry frees. The workload's throughput swings with the seed for this
        reason (request channel 702 to 933 flits per 1,000 cycles over seeds
        1 to 7).
-     - open. Serving RECs in turn and letting a home answer or an ACK that
-       waited 32 cycles go first was tried together with an earlier
-       injection of starved local flits; it removed the collapse but raised
-       new failures in ``make bench-seeds`` that were not explained, so
-       neither change was taken.
+     - fixed (see the specification, section "Local injection", and the
+       review of that change below). The response sources take turns, RECs
+       and grants rotate, every source counts the flits that pass it, and a
+       source passed 32 times goes ahead of one through flit while the input
+       stays open. The first version of the change failed 5 of the 245 runs
+       of ``make bench-seeds``. Random seed 36 came from a WR_DONE queue that
+       no longer went first when full, which the home model's completion
+       window relies on, and the runs that hung (``+test=saturate`` seed 2,
+       random seed 26) waited for a WB_DONE (row 42). Random seeds 67 and
+       132 were not examined before that version was replaced, and pass
+       with the final one. Still lowest entry first, and not bounded by these
+       rules: the local table's ACKs and its tag writes, resends and new
+       requests. Covered by ``+test=workload``, ``+test=saturate`` (MAX_WAIT),
+       ``make bench-seeds`` and the random run over seeds 1 to 200.
    * - W2
      - A grant waits while a WBBUF waits for a command entry (row 35). A
        steady stream of writebacks can hold grants back for a long time,
@@ -528,6 +550,97 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        later GRANT goes unchecked, and an EVICT with no later cluster request
        stays pending to the end of the run.
      - open (bench)
+
+Review of the local injection change
+------------------------------------
+
+The plan of the W1 fix (commit d40814f) was reviewed from the specification,
+the interface specification and the requirements alone. Rows 4, 7 and 8 and
+a note on fill beats that reach a requester before its grant concern the
+design outside the change and stay with the open weaknesses above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - Every stop starves at once and closes its input. Each stop's output
+       then waits for the next stop's input, no flit moves, and no counter
+       ever clears, so the ring deadlocks.
+     - high
+     - fixed: the input is never closed. A source passed 32 times goes
+       ahead of one through flit, which waits in the stop's own middle
+       register or input buffer, and only while the free-entry rule allows
+     - reasoning in the specification. No model has a ring of stops, so
+       the case is not model-checked; the bench drives one stop
+   * - L2
+     - The counter counted cycles with the output not ready, so back-pressure
+       set starvation at every stop upstream, and MAX_WAIT could not check a
+       bound stated in ready cycles.
+     - medium
+     - fixed: a counter counts only flits that take a slot ahead of its
+       source, and MAX_WAIT holds that count
+     - ``+test=saturate``: MAX_WAIT must stay at most 2 while an output is
+       blocked (the counter of every cycle gave 32 there)
+   * - L3
+     - A cluster reset flushes a starved source's flit, its counter stays at
+       32, and the stop never takes a ring request again.
+     - high
+     - fixed: a counter clears as soon as its source stops offering, and no
+       counter closes an input any longer
+     - ``+test=cluster_reset`` and ``+test=orphan`` in ``make bench-seeds``
+   * - L4
+     - A write beat for this home waits for its MEM_WR while the link is down
+       and holds the data input for the whole reset.
+     - medium
+     - not part of this change. The data path drops a write beat for this
+       home while the link is down and counts the write as lost
+     - open weaknesses
+   * - L5
+     - An orphan's returned beats are a data source with no counter.
+     - medium
+     - no change: the data path rewrites an orphan's beats in stage R and
+       sends them down the through path, so they go ahead of local beats
+     - ``+test=orphan``
+   * - L6
+     - ACKs rotating over entries: an entry that is free once its ACK is
+       queued could queue a second ACK before the first leaves, and lose it
+       or send it with the new use's home and index.
+     - medium
+     - not built: ACKs stay lowest entry first, and an entry leaves FINISH
+       only once the egress has taken its ACK, so it never holds two. The
+       lowest-first order is not bounded by the new rules (W1)
+     - reasoning on the local table
+   * - L7
+     - FILL_DONE and EVICT cross in different FIFOs, so "tag writes go
+       first" cannot keep an EVICT behind the tag write of its line.
+     - medium
+     - not part of this change (W7)
+     - open weaknesses
+   * - L8
+     - An entry with its tag write queued is orphaned by a cluster reset. The
+       write either lands after the walk or never sends its ACK.
+     - medium
+     - not part of this change
+     - open weaknesses
+   * - L9
+     - The request bound of 32 + 4 cycles left out the tag writes and the
+       credits.
+     - low
+     - fixed in the text: the bound is now counted in passing requests,
+       32 + 1 plus those that pass while the operation waits for room in the
+       update queue or the command table
+     - ``+test=saturate`` reports MAX_WAIT
+   * - L10
+     - The grant bound used depth 24 only.
+     - low
+     - fixed in the text: (TRACKER_DEPTH x 3 + 8) x 39 passing flits
+     - reasoning
 
 Surviving mutants
 -----------------
