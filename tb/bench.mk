@@ -5,6 +5,7 @@
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
 # make bench-list  the runs as plusargs strings, as they go into design.json
 # make bench-seeds every run again with other seeds, the random run with many
+# make workload-seeds the workload run with eight more seeds, and the lowest figure
 
 BENCH_TOP := tb_bayamo_rs
 BENCH_DIR ?= build/bench
@@ -111,3 +112,28 @@ bench-sim: $(BENCH_DIR)/bench.f
 
 bench-list:
 	@for run in $(BENCH_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
+
+# Throughput over seeds. The workload run of the sign-off keeps its own seed (1), and
+# these eight runs show whether its figures hold for the design. Every channel's lowest
+# figure must reach the goal.
+WORKLOAD_SEEDS ?= 2 3 4 5 6 7 8 9
+WORKLOAD_GOAL ?= 980
+
+.PHONY: workload-seeds
+workload-seeds: $(BENCH_BINARY)
+	@failed=0; printf '%-6s %6s %6s %6s\n' seed req rsp dat; \
+	lowest="99999 99999 99999"; \
+	for seed in $(WORKLOAD_SEEDS); do \
+	  log=$(BENCH_DIR)/workload_seed_$$seed.log; \
+	  timeout $(BENCH_TIMEOUT) $(BENCH_BINARY) +test=workload +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; echo "FAIL seed $$seed: $$log"; fi; \
+	  figures=$$(for name in req rsp dat; do grep "^FIGURE $${name}_flits_per_kcycle" $$log | awk '{print $$3}'; done | tr '\n' ' '); \
+	  if [ $$(echo $$figures | wc -w) -ne 3 ]; then failed=1; echo "FAIL seed $$seed: figures missing"; continue; fi; \
+	  printf '%-6s %6s %6s %6s\n' $$seed $$figures; \
+	  lowest=$$(echo $$lowest $$figures | awk '{for (i = 1; i <= 3; i++) printf "%d ", ($$(i + 3) < $$i ? $$(i + 3) : $$i)}'); \
+	done; \
+	printf '%-6s %6s %6s %6s\n' lowest $$lowest; \
+	for figure in $$lowest; do if [ $$figure -lt $(WORKLOAD_GOAL) ]; then failed=1; fi; done; \
+	if [ $$failed -ne 0 ]; then echo "workload-seeds: below $(WORKLOAD_GOAL) or failed"; fi; \
+	test $$failed -eq 0

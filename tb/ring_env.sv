@@ -2877,6 +2877,23 @@ module ring_env
     foreach (ready[k]) walk(ready[k]);
   endfunction
 
+  // Balanced load, data side. While the stop under test has sent fewer data beats than ended
+  // there, the other stops ask it for lines that its cluster holds in E or O, which it supplies.
+  function automatic bit balance_line(ref line_t line);
+    if (consumed_count[CH_DAT] <= own_egress[CH_DAT] + own_pending[CH_DAT]) return 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      line_t candidate;
+      logic [1:0] state;
+      candidate = env_pool[random_range(0, env_pool.size() - 1)];
+      state = mirror_of(candidate);
+      if (state == ST_E || state == ST_O) begin
+        line = candidate;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Traffic of the other stops
   function automatic void env_generate();
     int stop;
@@ -2888,6 +2905,7 @@ module ring_env
     stop = random_range(0, STOPS - 2);
     if (stop >= dut_stop) stop++;
     line = env_pool[random_range(0, env_pool.size() - 1)];
+    if (knob_balance) void'(balance_line(line));
     if (is_lost(line) || env_line_busy(stop, line)) return;
     sl = stop_line(stop, line);
     state = env_state_of(stop, line);
