@@ -505,7 +505,10 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        with the final one. Still lowest entry first, and not bounded by these
        rules: the local table's ACKs and its tag writes, resends and new
        requests. Covered by ``+test=workload``, ``+test=saturate`` (MAX_WAIT),
-       ``make bench-seeds`` and the random run over seeds 1 to 200.
+       ``make bench-seeds`` and the random run over seeds 1 to 200. The
+       response channel now meets its goal on every seed, while the request
+       and data goals are still missed for other causes (``make
+       workload-seeds``, run record w1).
    * - W2
      - A grant waits while a WBBUF waits for a command entry (row 35). A
        steady stream of writebacks can hold grants back for a long time,

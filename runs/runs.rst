@@ -425,3 +425,118 @@ ran once more at commit 829b148 (33 minutes)::
 The mutant check caught 29 of 30 and 18 of 20, coverage is 98.8% of lines
 and 97.4% of branches, and every bench figure equals the one recorded in
 ``runs/signoff.csv``.
+
+w1: local injection and a balanced workload
+-------------------------------------------
+
+The throughput goals (``signoff/pending``) were missed in ``+test=workload``
+with 875, 999 and 965 request, response and data flits per 1,000 cycles, and
+review W1 named one cause. RECs always went first at the response egress and
+the one 32-cycle wait counter restarted at every local response, so a train
+of RECs held the home's answers and the table's ACKs back. The home's answer
+queue then filled and held the request input. The fix (commit c45f79b, plan
+section "Local injection") lets the response sources take turns, rotates
+RECs and grants, gives every local source a counter of the flits that pass
+it, and lets a source passed 32 times go ahead of one through flit. The
+review of the plan (``doc/design_review.rst``, L1 to L10) showed that the
+old way of closing the input could deadlock the ring, so the input now stays
+open. A stale writeback that got WB_GO never sent WB_DONE (review row 42);
+the new timing reached that case in random seed 131 for the first time.
+
+The workload was changed in one way. Fills that end at this stop outnumbered
+the beats that it sent about two to one, because the other stops asked its
+cluster for lines no more often than for any other, while the cluster under
+test keeps its 16 table entries busy. On a uniform ring each stop sends about
+what ends there, so while the stop has sent fewer beats than ended there, the
+other stops now ask it for lines that its cluster holds in E or O. Every ring
+input is still offered in every cycle and every output is ready. With the
+design of commit c45f79b and seeds 2 to 9, the old workload sent 0.42 to 0.72
+beats for each beat that ended at the stop (lowest figures 746, 980 and 932),
+and the new one 0.53 to 1.0 (lowest 693, 988 and 961). The data channel is
+still short, because the cluster often holds no line in E or O. Lowering the cluster's request rate (60% down to 3%) or raising this home's
+share of lines (4% up to 24%) was tried on the bench and balanced neither the
+request nor the data channel over seeds 2 to 9, so neither was kept. At a
+cluster request rate of 30% seed 7 failed a home-model check (a stale WB
+answered RETRY where WB_DROP was expected), which was not examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - req
+     - rsp
+     - dat
+   * - ``+test=workload``, before (commit e09c85d)
+     - 875
+     - 999
+     - 965
+   * - ``+test=workload``, after (seed 1)
+     - 843
+     - 991
+     - 962
+   * - seed 2 (``make workload-seeds``)
+     - 828
+     - 988
+     - 962
+   * - seed 3
+     - 940
+     - 996
+     - 979
+   * - seed 4
+     - 964
+     - 993
+     - 983
+   * - seed 5
+     - 693
+     - 998
+     - 961
+   * - seed 6
+     - 926
+     - 990
+     - 967
+   * - seed 7
+     - 958
+     - 995
+     - 986
+   * - seed 8
+     - 844
+     - 992
+     - 961
+   * - seed 9
+     - 867
+     - 991
+     - 964
+   * - lowest of the eight
+     - 693
+     - 988
+     - 961
+
+Before the change the request figure ranged from 702 to 933 over seeds 1 to
+7 (review W1). The response channel now meets the goal on every seed, and the
+request and data channels do not. The workload run's own notes::
+
+   BENCH NOTE req: 4047 flits in, 953 cycles refused by the stop, 0 cycles with nothing offered, 336 own flits out
+   BENCH NOTE req: 171 flits ended here, 336 own flits sent
+   BENCH NOTE dat: 370 flits ended here, 220 own flits sent
+
+The request input is now refused mostly while the 16-slot record table is
+full. A temporary counter in the testbench (not committed) found the table
+full in 979 of the 1,406 refused cycles of seed 4 at the design of commit
+c45f79b, and starved local operations went ahead of a through request only
+22 times. A slot lives until its own REC has left, which needs the upstream
+REC, the lookup, and a response slot shared with the other sources. The
+cluster also sends about twice as many requests as end here, and each request
+that ends here and each tag write takes a stage D cycle that sends nothing,
+so the request channel cannot reach 980 while this stop's own traffic is that
+high. Giving RECs the first turn again, with the counters as the only bound
+on the other sources, was tried on the bench (lowest request figure 797 over
+seeds 1 to 9) and not kept.
+
+Checks after the change: ``make bench`` 12 of 12, ``make bench-seeds`` with
+the random run over seeds 1 to 200 245 of 245 (at commit c45f79b, and again
+with this workload), and ``make model`` (all five models pass, 17 to 191 s
+each; they do not model the egress arbitration). ``+test=saturate`` reports
+MAX_WAIT 33 under saturation, within the bound of 39 passing flits, and 0
+after an output was blocked. No ring of several stops is simulated or
+model-checked, so review L1 rests on reasoning.
