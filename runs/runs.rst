@@ -538,5 +538,6 @@ the random run over seeds 1 to 200 245 of 245 (at commit c45f79b, and again
 with this workload), and ``make model`` (all five models pass, 17 to 191 s
 each; they do not model the egress arbitration). ``+test=saturate`` reports
 MAX_WAIT 33 under saturation, within the bound of 39 passing flits, and 0
-after an output was blocked. No ring of several stops is simulated or
+after an output was blocked. That last check was seen to fail (MAX_WAIT 9)
+on a copy of the design whose response counters count every cycle. No ring of several stops is simulated or
 model-checked, so review L1 rests on reasoning.
