@@ -332,8 +332,9 @@ A writeback's entry, and an orphan's that returned data, leave WB_MEM only
 once their WR_DONE is in an 8-entry queue in front of the response output.
 The entry is then free while the WR_DONE waits for a response slot, so a
 response channel that is slow to drain cannot fill the tracker with finished
-writebacks. The response output takes stage D's answers first, then grants,
-then the WR_DONE queue, except that a full WR_DONE queue goes first.
+writebacks. The response output serves three queues in turn: stage D's
+answers, grants and the WR_DONE queue, except that a full WR_DONE queue goes
+first. Grants are picked in rotating order of their entries.
 
 Local request table entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,7 +618,9 @@ only in a cycle with no through request. They are the tag writes that follow
 FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
 order because the first two bring table entries nearer to being freed. A local
 request then travels the held path, so its L2 result decides what it sends,
-and a returning snoop leg at its home ends at L2 as well.
+and a returning snoop leg at its home ends at L2 as well. A local operation
+that has waited too long may go ahead of a through request (see local
+injection below).
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline
@@ -625,14 +628,123 @@ register in the middle of the die, because the ring in and ring out pins are
 about 200 um apart. Local responses and data enter at the egress into empty
 slots.
 
-A stop injects a local flit on any channel only while one entry of that
-channel's input skid buffer stays free, so that a full ring always keeps a free
-buffer in its loop and can move. A local flit or operation that has waited 32
-cycles makes the stop take no input on that channel, and the stop keeps taking
-none there until the flit has been injected. Each such cycle removes one
-buffered flit, so the empty slot reaches the merge point once the port
-register and the skid buffer have drained, a few cycles later. MAX_WAIT
-records the longest wait, and the testbench reports it.
+Local injection
+~~~~~~~~~~~~~~~
+
+Through traffic goes first on every channel, and a local flit takes only an
+empty slot, and only while one entry of that channel's input skid buffer stays
+free, so that a full ring always keeps a free buffer in its loop and can move.
+On a saturated ring an empty slot comes only when a flit ends at the stop, so
+a local flit could wait for ever. The stop therefore lets a local flit that
+has been passed over too often go ahead of one through flit, and shares the
+slots among its local sources in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 46
+
+   * - Channel
+     - Local sources that take turns
+     - Order inside a source
+   * - request
+     - the local request table's operation register (one source)
+     - tag writes, then resends, then new requests, each lowest entry first;
+       new requests in the order the cluster sent them
+   * - response
+     - record table (REC), home tracker, local request table (ACK, ACK_W,
+       NODATA_HOME), command table (NODATA)
+     - RECs in rotating order of their slots. The home serves its stage D
+       answers, grants and WR_DONE queue in turn, except that a full WR_DONE
+       queue goes first, and grants go in rotating order of their entries.
+       ACKs and NODATA lowest entry first.
+   * - data
+     - the cluster's beats
+     - the order in which they crossed
+
+Taking turns means that the source served last goes to the back: the arbiter
+keeps a pointer to the source after the last one served and serves the first
+offering source from there. The same rule, over slots or entries, orders the
+RECs and the grants.
+
+Each source has its own wait counter. It counts the flits, through or local,
+that take a slot ahead of it while it offers one, so a cycle in which the
+output is not ready counts nothing. It clears when its flit is taken or when
+the source stops offering, for example when a cluster reset flushes the
+crossing FIFO. Serving another source never clears it. MAX_WAIT records the
+highest count of any source, and the testbench reports it.
+
+Once a source's count reaches 32, that source goes ahead of through traffic
+at the merge point: stage E (response, data) or stage D (request) takes the
+local flit, and the through flit waits in the middle register or in the input
+buffer. The free-entry rule still holds, so the starved flit is taken only
+while the input skid buffer keeps its free entry. The input is never closed:
+it keeps taking flits as its buffer room allows, and no stop waits for another
+stop's input to open.
+
+Until review W1 each channel had one counter that counted every cycle and
+cleared whenever any local flit left, RECs always went first, and a starved
+flit made the stop take no input on its channel until the flit was injected.
+A train of RECs could then hold the home's answers and the table's ACKs back
+without bound, the home's answer queue filled and held the request input, and
+every starved flit cost several empty output slots while the stop refilled.
+Closing the input could also deadlock a ring whose stops all closed at once.
+
+**Bounds.** The bounds are counts of flits that pass a waiting one, the
+quantity that MAX_WAIT holds. A response source at 32 is served in its turn
+among the starved sources, at most three others ahead of it. In each of those
+turns the local flit is taken as soon as stage E has room and the input
+buffer has its free entry. A through flit that waits fills that entry at most
+once, and the through flit that then goes empties it, so every starved flit
+lets at most one more through flit pass. A flit at the head of a response
+source is therefore taken once at most 32 + 4 x 1 + 3 = 39 flits have passed
+it. A flit with k flits of its own source ahead of it in turn waits for at
+most k + 1 such head waits. A REC behind the 15 other record slots, for
+example, lets at most 16 x 39 = 624 flits pass. A grant needs at most
+TRACKER_DEPTH grant turns of the home, each one of at most three home turns,
+plus the 8 WR_DONE of a full queue, so it lets at most
+(TRACKER_DEPTH x 3 + 8) x 39 flits pass (3,120 at the built depth of 24,
+4,056 at 32). NODATA entries are made only by a cluster reset, at most 31, so
+the lowest-first pick among them ends.
+
+The data channel has a single source, so the beat at the head lets at most
+32 + 1 flits pass. On the request channel the operation in the register goes
+ahead of stage I once its count is 32 and it has a credit and room in the tag
+update queue and the command table. A request that passes it while it waits
+for that room counts too, so the bound is 32 + 1 passes plus those made while
+it waits for room, which depend on the cluster and on the tag banks, not on
+the ring.
+
+**No deadlock.** A starved flit takes a slot only when the stage it enters has
+room, and the through flit that it passes waits in a buffer of its own stop,
+which drains as soon as the output moves. No stop ever waits for another stop
+to open its input, so a ring in which every stop starves at once still moves
+one flit per stop and cycle. The free-entry rule still gates every injection,
+starved ones included, so every loop of the ring keeps a free buffer (review
+row 4). The turns change only which local flit takes a slot.
+
+**No order that the protocol needs changes.** The turns and the starved
+injection decide only among flits that are already allowed to leave, and
+every order that the protocol needs is settled before a flit is allowed:
+
+* A trailing REC is offered only after the next stop has accepted its request
+  (record slot state SEND), so it still cannot reach a stop ahead of it.
+* The home offers a GRANT only after its merged record is complete, and the
+  requester hands it to its cluster only after the cluster has answered the
+  snoops owed before it. Neither depends on the order of responses at an
+  egress.
+* Two responses of one transaction are never offered by one stop at the same
+  time. A RETRY or WB_GO is the only answer to its request, an ACK follows
+  its grant, and a WR_DONE follows MEM_ACK, which follows the beats that
+  WB_GO started. Turns can therefore only reorder responses of different
+  transactions, which the interface specification leaves free. A supplier's
+  NODATA could already leave before its REC when the REC waited for the next
+  stop, and the requester keeps it until the grant names the tracker entry.
+* A starved local request can now enter stage D ahead of a snoop that already
+  waits at stage I. That is the order that a slightly earlier local request
+  would have had anyway. An UPG resend that leaves ahead of an RDX or UPG
+  snoop of its line is retried or ordered after that snoop's transaction,
+  whose home holds the line, and its own snoop leg rewrites it to RDX as it
+  passes its requester.
 
 The tracker loop
 ~~~~~~~~~~~~~~~~
@@ -1257,3 +1369,15 @@ test that called for it. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
 the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.
+
+Changes since the freeze:
+
+* Local injection (review W1, the throughput goals in ``signoff/pending``,
+  and review row 42 from random seed 131 of ``make bench-seeds``): the
+  response sources take turns, RECs and grants rotate, each local source
+  counts the flits that pass it, a source passed 32 times goes ahead of one
+  through flit instead of closing the input, and a stale writeback that gets
+  WB_GO sends its WB_DONE. Files ``response_arbiter.sv``, ``ring_egress.sv``,
+  ``req_pipeline.sv``, ``record_table.sv``, ``home_tracker.sv``,
+  ``local_req_table.sv``, ``ring_ingress.sv``, ``stop_control.sv`` and
+  ``bayamo_rs.sv``.

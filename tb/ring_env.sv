@@ -734,6 +734,8 @@ module ring_env
   // Latency of through requests: never early, and late only behind contention
   longint tag_update_at [$];
   longint latency_excused_by_updates = 0;
+  longint latency_excused_by_local = 0;
+  longint req_owed_since = -1;
   bit req_out_at [longint];
   bit req_ready_low_at [longint];
   bit req_refused_at [longint];
@@ -776,6 +778,13 @@ module ring_env
         contended = 1;
         latency_excused_by_updates++;
       end
+    end
+    // A local operation that 32 requests have passed goes ahead of the next one, one cycle. The
+    // stop's count is internal, so a request is excused one cycle when the stop has owed a local
+    // request, resend, tag write or ACK for the 30 cycles before it was taken.
+    if (!contended && ring_cycle == slot + 1 && req_owed_since >= 0 && taken - req_owed_since >= 30) begin
+      contended = 1;
+      latency_excused_by_local++;
     end
     if (!contended)
       bench_error($sformatf("request left %0d cycles after it was taken with its slot %0d free, expected %0d: %s",
@@ -2868,6 +2877,23 @@ module ring_env
     foreach (ready[k]) walk(ready[k]);
   endfunction
 
+  // Balanced load, data side. While the stop under test has sent fewer data beats than ended
+  // there, the other stops ask it for lines that its cluster holds in E or O, which it supplies.
+  function automatic bit balance_line(ref line_t line);
+    if (consumed_count[CH_DAT] <= own_egress[CH_DAT] + own_pending[CH_DAT]) return 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      line_t candidate;
+      logic [1:0] state;
+      candidate = env_pool[random_range(0, env_pool.size() - 1)];
+      state = mirror_of(candidate);
+      if (state == ST_E || state == ST_O) begin
+        line = candidate;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Traffic of the other stops
   function automatic void env_generate();
     int stop;
@@ -2879,6 +2905,7 @@ module ring_env
     stop = random_range(0, STOPS - 2);
     if (stop >= dut_stop) stop++;
     line = env_pool[random_range(0, env_pool.size() - 1)];
+    if (knob_balance) void'(balance_line(line));
     if (is_lost(line) || env_line_busy(stop, line)) return;
     sl = stop_line(stop, line);
     state = env_state_of(stop, line);
@@ -3460,6 +3487,13 @@ module ring_env
 
     // Next offers and readies
     count_own_pending();
+    begin
+      bit owed;
+      owed = own_pending[CH_REQ] > 0;
+      foreach (local_table[t]) if (local_table[t].valid && local_table[t].ack_expected) owed = 1;
+      if (!owed) req_owed_since = -1;
+      else if (req_owed_since < 0) req_owed_since = ring_cycle;
+    end
     for (int ch = 0; ch < 3; ch++)
       if (own_pending[ch] == 0) owed_since[ch] = -1;
       else if (owed_since[ch] < 0) owed_since[ch] = ring_cycle;
