@@ -13,7 +13,7 @@ grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
 endef
 
 # Place and route: laypnr runs one stage script, as $(PNR) script.tcl
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
 PNR := laypnr -no_splash -threads $(PNR_THREADS) -exit
 
 # Simulation: Poppy compiles and runs at once; signoff's bench runs in Verilator
