@@ -107,7 +107,7 @@ puts "eco: $touched nets touched"
 global_route -end_incremental
 
 # Detailed route
-set_thread_count 8
+set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $results/5_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 

@@ -72,9 +72,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(RESULTS_DIR)/4_1_global_route.odb
 
 # Detailed route
-# Routing runs on eight threads, whatever the machine has, so that runs
-# compare.
-set_thread_count 8
+set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(RESULTS_DIR)/4_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
