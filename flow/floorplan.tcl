@@ -28,11 +28,11 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [area_of $master]}]
 }
-set buffer_area [expr {$::env(LAYOUT_BUFFERS) * [area_of [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]]}]
+set layout_area [expr {$cell_area * $::env(LAYOUT_GROWTH_PCT) / 100.0}]
 set spare_area [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0}]
-set planned_area [expr {$cell_area + $spare_area + $buffer_area + $memory_area}]
-puts [format "areas: cells %.0f, spares %.0f, layout buffers %.0f, memories %.0f um2" \
-          $cell_area $spare_area $buffer_area $memory_area]
+set planned_area [expr {$cell_area + $spare_area + $layout_area + $memory_area}]
+puts [format "areas: cells %.0f, spares %.0f, layout additions %.0f, memories %.0f um2" \
+          $cell_area $spare_area $layout_area $memory_area]
 
 # Memories, found by master and told apart by their wrappers' names
 proc memories {master_name {pattern *}} {
@@ -89,23 +89,26 @@ proc row_width {row} {
 }
 
 # Core
-# Sized for the planned area at the aspect ratio, and no smaller than the two
-# memory rows need: the tags and FIFO row side by side with 30 um east of them
-# for egress, and a 35 um band over the tags for the ring inputs and stage D.
+# Sized for the planned area at the aspect ratio, with the taps' share of
+# the core on top, and no smaller than the two memory rows need: the tags and
+# FIFO row side by side with 30 um east of them for egress, and a 35 um band
+# over the tags for the ring inputs and stage D. Both sides are whole pitches
+# of the M5 and M6 straps (5.4 um, 100 sites or 20 rows), so the grid ends
+# alike at every edge and the sides land within 0.5 point of the aim.
 set tag_height 84.0
 set north_band 10.80
+set strap_pitch 5.4
 set aspect [expr {$::env(CORE_ASPECT_RATIO)}]
-set width [expr {sqrt($planned_area / ($::env(CORE_UTILIZATION) / 100.0) / $aspect)}]
+set core_area [expr {$planned_area / (($::env(CORE_UTILIZATION) - $::env(TAP_SHARE_PCT)) / 100.0)}]
 set least_width [expr {[row_width $tag_row] + [row_width $fifo_row] + 30.0}]
 set least_height [expr {$tag_height + 35.0}]
-if {$width < $least_width || $width * $aspect < $least_height} {
-    set width [expr {max($least_width, $least_height / $aspect)}]
+set core_height [expr {max(round(sqrt($core_area * $aspect) / $strap_pitch),
+                           ceil($least_height / $strap_pitch)) * $strap_pitch}]
+set core_width [expr {max(round($core_area / $core_height / $strap_pitch),
+                          ceil($least_width / $strap_pitch)) * $strap_pitch}]
+if {$core_width * $core_height > 1.01 * $core_area} {
     puts "core set by the memory rows, not by the area"
 }
-set sites [expr {int(ceil($width / $site_width))}]
-set rows [expr {int(ceil($width * $aspect / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 
 # The margin is a multiple of the row height, the site and the M4 pitch, so
 # memories placed on that 2.16 um step stay on the rows and M4 tracks.
@@ -114,8 +117,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-          [expr {100.0 * $planned_area / $core_width / $core_height}]]
+puts [format "core %.2f x %.2f um, utilization %.1f%% with the taps" $core_width $core_height \
+          [expr {100.0 * $planned_area / $core_width / $core_height + $::env(TAP_SHARE_PCT)}]]
 
 # Memory placement
 # A row is placed from x west to east, with each memory's bottom at y or,

@@ -27,13 +27,19 @@ export DESIGN_NAME := bayamo_rs
 export SYNTH_NETLIST
 export SDC_FILE ?= constraints/func.sdc
 export RESULTS_DIR := $(PNR_DIR)
-export NUM_CORES ?= 8
+# Placement and repair results depend on the thread count, so it is pinned
+# for every layout stage.
+export NUM_CORES := 4
 
-# Floorplan: standard cells, the buffers that layout adds later, and the
-# memories fill CORE_UTILIZATION percent of a core twice as wide as high
+# Floorplan: standard cells, the area that layout adds later, spares, taps
+# and the memories fill CORE_UTILIZATION percent of a core twice as wide as
+# high. Layout added 874 um2 of cells beside the spares in run r8, 7.3% of
+# the synthesized 11,929 um2 (scan flops counted), and its taps took 0.56% of
+# the core.
 export CORE_UTILIZATION ?= 52
 export CORE_ASPECT_RATIO ?= 0.5
-export LAYOUT_BUFFERS ?= 9000
+export LAYOUT_GROWTH_PCT ?= 7.3
+export TAP_SHARE_PCT ?= 0.56
 export SPARE_AREA_PCT ?= 2
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export MIN_ROUTING_LAYER := M2
@@ -81,7 +87,7 @@ place: $(PNR_DIR)/2_place.odb
 
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/1_4_scan.def \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --utilization $(CORE_UTILIZATION) \
-  --aspect $(CORE_ASPECT_RATIO) --layout-buffers $(LAYOUT_BUFFERS) --scan-chains $(SCAN_CHAINS) \
+  --aspect $(CORE_ASPECT_RATIO) --layout-growth $(LAYOUT_GROWTH_PCT) --scan-chains $(SCAN_CHAINS) \
   --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 check-floorplan: $(PNR_DIR)/2_place.odb
