@@ -185,13 +185,15 @@ def chains(design, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF, or routed with --routed")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the final routed layout")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the stage before placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="planned, in percent")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="allowed miss, in percent points")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed miss, in percent points")
     parser.add_argument("--aspect", type=float, required=True, help="core height over width")
-    parser.add_argument("--layout-buffers", type=int, required=True)
+    parser.add_argument("--layout-growth", type=float, required=True,
+                        help="cell area that layout adds beside the spares, in percent of the synthesized")
     parser.add_argument("--scan-chains", type=int, required=True)
     parser.add_argument("--routing-layers", required=True, help="flow setting, such as M2-M7")
     args = parser.parse_args()
@@ -211,7 +213,9 @@ def main():
     check(abs(ratio - target) <= 0.05 * target,
           "outline %.1f x %.1f um, ratio %.2f:1 (%.1f:1 within 5%%)" % (core_width, core_height, ratio, target))
 
-    # Utilization, with the buffers that later stages still add
+    # Utilization
+    # A placed layout is counted with the area that later stages still add.
+    # Fill and decaps hold no logic and are left out.
     def is_macro(component):
         return masters[component["master"]]["class"].startswith("BLOCK")
 
@@ -219,18 +223,45 @@ def main():
         width, height = masters[component["master"]]["size"]
         return width * height
 
-    def logic(comps):
-        return [n for n, c in comps.items() if not is_macro(c) and not c["master"].startswith("TAPCELL")]
+    def kind(name, component):
+        master_class = masters[component["master"]]["class"]
+        if master_class.startswith("BLOCK"):
+            return "macro"
+        if master_class == "CORE SPACER":
+            return "fill"
+        if master_class == "CORE WELLTAP":
+            return "tap"
+        if name.startswith("spare_"):
+            return "spare"
+        return "logic"
 
     macros = {n: c for n, c in components.items() if is_macro(c)}
     cells = {n: c for n, c in components.items() if n not in macros}
-    cell_area = sum(area(c) for c in cells.values())
-    macro_area = sum(area(c) for c in macros.values())
-    before = len(logic(read_def(args.floorplan_def)["components"]))
-    added = len([n for n in logic(components) if not n.startswith("spare_")]) - before
-    buffer_width, buffer_height = masters["BUFx2_ASAP7_75t_R"]["size"]
-    later = max(0, args.layout_buffers - added) * buffer_width * buffer_height
-    utilization = 100.0 * (cell_area + macro_area + later) / (core_width * core_height)
+    totals = defaultdict(float)
+    counts = defaultdict(int)
+    for name, component in components.items():
+        totals[kind(name, component)] += area(component)
+        counts[kind(name, component)] += 1
+    floorplan = read_def(args.floorplan_def)["components"]
+    synthesized = [area(c) for n, c in floorplan.items() if kind(n, c) == "logic"]
+    added = counts["logic"] - len(synthesized)
+    added_area = totals["logic"] - sum(synthesized)
+    core_area = core_width * core_height
+    used = totals["logic"] + totals["spare"] + totals["tap"] + totals["macro"]
+    if args.routed:
+        utilization = 100.0 * used / core_area
+        check(abs(utilization - args.utilization) <= args.tolerance,
+              "routed utilization %.2f%% (%.0f%% +- %.0f), core %.0f um2" % (
+                  utilization, args.utilization, args.tolerance, core_area))
+        print("layout added %d cells of %.0f um2 beside the spares, %.1f%% of the synthesized %.0f um2, "
+              "and the taps take %.2f%% of the core" % (added, added_area, 100.0 * added_area / sum(synthesized),
+                                                       sum(synthesized), 100.0 * totals["tap"] / core_area))
+        # The rest holds the placed layout to the floorplan; the router's own
+        # checks cover the routed one.
+        print("%d passed, %d failed" % (check.passes, check.failures))
+        return 1 if check.failures else 0
+    later = max(0.0, sum(synthesized) * args.layout_growth / 100.0 - added_area)
+    utilization = 100.0 * (used + later) / core_area
     check(abs(utilization - args.utilization) <= args.tolerance,
           "utilization %.1f%% (%.0f%% +- %.0f) with %d cells added so far and %.0f um2 still to come"
           % (utilization, args.utilization, args.tolerance, added, later))

@@ -16,12 +16,12 @@ SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chain
 RESET_CHECK := $(PYTHON) scripts/reset_check.py --rtl-sim '$(RTL_SIM_CMD)'
 SPARE_COVERAGE := $(PYTHON) scripts/spare_coverage.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
 
-.PHONY: own-checks own-checks-fail check-scan check-reset check-spares check-vt \
-  check-scan-fails check-reset-fails check-spares-fails check-vt-fails
+.PHONY: own-checks own-checks-fail check-scan check-reset check-spares check-vt check-utilization \
+  check-scan-fails check-reset-fails check-spares-fails check-vt-fails check-utilization-fails
 
 # Every check runs, and the target fails if any of them did
 own-checks:
-	@status=0; for check in check-scan check-reset check-spares check-vt; do \
+	@status=0; for check in check-scan check-reset check-spares check-vt check-utilization; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 check-scan:
@@ -36,8 +36,12 @@ check-spares:
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(VT_LAYOUT)
 
+# The routed layout against the floorplan's utilization, within 1 point
+check-utilization:
+	$(CHECK_FLOORPLAN) --routed --def $(FINAL_DEF)
+
 # Each check must fail on a bad input: exit code 1 and its own failure line
-own-checks-fail: check-scan-fails check-reset-fails check-spares-fails check-vt-fails
+own-checks-fail: check-scan-fails check-reset-fails check-spares-fails check-vt-fails check-utilization-fails
 
 check-scan-fails:
 	@mkdir -p $(CHECKS_DIR)
@@ -61,3 +65,10 @@ check-vt-fails:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/vt_share.py $(VT_LAYOUT) --flavour LVT --max-pct 0 > $(CHECKS_DIR)/vt_low.log; test $$? -eq 1
 	grep "^FAIL threshold share: LVT" $(CHECKS_DIR)/vt_low.log
+
+# The same layout on a die 10.8 um shorter must fail
+check-utilization-fails:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/cases/small_die.py $(FINAL_DEF) $(CHECKS_DIR)/small_die.def 10.8
+	$(CHECK_FLOORPLAN) --routed --def $(CHECKS_DIR)/small_die.def > $(CHECKS_DIR)/small_die.log; test $$? -eq 1
+	grep "^FAIL  routed utilization" $(CHECKS_DIR)/small_die.log
