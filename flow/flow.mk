@@ -52,10 +52,12 @@ export SCAN_EXCLUDE ?= *reset_sync*
 export LOCKUP_CELL := DLLx1_ASAP7_75t_R
 
 # Placement
-# The late paths are deep logic in the tracker and the tables, so a dense
-# placement pays: 0.80 gained about 60 ps over 0.62 and still routed
-# globally with free tracks.
-export PLACE_DENSITY ?= 0.80
+# Cells take about 40% of the rows beside the memories. At 0.80 they packed
+# into the middle of the core, long wires ran from the tags to the tracker
+# and the east part stayed empty. 0.62 routed 36 ps better than 0.80 on the
+# frozen netlist and left the busiest 10 um square at 73% of its tracks
+# against 87% (runs r9 to r12).
+export PLACE_DENSITY ?= 0.62
 
 # Stages in order, each reading the database of the one before
 PNR_STAGES := 1_1_floorplan 1_2_pins 1_3_pdn 1_4_scan 2_place

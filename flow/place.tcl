@@ -4,6 +4,22 @@ load_design 1_4_scan
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Routing room for stepping B
+# The metal-only stepping B wires spare cells into the tracker's order
+# decision and the status read multiplexer. A free site either side of the
+# cells of the configuration registers, the hooks and the tracker's shared
+# stage D logic keeps tracks free around them.
+set room {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_cfg_regs.* $name] || [string match u_*_hook_* $name]
+        || [string match u_status_reserved_* $name]
+        || ([string match u_home_tracker.* $name] && ![string match u_home_tracker.g_entry* $name])} {
+        lappend room $name
+    }
+}
+set_placement_padding -instances [get_cells $room] -left 1 -right 1
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
