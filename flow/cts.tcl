@@ -31,13 +31,70 @@ set_wire_rc -clock -layer M5
 # A memory left on the tree gets a tree of its own, which clocks it well
 # before its registers and costs hold buffers at every input. Its clock pins
 # are taken off before the tree and hung on the register tree after it.
-set block [ord::get_db_block]
 set memory_clocks {}
 foreach pin [get_pins -of_objects [get_cells -filter is_memory] -filter is_clock] {
     set iterm [sta::sta_to_db_pin $pin]
     lappend memory_clocks $pin $iterm [[$iterm getNet] getName]
     $iterm disconnect
 }
+
+# Clock gate copies
+# A gate is clocked earlier than its registers by its own delay and by any
+# buffers that the tree puts under it, and its enable loses that much of the
+# cycle. A tracker owner gate drives 55 registers and got a level of buffers,
+# so it ran 56 ps ahead against 29 ps for a gate of 21 registers. A gate of
+# more than 24 registers is therefore split into copies of at most 24, each
+# taking the registers nearest each other along x, so that each drives its
+# registers directly. The tool's own cloning of every gate spread the tree
+# and cost 43 ps of setup (run r13).
+set gate_registers 24
+set block [ord::get_db_block]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+        }
+    }
+    set copies [expr {int(ceil([llength $sinks] / double($gate_registers)))}]
+    if {$copies < 2} {
+        continue
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set share [expr {int(ceil([llength $sinks] / double($copies)))}]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+        set name [$gate getName]_copy$copy
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$inst findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        set moved [lrange $sinks [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+        foreach sink $moved {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $inst setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $inst setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+puts "clock gates: $gate_copies copies for gates of more than $gate_registers registers"
+detailed_placement
 
 # Trees
 # One tree a clock from its south pin, of one Vt's buffers. The skew bound
@@ -46,6 +103,15 @@ foreach pin [get_pins -of_objects [get_cells -filter is_memory] -filter is_clock
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -no_inverters -max_skew 40 -max_slew 80
+
+# The tree sizes the gates and picks RVT for most of them. They take the
+# tree buffers' LVT instead, which is about 10 ps faster at the slow corner.
+foreach gate [$block getInsts] {
+    set name [[$gate getMaster] getName]
+    if {[string match ICG*_R $name]} {
+        $gate swapMaster [[ord::get_db] findMaster [string range $name 0 end-1]L]
+    }
+}
 
 # Memories on the register tree
 # Each memory clock pin gets a leaf buffer of its own beside it, driven from
