@@ -138,12 +138,14 @@ pipeline model are the two protocol models.
        ports, shift-mode hold and the clock trees come to 7,200 to 11,100
        cells, against 4,000 planned.
      - medium
-     - 9,000 layout cells are budgeted apart from the 50,000 synthesized, the
-       outline is sized with them, each FIFO pin edge keeps 4 um of rows, and
-       the memory clock pins hang on the register tree.
-     - cell counts at synthesis and after routing, in runs/. Run r8 added
-       11,613 layout cells (77,094 synthesized, 88,707 routed), above the
-       9,000 budgeted, and routed at 53.04% utilization against 52%
+     - The outline is sized with the area that layout adds, measured on a
+       routed run (7.3% of the synthesized cell area, and taps 0.56% of the
+       core), each FIFO pin edge keeps 4 um of rows, and the memory clock
+       pins hang on the register tree.
+     - cell counts at synthesis and after routing, in runs/, and the
+       project's utilization check on the routed layout (within 1 point of
+       52%). Run r8 added 11,613 layout cells and routed at 53.04%; with the
+       outline sized from its additions, run r9 routed at 52.17%
    * - 14
      - Cluster A evicts dirty X while its local request table is full, so the
        writeback waits in the cluster request FIFO. B's exclusive snoop takes

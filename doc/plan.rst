@@ -874,22 +874,22 @@ Floorplan
 Outline and split
 ~~~~~~~~~~~~~~~~~
 
-The core is planned at about 250 x 125 um (2:1) with the origin at its south
-west corner. Its final size is set after the first synthesis, as derived under
-Sizes and margins below. Every ring and cluster pin is on the north edge, and
+The core is 286.2 x 140.4 um (2.04:1) with the origin at its south west
+corner, inside a die of 290.52 x 144.72 um, as derived under Sizes and
+margins below. Every ring and cluster pin is on the north edge, and
 the configuration, test, clock and reset pins are on the south edge.
 
 The tag memories are 84 um tall. Stacked under the north band (about 35 um)
 and the FIFO row (28 um), they would need 147 um in one column of a 125 um
 core, so the die is split by x instead.
 
-* Tag column, x = 0 to 91 um. The four tag memories stand at the south edge
+* Tag column, x = 0 to 95 um. The four tag memories stand at the south edge
   (y = 0 to 84 um). Each bank is an MY memory and an R0 memory facing a 10 um
   channel that holds the capture flops, compare and update queue. The two
   banks stand back to back with 4 um of placeable rows between them. The north
-  band above them (y = 86 to 125 um) holds the ring input registers, the skid
+  band above them (y = 86 to 140 um) holds the ring input registers, the skid
   buffers and stage D, under the ring in pins.
-* FIFO row, x = 91 to 197 um, y = 85 to 113 um, under the cluster pins. The
+* FIFO row, x = 95 to 218 um, y = 101 to 130 um, under the cluster pins. The
   eight 64x64 memories stand as four pairs (MY then R0) with their pins facing
   an 8 um channel, which gives each pin edge at least 4 um of rows for its
   hold buffers. Ring to cluster pairs are on the west side and cluster to ring
@@ -899,7 +899,7 @@ core, so the die is split by x instead.
 * Under the FIFO row, beside the tag channels, are the home tracker, the local
   request table, the predictor and the command table. The configuration logic
   sits in the south middle.
-* East part, x = 197 to 250 um, under the ring out pins, holds the egress, the
+* East part, x = 218 to 286 um, under the ring out pins, holds the egress, the
   response and data paths and the output registers.
 
 Pins
@@ -910,15 +910,16 @@ data), the cluster links (snoop out, completion out, data out, data in,
 response in, request in) and the ring outputs (request, response, data). The
 ring in and ring out groups keep the same channel order, so the wires between
 neighbouring stops run parallel. Pins alternate between M5 and M7 and are
-spread evenly over their group's span: ring in over x = 2 to 90 um (0.24 um per
-pin), cluster links over 92 to 196 um (0.15 um) and ring out over 198 to
-248 um (0.13 um). At 0.13 um, alternate pins on one layer are 0.27 um apart,
-which is four M7 or five M5 tracks. The pin script keeps M7 pins clear of the
+spread evenly over their group's span: ring in over x = 1 to 99 um (0.26 um per
+pin), cluster links over 99 to 210 um (0.16 um) and ring out over 210 to
+290 um (0.21 um), in die coordinates. At 0.16 um, alternate pins on one layer
+are 0.33 um apart, which is five M7 or six M5 tracks. The pin script keeps M7 pins clear of the
 supply straps.
 
-The south edge carries, west to east from x = 95 um, the resets, the three
-clocks, the configuration port and the scan ports. The clock pins sit near
-x = 120 um so that each tree starts near the middle of its sinks.
+The south edge carries, west to east from x = 100 um, the resets, the three
+clocks, the configuration port and the scan ports. The ring and cluster clock
+pins sit at x = 145 and 155 um so that each tree starts near the middle of its
+sinks.
 
 Power grid
 ~~~~~~~~~~
@@ -1061,17 +1062,28 @@ Pin count
      -
      - 106
 
-The north edge carries 1,428 signal pins, 5.8 per um of a 246 um usable edge.
+The north edge carries 1,428 signal pins, 5.0 per um of a 288 um usable edge.
 
 Core area
 ~~~~~~~~~
 
-The core is sized so that standard cells and memories fill 52% of it. The
-table below was the estimate before any synthesis, at an assumed 0.08 um2 per
-cell. The first synthesis replaced it: at depth 32 the netlist has 85,834
-cells of 0.12 um2 on average, and the floorplan script sizes the core from
-the netlist's own area, the 9,000 layout cells and 2% of spares, which gave a
-core of 287.8 x 143.9 um (run r6 in ``runs/runs.rst``).
+The core is sized so that standard cells, taps and memories fill 52% of the
+routed layout. The floorplan script takes the synthesized netlist's own area,
+with scan flops counted in place of the plain flops they replace, and adds
+what the later stages are known to add:
+
+* spare groups, 2% of the cell area,
+* the cells that layout adds, 7.3% of the synthesized cell area,
+* the well taps, 0.56% of the core.
+
+The last two were measured on run r8 (``runs/runs.rst``), which routed the
+frozen netlist. Layout added 11,613 cells there, of 1,119 um2, and 245 um2 of
+that was spares. The other 874 um2 is 7.3% of the synthesized 11,929 um2. We
+plan by area, not by a count of buffers, because the added cells are of mixed
+sizes. Most of them are small, so r8 averaged 0.082 um2 a cell against the
+0.073 um2 of the BUFx2 that the first plan assumed. The area also scales with
+the netlist, so the same settings hold when the RTL changes a little. For the
+frozen netlist this gives:
 
 .. list-table::
    :header-rows: 1
@@ -1079,10 +1091,12 @@ core of 287.8 x 143.9 um (run r6 in ``runs/runs.rst``).
 
    * - Item
      - Area
-   * - synthesized cells, 50,000, and layout cells, 9,000, at 0.08 um2
-     - 4,720 um2
-   * - spare groups, 2% of cell area
-     - 94 um2
+   * - synthesized cells, 77,094, scan flops counted
+     - 11,929 um2
+   * - spare groups, 2%
+     - 239 um2
+   * - layout additions, 7.3%
+     - 871 um2
    * - 4 x 256x128 memories, 16.72 x 84 um
      - 5,618 um2
    * - 8 x 64x64 memories, 8.36 x 28 um
@@ -1090,45 +1104,80 @@ core of 287.8 x 143.9 um (run r6 in ``runs/runs.rst``).
    * - 2 x 32x46 memories, 6.08 x 16.8 um
      - 204 um2
    * - total
-     - 12,509 um2
-   * - core at 52%
-     - 24,056 um2, 219 x 110 um at 2:1
+     - 20,734 um2
+   * - core at 52% less the taps' 0.56%
+     - 40,307 um2, 283.9 x 142.0 um at 2:1
+   * - core on whole strap pitches of 5.4 um
+     - 286.2 x 140.4 um, 40,182 um2
+   * - die with 2.16 um margins
+     - 290.52 x 144.72 um, 42,044 um2
 
-This core is too short. The tag column needs 84 um of memory, about 35 um of
-north band and a few um of halo, about 123 um, and the widths of the tag
-column, the FIFO row and the east part add up to about 250 um. The planned
-250 x 125 um core is filled to 52% when the cells take 8,390 um2 (spares
-apart), an average of 0.142 um2 per cell. A count of the flops that the units
-need (about 13,000, at 0.36 um2 for a scan flop) already suggests about
-0.13 um2, which gives 244 x 122 um. The outline is therefore the larger of
-the 52% area and the floorplan's own minimum. If the first synthesis lands
-well below 0.14 um2, we narrow the bank and pair channels and the north band
-before we accept a lower utilization.
+Both sides are whole pitches of the M5 and M6 straps, which are also whole
+sites and rows, so the grid meets every edge the same way. That step moves the
+area by at most 0.9%, or half a point of utilization. The routed layout of
+run r9 filled 52.17% of this core, and there layout added 872 um2 beside the
+spares, again 7.3%. The project's own check holds the routed layout within 1
+point of 52%.
+
+The core is also no smaller than the floorplan needs. The tag column needs
+84 um of memory, about 35 um of north band and a few um of halo, about
+123 um, and the widths of the tag column, the FIFO row and the east part add
+up to about 250 um. The first plan, before any synthesis, assumed 0.08 um2 a
+cell and came to a core of 219 x 110 um, which is too short for the tags.
+Synthesis gave 0.15 um2 a cell, and the area now sets the outline.
 
 Layout cells
 ~~~~~~~~~~~~
 
+The plan budgeted 9,000 cells for layout. Run r9 added the following to the
+frozen netlist of 77,094 cells (about 900 synthesized buffers were removed by
+placement, so the routed count is 89,480):
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Item
-     - Cells
-   * - hold buffers at 1,292 driven memory inputs, about 3 each
-     - 3,900
+     - Planned cells
+     - Cells in r9
+     - Area in r9
+   * - repair buffers on long and late nets
+     - 1,000
+     - 4,332
+     - 345 um2
+   * - hold delay cells and buffers, memory inputs and shift mode
+     - 5,000
+     - 3,689
+     - 224 um2
+   * - spare groups
+     -
+     - 2,032
+     - 247 um2
    * - a buffer at every switching port
      - 1,500
-   * - shift-mode hold and lockup latches
-     - 1,100
-   * - clock trees for about 13,000 sinks
+     - 1,225
+     - 91 um2
+   * - scan enable tree
+     -
+     - 564
+     - 47 um2
+   * - clock trees
      - 1,500
-   * - margin
-     - 1,000
-   * - total
-     - 9,000
+     - 440
+     - 84 um2
+   * - logic remapped or copied by repair
+     -
+     - 1,004
+     - 75 um2
+   * - resizing of synthesized cells
+     -
+     -
+     - 88 um2
 
 The 1,292 driven memory inputs are 138 on each tag memory, 78 on each 64x64
-and 58 on each 32x46 (write masks tied).
+and 58 on each 32x46 (write masks tied). Repair buffers are four times the
+plan, and spares come as 2,032 small cells. The clock trees are smaller than
+planned because most leaves drive 20 to 40 flops.
 
 Tracker loop
 ~~~~~~~~~~~~
