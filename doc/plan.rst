@@ -992,6 +992,14 @@ port budgets are counted from that mean. The memories' clock pins hang on the
 register tree, not on a separate branch, so that the hold requirement at their
 inputs (50 ps at every corner) needs only a few buffers per pin.
 
+A clock gate is clocked earlier than its registers by its own delay and by
+any buffers under it, and its enable loses that time. The tracker's owner
+gates drive 55 registers each and got a level of buffers, which put them
+56 ps ahead. Before the tree is built, every gate of more than 24 registers
+is split into copies of at most 24, each beside its registers, and after it
+every gate takes LVT like the tree's buffers. The tracker's gates then run
+about 30 to 40 ps ahead of their registers (``runs/runs.rst``, r13 to r15).
+
 
 Stepping B
 ----------
