@@ -244,9 +244,10 @@ enable from ``scan_en``.
 Not yet known
 -------------
 
-Run r6 of ``runs/runs.rst`` gives a die of 292.1 x 148.2 um and a core of
-287.8 x 143.9 um, and the flow writes each chain's length and inversion to
-``build/pnr/2_place.chains`` (12 chains of 1,481 or 1,482 flops). Pin
+Run r15 of ``runs/runs.rst`` gives a die of 290.52 x 144.72 um and a core
+of 286.2 x 140.4 um, which the floorplan sizes from the netlist's area, so a
+changed netlist moves them by a few um. The flow writes each chain's length
+and inversion to ``build/pnr/2_place.chains``. Pin
 positions come from ``flow/pins.tcl`` and change with the outline, so the top
 should read them from the block's LEF rather than from this document. The
 power of the cells from the workload's activity is not measured yet.

@@ -101,9 +101,81 @@ Cells count every standard cell but fill, taps and decap.
      - 0
      - 53.0
      - 88,707 (13,048)
+   * - r9
+     - commit 07f1bd8
+     - routed, ECO, GDS
+     - +25.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 52.17
+     - 89,480 (13,048)
+   * - r10
+     - r9, density 0.70
+     - routed
+     - +35.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 52.16
+     - 89,368 (13,044)
+   * - r11
+     - r9, density 0.62
+     - routed
+     - +61.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 52.10
+     - 89,411 (13,020)
+   * - r12
+     - commit 4eeef5e
+     - routed
+     - +57.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 52.16
+     - 89,517 (13,046)
+   * - r13
+     - r12, gates cloned by the tree
+     - routed
+     - +14.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.40
+     - 89,938 (13,143)
+   * - r14
+     - r12, gates split, as sized
+     - routed
+     - +65.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 52.29
+     - 89,809 (13,096)
+   * - r15
+     - commit c98d788
+     - routed, ECO, GDS
+     - +48.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 52.21
+     - 89,689 (13,064)
 
 Runs r1 to r4 used RTL that was still being written, so their netlists cannot
 be rebuilt. They are kept because each decided something about the flow.
+Runs r10 to r14 stopped after routing, so their hold is before the ECO's
+repair.
 
 r1: placement density
 ---------------------
@@ -425,3 +497,374 @@ ran once more at commit 829b148 (33 minutes)::
 The mutant check caught 29 of 30 and 18 of 20, coverage is 98.8% of lines
 and 97.4% of branches, and every bench figure equals the one recorded in
 ``runs/signoff.csv``.
+
+r9: outline from the measured layout additions
+----------------------------------------------
+
+Run r8 routed at 53.04% because the floorplan planned 9,000 layout cells of
+BUFx2 area, while layout added 11,613 cells, and because the taps were not
+planned at all. The floorplan now plans the additions as 7.3% of the
+synthesized cell area and the taps as 0.56% of the core, both measured on r8
+(``doc/plan.rst``, Core area), and both sides of the core are whole 5.4 um
+pitches of the M5 and M6 straps. Every layout stage now runs on 4 threads,
+the detailed router included, where it had its own 8.
+
+With the frozen netlist (77,094 cells) the core is 286.2 x 140.4 um and the
+die 290.52 x 144.72 um (42,044 um2, within the goal of 41,700 to
+42,700 um2). The flow ran from a clean build folder in 5 minutes, and the
+routed layout came to 52.17%::
+
+   pass  routed utilization 52.17% (52% +- 1), core 40182 um2
+   layout added 10368 cells of 872 um2 beside the spares, 7.3% of the synthesized 11929 um2,
+   and the taps take 0.55% of the core
+
+The same layout cut 10.8 um short at the north (``make
+check-utilization-fails``) fails at 56.51%. Setup at SS fell to +25.7 ps,
+on a path of the command table's free search (``u_cmd_table.used[26]`` to
+``kind[25][0]``), with the density still at 0.80.
+
+r10 to r12: placement density
+-----------------------------
+
+Run r1 kept 0.80 over 0.62 without reading the paths. On r9's layout the
+cells take about 40% of the rows beside the memories, so a target of 0.80
+packs them into half of the core. r9's placed layout showed it: the middle
+third of the core held cells on 62% of its rows and the east third, under
+the ring out pins, on 26%. The worst paths at global route were the snoop
+tags' compare (wire 113 ps), the tracker's free search (wire 127 ps at 2.5
+times the direct distance) and, just behind them, the tag parity bits into
+the outcome records of the tracker entries, a 190 um wire of 250 ps from the
+tag channel to the tracker east of the FIFO row.
+
+We compared three densities from the same floorplan: 0.80 as before, 0.62 as
+r1 had tried, and 0.70 between them. Congestion is the share of the M2 to M7
+tracks that the global routes take in each 10 um square, worked out from the
+router's guides; "die above 100%" is the router's own figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13
+
+   * - Figure
+     - r9, 0.80
+     - r10, 0.70
+     - r11, 0.62
+     - r12, 0.62 and room
+   * - setup after placement
+     - +47.1 ps
+     - +58.7 ps
+     - +63.2 ps
+     - +60.5 ps
+   * - setup at global route
+     - +23.6 ps
+     - -11.5 ps
+     - +48.7 ps
+     - +19.9 ps
+   * - setup after routing
+     - +25.7 ps
+     - +35.5 ps
+     - +61.8 ps
+     - +57.0 ps
+   * - wire length at global route
+     - 754,422 um
+     - 772,847 um
+     - 804,251 um
+     - 798,859 um
+   * - busiest square, tracks used
+     - 87%
+     - 77%
+     - 70%
+     - 73%
+   * - tracker squares, mean and most
+     - 47%, 74%
+     - 44%, 77%
+     - 38%, 63%
+     - 38%, 63%
+   * - configuration register squares
+     - 47%, 87%
+     - 36%, 73%
+     - 35%, 70%
+     - 32%, 73%
+   * - die above 100% (router)
+     - 1.9%
+     - 1.5%
+     - 1.5%
+     - 1.4%
+
+At 0.62 the tracker spreads east into the empty part, the record wires from
+the tags shorten, and the global routes use 7% more wire but crowd no square
+beyond 73%. The one square that the router finds fullest in all four runs is
+the pin channel at the east end of the FIFO row (202, 110 um), where it
+reports 121% of what detailed routing can fill, and which the router cleared
+each time. The single setup figure at global route swings by 30 ps between
+runs (r10's -11.5 ps was one tag parity path with a 2.8 times detour), about
+the spread that the placer's seed gives, so we judged by all three stages.
+0.62 leads at each.
+
+Stepping B must reach the tracker's order decision and the status read
+multiplexer with spare cells and metal alone. r12 adds a free site either
+side of the cells of the configuration registers, the three hook cells and
+the tracker's shared stage D logic (3,905 cells, ``flow/place.tcl``). Their
+local placement density fell to 33% (45% at 0.62 without the room, 49% at
+0.80), and their squares'
+tracks to 32% on average. Setup after routing stayed within the seed spread
+(+57.0 ps). The flow keeps 0.62 with that room.
+
+r13 and r14: clock gates
+------------------------
+
+Run r2 found the tracker's clock gates clocked well ahead of their registers,
+so that their enables lose that time. On r12 after routing the gates ran
+ahead of their own registers by these amounts at SS (mean arrival of the
+registers behind each gate less that of the gate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Gates
+     - Registers
+     - Ahead, mean and most
+     - Buffers under the gate
+     - Worst enable slack
+   * - tracker owner (24)
+     - 55
+     - 55.7 ps, 62.4 ps
+     - 6 each
+     - +205.3 ps
+   * - tracker line (24)
+     - 38
+     - 40.2 ps, 51.4 ps
+     - none
+     - +212.7 ps
+   * - tracker request (24)
+     - 13
+     - 36.7 ps, 50.6 ps
+     - none
+     - +156.9 ps
+   * - tracker transaction (24)
+     - 21
+     - 28.7 ps, 37.6 ps
+     - none
+     - +96.9 ps
+   * - predictor (32)
+     - 16
+     - 34.7 ps
+     - none
+     - +373.0 ps
+
+The tree builder counts a gate's own delay, and any buffers that it puts
+under the gate, ahead of the gate, and reports the earliest gate as skew
+(``CTS-0927``, 80.9 ps before the last register). The cause is the load:
+the owner gates drive 55 registers, and the tree put a level of six buffers
+under each. The worst enable path runs from the record table's
+``upstream_done`` into a transaction gate, launched at 243.3 ps and checked
+at the gate at 185.6 ps, with 85.6 ps of the gate's own setup time. It keeps
++96.9 ps, so the enables are not what limits the block after routing.
+Neither is the tracker path of r8 (waiting set to ``next_stop``), which is
+logic within one owner gate (751 ps of cells, 33 ps of wire, 5 ps of skew)
+and held +52.7 ps at global route in r12.
+
+r13 let the tree builder clone every gate (``-clone_clock_gates``, 261
+copies). The gates then drove 9 registers on average and ran 30.7 ps ahead
+(38.3 ps at most), but the enables drove three times the load, the tree's
+latency rose to 247 to 270 ps and its spread to 55 ps, and setup after
+routing fell to +14.4 ps, on a data path from ``u_data_path.r_flit`` into
+the ingress buffer with 26 ps of skew. r2 had seen the same.
+
+r14 splits only the gates of more than 24 registers, in ``flow/cts.tcl``
+before the tree is built: each copy takes the registers nearest each other
+along x and stands at their centre, with the gate's own clock, enable and
+test enable (72 copies, for the owner and line gates). No gate then has
+buffers under it. The owner gates' lead fell from 55.7 to 40.3 ps (62.4 to
+47.1 ps at most), the earliest gate stood 65.9 ps before the last register
+(from 80.9), and setup after routing rose to +65.0 ps. The tree picked RVT
+for most of the gates it sized, which made the transaction gates 9 ps slower
+than the LVT ones of r12 (37.9 ps ahead), so the flow swaps every gate to
+LVT after the tree is built, as its buffers are.
+
+The clock gate figures, each after routing at SS, with r12's placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - r12, as before
+     - r13, cloned by the tree
+     - r15, split and LVT
+   * - gates
+     - 128
+     - 389
+     - 200
+   * - gates ahead of their registers, mean
+     - 38.9 ps
+     - 30.7 ps (at the tree)
+     - 35.5 ps
+   * - gates ahead, most
+     - 62.4 ps
+     - 38.3 ps (at the tree)
+     - 47.3 ps
+   * - owner gates ahead, mean
+     - 55.7 ps
+     -
+     - 35.7 ps
+   * - earliest gate before the last register (tree builder)
+     - 80.9 ps
+     - 51.0 ps
+     - 65.9 ps
+   * - worst enable slack
+     - +96.9 ps
+     -
+     - +111.8 ps
+   * - setup after routing
+     - +57.0 ps
+     - +14.4 ps
+     - +49.0 ps
+
+The enables gained 15 ps and the gates' lead fell by a quarter. Setup after
+routing is 8 ps below r12's. Its worst path is again the tracker's waiting
+set to ``next_stop``, whose ends the split put under two copies of one
+owner gate (below).
+
+r15: the layout of commit c98d788
+---------------------------------
+
+The flow of commit c98d788 (outline from the measured additions, density
+0.62 with room for stepping B, split clock gates) ran from a clean build
+folder in 6 minutes 5 seconds on 4 threads. Its placement and tree are
+identical to those of r12 and r14's LVT variant, which ran from the same
+settings in other folders. From ``make layout-report REPORT_STAGE=5_eco``::
+
+   figure setup_worst_slack_slow_ps          48.9
+   figure hold_worst_slack_fast_ps           10.1
+   figure setup_worst_slack_shift_slow_ps    759.8
+   figure hold_worst_slack_shift_fast_ps     10.1
+   figure global_route_overflow_edges        0
+   figure router_drc_markers                 0
+   figure cells                              89689
+   figure cell_area_um2                      13064.2
+   figure utilization_pct                    52.21
+   figure slvt_cells_pct                     0.00
+
+The global routes use 14.8% of the tracks and 797,808 um of wire, with
+1.2% of the die above what detailed routing can fill, all of it at the FIFO
+row's east pin channel, which the router cleared. North port registers
+arrive within -3.8 to +21.7 ps of their clock's mean at SS, and the memory
+clock pins within -2.1 to +18.6 ps. The project's own checks::
+
+   pass  routed utilization 52.21% (52% +- 1), core 40182 um2
+   layout added 10571 cells of 888 um2 beside the spares, 7.4% of the synthesized 11929 um2,
+   and the taps take 0.55% of the core
+   84 passed, 0 failed  (check-floorplan)
+   PASS spares: 1.89% of standard-cell area in 124 groups, every core point within 14.7 um, 319 of 319 flops clocked and chained
+   PASS threshold share: SLVT 0.0% of cells, limit 28%
+
+``signoff run signoff/bayamo_rs.toml --only slack,electrical -j 4 --out
+build/signoff/slack`` on this layout (9 minutes 20 seconds)::
+
+   PASS  electrical   13 of 13 items passed, 557 s
+   PASS  slack        42 of 42 items passed, 558 s
+   figures: period_ns=1 setup_slack_ns=0.058515 hold_slack_ns=0.009978
+
+Worst slack from its reports and from the flow's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Hold, sign-off
+     - Setup, flow
+     - Hold, flow
+   * - func
+     - SS
+     - +58.5 ps
+     - +29.4 ps
+     - +48.9 ps
+     - +29.9 ps
+   * - func
+     - FF
+     - +275.1 ps
+     - +10.0 ps
+     - +274.8 ps
+     - +10.1 ps
+   * - shift
+     - SS
+     - +764.6 ps
+     - +29.4 ps
+     - +759.8 ps
+     - +29.9 ps
+   * - shift
+     - FF
+     - +887.4 ps
+     - +10.0 ps
+     - +885.5 ps
+     - +10.1 ps
+
+The worst path of each group in func mode, from the flow's report after the
+ECO (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Group
+     - Slack
+     - Path
+     - What was done
+   * - ring_clk
+     - +48.9 ps
+     - tracker entry 7, ``waiting[23]`` to ``next_stop[0]``, 751 ps of
+       cells (the rotating pick over 24 waiting bits) and 33 ps of wire
+     - Nothing more. Its two ends now sit under two copies of the entry's
+       owner gate, whose skew on it is -10.8 ps against -5.2 ps at global
+       route in r12, so the split cost it about 6 ps. Its logic is the RTL's,
+       which is frozen. Sign-off finds it at +59.2 ps, just behind a ring
+       data input (``ring_in_dat_valid`` to the ingress buffer, +58.5 ps).
+   * - ring_clk, hold
+     - +10.1 ps
+     - ``u_data_path.r_flit[9]`` to ``u_local_req_table.ack_pending[10]``
+     - Hold cells from the ECO's repair, to the 10 ps of hold uncertainty.
+   * - clock gating
+     - +111.8 ps
+     - record table to a tracker transaction gate's enable
+     - Gates split and given LVT (r14, r15), +96.9 ps before.
+   * - clu_clk
+     - +158.2 ps
+     - cluster link reset to ``clu_in_rsp_ready``
+     - None needed.
+   * - clu_clk, hold
+     - +10.6 ps
+     - FIFO write pointer to a header entry
+     - Hold cells, as above.
+   * - cfg_clk
+     - +162.6 ps
+     - lockup latch to ``cfg_ack``
+     - None needed.
+   * - cfg_clk, hold
+     - +10.6 ps
+     - ``cfg_wdata[9]`` to its capture register
+     - Hold cells, as above.
+   * - crossings (max delay)
+     - +275.7 ps
+     - held configuration address to a counter, within its 1 ns bound
+     - None needed.
+   * - asynchronous
+     - +759.8 ps
+     - ``ring_rst_n`` to the link reset synchronizer
+     - None needed.
+
+The split clock gates are new cells with the inputs of the gate they copy,
+added with the tree, after the placed netlist that ``make equiv`` proves.
+Sign-off's proof of the final layout's netlist covers them (``signoff run
+--only equiv -j 4 --out build/signoff/equiv``, 64 s)::
+
+   PASS  equiv        6 of 6 items passed, 64 s
+
+The die is 290.52 x 144.72 um (42,044 um2), inside the locked goal. Not run
+on this layout: the rest of the sign-off (among them drc, lvs, ir, clocks and
+the timing audit, and the function group) and the scan shift and reset
+simulations. ``doc/layout.png`` is still r8's picture.
