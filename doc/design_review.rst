@@ -530,6 +530,14 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        later GRANT goes unchecked, and an EVICT with no later cluster request
        stays pending to the end of the run.
      - open (bench)
+   * - W10
+     - The clock tree script splits each tracker owner gate (55 registers)
+       into three copies by location, so the waiting set and ``next_stop``
+       of one entry can sit under different copies. The worst path of the
+       block, from a waiting bit to ``next_stop``, then has -10.8 ps of skew
+       against -5.2 ps with one gate, about 6 ps of its +48.9 ps (run r15).
+     - open (layout). The split is kept because it takes the owner gates
+       from 55.7 to 35.7 ps ahead of their registers.
 
 Surviving mutants
 -----------------
