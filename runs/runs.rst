@@ -867,4 +867,6 @@ Sign-off's proof of the final layout's netlist covers them (``signoff run
 The die is 290.52 x 144.72 um (42,044 um2), inside the locked goal. Not run
 on this layout: the rest of the sign-off (among them drc, lvs, ir, clocks and
 the timing audit, and the function group) and the scan shift and reset
-simulations. ``doc/layout.png`` is still r8's picture.
+simulations. ``doc/layout.png`` is this run's routed layout (``make gds``
+writes ``build/pnr/final.png``, reduced to 700 pixels with 48 colours by
+ImageMagick).
