@@ -138,12 +138,14 @@ pipeline model are the two protocol models.
        ports, shift-mode hold and the clock trees come to 7,200 to 11,100
        cells, against 4,000 planned.
      - medium
-     - 9,000 layout cells are budgeted apart from the 50,000 synthesized, the
-       outline is sized with them, each FIFO pin edge keeps 4 um of rows, and
-       the memory clock pins hang on the register tree.
-     - cell counts at synthesis and after routing, in runs/. Run r8 added
-       11,613 layout cells (77,094 synthesized, 88,707 routed), above the
-       9,000 budgeted, and routed at 53.04% utilization against 52%
+     - The outline is sized with the area that layout adds, measured on a
+       routed run (7.3% of the synthesized cell area, and taps 0.56% of the
+       core), each FIFO pin edge keeps 4 um of rows, and the memory clock
+       pins hang on the register tree.
+     - cell counts at synthesis and after routing, in runs/, and the
+       project's utilization check on the routed layout (within 1 point of
+       52%). Run r8 added 11,613 layout cells and routed at 53.04%; with the
+       outline sized from its additions, run r9 routed at 52.17%
    * - 14
      - Cluster A evicts dirty X while its local request table is full, so the
        writeback waits in the cluster request FIFO. B's exclusive snoop takes
@@ -553,6 +555,14 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        later GRANT goes unchecked, and an EVICT with no later cluster request
        stays pending to the end of the run.
      - open (bench)
+   * - W10
+     - The clock tree script splits each tracker owner gate (55 registers)
+       into three copies by location, so the waiting set and ``next_stop``
+       of one entry can sit under different copies. The worst path of the
+       block, from a waiting bit to ``next_stop``, then has -10.8 ps of skew
+       against -5.2 ps with one gate, about 6 ps of its +48.9 ps (run r15).
+     - open (layout). The split is kept because it takes the owner gates
+       from 55.7 to 35.7 ps ahead of their registers.
 
 Review of the local injection change
 ------------------------------------
