@@ -19,7 +19,7 @@ BENCH_FILES := \
   tb/cluster_model.sv \
   tb/cfg_driver.sv \
   tb/tb_bayamo_rs.sv
-BENCH_INCLUDES := tb/tb_tests.svh
+BENCH_INCLUDES := tb/tb_tests.svh tb/tb_review_tests.svh
 
 RTL_FILES ?= rtl/bayamo_pkg.sv \
   $(filter-out rtl/bayamo_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -44,7 +44,9 @@ BENCH_RUNS := \
   test=orphan \
   test=ring_reset \
   test=config:clu_ns=0.7 \
-  test=random:seed=7:clu_ns=1.2
+  test=random:seed=7:clu_ns=1.2 \
+  test=fill_evict:clu_ns=0.5 \
+  test=grant_count
 
 bench_args = +$(subst :, +,$(1))
 

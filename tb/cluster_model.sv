@@ -122,6 +122,7 @@ module cluster_model
   longint grants_seen = 0;
   longint commands_seen = 0;
   longint requests_sent = 0;
+  longint evicted_after_fill = 0;
 
   // Port registers
   logic req_valid;
@@ -695,6 +696,17 @@ module cluster_model
            response_queue.size() == 0 && data_queue.size() == 0 && !rsp_valid && !dat_valid && directed.size() == 0;
   endfunction
 
+  function automatic bit granted_without_data(line_t line);
+    for (int t = 0; t < 32; t++)
+      if (pending[t].valid && pending[t].line == line && pending[t].granted && pending[t].beats < pending[t].beats_expected) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit fill_done_queued(line_t line);
+    foreach (response_queue[k]) if (response_queue[k].kind == ANSWER_FILL && response_queue[k].line == line) return 1;
+    return 0;
+  endfunction
+
   function automatic int outstanding_requests();
     int count;
     count = 0;
@@ -793,6 +805,10 @@ module cluster_model
         if (rsp_current.kind == ANSWER_FILL) begin
           post_cluster_event(EV_FILL_DONE, '0, rsp_current.response, '0, 0);
           settle[rsp_current.line] = clu_cycle + 48;
+          if (knob_cluster_evict_after_fill) begin
+            settle.delete(rsp_current.line);
+            if (release_line(rsp_current.line)) evicted_after_fill++;
+          end
         end
       end
       if (taken_dat) begin
@@ -826,7 +842,7 @@ module cluster_model
         next_req_valid = 1;
       end
       next_rsp_valid = rsp_valid && !taken_rsp;
-      if (!next_rsp_valid && response_queue.size() > 0) begin
+      if (!next_rsp_valid && response_queue.size() > 0 && !knob_cluster_response_hold) begin
         rsp_current <= response_queue.pop_front();
         next_rsp_valid = 1;
       end
@@ -839,8 +855,8 @@ module cluster_model
       rsp_valid <= next_rsp_valid;
       dat_valid <= next_dat_valid;
       snp_ready <= !random_chance(knob_cluster_ready_stall);
-      cmp_ready <= !random_chance(knob_cluster_ready_stall);
-      out_dat_ready <= !random_chance(knob_cluster_ready_stall);
+      cmp_ready <= !random_chance(knob_cluster_ready_stall) && !knob_cluster_completion_hold;
+      out_dat_ready <= !random_chance(knob_cluster_ready_stall) && !knob_cluster_fill_hold;
     end
   end
 

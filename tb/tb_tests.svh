@@ -1276,6 +1276,8 @@
     finish_run(1);
   endtask
 
+  `include "tb_review_tests.svh"
+
   // Run selection and watchdog
   initial begin
     real value;
@@ -1318,6 +1320,8 @@
       "ring_reset": test_ring_reset();
       "config": test_config();
       "random": test_random();
+      "fill_evict": test_fill_evict();
+      "grant_count": test_grant_count();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
