@@ -337,7 +337,11 @@ left the L2 and its WB is not finished. The tag of a snoop or memory command
 is the stop's command index. The cluster
 answers every command in the order received: INV, SHARE, TAKE and WBBUF with a
 SNOOP_ACK, MEM_WR with a MEM_ACK, and MEM_RD with its two data beats alone.
-Its data beats carry the command's tag.
+Its data beats carry the command's tag. A SNOOP_ACK to SHARE, TAKE or WBBUF
+has beats 2 and is followed by both beats. The stop takes the beat count from
+the command, not from the answer, and never sends a supply snoop for a line
+that the cluster has given up, so a SNOOP_ACK without beats to one of these is
+a protocol error. Its command entry and the requester would wait for good.
 
 Cluster response in and completion out, 24 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,6 +640,14 @@ shared bit, and an RDX or UPG sends INV, which the cluster answers as for any
 line that it does not hold. An EVICT has been applied once the ring request of
 a later cluster request has left the ring output, or a later WB has been
 finished at once with WB_DONE.
+
+A cluster request also comes after every FILL_DONE that the cluster sent
+before it, although the two cross in different FIFOs. A request for a line
+whose fill has not yet written its tag waits at the entry to the table until
+that tag write has entered stage D. The cluster may therefore give a line up
+(EVICT from S, WB from E or O) as soon as it has sent the line's FILL_DONE.
+Without the wait, a WB that overtook its FILL_DONE would be finished at once
+with its data lost, and the tag write would leave a stale E tag behind it.
 
 The table allocates its lowest free entry, and the ring tag of a request is
 that entry's index. An entry is free again once its ACK is queued for the

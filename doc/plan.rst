@@ -1257,3 +1257,19 @@ test that called for it. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
 the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Review row
+     - Module
+     - Change
+   * - W7, W8
+     - ``local_req_table``
+     - A cluster request for a line whose entry waits for its FILL_DONE or
+       its tag write stays in the holding register until the tag write has
+       been taken, so an EVICT or WB sent right after a fill sees the new tag
+       (``+test=fill_evict``).

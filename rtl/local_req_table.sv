@@ -247,6 +247,18 @@ module local_req_table
     end
   end
 
+  // A cluster request for a line whose fill has not written its tag yet waits. FILL_DONE
+  // and the request cross in different FIFOs, so the request can arrive first, and the
+  // tag write would then restore a line that the cluster has already given up.
+  logic [DEPTH-1:0]  fill_pending_match;
+  logic              new_behind_fill;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fill_pending
+    assign fill_pending_match[e] = (phase[e] == PHASE_GRANTED || phase[e] == PHASE_TAG_WRITE) && !orphan[e]
+                                && line[e] == new_data[CREQ_ADDR_HI:CREQ_ADDR_LO];
+  end
+  assign new_behind_fill = |fill_pending_match;
+
   // Choice of the next operation, tag writes first
   logic              pick_valid;
   logic [1:0]        pick_kind;
@@ -261,7 +273,7 @@ module local_req_table
       pick_kind <= KIND_NEW;
       pick_index <= '0;
     end else begin
-      pick_valid <= tag_write_any || resend_any || (new_valid && (free_any || new_evict));
+      pick_valid <= tag_write_any || resend_any || (new_valid && !new_behind_fill && (free_any || new_evict));
       if (tag_write_any) begin
         pick_kind <= KIND_TAG_WRITE;
         pick_index <= tag_write_index;
@@ -279,7 +291,7 @@ module local_req_table
     case (pick_kind)
       KIND_TAG_WRITE: pick_ready = phase[pick_index] == PHASE_TAG_WRITE && !orphan[pick_index];
       KIND_RESEND: pick_ready = phase[pick_index] == PHASE_SEND;
-      default: pick_ready = new_valid && (phase[pick_index] == PHASE_FREE || new_evict);
+      default: pick_ready = new_valid && !new_behind_fill && (phase[pick_index] == PHASE_FREE || new_evict);
     endcase
   end
 
