@@ -673,7 +673,9 @@ taken at the ring input is therefore answered before that GRANT reaches the
 cluster. Note that a request which the stop holds at its ring input, waiting for
 room in the command table, has not been looked up, and its snoop may reach the
 cluster after a later GRANT. A fill's data beats may reach the cluster before
-or after its GRANT.
+or after its GRANT. The cluster may hold its completion input not ready for any
+time while it answers any number of snoops, and every completion that waited
+is delivered once the input is ready again.
 
 Ordering rules where requests meet
 ----------------------------------

@@ -1273,3 +1273,9 @@ Changes since the freeze:
        its tag write stays in the holding register until the tag write has
        been taken, so an EVICT or WB sent right after a fill sees the new tag
        (``+test=fill_evict``).
+   * - W3
+     - ``local_req_table``
+     - A completion whose snoop count is met keeps its snapshot equal to the
+       answer count while it waits for the completion port, so answers that
+       run more than 32 ahead cannot wrap the 6-bit compare
+       (``+test=grant_count``).

@@ -571,11 +571,14 @@ module local_req_table
     end
   end
 
+  logic [DEPTH-1:0]     count_met;
+
   for (genvar e = 0; e < DEPTH; e++) begin : g_completion
     logic [5:0] unanswered;
     assign unanswered = snapshot[e] - snoops_answered;
+    assign count_met[e] = unanswered == 6'd0 || unanswered[5];
     assign completion_ready_entry[e] = (completion_done[e] || (completion_grant[e] && !wbbuf_waiting && !wbbuf_waiting_last))
-                                    && (unanswered == 6'd0 || unanswered[5]);
+                                    && count_met[e];
   end
 
   always_comb begin
@@ -724,6 +727,11 @@ module local_req_table
         lost_write[e] <= 1'b0;
         if (link_reset && phase[e] != PHASE_FREE) begin
           orphan[e] <= 1'b1;
+        end
+        // A met count follows the answers while the completion waits for the port, because
+        // the counts are compared modulo 64 and answers running 32 ahead would wrap
+        if ((completion_grant[e] || completion_done[e]) && count_met[e]) begin
+          snapshot[e] <= snoops_answered;
         end
         if (completion_grant[e] && (wbbuf_waiting || wbbuf_waiting_last)) begin
           snapshot[e] <= snoops_sent;
