@@ -399,6 +399,7 @@ package bayamo_tb_pkg;
   bit knob_cluster_response_hold = 0;
   bit knob_cluster_completion_hold = 0;
   bit knob_cluster_fill_hold = 0;
+  bit knob_cluster_split_beats = 0;
   bit knob_env_quiet = 0;
   int knob_loop_jitter = 4;
   bit knob_filler_polite = 0;

@@ -46,7 +46,9 @@ BENCH_RUNS := \
   test=config:clu_ns=0.7 \
   test=random:seed=7:clu_ns=1.2 \
   test=fill_evict:clu_ns=0.5 \
-  test=grant_count
+  test=grant_count \
+  test=reset_beats \
+  test=reset_backpressure
 
 bench_args = +$(subst :, +,$(1))
 

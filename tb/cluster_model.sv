@@ -123,6 +123,7 @@ module cluster_model
   longint commands_seen = 0;
   longint requests_sent = 0;
   longint evicted_after_fill = 0;
+  bit split_waiting = 0;
 
   // Port registers
   logic req_valid;
@@ -169,6 +170,7 @@ module cluster_model
     memory_write_value.delete();
     memory_write_beats.delete();
     directed.delete();
+    split_waiting = 0;
   endfunction
 
   initial begin
@@ -816,7 +818,9 @@ module cluster_model
         cluster_beats_taken++;
         if (dat_current.id != 0) answered_by_id(dat_current.id, dat_current.serial);
         if (dat_current.writeback) writeback_handed[dat_current.writeback_tag] = ring_cycle;
+        if (knob_cluster_split_beats && dat_current.beat.beat == 1'b0) split_waiting = 1;
       end
+      if (!knob_cluster_split_beats) split_waiting = 0;
       if (taken_snp) begin
         trace_xfer("clu_out_snp", $sformatf("%012h", clu_out_snp_data));
         command_in(creq_t'(clu_out_snp_data));
@@ -847,7 +851,7 @@ module cluster_model
         next_rsp_valid = 1;
       end
       next_dat_valid = dat_valid && !taken_dat;
-      if (!next_dat_valid && data_queue.size() > 0) begin
+      if (!next_dat_valid && data_queue.size() > 0 && !split_waiting) begin
         dat_current <= data_queue.pop_front();
         next_dat_valid = 1;
       end

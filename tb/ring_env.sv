@@ -3062,13 +3062,20 @@ module ring_env
       if (local_table[t].valid) begin
         if (local_table[t].op == OP_WB) begin
           lost_write_expected = 1;
+          // A line leaves whole or not at all, so one beat out means that the other follows
           if (local_table[t].wb_go && local_table[t].wb_beats_out < 2 && !local_table[t].wb_done_seen) begin
-            local_table[t].nodata_home_expected = 1;
+            bit half_out;
+            half_out = 0;
             foreach (data_expected[k])
-              if (data_expected[k].kind == DATA_WRITEBACK && data_expected[k].tag == t) begin
-                data_expected.delete(k);
-                break;
-              end
+              if (data_expected[k].kind == DATA_WRITEBACK && data_expected[k].tag == t && data_expected[k].seen != 2'b00) half_out = 1;
+            if (!half_out) begin
+              local_table[t].nodata_home_expected = 1;
+              foreach (data_expected[k])
+                if (data_expected[k].kind == DATA_WRITEBACK && data_expected[k].tag == t) begin
+                  data_expected.delete(k);
+                  break;
+                end
+            end
           end
         end
         local_table[t].orphan = 1;

@@ -104,3 +104,115 @@
     ring_cycles(200);
     finish_run(1);
   endtask
+
+  // Review W4 and W5: the cluster sends the first beat of a line and is reset before the
+  // second. The cases are a supply to another stop, a memory read for another stop at this
+  // home, and this stop's own writeback. Every requester must get each beat once, with the
+  // line's current data, and the home must write no half line.
+  task automatic split_beat_reset(int kind);
+    line_t x;
+    line_t lines [$];
+    longint start;
+    int reader;
+    x = fresh_line(kind == 1 ? dut_stop : other_stop());
+    reader = other_stop_than(home_of(x), -1);
+    if (kind != 1) begin
+      u_cluster.issue(CQ_RDX, x, -1);
+      lines = '{x};
+      wait_cluster_holds(lines, 3000);
+      ring_cycles(100);
+    end
+    knob_cluster_split_beats = 1;
+    case (kind)
+      0: u_ring.issue_request(reader, x, OP_RDS, 0);
+      1: u_ring.issue_request(reader, x, OP_RDX, 0);
+      default: u_cluster.issue(CQ_WB, x, -1);
+    endcase
+    start = ring_cycle;
+    do ring_cycles(1); while (!u_cluster.split_waiting && ring_cycle - start < 3000);
+    if (!u_cluster.split_waiting) bench_error($sformatf("no first beat alone for line %h", x));
+    ring_cycles(20);
+    u_ring.hold_lookups = 1;
+    cluster_reset_pulse(fresh_line(other_stop()));
+    knob_cluster_split_beats = 0;
+    ring_cycles(40);
+    u_ring.hold_lookups = 0;
+    wait_link(4000);
+    u_ring.link_state = 1;
+    lines = '{x};
+    wait_quiet(lines, 4000);
+    u_ring.issue_request(other_stop_than(home_of(x), reader), x, OP_RDS, 0);
+    wait_quiet(lines, 4000);
+  endtask
+
+  task automatic test_reset_beats();
+    bring_up(9, 0);
+    make_pools(200, 60, 0, 5, 10);
+    quiet_traffic();
+    knob_cluster_write_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      split_beat_reset(round % 3);
+      ring_cycles(200);
+    end
+    begin
+      logic [31:0] value;
+      config_read(REG_ERROR, value);
+      if (value[1]) config_write(REG_ERROR, 32'h2);
+      u_ring.lost_write_expected = 0;
+    end
+    finish_run(0);
+  endtask
+
+  // Review W6: the ring data output stops while the cluster supplies lines, the cluster is
+  // reset, and the output stays stopped until the link is up again and memory reads at this
+  // home have taken command indexes. Beats from before the reset must not be counted for
+  // the new commands. The stop starts at a different cycle of the supply in each round.
+  task automatic test_reset_backpressure();
+    line_t lines [$];
+    line_t reads [$];
+    line_t held [$];
+    int readers [$];
+    bring_up(17, 0);
+    make_pools(200, 60, 0, 5, 10);
+    quiet_traffic();
+    for (int round = 0; round < 8; round++) begin
+      held.delete();
+      readers.delete();
+      for (int k = 0; k < 3; k++) begin
+        held.push_back(fresh_line(other_stop()));
+        u_cluster.issue(CQ_RDX, held[k], -1);
+      end
+      wait_cluster_holds(held, 3000);
+      ring_cycles(100);
+      foreach (held[k]) begin
+        readers.push_back(other_stop_than(home_of(held[k]), -1));
+        u_ring.issue_request(readers[k], held[k], k % 2 ? OP_RDX : OP_RDS, 0);
+      end
+      ring_cycles(30 + 3 * round);
+      knob_out_block[2] = 1;
+      ring_cycles(60);
+      u_ring.hold_lookups = 1;
+      cluster_reset_pulse(fresh_line(other_stop()));
+      ring_cycles(40);
+      u_ring.hold_lookups = 0;
+      wait_link(4000);
+      u_ring.link_state = 1;
+      reads.delete();
+      for (int k = 0; k < 4; k++) begin
+        reads.push_back(fresh_line(dut_stop));
+        u_ring.issue_request(other_stop(), reads[k], OP_RDS, 0);
+      end
+      ring_cycles(200);
+      knob_out_block[2] = 0;
+      lines = held;
+      foreach (reads[k]) lines.push_back(reads[k]);
+      wait_quiet(lines, 6000);
+    end
+    begin
+      logic [31:0] value;
+      config_read(REG_ERROR, value);
+      if (value[1]) config_write(REG_ERROR, 32'h2);
+      u_ring.lost_write_expected = 0;
+    end
+    finish_run(0);
+  endtask

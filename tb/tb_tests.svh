@@ -1322,6 +1322,8 @@
       "random": test_random();
       "fill_evict": test_fill_evict();
       "grant_count": test_grant_count();
+      "reset_beats": test_reset_beats();
+      "reset_backpressure": test_reset_backpressure();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
