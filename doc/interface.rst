@@ -759,6 +759,16 @@ Resets
      - the registers keep their values; the access in flight completes or is
        dropped
 
+A line from the cluster (a supply, a memory read or the stop's own writeback)
+leaves the stop whole or not at all. Beat 0 waits in the stop until beat 1 has
+crossed, so a cluster reset between the two beats loses both. The requester of
+a supply then gets NODATA, a memory read is sent again once the link is up,
+and a writeback answers its WB_GO with NODATA_HOME. Once beat 0 has left, beat
+1 follows even across the reset, and the home sends no memory command until it
+has left. A requester therefore receives every beat of a line exactly once,
+and a home never receives half a line as write data. The cluster sends the
+beats of a line in order and together, beat 0 first.
+
 An orphan WB that gets WB_GO answers NODATA_HOME with record bit 0 set and
 sets its own lost memory write flag, and the home frees the entry and answers
 WR_DONE.

@@ -1279,3 +1279,12 @@ Changes since the freeze:
        answer count while it waits for the completion port, so answers that
        run more than 32 ahead cannot wrap the 6-bit compare
        (``+test=grant_count``).
+   * - W4, W5, W6
+     - ``data_path``, ``cmd_table``, ``local_req_table``, ``home_tracker``
+     - Beat 0 from the cluster waits in stage C until beat 1 is captured, and
+       a link reset drops a beat 0 that has not left together with its beat
+       1. A supply whose beat 0 has left owes no NODATA. A beat 1 still
+       waiting after a link reset keeps its command index out of use, holds
+       the home's memory commands and delays an orphan writeback's give-up
+       until it has left (``+test=reset_beats``,
+       ``+test=reset_backpressure``).

@@ -247,6 +247,10 @@ module bayamo_rs
 
   assign link_ok = link_up && !link_in_reset;
 
+  // Memory commands wait while a beat from before a link reset is still carried
+  logic              data_carried;
+  logic [CMD_IDX_W-1:0] data_carried_index;
+
   // Ring ingress
   logic                 allow_req;
   logic                 allow_rsp;
@@ -589,6 +593,7 @@ module bayamo_rs
     .stop_id                    (stop_id),
     .hold                       (hold),
     .link_ok                    (link_ok),
+    .command_hold               (data_carried),
     .link_reset                 (link_in_reset),
     .i_flit                     (d_load_flit),
     .d_order_valid              (d_order_valid),
@@ -729,6 +734,7 @@ module bayamo_rs
     .wbbuf_sent_valid   (wbbuf_sent_valid),
     .wbbuf_sent_index   (wbbuf_sent_index),
     .wbbuf_held         (wbbuf_held),
+    .data_carried       (data_carried),
     .snoops_sent        (snoops_sent),
     .snoops_answered    (snoops_answered),
     .completion_valid   (ccmp_valid),
@@ -854,6 +860,8 @@ module bayamo_rs
     .data_sent           (data_command_sent),
     .data_sent_index     (data_command_sent_index),
     .data_sent_beat      (data_command_sent_beat),
+    .data_carried        (data_carried),
+    .data_carried_index  (data_carried_index),
     .nodata_valid        (nodata_response_valid),
     .nodata_ready        (nodata_response_ready),
     .nodata_data         (nodata_response_data),
@@ -974,6 +982,8 @@ module bayamo_rs
     .local_valid        (dat_local_valid),
     .local_ready        (dat_local_ready),
     .local_data         (dat_local_data),
+    .data_carried       (data_carried),
+    .data_carried_index (data_carried_index),
     .error_unexpected   (data_unexpected)
   );
 

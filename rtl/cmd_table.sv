@@ -74,6 +74,8 @@ module cmd_table
   input  logic                 data_sent,
   input  logic [CMD_IDX_W-1:0] data_sent_index,
   input  logic                 data_sent_beat,
+  input  logic                 data_carried,
+  input  logic [CMD_IDX_W-1:0] data_carried_index,
 
   // NODATA to the requesters
   output logic                 nodata_valid,
@@ -121,7 +123,9 @@ module cmd_table
   logic                     queue_room;
 
   // The write entry is left out of the counts and of the search
-  assign free_mask = ~used & ~nodata_owed & ~(CMD_DEPTH'(1) << WRITE_ENTRY);
+  // and so is the index of a beat that the data path still carries across a link reset
+  assign free_mask = ~used & ~nodata_owed & ~(CMD_DEPTH'(1) << WRITE_ENTRY)
+                   & ~({CMD_DEPTH{data_carried}} & (CMD_DEPTH'(1) << data_carried_index));
 
   function automatic logic [3:0] group_free_next(input logic [7:0] mask);
     logic [3:0] count;
@@ -448,8 +452,9 @@ module cmd_table
     assign sent_late = data_sent && sent_index == CMD_IDX_W'(e);
     assign nodata_sent = nodata_valid && nodata_ready && nodata_pick == CMD_IDX_W'(e);
     assign beats_next = beats_sent[e] | (sent_here ? (data_sent_beat ? 2'b10 : 2'b01) : 2'b00);
-    // A writeback of this stop's own is given up by the local request table instead
-    assign owes_data = kind[e] == COMMAND_SUPPLY && beats_sent[e] != 2'b11;
+    // A writeback of this stop's own is given up by the local request table instead. A
+    // supply whose first beat has left is sent whole, so it owes nothing.
+    assign owes_data = kind[e] == COMMAND_SUPPLY && beats_sent[e] == 2'b00;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -69,6 +69,9 @@ module data_path
   input  logic                 local_ready,
   output logic [DAT_W-1:0]     local_data,
 
+  output logic                 data_carried,
+  output logic [CMD_IDX_W-1:0] data_carried_index,
+
   output logic                 error_unexpected
 );
 
@@ -230,18 +233,34 @@ module data_path
     .out_data (through_data)
   );
 
-  // Cluster beats: captured first, then routed by their command index
+  // Cluster beats: captured first, then routed by their command index. A line leaves
+  // whole or not at all. Beat 0 waits in stage C until beat 1 has been captured behind
+  // it, and while the link is down a beat 0 that has not left is dropped with its beat 1,
+  // so a cluster reset between the two beats loses both. A beat 1 whose beat 0 has left
+  // is committed and leaves even across a link reset, and its command index is kept out
+  // of use until then.
   logic              raw_valid;
   logic [CDAT_W-1:0] raw_beat;
   logic              raw_move;
+  logic              raw_partner;
   logic              c_valid;
   logic [DAT_W-1:0]  c_flit;
   logic              c_known;
   logic [CMD_IDX_W-1:0] c_index;
   logic              c_beat;
+  logic              c_committed;
+  logic              c_carried;
+  logic              c_send;
+  logic              c_drop;
   logic              c_move;
+  logic              link_down;
 
-  assign c_move = !c_valid || !c_known || local_ready;
+  assign link_down = !link_ok;
+  assign raw_partner = raw_valid && raw_beat[CDAT_BEAT] && raw_beat[CDAT_TAG_HI:CDAT_TAG_LO] == c_index;
+  assign local_valid = c_valid && c_known && (c_beat ? (c_committed || !link_down) : (raw_partner && !link_down));
+  assign c_send = local_valid && local_ready;
+  assign c_drop = link_down && c_valid && !(c_beat && c_committed);
+  assign c_move = !c_valid || !c_known || c_send || c_drop;
   assign raw_move = !raw_valid || c_move;
   assign cdin_ready = raw_move;
   assign command_index = raw_beat[CDAT_TAG_HI:CDAT_TAG_LO];
@@ -255,6 +274,8 @@ module data_path
       if (cdin_valid) begin
         raw_beat <= cdin_data;
       end
+    end else if (link_down) begin
+      raw_valid <= 1'b0;
     end
   end
 
@@ -265,21 +286,36 @@ module data_path
       c_known <= 1'b0;
       c_index <= '0;
       c_beat <= 1'b0;
+      c_committed <= 1'b0;
     end else if (c_move) begin
       c_valid <= raw_valid;
       if (raw_valid) begin
-        c_known <= command_known;
+        // The partner of a beat 0 that leaves now stays known after its entry is freed
+        c_known <= command_known || (c_send && raw_partner);
         c_index <= command_index;
         c_beat <= raw_beat[CDAT_BEAT];
+        c_committed <= c_send && raw_partner;
         c_flit <= {raw_beat[CDAT_DATA_HI:CDAT_DATA_LO], command_destination, command_tag,
                    raw_beat[CDAT_BEAT], stop_id, command_write};
       end
     end
   end
 
-  assign local_valid = c_valid && c_known;
+  // A committed beat 1 still waiting while the link is down
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_carried <= 1'b0;
+    end else if (c_move) begin
+      c_carried <= 1'b0;
+    end else if (link_down && c_valid && c_beat && c_committed) begin
+      c_carried <= 1'b1;
+    end
+  end
+
+  assign data_carried = c_carried;
+  assign data_carried_index = c_index;
   assign local_data = c_flit;
-  assign command_sent = local_valid && local_ready;
+  assign command_sent = c_send;
   assign command_sent_index = c_index;
   assign command_sent_beat = c_beat;
 

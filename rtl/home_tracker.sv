@@ -20,6 +20,7 @@ module home_tracker
   input  logic [STOP_W-1:0]    stop_id,
   input  logic                 hold,
   input  logic                 link_ok,
+  input  logic                 command_hold,
   input  logic                 link_reset,
 
   // Stage D registers, loaded in every cycle from the flit that may enter stage D
@@ -540,7 +541,7 @@ module home_tracker
 
   // Memory commands, writes first. The choice of entry is registered, and an entry
   // whose command was issued in the cycle before is checked again. None goes out while
-  // the link is down.
+  // the link is down, or while a beat from before a link reset still waits to leave.
   logic                 write_any;
   logic [TRK_IDX_W-1:0] write_pick;
   logic                 read_any;
@@ -582,7 +583,7 @@ module home_tracker
 
   assign pick_still_pending = pick_write ? write_pending_slot[command_pick[INDEX_W-1:0]]
                                          : read_pending_slot[command_pick[INDEX_W-1:0]];
-  assign command_valid = link_ok && !link_reset && pick_valid && pick_still_pending;
+  assign command_valid = link_ok && !command_hold && !link_reset && pick_valid && pick_still_pending;
   assign command_opcode = pick_write ? SOP_MEM_WR : SOP_MEM_RD;
   assign command_line = line_slot[command_pick[INDEX_W-1:0]];
   assign command_requester = stop_slot[command_pick[INDEX_W-1:0]];

@@ -84,6 +84,7 @@ module local_req_table
   input  logic                 wbbuf_sent_valid,
   input  logic [RTAG_W-1:0]    wbbuf_sent_index,
   input  logic                 wbbuf_held,
+  input  logic                 data_carried,
 
   // Snoop counts for the grant ordering
   input  logic [5:0]           snoops_sent,
@@ -869,7 +870,8 @@ module local_req_table
           end
 
           // The notice of beats that left just before the link went down arrives a
-          // cycle late, so a writeback gives its data up one cycle into the reset.
+          // cycle late, so a writeback gives its data up one cycle into the reset, and
+          // not while a committed second beat still waits to leave.
           PHASE_WB_DATA: begin
             if (wbbuf_issued || link_reset) begin
               wbbuf_pending[e] <= 1'b0;
@@ -879,7 +881,7 @@ module local_req_table
               completion_done[e] <= !orphan_now;
               snapshot[e] <= snoops_sent;
               then_wait[e] <= 1'b1;
-            end else if (orphan[e]) begin
+            end else if (orphan[e] && !data_carried) begin
               phase[e] <= PHASE_FINISH;
               writeback_give_up[e] <= 1'b1;
               lost_write[e] <= 1'b1;
