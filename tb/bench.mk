@@ -48,7 +48,8 @@ BENCH_RUNS := \
   test=fill_evict:clu_ns=0.5 \
   test=grant_count \
   test=reset_beats \
-  test=reset_backpressure
+  test=reset_backpressure \
+  test=writeback_stream
 
 bench_args = +$(subst :, +,$(1))
 

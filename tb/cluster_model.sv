@@ -123,6 +123,7 @@ module cluster_model
   longint commands_seen = 0;
   longint requests_sent = 0;
   longint evicted_after_fill = 0;
+  longint grant_wait_max = 0;
   bit split_waiting = 0;
 
   // Port registers
@@ -609,6 +610,8 @@ module cluster_model
     case (completion.op)
       CC_GRANT: begin
         grants_seen++;
+        if (grant_due_cycle.exists(tag) && ring_cycle - grant_due_cycle[tag] > grant_wait_max)
+          grant_wait_max = ring_cycle - grant_due_cycle[tag];
         if (!expected_grant_state.exists(tag)) begin
           bench_error($sformatf("GRANT for cluster tag %0d that expects none", tag));
           return;

@@ -216,3 +216,56 @@
     end
     finish_run(0);
   endtask
+
+  // Review W2: grants wait while a WBBUF waits for a command entry. The cluster keeps
+  // reading lines exclusive and writing them back, slow snoop answers keep the command
+  // table busy, and other stops snoop the same lines. Grants must keep reaching the
+  // cluster within a bound while the stream goes on.
+  localparam int GRANT_WAIT_BOUND = 1500;
+
+  task automatic test_writeback_stream();
+    longint grants_before;
+    longint longest;
+    bring_up(21, 0);
+    make_pools(200, 48, 40, 50, 30);
+    knob_env_request_rate = 40;
+    knob_env_wb_percent = 30;
+    knob_cluster_request_rate = 70;
+    knob_cluster_write_percent = 100;
+    knob_cluster_answer_delay = 100;
+    ring_cycles(500);
+    for (int window = 0; window < 8; window++) begin
+      grants_before = u_cluster.grants_seen;
+      ring_cycles(1000);
+      if (u_cluster.grants_seen == grants_before) bench_error($sformatf("no GRANT reached the cluster in window %0d of the writeback stream", window));
+    end
+    longest = u_cluster.grant_wait_max;
+    $display("BENCH NOTE %0d grants, longest wait from the grant at the ring input to the cluster %0d cycles",
+             u_cluster.grants_seen, longest);
+    if (longest > GRANT_WAIT_BOUND) bench_error($sformatf("a GRANT waited %0d cycles, above %0d", longest, GRANT_WAIT_BOUND));
+    knob_cluster_answer_delay = 2;
+    finish_run(1);
+  endtask
+
+  // Review W9: a last cluster request applies every EVICT still pending, and its GRANT
+  // settles every INV that a lookup may have left out, so neither stays open at the end
+  function automatic int optional_snoops_left();
+    int count;
+    count = 0;
+    foreach (expected_commands[k]) if (expected_commands[k].optional && !expected_commands[k].sent) count++;
+    return count;
+  endfunction
+
+  task automatic settle_evicts();
+    line_t last;
+    line_t lines [$];
+    if (u_ring.evicts_pending.size() == 0 && optional_snoops_left() == 0) return;
+    if (!u_ring.dut_enabled || u_ring.link_state != 1) return;
+    $display("BENCH NOTE %0d EVICTs and %0d optional snoops open after the drain", u_ring.evicts_pending.size(), optional_snoops_left());
+    last = fresh_line(other_stop());
+    u_cluster.issue(CQ_RDS, last, -1);
+    lines = '{last};
+    wait_quiet(lines, 4000);
+    if (u_ring.evicts_pending.size() != 0) bench_error($sformatf("%0d EVICTs still pending after a later cluster request", u_ring.evicts_pending.size()));
+    if (optional_snoops_left() != 0) bench_error($sformatf("%0d optional snoops still open after a later GRANT", optional_snoops_left()));
+  endtask

@@ -261,6 +261,7 @@
 
   task automatic finish_run(bit commands_exact);
     drain(30000);
+    settle_evicts();
     data_check();
     register_check(commands_exact);
     drained_check();
@@ -1324,6 +1325,7 @@
       "grant_count": test_grant_count();
       "reset_beats": test_reset_beats();
       "reset_backpressure": test_reset_backpressure();
+      "writeback_stream": test_writeback_stream();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
