@@ -549,6 +549,8 @@ class Stop:
     # Cluster inputs
 
     def clu_req(self, value):
+        # Cluster inputs are taken in the order of the cluster's ports, so a FILL_DONE sent
+        # before this request has already written its tag, as the stop guarantees
         f = unpack_creq(value)
         op, line = f["op"], f["line"]
         way, state = self.tag_state(line)
@@ -590,11 +592,18 @@ class Stop:
             self.free(command["index"])
 
     def clu_dat(self, value):
+        # A line leaves whole: beat 0 is kept until beat 1 of the same command has come
         f = unpack_cdat(value)
         command = self.commands[f["tag"]]
         source = self.stop_id
-        self.emit("ring_out_dat", pack_dat(f["data"], command["dest"], command["tag"], f["beat"],
-                                           source, command["write"]))
+        if f["beat"] == 0:
+            command["first_beat"] = f["data"]
+            return
+        if "first_beat" not in command:
+            raise AssertionError("beat 1 from the cluster without its beat 0")
+        for beat, data in ((0, command.pop("first_beat")), (1, f["data"])):
+            self.emit("ring_out_dat", pack_dat(data, command["dest"], command["tag"], beat,
+                                               source, command["write"]))
         if f["beat"] == 1:
             self.commands.pop(f["tag"])
             if command["write"]:

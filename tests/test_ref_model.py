@@ -77,3 +77,41 @@ def test_stale_writeback_is_dropped_at_home():
     home.ring_req(rm.pack_req(rm.WB, 0x90, 5, 3, stale=1))
     assert rm.unpack_rsp(home.out["ring_out_rsp"][0])["op"] == rm.WB_DROP
     assert all(not entry.active for entry in home.tracker)
+
+
+def granted_read(stop, line, cluster_tag, grant):
+    stop.clu_req(rm.pack_creq(rm.C_RDX, line, cluster_tag))
+    table_tag = rm.unpack_req(stop.out["ring_out_req"][-1])["tag"]
+    stop.ring_rsp(rm.pack_rsp(grant, stop.stop_id, table_tag, 4, 0, rm.home_of(line)))
+    for beat in (0, 1):
+        stop.ring_dat(rm.pack_dat(beat + 1, stop.stop_id, table_tag, beat, rm.home_of(line), 0))
+    return table_tag
+
+
+def test_writeback_right_after_fill_is_sent():
+    # The cluster writes a line back as soon as it has sent its FILL_DONE
+    line = 0x90
+    stop = rm.Stop(stop_id=5)
+    granted_read(stop, line, 9, rm.GNT_E)
+    stop.clu_rsp(rm.pack_crsp(rm.FILL_DONE, 9, way=4, state=rm.ST_E))
+    stop.clu_req(rm.pack_creq(rm.C_WB, line, 10))
+    sent = rm.unpack_req(stop.out["ring_out_req"][-1])
+    assert (sent["op"], sent["line"]) == (rm.WB, line)
+    assert not any(rm.unpack_crsp(v)["op"] == rm.WB_DONE for v in stop.out["clu_out_cmp"])
+    assert stop.tag_state(line) == (None, rm.ST_I)
+
+
+def test_cluster_line_leaves_whole():
+    # A supplied line goes onto the ring only once both beats have come from the cluster
+    line = 0x40
+    stop = rm.Stop(stop_id=11, pred_mode=2)
+    stop.set_tag(line, 0, rm.ST_E)
+    stop.ring_req(rm.pack_req(rm.RDS, line, 4, 6, leg=1, attached=1))
+    command = rm.unpack_creq(stop.out["clu_out_snp"][0])
+    assert command["op"] == rm.S_SHARE
+    stop.clu_rsp(rm.pack_crsp(rm.SNOOP_ACK, command["tag"], beats=2))
+    stop.clu_dat(rm.pack_cdat(7, command["tag"], 0, rm.K_SUPPLY))
+    assert stop.out["ring_out_dat"] == []
+    stop.clu_dat(rm.pack_cdat(8, command["tag"], 1, rm.K_SUPPLY))
+    beats = [rm.unpack_dat(v) for v in stop.out["ring_out_dat"]]
+    assert [(b["beat"], b["data"], b["dest"]) for b in beats] == [(0, 7, 4), (1, 8, 4)]
