@@ -458,19 +458,25 @@ pipeline model are the two protocol models.
      - ``make bench-seeds`` (the bench before the fix fails ``+test=home``
        there with 11,980 errors)
 
-Open weaknesses
----------------
+Weaknesses found after the freeze
+---------------------------------
 
 These were found by reasoning or by probing the design while the rows above
-were fixed. None is reached by a bench run yet, and none is fixed.
+were fixed. Each now has a directed bench run, named in the last column, that
+was run on the design as it stood at the freeze. Where that run failed, the
+failing case is given, the design was fixed at its cause, and the rule went
+into the interface specification and the reference model. Commit fa523b8
+holds the last of these RTL changes, and the freeze note of the plan lists
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 60 36
+   :widths: 4 34 32 30
 
    * - No.
      - Case
-     - Status
+     - Outcome, fix or reason
+     - Covered by
    * - W1
      - RECs always go first at the response egress, and the 32-cycle wait
        counter restarts at every local response, so a steady train of RECs
@@ -484,50 +490,81 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        injection of starved local flits; it removed the collapse but raised
        new failures in ``make bench-seeds`` that were not explained, so
        neither change was taken.
+     - ``+test=workload``
    * - W2
-     - A grant waits while a WBBUF waits for a command entry (row 35). A
-       steady stream of writebacks can hold grants back for a long time,
-       though it cannot deadlock.
-     - open
+     - A grant waits while a WBBUF waits for a command entry (row 34). A
+       steady stream of writebacks could hold grants back for a long time.
+     - passes, design unchanged. Under a stream of exclusive reads and
+       writebacks with snoop answers 100 cycles late, a GRANT reached the
+       cluster in every window of 1,000 cycles and the longest wait from
+       the grant at the ring input was 128 cycles (seed 1), against a bound
+       of 1,500 that the run checks. Seed 2 of the same run fails on W10.
+     - ``+test=writeback_stream``
    * - W3
-     - The grant-ordering counters are 6 bits and compared modulo 64. If
-       the cluster's answers run more than 32 ahead of a waiting snapshot, an
-       entry could be held back wrongly.
-     - open
+     - The grant-ordering counters are 6 bits and compared modulo 64. The
+       cluster held its completion input while it answered 40 INVs, and
+       three grants whose count had been met fell out of the window and
+       never reached the cluster.
+     - fixed: a completion whose count is met moves its snapshot to the
+       answer count in every cycle that it waits
+     - ``+test=grant_count``
    * - W4
-     - A cluster reset after the first beat of a writeback is queued and
-       before the second arrives gives up the write with NODATA_HOME while
-       the first beat still goes to the home as write data. The stray beat
-       could meet a freed tracker entry.
-     - open
+     - The cluster sent the first beat of the stop's own writeback and was
+       reset before the second. The beat went to the home as write data and
+       the writeback then answered NODATA_HOME, so the home saw half a line.
+     - fixed with W5: a line from the cluster leaves whole or not at all,
+       and a writeback with no beat out gives its data up with NODATA_HOME
+     - ``+test=reset_beats``
    * - W5
-     - The data path moves beats one at a time, so a supply or memory read
-       whose first beat left before a cluster reset is sent again whole, and
-       the requester can receive the first beat twice.
-     - open
+     - A cluster reset between the two beats of a supply gave the requester
+       beat 0 and then NODATA, and the home's memory data after it. Between
+       the beats of a memory read, the read was sent again and the
+       requester got beat 0 twice.
+     - fixed: beat 0 waits in the data path until beat 1 has been captured,
+       and while the link is down a beat 0 that has not left is dropped with
+       its beat 1. A supply whose beat 0 has left owes no NODATA.
+     - ``+test=reset_beats``
    * - W6
-     - A beat still in the data path's output stage when the link comes back
-       could match a command index that was reused meanwhile. Only very long
-       ring back-pressure leads there.
-     - open
-   * - W7
-     - FILL_DONE and EVICT cross the link in different FIFOs. An EVICT sent
-       right after a fill could reach stage D before the fill's tag write and
-       leave a stale tag. The bench's cluster waits 48 cycles after a fill
-       before it evicts the line, so no run reaches this, and the
-       specification does not order the two.
-     - open
-   * - W8
-     - A SNOOP_ACK with no beats for a supply snoop never frees its command
-       entry, and the requester waits for good. A cluster that follows the
-       specification (EVICT only from S) never sends it.
-     - open
+     - The ring data output was stopped while the cluster supplied lines and
+       stayed stopped across a cluster reset until memory reads at this home
+       had taken command indexes again. Beats from before the reset were
+       counted for the new commands, and requesters got lines that were not
+       theirs.
+     - fixed: a beat 1 whose beat 0 has left still leaves after a link
+       reset, keeps its command index out of use and holds the home's memory
+       commands and an orphan writeback's give-up until it has left
+     - ``+test=reset_backpressure``
+   * - W7, W8
+     - FILL_DONE and EVICT or WB cross the link in different FIFOs. With
+       FILL_DONE behind a burst of snoop answers, a WB sent as soon as
+       FILL_DONE was taken reached stage D first, was finished at once with
+       its data lost, and the tag write left a stale E tag. A later SHARE of
+       the line went to a cluster that held nothing, which with a cluster
+       that answers SNOOP_ACK without beats leaves the requester waiting for
+       good.
+     - fixed: a cluster request for a line whose entry waits for FILL_DONE
+       or its tag write stays in the holding register until the tag write
+       has been taken. The interface specification orders the two and
+       requires beats on every answer to a supply snoop.
+     - ``+test=fill_evict`` (cluster clock 0.5 ns)
    * - W9
      - The bench's pending-EVICT window: an RDX or UPG that meets a pending
        EVICT gives the same record either way, so an INV left out with no
-       later GRANT goes unchecked, and an EVICT with no later cluster request
-       stays pending to the end of the run.
-     - open (bench)
+       later GRANT went unchecked, and an EVICT with no later cluster
+       request stayed pending to the end of the run.
+     - fixed in the bench: when an EVICT or an optional INV is still open
+       after the drain, every run sends one more cluster request, after
+       which none may remain. The workload run reaches this with two EVICTs.
+     - every bench run
+   * - W10
+     - ``+test=writeback_stream +seed=2``: with half the lines homed here
+       and the tracker full, the home retried a resent RDX (retry count 3)
+       that the bench held to be the reserved stop, then ordered another
+       stop's RDS of the line, and the bench lost track of the entry. The
+       design before the W2 to W9 changes fails the same way.
+     - open. Not yet known whether the home or the bench's home model is
+       wrong.
+     - ``+test=writeback_stream`` seed 2 (fails)
 
 Surviving mutants
 -----------------
@@ -540,22 +577,28 @@ since, each seen to fail on its mutant (``+test=writeback``,
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 8 36 56
 
    * - Mutant
      - Change
      - Why no run sees it
    * - 8
      - the ring side's link reset synchronizer is never reset
-     - the ring side sees a cluster reset up to one ring cycle late, inside
-       a window that the specification leaves open, since a request taken
-       just before the reset may still hit
+     - the ring side sees a cluster reset at the next ring clock edge
+       instead of at once, so it may take one more item that crossed before
+       the reset. The specification does not yet say whether such an item
+       counts, so no run can fail on it.
    * - 100
      - the memory command pick of the home tracker always finds a read
        pending
-     - not yet looked at
+     - the only change is that a memory read of tracker entry 0 that
+       becomes pending after a cycle with no command pending leaves one
+       cycle earlier. The specification fixes no latency for memory
+       commands, so the mutant is correct behaviour.
    * - 108
      - the RETRY case of the local table's retry count taken for every
        response
-     - the wrong count is cleared before the entry sends again, so it may
-       never reach an output; the proof ran out of time
+     - the count is read only when the entry sends again, which it does only
+       after a RETRY. Every other response leads the entry to a phase that
+       ends with the entry freed, and a new request clears the count, so no
+       output can change. The proof ran out of time.
