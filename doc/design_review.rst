@@ -585,16 +585,18 @@ since, each seen to fail on its mutant (``+test=writeback``,
    * - 8
      - the ring side's link reset synchronizer is never reset
      - the ring side sees a cluster reset at the next ring clock edge
-       instead of at once, so it may take one more item that crossed before
-       the reset. The specification does not yet say whether such an item
-       counts, so no run can fail on it.
+       instead of at once, so it may take one more answer or beat that
+       crossed just before the reset. That shift is within the crossing
+       uncertainty that any asynchronous cluster clock gives, and the
+       interface specification now allows both outcomes, so the mutant is
+       correct behaviour and no sound test can fail on it.
    * - 100
      - the memory command pick of the home tracker always finds a read
        pending
      - the only change is that a memory read of tracker entry 0 that
        becomes pending after a cycle with no command pending leaves one
-       cycle earlier. The specification fixes no latency for memory
-       commands, so the mutant is correct behaviour.
+       cycle earlier. The interface specification now states that memory
+       commands have no fixed latency, so the mutant is correct behaviour.
    * - 108
      - the RETRY case of the local table's retry count taken for every
        response

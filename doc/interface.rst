@@ -723,7 +723,8 @@ Latency and throughput
 Without contention a snoop-leg request that is forwarded leaves the ring
 output 4 ring cycles after it is taken at the ring input, and one held for the
 lookup leaves 6 cycles after. An ordering-leg request for another home also
-leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
+leaves after 4. Snoops and memory commands to the cluster have no fixed
+latency. Each ring channel passes one flit per cycle. A stop injects a
 local flit only into an empty slot, and only while its input skid buffer of
 that channel has a free entry. A local flit that has waited 32 cycles makes
 the stop take no input on that channel until the flit has been injected, so
@@ -768,6 +769,12 @@ and a writeback answers its WB_GO with NODATA_HOME. Once beat 0 has left, beat
 has left. A requester therefore receives every beat of a line exactly once,
 and a home never receives half a line as write data. The cluster sends the
 beats of a line in order and together, beat 0 first.
+
+An answer or beat that the cluster sent in the last ring cycle or so before
+its reset may or may not be taken, because the reset and the data cross to the
+ring clock separately. The stop then treats the command as answered or as
+lost, and both outcomes are correct. A MEM_ACK taken in that cycle, for
+example, leaves ERROR[1] clear.
 
 An orphan WB that gets WB_GO answers NODATA_HOME with record bit 0 set and
 sets its own lost memory write flag, and the home frees the entry and answers
