@@ -3,7 +3,8 @@
 # make bench       every run in Verilator
 # make bench-sim   every run in the simulator; SIM_CMD comes from the tools include and is
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
-# make bench-list  the runs as plusargs strings, as they go into design.json
+# make bench-list  the runs as plusargs strings; design.json holds the first twelve, the most
+#                  that the sign-off bench takes
 # make bench-seeds every run again with other seeds, the random run with many
 
 BENCH_TOP := tb_bayamo_rs

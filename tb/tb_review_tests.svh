@@ -221,11 +221,12 @@
   // reading lines exclusive and writing them back, slow snoop answers keep the command
   // table busy, and other stops snoop the same lines. Grants must keep reaching the
   // cluster within a bound while the stream goes on.
-  localparam int GRANT_WAIT_BOUND = 1500;
-
   task automatic test_writeback_stream();
     longint grants_before;
     longint longest;
+    int bound;
+    bound = 1500;
+    void'($value$plusargs("grant_wait_bound=%d", bound));
     bring_up(21, 0);
     make_pools(200, 48, 40, 50, 30);
     knob_env_request_rate = 40;
@@ -242,7 +243,7 @@
     longest = u_cluster.grant_wait_max;
     $display("BENCH NOTE %0d grants, longest wait from the grant at the ring input to the cluster %0d cycles",
              u_cluster.grants_seen, longest);
-    if (longest > GRANT_WAIT_BOUND) bench_error($sformatf("a GRANT waited %0d cycles, above %0d", longest, GRANT_WAIT_BOUND));
+    if (longest > bound) bench_error($sformatf("a GRANT waited %0d cycles, above %0d", longest, bound));
     knob_cluster_answer_delay = 2;
     finish_run(1);
   endtask
