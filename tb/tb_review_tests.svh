@@ -270,3 +270,44 @@
     if (u_ring.evicts_pending.size() != 0) bench_error($sformatf("%0d EVICTs still pending after a later cluster request", u_ring.evicts_pending.size()));
     if (optional_snoops_left() != 0) bench_error($sformatf("%0d optional snoops still open after a later GRANT", optional_snoops_left()));
   endtask
+
+  // A cluster reset while the tag write of a fill is on its way through the pipeline. The
+  // reset comes a different number of cluster cycles after the FILL_DONE in each round, and
+  // afterwards another stop takes the line, which the cleared tags must miss.
+  task automatic test_reset_tag_write();
+    line_t lines [$];
+    bring_up(4, 0);
+    make_pools(200, 60, 0, 5, 10);
+    quiet_traffic();
+    for (int round = 0; round < 16; round++) begin
+      line_t x;
+      longint start;
+      x = fresh_line(other_stop());
+      knob_cluster_response_hold = 1;
+      u_cluster.issue(round % 2 ? CQ_RDX : CQ_RDS, x, -1);
+      start = ring_cycle;
+      do ring_cycles(1); while (!u_cluster.fill_done_queued(x) && ring_cycle - start < 3000);
+      if (!u_cluster.fill_done_queued(x)) bench_error($sformatf("line %h not filled", x));
+      @(negedge clu_clk);
+      knob_cluster_response_hold = 0;
+      repeat (round) @(posedge clu_clk);
+      u_ring.hold_lookups = 1;
+      cluster_reset_pulse(fresh_line(other_stop()));
+      ring_cycles(40);
+      u_ring.hold_lookups = 0;
+      wait_link(4000);
+      u_ring.link_state = 1;
+      lines = '{x};
+      wait_quiet(lines, 4000);
+      u_ring.issue_request(other_stop_than(home_of(x), -1), x, OP_RDX, 0);
+      wait_quiet(lines, 4000);
+      ring_cycles(100);
+    end
+    begin
+      logic [31:0] value;
+      config_read(REG_ERROR, value);
+      if (value[1]) config_write(REG_ERROR, 32'h2);
+      u_ring.lost_write_expected = 0;
+    end
+    finish_run(0);
+  endtask

@@ -1326,6 +1326,7 @@
       "reset_beats": test_reset_beats();
       "reset_backpressure": test_reset_backpressure();
       "writeback_stream": test_writeback_stream();
+      "reset_tag_write": test_reset_tag_write();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
