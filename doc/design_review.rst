@@ -565,6 +565,16 @@ them.
      - open. Not yet known whether the home or the bench's home model is
        wrong.
      - ``+test=writeback_stream`` seed 2 (fails)
+   * - W11
+     - A fill's tag write was in stage D, L1 or L2 when the cluster was
+       reset. Its row update was queued after the walk had begun and written
+       once it ended, so the tags showed the line for a cluster that held
+       nothing, and a later RDX sent TAKE to it (3 of 16 reset offsets).
+     - fixed: an operation that was in the pipeline when a walk began
+       queues no update. Dropping every update during the walk was tried
+       first and lost tag writes of fills that the reopened link allowed
+       before the walk ended (``+test=ring_reset``, ``+test=cluster_reset``).
+     - ``+test=reset_tag_write``
 
 Surviving mutants
 -----------------

@@ -770,6 +770,10 @@ has left. A requester therefore receives every beat of a line exactly once,
 and a home never receives half a line as write data. The cluster sends the
 beats of a line in order and together, beat 0 first.
 
+A fill whose tag write was still on its way when the cluster was reset writes
+no tag, and its ACK is still sent, so the tags after the walk hold nothing of
+the old cluster.
+
 An answer or beat that the cluster sent in the last ring cycle or so before
 its reset may or may not be taken, because the reset and the data cross to the
 ring clock separately. The stop then treats the command as answered or as

@@ -1288,3 +1288,8 @@ Changes since the freeze:
        the home's memory commands and delays an orphan writeback's give-up
        until it has left (``+test=reset_beats``,
        ``+test=reset_backpressure``).
+   * - W11
+     - ``snoop_tags``
+     - An operation that was in stage D, L1 or L2 when a tag walk began
+       queues no row update, so the tag write of a fill cannot land after
+       the walk of a cluster reset (``+test=reset_tag_write``).

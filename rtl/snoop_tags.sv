@@ -124,6 +124,21 @@ module snoop_tags
     .read_data (bank1_data[7:4])
   );
 
+  // An operation that was in stage D, L1 or L2 when a walk began queues no update. A tag
+  // write of a fill would otherwise land after the walk and bring back a line that the
+  // reset cluster no longer holds.
+  logic [2:0] walk_recent;
+  logic       walk_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_recent <= '0;
+    end else begin
+      walk_recent <= {walk_recent[1:0], walk_start};
+    end
+  end
+  assign walk_started = |walk_recent;
+
   // Walk of 256 rows, writing zeros into both banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,9 +266,9 @@ module snoop_tags
       l3_base <= '0;
     end else begin
       for (int i = 0; i < TAG_WAYS; i++) begin
-        l3_replace[i] <= l2_valid && !walk_start && update_valid && update_way == 3'(i);
+        l3_replace[i] <= l2_valid && !walk_start && !walk_started && update_valid && update_way == 3'(i);
       end
-      l3_enqueue <= l2_valid && !walk_start && (update_valid || result_parity_error);
+      l3_enqueue <= l2_valid && !walk_start && !walk_started && (update_valid || result_parity_error);
       l3_line <= l2_line;
       l3_tag_parity <= ^l2_line[37:9];
       l3_state <= update_state;

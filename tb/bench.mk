@@ -50,7 +50,8 @@ BENCH_RUNS := \
   test=grant_count \
   test=reset_beats \
   test=reset_backpressure \
-  test=writeback_stream
+  test=writeback_stream \
+  test=reset_tag_write
 
 bench_args = +$(subst :, +,$(1))
 
