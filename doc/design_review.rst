@@ -465,9 +465,9 @@ These were found by reasoning or by probing the design while the rows above
 were fixed. Each now has a directed bench run, named in the last column, that
 was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
-into the interface specification and the reference model. Commit fa523b8
-holds the last of these RTL changes, and the freeze note of the plan lists
-them.
+into the interface specification and, where it models the case, the
+reference model. The freeze note of the plan lists the RTL changes. W10 and
+W11 were found by these runs.
 
 .. list-table::
    :header-rows: 1
