@@ -498,7 +498,7 @@ W11 were found by these runs.
        writebacks with snoop answers 100 cycles late, a GRANT reached the
        cluster in every window of 1,000 cycles and the longest wait from
        the grant at the ring input was 128 cycles (seed 1), against a bound
-       of 1,500 that the run checks. Seed 2 of the same run fails on W10.
+       of 1,500 that the run checks. Seed 2 of the same run fails (W10).
      - ``+test=writeback_stream``
    * - W3
      - The grant-ordering counters are 6 bits and compared modulo 64. The
@@ -557,13 +557,17 @@ W11 were found by these runs.
        which none may remain. The workload run reaches this with two EVICTs.
      - every bench run
    * - W10
-     - ``+test=writeback_stream +seed=2``: with half the lines homed here
-       and the tracker full, the home retried a resent RDX (retry count 3)
-       that the bench held to be the reserved stop, then ordered another
-       stop's RDS of the line, and the bench lost track of the entry. The
-       design before the W2 to W9 changes fails the same way.
-     - open. Not yet known whether the home or the bench's home model is
-       wrong.
+     - ``+test=writeback_stream +seed=2``, with half the lines homed here
+       and the tracker full. A stale WB from the reserved stop 4 was
+       dropped, and the home passed the reservation to stop 3, the next
+       waiting stop after stop 1, which was ordered last. The bench counted
+       from stop 4 and expected stop 6. The design before the W2 to W9
+       changes does the same.
+     - the specification did not say where the count starts. It now counts
+       from the last stop that was ordered, as the design does, and the
+       bench follows. The run still fails later (ring cycle 12,649) on the
+       tracker index that the bench expects for another line, which is
+       open.
      - ``+test=writeback_stream`` seed 2 (fails)
    * - W11
      - A fill's tag write was in stage D, L1 or L2 when the cluster was

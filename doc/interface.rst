@@ -565,8 +565,9 @@ tracker, in the cycle after the previous request was compared.
      - Outcome
    * - WB with the stale bit
      - WB_DROP, no entry; the requester leaves the line's waiting set, and
-       a reservation of the line for it passes to the next waiting stop, or
-       the entry is freed
+       a reservation of the line for it passes to the next waiting stop
+       after the last stop that was ordered in the entry, or the entry is
+       freed
    * - hold bit set, or link down
      - RETRY; the requester joins the waiting set of an entry of the line,
        and every reservation stays

@@ -1493,12 +1493,12 @@ module ring_env
         end
       end else if (seen.kind == SEEN_WB_DROP) begin
         // A stale writeback from the reserved stop uses up its reservation. The entry passes it on
-        // a few cycles after the drop was decided, at the latest 4 cycles after the WB_DROP left.
+        // a few cycles after the drop was decided, at the latest 4 cycles after the WB_DROP left,
+        // counting from the last stop that was ordered, since a dropped writeback wins nothing.
         if (exists) begin
           e.waiting[a.request.stop] = 0;
           home_lines[a.request.line] = e;
           if (!e.active && e.reserved_for == a.request.stop) begin
-            home_lines[a.request.line].last_winner = a.request.stop;
             home_lines[a.request.line].done_cycle = a.taken;
             home_lines[a.request.line].done_crossing = 0;
             home_lines[a.request.line].done_last = seen.cycle + 4;
