@@ -337,7 +337,11 @@ left the L2 and its WB is not finished. The tag of a snoop or memory command
 is the stop's command index. The cluster
 answers every command in the order received: INV, SHARE, TAKE and WBBUF with a
 SNOOP_ACK, MEM_WR with a MEM_ACK, and MEM_RD with its two data beats alone.
-Its data beats carry the command's tag.
+Its data beats carry the command's tag. A SNOOP_ACK to SHARE, TAKE or WBBUF
+has beats 2 and is followed by both beats. The stop takes the beat count from
+the command, not from the answer, and never sends a supply snoop for a line
+that the cluster has given up, so a SNOOP_ACK without beats to one of these is
+a protocol error. Its command entry and the requester would wait for good.
 
 Cluster response in and completion out, 24 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,8 +565,9 @@ tracker, in the cycle after the previous request was compared.
      - Outcome
    * - WB with the stale bit
      - WB_DROP, no entry; the requester leaves the line's waiting set, and
-       a reservation of the line for it passes to the next waiting stop, or
-       the entry is freed
+       a reservation of the line for it passes to the next waiting stop
+       after the last stop that was ordered in the entry, or the entry is
+       freed
    * - hold bit set, or link down
      - RETRY; the requester joins the waiting set of an entry of the line,
        and every reservation stays
@@ -637,6 +642,14 @@ line that it does not hold. An EVICT has been applied once the ring request of
 a later cluster request has left the ring output, or a later WB has been
 finished at once with WB_DONE.
 
+A cluster request also comes after every FILL_DONE that the cluster sent
+before it, although the two cross in different FIFOs. A request for a line
+whose fill has not yet written its tag waits at the entry to the table until
+that tag write has entered stage D. The cluster may therefore give a line up
+(EVICT from S, WB from E or O) as soon as it has sent the line's FILL_DONE.
+Without the wait, a WB that overtook its FILL_DONE would be finished at once
+with its data lost, and the tag write would leave a stale E tag behind it.
+
 The table allocates its lowest free entry, and the ring tag of a request is
 that entry's index. An entry is free again once its ACK is queued for the
 ring, so a new request with the same ring tag may leave the stop in the same
@@ -661,7 +674,9 @@ taken at the ring input is therefore answered before that GRANT reaches the
 cluster. Note that a request which the stop holds at its ring input, waiting for
 room in the command table, has not been looked up, and its snoop may reach the
 cluster after a later GRANT. A fill's data beats may reach the cluster before
-or after its GRANT.
+or after its GRANT. The cluster may hold its completion input not ready for any
+time while it answers any number of snoops, and every completion that waited
+is delivered once the input is ready again.
 
 Ordering rules where requests meet
 ----------------------------------
@@ -710,7 +725,8 @@ Latency and throughput
 Without contention a snoop-leg request that is forwarded leaves the ring
 output 4 ring cycles after it is taken at the ring input, and one held for the
 lookup leaves 6 cycles after. An ordering-leg request for another home also
-leaves after 4. Each ring channel passes one flit per cycle. A stop injects a
+leaves after 4. Snoops and memory commands to the cluster have no fixed
+latency. Each ring channel passes one flit per cycle. A stop injects a
 local flit only while its input skid buffer of that channel has a free entry,
 and normally only into an empty slot. The local sources of a channel take the
 slots in turn, and each counts the flits that take a slot ahead of it while it
@@ -749,6 +765,26 @@ Resets
    * - configuration alone
      - the registers keep their values; the access in flight completes or is
        dropped
+
+A line from the cluster (a supply, a memory read or the stop's own writeback)
+leaves the stop whole or not at all. Beat 0 waits in the stop until beat 1 has
+crossed, so a cluster reset between the two beats loses both. The requester of
+a supply then gets NODATA, a memory read is sent again once the link is up,
+and a writeback answers its WB_GO with NODATA_HOME. Once beat 0 has left, beat
+1 follows even across the reset, and the home sends no memory command until it
+has left. A requester therefore receives every beat of a line exactly once,
+and a home never receives half a line as write data. The cluster sends the
+beats of a line in order and together, beat 0 first.
+
+A fill whose tag write was still on its way when the cluster was reset writes
+no tag, and its ACK is still sent, so the tags after the walk hold nothing of
+the old cluster.
+
+An answer or beat that the cluster sent in the last ring cycle or so before
+its reset may or may not be taken, because the reset and the data cross to the
+ring clock separately. The stop then treats the command as answered or as
+lost, and both outcomes are correct. A MEM_ACK taken in that cycle, for
+example, leaves ERROR[1] clear.
 
 An orphan WB that gets WB_GO answers NODATA_HOME with record bit 0 set and
 sets its own lost memory write flag, and the home frees the entry and answers

@@ -1541,12 +1541,46 @@ for any of them counts as such a change.
 
 Changes since the freeze:
 
-* Local injection (review W1, the throughput goals in ``signoff/pending``,
-  and review row 42 from random seed 131 of ``make bench-seeds``): the
-  response sources take turns, RECs and grants rotate, each local source
-  counts the flits that pass it, a source passed 32 times goes ahead of one
-  through flit instead of closing the input, and a stale writeback that gets
-  WB_GO sends its WB_DONE. Files ``response_arbiter.sv``, ``ring_egress.sv``,
-  ``req_pipeline.sv``, ``record_table.sv``, ``home_tracker.sv``,
-  ``local_req_table.sv``, ``ring_ingress.sv``, ``stop_control.sv`` and
-  ``bayamo_rs.sv``.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Review row
+     - Module
+     - Change
+   * - W1, row 42
+     - ``response_arbiter``, ``ring_egress``, ``req_pipeline``,
+       ``record_table``, ``home_tracker``, ``local_req_table``,
+       ``ring_ingress``, ``stop_control``, ``bayamo_rs``
+     - Local injection, for review W1 and the throughput goals in
+       ``signoff/pending``: the response sources take turns, RECs and
+       grants rotate, each local source counts the flits that pass it, and a
+       source passed 32 times goes ahead of one through flit instead of
+       closing the input. A stale writeback that gets WB_GO sends its WB_DONE
+       (row 42, from random seed 131 of ``make bench-seeds``).
+   * - W7, W8
+     - ``local_req_table``
+     - A cluster request for a line whose entry waits for its FILL_DONE or
+       its tag write stays in the holding register until the tag write has
+       been taken, so an EVICT or WB sent right after a fill sees the new tag
+       (``+test=fill_evict``).
+   * - W3
+     - ``local_req_table``
+     - A completion whose snoop count is met keeps its snapshot equal to the
+       answer count while it waits for the completion port, so answers that
+       run more than 32 ahead cannot wrap the 6-bit compare
+       (``+test=grant_count``).
+   * - W4, W5, W6
+     - ``data_path``, ``cmd_table``, ``local_req_table``, ``home_tracker``
+     - Beat 0 from the cluster waits in stage C until beat 1 is captured, and
+       a link reset drops a beat 0 that has not left together with its beat
+       1. A supply whose beat 0 has left owes no NODATA. A beat 1 still
+       waiting after a link reset keeps its command index out of use, holds
+       the home's memory commands and delays an orphan writeback's give-up
+       until it has left (``+test=reset_beats``,
+       ``+test=reset_backpressure``).
+   * - W11
+     - ``snoop_tags``
+     - An operation that was in stage D, L1 or L2 when a tag walk began
+       queues no row update, so the tag write of a fill cannot land after
+       the walk of a cluster reset (``+test=reset_tag_write``).

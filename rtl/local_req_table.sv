@@ -84,6 +84,7 @@ module local_req_table
   input  logic                 wbbuf_sent_valid,
   input  logic [RTAG_W-1:0]    wbbuf_sent_index,
   input  logic                 wbbuf_held,
+  input  logic                 data_carried,
 
   // Snoop counts for the grant ordering
   input  logic [5:0]           snoops_sent,
@@ -247,6 +248,18 @@ module local_req_table
     end
   end
 
+  // A cluster request for a line whose fill has not written its tag yet waits. FILL_DONE
+  // and the request cross in different FIFOs, so the request can arrive first, and the
+  // tag write would then restore a line that the cluster has already given up.
+  logic [DEPTH-1:0]  fill_pending_match;
+  logic              new_behind_fill;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fill_pending
+    assign fill_pending_match[e] = (phase[e] == PHASE_GRANTED || phase[e] == PHASE_TAG_WRITE) && !orphan[e]
+                                && line[e] == new_data[CREQ_ADDR_HI:CREQ_ADDR_LO];
+  end
+  assign new_behind_fill = |fill_pending_match;
+
   // Choice of the next operation, tag writes first
   logic              pick_valid;
   logic [1:0]        pick_kind;
@@ -261,7 +274,7 @@ module local_req_table
       pick_kind <= KIND_NEW;
       pick_index <= '0;
     end else begin
-      pick_valid <= tag_write_any || resend_any || (new_valid && (free_any || new_evict));
+      pick_valid <= tag_write_any || resend_any || (new_valid && !new_behind_fill && (free_any || new_evict));
       if (tag_write_any) begin
         pick_kind <= KIND_TAG_WRITE;
         pick_index <= tag_write_index;
@@ -279,7 +292,7 @@ module local_req_table
     case (pick_kind)
       KIND_TAG_WRITE: pick_ready = phase[pick_index] == PHASE_TAG_WRITE && !orphan[pick_index];
       KIND_RESEND: pick_ready = phase[pick_index] == PHASE_SEND;
-      default: pick_ready = new_valid && (phase[pick_index] == PHASE_FREE || new_evict);
+      default: pick_ready = new_valid && !new_behind_fill && (phase[pick_index] == PHASE_FREE || new_evict);
     endcase
   end
 
@@ -559,11 +572,14 @@ module local_req_table
     end
   end
 
+  logic [DEPTH-1:0]     count_met;
+
   for (genvar e = 0; e < DEPTH; e++) begin : g_completion
     logic [5:0] unanswered;
     assign unanswered = snapshot[e] - snoops_answered;
+    assign count_met[e] = unanswered == 6'd0 || unanswered[5];
     assign completion_ready_entry[e] = (completion_done[e] || (completion_grant[e] && !wbbuf_waiting && !wbbuf_waiting_last))
-                                    && (unanswered == 6'd0 || unanswered[5]);
+                                    && count_met[e];
   end
 
   always_comb begin
@@ -713,6 +729,11 @@ module local_req_table
         if (link_reset && phase[e] != PHASE_FREE) begin
           orphan[e] <= 1'b1;
         end
+        // A met count follows the answers while the completion waits for the port, because
+        // the counts are compared modulo 64 and answers running 32 ahead would wrap
+        if ((completion_grant[e] || completion_done[e]) && count_met[e]) begin
+          snapshot[e] <= snoops_answered;
+        end
         if (completion_grant[e] && (wbbuf_waiting || wbbuf_waiting_last)) begin
           snapshot[e] <= snoops_sent;
         end
@@ -852,7 +873,8 @@ module local_req_table
           end
 
           // The notice of beats that left just before the link went down arrives a
-          // cycle late, so a writeback gives its data up one cycle into the reset.
+          // cycle late, so a writeback gives its data up one cycle into the reset, and
+          // not while a committed second beat still waits to leave.
           PHASE_WB_DATA: begin
             if (wbbuf_issued || link_reset) begin
               wbbuf_pending[e] <= 1'b0;
@@ -862,7 +884,7 @@ module local_req_table
               completion_done[e] <= !orphan_now;
               snapshot[e] <= snoops_sent;
               then_wait[e] <= 1'b1;
-            end else if (orphan[e]) begin
+            end else if (orphan[e] && !data_carried) begin
               phase[e] <= PHASE_FINISH;
               writeback_give_up[e] <= 1'b1;
               lost_write[e] <= 1'b1;

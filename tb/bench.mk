@@ -3,7 +3,8 @@
 # make bench       every run in Verilator, BENCH_JOBS of them side by side
 # make bench-sim   every run in the simulator; SIM_CMD comes from the tools include and is
 #                  called as: $(SIM_CMD) FILE_LIST PLUSARGS...
-# make bench-list  the runs as plusargs strings, as they go into design.json
+# make bench-list  the runs as plusargs strings; design.json holds the first twelve, the most
+#                  that the sign-off bench takes
 # make bench-seeds every run again with other seeds, the random run with many
 # make bench-seeds-sample  a fixed part of that sweep, for CI
 # make workload-seeds the workload run with eight more seeds, and the lowest figure
@@ -21,7 +22,7 @@ BENCH_FILES := \
   tb/cluster_model.sv \
   tb/cfg_driver.sv \
   tb/tb_bayamo_rs.sv
-BENCH_INCLUDES := tb/tb_tests.svh
+BENCH_INCLUDES := tb/tb_tests.svh tb/tb_review_tests.svh
 
 RTL_FILES ?= rtl/bayamo_pkg.sv \
   $(filter-out rtl/bayamo_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -46,7 +47,13 @@ BENCH_RUNS := \
   test=orphan \
   test=ring_reset \
   test=config:clu_ns=0.7 \
-  test=random:seed=7:clu_ns=1.2
+  test=random:seed=7:clu_ns=1.2 \
+  test=fill_evict:clu_ns=0.5 \
+  test=grant_count \
+  test=reset_beats \
+  test=reset_backpressure \
+  test=writeback_stream \
+  test=reset_tag_write
 
 bench_args = +$(subst :, +,$(1))
 

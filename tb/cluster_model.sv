@@ -122,6 +122,9 @@ module cluster_model
   longint grants_seen = 0;
   longint commands_seen = 0;
   longint requests_sent = 0;
+  longint evicted_after_fill = 0;
+  longint grant_wait_max = 0;
+  bit split_waiting = 0;
 
   // Port registers
   logic req_valid;
@@ -168,6 +171,7 @@ module cluster_model
     memory_write_value.delete();
     memory_write_beats.delete();
     directed.delete();
+    split_waiting = 0;
   endfunction
 
   initial begin
@@ -606,6 +610,8 @@ module cluster_model
     case (completion.op)
       CC_GRANT: begin
         grants_seen++;
+        if (grant_due_cycle.exists(tag) && ring_cycle - grant_due_cycle[tag] > grant_wait_max)
+          grant_wait_max = ring_cycle - grant_due_cycle[tag];
         if (!expected_grant_state.exists(tag)) begin
           bench_error($sformatf("GRANT for cluster tag %0d that expects none", tag));
           return;
@@ -693,6 +699,17 @@ module cluster_model
     for (int t = 0; t < 32; t++) if (pending[t].valid) return 0;
     return writeback_line.size() == 0 && request_queue.size() == 0 && !req_valid && commands.size() == 0 && late_commands.size() == 0 &&
            response_queue.size() == 0 && data_queue.size() == 0 && !rsp_valid && !dat_valid && directed.size() == 0;
+  endfunction
+
+  function automatic bit granted_without_data(line_t line);
+    for (int t = 0; t < 32; t++)
+      if (pending[t].valid && pending[t].line == line && pending[t].granted && pending[t].beats < pending[t].beats_expected) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit fill_done_queued(line_t line);
+    foreach (response_queue[k]) if (response_queue[k].kind == ANSWER_FILL && response_queue[k].line == line) return 1;
+    return 0;
   endfunction
 
   function automatic int outstanding_requests();
@@ -793,6 +810,10 @@ module cluster_model
         if (rsp_current.kind == ANSWER_FILL) begin
           post_cluster_event(EV_FILL_DONE, '0, rsp_current.response, '0, 0);
           settle[rsp_current.line] = clu_cycle + 48;
+          if (knob_cluster_evict_after_fill) begin
+            settle.delete(rsp_current.line);
+            if (release_line(rsp_current.line)) evicted_after_fill++;
+          end
         end
       end
       if (taken_dat) begin
@@ -800,7 +821,9 @@ module cluster_model
         cluster_beats_taken++;
         if (dat_current.id != 0) answered_by_id(dat_current.id, dat_current.serial);
         if (dat_current.writeback) writeback_handed[dat_current.writeback_tag] = ring_cycle;
+        if (knob_cluster_split_beats && dat_current.beat.beat == 1'b0) split_waiting = 1;
       end
+      if (!knob_cluster_split_beats) split_waiting = 0;
       if (taken_snp) begin
         trace_xfer("clu_out_snp", $sformatf("%012h", clu_out_snp_data));
         command_in(creq_t'(clu_out_snp_data));
@@ -826,12 +849,12 @@ module cluster_model
         next_req_valid = 1;
       end
       next_rsp_valid = rsp_valid && !taken_rsp;
-      if (!next_rsp_valid && response_queue.size() > 0) begin
+      if (!next_rsp_valid && response_queue.size() > 0 && !knob_cluster_response_hold) begin
         rsp_current <= response_queue.pop_front();
         next_rsp_valid = 1;
       end
       next_dat_valid = dat_valid && !taken_dat;
-      if (!next_dat_valid && data_queue.size() > 0) begin
+      if (!next_dat_valid && data_queue.size() > 0 && !split_waiting) begin
         dat_current <= data_queue.pop_front();
         next_dat_valid = 1;
       end
@@ -839,8 +862,8 @@ module cluster_model
       rsp_valid <= next_rsp_valid;
       dat_valid <= next_dat_valid;
       snp_ready <= !random_chance(knob_cluster_ready_stall);
-      cmp_ready <= !random_chance(knob_cluster_ready_stall);
-      out_dat_ready <= !random_chance(knob_cluster_ready_stall);
+      cmp_ready <= !random_chance(knob_cluster_ready_stall) && !knob_cluster_completion_hold;
+      out_dat_ready <= !random_chance(knob_cluster_ready_stall) && !knob_cluster_fill_hold;
     end
   end
 

@@ -261,6 +261,7 @@
 
   task automatic finish_run(bit commands_exact);
     drain(30000);
+    settle_evicts();
     data_check();
     register_check(commands_exact);
     drained_check();
@@ -1277,6 +1278,8 @@
     finish_run(1);
   endtask
 
+  `include "tb_review_tests.svh"
+
   // Run selection and watchdog
   initial begin
     real value;
@@ -1319,6 +1322,12 @@
       "ring_reset": test_ring_reset();
       "config": test_config();
       "random": test_random();
+      "fill_evict": test_fill_evict();
+      "grant_count": test_grant_count();
+      "reset_beats": test_reset_beats();
+      "reset_backpressure": test_reset_backpressure();
+      "writeback_stream": test_writeback_stream();
+      "reset_tag_write": test_reset_tag_write();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
