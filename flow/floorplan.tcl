@@ -88,13 +88,20 @@ proc row_width {row} {
     return $width
 }
 
+# The margin is a multiple of the row height, the site and the M4 pitch, so
+# memories placed on that 2.16 um step stay on the rows and M4 tracks.
+set margin 2.16
+
 # Core
 # Sized for the planned area at the aspect ratio, with the taps' share of
 # the core on top, and no smaller than the two memory rows need: the tags and
 # FIFO row side by side with 30 um east of them for egress, and a 35 um band
-# over the tags for the ring inputs and stage D. Both sides are whole pitches
-# of the M5 and M6 straps (5.4 um, 100 sites or 20 rows), so the grid ends
-# alike at every edge and the sides land within 0.5 point of the aim.
+# over the tags for the ring inputs and stage D. The height is a whole pitch
+# of the M5 and M6 straps (5.4 um, 100 sites or 20 rows), and the width a
+# whole step of 2.16 um like the margin, so the utilization lands within
+# 0.2 point of the aim. The die is also held under DIE_AREA_MAX_UM2, the top
+# of the outline band in the sign-off limits; a netlist that needs more than
+# that band at the aim is placed a little denser instead.
 set tag_height 84.0
 set north_band 10.80
 set strap_pitch 5.4
@@ -104,15 +111,17 @@ set least_width [expr {[row_width $tag_row] + [row_width $fifo_row] + 30.0}]
 set least_height [expr {$tag_height + 35.0}]
 set core_height [expr {max(round(sqrt($core_area * $aspect) / $strap_pitch),
                            ceil($least_height / $strap_pitch)) * $strap_pitch}]
-set core_width [expr {max(round($core_area / $core_height / $strap_pitch),
-                          ceil($least_width / $strap_pitch)) * $strap_pitch}]
+set width_step 2.16
+set widest [expr {floor(($::env(DIE_AREA_MAX_UM2) / ($core_height + 2 * $margin) - 2 * $margin) / $width_step) * $width_step}]
+set core_width [expr {max(min(round($core_area / $core_height / $width_step) * $width_step, $widest),
+                          ceil($least_width / $width_step) * $width_step)}]
+if {$core_width >= $widest} {
+    puts "core width held at [format %.2f $widest] um by the die area limit"
+}
 if {$core_width * $core_height > 1.01 * $core_area} {
     puts "core set by the memory rows, not by the area"
 }
 
-# The margin is a multiple of the row height, the site and the M4 pitch, so
-# memories placed on that 2.16 um step stay on the rows and M4 tracks.
-set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
