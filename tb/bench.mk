@@ -23,6 +23,10 @@ BENCH_FILES := \
   tb/tb_bayamo_rs.sv
 BENCH_INCLUDES := tb/tb_tests.svh
 
+# The Verilator build also counts the causes of empty output slots from inside the
+# stop, which only the RTL has
+BENCH_PROBE_FILES := tb/slot_probe.sv
+
 RTL_FILES ?= rtl/bayamo_pkg.sv \
   $(filter-out rtl/bayamo_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/mem/*.sv))
@@ -52,13 +56,13 @@ bench_args = +$(subst :, +,$(1))
 
 BENCH_BINARY := $(BENCH_DIR)/obj/tb
 
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_PROBE_FILES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) -Itb --build-jobs $(BENCH_JOBS) \
-	  --Mdir $(BENCH_DIR)/obj -o tb \
-	  $(RTL_FILES) $(addprefix -v ,$(KIT_CELL_FILES)) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  --Mdir $(BENCH_DIR)/obj -o tb +define+BENCH_PROBES \
+	  $(RTL_FILES) $(addprefix -v ,$(KIT_CELL_FILES)) $(BENCH_PROBE_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 $(BENCH_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)

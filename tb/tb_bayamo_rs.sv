@@ -178,6 +178,12 @@ module tb_bayamo_rs;
     .cfg_rdata (cfg_rdata)
   );
 
+`ifdef BENCH_PROBES
+  slot_probe u_probe (
+    .clk(ring_clk)
+  );
+`endif
+
   // Reset edges in the trace
   always @(ring_rst_n) if (trace_on) $display("RESET %0d ring %0d", ring_cycle, ring_rst_n);
   always @(clu_rst_n) if (trace_on) $display("RESET %0d clu %0d", ring_cycle, clu_rst_n);

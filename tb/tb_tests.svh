@@ -324,7 +324,13 @@
       start_consumed[ch] = u_ring.consumed_count[ch];
     end
     u_ring.report_empty = 1;
+`ifdef BENCH_PROBES
+    u_probe.start();
+`endif
     ring_cycles(window);
+`ifdef BENCH_PROBES
+    u_probe.report();
+`endif
     u_ring.report_empty = 0;
     for (int ch = 0; ch < 3; ch++) begin
       $display("BENCH NOTE %s: %0d flits in, %0d cycles refused by the stop, %0d cycles with nothing offered, %0d own flits out",
