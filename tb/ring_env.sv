@@ -3289,6 +3289,7 @@ module ring_env
     foreach (local_table[t])
       if (local_table[t].valid && local_table[t].ack_expected) own_pending[CH_RSP]++;
     foreach (record_decision[key]) if (request_left.exists(key) && request_left[key] < ring_cycle) own_pending[CH_RSP]++;
+    foreach (expected[k]) if (expected[k].channel == CH_RSP && expected[k].match == MATCH_RECORD) own_pending[CH_RSP]++;
     foreach (home_lines[line]) if (home_lines[line].grant_expected) own_pending[CH_RSP]++;
     foreach (home_arrivals[k]) if (ring_cycle - home_arrivals[k].taken > 2) own_pending[CH_RSP]++;
     own_pending[CH_DAT] = cluster_beats_taken - own_egress[CH_DAT];
