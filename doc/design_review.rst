@@ -553,6 +553,22 @@ were fixed. None is reached by a bench run yet, and none is fixed.
        later GRANT goes unchecked, and an EVICT with no later cluster request
        stays pending to the end of the run.
      - open (bench)
+   * - W10
+     - The stop takes every passing REC off the ring and later sends its
+       merged REC into a new response slot. On a saturated ring that slot
+       comes only from a response that ends at the stop, so record slots
+       wait for it (3.9 of 16 on average in the workload run), the table
+       runs short of space in 844 of 5,000 cycles, and each request refused
+       for it leaves an empty request slot that no local operation fills
+       (492 of the 757 empty slots, run record w2).
+     - open. A REC that finds its slot waiting for nothing else (own outcome
+       merged, request accepted by the next stop) could take the merged
+       record on in its own ring slot and free the slot. Tried on the bench
+       (record table, response path): the workload's request figure rose
+       from 848 to 923 and the lowest of seeds 2 to 9 from 762 to 756 with
+       five seeds above 940, but random seeds 10 and 158 failed (a home
+       RETRY where the model allowed only an order, and a run that did not
+       drain), so the change was not kept.
 
 Review of the local injection change
 ------------------------------------
