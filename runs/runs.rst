@@ -541,3 +541,136 @@ MAX_WAIT 33 under saturation, within the bound of 39 passing flits, and 0
 after an output was blocked. That last check was seen to fail (MAX_WAIT 9)
 on a copy of the design whose response counters count every cycle. No ring of several stops is simulated or
 model-checked, so review L1 rests on reasoning.
+
+w2: where the empty request and data slots come from
+-----------------------------------------------------
+
+Run record w1 left the request and data goals missed. To find out why output
+slots stay empty, the Verilator build of the testbench now reads the stop's
+stage D, stage E and record table (commit 9ea0c90, compiled in only with
+``BENCH_PROBES``, so the netlist runs are unchanged). Every stage D cycle that
+sends nothing is counted by its cause, and their sum agrees with the empty
+output slots that the ring side counts at the ports (758 and 757 in seed 1),
+because stage E holds no backlog at a full output. The workload run,
+seed 1, at the design of commit c45f79b::
+
+   BENCH NOTE req causes: 758 stage D slots sent nothing in 5000 cycles (4069 sent, 173 held or checked and sent later)
+   BENCH NOTE req cause    199  input bubble after a refusal for record table space, cluster request waits for a table entry
+   BENCH NOTE req cause    293  input bubble after a refusal for record table space, local operation register reloading
+   BENCH NOTE req cause     21  ordering-leg request ended here (retry or writeback)
+   BENCH NOTE req cause     82  snoop-leg request back at its home
+   BENCH NOTE req cause    152  tag write
+   BENCH NOTE req cause     11  local request dropped after its check
+   BENCH NOTE req: record table short of space in 844 cycles; slot-cycles by what the slot waits for:
+   BENCH NOTE record slots   4621  (mean 0.9)  before its stage D decision
+   BENCH NOTE record slots  30980  (mean 6.1)  its upstream REC
+   BENCH NOTE record slots  19639  (mean 3.9)  a response slot for its REC
+   BENCH NOTE dat causes: 178 stage E cycles took no flit, 322 beats ended at the stop, 2370 cycles a local beat waited
+   BENCH NOTE dat cause    173  no through flit and no local flit
+
+On the request channel two thirds of the empty slots are input bubbles. The
+record table runs short of space (fewer than two free slots) in about one
+cycle in six, the request input is then refused, and the bubble reaches stage
+D when no local operation is ready to fill it, because the cluster's next
+request waits for a free table entry or the operation register is still
+reloading after the last one. Of the 11.1 slots in use on average, 6.1 wait
+for the upstream REC and 3.9 for a response slot for their own REC. The
+second wait is the design's. In seed 4, the lowest (762), it is larger: 8.6
+slots wait for a response slot, the table is short of space in 1,294 cycles,
+and 820 of the 1,186 empty slots are bubbles after its refusals. The stop takes every passing REC off the ring
+and sends its merged REC into a new slot, which on a saturated ring comes
+only from a response that ends at the stop, shared in turn with the home's
+answers and the ACKs (review W10). The rest are slots that stage D spends on
+flits that end here and on tag writes, 266 of 5,000. These alone would hold
+the channel near 947 with no refusal at all, so the request goal also needs
+stage D to let a local operation use the cycle of a request that ends here.
+
+The data channel's empty slots are all beats that ended at the stop with no
+local beat to send: 322 beats ended and 190 were sent. That is the imbalance
+already named in w1, because the cluster seldom holds a line in E or O for
+the other stops to ask for. The workload is therefore not balanced on the
+data channel (cause a), and the bench has no fix for it yet.
+
+The response channel's balance was checked as well. Responses that end here
+and those that the stop sends agree within 2% (2,491 and 2,441 in seed 1).
+The balance rule counted an incoming REC as ended here and the stop's own
+REC as sent, but while the stop held the merged REC it was not counted as
+owed, so the bench held back answers to the stop as if the REC's slot had
+been paid back. Commit 3fab93e counts it. A merging REC is then neutral, as
+on a uniform ring where the other stops of the bench merge in place. The
+change moved seed 1 from 843 to 848 and the lowest request figure of seeds 2
+to 9 from 693 to 762, but their mean fell from 878 to 828, so the request
+figure still swings with the seed by more than any change measured here.
+
+The request channel is not balanced either (185 request flits ended here and
+331 were sent in seed 1), because the cluster sends about 2.5 times the
+requests of an average stop. Lowering its request rate was tried once more
+on seeds 1 and 5 (60% down to 2%) with a temporary plusarg: fewer local
+requests leave more of the same bubbles unfilled, and the request figure fell
+to 443 at 2%, so the rate was kept. The cause (b) is the design's.
+
+A design change was tried and not kept (``doc/design_review.rst``, W10). A
+REC whose slot already holds its own outcome and the next stop's acceptance
+takes the merged record on in its own ring slot, and the slot is freed. It
+raised seed 1 to 923, 995 and 970, and ``make bench`` passed 12 of 12, but
+``make bench-seeds`` with the random run over seeds 1 to 200 failed 2 of 245:
+random seed 10 (the home answered RETRY to line 007a12d590 where the model
+allowed only an order, then gave its tracker entry away twice) and random
+seed 158 (traffic did not drain in 30,000 cycles). Neither was examined in
+the time left, so the change needs that work before it can land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Seed
+     - w1, commit 546f09b (req / rsp / dat)
+     - this record, commit 3fab93e
+     - REC merged in flight (not kept)
+   * - 1 (the workload run)
+     - 843 / 991 / 962
+     - 848 / 990 / 964
+     - 923 / 995 / 970
+   * - 2
+     - 828 / 988 / 962
+     - 820 / 986 / 959
+     - 949 / 993 / 978
+   * - 3
+     - 940 / 996 / 979
+     - 963 / 990 / 988
+     - 942 / 989 / 986
+   * - 4
+     - 964 / 993 / 983
+     - 762 / 997 / 964
+     - 972 / 990 / 986
+   * - 5
+     - 693 / 998 / 961
+     - 784 / 997 / 966
+     - 916 / 993 / 970
+   * - 6
+     - 926 / 990 / 967
+     - 793 / 987 / 959
+     - 812 / 984 / 969
+   * - 7
+     - 958 / 995 / 986
+     - 790 / 997 / 969
+     - 756 / 990 / 974
+   * - 8
+     - 844 / 992 / 961
+     - 933 / 996 / 979
+     - 974 / 992 / 988
+   * - 9
+     - 867 / 991 / 964
+     - 776 / 989 / 970
+     - 966 / 995 / 987
+   * - lowest of 2 to 9
+     - 693 / 988 / 961
+     - 762 / 986 / 959
+     - 756 / 984 / 969
+
+Checks at commit 3fab93e: ``make bench`` 12 of 12, ``make bench-seeds
+BENCH_JOBS=4`` with the random run over seeds 1 to 200 245 of 245, and ``make
+workload-seeds`` (table above, below 980 on the request and data channels).
+The cause counts were not checked against a design with a known fault, and
+the REC merged in flight ran only the checks named above. The model check was
+not run, since neither the models nor the design changed.
