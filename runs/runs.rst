@@ -616,8 +616,13 @@ raised seed 1 to 923, 995 and 970, and ``make bench`` passed 12 of 12, but
 ``make bench-seeds`` with the random run over seeds 1 to 200 failed 2 of 245:
 random seed 10 (the home answered RETRY to line 007a12d590 where the model
 allowed only an order, then gave its tracker entry away twice) and random
-seed 158 (traffic did not drain in 30,000 cycles). Neither was examined in
-the time left, so the change needs that work before it can land.
+seed 158 (traffic did not drain in 30,000 cycles). In seed 10 the stop is the
+home of that line. Stop 1's RDX was retried at cycle 1753 while stop 4's
+transaction held the entry, the entry was freed at 1868 with stop 1 marked
+waiting, and stop 1's next three tries were still retried, so the line's
+reservation for its waiting requester looks lost. It was not traced further,
+seed 158 was not examined, and the change needs that work before it can
+land.
 
 .. list-table::
    :header-rows: 1
