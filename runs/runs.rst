@@ -552,7 +552,7 @@ stage D, stage E and record table (commit 9ea0c90, compiled in only with
 sends nothing is counted by its cause, and their sum agrees with the empty
 output slots that the ring side counts at the ports (758 and 757 in seed 1),
 because stage E holds no backlog at a full output. The workload run,
-seed 1, at the design of commit c45f79b::
+seed 1, with the design of commit c45f79b and the bench of commit 3fab93e::
 
    BENCH NOTE req causes: 758 stage D slots sent nothing in 5000 cycles (4069 sent, 173 held or checked and sent later)
    BENCH NOTE req cause    199  input bubble after a refusal for record table space, cluster request waits for a table entry
@@ -575,12 +575,13 @@ D when no local operation is ready to fill it, because the cluster's next
 request waits for a free table entry or the operation register is still
 reloading after the last one. Of the 11.1 slots in use on average, 6.1 wait
 for the upstream REC and 3.9 for a response slot for their own REC. The
-second wait is the design's. In seed 4, the lowest (762), it is larger: 8.6
-slots wait for a response slot, the table is short of space in 1,294 cycles,
-and 820 of the 1,186 empty slots are bubbles after its refusals. The stop takes every passing REC off the ring
+second wait is the design's. The stop takes every passing REC off the ring
 and sends its merged REC into a new slot, which on a saturated ring comes
 only from a response that ends at the stop, shared in turn with the home's
-answers and the ACKs (review W10). The rest are slots that stage D spends on
+answers and the ACKs (review W10). In seed 4, the lowest (762), this wait is
+larger: 8.6 slots wait for a response slot, the table is short of space in
+1,294 cycles, and 820 of the 1,186 empty slots are bubbles after its
+refusals. The rest are slots that stage D spends on
 flits that end here and on tag writes, 266 of 5,000. These alone would hold
 the channel near 947 with no refusal at all, so the request goal also needs
 stage D to let a local operation use the cycle of a request that ends here.
@@ -607,7 +608,8 @@ The request channel is not balanced either (185 request flits ended here and
 requests of an average stop. Lowering its request rate was tried once more
 on seeds 1 and 5 (60% down to 2%) with a temporary plusarg: fewer local
 requests leave more of the same bubbles unfilled, and the request figure fell
-to 443 at 2%, so the rate was kept. The cause (b) is the design's.
+to 443 at 2%, so the rate was kept. The empty request slots therefore come
+from the design (cause b), not from the balance of the workload.
 
 A design change was tried and not kept (``doc/design_review.rst``, W10). A
 REC whose slot already holds its own outcome and the next stop's acceptance
