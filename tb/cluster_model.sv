@@ -121,6 +121,7 @@ module cluster_model
   longint fills_done = 0;
   longint grants_seen = 0;
   longint commands_seen = 0;
+  longint wbbufs_seen = 0;
   longint requests_sent = 0;
   longint evicted_after_fill = 0;
   longint grant_wait_max = 0;
@@ -433,6 +434,7 @@ module cluster_model
     late_command_t late;
     note_line(command.line, $sformatf("cluster gets command %0d", command.op));
     commands_seen++;
+    if (command.op == SN_WBBUF) wbbufs_seen++;
     command_id++;
     item.command = command;
     item.id = command_id;

@@ -221,10 +221,20 @@
   // reading lines exclusive and writing them back, slow snoop answers keep the command
   // table busy, and other stops snoop the same lines. Grants must keep reaching the
   // cluster within a bound while the stream goes on.
+  //
+  // A window needs a GRANT only when one was owed at its start, taken at the ring input
+  // and not yet at the cluster. A home may retry the stop's requests for any time,
+  // because a full tracker retries without a reservation, so a window with no grant owed
+  // says nothing about the requester. Grants still owed at a window's end are held to the
+  // bound too, not only those that reached the cluster.
   task automatic test_writeback_stream();
     longint grants_before;
     longint longest;
+    longint grants_stream;
+    longint wbbufs_stream;
     int bound;
+    int windows_owed;
+    bit owed;
     bound = 1500;
     void'($value$plusargs("grant_wait_bound=%d", bound));
     bring_up(21, 0);
@@ -235,15 +245,31 @@
     knob_cluster_write_percent = 100;
     knob_cluster_answer_delay = 100;
     ring_cycles(500);
+    windows_owed = 0;
+    grants_stream = u_cluster.grants_seen;
+    wbbufs_stream = u_cluster.wbbufs_seen;
     for (int window = 0; window < 8; window++) begin
       grants_before = u_cluster.grants_seen;
+      owed = grant_due_cycle.size() != 0;
       ring_cycles(1000);
-      if (u_cluster.grants_seen == grants_before) bench_error($sformatf("no GRANT reached the cluster in window %0d of the writeback stream", window));
+      foreach (grant_due_cycle[tag]) begin
+        if (ring_cycle - grant_due_cycle[tag] > bound)
+          bench_error($sformatf("the GRANT of cluster tag %0d has waited %0d cycles, above %0d", tag, ring_cycle - grant_due_cycle[tag], bound));
+      end
+      if (owed) windows_owed++;
+      if (u_cluster.grants_seen == grants_before) begin
+        if (owed) bench_error($sformatf("no GRANT reached the cluster in window %0d of the writeback stream, with one owed since its start", window));
+        else $display("BENCH NOTE window %0d of the writeback stream: no GRANT, and none owed", window);
+      end
     end
+    grants_stream = u_cluster.grants_seen - grants_stream;
+    wbbufs_stream = u_cluster.wbbufs_seen - wbbufs_stream;
     longest = u_cluster.grant_wait_max;
-    $display("BENCH NOTE %0d grants, longest wait from the grant at the ring input to the cluster %0d cycles",
-             u_cluster.grants_seen, longest);
+    $display("BENCH NOTE %0d grants, %0d in the stream, %0d windows with a grant owed at the start, longest wait from the grant at the ring input to the cluster %0d cycles",
+             u_cluster.grants_seen, grants_stream, windows_owed, longest);
+    $display("BENCH NOTE %0d WBBUF commands reached the cluster in the stream", wbbufs_stream);
     if (longest > bound) bench_error($sformatf("a GRANT waited %0d cycles, above %0d", longest, bound));
+    if (grants_stream == 0) bench_error("no GRANT in the writeback stream, so the run checked nothing");
     knob_cluster_answer_delay = 2;
     finish_run(1);
   endtask
