@@ -479,8 +479,8 @@ were fixed. Each now has a directed bench run, named in the last column, that
 was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
-reference model. The freeze note of the plan lists the RTL changes. W10 and
-W11 were found by these runs.
+reference model. The freeze note of the plan lists the RTL changes. W10,
+W11 and W13 were found by these runs.
 
 .. list-table::
    :header-rows: 1
@@ -520,11 +520,25 @@ W11 were found by these runs.
    * - W2
      - A grant waits while a WBBUF waits for a command entry (row 34). A
        steady stream of writebacks could hold grants back for a long time.
-     - passes, design unchanged. Under a stream of exclusive reads and
-       writebacks with snoop answers 100 cycles late, a GRANT reached the
-       cluster in every window of 1,000 cycles and the longest wait from
-       the grant at the ring input was 128 cycles (seed 1), against a bound
-       of 1,500 that the run checks. Seed 2 of the same run fails (W10).
+     - design unchanged, not covered (open). The cluster reads lines
+       exclusive and writes them back while its snoop answers come 100
+       cycles late. The longest wait from the grant at the ring input to the
+       cluster was 128 cycles (seed 1), and 130 after the merge with the W1
+       change, against a bound of 1,500 that the run checks. After that
+       merge the run failed at ring cycle 4,822 because no GRANT reached the
+       cluster in window 3, although none was owed then. This home's tracker
+       held all 24 entries and retried the stop's own requests for want of a
+       free entry (W13), and the bench's other homes served its requests for
+       contended lines in turn with several other stops. The specification
+       bounds neither wait, so a window of 1,000 cycles now needs a GRANT
+       only when one was owed at its start, and grants still owed at each
+       window's end are held to the bound as well (run record w2). The run
+       now reports its WBBUF commands. Seed 1 sent one on the W2 branch and
+       none after the merge, because every cluster tag waited for a retried
+       read and no writeback could start. Seeds 2 to 4 and the run from
+       random start values sent none either, so the case itself is not
+       exercised at present. Seed 2, which failed on the W2 branch (W10),
+       passes after the merge because its timing moved.
      - ``+test=writeback_stream``
    * - W3
      - The grant-ordering counters are 6 bits and compared modulo 64. The
@@ -594,7 +608,8 @@ W11 were found by these runs.
        bench follows. The run still fails later (ring cycle 12,649) on the
        tracker index that the bench expects for another line, which is
        open.
-     - ``+test=writeback_stream`` seed 2 (fails)
+     - ``+test=writeback_stream`` seed 2 (failed on the W2 branch, passes
+       after the merge with W1 without reaching the case)
    * - W11
      - A fill's tag write was in stage D, L1 or L2 when the cluster was
        reset. Its row update was queued after the walk had begun and written
@@ -614,6 +629,17 @@ W11 were found by these runs.
      - open (layout). The split is kept because it takes the owner gates
        from 55.7 to 35.7 ps ahead of their registers.
      - run r15, clock tree and timing reports
+   * - W13
+     - A request that meets a full tracker is retried without a reservation,
+       so under steady traffic to one home it can lose the race for a freed
+       entry for any time. In ``+test=writeback_stream`` the tracker stayed
+       at 24 entries, and this stop's RDX of line 7a188d9e, homed here, was
+       retried 25 times from ring cycle 2,073, each time with no entry free, and
+       was ordered at 11,231.
+     - open. The specification retries on a full tracker without a bound,
+       and the forward-progress override of stepping B covers reservations
+       only. Bounding it needs an architecture change and its own review.
+     - none checks a bound. ``+test=writeback_stream`` shows the case.
 
 Review of the local injection change
 ------------------------------------

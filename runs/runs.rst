@@ -614,6 +614,70 @@ after an output was blocked. That last check was seen to fail (MAX_WAIT 9)
 on a copy of the design whose response counters count every cycle. No ring of several stops is simulated or
 model-checked, so review L1 rests on reasoning.
 
+w2: the writeback stream after the W1 merge
+-------------------------------------------
+
+The merge of the local injection change (W1) with the fixes of W2 to W11
+(commit c26e176) failed one run of ``make bench``, the same from random start
+values::
+
+   BENCH ERROR at ring cycle 4822: no GRANT reached the cluster in window 3 of the writeback stream
+
+``+test=writeback_stream`` was written for review W2, where grants wait while
+a WBBUF waits for a command entry. A trace showed that no grant for this stop
+existed in window 3 (ring cycles 3,822 to 4,822). None was taken at the ring
+input and none left this home, and the grants that did arrive reached the
+cluster within 130 cycles. The stop's table resent four requests over and
+over. Two were for lines homed here, and a probe of the tracker in a copy of
+the testbench (not committed) found all 24 entries busy at every sample from
+cycle 1,000 to 8,750 and 86 of the stop's own requests retried with no entry
+free. The RDX of line 7a188d9e was retried 25 times and ordered at cycle
+11,231. The other two were for contended lines of the bench's homes 7 and 8,
+which serve waiting stops in turn (line 7a132c5c was granted to this stop
+3,440 cycles after its first send). With every one of its 32 tags waiting for
+a read, the cluster sent no writeback at all, so the run put no WBBUF on the
+command table.
+
+The specification retries a request that meets a full tracker without a
+reservation and bounds no wait for an order. Its grant bound (section "Local
+injection") starts once the home has the grant ready. The window check was
+therefore stricter than the specification, and the design is unchanged. A
+window now needs a GRANT only when one was owed at its start, every grant
+still owed at a window's end is held to the 1,500-cycle bound, and a stream
+with no grant fails. The W2 branch had passed the same run with three to
+eight grants a window, so the merge only moved a thin margin. The unbounded
+retry is listed as review W13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``+test=writeback_stream``, seed 1
+     - W2 branch (commit 3a4fbc1)
+     - merge (commit c26e176)
+   * - grants a window after the first
+     - 3, 6, 7, 3, 4, 8, 4
+     - 4, 3, 0, 3, 4, 1, 2
+   * - longest grant wait, ring input to cluster
+     - 128 cycles
+     - 130 cycles
+   * - requests ordered and retried at this home
+     - 764 and 7,180
+     - 792 and 6,327
+   * - WBBUF commands to the cluster in the run
+     - 1
+     - 0
+
+Both new checks were seen to fail on a copy of the bench that holds the
+cluster's completion input from window 2 (three grants waited 1,633 to 1,970
+cycles, and window 3 had no GRANT with one owed). After the change ``make
+bench BENCH_JOBS=4`` passed 18 of 18, and ``make bench-seeds BENCH_JOBS=4``
+passed 109 of 109 and, with the random run over seeds 1 to 200, 269 of 269.
+No seed of
+``+test=writeback_stream`` (1 to 4, and random start values) sent a WBBUF to
+the cluster, so review W2 itself is not exercised by this run, and the seed 2
+failure of review W10 is no longer reached. Both stay open.
+
 r9: outline from the measured layout additions
 ----------------------------------------------
 
