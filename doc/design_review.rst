@@ -480,7 +480,7 @@ was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
 reference model. The freeze note of the plan lists the RTL changes. W10,
-W11 and W13 were found by these runs.
+W11, W13 and W14 were found by these runs.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,7 @@ W11 and W13 were found by these runs.
    * - W2
      - A grant waits while a WBBUF waits for a command entry (row 34). A
        steady stream of writebacks could hold grants back for a long time.
-     - design unchanged, not covered (open). The cluster reads lines
+     - design unchanged, covered by hand only (open). The cluster reads lines
        exclusive and writes them back while its snoop answers come 100
        cycles late. The longest wait from the grant at the ring input to the
        cluster was 128 cycles (seed 1), and 130 after the merge with the W1
@@ -536,10 +536,14 @@ W11 and W13 were found by these runs.
        now reports its WBBUF commands. Seed 1 sent one on the W2 branch and
        none after the merge, because every cluster tag waited for a retried
        read and no writeback could start. Seeds 2 to 4 and the run from
-       random start values sent none either, so the case itself is not
-       exercised at present. Seed 2, which failed on the W2 branch (W10),
-       passes after the merge because its timing moved.
-     - ``+test=writeback_stream``
+       random start values sent none either. With a tenth of the other
+       stops' lines homed here (``+env_home_percent=10``) the stream is real,
+       with 50 to 61 WBBUFs, a grant owed in every window and the longest
+       wait 267 to 421 cycles on seeds 1 to 4. Seeds 1, 3 and 4 pass, and
+       seed 2 fails on W14, so that variant is not yet in the sweep. Seed 2
+       of the default run, which failed on the W2 branch (W10), passes after
+       the merge because its timing moved.
+     - ``+test=writeback_stream``, by hand with ``+env_home_percent=10``
    * - W3
      - The grant-ordering counters are 6 bits and compared modulo 64. The
        cluster held its completion input while it answered 40 INVs, and
@@ -640,6 +644,16 @@ W11 and W13 were found by these runs.
        and the forward-progress override of stepping B covers reservations
        only. Bounding it needs an architecture change and its own review.
      - none checks a bound. ``+test=writeback_stream`` shows the case.
+   * - W14
+     - ``+test=writeback_stream +env_home_percent=10 +seed=2`` reports four
+       requests that took a table entry above a lower one that was free
+       (from ring cycle 6,575, entry 11 while entries 8 to 10 had been free
+       for 55 to 84 cycles before the request was handed over). The
+       interface specification says that the table allocates its lowest free
+       entry.
+     - open. Not examined yet, so whether the design or the bench's model of
+       the table is wrong is not known.
+     - the same run (fails)
 
 Review of the local injection change
 ------------------------------------

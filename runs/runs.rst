@@ -675,8 +675,54 @@ bench BENCH_JOBS=4`` passed 18 of 18, and ``make bench-seeds BENCH_JOBS=4``
 passed 109 of 109 and, with the random run over seeds 1 to 200, 269 of 269.
 No seed of
 ``+test=writeback_stream`` (1 to 4, and random start values) sent a WBBUF to
-the cluster, so review W2 itself is not exercised by this run, and the seed 2
-failure of review W10 is no longer reached. Both stay open.
+the cluster, so review W2 itself is not exercised by the sign-off run, and
+the seed 2 failure of review W10 is no longer reached. Both stay open.
+
+With a tenth of the other stops' lines homed here instead of half
+(``+env_home_percent=10``, run by hand) the tracker has room, the cluster's
+reads are granted and its writebacks follow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - seed
+     - grants in the stream
+     - WBBUFs
+     - windows owed
+     - longest wait
+     - result
+   * - 1
+     - 276
+     - 50
+     - 8 of 8
+     - 340 cycles
+     - pass
+   * - 2
+     - 340
+     - 50
+     - 8 of 8
+     - 294 cycles
+     - 4 errors (W14)
+   * - 3
+     - 286
+     - 61
+     - 8 of 8
+     - 267 cycles
+     - pass
+   * - 4
+     - 323
+     - 61
+     - 8 of 8
+     - 421 cycles
+     - pass
+
+Seed 2 reports table entries taken above a lower free one::
+
+   BENCH ERROR at ring cycle 6575: table entry 11 taken while 3 lower entries were free: 8 (free since 6474) 9 (free since 6503) 10 (free since 6502); request handed over at 6558: op 2 line 007a12b5cb stop 21 tag 11 retry 0 leg 0 att 0 rec 00 stale 0
+
+That was not examined (review W14), so the variant stays out of the sweep
+until it is understood.
 
 r9: outline from the measured layout additions
 ----------------------------------------------
