@@ -245,7 +245,9 @@ report_port_registers $port_registers
 # needs some too. The kit's HB delay cells, barred elsewhere, give that in
 # half the cells that buffers take, in the rows kept free at the memories'
 # pin edges.
-repair_timing -setup
+# Buffer removal once took the port buffers of two ring inputs away, which
+# the electrical check fails, so setup repair keeps every buffer.
+repair_timing -setup -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -36,7 +36,9 @@ release_scan_enable {"" 0}
 repair_design
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 hold_scan_enable {"" 0}
-repair_timing -setup
+# Buffer removal once took the port buffers of two ring inputs away, which
+# the electrical check fails, so setup repair keeps every buffer.
+repair_timing -setup -skip_buffer_removal
 
 # Legal placement
 detailed_placement

@@ -53,7 +53,9 @@ global_route -start_incremental
 release_scan_enable {func 0 shift 1}
 repair_design
 hold_scan_enable {func 0 shift 1}
-repair_timing -setup
+# Buffer removal once took the port buffers of two ring inputs away, which
+# the electrical check fails, so setup repair keeps every buffer.
+repair_timing -setup -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 detailed_placement
