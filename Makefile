@@ -22,10 +22,13 @@ test:
 
 # Everything from a clean checkout to GDS, the ECO included, then the
 # sign-off command, the project's own checks and the whole seed sweep
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The own checks run even
+# when the sign-off fails, and make then fails with it.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: eco
-	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan own-checks bench-seeds
+	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
+	  $(MAKE) check-floorplan own-checks bench-seeds && exit $$verdict
 
 clean:
 	rm -rf build/*
