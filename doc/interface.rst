@@ -575,8 +575,12 @@ tracker, in the cycle after the previous request was compared.
      - RETRY; the requester joins the entry's waiting set
    * - an entry reserved for this requester
      - ordered in that entry
-   * - an entry reserved for another stop
+   * - an entry reserved for another stop, and in stepping B a retry count
+       below 3
      - RETRY; the requester joins the waiting set
+   * - stepping B: an entry reserved for another stop, and a retry count of 3
+     - ordered in that entry; the stop that it was reserved for joins the
+       waiting set again
    * - no entry, and a free entry exists
      - ordered in the lowest entry that was free in the previous cycle
    * - no entry, tracker full
@@ -589,6 +593,19 @@ line takes the entry, whatever its opcode. A retried requester sends the
 request again with its retry count raised. Two requests that meet on one line
 are therefore ordered first come, first served at the home, and losers are
 served in rotating order of their stop numbers.
+
+In stepping B a request with a retry count of 3 is ordered in an entry
+reserved for another stop, by its opcode as in a free entry, and becomes the
+last winner. The hold and link rows above come first, so such a request is
+retried and joins the set while hold is set or the link is down, and a stale
+WB is always dropped. The stop whose reservation was taken is put back into
+the waiting set, and the next reservation goes to the first waiting stop after
+the new winner. Two requests with a count of 3 are ordered in the order in
+which they are compared. The second meets an active entry and is retried.
+A reservation that a WB_DROP gives up can also be taken in this way until it
+has been handed on, which happens within the window stated for WB_DROP below.
+The stop whose writeback was dropped then joins the waiting set again,
+although it has no request for the line.
 
 WB
 ~~
@@ -691,6 +708,11 @@ Ordering rules where requests meet
      - the first compared is ordered, the other retried
    * - retry against a reservation
      - only the reserved stop orders; others are retried and join the set
+   * - stepping B: a retry count of 3 against a reservation for another stop
+     - ordered; the reserved stop joins the set again
+   * - stepping B: two requests with a retry count of 3 for one reserved
+       entry
+     - the first compared is ordered, the other retried
    * - full tracker
      - retried; no reservation is made
    * - a request for a line whose entry completes, which happens 1 to 8
@@ -832,7 +854,8 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
    * - 0x02
      - STATUS
      - RO
-     - [0] drained, [1] link up, [2] tag walk busy, [3] reserved (reads 0)
+     - [0] drained, [1] link up, [2] tag walk busy, [3] override (stepping
+       B; reads 0 in the base)
    * - 0x03
      - ERROR
      - W1C
@@ -873,6 +896,10 @@ local request table and the command table are empty, both directions of the
 crossing FIFOs are empty, and no tracker entry is active (reserved entries may
 remain). STATUS.link_up is 1 when both domains are out of reset and a
 cluster reset has followed the last ring reset.
+STATUS.override is sticky. It is set one cycle after the home orders a
+request in an entry reserved for another stop, which happens only through the
+override of stepping B. Only a ring reset clears it. A cluster or
+configuration reset leaves it, and a write to STATUS is ignored.
 
 A stop with enable 0 passes every flit on unchanged and takes no cluster
 request.

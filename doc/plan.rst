@@ -79,8 +79,9 @@ requester is recorded in the entry's waiting set (one bit per stop) and sends
 the request again with its retry count raised. When the transaction completes
 and stops are waiting, the entry stays reserved for the first waiting stop
 after the last winner, counting upwards modulo 24. Only that stop's next
-request for the line can take it. A full tracker retries without recording the
-requester.
+request for the line can take it, and in stepping B also a request that has
+been retried three times (see Stepping B). A full tracker retries without
+recording the requester.
 
 Example: three stops race for one line. Line X has home 6, and stops 3, 9 and
 15 each send RDX for it.
@@ -1075,8 +1076,9 @@ length belongs to the top (see the integration notes).
 Spare groups
 ~~~~~~~~~~~~
 
-A spare group holds one scan flop, two NAND2, two NOR2, two inverters and a
-two-input multiplexer function, with inputs tied, about 0.8 um2. Groups are
+A spare group holds two or three copies of one scan flop, a NAND2, a NOR2,
+two inverters and an AO22 (the kit has no multiplexer), with their inputs on
+one tie cell, about 0.8 um2 a copy. Groups are
 placed after global placement on a grid of at most 21 um, so that any point is
 within 21 x 0.707 = 14.8 um of a node. Nodes that fall on a memory move off it,
 and groups are also placed along both long edges of every memory, at most
@@ -1116,22 +1118,208 @@ about 30 to 40 ps ahead of their registers (``runs/runs.rst``, r13 to r15).
 Stepping B
 ----------
 
-The metal-only respin changes only spare cells and the wires above M1. One
-spare gate and its detour on the tracker loop would cost 60 to 100 ps that a
-metal-only change cannot win back by resizing, so the base already carries the
-hooks.
+Stepping B is the metal-only respin of the signed-off base. At the home, a
+request that has been retried three times takes an entry that is reserved for
+another stop, and a sticky status bit records that this happened. Only spare
+cells and the wires above M1 change. One spare gate and its detour on the
+tracker loop would cost 60 to 100 ps that a metal-only change cannot win back
+by resizing, so the base already carries the hooks:
 
-* The reservation check of the order decision passes through an OR gate that
-  synthesis keeps, with its second input tied low. Stepping B drives that input
-  from spare gates that decode a retry count of 3, which is ready early from
-  the stage D register and does not lengthen the loop.
-* The read multiplexer input of STATUS[3] is tied low and kept. Stepping B
-  connects it to a spare flop that holds the sticky flag.
-* The signals that the flag's set condition needs (the retry count of 3, the
-  reservation mismatch and the order strobe) are kept by name, and spare groups
-  stand near the tracker and near the status multiplexer.
+* The reservation check of the order decision passes through a kept OR gate
+  (``u_reservation_hook_or``) whose second input is tied low. Its output is
+  the tracker's ``may_take_reserved``.
+* The read multiplexer input of STATUS[3] is a kept tie
+  (``u_status_reserved_tie``).
+* Each tracker entry already puts the stop whose reservation another stop
+  takes back into its waiting set, and records the taker as last winner. The
+  base never uses this, because there only the reserved stop can order in a
+  reserved entry.
 
-What becomes of a displaced reservation is specified with stepping B.
+Retry override
+~~~~~~~~~~~~~~
+
+In stepping B an ordering-leg request whose header carries a retry count of 3
+is ordered in an entry that is reserved for another stop, provided the hold
+bit is clear and the link is up. It is ordered exactly as the reserved stop's
+request would have been (by its opcode, SNOOP or WB_DATA), and it becomes the
+entry's last winner. The override acts only on a reservation, so the rest of
+the order decision is the base's:
+
+* An active entry retries every request for its line, whatever its retry
+  count, so a line still has at most one transaction.
+* A request for a line with no entry takes the lowest free entry, and a full
+  tracker retries it without recording it.
+* A stale WB is dropped with WB_DROP and never takes an entry.
+* While hold is set or the link is down, a request with a count of 3 is
+  retried and joins the waiting set like any other, and every reservation
+  stays. This is why the hook is gated by hold and the link as well as by the
+  count. Without the gate such a request would be retried without joining.
+
+The stop whose reservation was taken (the displaced stop) goes back into the
+entry's waiting set. Its next request meets the winner's active entry and is
+retried, and when the winner's transaction completes, the entry is reserved
+for the first waiting stop after the winner, counting upwards modulo 24, as in
+the base. A displaced stop therefore keeps its place in the set but not its
+turn.
+
+Two requests with a count of 3 never reach an entry in the same cycle, because
+stage D compares one request per cycle. The first one compared takes the
+reservation. The second meets an active entry, is retried and joins the set.
+Among requests with a count of 3 the order is first come, first served at
+stage D, and rotating priority decides only between requests with lower
+counts and at each completion.
+
+Example: continuing the race for line X at home 6, entry 2 completes for
+stop 3 and is reserved for stop 9. Stop 15 has been retried three times and
+its resend reaches stage D before stop 9's. In the base it would be retried.
+In stepping B it is ordered in entry 2, bit 9 is set again in the waiting set
+and 15 becomes the last winner. Stop 9's resend then meets the active entry
+and is retried. When 15 acknowledges, the entry is reserved for the first
+waiting stop after 15, counting 16 to 23 and then 0, which is stop 9.
+
+Forward progress
+~~~~~~~~~~~~~~~~
+
+In the base a waiting stop is passed over at most once by each other stop, but
+only because the reserved stop comes back for its reservation. A reservation
+for a stop that never sends the line's request again holds the entry and
+retries every other request for the line for good. That happens when the
+reserved stop loses its requests, for example in a ring reset of that stop
+alone. With the override, every other request for the line takes the entry
+after its third retry, so a reservation can delay a line by three retries at
+most and never stop it.
+
+The override cannot deadlock the home, because it only turns a RETRY into an
+order in an entry that holds no transaction. It takes nothing that a
+transaction needs, and every rule that frees an entry or passes a reservation
+on is the base's. It never starts a second transaction on a line, so
+ownership, data and the order of completions towards the cluster follow from
+the base's arguments. The message model checks this with two stops that
+retry against each other (``doc/models.rst``).
+
+The override gives up three things, and the forward-progress approval has to
+accept or reject them.
+
+* The bound on waiting. A waiting request is retried about once per ring
+  loop, and a transaction lasts two to three loops, so under steady
+  contention every waiting request reaches a count of 3 within about one
+  transaction and then races for each reservation. A stop whose resends keep
+  arriving after another's can lose every race, so its wait has no bound.
+* Freeing the entry of a stop that never returns. A displaced stop goes back
+  into the waiting set, so the entry is reserved for it again whenever it is
+  first after the winner, and is freed only when that stop sends a request for
+  the line.
+* The release of a reservation that a WB_DROP gives up. The entry hands such a
+  reservation on a few cycles after the stale WB was compared, once its
+  waiting set has settled. A request with a count of 3 that meets the entry
+  in those cycles takes it, and puts the stop whose
+  writeback was dropped back into the waiting set, although that stop no
+  longer has a request for the line. The entry then stays held for a stop that
+  may never return, which is the failure of review row 25 without the blocked
+  line. The message model finds this case. Spare cells cannot close it,
+  because the hand-over state sits in every entry and none of it reaches the
+  hook.
+
+Override flag
+~~~~~~~~~~~~~
+
+STATUS[3] (override) is set one cycle after the home orders a request in an
+entry reserved for another stop, which only the override can do. It is
+cleared by a ring reset alone. A cluster or configuration reset leaves it, and
+software cannot clear it, since STATUS is read-only and a write decode of its
+address would take more gates than a spare group holds. Software reads it as
+"the override has fired at this home since the last ring reset".
+
+The flag's set condition is the order strobe ``d_ordered`` together with the
+tracker's ``take_reserved`` (a reserved entry matches and
+``may_take_reserved`` is high) and not ``reserved_for_this_requester``. With
+the requester's own reservation ruled out, ``take_reserved`` can only come from
+the override, and ``d_ordered`` then shows that hold and the link allowed the
+order and that the request was not a stale WB.
+
+The spare flop has no reset and only a QN output, so it holds the inverted
+flag. Its QN drives the read multiplexer input directly, and the synchronized
+ring reset enters through the NAND2 at its D input, which loads a 1 (flag 0)
+in every cycle of the reset. The flop stays on its scan chain.
+
+Spare-cell netlist
+~~~~~~~~~~~~~~~~~~
+
+The retry count is taken from the stage D request register of the request
+pipeline (``u_req_pipeline.d_flit[12:11]``). The tracker loads its own copy,
+``d_retry_count``, from the same flit in every cycle, but that copy has no
+load in the base and synthesis removed it. Both are loaded in every cycle from
+the flit that may enter stage D, so they always hold the same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 42 26
+
+   * - Cell
+     - Group
+     - Inputs
+     - Output
+   * - NOR2
+     - beside the request register
+     - ``d_flit[12]`` QN, ``d_flit[11]`` QN
+     - ``retry_three``
+   * - NAND2
+     - beside the hook
+     - ``hold`` QN (CTRL[12]), ``link_ok``
+     - ``override_blocked``
+   * - INV
+     - beside the hook
+     - ``retry_three``
+     - ``retry_three_n``
+   * - NOR2
+     - beside the hook
+     - ``retry_three_n``, ``override_blocked``
+     - ``override_enable``, to input B of ``u_reservation_hook_or`` in place
+       of the tie
+   * - INV
+     - beside the hook
+     - ``take_reserved``
+     - ``take_reserved_n``
+   * - NOR2
+     - beside the hook
+     - ``take_reserved_n``, ``reserved_for_this_requester``
+     - ``reserved_other``
+   * - AO22
+     - beside the hook
+     - A1 and A2 ``override_flag``, B1 ``d_ordered``, B2 ``reserved_other``
+     - ``override_next``
+   * - NAND2
+     - beside the hook
+     - ``ring_rst_sync_n``, ``override_next``
+     - ``override_flag_d``
+   * - SDFHx1
+     - beside the hook, ``ring_clk``
+     - D ``override_flag_d``
+     - QN ``override_flag``, to STATUS[3] in place of the tie
+
+That is nine cells: three NOR2, two NAND2, two inverters, an AO22 and a scan
+flop. Two spare groups serve them. In the routed base of commit e09c85d the
+group nearest the request register (``spare_75``) lies 3 um from it and holds
+two copies, and the group between the hook and the status multiplexer
+(``spare_79``) lies 16 um from the hook and 26 um from the multiplexer and
+holds three copies, with its flops on ``ring_clk``. The hook needs only one
+NOR2 of ``spare_75`` and eight cells of ``spare_79``, which has three NAND2,
+three NOR2, six inverters, three AO22 and three flops. Both ties stay in
+place, unconnected.
+
+The decode reaches input B of the hook from registers, through about 60 um of
+wire from ``spare_75``, long before the reservation check reaches input A, so
+the tracker loop keeps its length. The loop nets gain three loads
+(``reserved_for_this_requester``, ``take_reserved`` and ``d_ordered``), which
+the 30 ps kept for stepping B covers. The flag's new path starts at
+``d_ordered`` late in the loop and ends at one flop after the AO22 and the
+NAND2.
+
+``take_reserved`` and ``d_ordered`` are not kept by name in the base. They
+exist only as unnamed nets of the flattened netlist, such as the AND gate in
+``u_home_tracker`` that the hook's output drives. The ECO script has to find
+them from the hook's connections, and the equivalence proof against the
+patched RTL confirms the choice.
 
 
 Sizes and margins
