@@ -15,6 +15,7 @@ include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
 include models/model.mk
+include eco/eco.mk
 
 # The test set that CI runs
 test:
