@@ -257,3 +257,86 @@ The rules that the specification and the RTL must follow:
     drain is answered with no data. Dirty data that was only in the L2, the
     writeback buffer or a queued completion of that cluster is lost and the
     line's memory value stands.
+
+Stepping B
+----------
+
+Stepping B's override is checked on a patched copy of the message model
+(``eco/model_stepping_b.patch``), which ``make model`` builds under
+``build/stepping_b`` and runs after applying the patch, next to the base
+checks. The patch turns ``STEPPING_B`` on and changes the model in three
+places:
+
+* A request with a retry count of 3 that meets an entry reserved for another
+  stop is ordered in it. The displaced stop is put back into the waiting set
+  and the winner's stop counts as the last winner. A stale writeback never
+  overrides, and while hold is set the request is retried and joins the set.
+* With ``RELEASE_WINDOW`` (on by default), a reservation that a WB_DROP gives
+  up is not handed on at once. The entry passes through a releasing state,
+  and a separate rule hands the reservation on, as the tracker does over a few
+  cycles. An override can meet the entry in that state.
+* A new invariant requires that every stop in a waiting set, and the stop of
+  every reservation, has a request for the line in its local request table.
+
+The two requesting stops retry against each other on one line, so every
+override, every displacement and every tie between two requests with a count
+of 3 is reached. Ownership, data and order are the base model's properties,
+and deadlock is checked by rumur's deadlock detection and by the progress
+check where it finishes.
+
+=============================  ==========================================  ======================
+check                          size and switches                           progress check
+=============================  ==========================================  ======================
+stepping_b_one_line            1 line, 1 entry, hand-over in two steps     liveness
+stepping_b_atomic_release      the same with ``RELEASE_WINDOW=false``      liveness
+stepping_b_without_override    the same with ``STEPPING_B=false``          liveness
+stepping_b_resets              1 line, 1 entry, atomic hand-over, both     deadlock only
+                               cluster resets
+=============================  ==========================================  ======================
+
+The figures are from ``MODEL_THREADS=3 make model-stepping-b`` at the commit
+that added the patch, on the build machine with three threads. The whole
+target took 4 min 17 s with compilation.
+
+=============================  ===========  =======  ======================================
+check                          states       seconds  result
+=============================  ===========  =======  ======================================
+stepping_b_one_line            114,417      1        fails: a waiting stop without a request
+stepping_b_atomic_release      486,040      14       passes
+stepping_b_without_override    79,355       2        passes
+stepping_b_resets              13,633,552   188      passes, deadlock only
+=============================  ===========  =======  ======================================
+
+The counterexample of ``stepping_b_one_line`` (52 rules, in
+``build/models/stepping_b_one_line.log``) runs as follows. Stop 1 holds X
+and evicts it while stop 2's RDX holds X's entry, so stop 1's writeback is
+retried and joins the waiting set, and stop 2's snoop marks it stale. When
+stop 2 completes, the entry is reserved for stop 1, whose stale writeback is
+then dropped. Before the entry hands that reservation on, stop 2's own
+writeback of X reaches a retry count of 3, takes the entry and puts stop 1
+back into the waiting set. Stop 1 frees its table entry on the WB_DROP, and
+from then on the entry is held for a stop that has no request for the line.
+The same run without the override passes, and so does the run with an atomic
+hand-over, so the case needs both. In the tracker the window is a few
+cycles, so the override has to come from a request whose count is already 3,
+while the model lets the window last as long as it likes.
+
+The fix is not within spare cells, because the releasing state sits in each
+entry and does not reach the hook. The plan lists the case among the costs of
+the override, and the check stays in ``make model`` as a failing check until
+the forward-progress decision is taken.
+
+What the stepping B checks leave out:
+
+* The STATUS[3] flag. It only observes the order decision, and the testbench
+  checks it.
+* Bounded waiting. The progress check shows that every state can still reach
+  idle, not that a given stop is served within a bound, so the loss of the
+  bound under steady contention that the plan describes is not checked.
+* Two lines and two entries with the override, and so the interplay of
+  overrides with free-entry allocation and a full tracker.
+* The link going down, and the hold bit outside the drained reset.
+* The last winner after a WB_DROP. The model rotates from the dropping stop,
+  and the tracker from the last stop that was ordered.
+* The progress check with both cluster resets, which does not finish in
+  300 s, and a stop with more than one request.

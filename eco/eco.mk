@@ -1,11 +1,11 @@
-# Stepping B: patched copies of the sources
+# Stepping B: patched copies of the sources, and its model checks
 
 STEPPING_B_DIR := build/stepping_b
 STEPPING_B_TREES := rtl tb model models
 STEPPING_B_PATCHES := $(sort $(wildcard eco/*.patch))
 STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc')
 
-.PHONY: stepping-b-sources
+.PHONY: stepping-b-sources model-stepping-b
 
 # The copy is made afresh whenever a source or a patch changes, and a patch
 # that does not apply whole fails the build.
@@ -19,3 +19,20 @@ $(STEPPING_B_DIR)/sources.done: $(STEPPING_B_PATCHES) $(STEPPING_B_INPUTS)
 	touch $@
 
 stepping-b-sources: $(STEPPING_B_DIR)/sources.done
+
+# Message model of stepping B, one line and one entry. The first check keeps
+# the tracker's multi-cycle hand-over of a reservation given up by WB_DROP,
+# and the next two make that hand-over atomic or take the override out. The
+# progress proof with both cluster resets does not finish in 300 s, so the
+# last check looks for deadlock only.
+STEPPING_B_MODEL := $(STEPPING_B_DIR)/models/ring_messages.m
+
+model-stepping-b: $(STEPPING_B_DIR)/sources.done
+	status=0; \
+	$(MODEL_RUN) stepping_b_one_line $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 || status=1; \
+	$(MODEL_RUN) stepping_b_atomic_release $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 RELEASE_WINDOW=false || status=1; \
+	$(MODEL_RUN) stepping_b_without_override $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 STEPPING_B=false || status=1; \
+	MODEL_PROGRESS=0 $(MODEL_RUN) stepping_b_resets $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 DRAIN_RESET=true ORPHAN_RESET=true RELEASE_WINDOW=false || status=1; \
+	exit $$status
+
+model: model-stepping-b
