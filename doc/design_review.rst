@@ -457,6 +457,52 @@ pipeline model are the two protocol models.
        test once from random values as well.
      - ``make bench-seeds`` (the bench before the fix fails ``+test=home``
        there with 11,980 errors)
+   * - 42
+     - Stepping B. A stop's stale writeback gives up the reservation of its
+       line's entry, and in the cycles before the entry hands it on, a request
+       with a retry count of 3 takes the entry. The tracker entry puts the
+       stop whose writeback was dropped back into the waiting set, and the
+       entry is held for a stop that has no request for the line until that
+       stop asks for it again.
+     - high
+     - None in spare cells, since the hand-over state sits in each entry and
+       does not reach the hook. The plan lists it among the costs of the
+       override for the forward-progress decision.
+     - ``make model-stepping-b``, check ``stepping_b_one_line``, which fails;
+       no bench run yet
+   * - 43
+     - Stepping B. The plan held the retry count, the reservation match and
+       the order strobe kept by name for the flag. In the routed base of
+       commit e09c85d the tracker's retry count register has no load and was
+       removed by synthesis, and the order strobe and the reservation match
+       are unnamed nets of the flat netlist. Only the hook's OR gate, the two
+       ties and the registers keep their names.
+     - medium
+     - The decode takes the count from the stage D request register
+       (``u_req_pipeline.d_flit[12:11]``), which holds the same bits. The
+       ECO script has to find ``take_reserved`` and ``d_ordered`` from the
+       hook's connections, and the equivalence proof of stepping B confirms
+       them.
+     - the netlist of the routed base; the equivalence run of stepping B,
+       not yet run
+   * - 44
+     - Stepping B. With the hook driven by the retry count alone, a request
+       with a count of 3 that meets another stop's reservation while hold is
+       set or the link is down is retried without joining the waiting set,
+       because a join into a reserved entry requires the hook's output low.
+       The base would record it.
+     - low
+     - The hook is gated by the hold bit and the link, two more spare gates.
+     - reasoning on the tracker's order decision; no bench run yet
+   * - 45
+     - Stepping B. Under steady contention every waiting request reaches a
+       retry count of 3 within about one transaction and then races for every
+       reservation, so rotating priority no longer bounds the wait of a stop
+       whose resends keep arriving late.
+     - medium
+     - None. The plan states it for the forward-progress decision.
+     - not checked: the model's progress check shows only that completion
+       stays possible
 
    * - 42
      - A WB leaves, and an RDX snoop of another stop then marks it stale at
