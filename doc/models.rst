@@ -294,17 +294,19 @@ stepping_b_resets              1 line, 1 entry, atomic hand-over, both     deadl
                                cluster resets
 =============================  ==========================================  ======================
 
-The figures are from ``MODEL_THREADS=3 make model-stepping-b`` at the commit
-that added the patch, on the build machine with three threads. The whole
-target took 4 min 17 s with compilation.
+The figures are from ``MODEL_THREADS=3 make model-stepping-b`` run after
+commit c6c174c on the build machine with three threads. The whole target took
+4 min 26 s with compilation. A failing check stops at its first error, and
+that point moves with the threads, so the failing check's state count changes
+from run to run (114,417 in an earlier run of the same patch).
 
 =============================  ===========  =======  ======================================
 check                          states       seconds  result
 =============================  ===========  =======  ======================================
-stepping_b_one_line            114,417      1        fails: a waiting stop without a request
-stepping_b_atomic_release      486,040      14       passes
+stepping_b_one_line            158,421      2        fails: a waiting stop without a request
+stepping_b_atomic_release      486,040      13       passes
 stepping_b_without_override    79,355       2        passes
-stepping_b_resets              13,633,552   188      passes, deadlock only
+stepping_b_resets              13,633,552   192      passes, deadlock only
 =============================  ===========  =======  ======================================
 
 The counterexample of ``stepping_b_one_line`` (52 rules, in
