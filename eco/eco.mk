@@ -24,7 +24,8 @@ stepping-b-sources: $(STEPPING_B_DIR)/sources.done
 # the tracker's multi-cycle hand-over of a reservation given up by WB_DROP,
 # and the next two make that hand-over atomic or take the override out. The
 # progress proof with both cluster resets does not finish in 300 s, so the
-# last check looks for deadlock only.
+# last check looks for deadlock only. A failure here would stop make model
+# before the base checks, so make model then runs them from this recipe.
 STEPPING_B_MODEL := $(STEPPING_B_DIR)/models/ring_messages.m
 
 model-stepping-b: $(STEPPING_B_DIR)/sources.done
@@ -33,6 +34,9 @@ model-stepping-b: $(STEPPING_B_DIR)/sources.done
 	$(MODEL_RUN) stepping_b_atomic_release $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 RELEASE_WINDOW=false || status=1; \
 	$(MODEL_RUN) stepping_b_without_override $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 STEPPING_B=false || status=1; \
 	MODEL_PROGRESS=0 $(MODEL_RUN) stepping_b_resets $(STEPPING_B_MODEL) stuck LINES=1 TRACKER=1 DRAIN_RESET=true ORPHAN_RESET=true RELEASE_WINDOW=false || status=1; \
+	if [ $$status -ne 0 ] && [ "$(filter model,$(MAKECMDGOALS))" ]; then \
+	  $(MAKE) -f models/model.mk model; \
+	fi; \
 	exit $$status
 
 model: model-stepping-b
