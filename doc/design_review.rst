@@ -7,7 +7,8 @@ worked concrete cases through the design step by step and reported only the
 faults that it could show with a failing case. Findings 1 to 13 came from the
 first passes and 14 to 19 from a further reading of the plan. Each was fixed in
 the specification before the units concerned were built, and later findings
-are added as rows at the end.
+are added as rows at the end. Rows 46 to 49 came from a review of the
+specification of stepping B, and rows 42 to 49 all concern stepping B.
 
 Bench runs are named by their ``+test=`` argument. The message model and the
 pipeline model are the two protocol models.
@@ -503,6 +504,68 @@ pipeline model are the two protocol models.
      - None. The plan states it for the forward-progress decision.
      - not checked: the model's progress check shows only that completion
        stays possible
+   * - 46
+     - Stepping B. The plan's entry table cleared a waiting bit only when a
+       reservation was made or a stale WB was dropped, so an override winner
+       would stay in the set. With two stops: A wins and B is reserved, A
+       asks again with a count of 3 and overrides, B is ordered next, and
+       the entry ends reserved for A, which has nothing left to ask. Each
+       such line would hold an entry until none is free.
+     - high if it held; it does not
+     - None needed. Every order in a reserved entry clears the winner's own
+       bit in the same write that puts a displaced stop back (the waiting
+       set register of ``tracker_entry``), and an order in a free entry
+       clears the whole set. The plan's entry table and its Stepping B text
+       now say so. The message model clears the bit on an override as well,
+       and its invariant that every waiting or reserved stop has a request
+       for the line, run with an atomic hand-over, finds no such entry.
+     - ``make model-stepping-b``, check ``stepping_b_atomic_release``
+       (passes); ``make test-stepping-b``; ``+test=override`` and
+       ``+test=home`` on stepping B's RTL
+   * - 47
+     - Stepping B. For a request with a count of 3 compared just after the
+       reserved stop's stale WB, the plan's entry table (the entry is
+       DONE and retries it), the Stepping B text (it takes the reservation)
+       and the interface's ordering rule (it is retried and joins) gave
+       three outcomes.
+     - medium
+     - Decided from the base RTL. The entry keeps its reservation, marked as
+       released, until its waiting set has been unchanged for two cycles,
+       which is at least the third cycle after the stale WB's compare. In
+       those cycles no request counts as the reserved stop's own, so the
+       base retries and records every one, and in stepping B a count of 3
+       is ordered, ends the release and puts the dropped stop back. The
+       plan's entry table gains the RELEASING state, and the interface's
+       ordering rule the stepping B outcome. The failure that follows is
+       row 42.
+     - ``+test=release_window`` on stepping B's RTL; ``make
+       model-stepping-b``, check ``stepping_b_one_line``
+   * - 48
+     - Stepping B. The plan said that a request retried for hold or a down
+       link leaves the waiting set alone, the interface that it joins, and
+       the reason given for gating the hook relied on the first.
+     - low
+     - Decided from the base RTL, where the join does not depend on hold or
+       the link: such a request joins the set of an active entry or of an
+       entry reserved for another stop, and only the reserved stop's own
+       request is retried without joining. The plan and the interface say
+       so, and the gate's reason is restated. The reference model also put
+       the reserved stop into its own entry's set under hold (W11).
+     - ``+test=home`` (hold phase) on both RTLs; ``make test-stepping-b``
+       (``test_count_three_under_hold_joins_and_reservation_stays``)
+   * - 49
+     - Stepping B. The spare groups were described as two or three copies of
+       0.8 um2 each, while the total of about 120 groups and 100 um2 came
+       from one copy a group, so the figures disagreed by two to three
+       times.
+     - low
+     - The plan describes the groups as ``flow/spares.tcl`` builds them: a
+       tie and copies of a six-cell set of 0.76 um2, as many copies as 2% of
+       the cell area at placement pays for, dealt out over the groups. The
+       routed base of commit e09c85d holds 123 groups (71 of three copies,
+       52 of two), 246 um2 with the ties, 1.9% of its final cell area. The
+       netlist of stepping B is unchanged by this.
+     - count of the ``spare_*`` cells in the routed base of commit e09c85d
 
    * - 42
      - A WB leaves, and an RDX snoop of another stop then marks it stale at

@@ -569,8 +569,9 @@ tracker, in the cycle after the previous request was compared.
        after the last stop that was ordered in the entry, or the entry is
        freed
    * - hold bit set, or link down
-     - RETRY; the requester joins the waiting set of an entry of the line,
-       and every reservation stays
+     - RETRY; the requester joins the waiting set of an active entry of the
+       line or of an entry reserved for another stop, and every reservation
+       stays
    * - an active entry for the line
      - RETRY; the requester joins the entry's waiting set
    * - an entry reserved for this requester
@@ -721,7 +722,11 @@ Ordering rules where requests meet
        cycles after a WB_DROP that gives up a reservation has left
      - either order is correct. Compared first, the request is retried and
        joins the waiting set. Compared after, it meets the reserved or free
-       entry, and a full tracker retries it without a reservation
+       entry, and a full tracker retries it without a reservation. In
+       stepping B a request with a retry count of 3 compared in the WB_DROP
+       window before the hand-over is ordered in the entry instead, the stop
+       whose writeback was dropped joins the waiting set again, and
+       STATUS[3] is set
    * - requests for different lines at one home
      - the RETRY of a later request may leave before the snoop leg or
        WB_GO of an earlier one, which may have taken the last free entry

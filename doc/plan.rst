@@ -312,22 +312,48 @@ than FREE and RESERVED.
      - RESERVED
    * - RESERVED
      - ordering-leg request for the line from the reserved stop
-     - as in FREE, by opcode, and record the last winner
+     - as in FREE, by opcode, record the last winner and clear its waiting
+       bit
      - SNOOP or WB_DATA
    * - RESERVED
      - stale WB for the line from the reserved stop
-     - send WB_DROP
-     - DONE, which passes the reservation on
+     - send WB_DROP, clear its waiting bit
+     - RELEASING
    * - RESERVED
      - ordering-leg request for the line from another stop
      - send RETRY, set its waiting bit
      - RESERVED
+   * - RELEASING
+     - ordering-leg request for the line, from any stop
+     - send RETRY, set its waiting bit
+     - unchanged
+   * - RELEASING
+     - waiting set unchanged for two cycles, and empty
+     -
+     - FREE
+   * - RELEASING
+     - waiting set unchanged for two cycles, and not empty
+     - reserve for the first waiting stop after the last winner and clear
+       its bit
+     - RESERVED
 
 A stale WB for a line without a reservation for its stop gets WB_DROP and
-takes no entry. With hold set or the link down, every ordering-leg request is
-retried without touching the waiting set. DONE lasts one cycle, and a request
-compared in that cycle is retried and joins the set, so it is counted in the
-reservation that follows.
+takes no entry, and only leaves the waiting set. With hold set or the link
+down, every other ordering-leg request is retried. One that meets a busy
+entry, or an entry reserved for another stop, still joins the waiting set,
+while the reserved stop's own request leaves the set as it is, so its
+reservation stays. DONE lasts one cycle, and a request compared in that cycle
+is retried and joins the set, so it is counted in the reservation that
+follows.
+
+RELEASING is the entry's RESERVED state with its reservation given up. The
+entry hands the reservation on only in a cycle whose two previous cycles left
+the waiting set unchanged, because the set and the registered choice of the
+next stop are written one cycle after each decision. That is the third cycle
+after the stale WB was compared if no stop joins meanwhile, and otherwise the
+third cycle after the last join. The last winner stays the stop last ordered
+in the entry. The interface specification gives the window as seen at the
+ports.
 
 A writeback's entry, and an orphan's that returned data, leave WB_MEM only
 once their WR_DONE is in an 8-entry queue in front of the response output.
@@ -1076,18 +1102,22 @@ length belongs to the top (see the integration notes).
 Spare groups
 ~~~~~~~~~~~~
 
-A spare group holds two or three copies of one scan flop, a NAND2, a NOR2,
-two inverters and an AO22 (the kit has no multiplexer), with their inputs on
-one tie cell, about 0.8 um2 a copy. Groups are
+A spare group holds a tie cell and copies of one set of spares: a scan flop,
+a NAND2, a NOR2, two inverters and an AO22 (the kit has no multiplexer), with
+every input on the tie. One copy is 0.76 um2. Groups are
 placed after global placement on a grid of at most 21 um, so that any point is
 within 21 x 0.707 = 14.8 um of a node. Nodes that fall on a memory move off it,
 and groups are also placed along both long edges of every memory, at most
 24 um apart. The middle of a 16.72 um tag memory is then at most
-sqrt(8.36^2 + 12^2) = 14.6 um from a group. The grid gives about 55 groups
-outside the memories and the memory edges about 65, so about 120 groups in
-all, 100 um2 or 2.1% of the placeholder cell area. The spare flops are
-clocked by the domain around them and sit on the scan chains. The project's
-own script measures the coverage, memories included.
+sqrt(8.36^2 + 12^2) = 14.6 um from a group. The number of copies is set by
+area, 2% of the cell area at global placement (``SPARE_AREA_PCT``), and the
+copies are dealt out over the groups, so some groups hold one more than
+others. In the routed base of commit e09c85d there are 123 groups, 71 with
+three copies and 52 with two, 317 copies in all. With their ties they take
+246 um2, which is 1.9% of the 13,048 um2 of cells in the final layout, since
+the clock trees and repair add cells after the spares are sized. The spare
+flops are clocked by the domain around them and sit on the scan chains. The
+project's own script measures the coverage, memories included.
 
 Scan and clock trees
 ~~~~~~~~~~~~~~~~~~~~
@@ -1133,7 +1163,9 @@ by resizing, so the base already carries the hooks:
 * Each tracker entry already puts the stop whose reservation another stop
   takes back into its waiting set, and records the taker as last winner. The
   base never uses this, because there only the reserved stop can order in a
-  reserved entry.
+  reserved entry. As on every order in a reserved entry, the winner's own
+  waiting bit is cleared in the same write, so a stop that wins by the
+  override is not reserved for again unless it retries once more.
 
 Retry override
 ~~~~~~~~~~~~~~
@@ -1149,11 +1181,17 @@ the order decision is the base's:
   count, so a line still has at most one transaction.
 * A request for a line with no entry takes the lowest free entry, and a full
   tracker retries it without recording it.
-* A stale WB is dropped with WB_DROP and never takes an entry.
+* A stale WB is dropped with WB_DROP and never takes an entry. Only the
+  reserved stop's own stale WB gives its reservation up, because the entry
+  releases on its own reservation match and not on the hook, so a stale WB
+  from another stop with a count of 3 only leaves the waiting set.
 * While hold is set or the link is down, a request with a count of 3 is
   retried and joins the waiting set like any other, and every reservation
   stays. This is why the hook is gated by hold and the link as well as by the
-  count. Without the gate such a request would be retried without joining.
+  count. A request joins a reserved entry's waiting set only while the hook's
+  output is low, which in the base is true of every stop but the reserved
+  one. Without the gate a request with a count of 3 would raise the hook and
+  be retried without joining, as only the reserved stop's own request is.
 
 The stop whose reservation was taken (the displaced stop) goes back into the
 entry's waiting set. Its next request meets the winner's active entry and is
@@ -1209,11 +1247,12 @@ accept or reject them.
   into the waiting set, so the entry is reserved for it again whenever it is
   first after the winner, and is freed only when that stop sends a request for
   the line.
-* The release of a reservation that a WB_DROP gives up. The entry hands such a
-  reservation on a few cycles after the stale WB was compared, once its
-  waiting set has settled. A request with a count of 3 that meets the entry
-  in those cycles takes it, and puts the stop whose
-  writeback was dropped back into the waiting set, although that stop no
+* The release of a reservation that a WB_DROP gives up. The entry stays
+  RELEASING for at least three cycles after the stale WB was compared (see
+  the entry table), and the reservation still counts as held for the stop
+  whose writeback was dropped. A request with a count of 3 that meets the
+  entry in those cycles is ordered in it like any override, which ends the
+  release, and puts that stop back into the waiting set, although it no
   longer has a request for the line. The entry then stays held for a stop that
   may never return, which is the failure of review row 25 without the blocked
   line. The message model finds this case. Spare cells cannot close it,
@@ -1251,75 +1290,114 @@ pipeline (``u_req_pipeline.d_flit[12:11]``). The tracker loads its own copy,
 load in the base and synthesis removed it. Both are loaded in every cycle from
 the flit that may enter stage D, so they always hold the same count.
 
+Every scan flop of the kit has only a QN output, and synthesis keeps each
+register in its own polarity, so a QN pin carries the inverted register. The
+ECO script rebuilds ``link_ok`` and the synchronized ring reset from such
+pins, because neither has a true-polarity net that reaches the spare groups,
+and takes the order strobe from the D pin of the ORDERED counter's event
+register in ``u_cfg_regs``. That pin carries ``d_ordered`` gated by the ring
+reset, which the flag's own reset gate makes redundant.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 42 26
+   :widths: 16 10 16 36 22
 
-   * - Cell
-     - Group
+   * - Net
+     - Cell
+     - Spare (e09c85d)
      - Inputs
-     - Output
-   * - NOR2
-     - beside the request register
+     - Load
+   * - ``retry_three``
+     - NOR2
+     - ``spare_75_0_2``
      - ``d_flit[12]`` QN, ``d_flit[11]`` QN
+     - INV
+   * - ``retry_three_n``
+     - INV
+     - ``spare_74_1_4``
      - ``retry_three``
-   * - NAND2
-     - beside the hook
-     - ``hold`` QN (CTRL[12]), ``link_ok``
+     - ``override_enable``
+   * - ``link_ok``
+     - NOR2
+     - ``spare_81_0_2``
+     - ``link_up`` QN, ring link reset synchronizer QN
      - ``override_blocked``
-   * - INV
-     - beside the hook
-     - ``retry_three``
-     - ``retry_three_n``
-   * - NOR2
-     - beside the hook
+   * - ``override_blocked``
+     - NAND2
+     - ``spare_79_0_1``
+     - ``hold`` QN (CTRL[12]), ``link_ok``
+     - ``override_enable``
+   * - ``override_enable``
+     - NOR2
+     - ``spare_79_2_2``
      - ``retry_three_n``, ``override_blocked``
-     - ``override_enable``, to input B of ``u_reservation_hook_or`` in place
-       of the tie
-   * - INV
-     - beside the hook
-     - ``take_reserved``
-     - ``take_reserved_n``
-   * - NOR2
-     - beside the hook
-     - ``take_reserved_n``, ``reserved_for_this_requester``
+     - input B of ``u_reservation_hook_or``, in place of the tie
+   * - ``take_reserved_n``
+     - INV
+     - ``spare_79_2_4``
+     - ``take_reserved``, the AND gate that the hook's output drives
      - ``reserved_other``
-   * - AO22
-     - beside the hook
-     - A1 and A2 ``override_flag``, B1 ``d_ordered``, B2 ``reserved_other``
-     - ``override_next``
-   * - NAND2
-     - beside the hook
-     - ``ring_rst_sync_n``, ``override_next``
-     - ``override_flag_d``
-   * - SDFHx1
-     - beside the hook, ``ring_clk``
+   * - ``reserved_other``
+     - NOR2
+     - ``spare_79_1_2``
+     - ``take_reserved_n``, ``reserved_for_this_requester`` (input A of
+       the hook)
+     - AO22
+   * - ``override_next``
+     - AO22
+     - ``spare_79_0_5``
+     - A1 and A2 ``override_flag``, B1 the order strobe, B2
+       ``reserved_other``
+     - NAND2
+   * - ``ring_reset_n``
+     - INV
+     - ``spare_80_0_4``
+     - ``u_ring_reset_sync`` output QN
+     - NAND2
+   * - ``override_flag_d``
+     - NAND2
+     - ``spare_79_1_1``
+     - ``ring_reset_n``, ``override_next``
+     - D of the flop
+   * - ``override_flag``
+     - SDFHx1, ``ring_clk``
+     - ``spare_79_0_0``
      - D ``override_flag_d``
-     - QN ``override_flag``, to STATUS[3] in place of the tie
+     - QN to STATUS[3], in place of the tie, and to the AO22
 
-That is nine cells: three NOR2, two NAND2, two inverters, an AO22 and a scan
-flop. Two spare groups serve them. In the routed base of commit e09c85d the
-group nearest the request register (``spare_75``) lies 3 um from it and holds
-two copies, and the group between the hook and the status multiplexer
-(``spare_79``) lies 16 um from the hook and 26 um from the multiplexer and
-holds three copies, with its flops on ``ring_clk``. The hook needs only one
-NOR2 of ``spare_75`` and eight cells of ``spare_79``, which has three NAND2,
-three NOR2, six inverters, three AO22 and three flops. Both ties stay in
-place, unconnected.
+That is eleven cells: four NOR2, two NAND2, three inverters, an AO22 and a
+scan flop. The script gives each cell the free spare of its kind nearest the
+cells it connects to, so the names above are those of the run on the routed
+base of commit e09c85d and follow the base's placement. The hook and the flag
+take eight cells of ``spare_79``, which lies between the hook and the status
+multiplexer and holds three copies with its flops on ``ring_clk``. Both ties
+stay in place, unconnected, and the flop stays on its scan chain.
+
+The patched RTL (``eco/rtl_stepping_b.patch``) states the same logic, gate for
+gate where polarity matters. It keeps the flag in a register of the top
+level, ``override_flag_n``, which holds the complement of the flag exactly as
+the spare flop does, with no reset of its own and with D equal to
+NOT(``ring_rst_sync_n`` AND (flag OR (``d_ordered`` AND ``reserved_other``))).
+STATUS[3] reads its inverse. The request pipeline brings ``d_flit[12:11]`` out
+as ``d_flit_retry_count``, and the tracker brings ``take_reserved`` out, so
+that no register is added or duplicated. The flag is the only register that
+the layout names differently (after its spare), so the equivalence check of
+stepping B pairs it with the spare flop by its next-state function, and every
+other register keeps its name.
 
 The decode reaches input B of the hook from registers, through about 60 um of
 wire from ``spare_75``, long before the reservation check reaches input A, so
-the tracker loop keeps its length. The loop nets gain three loads
-(``reserved_for_this_requester``, ``take_reserved`` and ``d_ordered``), which
-the 30 ps kept for stepping B covers. The flag's new path starts at
-``d_ordered`` late in the loop and ends at one flop after the AO22 and the
-NAND2.
+the tracker loop keeps its length. The loop nets gain two loads
+(``reserved_for_this_requester`` and ``take_reserved``), which the 30 ps kept
+for stepping B covers. The order strobe is taken behind the gate that already
+feeds the ORDERED event register, off the loop. The flag's new path starts
+late in the loop and ends at one flop after the AO22 and the NAND2.
 
 ``take_reserved`` and ``d_ordered`` are not kept by name in the base. They
-exist only as unnamed nets of the flattened netlist, such as the AND gate in
-``u_home_tracker`` that the hook's output drives. The ECO script has to find
-them from the hook's connections, and the equivalence proof against the
-patched RTL confirms the choice.
+exist only as unnamed nets of the flattened netlist. The ECO script finds
+``take_reserved`` as the one AND gate that the hook's output drives (through
+buffers), and the order strobe at the D pin of ``u_cfg_regs.events[3]``, and
+the equivalence proof against the patched RTL confirms both choices.
 
 
 Sizes and margins
@@ -1722,7 +1800,10 @@ netlist.
 
 From here on every RTL change names, in its commit message and in
 ``doc/design_review.rst``, the sign-off report, review finding or failing
-test that called for it. Open at the freeze are the throughput goal on the
+test that called for it. Stepping B changes no frozen source. Its RTL, bench
+and reference-model changes are patches in ``eco/`` that make applies to a
+copy (``make stepping-b-sources``), called for by the metal-only respin of the
+requirements and by review rows 42 to 49. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
 the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.
