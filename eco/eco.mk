@@ -1,11 +1,11 @@
 # Stepping B: patched copies of the sources, and its model checks
 
 STEPPING_B_DIR := build/stepping_b
-STEPPING_B_TREES := rtl tb model models
+STEPPING_B_TREES := rtl tb model models tests
 STEPPING_B_PATCHES := $(sort $(wildcard eco/*.patch))
 STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc')
 
-.PHONY: stepping-b-sources model-stepping-b
+.PHONY: stepping-b-sources model-stepping-b test-stepping-b
 
 # The copy is made afresh whenever a source or a patch changes, and a patch
 # that does not apply whole fails the build.
@@ -40,3 +40,7 @@ model-stepping-b: $(STEPPING_B_DIR)/sources.done
 	exit $$status
 
 model: model-stepping-b
+
+# Reference model of stepping B with its own tests
+test-stepping-b: $(STEPPING_B_DIR)/sources.done
+	python3 -m pytest -q -p no:cacheprovider $(STEPPING_B_DIR)/tests/test_ref_model.py
