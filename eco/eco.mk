@@ -1,11 +1,11 @@
-# Stepping B: patched copies of the sources, and its model checks
+# Stepping B: patched copies of the sources, its bench and its model checks
 
 STEPPING_B_DIR := build/stepping_b
 STEPPING_B_TREES := rtl tb model models tests
 STEPPING_B_PATCHES := $(sort $(wildcard eco/*.patch))
 STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc')
 
-.PHONY: stepping-b-sources model-stepping-b test-stepping-b
+.PHONY: stepping-b-sources model-stepping-b bench-stepping-b bench-list-stepping-b test-stepping-b
 
 # The copy is made afresh whenever a source or a patch changes, and a patch
 # that does not apply whole fails the build.
@@ -40,6 +40,21 @@ model-stepping-b: $(STEPPING_B_DIR)/sources.done
 	exit $$status
 
 model: model-stepping-b
+
+# Bench of stepping B: the copy's own bench.mk, run inside the copy, builds the
+# patched RTL with the patched bench and runs the base runs and those of
+# stepping B. Sign-off of stepping B takes its sources from the same copy:
+# build/stepping_b/rtl/*.sv and rtl/mem/*.sv, build/stepping_b/tb/*.sv with
+# build/stepping_b/tb as include folder, the twelve base runs, and the runs
+# that bench-list-stepping-b prints as an extra bench.
+STEPPING_B_BENCH = $(MAKE) --no-print-directory -C $(STEPPING_B_DIR) -f tb/bench.mk \
+  BENCH_DIR=bench BENCH_JOBS=$(BENCH_JOBS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) KIT_CELL_DIR=$(KIT_CELL_DIR)
+
+bench-stepping-b: $(STEPPING_B_DIR)/sources.done
+	$(STEPPING_B_BENCH) bench
+
+bench-list-stepping-b: $(STEPPING_B_DIR)/sources.done
+	@$(STEPPING_B_BENCH) -s bench-list-stepping-b
 
 # Reference model of stepping B with its own tests
 test-stepping-b: $(STEPPING_B_DIR)/sources.done
