@@ -468,9 +468,13 @@ pipeline model are the two protocol models.
      - high
      - None in spare cells, since the hand-over state sits in each entry and
        does not reach the hook. The plan lists it among the costs of the
-       override for the forward-progress decision.
+       override. Open until the coherence architects' forward-progress
+       decision, which stepping B awaits.
      - ``make model-stepping-b``, check ``stepping_b_one_line``, which fails;
-       no bench run yet
+       ``+test=release_window`` on stepping B's RTL, which fails: stop 9's
+       count-3 read is compared in the cycle after stop 3's stale writeback,
+       is ordered, and puts stop 3 back, so after stop 15 the entry is
+       reserved for stop 3 and the line is still busy 20,000 cycles later
    * - 43
      - Stepping B. The plan held the retry count, the reservation match and
        the order strobe kept by name for the flag. In the routed base of
@@ -494,14 +498,18 @@ pipeline model are the two protocol models.
        The base would record it.
      - low
      - The hook is gated by the hold bit and the link, two more spare gates.
-     - reasoning on the tracker's order decision; no bench run yet
+     - ``make test-stepping-b``
+       (``test_count_three_under_hold_joins_and_reservation_stays``); the
+       bench's checker expects the join, and no run is known to reach the
+       case
    * - 45
      - Stepping B. Under steady contention every waiting request reaches a
        retry count of 3 within about one transaction and then races for every
        reservation, so rotating priority no longer bounds the wait of a stop
        whose resends keep arriving late.
      - medium
-     - None. The plan states it for the forward-progress decision.
+     - None. The plan states it for the forward-progress decision of the
+       coherence architects, and the row stays open until then.
      - not checked: the model's progress check shows only that completion
        stays possible
    * - 46

@@ -323,7 +323,10 @@ hand-over, so the case needs both. In the tracker the window is a few
 cycles, so the override has to come from a request whose count is already 3,
 while the model lets the window last as long as it likes.
 
-The fix is not within spare cells, because the releasing state sits in each
+The bench reaches the same case on stepping B's RTL with
+``+test=release_window``, which launches a read with a retry count of 3 one
+cycle behind the stale writeback, and fails the same way. The fix is not
+within spare cells, because the releasing state sits in each
 entry and does not reach the hook. The plan lists the case among the costs of
 the override, and the check stays in ``make model`` as a failing check until
 the forward-progress decision is taken.

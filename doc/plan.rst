@@ -1255,7 +1255,8 @@ accept or reject them.
   release, and puts that stop back into the waiting set, although it no
   longer has a request for the line. The entry then stays held for a stop that
   may never return, which is the failure of review row 25 without the blocked
-  line. The message model finds this case. Spare cells cannot close it,
+  line. The message model finds this case, and the bench reaches it on the patched
+  RTL (``+test=release_window``). Spare cells cannot close it,
   because the hand-over state sits in every entry and none of it reaches the
   hook.
 
