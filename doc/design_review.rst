@@ -7,8 +7,8 @@ worked concrete cases through the design step by step and reported only the
 faults that it could show with a failing case. Findings 1 to 13 came from the
 first passes and 14 to 19 from a further reading of the plan. Each was fixed in
 the specification before the units concerned were built, and later findings
-are added as rows at the end. Rows 46 to 49 came from a review of the
-specification of stepping B, and rows 42 to 49 all concern stepping B.
+are added as rows at the end. Rows 47 to 50 came from a review of the
+specification of stepping B, and rows 43 to 50 all concern stepping B.
 
 Bench runs are named by their ``+test=`` argument. The message model and the
 pipeline model are the two protocol models.
@@ -459,6 +459,18 @@ pipeline model are the two protocol models.
      - ``make bench-seeds`` (the bench before the fix fails ``+test=home``
        there with 11,980 errors)
    * - 42
+     - A WB leaves, and an RDX snoop of another stop then marks it stale at
+       its own stop, before the home orders it. The home answers WB_GO, the
+       requester gives the data up with NODATA_HOME and frees its entry on
+       WR_DONE, but never sends WB_DONE, so the cluster's writeback waits for
+       good. No run reached the case until the local injection change moved
+       the timing.
+     - high
+     - fixed: a stale writeback that gets WB_GO also queues its WB_DONE,
+       after the snoops owed to the cluster, as a dropped one does
+     - ``make bench-seeds``, random seed 131 (the cluster's WB of line
+       7a14e346 with tag 31 waited for its WB_DONE to the end of the run)
+   * - 43
      - Stepping B. A stop's stale writeback gives up the reservation of its
        line's entry, and in the cycles before the entry hands it on, a request
        with a retry count of 3 takes the entry. The tracker entry puts the
@@ -475,7 +487,7 @@ pipeline model are the two protocol models.
        count-3 read is compared in the cycle after stop 3's stale writeback,
        is ordered, and puts stop 3 back, so after stop 15 the entry is
        reserved for stop 3 and the line is still busy 20,000 cycles later
-   * - 43
+   * - 44
      - Stepping B. The plan held the retry count, the reservation match and
        the order strobe kept by name for the flag. In the routed base of
        commit e09c85d the tracker's retry count register has no load and was
@@ -490,7 +502,7 @@ pipeline model are the two protocol models.
        them.
      - the netlist of the routed base; the equivalence run of stepping B,
        not yet run
-   * - 44
+   * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is
        set or the link is down is retried without joining the waiting set,
@@ -502,7 +514,7 @@ pipeline model are the two protocol models.
        (``test_count_three_under_hold_joins_and_reservation_stays``); the
        bench's checker expects the join, and no run is known to reach the
        case
-   * - 45
+   * - 46
      - Stepping B. Under steady contention every waiting request reaches a
        retry count of 3 within about one transaction and then races for every
        reservation, so rotating priority no longer bounds the wait of a stop
@@ -512,7 +524,7 @@ pipeline model are the two protocol models.
        coherence architects, and the row stays open until then.
      - not checked: the model's progress check shows only that completion
        stays possible
-   * - 46
+   * - 47
      - Stepping B. The plan's entry table cleared a waiting bit only when a
        reservation was made or a stale WB was dropped, so an override winner
        would stay in the set. With two stops: A wins and B is reserved, A
@@ -530,7 +542,7 @@ pipeline model are the two protocol models.
      - ``make model-stepping-b``, check ``stepping_b_atomic_release``
        (passes); ``make test-stepping-b``; ``+test=override`` and
        ``+test=home`` on stepping B's RTL
-   * - 47
+   * - 48
      - Stepping B. For a request with a count of 3 compared just after the
        reserved stop's stale WB, the plan's entry table (the entry is
        DONE and retries it), the Stepping B text (it takes the reservation)
@@ -545,10 +557,10 @@ pipeline model are the two protocol models.
        is ordered, ends the release and puts the dropped stop back. The
        plan's entry table gains the RELEASING state, and the interface's
        ordering rule the stepping B outcome. The failure that follows is
-       row 42.
+       row 43.
      - ``+test=release_window`` on stepping B's RTL; ``make
        model-stepping-b``, check ``stepping_b_one_line``
-   * - 48
+   * - 49
      - Stepping B. The plan said that a request retried for hold or a down
        link leaves the waiting set alone, the interface that it joins, and
        the reason given for gating the hook relied on the first.
@@ -561,7 +573,7 @@ pipeline model are the two protocol models.
        the reserved stop into its own entry's set under hold (W11).
      - ``+test=home`` (hold phase) on both RTLs; ``make test-stepping-b``
        (``test_count_three_under_hold_joins_and_reservation_stays``)
-   * - 49
+   * - 50
      - Stepping B. The spare groups were described as two or three copies of
        0.8 um2 each, while the total of about 120 groups and 100 um2 came
        from one copy a group, so the figures disagreed by two to three
@@ -574,19 +586,6 @@ pipeline model are the two protocol models.
        52 of two), 246 um2 with the ties, 1.9% of its final cell area. The
        netlist of stepping B is unchanged by this.
      - count of the ``spare_*`` cells in the routed base of commit e09c85d
-
-   * - 42
-     - A WB leaves, and an RDX snoop of another stop then marks it stale at
-       its own stop, before the home orders it. The home answers WB_GO, the
-       requester gives the data up with NODATA_HOME and frees its entry on
-       WR_DONE, but never sends WB_DONE, so the cluster's writeback waits for
-       good. No run reached the case until the local injection change moved
-       the timing.
-     - high
-     - fixed: a stale writeback that gets WB_GO also queues its WB_DONE,
-       after the snoops owed to the cluster, as a dropped one does
-     - ``make bench-seeds``, random seed 131 (the cluster's WB of line
-       7a14e346 with tag 31 waited for its WB_DONE to the end of the run)
 
 Weaknesses found after the freeze
 ---------------------------------

@@ -1801,10 +1801,7 @@ netlist.
 
 From here on every RTL change names, in its commit message and in
 ``doc/design_review.rst``, the sign-off report, review finding or failing
-test that called for it. Stepping B changes no frozen source. Its RTL, bench
-and reference-model changes are patches in ``eco/`` that make applies to a
-copy (``make stepping-b-sources``), called for by the metal-only respin of the
-requirements and by review rows 42 to 49. Open at the freeze are the throughput goal on the
+test that called for it. Open at the freeze are the throughput goal on the
 request and data channels (``signoff/pending``), the weaknesses W1 to W9 of
 the review, and the three mutants that survive (listed there too). A change
 for any of them counts as such a change.
