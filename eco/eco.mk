@@ -3,16 +3,19 @@
 STEPPING_B_DIR := build/stepping_b
 STEPPING_B_TREES := rtl tb model models tests
 STEPPING_B_PATCHES := $(sort $(wildcard eco/*.patch))
-STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc')
+STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc') scripts/bench_run.sh
 
 .PHONY: stepping-b-sources model-stepping-b bench-stepping-b bench-list-stepping-b test-stepping-b
 
 # The copy is made afresh whenever a source or a patch changes, and a patch
-# that does not apply whole fails the build.
+# that does not apply whole fails the build. The bench in the copy runs its
+# tests through scripts/bench_run.sh, so that script goes along.
 $(STEPPING_B_DIR)/sources.done: $(STEPPING_B_PATCHES) $(STEPPING_B_INPUTS)
-	rm -rf $(addprefix $(STEPPING_B_DIR)/,$(STEPPING_B_TREES)) $@
+	rm -rf $(addprefix $(STEPPING_B_DIR)/,$(STEPPING_B_TREES) scripts) $@
 	mkdir -p $(STEPPING_B_DIR)
 	cp -r $(STEPPING_B_TREES) $(STEPPING_B_DIR)/
+	mkdir -p $(STEPPING_B_DIR)/scripts
+	cp scripts/bench_run.sh $(STEPPING_B_DIR)/scripts/
 	for patch in $(STEPPING_B_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(STEPPING_B_DIR) < $$patch || exit 1; \
 	done

@@ -14,7 +14,7 @@
    );
  
    cfg_regs #(
-@@ -333,6 +335,7 @@
+@@ -329,6 +331,7 @@
    logic                 held_valid;
    logic [REQ_W-1:0]     held_flit;
    logic [REQ_W-1:0]     d_load_flit;
@@ -22,7 +22,7 @@
    logic                 d_order_valid;
    logic                 d_home_snoop_valid;
    logic                 d_ordered;
-@@ -431,6 +434,7 @@
+@@ -429,6 +432,7 @@
      .held_valid           (held_valid),
      .held_flit            (held_flit),
      .d_load_flit          (d_load_flit),
@@ -112,7 +112,7 @@
    output logic                 d_order_valid,
    output logic                 d_home_snoop_valid,
    input  logic                 d_ordered,
-@@ -235,6 +236,7 @@
+@@ -241,6 +242,7 @@
    logic              d_keep_attached;
  
    assign d_opcode = d_flit[REQ_OP_HI:REQ_OP_LO];

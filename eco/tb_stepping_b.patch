@@ -1,6 +1,6 @@
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -46,6 +46,13 @@
+@@ -48,6 +48,13 @@
    test=config:clu_ns=0.7 \
    test=random:seed=7:clu_ns=1.2
  
@@ -14,14 +14,17 @@
  bench_args = +$(subst :, +,$(1))
  
  BENCH_BINARY := $(BENCH_DIR)/obj/tb
-@@ -111,3 +118,7 @@
- 
+@@ -116,6 +123,10 @@
  bench-list:
  	@for run in $(BENCH_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
-+
+ 
 +.PHONY: bench-list-stepping-b
 +bench-list-stepping-b:
 +	@for run in $(STEPPING_B_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
++
+ # Throughput over seeds. The workload run of the sign-off keeps its own seed (1), and
+ # these eight runs show whether its figures hold for the design. Every channel's lowest
+ # figure must reach the goal.
 --- a/tb/ring_env.sv
 +++ b/tb/ring_env.sv
 @@ -115,6 +115,12 @@
@@ -37,7 +40,7 @@
    line_t mirror_line [512][8];
    logic [1:0] mirror_state [512][8];
    int predictor_low [256];
-@@ -994,6 +1000,16 @@
+@@ -1003,6 +1009,16 @@
    line_t last_arrival_line = '0;
    longint adjacent_arrivals = 0;
  
@@ -54,7 +57,7 @@
    function automatic void home_arrival(req_t r);
      arrival_t a;
      if (last_arrival_cycle == ring_cycle - 1 && last_arrival_line != r.line) adjacent_arrivals++;
-@@ -1004,6 +1020,7 @@
+@@ -1013,6 +1029,7 @@
      a.hold = hold_state;
      a.link = link_state;
      a.relaxed = 0;
@@ -62,7 +65,7 @@
      home_arrivals.push_back(a);
      req_ahead_home = key_of(r.stop, r.tag);
      home_unanswered[req_ahead_home] = 1;
-@@ -1206,7 +1223,11 @@
+@@ -1215,7 +1232,11 @@
      end
      reserved_retry = held || hold_uncertain || !candidates[stop] || $countones(candidates) > 1;
      reserved_order = !(held && !hold_uncertain) && candidates[stop];
@@ -75,7 +78,7 @@
      free_retry = held || hold_uncertain || free_view == 2 || free_view == 6;
      free_order = !(held && !hold_uncertain) && (free_view == 4 || free_view == 6);
      if (seen.kind == SEEN_RETRY) begin
-@@ -1247,6 +1268,13 @@
+@@ -1256,6 +1277,13 @@
                              request_text(a.request), candidates));
        return 1;
      end
@@ -89,7 +92,7 @@
      if (!free_order) begin
        e.maybe_free = 0;
        e.reserved_for = stop;
-@@ -1282,10 +1310,16 @@
+@@ -1291,10 +1319,16 @@
    // Outcome under one view of the line's entry: 1 retry and join, 2 retry alone, 3 order in the entry, 4 order new,
    // 5 drop, 6 order new or retry alone, 7 order in the entry or retry and join. Earlier arrivals still unanswered
    // (pending) may have taken entries before this request was compared.
@@ -108,7 +111,7 @@
      if (exists) return 3;
      if (occupied + pending < tracker_depth) return 4;
      return (room_uncertain || occupied < tracker_depth) ? 6 : 2;
-@@ -1401,15 +1435,18 @@
+@@ -1410,15 +1444,18 @@
          occupied = occupied_count();
        end
        if (exists) e = home_lines[a.request.line];
@@ -129,7 +132,7 @@
          outcome_freed = outcome_kept;
        end
        side = 0;
-@@ -1423,11 +1460,11 @@
+@@ -1432,11 +1469,11 @@
            probe = e;
            probe.active = 0;
            probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
@@ -143,7 +146,7 @@
            freed_empty = 1;
          end
        end
-@@ -1442,7 +1479,7 @@
+@@ -1451,7 +1488,7 @@
            else if (ambiguous && side == 2 && outcome_kept == 1 &&
                     (outcome_freed == 8 || (freed_empty && (outcome_freed == 2 || outcome_freed == 6 || held || hold_uncertain))))
              chosen = 4;
@@ -152,7 +155,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            else if (held || hold_uncertain) chosen = 2;
-@@ -1452,7 +1489,7 @@
+@@ -1461,7 +1498,7 @@
          end
          default: begin
            if (held && !hold_uncertain) chosen = -1;
@@ -161,7 +164,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
-@@ -1480,9 +1517,10 @@
+@@ -1489,9 +1526,10 @@
        // Apply it
        if (seen.kind == SEEN_RETRY) begin
          home_retries++;
@@ -173,7 +176,7 @@
            // A joiner surely ahead of the completion puts every open joiner ahead of it too
            if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
              foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
-@@ -1506,6 +1544,21 @@
+@@ -1515,6 +1553,21 @@
          end
        end else begin
          home_ordered++;
@@ -195,7 +198,7 @@
          reserve_options.delete(a.request.line);
          if (!exists) begin
            e = '{default: 0};
-@@ -2669,6 +2722,12 @@
+@@ -2678,6 +2731,12 @@
      launch(CH_REQ, {208'd0, r}, stop - 1, due, 0);
    endfunction
  
@@ -208,7 +211,7 @@
    function automatic bit env_line_busy(int stop, line_t line);
      foreach (env_requests[key])
        if (env_requests[key].line == line && key / 16 == stop) return 1;
-@@ -2691,6 +2750,10 @@
+@@ -2700,6 +2759,10 @@
      r.tag = key % 16;
      r.retry = e.retry[1:0];
      r.stale = (e.op == OP_WB) && env_writeback_stale.exists(sl);
@@ -219,7 +222,7 @@
      launch(CH_REQ, {208'd0, r}, key / 16 - 1, ring_cycle + random_range(16, 48) + 32 * e.retry, 0);
    endfunction
  
-@@ -2715,8 +2778,11 @@
+@@ -2724,8 +2787,11 @@
        golden[e.line] = fresh_value(e.line);
        env_dirty[sl] = 1;
      end
@@ -233,7 +236,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3118,6 +3184,9 @@
+@@ -3145,6 +3211,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
@@ -277,7 +280,7 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1276,6 +1287,178 @@
+@@ -1277,6 +1288,178 @@
      finish_run(1);
    endtask
  
@@ -381,7 +384,7 @@
 +    finish_run(0);
 +  endtask
 +
-+  // Stepping B, design review row 42: a request with retry count 3 compared just after the
++  // Stepping B, design review row 43: a request with retry count 3 compared just after the
 +  // stale writeback that gives up a reservation. Stop 2 holds line X while stop 3 writes it
 +  // back and stops 9 and 15 read it. Stop 3's resend is kept back, so that 2's snoop marks it
 +  // stale and the entry is reserved for 3 when 2 acknowledges. Then the stale writeback is
@@ -456,7 +459,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1318,6 +1501,8 @@
+@@ -1319,6 +1502,8 @@
        "ring_reset": test_ring_reset();
        "config": test_config();
        "random": test_random();
