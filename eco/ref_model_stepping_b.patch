@@ -32,10 +32,10 @@
                      self.retry(f)
 --- a/tests/test_ref_model.py
 +++ b/tests/test_ref_model.py
-@@ -77,3 +77,68 @@
-     home.ring_req(rm.pack_req(rm.WB, 0x90, 5, 3, stale=1))
-     assert rm.unpack_rsp(home.out["ring_out_rsp"][0])["op"] == rm.WB_DROP
-     assert all(not entry.active for entry in home.tracker)
+@@ -115,3 +115,68 @@
+     stop.clu_dat(rm.pack_cdat(8, command["tag"], 1, rm.K_SUPPLY))
+     beats = [rm.unpack_dat(v) for v in stop.out["ring_out_dat"]]
+     assert [(b["beat"], b["data"], b["dest"]) for b in beats] == [(0, 7, 4), (1, 8, 4)]
 +
 +
 +def reserved_for_seven(home, line):

@@ -14,7 +14,7 @@
    );
  
    cfg_regs #(
-@@ -329,6 +331,7 @@
+@@ -333,6 +335,7 @@
    logic                 held_valid;
    logic [REQ_W-1:0]     held_flit;
    logic [REQ_W-1:0]     d_load_flit;
@@ -22,7 +22,7 @@
    logic                 d_order_valid;
    logic                 d_home_snoop_valid;
    logic                 d_ordered;
-@@ -429,6 +432,7 @@
+@@ -433,6 +436,7 @@
      .held_valid           (held_valid),
      .held_flit            (held_flit),
      .d_load_flit          (d_load_flit),
@@ -30,7 +30,7 @@
      .d_order_valid        (d_order_valid),
      .d_home_snoop_valid   (d_home_snoop_valid),
      .d_ordered            (d_ordered),
-@@ -570,13 +574,22 @@
+@@ -574,13 +578,22 @@
    logic                 tracker_idle;
    logic                 tracker_lost_write;
  
@@ -54,7 +54,7 @@
      .y(may_take_reserved)
    );
  
-@@ -600,6 +613,7 @@
+@@ -605,6 +618,7 @@
      .d_retry_count              (d_retry_count),
      .reserved_for_this_requester(reserved_for_this_requester),
      .may_take_reserved          (may_take_reserved),
@@ -62,7 +62,7 @@
      .response_space             (response_space),
      .final_valid                (final_valid),
      .final_index                (final_index),
-@@ -636,6 +650,21 @@
+@@ -641,6 +655,21 @@
      .error_lost_write           (tracker_lost_write)
    );
  
@@ -86,7 +86,7 @@
    logic [RSP_W-1:0]     table_response_data;
 --- a/rtl/home_tracker.sv
 +++ b/rtl/home_tracker.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    output logic [1:0]           d_retry_count,
    output logic                 reserved_for_this_requester,
    input  logic                 may_take_reserved,
@@ -94,7 +94,7 @@
    output logic                 response_space,
  
    // Final record at the end of the snoop leg
-@@ -270,7 +271,6 @@
+@@ -271,7 +272,6 @@
    logic blocked;
    logic join_allowed;
    logic decide;

@@ -1,8 +1,8 @@
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -48,6 +48,13 @@
-   test=config:clu_ns=0.7 \
-   test=random:seed=7:clu_ns=1.2
+@@ -55,6 +55,13 @@
+   test=writeback_stream \
+   test=reset_tag_write
  
 +# Runs of stepping B. The sign-off takes twelve runs at most, so these are not
 +# in design.json's list.
@@ -14,7 +14,7 @@
  bench_args = +$(subst :, +,$(1))
  
  BENCH_BINARY := $(BENCH_DIR)/obj/tb
-@@ -116,6 +123,10 @@
+@@ -123,6 +130,10 @@
  bench-list:
  	@for run in $(BENCH_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
  
@@ -236,7 +236,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3145,6 +3211,9 @@
+@@ -3152,6 +3218,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
@@ -280,9 +280,9 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1277,6 +1288,178 @@
-     finish_run(1);
-   endtask
+@@ -1280,6 +1291,178 @@
+ 
+   `include "tb_review_tests.svh"
  
 +  // Stepping B: requests retried three times take reservations held for other stops, and
 +  // STATUS[3] records it until a ring reset
@@ -459,10 +459,10 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1319,6 +1502,8 @@
-       "ring_reset": test_ring_reset();
-       "config": test_config();
-       "random": test_random();
+@@ -1328,6 +1511,8 @@
+       "reset_backpressure": test_reset_backpressure();
+       "writeback_stream": test_writeback_stream();
+       "reset_tag_write": test_reset_tag_write();
 +      "override": test_override();
 +      "release_window": test_release_window();
        default: begin
