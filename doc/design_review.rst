@@ -8,7 +8,7 @@ faults that it could show with a failing case. Findings 1 to 13 came from the
 first passes and 14 to 19 from a further reading of the plan. Each was fixed in
 the specification before the units concerned were built, and later findings
 are added as rows at the end. Rows 47 to 50 came from a review of the
-specification of stepping B, and rows 43 to 50 all concern stepping B.
+specification of stepping B, and rows 43 to 53 all concern stepping B.
 
 Bench runs are named by their ``+test=`` argument. The message model and the
 pipeline model are the two protocol models.
@@ -570,7 +570,7 @@ pipeline model are the two protocol models.
        entry reserved for another stop, and only the reserved stop's own
        request is retried without joining. The plan and the interface say
        so, and the gate's reason is restated. The reference model also put
-       the reserved stop into its own entry's set under hold (W11).
+       the reserved stop into its own entry's set under hold (row 51).
      - ``+test=home`` (hold phase) on both RTLs; ``make test-stepping-b``
        (``test_count_three_under_hold_joins_and_reservation_stays``)
    * - 50
@@ -586,6 +586,42 @@ pipeline model are the two protocol models.
        52 of two), 246 um2 with the ties, 1.9% of its final cell area. The
        netlist of stepping B is unchanged by this.
      - count of the ``spare_*`` cells in the routed base of commit e09c85d
+   * - 51
+     - Stepping B review, row 49. The reference model puts the reserved stop
+       into its own entry's waiting set when its request is retried for hold
+       or a down link. The tracker does not, so after the entry is taken the
+       model could reserve it once more for a stop that has been served.
+     - low
+     - Stepping B's patched model follows the tracker. The base model keeps
+       the difference, since the base files stay as frozen.
+     - ``make test-stepping-b``
+       (``test_count_three_under_hold_joins_and_reservation_stays``)
+   * - 52
+     - Stepping B bench. In ``+test=override`` with seed 1 the drain after
+       the races fails: stop 18's writeback of line 7a135bb6 to the bench's
+       home at stop 0 stays open from ring cycle 23,028 on, with stops 20
+       and 21 retried behind it. The stop under test passed that
+       writeback's WB_GO through unchanged (taken at cycle 23,038, sent at
+       23,043), and the line's home is a bench stop, so the writeback is
+       lost inside the bench's model of the other stops.
+     - medium (bench)
+     - None yet; the cause in the bench is not found, and the run stays in.
+       Seeds 2 to 9 pass, and seed 1 passed on main before commit 6955cb3.
+     - ``+test=override`` seed 1 (fails)
+   * - 53
+     - Stepping B bench. ``+test=random +seed=28`` fails on stepping B's RTL
+       and passes on the base. Stop 17's count-3 request for line 7a15a6b1
+       is compared near the completion of stop 18's transaction (cycle
+       5,191). The checker takes it as retried before the completion, so
+       joined, and reserves the entry for 17. The stop had freed the entry
+       and compared it after, with no entry it could take, and later gives
+       the entry to another line. The checker's view of the later side leaves
+       out that a freed entry is allocated only from the cycle after next.
+       The override is not involved, and the base meets the same window
+       with other timing.
+     - medium (bench)
+     - None yet
+     - ``+test=random +seed=28`` of the stepping B seed sweep (fails)
 
 Weaknesses found after the freeze
 ---------------------------------

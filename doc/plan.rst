@@ -1851,3 +1851,9 @@ Changes since the freeze:
      - An operation that was in stage D, L1 or L2 when a tag walk began
        queues no row update, so the tag write of a fill cannot land after
        the walk of a cluster reset (``+test=reset_tag_write``).
+   * - 43 to 53
+     - none
+     - Stepping B changes no frozen source. Its RTL, bench and
+       reference-model changes are patches in ``eco/`` that make applies to
+       a copy (``make stepping-b-sources``), called for by the metal-only
+       respin of the requirements.
