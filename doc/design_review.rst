@@ -607,7 +607,8 @@ pipeline model are the two protocol models.
      - medium (bench)
      - None yet; the cause in the bench is not found, and the run stays in.
        Seeds 2 to 9 pass, and seed 1 passed on main before commit 6955cb3.
-     - ``+test=override`` seed 1 (fails)
+     - ``+test=override`` seed 1, also from random start values in ``make
+       bench-seeds-stepping-b`` (fails)
    * - 53
      - Stepping B bench. ``+test=random +seed=28`` fails on stepping B's RTL
        and passes on the base. Stop 17's count-3 request for line 7a15a6b1
@@ -620,8 +621,10 @@ pipeline model are the two protocol models.
        The override is not involved, and the base meets the same window
        with other timing.
      - medium (bench)
-     - None yet
-     - ``+test=random +seed=28`` of the stepping B seed sweep (fails)
+     - None yet. The seed passes on main after commit c26e176, whose
+       changes move the timing, so the window is no longer reached there.
+     - ``+test=random +seed=28`` of the stepping B seed sweep on main after
+       commit 6955cb3 (failed)
 
 Weaknesses found after the freeze
 ---------------------------------

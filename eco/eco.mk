@@ -5,17 +5,19 @@ STEPPING_B_TREES := rtl tb model models tests
 STEPPING_B_PATCHES := $(sort $(wildcard eco/*.patch))
 STEPPING_B_INPUTS := $(shell find $(STEPPING_B_TREES) -type f ! -name '*.pyc') scripts/bench_run.sh
 
-.PHONY: stepping-b-sources model-stepping-b bench-stepping-b bench-list-stepping-b test-stepping-b
+.PHONY: stepping-b-sources model-stepping-b bench-stepping-b bench-seeds-stepping-b bench-list-stepping-b test-stepping-b
 
 # The copy is made afresh whenever a source or a patch changes, and a patch
 # that does not apply whole fails the build. The bench in the copy runs its
-# tests through scripts/bench_run.sh, so that script goes along.
-$(STEPPING_B_DIR)/sources.done: $(STEPPING_B_PATCHES) $(STEPPING_B_INPUTS)
-	rm -rf $(addprefix $(STEPPING_B_DIR)/,$(STEPPING_B_TREES) scripts) $@
+# tests through scripts/bench_run.sh, so that script goes along, and a
+# Makefile there includes the bench's own, for the sweep's inner make.
+$(STEPPING_B_DIR)/sources.done: eco/eco.mk $(STEPPING_B_PATCHES) $(STEPPING_B_INPUTS)
+	rm -rf $(addprefix $(STEPPING_B_DIR)/,$(STEPPING_B_TREES) scripts Makefile) $@
 	mkdir -p $(STEPPING_B_DIR)
 	cp -r $(STEPPING_B_TREES) $(STEPPING_B_DIR)/
 	mkdir -p $(STEPPING_B_DIR)/scripts
 	cp scripts/bench_run.sh $(STEPPING_B_DIR)/scripts/
+	echo 'include tb/bench.mk' > $(STEPPING_B_DIR)/Makefile
 	for patch in $(STEPPING_B_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(STEPPING_B_DIR) < $$patch || exit 1; \
 	done
@@ -50,11 +52,14 @@ model: model-stepping-b
 # build/stepping_b/rtl/*.sv and rtl/mem/*.sv, build/stepping_b/tb/*.sv with
 # build/stepping_b/tb as include folder, the twelve base runs, and the runs
 # that bench-list-stepping-b prints as an extra bench.
-STEPPING_B_BENCH = $(MAKE) --no-print-directory -C $(STEPPING_B_DIR) -f tb/bench.mk \
+STEPPING_B_BENCH = $(MAKE) --no-print-directory -C $(STEPPING_B_DIR) \
   BENCH_DIR=bench BENCH_JOBS=$(BENCH_JOBS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) KIT_CELL_DIR=$(KIT_CELL_DIR)
 
 bench-stepping-b: $(STEPPING_B_DIR)/sources.done
 	$(STEPPING_B_BENCH) bench
+
+bench-seeds-stepping-b: $(STEPPING_B_DIR)/sources.done
+	$(STEPPING_B_BENCH) bench-seeds
 
 bench-list-stepping-b: $(STEPPING_B_DIR)/sources.done
 	@$(STEPPING_B_BENCH) -s bench-list-stepping-b

@@ -111,7 +111,15 @@
      if (exists) return 3;
      if (occupied + pending < tracker_depth) return 4;
      return (room_uncertain || occupied < tracker_depth) ? 6 : 2;
-@@ -1410,15 +1444,18 @@
+@@ -1322,6 +1356,7 @@
+     bit room_uncertain;
+     bit freed_empty;
+     bit settles;
++    bit freed_override;
+     int side;
+     longint limit_cycle;
+     int restarts;
+@@ -1410,19 +1445,23 @@
          occupied = occupied_count();
        end
        if (exists) e = home_lines[a.request.line];
@@ -132,11 +140,17 @@
          outcome_freed = outcome_kept;
        end
        side = 0;
-@@ -1432,11 +1469,11 @@
+       freed_empty = 0;
++      freed_override = 0;
+       if (ambiguous) begin
+         logic [23:0] options;
+         options = handover_options(e);
+@@ -1432,11 +1471,12 @@
            probe = e;
            probe.active = 0;
            probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
 -          outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain, pending);
++          freed_override = probe.reserved_for != a.request.stop;
 +          outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain, pending, held, hold_uncertain);
            if (outcome_freed == 3 && $countones(options) > 1) outcome_freed = 7;
          end else if (optional_joiners.exists(a.request.line) && optional_joiners[a.request.line] != 0) outcome_freed = 8;
@@ -146,7 +160,16 @@
            freed_empty = 1;
          end
        end
-@@ -1451,7 +1488,7 @@
+@@ -1446,12 +1486,15 @@
+       chosen = -1;
+       case (seen.kind)
+         SEEN_RETRY: begin
++          // A count-3 request retried near the completion was compared before the hand-over, or in
++          // its cycle, where it joins without being counted in the reservation that is made
+           if (ambiguous && side == 2 && outcome_kept == 1 &&
+-              (outcome_freed == 1 || (outcome_freed == 7 && !held && !hold_uncertain))) chosen = 3;
++              (outcome_freed == 1 || (outcome_freed == 7 && !held && !hold_uncertain) ||
++               (outcome_freed == 3 && freed_override))) chosen = 3;
            else if (ambiguous && side == 2 && outcome_kept == 1 &&
                     (outcome_freed == 8 || (freed_empty && (outcome_freed == 2 || outcome_freed == 6 || held || hold_uncertain))))
              chosen = 4;
@@ -155,7 +178,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            else if (held || hold_uncertain) chosen = 2;
-@@ -1461,7 +1498,7 @@
+@@ -1461,7 +1504,7 @@
          end
          default: begin
            if (held && !hold_uncertain) chosen = -1;
@@ -164,7 +187,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
-@@ -1489,9 +1526,10 @@
+@@ -1489,9 +1532,10 @@
        // Apply it
        if (seen.kind == SEEN_RETRY) begin
          home_retries++;
@@ -176,7 +199,7 @@
            // A joiner surely ahead of the completion puts every open joiner ahead of it too
            if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
              foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
-@@ -1515,6 +1553,21 @@
+@@ -1515,6 +1559,21 @@
          end
        end else begin
          home_ordered++;
@@ -198,7 +221,7 @@
          reserve_options.delete(a.request.line);
          if (!exists) begin
            e = '{default: 0};
-@@ -2678,6 +2731,12 @@
+@@ -2678,6 +2737,12 @@
      launch(CH_REQ, {208'd0, r}, stop - 1, due, 0);
    endfunction
  
@@ -211,7 +234,7 @@
    function automatic bit env_line_busy(int stop, line_t line);
      foreach (env_requests[key])
        if (env_requests[key].line == line && key / 16 == stop) return 1;
-@@ -2700,6 +2759,10 @@
+@@ -2700,6 +2765,10 @@
      r.tag = key % 16;
      r.retry = e.retry[1:0];
      r.stale = (e.op == OP_WB) && env_writeback_stale.exists(sl);
@@ -222,7 +245,7 @@
      launch(CH_REQ, {208'd0, r}, key / 16 - 1, ring_cycle + random_range(16, 48) + 32 * e.retry, 0);
    endfunction
  
-@@ -2724,8 +2787,11 @@
+@@ -2724,8 +2793,11 @@
        golden[e.line] = fresh_value(e.line);
        env_dirty[sl] = 1;
      end
@@ -236,7 +259,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3152,6 +3218,9 @@
+@@ -3152,6 +3224,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
