@@ -497,11 +497,19 @@ pipeline model are the two protocol models.
      - medium
      - The decode takes the count from the stage D request register
        (``u_req_pipeline.d_flit[12:11]``), which holds the same bits. The
-       ECO script has to find ``take_reserved`` and ``d_ordered`` from the
-       hook's connections, and the equivalence proof of stepping B confirms
-       them.
-     - the netlist of the routed base; the equivalence run of stepping B,
-       not yet run
+       ECO script finds ``take_reserved`` as the AND gate that the hook
+       drives, and the order strobe at the D pin of the ORDERED event
+       register. The patched RTL brings the count and ``take_reserved`` out
+       as ports, so its registers are those of the base plus the flag, and
+       the equivalence proof of stepping B confirms the choice.
+     - the netlist of the routed base. The equivalence proof of stepping B
+       is open. A direct proof of the patched RTL against the ECO script's
+       netlist on the base of e09c85d (``tools/eqcheck/prove.py``, three
+       threads) ended without a verdict twice: 567 registers of the routed
+       netlist, its scan lockup latches and spare flops among them, found no
+       partner, once after 160 s and once with the three resets named
+       after its 1,500 s budget. The sign-off's own checks of stepping B
+       remain to be run.
    * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is

@@ -1,6 +1,6 @@
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -55,6 +55,13 @@
+@@ -59,6 +59,13 @@
    test=writeback_stream \
    test=reset_tag_write
  
@@ -14,7 +14,7 @@
  bench_args = +$(subst :, +,$(1))
  
  BENCH_BINARY := $(BENCH_DIR)/obj/tb
-@@ -123,6 +130,10 @@
+@@ -127,6 +134,10 @@
  bench-list:
  	@for run in $(BENCH_RUNS); do echo "+$$run" | sed 's/:/ +/g'; done
  
@@ -303,7 +303,7 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1280,6 +1291,178 @@
+@@ -1286,6 +1297,178 @@
  
    `include "tb_review_tests.svh"
  
@@ -482,7 +482,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1328,6 +1511,8 @@
+@@ -1334,6 +1517,8 @@
        "reset_backpressure": test_reset_backpressure();
        "writeback_stream": test_writeback_stream();
        "reset_tag_write": test_reset_tag_write();
