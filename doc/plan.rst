@@ -1383,8 +1383,9 @@ STATUS[3] reads its inverse. The request pipeline brings ``d_flit[12:11]`` out
 as ``d_flit_retry_count``, and the tracker brings ``take_reserved`` out, so
 that no register is added or duplicated. The flag is the only register that
 the layout names differently (after its spare), so the equivalence check of
-stepping B pairs it with the spare flop by its next-state function, and every
-other register keeps its name.
+stepping B has to pair it with the spare flop by its next-state function,
+while every other register keeps its name. That proof is still open (review
+row 44).
 
 The decode reaches input B of the hook from registers, through about 60 um of
 wire from ``spare_75``, long before the reservation check reaches input A, so
