@@ -11,6 +11,7 @@ include tools/own_checks.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco_b.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk

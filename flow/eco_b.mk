@@ -1,0 +1,35 @@
+# Stepping B: metal-only change of the routed base, its views and checks
+
+ECO_B_DIR ?= build/stepping_b/pnr
+export ECO_B_DIR
+
+.PHONY: stepping-b stepping-b-layout stepping-b-report
+
+# The base's final views must be those of its own ECO, so they are made by
+# that target first.
+stepping-b: eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stepping-b-layout
+
+# Spare cells rewired on the base's final database
+$(ECO_B_DIR)/final.inputs: FORCE | $(PNR_DIR)/final.odb
+	$(call content_stamp,$@,flow/eco_b.tcl $(PNR_DIR)/final.odb $(SDC_FILE),$(STAGE_SETTINGS))
+
+$(ECO_B_DIR)/final.odb: $(ECO_B_DIR)/final.inputs
+	$(call layout_stage,flow/eco_b.tcl,$(ECO_B_DIR)/eco_b.log)
+
+$(ECO_B_DIR)/final.gds.inputs: FORCE | $(ECO_B_DIR)/final.odb $(PNR_DIR)/klayout.lyt
+	$(call content_stamp,$@,$(ECO_B_DIR)/final.def $(PNR_DIR)/klayout.lyt $(GDS_FILES),)
+
+$(ECO_B_DIR)/final.gds: $(ECO_B_DIR)/final.gds.inputs
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_B_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_B_DIR)/final_gds.log 2>&1 \
+	  || { tail -20 $(ECO_B_DIR)/final_gds.log; false; }
+
+stepping-b-layout: $(ECO_B_DIR)/final.gds
+
+# Figures of stepping B, as layout-report gives them for the base
+stepping-b-report: $(ECO_B_DIR)/final.odb
+	RESULTS_DIR=$(ECO_B_DIR) REPORT_STAGE=final $(PNR) flow/report.tcl > $(ECO_B_DIR)/final.report 2>&1 \
+	  || { tail -20 $(ECO_B_DIR)/final.report; false; }
+	grep '^figure' $(ECO_B_DIR)/final.report

@@ -1,0 +1,408 @@
+# Stepping B of bayamo_rs: spare cells rewired on the routed base
+
+set_thread_count $::env(NUM_CORES)
+foreach lib [lsort -unique [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES)]] {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/final.odb
+set out $::env(ECO_B_DIR)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Spare-cell netlist
+# One line a pin: the role of a spare cell, its master, the pin and what the
+# pin joins.
+#   cell ROLE PIN         the net on a pin of another cell of this table
+#   pin INST PIN          the net on a pin of the one instance that INST matches
+#   gate INST PIN MASTER  the output of the one MASTER cell that the net on
+#                         that pin drives, through buffers
+#   loads INST PIN        every load of the net on that pin moves to this output
+#   clock NAME            a flop keeps its clock pin, and must be clocked by NAME
+# Inputs that are not listed stay on their group's tie. An output without a
+# net drives a new one, eco_b_ROLE, and a flop's QN keeps its scan net.
+#
+# Synthesis removed the tracker's own copy of the retry count, so the count
+# comes from the request pipeline's stage D register, which is loaded from
+# the same flit in every cycle. The order strobe is taken at the D pin of the
+# ordered-event register, where it is gated by the ring reset; the flag's own
+# reset makes that gate redundant. take_reserved has no name in the netlist
+# and is found as the AND of the hook's output with the reservation match.
+set netlist {
+    override_enable   NOR2x1   A    {cell retry_three_n Y}
+    override_enable   NOR2x1   B    {cell override_blocked Y}
+    override_enable   NOR2x1   Y    {loads u_reservation_hook_tie.* L}
+    retry_three       NOR2x1   A    {pin u_req_pipeline.d_flit[12]* QN}
+    retry_three       NOR2x1   B    {pin u_req_pipeline.d_flit[11]* QN}
+    retry_three_n     INVx1    A    {cell retry_three Y}
+    override_blocked  NAND2x1  A    {pin u_cfg_regs.hold* QN}
+    override_blocked  NAND2x1  B    {cell link_ok Y}
+    link_ok           NOR2x1   A    {pin u_clu_bridge.link_up* QN}
+    link_ok           NOR2x1   B    {pin u_clu_bridge.u_ring_link_reset.rst_out_n* QN}
+    take_reserved_n   INVx1    A    {gate u_reservation_hook_or.* Y AND2*}
+    reserved_other    NOR2x1   A    {cell take_reserved_n Y}
+    reserved_other    NOR2x1   B    {pin u_reservation_hook_or.* A}
+    override_next     AO22x1   A1   {cell override_flag QN}
+    override_next     AO22x1   A2   {cell override_flag QN}
+    override_next     AO22x1   B1   {pin u_cfg_regs.events[3]* D}
+    override_next     AO22x1   B2   {cell reserved_other Y}
+    override_flag     SDFHx1   D    {cell override_flag_d Y}
+    override_flag     SDFHx1   CLK  {clock ring_clk}
+    override_flag     SDFHx1   QN   {loads u_status_reserved_tie.* L}
+    override_flag_d   NAND2x1  A    {cell ring_reset_n Y}
+    override_flag_d   NAND2x1  B    {cell override_next Y}
+    ring_reset_n      INVx1    A    {pin u_ring_reset_sync.rst_out_n* QN}
+}
+
+# The one instance with the pin that a pattern names. Brackets in a pattern
+# are literal, as in the netlist, and * is the only wildcard.
+proc find_one {pattern pin} {
+    set expression ^[string map {* .*} [regsub -all {[][$^+?(){}|.\\]} $pattern {\\&}]]\$
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[regexp $expression [string map {\\ {}} [$inst getName]]] && [$inst findITerm $pin] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco_b: $pattern/$pin matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc net_on {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_b: [$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc gate_output {pattern pin master} {
+    set found {}
+    set nets [list [net_on [find_one $pattern $pin] $pin]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match BUF* $name]} {
+                lappend nets [net_on $inst Y]
+            } elseif {[string match $master $name]} {
+                lappend found $inst
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco_b: $pattern/$pin drives [llength $found] cells $master"
+    }
+    return [lindex $found 0]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc microns {value} {
+    return [expr {$value / double([$::block getDbUnitsPerMicron])}]
+}
+
+# Roles in the order of the table, with their master and pins
+set roles {}
+foreach {role master pin link} $netlist {
+    if {![dict exists $roles $role]} {
+        dict set roles $role master $master
+        dict set roles $role pins {}
+    }
+    dict set roles $role pins $pin $link
+}
+
+# Free spares
+# A spare is free while every pin that the table connects is still on the
+# tie of its group.
+proc on_spare_tie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match spare_*_tie [[$driver getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_of {inst} {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    return [lsort -unique [lmap clock $clocks {get_name $clock}]]
+}
+
+proc free_spares {master inputs clock} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || ![string match ${master}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[dict exists $::chosen_names $name]} {
+            continue
+        }
+        set free 1
+        foreach pin $inputs {
+            if {![on_spare_tie [$inst findITerm $pin]]} {
+                set free 0
+            }
+        }
+        if {$free && ($clock eq "" || [clock_of $inst] eq $clock)} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Choice
+# Roles take spares one at a time, in the order of the table. The next is
+# the first role with a placed neighbour: a cell of the base it connects to,
+# or a role already placed that it reads or that reads it. It takes the free
+# spare nearest the mean of its neighbours.
+proc neighbours {role} {
+    set points {}
+    dict for {pin link} [dict get $::roles $role pins] {
+        lassign $link kind what detail
+        if {$kind in {pin loads}} {
+            lappend points [centre [find_one $what $detail]]
+        } elseif {$kind eq "gate"} {
+            lappend points [centre [gate_output $what $detail [lindex $link 3]]]
+        } elseif {$kind eq "cell" && [dict exists $::chosen $what]} {
+            lappend points [centre [dict get $::chosen $what]]
+        }
+    }
+    dict for {other spare} $::chosen {
+        dict for {pin link} [dict get $::roles $other pins] {
+            if {[lindex $link 0] eq "cell" && [lindex $link 1] eq $role} {
+                lappend points [centre $spare]
+            }
+        }
+    }
+    return $points
+}
+
+set chosen {}
+set chosen_names {}
+while {[dict size $chosen] < [dict size $roles]} {
+    set next ""
+    dict for {role details} $roles {
+        if {![dict exists $chosen $role] && [llength [set points [neighbours $role]]]} {
+            set next $role
+            break
+        }
+    }
+    if {$next eq ""} {
+        error "eco_b: roles left that connect only to each other"
+    }
+    set master [dict get $roles $next master]
+    set inputs {}
+    set clock ""
+    dict for {pin link} [dict get $roles $next pins] {
+        if {[lindex $link 0] eq "clock"} {
+            set clock [lindex $link 1]
+        } elseif {[[[[ord::get_db] findMaster ${master}_ASAP7_75t_R] findMTerm $pin] getIoType] eq "INPUT"} {
+            lappend inputs $pin
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set best ""
+    set distance 1e12
+    foreach inst [free_spares $master $inputs $clock] {
+        lassign [centre $inst] cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "eco_b: no free spare $master for $next"
+    }
+    dict set chosen $next $best
+    dict set chosen_names [$best getName] $next
+    puts [format "eco_b: %-12s %-20s %-14s at (%.2f, %.2f), %.2f um from the mean of %d neighbours" \
+              $next [[$best getMaster] getName] [$best getName] [microns [lindex [centre $best] 0]] \
+              [microns [lindex [centre $best] 1]] [microns $distance] [llength $points]]
+}
+
+# Edits
+# The global router follows the edits from here, so that it routes again
+# only the nets that they touch.
+global_route -start_incremental
+
+# The spares and their ties are kept from repair by dont_touch, which also
+# refuses these edits, so it is lifted for them and set again afterwards.
+set lifted {}
+proc lift_dont_touch {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::lifted $object
+    }
+}
+dict for {role spare} $chosen {
+    lift_dont_touch $spare
+}
+
+# Nets whose pins change are collected, so that only they are routed again.
+set touched {}
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lift_dont_touch $old
+        dict set ::touched [$old getName] $old
+        $iterm disconnect
+    }
+    lift_dont_touch $net
+    $iterm connect $net
+    dict set ::touched [$net getName] $net
+}
+
+# Nets of the outputs
+set outputs {}
+dict for {role spare} $chosen {
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block eco_b_$role]
+            reconnect $iterm $net
+        }
+        dict set outputs $role,[[$iterm getMTerm] getName] $net
+    }
+}
+
+# Connections
+dict for {role spare} $chosen {
+    dict for {pin link} [dict get $roles $role pins] {
+        lassign $link kind what detail
+        switch $kind {
+            cell {
+                reconnect [$spare findITerm $pin] [dict get $outputs $what,$detail]
+            }
+            pin {
+                reconnect [$spare findITerm $pin] [net_on [find_one $what $detail] $detail]
+            }
+            gate {
+                set inst [gate_output $what $detail [lindex $link 3]]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        reconnect [$spare findITerm $pin] [$iterm getNet]
+                    }
+                }
+            }
+            loads {
+                set driver [[find_one $what $detail] findITerm $detail]
+                foreach load [[$driver getNet] getITerms] {
+                    if {$load ne $driver && [$load isInputSignal]} {
+                        reconnect $load [dict get $outputs $role,$pin]
+                    }
+                }
+            }
+        }
+    }
+}
+foreach object $lifted {
+    $object setDoNotTouch 1
+}
+
+# Connections as built
+dict for {role spare} $chosen {
+    set line [format "eco_b: %-12s %s" $role [$spare getName]]
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            append line " [[$iterm getMTerm] getName]=[$net getName]"
+        }
+    }
+    puts $line
+}
+puts "eco_b: [dict size $touched] nets touched: [lsort [dict keys $touched]]"
+
+# Routing
+# The touched nets lose their wires, and global routing gives them new
+# guides.
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Every other net is held while the touched ones are routed in detail.
+# Its wire is detached, and its shapes stand in as special wiring, which the
+# router treats as fixed. Without that the router also moves neighbours and
+# clock trunks, whatever their wire type or dont_touch.
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+}
+puts "eco_b: [expr {[llength $held] / 2}] nets held"
+
+detailed_route -output_drc $out/eco_b_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+
+# Every touched net with more than one pin must now have a wire.
+foreach net [dict values $touched] {
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        error "eco_b: [$net getName] is not routed"
+    }
+}
+
+# Views
+write_db $out/final.odb
+write_def $out/final.def
+set fill_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match DECAP* [$master getName]] || [$master getName] eq $::env(TAP_CELL_NAME)} {
+        dict set fill_cells [$master getName] 1
+    }
+}
+write_verilog -remove_cells [dict keys $fill_cells] $out/final.v
+
+# Parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final.spef
