@@ -2,13 +2,14 @@
 
 ECO_B_DIR ?= build/stepping_b/pnr
 export ECO_B_DIR
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: stepping-b stepping-b-layout stepping-b-report
+.PHONY: stepping-b stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails
 
 # The base's final views must be those of its own ECO, so they are made by
 # that target first.
 stepping-b: eco
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stepping-b-layout
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stepping-b-layout base-layer-xor
 
 # Spare cells rewired on the base's final database
 $(ECO_B_DIR)/final.inputs: FORCE | $(PNR_DIR)/final.odb
@@ -33,3 +34,20 @@ stepping-b-report: $(ECO_B_DIR)/final.odb
 	RESULTS_DIR=$(ECO_B_DIR) REPORT_STAGE=final $(PNR) flow/report.tcl > $(ECO_B_DIR)/final.report 2>&1 \
 	  || { tail -20 $(ECO_B_DIR)/final.report; false; }
 	grep '^figure' $(ECO_B_DIR)/final.report
+
+# Base layers, up to and including M1, of both revisions
+BASE_LAYER_XOR := $(KLAYOUT_PYTHON) scripts/base_layer_xor.py --threads $(NUM_CORES)
+
+$(ECO_B_DIR)/xor.rpt: $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds scripts/base_layer_xor.py
+	$(BASE_LAYER_XOR) $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds > $(ECO_B_DIR)/xor.log \
+	  || { cat $(ECO_B_DIR)/xor.log; false; }
+	mv $(ECO_B_DIR)/xor.log $@
+	tail -1 $@
+
+base-layer-xor: $(ECO_B_DIR)/xor.rpt
+
+# The XOR must fail on a copy of stepping B with one cell moved
+base-layer-xor-fails: $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
+	$(KLAYOUT_PYTHON) tests/cases/moved_cell_gds.py $(ECO_B_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds
+	! $(BASE_LAYER_XOR) $(PNR_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds > $(ECO_B_DIR)/moved_cell_xor.log
+	grep "^FAIL base layers" $(ECO_B_DIR)/moved_cell_xor.log
