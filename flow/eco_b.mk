@@ -7,9 +7,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: stepping-b stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails
 
 # The base's final views must be those of its own ECO, so they are made by
-# that target first.
+# that target first. Every target here reads them, and a plain finish would
+# take them back to the routed database, hence FINISH_FROM.
 stepping-b: eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stepping-b-layout base-layer-xor
+
+stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails: FINISH_FROM = 5_eco
 
 # Spare cells rewired on the base's final database
 $(ECO_B_DIR)/final.inputs: FORCE | $(PNR_DIR)/final.odb
@@ -51,3 +54,20 @@ base-layer-xor-fails: $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	$(KLAYOUT_PYTHON) tests/cases/moved_cell_gds.py $(ECO_B_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds
 	! $(BASE_LAYER_XOR) $(PNR_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds > $(ECO_B_DIR)/moved_cell_xor.log
 	grep "^FAIL base layers" $(ECO_B_DIR)/moved_cell_xor.log
+
+# Patched sources
+# eco/*.patch is applied to a copy of the sources in STEPPING_B_DIR, whose
+# sources.done marks the copy. Its design.json and synthesis serve stepping
+# B's sign-off, signoff/bayamo_rs_b.toml.
+STEPPING_B_DIR ?= build/stepping_b
+
+.PHONY: stepping-b-synth
+
+$(STEPPING_B_DIR)/design.json: design.json scripts/patched_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/patched_design.py design.json $(STEPPING_B_DIR) $@
+
+$(STEPPING_B_DIR)/synth/bayamo_rs.v: $(STEPPING_B_DIR)/sources.done constraints/func.sdc $(SYNTH_SCRIPT) $(SYNTH_DIR)/parameters
+	$(call synthesize,$(@D),constraints/func.sdc,$(addprefix $(STEPPING_B_DIR)/,$(SYNTH_SOURCES)))
+
+stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.json
