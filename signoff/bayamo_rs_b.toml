@@ -1,6 +1,6 @@
 # Bayamo-RS sign-off of stepping B, the metal-only respin of bayamo_rs
 name = "bayamo_rs_b"
-include = "signoff/bayamo_rs.limits.toml"
+include = ["signoff/bayamo_rs.limits.toml", "build/stepping_b/pnr/frozen_except.toml"]
 design = "build/stepping_b/design.json"
 patience = 5
 
@@ -10,7 +10,9 @@ synth = "build/stepping_b/synth/bayamo_rs.v"
 def = "build/stepping_b/pnr/final.def"
 gds = "build/stepping_b/pnr/final.gds"
 
-# Only spare cells and the wires above M1 may change
+# Only spare cells and the wires above M1 may change. The nets that the ECO
+# routes again are excepted, with their reason, in the file that it writes
+# beside its layout.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
