@@ -12,6 +12,7 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/eco_b.mk
+include flow/handoff.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -21,12 +22,14 @@ include models/model.mk
 test:
 	scripts/run_tests.sh
 
-# Everything from a clean checkout to GDS, the ECO included, then the
-# sign-off command and the project's own checks
+# Everything from a clean checkout to GDS, the ECO and stepping B included,
+# then the sign-off command on both revisions and the project's own checks
 SIGNOFF_JOBS ?= 4
 signoff: eco
 	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan own-checks
+	$(MAKE) stepping-b stepping-b-synth
+	signoff run signoff/bayamo_rs_b.toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/*
