@@ -335,7 +335,42 @@ puts "eco_b: [dict size $touched] nets touched: [lsort [dict keys $touched]]"
 
 # Routing
 # The touched nets lose their wires, and global routing gives them new
-# guides.
+# guides. Their shapes on M1, V1 vias included, are kept for comparison.
+proc m1_shapes {net} {
+    set found {}
+    if {[set wire [$net getWire]] eq "NULL"} {
+        return $found
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M1"} {
+                lappend found [list [$via getName] {*}[$shape getViaXY]]
+            }
+        } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+            set box [$shape getBox]
+            lappend found [list M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $found]
+}
+
+proc m1_owners {} {
+    set owners {}
+    foreach net [dict values $::touched] {
+        foreach item [m1_shapes $net] {
+            dict set owners $item [$net getName]
+        }
+    }
+    return $owners
+}
+set m1_before [m1_owners]
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -392,14 +427,26 @@ foreach net [dict values $touched] {
 }
 
 # Exceptions of the frozen check
-# The rerouted nets get new V1 vias on the cells' M1 pins, which the frozen
-# check counts as M1 changes. Their names change with every build of the
-# base, so the list is written here for the sign-off configuration to
-# include.
+# A rerouted net can get new V1 vias on the cells' M1 pins, which the frozen
+# check counts as M1 changes unless a via of the base stood at that place.
+# The nets that own a new or a removed one are named in a file that the
+# sign-off configuration includes, since their names change with every
+# build of the base.
+set m1_after [m1_owners]
+set m1_changed {}
+foreach {shapes others} [list $m1_after $m1_before $m1_before $m1_after] {
+    dict for {item name} $shapes {
+        if {![dict exists $others $item]} {
+            dict set m1_changed [format {"%s"} [string map {\\ \\\\ \" \\\"} $name]] 1
+        }
+    }
+}
+set m1_changed [dict keys $m1_changed]
+puts "eco_b: [llength $m1_changed] nets with V1 vias or M1 shapes of their own changed"
 set handle [open $out/frozen_except.toml w]
-puts $handle "# Nets that flow/eco_b.tcl routed again, written by it"
+puts $handle "# Nets that flow/eco_b.tcl routed again with other V1 vias, written by it"
 puts $handle "\[frozen\]"
-puts $handle "except = \[[join [lmap name [lsort [dict keys $touched]] {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}] {, }]\]"
+puts $handle "except = \[[join [lsort $m1_changed] {, }]\]"
 puts $handle "reason = \"the nets joined to spare cells are routed again, and their new V1 vias land on\
     the cells' M1 pins, whose shapes stay as they are (scripts/base_layer_xor.py)\""
 close $handle
