@@ -101,6 +101,16 @@ Cells count every standard cell but fill, taps and decap.
      - 0
      - 53.0
      - 88,707 (13,048)
+   * - b1
+     - commit e09c85d, stepping B
+     - ECO, GDS
+     - +54.1
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 53.0
+     - 88,707 (13,048)
 
 Runs r1 to r4 used RTL that was still being written, so their netlists cannot
 be rebuilt. They are kept because each decided something about the flow.
@@ -425,3 +435,149 @@ ran once more at commit 829b148 (33 minutes)::
 The mutant check caught 29 of 30 and 18 of 20, coverage is 98.8% of lines
 and 97.4% of branches, and every bench figure equals the one recorded in
 ``runs/signoff.csv``.
+
+b1: stepping B on the routed base
+---------------------------------
+
+Stepping B was built by ``flow/eco_b.tcl`` (commit cf5c929) on the final
+database of the base, which ``make eco`` had built from commit e09c85d. The
+eleven cells of the override and the flag took free spares from five groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - Role
+     - Master
+     - Spare
+     - From the hook (um)
+     - From the status mux (um)
+   * - retry_three
+     - NOR2x1
+     - spare_75_0_2
+     - 58.8
+     - 73.4
+   * - retry_three_n
+     - INVx1
+     - spare_74_1_4
+     - 38.4
+     - 53.0
+   * - link_ok
+     - NOR2x1
+     - spare_81_0_2
+     - 38.7
+     - 66.0
+   * - override_blocked
+     - NAND2x1
+     - spare_79_0_1
+     - 17.1
+     - 25.5
+   * - override_enable
+     - NOR2x1
+     - spare_79_2_2
+     - 16.4
+     - 26.2
+   * - take_reserved_n
+     - INVx1
+     - spare_79_2_4
+     - 16.0
+     - 26.6
+   * - reserved_other
+     - NOR2x1
+     - spare_79_1_2
+     - 16.5
+     - 26.1
+   * - override_next
+     - AO22x1
+     - spare_79_0_5
+     - 16.1
+     - 26.5
+   * - override_flag_d
+     - NAND2x1
+     - spare_79_1_1
+     - 16.8
+     - 25.8
+   * - override_flag
+     - SDFHx1
+     - spare_79_0_0
+     - 18.0
+     - 24.7
+   * - ring_reset_n
+     - INVx1
+     - spare_80_0_4
+     - 18.0
+     - 46.2
+
+Distances run centre to centre, along x plus y. retry_three sits 3.6 um
+from the request register that it decodes. The plan counts nine cells. Two
+more are needed because neither ``link_ok`` nor the synchronized ring reset
+in its true polarity can be found by name in the base: both exist only
+inside unnamed gates and repair inverters. A NOR2 rebuilds ``link_ok`` from
+the QN pins of the link-up and link-reset registers, and an inverter follows
+the reset synchronizer's QN. The order strobe is taken at the D pin of
+``u_cfg_regs.events[3]``, where it is gated by the ring reset, which the
+flag's own reset gate makes redundant. ``take_reserved`` is the AND2 that the
+hook's output drives; only the equivalence proof against the patched RTL can
+confirm it.
+
+The 27 touched nets were routed in 9 seconds on 4 threads with no router
+violation, while the other 89,030 nets were held. Against the base's final
+DEF, the components, pins, special nets and every other net are unchanged.
+Timing from ``make stepping-b-report`` equals the base's (setup +54.1 ps at
+SS, hold +10.1 ps at FF in both modes). The path through the flag's AO22 and
+NAND2 ends at the flop with 156 ps of setup slack, and the hook's new input
+does not appear among the worst paths.
+
+The base-layer XOR (``make base-layer-xor``) found 0 differences on each of
+the 18 layers up to M1. On a copy with the westmost NAND2x1 moved by one site
+it failed, with 16 of 18 layers differing.
+
+A partial sign-off of ``signoff/bayamo_rs_b.toml`` (``--only
+frozen,placement,routing,antenna,grid,parasitics,slack,electrical,corners,lvs,drc,goals``)
+gave::
+
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 160 s
+   FAIL  frozen       7 of 8 items passed, 340 s
+           fail layer/M1: 25 changes: _02385_ (VIA12 new at 132.975 72.441), ...
+   PASS  lvs          7 of 7 items passed, 412 s
+   PASS  electrical   13 of 13 items passed, 855 s
+   PASS  parasitics   3 of 3 items passed, 860 s
+   PASS  slack        42 of 42 items passed, 863 s
+   PASS  corners      11 of 11 items passed, 863 s
+   PASS  routing      5 of 5 items passed, 1042 s
+   PASS  drc          3 of 3 items passed, 1708 s
+           note: the deck ran on 87 of the die's 435 windows; --seed draws others
+   FAIL  goals        5 of 9 items passed, 0 s
+           fail die_area_um2/min: 41363 (at least 41700)
+
+The run took 29 minutes on 4 jobs. The figures cells_added, cells_removed,
+cells_resized and cells_moved were all 0, with 27 nets rerouted, no router
+violation and no DRC marker outside the rules that stock blocks break too
+(50,335 markers there). The three throughput goals had no figure, because
+the bench did not run, and the die area goal, locked after the base was
+built, fails on the base's outline, which a metal-only change cannot move.
+
+Its worst slack equals the base's of run r8 to within 1 ps (func SS setup
++64.4 ps and hold +31.1 ps, FF hold +9.9 ps, shift SS setup +700.9 ps). Every
+M1 change that frozen found is a new VIA12 on a pin of a rerouted net. The
+ECO now writes those nets to ``frozen_except.toml`` with the reason, and the
+configuration includes it. A first list of all 27 rerouted nets failed,
+because two of them (``_16456_`` and ``_16549_``) only took over vias that
+the base had at the same places on the spares' tie nets::
+
+   FAIL  frozen       8 of 9 items passed, 191 s
+           fail listed: 2 frozen.except names that match no change: _16456_, _16549_
+
+The ECO now lists only the nets that own a V1 via or M1 shape that is new or
+gone, 25 of them, and frozen passed::
+
+   PASS  frozen       9 of 9 items passed, 169 s
+           note: layer/M1: frozen.except allows 25 changes
+
+``make handoff``, with the base's parasitics and timing from a sign-off run of
+``signoff/bayamo_rs.toml --only parasitics,slack`` (setup +64.4 ps, hold
++9.9 ps, as stepping B) and stepping B's from the run above, wrote both
+revisions' views in 1.5 minutes on 4 threads. The fast Liberty's
+clock-to-output of ``cfg_ack`` starts at 119 ps against 237 ps in the slow
+one, so each corner's view holds its own delays.
