@@ -10,9 +10,9 @@ synth = "build/stepping_b/synth/bayamo_rs.v"
 def = "build/stepping_b/pnr/final.def"
 gds = "build/stepping_b/pnr/final.gds"
 
-# Only spare cells and the wires above M1 may change. The nets that the ECO
-# routes again are excepted, with their reason, in the file that it writes
-# beside its layout.
+# Only spare cells and the wires above M1 may change. Rerouted nets whose V1
+# vias on the cells' M1 pins changed are excepted, with their reason, in the
+# file that the ECO writes beside its layout.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
