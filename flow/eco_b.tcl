@@ -16,8 +16,10 @@ set_propagated_clock [all_clocks]
 # pin joins.
 #   cell ROLE PIN         the net on a pin of another cell of this table
 #   pin INST PIN          the net on a pin of the one instance that INST matches
-#   gate INST PIN MASTER  the output of the one MASTER cell that the net on
-#                         that pin drives, through buffers
+#   gate INST PIN MASTER LOAD
+#                         the output of the MASTER cell whose pin LOAD the net
+#                         on that pin drives, through buffers (clones with the
+#                         same inputs count as one)
 #   loads INST PIN        every load of the net on that pin moves to this output
 #   clock NAME            a flop keeps its clock pin, and must be clocked by NAME
 # Inputs that are not listed stay on their group's tie. An output without a
@@ -27,8 +29,11 @@ set_propagated_clock [all_clocks]
 # comes from the request pipeline's stage D register, which is loaded from
 # the same flit in every cycle. The order strobe is taken at the D pin of the
 # ordered-event register, where it is gated by the ring reset; the flag's own
-# reset makes that gate redundant. take_reserved has no name in the netlist
-# and is found as the AND of the hook's output with the reservation match.
+# reset makes that gate redundant. take_reserved has no name in the netlist.
+# Its complement is the OAI21 that the hook's output enters at B, with the
+# reservation match at A1 and A2, and the base's order strobe is built from
+# it (an AND2 that the hook also drives carries the decision enable, not the
+# match).
 set netlist {
     override_enable   NOR2x1   A    {cell retry_three_n Y}
     override_enable   NOR2x1   B    {cell override_blocked Y}
@@ -40,8 +45,7 @@ set netlist {
     override_blocked  NAND2x1  B    {cell link_ok Y}
     link_ok           NOR2x1   A    {pin u_clu_bridge.link_up* QN}
     link_ok           NOR2x1   B    {pin u_clu_bridge.u_ring_link_reset.rst_out_n* QN}
-    take_reserved_n   INVx1    A    {gate u_reservation_hook_or.* Y AND2*}
-    reserved_other    NOR2x1   A    {cell take_reserved_n Y}
+    reserved_other    NOR2x1   A    {gate u_reservation_hook_or.* Y OAI21* B}
     reserved_other    NOR2x1   B    {pin u_reservation_hook_or.* A}
     override_next     AO22x1   A1   {cell override_flag QN}
     override_next     AO22x1   A2   {cell override_flag QN}
@@ -79,7 +83,7 @@ proc net_on {inst pin} {
     return [$iterm getNet]
 }
 
-proc gate_output {pattern pin master} {
+proc gate_output {pattern pin master load} {
     set found {}
     set nets [list [net_on [find_one $pattern $pin] $pin]]
     while {[llength $nets]} {
@@ -92,15 +96,22 @@ proc gate_output {pattern pin master} {
             set name [[$inst getMaster] getName]
             if {[string match BUF* $name]} {
                 lappend nets [net_on $inst Y]
-            } elseif {[string match $master $name]} {
-                lappend found $inst
+            } elseif {[string match $master $name] && [[$iterm getMTerm] getName] eq $load} {
+                set inputs {}
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend inputs [[$input getMTerm] getName] [[$input getNet] getName]
+                    }
+                }
+                dict set found $inputs [$inst getName] $inst
             }
         }
     }
-    if {[llength $found] != 1} {
-        error "eco_b: $pattern/$pin drives [llength $found] cells $master"
+    if {[dict size $found] != 1} {
+        error "eco_b: $pattern/$pin drives [dict size $found] different cells $master at $load"
     }
-    return [lindex $found 0]
+    set clones [dict get [lindex [dict values $found] 0]]
+    return [dict get $clones [lindex [lsort [dict keys $clones]] 0]]
 }
 
 proc centre {inst} {
@@ -178,7 +189,7 @@ proc neighbours {role} {
         if {$kind in {pin loads}} {
             lappend points [centre [find_one $what $detail]]
         } elseif {$kind eq "gate"} {
-            lappend points [centre [gate_output $what $detail [lindex $link 3]]]
+            lappend points [centre [gate_output $what $detail {*}[lrange $link 3 4]]]
         } elseif {$kind eq "cell" && [dict exists $::chosen $what]} {
             lappend points [centre [dict get $::chosen $what]]
         }
@@ -298,7 +309,7 @@ dict for {role spare} $chosen {
                 reconnect [$spare findITerm $pin] [net_on [find_one $what $detail] $detail]
             }
             gate {
-                set inst [gate_output $what $detail [lindex $link 3]]
+                set inst [gate_output $what $detail {*}[lrange $link 3 4]]
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isOutputSignal]} {
                         reconnect [$spare findITerm $pin] [$iterm getNet]
