@@ -439,9 +439,9 @@ and 97.4% of branches, and every bench figure equals the one recorded in
 b1: stepping B on the routed base
 ---------------------------------
 
-Stepping B was built by ``flow/eco_b.tcl`` (commit cf5c929) on the final
+Stepping B was built by ``flow/eco_b.tcl`` (commit 88a6f0c) on the final
 database of the base, which ``make eco`` had built from commit e09c85d. The
-eleven cells of the override and the flag took free spares from five groups:
+ten cells of the override and the flag took free spares from five groups:
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +477,6 @@ eleven cells of the override and the flag took free spares from five groups:
      - spare_79_2_2
      - 16.4
      - 26.2
-   * - take_reserved_n
-     - INVx1
-     - spare_79_2_4
-     - 16.0
-     - 26.6
    * - reserved_other
      - NOR2x1
      - spare_79_1_2
@@ -509,32 +504,40 @@ eleven cells of the override and the flag took free spares from five groups:
      - 46.2
 
 Distances run centre to centre, along x plus y. retry_three sits 3.6 um
-from the request register that it decodes. The plan counts nine cells. Two
-more are needed because neither ``link_ok`` nor the synchronized ring reset
-in its true polarity can be found by name in the base: both exist only
-inside unnamed gates and repair inverters. A NOR2 rebuilds ``link_ok`` from
-the QN pins of the link-up and link-reset registers, and an inverter follows
-the reset synchronizer's QN. The order strobe is taken at the D pin of
+from the request register that it decodes. The plan's table has nine cells.
+``link_ok`` and the synchronized ring reset in its true polarity exist in
+the base only inside unnamed gates and repair inverters, so a NOR2 rebuilds
+``link_ok`` from the QN pins of the link-up and link-reset registers, and an
+inverter follows the reset synchronizer's QN. The plan's inverter of
+``take_reserved`` is not needed, because the base already has that signal
+inverted (below). The order strobe is taken at the D pin of
 ``u_cfg_regs.events[3]``, where it is gated by the ring reset, which the
-flag's own reset gate makes redundant. ``take_reserved`` is the AND2 that the
-hook's output drives; only the equivalence proof against the patched RTL can
-confirm it.
+flag's own reset gate makes redundant.
 
-The 27 touched nets were routed in 9 seconds on 4 threads with no router
-violation, while the other 89,030 nets were held. Against the base's final
-DEF, the components, pins, special nets and every other net are unchanged.
-Timing from ``make stepping-b-report`` equals the base's (setup +54.1 ps at
-SS, hold +10.1 ps at FF in both modes). The path through the flag's AO22 and
-NAND2 ends at the flop with 156 ps of setup slack, and the hook's new input
-does not appear among the worst paths.
+The first version took ``take_reserved`` from the AND2 that the hook's
+output drives. Its fan-in shows that its other input is the decision enable
+(an OR4 of the link, hold, stage D valid and stale-writeback terms, then an
+inverter), not the reservation match, so the flag would have been set by any
+order of a request with a count of 3, a free entry included. The base's
+order strobe is built from an OAI21 (two clones) with the hook's output at B
+and the OR of the reservation matches at A1 and A2, and the table now takes
+its output as ``take_reserved`` inverted.
+
+The 26 touched nets were routed in about 10 seconds on 4 threads with no
+router violation, while the other 89,030 nets were held. Against the base's
+final DEF, the components, pins, special nets and every other net are
+unchanged. With the first version, timing from ``make stepping-b-report``
+equalled the base's (setup +54.1 ps at SS, hold +10.1 ps at FF in both
+modes), and the path through the flag's AO22 and NAND2 ended at the flop
+with 156 ps of setup slack.
 
 The base-layer XOR (``make base-layer-xor``) found 0 differences on each of
 the 18 layers up to M1. On a copy with the westmost NAND2x1 moved by one site
 it failed, with 16 of 18 layers differing.
 
-A partial sign-off of ``signoff/bayamo_rs_b.toml`` (``--only
-frozen,placement,routing,antenna,grid,parasitics,slack,electrical,corners,lvs,drc,goals``)
-gave::
+A partial sign-off of the first version (``--only
+frozen,placement,routing,antenna,grid,parasitics,slack,electrical,corners,lvs,drc,goals``,
+29 minutes on 4 jobs) gave::
 
    PASS  placement    4 of 4 items passed, 49 s
    PASS  grid         7 of 7 items passed, 160 s
@@ -551,33 +554,36 @@ gave::
    FAIL  goals        5 of 9 items passed, 0 s
            fail die_area_um2/min: 41363 (at least 41700)
 
-The run took 29 minutes on 4 jobs. The figures cells_added, cells_removed,
-cells_resized and cells_moved were all 0, with 27 nets rerouted, no router
-violation and no DRC marker outside the rules that stock blocks break too
-(50,335 markers there). The three throughput goals had no figure, because
-the bench did not run, and the die area goal, locked after the base was
-built, fails on the base's outline, which a metal-only change cannot move.
+cells_added, cells_removed, cells_resized and cells_moved were all 0. The
+three throughput goals had no figure, because the bench did not run, and the
+die area goal, locked after the base was built, fails on the base's outline,
+which a metal-only change cannot move. The worst slack equals the base's of
+run r8 to within 1 ps (func SS setup +64.4 ps and hold +31.1 ps, FF hold
++9.9 ps, shift SS setup +700.9 ps).
 
-Its worst slack equals the base's of run r8 to within 1 ps (func SS setup
-+64.4 ps and hold +31.1 ps, FF hold +9.9 ps, shift SS setup +700.9 ps). Every
-M1 change that frozen found is a new VIA12 on a pin of a rerouted net. The
-ECO now writes those nets to ``frozen_except.toml`` with the reason, and the
-configuration includes it. A first list of all 27 rerouted nets failed,
-because two of them (``_16456_`` and ``_16549_``) only took over vias that
-the base had at the same places on the spares' tie nets::
+Every M1 change that frozen found is a new VIA12 on a pin of a rerouted net.
+The ECO now writes those nets to ``frozen_except.toml`` with the reason, and
+the configuration includes it. A first list of every rerouted net failed,
+because two of them only took over vias that the base had at the same places
+on the spares' tie nets::
 
    FAIL  frozen       8 of 9 items passed, 191 s
            fail listed: 2 frozen.except names that match no change: _16456_, _16549_
 
 The ECO now lists only the nets that own a V1 via or M1 shape that is new or
-gone, 25 of them, and frozen passed::
+gone, and frozen passed on the first version::
 
    PASS  frozen       9 of 9 items passed, 169 s
            note: layer/M1: frozen.except allows 25 changes
 
-``make handoff``, with the base's parasitics and timing from a sign-off run of
-``signoff/bayamo_rs.toml --only parasitics,slack`` (setup +64.4 ps, hold
-+9.9 ps, as stepping B) and stepping B's from the run above, wrote both
-revisions' views in 1.5 minutes on 4 threads. The fast Liberty's
-clock-to-output of ``cfg_ack`` starts at 119 ps against 237 ps in the slow
-one, so each corner's view holds its own delays.
+The equivalence checker compared the final netlist with the RTL of
+``eco/rtl_stepping_b.patch`` (from the stepping B sources, applied to this
+commit's RTL) and its synthesis, with the project's job
+(``tools/eqcheck/prove.py``). The base's final netlist against the base's
+RTL, with the same job, is equivalent (4 minutes on 4 threads). For stepping
+B the verdict was INCONCLUSIVE (exit 2) with both versions. With the second,
+the synthesis hints left one compare point undecided when their budget ran
+out, ``u_cfg_port.ring_rdata[3]``, the register that reads STATUS[3] and so
+the flag, whose register has no partner by name. The flag's set condition is
+therefore not proved, and the AND2 of the first version shows that an
+unproved one can be wrong.
