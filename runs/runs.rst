@@ -576,6 +576,58 @@ gone, and frozen passed on the first version::
    PASS  frozen       9 of 9 items passed, 169 s
            note: layer/M1: frozen.except allows 25 changes
 
+The ten-cell version of commit 88a6f0c was signed off again with ``--only
+frozen,placement,routing,grid,parasitics,slack,electrical,corners,lvs,goals``
+(19 minutes on 3 jobs), drc and antenna left out::
+
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  frozen       9 of 9 items passed, 240 s
+           note: layer/M1: frozen.except allows 24 changes
+   PASS  lvs          7 of 7 items passed, 294 s
+   PASS  grid         7 of 7 items passed, 417 s
+   PASS  electrical   13 of 13 items passed, 692 s
+   PASS  parasitics   3 of 3 items passed, 696 s
+   PASS  slack        42 of 42 items passed, 698 s
+   PASS  corners      11 of 11 items passed, 698 s
+   PASS  routing      5 of 5 items passed, 1106 s
+   FAIL  goals        5 of 9 items passed, 0 s
+           fail die_area_um2/min: 41363 (at least 41700)
+
+It rerouted 26 nets and added, removed, resized and moved no cell. Worst
+slack, the same as the first version's but for FF setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +64.4 ps
+     - +31.1 ps
+   * - func
+     - FF
+     - +278.9 ps
+     - +9.9 ps
+   * - shift
+     - SS
+     - +700.9 ps
+     - +31.1 ps
+   * - shift
+     - FF
+     - +856.6 ps
+     - +9.9 ps
+
+``make handoff``, with the base's parasitics and timing from a sign-off run of
+``signoff/bayamo_rs.toml --only parasitics,slack`` (setup +64.4 ps, hold
++9.9 ps) and stepping B's from the run above, wrote both revisions' views in
+2 minutes on 4 threads. The fast Liberty's clock-to-output of ``cfg_ack``
+starts at 119 ps against 237 ps in the slow one, so each corner's view holds
+its own delays.
+
 The equivalence checker compared the final netlist with the RTL of
 ``eco/rtl_stepping_b.patch`` (from the stepping B sources, applied to this
 commit's RTL) and its synthesis, with the project's job
