@@ -102,8 +102,8 @@ Cells count every standard cell but fill, taps and decap.
      - 53.0
      - 88,707 (13,048)
    * - b1
-     - commit e09c85d, stepping B
-     - ECO, GDS
+     - base e09c85d, stepping B 88a6f0c
+     - metal ECO, GDS
      - +54.1
      - 0
      - +10.1
