@@ -526,10 +526,10 @@ its output as ``take_reserved`` inverted.
 The 26 touched nets were routed in about 10 seconds on 4 threads with no
 router violation, while the other 89,030 nets were held. Against the base's
 final DEF, the components, pins, special nets and every other net are
-unchanged. With the first version, timing from ``make stepping-b-report``
-equalled the base's (setup +54.1 ps at SS, hold +10.1 ps at FF in both
-modes), and the path through the flag's AO22 and NAND2 ended at the flop
-with 156 ps of setup slack.
+unchanged. Timing from ``make stepping-b-report`` equals the base's with
+both versions (setup +54.1 ps at SS, hold +10.1 ps at FF in both modes, 0
+router markers), and in the first the path through the flag's AO22 and
+NAND2 ended at the flop with 156 ps of setup slack.
 
 The base-layer XOR (``make base-layer-xor``) found 0 differences on each of
 the 18 layers up to M1. On a copy with the westmost NAND2x1 moved by one site
