@@ -2,7 +2,7 @@
 
 TRACKER_DEPTH ?= 24
 
-.PHONY: all test signoff clean
+.PHONY: all test signoff signoff-base signoff-b clean
 
 all: place
 
@@ -11,6 +11,8 @@ include tools/own_checks.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco_b.mk
+include flow/handoff.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -21,15 +23,24 @@ include eco/eco.mk
 test:
 	scripts/run_tests.sh
 
-# Everything from a clean checkout to GDS, the ECO included, then the
-# sign-off command, the project's own checks and the whole seed sweep
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The own checks run even
-# when the sign-off fails, and make then fails with it.
+# Everything from a clean checkout to GDS, the ECO and stepping B included,
+# then the sign-off command on both revisions, the project's own checks, the
+# base-layer XOR and the whole seed sweep (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv). With make -j 2 the two revisions are signed off side by
+# side once the base is routed. The own checks run whatever the sign-off's
+# verdict, and make then fails with it.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: eco
+signoff: signoff-base signoff-b
+
+signoff-base: eco
 	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
 	  $(MAKE) check-floorplan own-checks bench-seeds && exit $$verdict
+
+signoff-b: eco
+	$(MAKE) stepping-b stepping-b-synth
+	signoff run signoff/bayamo_rs_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
+	  $(MAKE) bench-seeds-stepping-b && exit $$verdict
 
 clean:
 	rm -rf build/*
