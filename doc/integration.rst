@@ -18,8 +18,9 @@ Pins
 
 Every ring and cluster pin is on the north edge, because the top routes the
 ring through the channel of the cluster L2 tile. Pins alternate between M5
-and M7, and each bus runs from its lowest bit in the west to its highest in
-the east.
+and M7. In ring in and the cluster links each channel runs west to east from
+its valid and ready pins through its data bits, lowest first, and ring out
+is the mirror image of ring in.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ the east.
        ``clu_in_dat_*``, ``clu_in_rsp_*``, ``clu_in_req_*``
    * - north
      - ring out
-     - ``ring_out_req_*``, ``ring_out_rsp_*``, ``ring_out_dat_*``
+     - ``ring_out_dat_*``, ``ring_out_rsp_*``, ``ring_out_req_*``
    * - south
      - resets and clocks
      - ``ring_rst_n``, ``clu_rst_n``, ``cfg_rst_n``, ``ring_clk``,
@@ -50,10 +51,10 @@ the east.
      - test
      - ``scan_en``, ``scan_in``, ``scan_out``
 
-The ring in and ring out groups have the same channel order, so the wires
-from one stop's ring out to the next stop's ring in run side by side without
-crossing when the tiles stand in a row. The north edge holds 1,428 signal pins
-and the south edge 106. The supply pins are the block's M7 straps.
+Because ring out mirrors ring in, the wires from one stop's ring out to the
+next stop's ring in do not cross when the tiles stand in a row. The north edge
+holds 1,428 signal pins and the south edge 106. The supply pins are the
+block's M7 straps.
 
 
 Clocks
@@ -239,6 +240,118 @@ data it passes on, and a chain with an odd number of flops delivers its input
 inverted. Where a chain passes from one clock domain to another it goes
 through a lockup latch, which does not invert. The clock gates take their test
 enable from ``scan_en``.
+
+
+Hand-off views
+--------------
+
+The views of both revisions are built by ``make handoff`` after ``make
+signoff``, because the parasitics and timing reports are taken from each
+revision's sign-off run. The base is read from ``build/pnr`` (``make eco``)
+and ``build/signoff/bayamo_rs``, and stepping B from ``build/stepping_b/pnr``
+(``make stepping-b``) and ``build/signoff/bayamo_rs_b``. The views land in
+``build/handoff/base`` and ``build/handoff/stepping_b`` under the same names,
+and are not committed. The set handed over is the one built with run r16
+(base) and run b2 (stepping B) of ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Content
+     - Source
+   * - ``bayamo_rs.gds``
+     - layout, standard cells merged in
+     - ``final.gds`` of the layout
+   * - ``bayamo_rs.lef``
+     - abstract with outline, pins and obstructions
+     - ``flow/views.tcl``, ``func`` session
+   * - ``bayamo_rs_slow.lib``, ``bayamo_rs_fast.lib``
+     - timing model at SS and at FF
+     - ``flow/views.tcl``, one session per corner
+   * - ``bayamo_rs.v``
+     - gate netlist
+     - ``final.v`` of the layout
+   * - ``bayamo_rs_slow.spef``, ``bayamo_rs_fast.spef``
+     - parasitics at SS and at FF
+     - sign-off run, ``parasitics/``
+   * - ``bayamo_rs_func.sdc``, ``bayamo_rs_shift.sdc``
+     - constraints of each mode
+     - ``flow/views.tcl``, one session per mode
+   * - ``timing/MODE/CORNER/``
+     - sign-off timing reports at SS, TT and FF
+     - sign-off run, ``timing/``
+   * - ``base_layer_xor.rpt``
+     - base against stepping B, every layer up to M1
+     - ``make base-layer-xor``
+
+The models are written from the functional constraints less their
+``set_driving_cell`` lines, because a driver on the clock ports would be
+counted into each arc. The SDC of a mode is the committed file as resolved on
+the layout, so each port budget names the register clock pins that it is
+measured from (see Port timing). The memories are empty cells in the GDS,
+since the memories of the kit have no layout.
+
+The LEF holds the signal pins described under Pins and the two supply pins
+below. All cells and memories are on these two nets, in one voltage domain, and
+the top connects to them as described under Supply and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Pins
+     - Use
+     - Shapes and connection inside the block
+   * - ``VDD``, ``VSS``
+     - power, ground
+     - alternate M7 straps over the core, and through M6 and M5 to the cell
+       rails and the M4 bars of the memories
+
+What the timing views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The memories have typical timing views only, which both corners use with a
+  10% derate. Every figure on a path that touches a memory is therefore an
+  estimate, in the models and in the sign-off reports.
+* Each Liberty file is an abstract at a single corner. There is no typical
+  model and no model of shift mode, which the top times from the netlist, the
+  SPEF and ``bayamo_rs_shift.sdc``.
+* A model is written with the derates of the functional constraints in force,
+  but exceptions given with ``-to`` or ``-through`` are not carried into it.
+  The false path to ``scan_out`` is one, so a model can be tighter than
+  sign-off at those ports.
+* The kit has one set of wire RC values, so the slow and fast SPEF are the
+  same and the corners differ in the cells alone.
+* No crosstalk delay or noise analysis was run, for the models or at sign-off.
+
+Stepping B
+~~~~~~~~~~
+
+Stepping B connects spare cells by wires above M1 and adds, moves or resizes
+no instance. The ports, pins and supply pins are those of the base, and the
+layers up to and including M1 are identical (``base_layer_xor.rpt``). The two
+LEF files differ only in obstructions where nets were rerouted. The behaviour
+is specified in the *Bayamo-RS design specification* (Stepping B) and the
+*Bayamo-RS interface specification* (Configuration registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Base
+     - Stepping B
+   * - STATUS[3]
+     - reads 0
+     - override flag, cleared by a ring reset only
+   * - request with a retry count of 3 against a reservation for another stop
+     - retried
+     - ordered in the entry
+
+No register gives the revision, and in stepping B STATUS[3] reads 0 until the
+override has fired, so the registers do not tell the two apart.
 
 
 Not yet known
