@@ -222,10 +222,10 @@ about 1.6%. The drop of the top's grid down to these pins adds to the block's,
 so the top must keep its own share within the chip's limit less the block's
 3%.
 
-The M7 straps are 0.544 um wide at 21.6 um pitch for each net. The top must
+The M7 straps are 0.544 um wide at 10.8 um pitch for each net. The top must
 connect to every strap, and at most every 20 um along its length, which keeps
-the drop along one strap to about 2 mV. Fed only at its two ends, a strap would
-drop about 90 mV. The cell power is replaced by the figure of the sign-off
+the drop along one strap to about 1 mV. Fed only at its two ends, a strap would
+drop about 45 mV. The cell power is replaced by the figure of the sign-off
 power run when it is available.
 
 
