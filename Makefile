@@ -40,7 +40,7 @@ signoff-base: eco
 signoff-b: eco
 	$(MAKE) stepping-b stepping-b-synth
 	signoff run signoff/bayamo_rs_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
-	  $(MAKE) bench-seeds-stepping-b && exit $$verdict
+	  $(MAKE) own-checks-stepping-b bench-seeds-stepping-b && exit $$verdict
 
 clean:
 	rm -rf build/*

@@ -71,3 +71,9 @@ $(STEPPING_B_DIR)/synth/bayamo_rs.v: $(STEPPING_B_DIR)/sources.done constraints/
 	$(call synthesize,$(@D),constraints/func.sdc,$(addprefix $(STEPPING_B_DIR)/,$(SYNTH_SOURCES)))
 
 stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.json
+
+# The project's own checks on stepping B's layout, with the base's chains
+.PHONY: own-checks-stepping-b
+own-checks-stepping-b: $(ECO_B_DIR)/final.odb
+	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_B_DIR) CHECKS_DIR=build/checks_stepping_b \
+	  SCAN_CHAIN_FILE=$(PNR_DIR)/2_place.chains
