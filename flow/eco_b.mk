@@ -74,6 +74,7 @@ stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.j
 
 # The project's own checks on stepping B's layout, with the base's chains
 .PHONY: own-checks-stepping-b
+own-checks-stepping-b: FINISH_FROM = 5_eco
 own-checks-stepping-b: $(ECO_B_DIR)/final.odb
 	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_B_DIR) CHECKS_DIR=build/checks_stepping_b \
 	  SCAN_CHAIN_FILE=$(PNR_DIR)/2_place.chains
