@@ -73,8 +73,9 @@ $(STEPPING_B_DIR)/synth/bayamo_rs.v: $(STEPPING_B_DIR)/sources.done constraints/
 stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.json
 
 # The project's own checks on stepping B's layout, with the base's chains
+# It builds nothing, so that it can run beside a sign-off of stepping B that
+# reads the same files: make stepping-b comes first.
 .PHONY: own-checks-stepping-b
-own-checks-stepping-b: FINISH_FROM = 5_eco
-own-checks-stepping-b: $(ECO_B_DIR)/final.odb
+own-checks-stepping-b:
 	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_B_DIR) CHECKS_DIR=build/checks_stepping_b \
 	  SCAN_CHAIN_FILE=$(PNR_DIR)/2_place.chains
