@@ -72,7 +72,7 @@ $(STEPPING_B_DIR)/synth/bayamo_rs.v: $(STEPPING_B_DIR)/sources.done constraints/
 
 stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.json
 
-# The project's own checks on stepping B's layout, with the base's chains
+# The project's own checks on stepping B's layout, with the base's chains.
 # It builds nothing, so that it can run beside a sign-off of stepping B that
 # reads the same files: make stepping-b comes first.
 .PHONY: own-checks-stepping-b
