@@ -78,4 +78,4 @@ stepping-b-synth: $(STEPPING_B_DIR)/synth/bayamo_rs.v $(STEPPING_B_DIR)/design.j
 .PHONY: own-checks-stepping-b
 own-checks-stepping-b:
 	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_B_DIR) CHECKS_DIR=build/checks_stepping_b \
-	  SCAN_CHAIN_FILE=$(PNR_DIR)/2_place.chains
+	  SCAN_CHAIN_FILE=$(PNR_DIR)/2_place.chains FLOORPLAN_DEF=$(PNR_DIR)/1_4_scan.def

@@ -89,7 +89,8 @@ floorplan: $(PNR_DIR)/1_4_scan.odb
 
 place: $(PNR_DIR)/2_place.odb
 
-CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/1_4_scan.def \
+FLOORPLAN_DEF ?= $(PNR_DIR)/1_4_scan.def
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --utilization $(CORE_UTILIZATION) \
   --aspect $(CORE_ASPECT_RATIO) --layout-growth $(LAYOUT_GROWTH_PCT) --scan-chains $(SCAN_CHAINS) \
   --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
