@@ -2878,20 +2878,33 @@ module ring_env
   endfunction
 
   // Balanced load, data side. While the stop under test has sent fewer data beats than ended
-  // there, the other stops ask it for lines that its cluster holds in E or O, which it supplies.
+  // there, the other stops ask it for a line that its cluster holds in E or O, which it supplies.
+  // Each ask still open counts as the two beats it will draw, so that asks are not repeated while
+  // the first supply is on its way. An ask stops counting after BALANCE_ASK_CYCLES, because a
+  // request retried at its home can stay open for hundreds of cycles without drawing any beat.
+  localparam int BALANCE_ASK_CYCLES = 80;
+
+  typedef struct {
+    int stop;
+    line_t line;
+    longint cycle;
+  } balance_ask_t;
+  balance_ask_t balance_asks [$];
+
   function automatic bit balance_line(ref line_t line);
-    if (consumed_count[CH_DAT] <= own_egress[CH_DAT] + own_pending[CH_DAT]) return 0;
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      line_t candidate;
-      logic [1:0] state;
-      candidate = env_pool[random_range(0, env_pool.size() - 1)];
-      state = mirror_of(candidate);
-      if (state == ST_E || state == ST_O) begin
-        line = candidate;
-        return 1;
-      end
-    end
-    return 0;
+    line_t held [$];
+    for (int k = balance_asks.size() - 1; k >= 0; k--)
+      if (!env_line_busy(balance_asks[k].stop, balance_asks[k].line) ||
+          ring_cycle - balance_asks[k].cycle > BALANCE_ASK_CYCLES) balance_asks.delete(k);
+    if (consumed_count[CH_DAT] <= own_egress[CH_DAT] + own_pending[CH_DAT] + 2 * balance_asks.size()) return 0;
+
+    // Any line of the cluster will do, its own pool included
+    for (int set = 0; set < 512; set++)
+      for (int way = 0; way < 8; way++)
+        if (mirror_state[set][way] == ST_E || mirror_state[set][way] == ST_O) held.push_back(mirror_line[set][way]);
+    if (held.size() == 0) return 0;
+    line = held[random_range(0, held.size() - 1)];
+    return 1;
   endfunction
 
   // Traffic of the other stops
@@ -2900,17 +2913,21 @@ module ring_env
     line_t line;
     logic [1:0] state;
     bit [42:0] sl;
+    bit asked;
     if (knob_env_quiet || env_pool.size() == 0) return;
     if (!random_chance(knob_env_request_rate)) return;
     stop = random_range(0, STOPS - 2);
     if (stop >= dut_stop) stop++;
     line = env_pool[random_range(0, env_pool.size() - 1)];
-    if (knob_balance) void'(balance_line(line));
+    asked = knob_balance && balance_line(line);
     if (is_lost(line) || env_line_busy(stop, line)) return;
     sl = stop_line(stop, line);
     state = env_state_of(stop, line);
     case (state)
-      ST_I: env_issue(stop, line, random_chance(50) ? OP_RDS : OP_RDX, 0, ring_cycle + 1);
+      ST_I: begin
+        env_issue(stop, line, random_chance(50) ? OP_RDS : OP_RDX, 0, ring_cycle + 1);
+        if (asked && env_line_busy(stop, line)) balance_asks.push_back('{stop: stop, line: line, cycle: ring_cycle});
+      end
       ST_S: if (random_chance(30)) env_issue(stop, line, OP_UPG, 0, ring_cycle + 1);
             else env_set_state(stop, line, ST_I);
       default: begin

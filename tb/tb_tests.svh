@@ -305,7 +305,8 @@
     // gets its share of the lines (4 %, about one in 24), and the other stops forward 95 % of the
     // attached requests, as this stop's predictor does when its lookups seldom supply, so that records
     // are started about as often here as elsewhere. While the stop has sent fewer data beats than
-    // ended here, the other stops ask it for lines that its cluster holds in E or O.
+    // ended here, the other stops ask it for lines that its cluster holds in E or O, counting each
+    // open ask as the beats it will draw.
     make_pools(700, 400, 350, 4, 4);
     knob_env_request_rate = 45;
     knob_cluster_request_rate = 60;
