@@ -104,9 +104,8 @@ check-floorplan-fails: $(PNR_DIR)/2_place.odb
 	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/bad_pin.def > $(PNR_DIR)/bad_pin.log
 	grep "^FAIL  every ring and cluster pin on the north edge" $(PNR_DIR)/bad_pin.log
 
-# The picture in doc/ is committed; this makes it again from the placed layout
-layout-picture: $(PNR_DIR)/2_place.odb
-	LAYOUT_PICTURE=$(PNR_DIR)/2_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -threads $(NUM_CORES) -exit scripts/layout_picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/layout_picture.log; false; }
-	magick $(PNR_DIR)/2_place.png -resize 900x -colors 64 doc/layout.png
+# The picture in doc/ is committed; this makes it again from the final
+# layout, the ECO stage's
+layout-picture: FINISH_FROM = 5_eco
+layout-picture: $(PNR_DIR)/final.png
+	magick $(PNR_DIR)/final.png -resize 900x -colors 64 doc/layout.png
