@@ -1626,13 +1626,15 @@ Cells by unit
 
 The plan gave figures only for the whole block, 50,000 cells with about
 13,000 flops, which is 3.85 cells a flop, and for the tracker, 230 cells an
-entry. Synthesis of the frozen RTL at depth 24 gives 77,094 cells with
-16,564 flops, 4.65 cells a flop. The table counts each unit's cells by
-instance path, as the synthesis report ``counts.txt`` does. Synthesis
-optimises across module boundaries, and 9,219 cells come out of that without
-a unit's name. Each of them is counted with the unit whose cells share most
-of its nets (``scripts/unit_cells.py``). The plan's column is each unit's
-flops at the plan's 3.85 cells a flop.
+entry. Synthesis of commit 7fa9d33, the RTL signed off in run r16, gives
+79,992 cells with 16,628 flops at depth 24, 4.81 cells a flop. The table
+counts each unit's cells by instance path, as the synthesis report
+``counts.txt`` does. Synthesis optimises across module boundaries, and 9,626
+cells come out of that without a unit's name. Each of them is counted with the
+unit whose cells share most of its nets (``scripts/unit_cells.py``). The
+count includes the 14 memory macros, four in the snoop tags and ten in the
+cluster bridge, which the 79,978 synthesized cells recorded for run r16 leave
+out. The plan's column is each unit's flops at the plan's 3.85 cells a flop.
 
 .. list-table::
    :header-rows: 1
@@ -1645,93 +1647,93 @@ flops at the plan's 3.85 cells a flop.
      - Cells a flop
      - Why the cells differ from the plan
    * - home tracker
-     - 3,538
-     - 13,621
-     - 20,922
-     - 5.9
-     - The plan's 230 cells an entry gives 5,520. Each entry has 147 flops, its own 38-bit compare, reservation state and the rotating pick of the next waiting stop among 24.
+     - 3,546
+     - 13,652
+     - 21,489
+     - 6.1
+     - The plan's 230 cells an entry gives 5,520. The tracker holds about 148 flops an entry, and each entry has its own 38-bit compare, reservation state and the rotating pick of the next waiting stop among 24.
    * - cluster bridge
      - 2,803
      - 10,792
-     - 9,931
-     - 3.5
+     - 9,966
+     - 3.6
      - Mostly flop FIFOs (data headers, responses, completions) and Gray pointers, which need little logic a flop.
    * - local request table
      - 1,774
      - 6,830
-     - 9,472
-     - 5.3
-     - Every one of 16 entries compares its line with each passing snoop, and the pick of the next request selects whole flits.
+     - 10,832
+     - 6.1
+     - Every one of 16 entries compares its line with each passing snoop and with the cluster request in the holding register, which waits while an entry for its line still expects FILL_DONE or its tag write (W7, W8). The pick of the next request selects whole flits.
    * - snoop tags
-     - 1,752
-     - 6,745
-     - 8,252
+     - 1,755
+     - 6,757
+     - 8,191
      - 4.7
      - The capture flops of eight ways with their compare and parity, and the update queue, whose entries are compared with every lookup.
    * - command table
      - 1,496
      - 5,760
-     - 7,099
-     - 4.7
+     - 7,255
+     - 4.8
      - 32 entries with a free search and the snoop count that grants wait for.
    * - ring egress
-     - 1,327
-     - 5,109
-     - 6,063
+     - 1,308
+     - 5,036
+     - 5,963
      - 4.6
      - Three queues and the choice between through and local flits on each channel, 64 to 272 bits wide.
    * - data path
-     - 1,378
-     - 5,305
-     - 5,409
+     - 1,380
+     - 5,313
+     - 5,397
      - 3.9
      - As planned.
    * - predictor
      - 523
      - 2,014
-     - 2,547
-     - 4.9
+     - 2,305
+     - 4.4
      - The 512 counter bits with their update in groups of eight.
    * - record table
-     - 478
-     - 1,840
-     - 2,212
-     - 4.6
+     - 482
+     - 1,856
+     - 2,368
+     - 4.9
      - 16 slots matched by requester stop and tag.
    * - ring ingress
      - 755
      - 2,907
-     - 2,184
-     - 2.9
+     - 2,353
+     - 3.1
      - Port registers and skid buffers, mostly flops.
    * - configuration registers and port
      - 354
      - 1,363
-     - 1,892
-     - 5.3
+     - 2,373
+     - 6.7
      - Counters with their adders, and the read multiplexer.
-   * - request pipeline, response path, resets and hooks
-     - 386
-     - 1,486
-     - 1,111
-     - 2.9
-     - Mostly flops.
+   * - request pipeline, response path and arbiter, resets and hooks
+     - 452
+     - 1,740
+     - 1,500
+     - 3.3
+     - Mostly flops. The response arbiter adds 66 flops and 383 cells, because since the local injection change it counts the flits that pass each of its four sources.
    * - total
-     - 16,564
-     - 63,772
-     - 77,094
-     - 4.65
+     - 16,628
+     - 64,018
+     - 79,992
+     - 4.81
      -
 
-Two causes run through every unit. The flops are 27% more than the plan's
+Two causes run through every unit. The flops are 28% more than the plan's
 13,000, because the units hold wider state than the plan counted, the tracker
-alone 147 flops an entry. That accounts for 50,000 to about 64,000 cells. The
-other 13,300 come from units with more logic a flop than the plan assumed,
-most of them from the tracker (7,300), the local request table (2,600), the
-snoop tags (1,500) and the command table (1,300), which all compare a line or
-a tag in every entry. In every unit, the flop that synthesis uses, DFFHQN
-(the one with a scan twin), has only a QN output, so 12,839 flops drive
-their loads through an inverter, 17% of all cells.
+alone about 148 flops an entry. That accounts for 50,000 to about 64,000
+cells. The other 16,000 come from units with more logic a flop than the plan
+assumed, most of them from the tracker (7,800), the local request table
+(4,000), the command table (1,500) and the snoop tags (1,400), which all
+compare a line or a tag in every entry. In every unit, the flop that
+synthesis uses, DFFHQN (the one with a scan twin), has only a QN output, so
+13,196 flops drive their loads through an inverter, 16.5% of all cells.
 
 Port paths
 ~~~~~~~~~~
