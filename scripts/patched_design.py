@@ -7,7 +7,8 @@ TREES = ("rtl/", "tb/", "model/", "models/")
 
 
 def moved(path, folder):
-    return f"{folder}/{path}" if path.startswith(TREES) else path
+    inside = path.startswith(TREES) or f"{path}/" in TREES
+    return f"{folder}/{path}" if inside else path
 
 
 def main():
