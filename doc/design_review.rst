@@ -929,11 +929,12 @@ design outside the change and stay with the open weaknesses above.
 Surviving mutants
 -----------------
 
-The mutant check of commit 829b148 (sign-off run of the function group)
-caught 29 of 30 mutants over all modules and 18 of 20 in control logic, above
-both bars. Survivors 5, 16 and 104 of the run at commit 331f672 have checks
-since, each seen to fail on its mutant (``+test=writeback``,
-``+test=cluster_reset`` and ``+test=lookup``). These survive:
+The mutant check of run f1 (the function group of the sign-off at commit
+34f630c, on the layout of run r16) caught 90% of the mutants over all
+modules and 85% of those in control logic, above both bars. The mutants are
+drawn again for each RTL, so their numbers differ from those of earlier
+runs. Six survive. None has a better test yet, so each is listed as open
+with what is known of it:
 
 .. list-table::
    :header-rows: 1
@@ -948,19 +949,33 @@ since, each seen to fail on its mutant (``+test=writeback``,
        instead of at once, so it may take one more answer or beat that
        crossed just before the reset. That shift is within the crossing
        uncertainty that any asynchronous cluster clock gives, and the
-       interface specification now allows both outcomes, so the mutant is
+       interface specification allows both outcomes, so the mutant is
        correct behaviour and no sound test can fail on it.
+   * - 15
+     - in the response arbiter's turn, a source at or above the turn is
+       taken as offering whether it offers or not
+     - open. It changes only which source is served first when the sources
+       above the turn are idle, and no run checks the order of the turns;
+       a run that checks each source's wait against its bound would see it.
+   * - 25
+     - the request egress wait counter of the local operation resets on the
+       wrong reset level
+     - open. Not examined.
+   * - 92
+     - the local table's pending writeback flag taken as set for every
+       phase
+     - open. Not examined.
    * - 100
      - the memory command pick of the home tracker always finds a read
        pending
      - the only change is that a memory read of tracker entry 0 that
        becomes pending after a cycle with no command pending leaves one
-       cycle earlier. The interface specification now states that memory
+       cycle earlier. The interface specification states that memory
        commands have no fixed latency, so the mutant is correct behaviour.
-   * - 108
+   * - 109
      - the RETRY case of the local table's retry count taken for every
        response
      - the count is read only when the entry sends again, which it does only
        after a RETRY. Every other response leads the entry to a phase that
        ends with the entry freed, and a new request clears the count, so no
-       output can change. The proof ran out of time.
+       output can change. This was mutant 108 before the RTL changes.
