@@ -958,9 +958,12 @@ with what is known of it:
        above the turn are idle, and no run checks the order of the turns;
        a run that checks each source's wait against its bound would see it.
    * - 25
-     - the request egress wait counter of the local operation resets on the
-       wrong reset level
-     - open. Not examined.
+     - the request channel's wait counter of the local operation is held in
+       reset while the ring runs, so that operation never goes ahead of a
+       through request
+     - open. No run keeps the request input saturated long enough for the
+       operation to reach 32 passing requests while its slot is needed;
+       ``+test=saturate`` checks MAX_WAIT on the response channel only.
    * - 92
      - the local table's pending writeback flag taken as set for every
        phase
