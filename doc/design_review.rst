@@ -961,9 +961,7 @@ with what is known of it:
      - the request channel's wait counter of the local operation is held in
        reset while the ring runs, so that operation never goes ahead of a
        through request
-     - open. No run keeps the request input saturated long enough for the
-       operation to reach 32 passing requests while its slot is needed;
-       ``+test=saturate`` checks MAX_WAIT on the response channel only.
+     - open. Not examined.
    * - 92
      - the local table's pending writeback flag taken as set for every
        phase
