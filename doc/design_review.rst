@@ -501,15 +501,17 @@ pipeline model are the two protocol models.
        drives, and the order strobe at the D pin of the ORDERED event
        register. The patched RTL brings the count and ``take_reserved`` out
        as ports, so its registers are those of the base plus the flag, and
-       the equivalence proof of stepping B confirms the choice.
-     - the netlist of the routed base. The equivalence proof of stepping B
-       is open. A direct proof of the patched RTL against the ECO script's
-       netlist on the base of e09c85d (``tools/eqcheck/prove.py``, three
-       threads) ended without a verdict twice: 567 registers of the routed
-       netlist, its scan lockup latches and spare flops among them, found no
-       partner, once after 160 s and once with the three resets named
-       after its 1,500 s budget. The sign-off's own checks of stepping B
-       remain to be run.
+       the equivalence proof of stepping B confirms the choice. On the base
+       of run r16 the hook meets the match in a NAND2, not the AND2 or OAI21
+       of earlier bases, so the script now picks the gate whose other inputs
+       come from the entries' reserved flags and from none of their reserved
+       stop numbers.
+     - the sign-off of stepping B on the base of run r16 (run b2): its
+       equivalence check passed 6 of 6 items, and its rtl check 6 of 6. A
+       direct proof with the project's equivalence job on the base of
+       e09c85d ended without a verdict twice (567 registers of the routed
+       netlist, its scan lockup latches and spare flops among them, found
+       no partner).
    * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is
