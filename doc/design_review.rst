@@ -813,8 +813,13 @@ W11, W14 and W15 were found by these runs.
        from 848 to 923 and the lowest of seeds 2 to 9 from 762 to 756 with
        five seeds above 940, but random seeds 10 and 158 failed (a home
        RETRY where the model allowed only an order, and a run that did not
-       drain), so the change was not kept.
-     - ``make workload-seeds``, run record w2 (slot probe)
+       drain), so the change was not kept. Removing every refusal would not
+       meet the goal either. Tag writes and requests that end here take the
+       stage D cycles that a local request could have filled, which bounds
+       the workload run at 962 and seeds 1 to 9 at 917 to 971 (run record
+       w5). Meeting 980 needs stage D to carry two operations in a cycle,
+       an architecture change that has not been started.
+     - ``make workload-seeds``, run records w2 and w5 (slot probe)
    * - W14
      - A request that meets a full tracker is retried without a reservation,
        so under steady traffic to one home it can lose the race for a freed
