@@ -2607,6 +2607,10 @@ module ring_env
     case (p.op)
       RS_ACK: begin
         note_line(line, $sformatf("home %0d frees after ACK from %0d", home, p.src));
+        // Write data reaches a read's entry only as an orphan's line, which ends with ACK_W
+        if (env_homes[line].write_beats != 0)
+          bench_error($sformatf("home %0d frees line %h after ACK from %0d with %0d write beats taken",
+                                home, line, p.src, env_homes[line].write_beats));
         env_home_free(line);
       end
       RS_ACK_W: begin
@@ -2640,6 +2644,13 @@ module ring_env
     bit found;
     line_t line;
     found = 0;
+    // A writeback takes the data ahead of a read whose tag was reused before its ACK arrived
+    foreach (env_homes[l])
+      if (!found && home_of(l) == home && env_homes[l].active && env_homes[l].requester == d.src && env_homes[l].tag == d.tag &&
+          env_homes[l].op == OP_WB) begin
+        line = l;
+        found = 1;
+      end
     foreach (env_homes[l])
       if (!found && home_of(l) == home && env_homes[l].active && env_homes[l].requester == d.src && env_homes[l].tag == d.tag) begin
         line = l;
