@@ -221,7 +221,7 @@
          reserve_options.delete(a.request.line);
          if (!exists) begin
            e = '{default: 0};
-@@ -2678,6 +2737,12 @@
+@@ -2689,6 +2748,12 @@
      launch(CH_REQ, {208'd0, r}, stop - 1, due, 0);
    endfunction
  
@@ -234,7 +234,7 @@
    function automatic bit env_line_busy(int stop, line_t line);
      foreach (env_requests[key])
        if (env_requests[key].line == line && key / 16 == stop) return 1;
-@@ -2700,6 +2765,10 @@
+@@ -2711,6 +2776,10 @@
      r.tag = key % 16;
      r.retry = e.retry[1:0];
      r.stale = (e.op == OP_WB) && env_writeback_stale.exists(sl);
@@ -245,7 +245,7 @@
      launch(CH_REQ, {208'd0, r}, key / 16 - 1, ring_cycle + random_range(16, 48) + 32 * e.retry, 0);
    endfunction
  
-@@ -2724,8 +2793,11 @@
+@@ -2735,8 +2804,11 @@
        golden[e.line] = fresh_value(e.line);
        env_dirty[sl] = 1;
      end
@@ -259,7 +259,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3152,6 +3224,9 @@
+@@ -3180,6 +3252,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
@@ -303,7 +303,7 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1286,6 +1297,178 @@
+@@ -1287,6 +1298,178 @@
  
    `include "tb_review_tests.svh"
  
@@ -482,7 +482,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1334,6 +1517,8 @@
+@@ -1335,6 +1518,8 @@
        "reset_backpressure": test_reset_backpressure();
        "writeback_stream": test_writeback_stream();
        "reset_tag_write": test_reset_tag_write();
