@@ -262,7 +262,10 @@ Ring data, 272 bits
      - write: 0 a fill for the requester, 1 write data for the home
 
 The home matches write data by source stop and tag, and the requester matches
-a fill by tag alone. Beats of different lines may interleave.
+a fill by tag alone. Beats of different lines may interleave. A requester may
+reuse the tag of a read for a writeback to the same home while the read's ACK
+is still on the ring, and the read's entry then still takes write data (for an
+orphan's line). The writeback's entry takes the beats in that case.
 
 Cluster request in and snoop out, 46 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
