@@ -8,7 +8,7 @@ faults that it could show with a failing case. Findings 1 to 13 came from the
 first passes and 14 to 19 from a further reading of the plan. Each was fixed in
 the specification before the units concerned were built, and later findings
 are added as rows at the end. Rows 47 to 50 came from a review of the
-specification of stepping B, and rows 43 to 53 all concern stepping B.
+specification of stepping B, and rows 43 to 54 all concern stepping B.
 
 Bench runs are named by their ``+test=`` argument. The message model and the
 pipeline model are the two protocol models.
@@ -610,15 +610,27 @@ pipeline model are the two protocol models.
      - Stepping B bench. In ``+test=override`` with seed 1 the drain after
        the races fails: stop 18's writeback of line 7a135bb6 to the bench's
        home at stop 0 stays open from ring cycle 23,028 on, with stops 20
-       and 21 retried behind it. The stop under test passed that
-       writeback's WB_GO through unchanged (taken at cycle 23,038, sent at
-       23,043), and the line's home is a bench stop, so the writeback is
-       lost inside the bench's model of the other stops.
+       and 21 retried behind it. The run holds ACKs for up to 900 cycles,
+       and stop 18 had reused tag 0 while the ACK of its read of line
+       7a123612, also homed at stop 0, was still held. The bench's model of
+       the other homes gave the writeback's beats (cycles 23,046 and 23,047)
+       to the first entry of stop 18 and tag 0, which was the read's, and
+       that ACK freed them at cycle 23,264. The stop under test is not on
+       the beats' path and passed the WB_GO on unchanged.
      - medium (bench)
-     - None yet; the cause in the bench is not found, and the run stays in.
-       Seeds 2 to 9 pass, and seed 1 passed on main before commit 6955cb3.
-     - ``+test=override`` seed 1, also from random start values in ``make
-       bench-seeds-stepping-b`` (fails)
+     - The model of the other homes gives write beats to a writeback entry
+       ahead of a read's, as the tracker and the check of this stop's own
+       home have done since row 38. The fault was in the base bench, so it
+       is fixed there and the stepping B bench patch is made again. An ACK
+       that frees an entry holding write beats is now a bench error, which
+       reported this case at cycle 23,264 before the fix. The interface
+       specification now states the rule. The earlier pass of seed 1 was
+       not rerun.
+     - ``+test=override`` seed 1 on stepping B's RTL (passes);
+       ``make bench-stepping-b`` (19 of 20) and ``make
+       bench-seeds-stepping-b`` (113 of 117), where only
+       ``+test=release_window`` fails (rows 43 and 54); ``make bench`` (18
+       of 18) and ``make bench-seeds`` (109 of 109) on the base
    * - 53
      - Stepping B bench. ``+test=random +seed=28`` fails on stepping B's RTL
        and passes on the base. Stop 17's count-3 request for line 7a15a6b1
@@ -635,6 +647,22 @@ pipeline model are the two protocol models.
        changes move the timing, so the window is no longer reached there.
      - ``+test=random +seed=28`` of the stepping B seed sweep on main after
        commit 6955cb3 (failed)
+   * - 54
+     - Bench. The check of this stop's home takes a later request that it
+       sees ordered as proof that every earlier unanswered request for the
+       same line was retried. A stale WB is always dropped, and its WB_DROP
+       can leave after the later request's snoop leg. In
+       ``+test=release_window`` seed 4 on stepping B's RTL, stop 3's stale
+       WB of line 7a12179d arrives at cycle 3,902 and stop 9's count-3 read
+       at 3,903. The snoop leg leaves at 3,907 and the WB_DROP at 3,908, and
+       the check reports a RETRY to the stale WB at 3,907. It then pairs
+       stop 3's answers with the wrong lines in every later round.
+     - low (bench)
+     - None yet. Leaving stale WBs out of that inference makes seed 4 fail
+       only as row 43 predicts (tried on a scratch copy, not committed).
+       The run fails for row 43 in any case.
+     - ``+test=release_window`` seed 4 in ``make bench-seeds-stepping-b``
+       (fails, also on main)
 
 Weaknesses found after the freeze
 ---------------------------------
