@@ -563,6 +563,22 @@
       wait_quiet(evicted, 4000);
     end
 
+    // Snoops for lines whose writebacks have finished. The freed entries still hold the line and
+    // the WB opcode, and the stop holds no copy, so every snoop must miss here and the home must
+    // read memory. The four writebacks overlap to take entries 0 to 3.
+    drain(20000);
+    lines.delete();
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(fresh_line(other_stop()));
+      u_cluster.issue(CQ_RDX, lines[k], -1);
+    end
+    wait_cluster_holds(lines, 3000);
+    foreach (lines[k]) u_cluster.issue(3'd7, lines[k], -1);
+    foreach (lines[k]) u_cluster.issue(CQ_WB, lines[k], -1);
+    wait_quiet(lines, 4000);
+    foreach (lines[k]) u_ring.issue_request(other_stop_than(home_of(lines[k]), -1), lines[k], k % 2 ? OP_RDX : OP_RDS, k);
+    wait_quiet(lines, 4000);
+
     knob_env_write_percent = 50;
     ring_cycles(300);
     finish_run(1);
