@@ -677,6 +677,41 @@
         bench_error($sformatf("MAX_WAIT %0d after the %s output was blocked for %0d cycles, with no through traffic to pass the local flits",
                               value, names[ch], blocked));
     end
+
+    // Request input offered in every cycle with requests that only pass this stop, so that no slot
+    // is ever empty. Through requests go first until 32 have passed a cluster request, which then
+    // goes ahead of one. The stop is otherwise idle and has room, so MAX_WAIT must end at 32 or 33.
+    drain(20000);
+    begin
+      line_t lines [$];
+      longint idle;
+      longint start;
+      knob_filler = '{8, 0, 0};
+      knob_filler_polite = 0;
+      ring_cycles(50);
+      for (int k = 0; k < 4; k++) begin
+        lines.push_back(fresh_line(other_stop()));
+        config_write(REG_MAX_WAIT, 0);
+        u_ring.max_local_wait = 0;
+        idle = u_ring.idle_count[CH_REQ];
+        start = ring_cycle;
+        u_cluster.issue(CQ_RDS, lines[k], -1);
+        while (u_ring.local_tag_of(lines[k]) < 0 && ring_cycle - start < 2000) ring_cycles(1);
+        if (u_ring.idle_count[CH_REQ] != idle) bench_error("request input not saturated while a local request waited");
+        if (u_ring.local_tag_of(lines[k]) < 0) begin
+          bench_error($sformatf("local request not sent in %0d cycles on a saturated request input", ring_cycle - start));
+        end else begin
+          config_read(REG_MAX_WAIT, value);
+          $display("BENCH NOTE local request %0d on a saturated request input left after %0d cycles, MAX_WAIT %0d",
+                   k, u_ring.max_local_wait, value);
+          if (value < 32 || value > 33)
+            bench_error($sformatf("MAX_WAIT %0d after a local request on a saturated request input, expected 32 or 33", value));
+        end
+        ring_cycles(20);
+      end
+      knob_filler = '{0, 0, 0};
+      wait_quiet(lines, 4000);
+    end
     finish_run(1);
   endtask
 
