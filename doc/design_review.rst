@@ -921,7 +921,8 @@ design outside the change and stay with the open weaknesses above.
      - fixed in the text: the bound is now counted in passing requests,
        32 + 1 plus those that pass while the operation waits for room in the
        update queue or the command table
-     - ``+test=saturate`` reports MAX_WAIT
+     - ``+test=saturate`` reports MAX_WAIT, and checks it at 32 or 33 for
+       cluster requests on a saturated request input
    * - L10
      - The grant bound used depth 24 only.
      - low
@@ -935,8 +936,11 @@ The mutant check of run f1 (the function group of the sign-off at commit
 34f630c, on the layout of run r16) caught 90% of the mutants over all
 modules and 85% of those in control logic, above both bars. The mutants are
 drawn again for each RTL, so their numbers differ from those of earlier
-runs. Six survive. None has a better test yet, so each is listed as open
-with what is known of it:
+runs. Six survived it. Two of them, 25 and 92, now fail a bench run of the
+sign-off. The mutant check ran again on the bench of commit 760896b (run
+record m1) with the same draw and caught 28 of 30 mutants over all modules
+(93%) and 18 of 20 in control logic (90%). The other four survivors are
+correct behaviour or change no output:
 
 .. list-table::
    :header-rows: 1
@@ -944,7 +948,7 @@ with what is known of it:
 
    * - Mutant
      - Change
-     - Why no run sees it
+     - Test that fails on it, or why none can
    * - 8
      - the ring side's link reset synchronizer is never reset
      - the ring side sees a cluster reset at the next ring clock edge
@@ -954,20 +958,34 @@ with what is known of it:
        interface specification allows both outcomes, so the mutant is
        correct behaviour and no sound test can fail on it.
    * - 15
-     - in the response arbiter's turn, a source at or above the turn is
-       taken as offering whether it offers or not
-     - open. It changes only which source is served first when the sources
-       above the turn are idle, and no run checks the order of the turns;
-       a run that checks each source's wait against its bound would see it.
+     - in the response arbiter's pick, the search for an offering source at
+       or after the turn taken as successful whenever the record table
+       (source 0) offers
+     - none can. When no source at or after the turn offers, the mutant
+       takes the search's default, source 0, and the design takes the
+       lowest offering source, which is also source 0 because the record
+       table offers. No output changes. A Yosys equivalence proof of
+       ``response_arbiter`` against a copy with the change (``equiv_make``,
+       ``equiv_simple``, ``equiv_induct``) proves every output and register
+       equal. The sign-off's proof does not settle it on the full design
+       in its time, so it stays a survivor.
    * - 25
      - the request channel's wait counter of the local operation is held in
        reset while the ring runs, so that operation never goes ahead of a
        through request
-     - open. Not examined.
+     - ``+test=saturate`` now offers only passing requests at the request
+       input, one a cycle, and sends four cluster requests. Each must leave,
+       with MAX_WAIT at 32 or 33. With the mutant none leaves in 2000
+       cycles, and run m1 catches it there.
    * - 92
-     - the local table's pending writeback flag taken as set for every
-       phase
-     - open. Not examined.
+     - the local table's pending writeback flag of entry 1 taken as set in
+       every phase, so a finished writeback's entry still claims the line
+     - ``+test=writeback`` now snoops four lines after their writebacks
+       (table entries 0 to 3) have finished. The stop holds no copy, so
+       every snoop must miss. With the mutant the snoop of the line in
+       entry 1 is answered from the writeback buffer (merged record 89 and
+       a WBBUF command for a line in no buffer entry), and run m1 catches
+       it there.
    * - 100
      - the memory command pick of the home tracker always finds a read
        pending
