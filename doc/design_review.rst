@@ -658,11 +658,12 @@ pipeline model are the two protocol models.
        the check reports a RETRY to the stale WB at 3,907. It then pairs
        stop 3's answers with the wrong lines in every later round.
      - low (bench)
-     - None yet. Leaving stale WBs out of that inference makes seed 4 fail
-       only as row 43 predicts (tried on a scratch copy, not committed).
-       The run fails for row 43 in any case.
+     - fixed in the bench. A WB with the stale bit is left out of that
+       inference, because the interface specification drops it with
+       WB_DROP whatever else the home does. Seed 4 now fails only as row 43
+       predicts (lines still busy after 20,000 cycles), as seeds 1 to 3 do.
      - ``+test=release_window`` seed 4 in ``make bench-seeds-stepping-b``
-       (fails, also on main)
+       (fails for row 43 only)
 
 Weaknesses found after the freeze
 ---------------------------------

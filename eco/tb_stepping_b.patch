@@ -119,7 +119,7 @@
      int side;
      longint limit_cycle;
      int restarts;
-@@ -1410,19 +1445,23 @@
+@@ -1412,19 +1447,23 @@
          occupied = occupied_count();
        end
        if (exists) e = home_lines[a.request.line];
@@ -145,7 +145,7 @@
        if (ambiguous) begin
          logic [23:0] options;
          options = handover_options(e);
-@@ -1432,11 +1471,12 @@
+@@ -1434,11 +1473,12 @@
            probe = e;
            probe.active = 0;
            probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
@@ -160,7 +160,7 @@
            freed_empty = 1;
          end
        end
-@@ -1446,12 +1486,15 @@
+@@ -1448,12 +1488,15 @@
        chosen = -1;
        case (seen.kind)
          SEEN_RETRY: begin
@@ -178,7 +178,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            else if (held || hold_uncertain) chosen = 2;
-@@ -1461,7 +1504,7 @@
+@@ -1463,7 +1506,7 @@
          end
          default: begin
            if (held && !hold_uncertain) chosen = -1;
@@ -187,7 +187,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
-@@ -1489,9 +1532,10 @@
+@@ -1491,9 +1534,10 @@
        // Apply it
        if (seen.kind == SEEN_RETRY) begin
          home_retries++;
@@ -199,7 +199,7 @@
            // A joiner surely ahead of the completion puts every open joiner ahead of it too
            if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
              foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
-@@ -1515,6 +1559,21 @@
+@@ -1517,6 +1561,21 @@
          end
        end else begin
          home_ordered++;
@@ -221,7 +221,7 @@
          reserve_options.delete(a.request.line);
          if (!exists) begin
            e = '{default: 0};
-@@ -2689,6 +2748,12 @@
+@@ -2691,6 +2750,12 @@
      launch(CH_REQ, {208'd0, r}, stop - 1, due, 0);
    endfunction
  
@@ -234,7 +234,7 @@
    function automatic bit env_line_busy(int stop, line_t line);
      foreach (env_requests[key])
        if (env_requests[key].line == line && key / 16 == stop) return 1;
-@@ -2711,6 +2776,10 @@
+@@ -2713,6 +2778,10 @@
      r.tag = key % 16;
      r.retry = e.retry[1:0];
      r.stale = (e.op == OP_WB) && env_writeback_stale.exists(sl);
@@ -245,7 +245,7 @@
      launch(CH_REQ, {208'd0, r}, key / 16 - 1, ring_cycle + random_range(16, 48) + 32 * e.retry, 0);
    endfunction
  
-@@ -2735,8 +2804,11 @@
+@@ -2737,8 +2806,11 @@
        golden[e.line] = fresh_value(e.line);
        env_dirty[sl] = 1;
      end
@@ -259,7 +259,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3180,6 +3252,9 @@
+@@ -3182,6 +3254,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
@@ -303,7 +303,7 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1287,6 +1298,178 @@
+@@ -1338,6 +1349,178 @@
  
    `include "tb_review_tests.svh"
  
@@ -482,7 +482,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1335,6 +1518,8 @@
+@@ -1386,6 +1569,8 @@
        "reset_backpressure": test_reset_backpressure();
        "writeback_stream": test_writeback_stream();
        "reset_tag_write": test_reset_tag_write();

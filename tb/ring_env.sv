@@ -1347,7 +1347,8 @@ module ring_env
       end
 
       // A later arrival may be settled first only if no earlier one waits on the same line, unless the
-      // later one was ordered, which means every earlier one for the line was retried
+      // later one was ordered, which means every earlier one for the line was retried. A stale WB is
+      // the exception, since it is always dropped and its WB_DROP can leave after the later order.
       blocked = 0;
       for (int earlier = 0; earlier < position; earlier++) begin
         if (key_of(home_arrivals[earlier].request.stop, home_arrivals[earlier].request.tag) ==
@@ -1358,7 +1359,8 @@ module ring_env
         bit inferred_any;
         inferred_any = 0;
         for (int earlier = 0; earlier < position; earlier++)
-          if (home_arrivals[earlier].request.line == a.request.line && !decision_seen(home_arrivals[earlier].request)) begin
+          if (home_arrivals[earlier].request.line == a.request.line && !decision_seen(home_arrivals[earlier].request) &&
+              !(home_arrivals[earlier].request.op == OP_WB && home_arrivals[earlier].request.stale)) begin
             req_t none;
             none = '0;
             home_decision(SEEN_RETRY, home_arrivals[earlier].request.stop, home_arrivals[earlier].request.tag,
