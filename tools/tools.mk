@@ -32,16 +32,32 @@ endef
 EQUIV := python3 tools/eqcheck/prove.py
 EQUIV_THREADS ?= 8
 
-# $(call prove_equal,NETLIST,FOLDER,STAGES,SOURCES)
+# $(call prove_equal,NETLIST,FOLDER,STAGES,SOURCES[,REGISTER=NET ..])
+# Each REGISTER=NET names the flop on NET, such as a spare, as the RTL register.
 define prove_equal
-$(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH) --threads $(EQUIV_THREADS)
+$(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH) --threads $(EQUIV_THREADS) \
+  $(addprefix --register ,$(5))
+endef
+
+# $(call prove_unequal,NETLIST,FOLDER,STAGES,SOURCES) passes only on the
+# checker's own verdict of not equal (1) or no answer (2), so that a job that
+# could not run fails it
+define prove_unequal
+rm -f $(2)/report.json
+status=0; \
+$(call prove_equal,$(1),$(2),$(3),$(4)) || status=$$?; \
+echo "status $$status"; \
+test $$status -eq 1 -o $$status -eq 2
+grep -q '"verdict":"\(NOT-EQUIVALENT\|INCONCLUSIVE\)"' $(2)/report.json
 endef
 
 # The equivalence targets under the tool's name. Saving the default goal
 # keeps these from becoming the including Makefile's first target.
 tools_default_goal := $(.DEFAULT_GOAL)
-.PHONY: eqcheck-synth eqcheck-place eqcheck
+.PHONY: eqcheck-synth eqcheck-place eqcheck eqcheck-final eqcheck-stepping-b
 eqcheck-synth: equiv-synth
 eqcheck-place: equiv-place
 eqcheck: equiv
+eqcheck-final: equiv-final
+eqcheck-stepping-b: equiv-stepping-b
 .DEFAULT_GOAL := $(tools_default_goal)

@@ -41,6 +41,82 @@ def without_ports(text, ports):
     return text
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\n", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def merged_gate_copies(text):
+    """The netlist with the clock tree's copies of a clock gate merged into it.
+
+    The tree builder splits a clock gate into copies named GATE_copyN, each on
+    the same enable and test enable and on a leaf of the same clock. The
+    checker finds no partner for registers behind a copy, so every copy that
+    matches its gate on all three inputs hands its loads back to the gate and
+    goes. A copy that differs stops the proof.
+    """
+    instances = {}
+    driver = {}
+    for match in INSTANCE.finditer(text):
+        master, name, pins = match.groups()
+        connections = dict(PIN.findall(pins))
+        instances[name] = (master, connections, match)
+        for pin in ("Y", "GCLK"):
+            if pin in connections:
+                driver[connections[pin]] = name
+
+    def source(net):
+        while net in driver and re.match(r"(BUF|HB)", instances[driver[net]][0]):
+            net = instances[driver[net]][1]["A"]
+        return net
+
+    renamed = {}
+    removed = []
+    for name, (master, connections, match) in instances.items():
+        copy = re.fullmatch(r"(.*)_copy\d+", name)
+        if not master.startswith("ICG") or not copy:
+            continue
+        gate = copy.group(1)
+        if gate not in instances:
+            sys.exit(f"clock gate copy {name} has no gate {gate}")
+        original = instances[gate][1]
+        for pin in ("CLK", "ENA", "SE"):
+            if source(connections[pin]) != source(original[pin]):
+                sys.exit(f"clock gate copy {name} differs from {gate} at {pin}")
+        renamed[connections["GCLK"]] = original["GCLK"]
+        removed.append(match)
+    for match in sorted(removed, key=lambda item: -item.start()):
+        text = text[:match.start()] + text[match.end():]
+    # An escaped name ends at white space, so one is kept before the bracket
+    def reconnect(pin):
+        net = pin.group(2)
+        if net not in renamed:
+            return pin.group(0)
+        return f".{pin.group(1)}({renamed[net]} )"
+    text = PIN.sub(reconnect, text)
+    return text, len(removed)
+
+
+def register_on_net(text, net):
+    """The flop of the netlist whose data pin is on this net, as the stages name it."""
+    for match in INSTANCE.finditer(text):
+        master, name, pins = match.groups()
+        if re.match(r"S?DFF?H", master) and dict(PIN.findall(pins)).get("D") == net:
+            return name.lstrip("\\").replace(".", "/")
+    sys.exit(f"no flop has its data pin on {net}")
+
+
+def guided(ladder, register, instance):
+    """The synthesis ladder with this RTL register found at another instance."""
+    lines = ladder.split("\n")
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == register and len(fields) == 6:
+            fields[2] = instance
+            lines[number] = "\t".join(fields)
+            return "\n".join(lines)
+    sys.exit(f"the stages do not list the register {register}")
+
+
 def job_value(value):
     """A value in the job's own notation: quoted names, [lists] and {maps}."""
     if isinstance(value, list):
@@ -63,6 +139,8 @@ def main():
     parser.add_argument("--tracker-depth", default="32")
     parser.add_argument("--wall", default="3600")
     parser.add_argument("--threads", default="8")
+    parser.add_argument("--register", action="append", default=[], metavar="NAME=NET",
+                        help="the RTL register NAME is the netlist's flop whose data pin is on NET")
     options = parser.parse_args()
 
     # eqcheck refuses symbolic links on the way and inputs in its own folder
@@ -84,6 +162,9 @@ def main():
     # Netlist copy without the scan outputs
     with open(options.netlist) as file:
         netlist = without_ports(file.read(), SCAN_OUTPUTS)
+    netlist, copies = merged_gate_copies(netlist)
+    if copies:
+        print(f"note: {copies} copies of clock gates merged into their gates", file=sys.stderr)
     with open(os.path.join(inputs, "net.v"), "w") as file:
         file.write(netlist)
 
@@ -95,10 +176,23 @@ def main():
         print(f"note: the reference holds {', '.join(loose)}, so x is taken as don't care", file=sys.stderr)
 
     # Job
+    # Hints are only a guide, since the checker believes nothing in them. A
+    # register that a metal-only change put into a spare flop is named in the
+    # ladder at that flop, or the search looks for its partner in vain.
     hints = []
     if options.stages:
         shutil.copytree(options.stages, os.path.join(inputs, "stages"))
         hints = ["in/stages"]
+        ladder_file = os.path.join(inputs, "stages", "ladder.txt")
+        with open(ladder_file) as file:
+            ladder = file.read()
+        for item in options.register:
+            register, net = item.split("=", 1)
+            instance = register_on_net(netlist, net)
+            ladder = guided(ladder, register, instance)
+            print(f"note: the stages take {register} to be {instance}", file=sys.stderr)
+        with open(ladder_file, "w") as file:
+            file.write(ladder)
     job = {
         "input_paths": [["in/ref.v", "in/ref.v.boxes"], ["in/net.v", "in/ref.v.boxes"]],
         "verilog_design1_top": TOP,
