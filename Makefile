@@ -35,12 +35,12 @@ signoff: signoff-base signoff-b
 
 signoff-base: eco
 	signoff run signoff/bayamo_rs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
-	  $(MAKE) check-floorplan own-checks bench-seeds && exit $$verdict
+	  $(MAKE) check-floorplan own-checks equiv-final bench-seeds && exit $$verdict
 
 signoff-b: eco
 	$(MAKE) stepping-b stepping-b-synth
 	signoff run signoff/bayamo_rs_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
-	  $(MAKE) own-checks-stepping-b bench-seeds-stepping-b && exit $$verdict
+	  $(MAKE) own-checks-stepping-b equiv-stepping-b bench-seeds-stepping-b && exit $$verdict
 
 clean:
 	rm -rf build/*
