@@ -507,11 +507,14 @@ pipeline model are the two protocol models.
        come from the entries' reserved flags and from none of their reserved
        stop numbers.
      - the sign-off of stepping B on the base of run r16 (run b2): its
-       equivalence check passed 6 of 6 items, and its rtl check 6 of 6. A
-       direct proof with the project's equivalence job on the base of
-       e09c85d ended without a verdict twice (567 registers of the routed
-       netlist, its scan lockup latches and spare flops among them, found
-       no partner).
+       equivalence check passed 6 of 6 items, and its rtl check 6 of 6.
+       ``make equiv-stepping-b`` proves stepping B's routed netlist equal to
+       the patched RTL in 45 s on 4 threads, and ``make
+       equiv-stepping-b-fails`` sees the unpatched RTL not proved equal to it
+       (run e1). The earlier proofs without a verdict came from the clock
+       tree's copies of clock gates and from the flag's spare flop, which no
+       name paired with its register, not from scan, lockup latches or
+       spares.
    * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is
