@@ -251,8 +251,9 @@ revision's sign-off run. The base is read from ``build/pnr`` (``make eco``)
 and ``build/signoff/bayamo_rs``, and stepping B from ``build/stepping_b/pnr``
 (``make stepping-b``) and ``build/signoff/bayamo_rs_b``. The views land in
 ``build/handoff/base`` and ``build/handoff/stepping_b`` under the same names,
-and are not committed. The set handed over is the one built with run r16
-(base) and run b2 (stepping B) of ``runs/runs.rst``.
+and are not committed. The set handed over with release 1.0 is the one
+built from run r18 of ``runs/runs.rst``, which ran the sign-off of both
+revisions from one clean clone.
 
 .. list-table::
    :header-rows: 1
