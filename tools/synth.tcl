@@ -43,9 +43,9 @@ link_design
 
 # Kept cells
 # The stepping B hooks and the clock gates stay as instantiated.
-set hooks [get_cells -hierarchical -filter "ref_name == eco_or2 || ref_name == eco_tie_low"]
+set hooks [get_cells -hierarchical -filter "ref_name == eco_or2 || ref_name == eco_and2 || ref_name == eco_tie_low"]
 if {![llength $hooks]} {
-    error "no instance of eco_or2 or eco_tie_low"
+    error "no instance of eco_or2, eco_and2 or eco_tie_low"
 }
 set_dont_touch $hooks
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
