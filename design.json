@@ -12,6 +12,7 @@
     "rtl/clu_bridge.sv",
     "rtl/cmd_table.sv",
     "rtl/data_path.sv",
+    "rtl/eco_and2.sv",
     "rtl/eco_or2.sv",
     "rtl/eco_tie_low.sv",
     "rtl/egress_queue.sv",

@@ -540,7 +540,9 @@ module bayamo_rs
 
   // Home tracker, with the stepping B hook on its reservation check
   logic                 reserved_for_this_requester;
+  logic                 match_releasing;
   logic                 reservation_hook_low;
+  logic                 override_hook;
   logic                 may_take_reserved;
   logic [1:0]           d_retry_count;
   logic                 ack_valid;
@@ -578,9 +580,19 @@ module bayamo_rs
     .low(reservation_hook_low)
   );
 
+  // The override of stepping B enters at the tie. It never takes an entry whose
+  // reservation a WB_DROP has given up, because that entry would put the dropped stop
+  // back into its waiting set. The release state arrives with the reservation check, so
+  // its gate is kept here rather than built from spare cells on the tracker loop.
+  eco_and2 u_release_hook_and (
+    .a(reservation_hook_low),
+    .b(!match_releasing),
+    .y(override_hook)
+  );
+
   eco_or2 u_reservation_hook_or (
     .a(reserved_for_this_requester),
-    .b(reservation_hook_low),
+    .b(override_hook),
     .y(may_take_reserved)
   );
 
@@ -604,6 +616,7 @@ module bayamo_rs
     .d_home_index               (d_home_index),
     .d_retry_count              (d_retry_count),
     .reserved_for_this_requester(reserved_for_this_requester),
+    .match_releasing            (match_releasing),
     .may_take_reserved          (may_take_reserved),
     .response_space             (response_space),
     .final_valid                (final_valid),

@@ -35,6 +35,7 @@ module home_tracker
   output logic [TRK_IDX_W-1:0] d_home_index,
   output logic [1:0]           d_retry_count,
   output logic                 reserved_for_this_requester,
+  output logic                 match_releasing,
   input  logic                 may_take_reserved,
   output logic                 response_space,
 
@@ -137,6 +138,7 @@ module home_tracker
   logic [DEPTH-1:0]                 active;
   logic [DEPTH-1:0]                 reserved;
   logic [DEPTH-1:0]                 reserved_mine;
+  logic [DEPTH-1:0]                 releasing;
   logic [DEPTH-1:0]                 busy;
   logic [DEPTH-1:0]                 free_next;
   logic [DEPTH-1:0]                 order;
@@ -180,6 +182,7 @@ module home_tracker
       .active                (active[e]),
       .reserved              (reserved[e]),
       .reserved_for_requester(reserved_mine[e]),
+      .releasing             (releasing[e]),
       .d_order_valid         (d_order_valid),
       .free_next             (free_next[e]),
       .order                 (order[e]),
@@ -277,6 +280,11 @@ module home_tracker
   assign any_match = |match;
   assign any_reserved_match = |(match & reserved);
   assign reserved_for_this_requester = |(match & reserved_mine);
+
+  // For the stepping B hook only: the matched entry is handing on a reservation that a
+  // WB_DROP gave up. It enters a kept gate that the base holds closed.
+  assign match_releasing = |(match & releasing);
+
   assign stale_writeback = d_writeback && d_stale;
   assign blocked = hold || !link_ok;
   assign join_allowed = d_order_valid && !stale_writeback;

@@ -19,6 +19,7 @@ module tracker_entry
   output logic                 active,
   output logic                 reserved,
   output logic                 reserved_for_requester,
+  output logic                 releasing,
 
   // Stage D writes
   input  logic                 d_order_valid,
@@ -115,6 +116,7 @@ module tracker_entry
   // A reservation that is being released no longer takes its stop's request, which is
   // retried and joins the waiting set instead.
   assign reserved_for_requester = reserved && !release_pending && reserved_stop == d_stop;
+  assign releasing = release_pending;
 
   // Completion and the release of a reservation wait while the waiting set and the
   // registered choice of the next stop catch up with a decision of the two cycles before.
