@@ -14,6 +14,17 @@ set_case_analysis 0 [get_ports scan_en]
 # the kit's SDFH has an SI setup arc that ignores SE.
 set_case_analysis 0 [get_ports scan_in*]
 
+# Stepping B hook
+# In the base a tie holds the override input of the hook's release gate at
+# 0, so timing would drop the gate's other input, the release state of the
+# matched tracker entry. Stepping B raises the override from spare cells and
+# cannot resize the path behind that input, so the tie is timed at 1 and the
+# base closes the path as stepping B will use it. After the change the tie has
+# no load and the setting has no effect. The first name is the pin of the RTL
+# hierarchy, the second that of the flat netlist.
+set hook_tie [get_pins -quiet {u_reservation_hook_tie/low u_reservation_hook_tie.u_tie/L}]
+set_case_analysis 1 $hook_tie
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
