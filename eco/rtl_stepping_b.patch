@@ -30,7 +30,7 @@
      .d_order_valid        (d_order_valid),
      .d_home_snoop_valid   (d_home_snoop_valid),
      .d_ordered            (d_ordered),
-@@ -574,13 +578,22 @@
+@@ -576,6 +580,15 @@
    logic                 tracker_idle;
    logic                 tracker_lost_write;
  
@@ -46,23 +46,24 @@
    eco_tie_low u_reservation_hook_tie (
      .low(reservation_hook_low)
    );
- 
-   eco_or2 u_reservation_hook_or (
-     .a(reserved_for_this_requester),
--    .b(reservation_hook_low),
-+    .b(override_enable),
-     .y(may_take_reserved)
+@@ -585,7 +598,7 @@
+   // back into its waiting set. The release state arrives with the reservation check, so
+   // its gate is kept here rather than built from spare cells on the tracker loop.
+   eco_and2 u_release_hook_and (
+-    .a(reservation_hook_low),
++    .a(override_enable),
+     .b(!match_releasing),
+     .y(override_hook)
    );
- 
-@@ -605,6 +618,7 @@
-     .d_retry_count              (d_retry_count),
+@@ -618,6 +631,7 @@
      .reserved_for_this_requester(reserved_for_this_requester),
+     .match_releasing            (match_releasing),
      .may_take_reserved          (may_take_reserved),
 +    .take_reserved              (take_reserved),
      .response_space             (response_space),
      .final_valid                (final_valid),
      .final_index                (final_index),
-@@ -641,6 +655,21 @@
+@@ -654,6 +668,21 @@
      .error_lost_write           (tracker_lost_write)
    );
  
@@ -86,15 +87,15 @@
    logic [RSP_W-1:0]     table_response_data;
 --- a/rtl/home_tracker.sv
 +++ b/rtl/home_tracker.sv
-@@ -36,6 +36,7 @@
-   output logic [1:0]           d_retry_count,
+@@ -37,6 +37,7 @@
    output logic                 reserved_for_this_requester,
+   output logic                 match_releasing,
    input  logic                 may_take_reserved,
 +  output logic                 take_reserved,
    output logic                 response_space,
  
    // Final record at the end of the snoop leg
-@@ -271,7 +272,6 @@
+@@ -274,7 +275,6 @@
    logic blocked;
    logic join_allowed;
    logic decide;
