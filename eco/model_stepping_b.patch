@@ -1,16 +1,17 @@
 --- a/models/ring_messages.m
 +++ b/models/ring_messages.m
-@@ -27,7 +27,8 @@
+@@ -27,7 +27,9 @@
    FIX_ORPHAN_WB: true;
    FIX_NODATA_PATH: true;
    FIX_TAG_REUSE: true;
 -  STEPPING_B: false;
 +  STEPPING_B: true;
 +  RELEASE_WINDOW: true;
++  RELEASE_GATE: true;
  
  type
    Stop: 0..STOPS-1;
-@@ -43,7 +44,7 @@
+@@ -43,7 +45,7 @@
    TagState: enum { I, S, E, O };
    RingRsp: enum { R_NONE, R_RETRY, R_GNT_S, R_GNT_E, R_GNT_U, R_WB_GO, R_WB_DROP, R_WR_DONE };
    HomeRsp: enum { H_NONE, H_ACK, H_ACK_W, H_NODATA };
@@ -19,19 +20,19 @@
    LinkKind: enum { K_INV, K_SHARE, K_TAKE, K_WBBUF, K_GNT_S, K_GNT_E, K_GNT_U, K_WB_DONE };
    MemKind: enum { M_RD, M_WR };
    Decision: enum { D_RETRY, D_RESERVED, D_OVERRIDE, D_FREE };
-@@ -254,7 +255,10 @@
+@@ -254,7 +256,10 @@
        if tracker[e].state = T_RESERVED & tracker[e].reserved = s then
          return D_RESERVED;
        end;
 -      if STEPPING_B & tracker[e].state = T_RESERVED & lrt[s][t].retry = MAX_RETRY then
-+      -- A reservation that a dropped writeback gives up is taken over too,
-+      -- since the hand-over takes a few cycles in the tracker.
-+      if STEPPING_B & (tracker[e].state = T_RESERVED | tracker[e].state = T_RELEASE)
++      -- A reservation that a dropped writeback has given up is not taken
++      -- while it is handed on. The request is retried and joins the set.
++      if STEPPING_B & (tracker[e].state = T_RESERVED | (tracker[e].state = T_RELEASE & !RELEASE_GATE))
 +         & lrt[s][t].retry = MAX_RETRY & !(lrt[s][t].op = WB & lrt[s][t].flit_stale) then
          return D_OVERRIDE;
        end;
        return D_RETRY;
-@@ -748,7 +752,13 @@
+@@ -748,7 +753,13 @@
      tracker[hit].home_in := H_NONE;
      lrt[s][t].entry := hit;
      if lrt[s][t].op = WB then
@@ -46,7 +47,7 @@
          lrt[s][t].response := R_WB_DROP;
          complete(hit);
        else
-@@ -891,6 +901,20 @@
+@@ -891,6 +902,20 @@
  
  endruleset;
  
@@ -67,7 +68,7 @@
  -- Requester takes its response
  
  ruleset s: Cluster; t: Tag do
-@@ -1223,6 +1247,40 @@
+@@ -1223,6 +1248,40 @@
      ring_count(p) <= RING_SLOTS & slot_count(p) <= RECORD_SLOTS
    end;
  
