@@ -52,7 +52,7 @@
 +  bit override_maybe = 0;
 +  bit override_lines [line_t];
 +  longint override_then_retry = 0;
-+  longint override_in_release = 0;
++  longint count_three_in_release = 0;
 +
    function automatic void home_arrival(req_t r);
      arrival_t a;
@@ -92,7 +92,7 @@
      if (!free_order) begin
        e.maybe_free = 0;
        e.reserved_for = stop;
-@@ -1291,10 +1319,16 @@
+@@ -1291,10 +1319,17 @@
    // Outcome under one view of the line's entry: 1 retry and join, 2 retry alone, 3 order in the entry, 4 order new,
    // 5 drop, 6 order new or retry alone, 7 order in the entry or retry and join. Earlier arrivals still unanswered
    // (pending) may have taken entries before this request was compared.
@@ -103,23 +103,25 @@
      if (exists && e.active) return 1;
 -    if (exists && e.reserved_for != r.stop) return 1;
 +    // A request retried three times takes another stop's reservation, and under hold or a down
-+    // link it is retried and joins the waiting set like any other
++    // link it is retried and joins the waiting set like any other. A reservation that a WB_DROP
++    // gave up is not taken while it is being handed on (done_cycle set on an idle entry).
 +    if (exists && e.reserved_for != r.stop) begin
-+      if (r.retry != 3 || held) return 1;
++      if (r.retry != 3 || held || e.done_cycle >= 0) return 1;
 +      return hold_uncertain ? 7 : 3;
 +    end
      if (exists) return 3;
      if (occupied + pending < tracker_depth) return 4;
      return (room_uncertain || occupied < tracker_depth) ? 6 : 2;
-@@ -1322,6 +1356,7 @@
+@@ -1322,6 +1357,8 @@
      bit room_uncertain;
      bit freed_empty;
      bit settles;
 +    bit freed_override;
++    bit in_release;
      int side;
      longint limit_cycle;
      int restarts;
-@@ -1412,19 +1447,23 @@
+@@ -1412,19 +1449,24 @@
          occupied = occupied_count();
        end
        if (exists) e = home_lines[a.request.line];
@@ -142,12 +144,15 @@
        side = 0;
        freed_empty = 0;
 +      freed_override = 0;
++      in_release = exists && !e.active && e.done_cycle >= 0;
        if (ambiguous) begin
          logic [23:0] options;
          options = handover_options(e);
-@@ -1434,11 +1473,12 @@
+@@ -1433,12 +1475,14 @@
+           home_entry_t probe;
            probe = e;
            probe.active = 0;
++          probe.done_cycle = -1;
            probe.reserved_for = options[a.request.stop] ? a.request.stop : next_waiting(options, e.last_winner);
 -          outcome_freed = home_outcome(a.request, 1, probe, occupied, room_uncertain, pending);
 +          freed_override = probe.reserved_for != a.request.stop;
@@ -160,7 +165,7 @@
            freed_empty = 1;
          end
        end
-@@ -1448,12 +1488,15 @@
+@@ -1448,12 +1492,15 @@
        chosen = -1;
        case (seen.kind)
          SEEN_RETRY: begin
@@ -178,7 +183,7 @@
            else if (ambiguous && side != 0 && (outcome_freed == 1 || outcome_freed == 2 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            else if (held || hold_uncertain) chosen = 2;
-@@ -1463,7 +1506,7 @@
+@@ -1463,7 +1510,7 @@
          end
          default: begin
            if (held && !hold_uncertain) chosen = -1;
@@ -187,11 +192,12 @@
            else if (ambiguous && side != 0 && (outcome_freed == 3 || outcome_freed == 4 || outcome_freed == 6 ||
                                                outcome_freed == 7 || outcome_freed == 8)) chosen = 1;
            if ((seen.kind == SEEN_WB_GO) != (a.request.op == OP_WB)) chosen = -1;
-@@ -1491,9 +1534,10 @@
+@@ -1491,9 +1538,11 @@
        // Apply it
        if (seen.kind == SEEN_RETRY) begin
          home_retries++;
 +        if (a.request.retry == 3 && exists && e.active && override_lines.exists(a.request.line)) override_then_retry++;
++        if (a.request.retry == 3 && in_release && (chosen == 0 || chosen == 3)) count_three_in_release++;
          if (chosen == 3) pending_joiners[a.request.line].push_back(a.request.stop);
          else if (chosen == 4) mark_optional(a.request.line, a.request.stop, 1);
 -        else if (chosen != 2 && exists && (outcome_kept == 1 || (chosen == 1 && (outcome_freed == 1 || outcome_freed == 7)))) begin
@@ -199,7 +205,7 @@
            // A joiner surely ahead of the completion puts every open joiner ahead of it too
            if (ambiguous && side == 0 && pending_joiners.exists(a.request.line)) begin
              foreach (pending_joiners[a.request.line][k]) e.waiting[pending_joiners[a.request.line][k]] = 1;
-@@ -1517,6 +1561,21 @@
+@@ -1517,6 +1566,20 @@
          end
        end else begin
          home_ordered++;
@@ -213,7 +219,6 @@
 +          e.waiting[a.request.stop] = 0;
 +          override_count++;
 +          override_lines[a.request.line] = 1;
-+          if (e.done_cycle >= 0) override_in_release++;
 +          if (reserve_options.exists(a.request.line) && reserve_options[a.request.line][a.request.stop]) override_maybe = 1;
 +          else override_sure = 1;
 +          note_line(a.request.line, $sformatf("home override by stop %0d, waiting %h", a.request.stop, e.waiting));
@@ -221,7 +226,7 @@
          reserve_options.delete(a.request.line);
          if (!exists) begin
            e = '{default: 0};
-@@ -2691,6 +2750,12 @@
+@@ -2691,6 +2754,12 @@
      launch(CH_REQ, {208'd0, r}, stop - 1, due, 0);
    endfunction
  
@@ -234,7 +239,7 @@
    function automatic bit env_line_busy(int stop, line_t line);
      foreach (env_requests[key])
        if (env_requests[key].line == line && key / 16 == stop) return 1;
-@@ -2713,6 +2778,10 @@
+@@ -2713,6 +2782,10 @@
      r.tag = key % 16;
      r.retry = e.retry[1:0];
      r.stale = (e.op == OP_WB) && env_writeback_stale.exists(sl);
@@ -245,7 +250,7 @@
      launch(CH_REQ, {208'd0, r}, key / 16 - 1, ring_cycle + random_range(16, 48) + 32 * e.retry, 0);
    endfunction
  
-@@ -2737,8 +2806,11 @@
+@@ -2737,8 +2810,11 @@
        golden[e.line] = fresh_value(e.line);
        env_dirty[sl] = 1;
      end
@@ -259,7 +264,7 @@
      env_requests.delete(key);
    endfunction
  
-@@ -3182,6 +3254,9 @@
+@@ -3182,6 +3258,9 @@
    endfunction
  
    function automatic void ring_reset_seen();
@@ -303,7 +308,7 @@
    endtask
  
    // The resets fall just after time 0 so that their asynchronous assertion is an edge
-@@ -1338,6 +1349,178 @@
+@@ -1338,6 +1349,180 @@
  
    `include "tb_review_tests.svh"
  
@@ -411,8 +416,9 @@
 +  // stale writeback that gives up a reservation. Stop 2 holds line X while stop 3 writes it
 +  // back and stops 9 and 15 read it. Stop 3's resend is kept back, so that 2's snoop marks it
 +  // stale and the entry is reserved for 3 when 2 acknowledges. Then the stale writeback is
-+  // launched with 9's count-3 read right behind it. The line must still become free once
-+  // every request has finished.
++  // launched with 9's count-3 read right behind it. The read must be retried and join the
++  // waiting set while the reservation is handed on, and the line must become free once every
++  // request has finished.
 +  task automatic test_release_window();
 +    line_t lines [$];
 +    longint start;
@@ -469,12 +475,13 @@
 +      u_ring.launch(CH_REQ, {208'd0, reads[0]}, 2, ring_cycle + 3, 0);
 +      u_ring.launch(CH_REQ, {208'd0, reads[1]}, 14, ring_cycle + 40, 0);
 +      ring_cycles(200);
-+      reached = u_ring.override_in_release > 0;
-+      $display("BENCH NOTE round %0d: %0d overrides in a WB_DROP hand-over", round, u_ring.override_in_release);
++      reached = u_ring.count_three_in_release > 0;
++      $display("BENCH NOTE round %0d: %0d requests of retry count 3 retried in a WB_DROP hand-over", round,
++               u_ring.count_three_in_release);
 +      lines = '{x};
 +      wait_quiet(lines, 20000);
 +    end
-+    $display("FIGURE overrides_in_release %0d", u_ring.override_in_release);
++    $display("FIGURE count_three_in_release %0d", u_ring.count_three_in_release);
 +    if (!reached) bench_error("no request with retry count 3 met a reservation that a WB_DROP had given up");
 +    finish_run(1);
 +  endtask
@@ -482,7 +489,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1386,6 +1569,8 @@
+@@ -1386,6 +1571,8 @@
        "reset_backpressure": test_reset_backpressure();
        "writeback_stream": test_writeback_stream();
        "reset_tag_write": test_reset_tag_write();
