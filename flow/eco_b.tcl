@@ -28,6 +28,12 @@ set_propagated_clock [all_clocks]
 # Inputs that are not listed stay on their group's tie. An output without a
 # net drives a new one, eco_b_ROLE, and a flop's QN keeps its scan net.
 #
+# The override replaces the tie of the hook, which in the base drives input A
+# of the kept AND gate u_release_hook_and. Its input B is low while the
+# matched tracker entry hands on a reservation that a WB_DROP gave up, and
+# its output enters input B of u_reservation_hook_or, so the override never
+# takes such an entry. That gate is checked below before any edit.
+#
 # Synthesis removed the tracker's own copy of the retry count, so the count
 # comes from the request pipeline's stage D register, which is loaded from
 # the same flit in every cycle. The order strobe is taken at the D pin of the
@@ -178,6 +184,29 @@ proc gate_output {pattern pin masters load {cone {}}} {
     set clones [dict get [lindex [dict values $found] 0]]
     return [dict get $clones [lindex [lsort [dict keys $clones]] 0]]
 }
+
+# Release gate
+# The tie must load input A of the gate alone, and input B must come from the
+# release register of every tracker entry and from none of their reserved
+# stop numbers, which only the reservation match at the hook's input A reads.
+set release_gate [find_one u_release_hook_and.* A]
+set tie_loads {}
+foreach iterm [[net_on [find_one u_reservation_hook_tie.* L] L] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend tie_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+if {$tie_loads ne [list "[$release_gate getName]/A"]} {
+    error "eco_b: the hook's tie drives {$tie_loads}, not input A of the release gate alone"
+}
+set release_registers [lsort -unique [cone_registers [net_on $release_gate B]]]
+set entries [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] *.u_entry.release_pending*]]
+set found [llength [lsearch -all -glob $release_registers *.u_entry.release_pending*]]
+set stops [llength [lsearch -all -glob $release_registers *reserved_stop*]]
+if {$entries == 0 || $found != $entries || $stops} {
+    error "eco_b: input B of [$release_gate getName] reads $found of $entries release registers and $stops reserved stop bits"
+}
+puts "eco_b: [$release_gate getName] gates the override with the release state of $found entries"
 
 proc centre {inst} {
     set box [$inst getBBox]
