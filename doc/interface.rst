@@ -606,10 +606,10 @@ WB is always dropped. The stop whose reservation was taken is put back into
 the waiting set, and the next reservation goes to the first waiting stop after
 the new winner. Two requests with a count of 3 are ordered in the order in
 which they are compared. The second meets an active entry and is retried.
-A reservation that a WB_DROP gives up can also be taken in this way until it
-has been handed on, which happens within the window stated for WB_DROP below.
-The stop whose writeback was dropped then joins the waiting set again,
-although it has no request for the line.
+A reservation that a WB_DROP gives up is not taken in this way until it has
+been handed on, which happens within the window stated for WB_DROP below. A
+request with a count of 3 compared in that window is retried and joins the
+waiting set, as any other request.
 
 WB
 ~~
@@ -727,9 +727,8 @@ Ordering rules where requests meet
        joins the waiting set. Compared after, it meets the reserved or free
        entry, and a full tracker retries it without a reservation. In
        stepping B a request with a retry count of 3 compared in the WB_DROP
-       window before the hand-over is ordered in the entry instead, the stop
-       whose writeback was dropped joins the waiting set again, and
-       STATUS[3] is set
+       window before the hand-over is retried and joins as well, and one
+       compared after it takes the entry if it is reserved for another stop
    * - requests for different lines at one home
      - the RETRY of a later request may leave before the snoop leg or
        WB_GO of an earlier one, which may have taken the last free entry

@@ -792,6 +792,9 @@ free entry other than the one being allocated), which takes the 32-way
 priority encoder out of the loop. An entry freed in one cycle is therefore
 first allocated from the cycle after next. The reservation check passes
 through the kept OR gate of stepping B, whose cost is already in the base.
+The release gate in front of that gate's second input is timed as stepping B
+will use it, because the functional constraints time the tie that closes it
+in the base at 1 (see Stepping B).
 
 Tag update queue and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1156,8 +1159,15 @@ tracker loop would cost 60 to 100 ps that a metal-only change cannot win back
 by resizing, so the base already carries the hooks:
 
 * The reservation check of the order decision passes through a kept OR gate
-  (``u_reservation_hook_or``) whose second input is tied low. Its output is
-  the tracker's ``may_take_reserved``.
+  (``u_reservation_hook_or``). Its output is the tracker's
+  ``may_take_reserved``.
+* The second input of that OR gate comes from a kept AND gate, the release
+  gate (``u_release_hook_and``). Its input A is tied low
+  (``u_reservation_hook_tie``) and is where the override enters. Its input B
+  is low while the matched tracker entry hands on a reservation that a
+  WB_DROP gave up (the tracker's ``match_releasing``, inverted). That state
+  arrives with the reservation check, so a spare gate on it would sit on the
+  tracker loop.
 * The read multiplexer input of STATUS[3] is a kept tie
   (``u_status_reserved_tie``).
 * Each tracker entry already puts the stop whose reservation another stop
@@ -1185,6 +1195,10 @@ the order decision is the base's:
   reserved stop's own stale WB gives its reservation up, because the entry
   releases on its own reservation match and not on the hook, so a stale WB
   from another stop with a count of 3 only leaves the waiting set.
+* A reservation that a WB_DROP gave up is not taken while the entry hands it
+  on (RELEASING in the entry table). A request with a count of 3 that meets
+  the entry then is retried and joins the set as in the base, and the
+  hand-over counts it (see Forward progress).
 * While hold is set or the link is down, a request with a count of 3 is
   retried and joins the waiting set like any other, and every reservation
   stays. This is why the hook is gated by hold and the link as well as by the
@@ -1235,7 +1249,7 @@ ownership, data and the order of completions towards the cluster follow from
 the base's arguments. The message model checks this with two stops that
 retry against each other (``doc/models.rst``).
 
-The override gives up three things, and the forward-progress approval has to
+The override gives up two things, and the forward-progress approval has to
 accept or reject them.
 
 * The bound on waiting. A waiting request is retried about once per ring
@@ -1247,18 +1261,29 @@ accept or reject them.
   into the waiting set, so the entry is reserved for it again whenever it is
   first after the winner, and is freed only when that stop sends a request for
   the line.
-* The release of a reservation that a WB_DROP gives up. The entry stays
-  RELEASING for at least three cycles after the stale WB was compared (see
-  the entry table), and the reservation still counts as held for the stop
-  whose writeback was dropped. A request with a count of 3 that meets the
-  entry in those cycles is ordered in it like any override, which ends the
-  release, and puts that stop back into the waiting set, although it no
-  longer has a request for the line. The entry then stays held for a stop that
-  may never return, which is the failure of review row 25 without the blocked
-  line. The message model finds this case, and the bench reaches it on the patched
-  RTL (``+test=release_window``). Spare cells cannot close it,
-  because the hand-over state sits in every entry and none of it reaches the
-  hook.
+
+A reservation that a WB_DROP gives up is a different case, which the release
+gate closes. The entry stays RELEASING for at least three cycles after the
+stale WB was compared (see the entry table), and in those cycles the stop
+whose writeback was dropped is still the entry's reserved stop. Without the
+gate, a request with a count of 3 that meets the entry then would be ordered
+like any override, end the release and put that stop back into the waiting
+set, although it no longer has a request for the line. The entry would then
+stay held for a stop that may never return, which is the failure of review
+row 25 without the blocked line (review row 43). With the gate, the request
+is retried and joins the set, the entry hands the reservation on to the first
+waiting stop after the last winner, and if that is another stop, the
+request's next resend takes it by the override. Such a request is retried
+once more, and every stop in the waiting set still has a request for the line.
+
+The other way to close the case would order the request but leave the dropped
+stop out of the set. That needs a change to the put-back rule inside every
+entry, which the base could equal only given that one entry at most matches a
+line, so no proof of the base's logic before and after would cover it. The
+override would also act where no stop holds a reservation, which is more than
+it is for. The message model checks the rule with and without the gate
+(``doc/models.rst``), and the bench drives the case on the patched RTL
+(``+test=release_window``).
 
 Override flag
 ~~~~~~~~~~~~~
@@ -1332,7 +1357,7 @@ reset, which the flag's own reset gate makes redundant.
      - NOR2
      - ``spare_79_2_2``
      - ``retry_three_n``, ``override_blocked``
-     - input B of ``u_reservation_hook_or``, in place of the tie
+     - input A of ``u_release_hook_and``, in place of the tie
    * - ``take_reserved_n``
      - INV
      - ``spare_79_2_4``
@@ -1387,9 +1412,12 @@ stepping B has to pair it with the spare flop by its next-state function,
 while every other register keeps its name. That proof is still open (review
 row 44).
 
-The decode reaches input B of the hook from registers, through about 60 um of
-wire from ``spare_75``, long before the reservation check reaches input A, so
-the tracker loop keeps its length. The loop nets gain two loads
+The decode reaches input A of the release gate from registers, through about
+60 um of wire from ``spare_75``, long before the reservation check reaches the
+hook, so the tracker loop keeps its length. The release state reaches the
+gate's input B with the reservation check and goes on through the hook's
+input B. That path is in the base and is timed there with the tie at 1, so
+stepping B adds no cell to it. The loop nets gain two loads
 (``reserved_for_this_requester`` and ``take_reserved``), which the 30 ps kept
 for stepping B covers. The order strobe is taken behind the gate that already
 feeds the ORDERED event register, off the loop. The flag's new path starts
@@ -1399,7 +1427,12 @@ late in the loop and ends at one flop after the AO22 and the NAND2.
 exist only as unnamed nets of the flattened netlist. The ECO script finds
 ``take_reserved`` as the one AND gate that the hook's output drives (through
 buffers), and the order strobe at the D pin of ``u_cfg_regs.events[3]``, and
-the equivalence proof against the patched RTL confirms both choices.
+the equivalence proof against the patched RTL confirms both choices. Before
+any edit the script also checks the release gate by query: the hook's tie
+must load input A of ``u_release_hook_and`` alone, and input B must read the
+release register of every tracker entry and none of their reserved stop
+numbers. The ECO of the table has not yet run on a base with the release
+gate, because no such base has been routed.
 
 
 Sizes and margins
@@ -1854,7 +1887,17 @@ Changes since the freeze:
      - An operation that was in stage D, L1 or L2 when a tag walk began
        queues no row update, so the tag write of a fill cannot land after
        the walk of a cluster reset (``+test=reset_tag_write``).
-   * - 43 to 53
+   * - 43
+     - ``tracker_entry``, ``home_tracker``, ``bayamo_rs``, ``eco_and2``
+       (new)
+     - For the next build of the base, which stepping B is then made on: each
+       entry brings its release state out, the tracker ORs it over the
+       matched entry, and a kept AND gate, closed by the hook's tie, passes
+       its inverse to the hook's second input. The base orders as before
+       (the tracker proved equal to its old version apart from the new
+       output, and the synthesized netlist proved equal to the old RTL). The
+       functional constraints time the tie at 1.
+   * - 44 to 53
      - none
      - Stepping B changes no frozen source. Its RTL, bench and
        reference-model changes are patches in ``eco/`` that make applies to
