@@ -274,7 +274,10 @@ places:
 * With ``RELEASE_WINDOW`` (on by default), a reservation that a WB_DROP gives
   up is not handed on at once. The entry passes through a releasing state,
   and a separate rule hands the reservation on, as the tracker does over a few
-  cycles. An override can meet the entry in that state.
+  cycles. With ``RELEASE_GATE`` (on by default) a request with a count of 3
+  that meets the entry in that state is retried and joins the set, as the
+  tracker's release gate makes it. With ``RELEASE_GATE=false`` it takes the
+  entry like any override.
 * A new invariant requires that every stop in a waiting set, and the stop of
   every reservation, has a request for the line in its local request table.
 
@@ -287,49 +290,52 @@ check where it finishes.
 =============================  ==========================================  ======================
 check                          size and switches                           progress check
 =============================  ==========================================  ======================
-stepping_b_one_line            1 line, 1 entry, hand-over in two steps     liveness
+stepping_b_one_line            1 line, 1 entry, hand-over in two steps,    liveness
+                               release gate
 stepping_b_atomic_release      the same with ``RELEASE_WINDOW=false``      liveness
 stepping_b_without_override    the same with ``STEPPING_B=false``          liveness
 stepping_b_resets              1 line, 1 entry, atomic hand-over, both     deadlock only
                                cluster resets
 =============================  ==========================================  ======================
 
-The figures are from ``MODEL_THREADS=3 make model-stepping-b`` run after
-commit c6c174c on the build machine with three threads. The whole target took
-4 min 26 s with compilation. A failing check stops at its first error, and
-that point moves with the threads, so the failing check's state count changes
-from run to run (114,417 in an earlier run of the same patch).
+The figures are from ``MODEL_THREADS=3 make model-stepping-b`` run on the
+patch of commit cb3616c on the build machine with three threads. The
+whole target took 4 min 17 s with compilation.
 
 =============================  ===========  =======  ======================================
 check                          states       seconds  result
 =============================  ===========  =======  ======================================
-stepping_b_one_line            158,421      2        fails: a waiting stop without a request
+stepping_b_one_line            495,564      13       passes
 stepping_b_atomic_release      486,040      13       passes
 stepping_b_without_override    79,355       2        passes
-stepping_b_resets              13,633,552   192      passes, deadlock only
+stepping_b_resets              13,633,552   179      passes, deadlock only
 =============================  ===========  =======  ======================================
 
-The counterexample of ``stepping_b_one_line`` (52 rules, in
-``build/models/stepping_b_one_line.log``) runs as follows. Stop 1 holds X
-and evicts it while stop 2's RDX holds X's entry, so stop 1's writeback is
-retried and joins the waiting set, and stop 2's snoop marks it stale. When
-stop 2 completes, the entry is reserved for stop 1, whose stale writeback is
-then dropped. Before the entry hands that reservation on, stop 2's own
-writeback of X reaches a retry count of 3, takes the entry and puts stop 1
-back into the waiting set. Stop 1 frees its table entry on the WB_DROP, and
-from then on the entry is held for a stop that has no request for the line.
-The same run without the override passes, and so does the run with an atomic
-hand-over, so the case needs both. In the tracker the window is a few
-cycles, so the override has to come from a request whose count is already 3,
-while the model lets the window last as long as it likes.
+The same one-line check with ``RELEASE_GATE=false`` fails its invariant that
+every waiting stop has a request for the line, after 80,152 states and 52
+rules::
 
-The bench reaches the same case on stepping B's RTL with
+   sh models/run_model.sh stepping_b_release_ungated build/stepping_b/models/ring_messages.m stuck LINES=1 TRACKER=1 RELEASE_GATE=false
+
+The counterexample (in ``build/models/stepping_b_release_ungated.log``) runs as
+follows. Stop 1 holds X and evicts it while stop 2's RDX holds X's entry, so
+stop 1's writeback is retried and joins the waiting set, and stop 2's snoop
+marks it stale. When stop 2 completes, the entry is reserved for stop 1, whose
+stale writeback is then dropped. Before the entry hands that reservation on,
+stop 2's own writeback of X reaches a retry count of 3, takes the entry and
+puts stop 1 back into the waiting set. Stop 1 frees its table entry on the
+WB_DROP, and from then on the entry is held for a stop that has no request
+for the line. The same run without the override passes, and so does the run
+with an atomic hand-over, so the case needs both. In the tracker the window is
+a few cycles, so the override has to come from a request whose count is
+already 3, while the model lets the window last as long as it likes. The case
+is described in ``tests/cases/model_cex_release_window.txt``.
+
+The bench drives the same case on stepping B's RTL with
 ``+test=release_window``, which launches a read with a retry count of 3 one
-cycle behind the stale writeback, and fails the same way. The fix is not
-within spare cells, because the releasing state sits in each
-entry and does not reach the hook. The plan lists the case among the costs of
-the override, and the check stays in ``make model`` as a failing check until
-the forward-progress decision is taken.
+cycle behind the stale writeback. The read must be retried and join, and the
+line must be free at the end. On a copy of the RTL with the release gate's
+input B held high, the run fails with seeds 1 to 4.
 
 What the stepping B checks leave out:
 
