@@ -478,15 +478,25 @@ pipeline model are the two protocol models.
        entry is held for a stop that has no request for the line until that
        stop asks for it again.
      - high
-     - None in spare cells, since the hand-over state sits in each entry and
-       does not reach the hook. The plan lists it among the costs of the
-       override. Open until the coherence architects' forward-progress
-       decision, which stepping B awaits.
-     - ``make model-stepping-b``, check ``stepping_b_one_line``, which fails;
-       ``+test=release_window`` on stepping B's RTL, which fails: stop 9's
-       count-3 read is compared in the cycle after stop 3's stale writeback,
-       is ordered, and puts stop 3 back, so after stop 15 the entry is
-       reserved for stop 3 and the line is still busy 20,000 cycles later
+     - Fixed in the base for its next build. Each tracker entry brings its
+       release state out, and the tracker ORs it over the matched entry. A
+       kept AND gate (``u_release_hook_and``) feeds the hook's second input
+       with that state inverted and the override, which the base ties low.
+       The override therefore never takes an entry that is handing on a
+       reservation, and the request is retried and joins the set as in the
+       base. The release state arrives with the reservation check, so the
+       gate is kept in the base rather than built from spare cells, and the
+       functional constraints time its tie at 1 so that the base closes the
+       path. The spare cells are those of before, with the override at the
+       gate's input A, and the ECO script checks the gate by query. The ECO
+       has not run yet, because no base with the gate has been routed.
+     - ``make model-stepping-b``, check ``stepping_b_one_line`` (passes, and
+       fails with ``RELEASE_GATE=false``); ``+test=release_window`` on
+       stepping B's RTL, which passes in ``make bench-stepping-b`` and with
+       every seed of ``make bench-seeds-stepping-b`` and fails seeds 1 to 4
+       with the gate's input B held high; the base unchanged by ``make
+       bench``, ``make bench-seeds-sample`` and proofs of the tracker and of
+       the synthesized netlist against their earlier RTL (run record g1)
    * - 44
      - Stepping B. The plan held the retry count, the reservation match and
        the order strobe kept by name for the flag. In the routed base of
@@ -567,10 +577,10 @@ pipeline model are the two protocol models.
        which is at least the third cycle after the stale WB's compare. In
        those cycles no request counts as the reserved stop's own, so the
        base retries and records every one, and in stepping B a count of 3
-       is ordered, ends the release and puts the dropped stop back. The
-       plan's entry table gains the RELEASING state, and the interface's
-       ordering rule the stepping B outcome. The failure that follows is
-       row 43.
+       was then ordered, ended the release and put the dropped stop back.
+       The plan's entry table gains the RELEASING state, and the interface's
+       ordering rule the stepping B outcome. That failure is row 43, which
+       the release gate has since closed.
      - ``+test=release_window`` on stepping B's RTL; ``make
        model-stepping-b``, check ``stepping_b_one_line``
    * - 49
