@@ -16,6 +16,7 @@ include flow/handoff.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/mutant_proofs.mk
 include models/model.mk
 include eco/eco.mk
 
