@@ -1001,11 +1001,18 @@ correct behaviour or change no output:
      - none can. When no source at or after the turn offers, the mutant
        takes the search's default, source 0, and the design takes the
        lowest offering source, which is also source 0 because the record
-       table offers. No output changes. A Yosys equivalence proof of
-       ``response_arbiter`` against a copy with the change (``equiv_make``,
-       ``equiv_simple``, ``equiv_induct``) proves every output and register
-       equal. The sign-off's proof does not settle it on the full design
-       in its time, so it stays a survivor.
+       table offers. No output changes. ``make mutant-proofs`` applies the
+       change to a copy of ``response_arbiter`` as the patch
+       ``tests/cases/mutant_15.patch`` and proves the copy against the
+       committed module with Yosys (``equiv_make`` on the ports and
+       register outputs, ``equiv_simple``, ``equiv_induct``). Run at commit
+       bd7094a, it proved all 120 ``$equiv`` cells of the outputs and
+       registers, with none unproven. Matched on every internal name as
+       well, the same proof leaves only ``above_any`` unproven.
+       ``make mutant-proofs-fails`` proves an arbiter that always picks
+       source 0 in the same way, and passed because that proof failed with
+       36 cells unproven. The sign-off's proof does not settle the mutant on
+       the full design in its time, so it stays a survivor.
    * - 25
      - the request channel's wait counter of the local operation is held in
        reset while the ring runs, so that operation never goes ahead of a
