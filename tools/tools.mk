@@ -39,16 +39,20 @@ $(EQUIV) $(1) $(2) $(4) --stages $(3) --tracker-depth $(TRACKER_DEPTH) --threads
   $(addprefix --register ,$(5))
 endef
 
-# $(call prove_unequal,NETLIST,FOLDER,STAGES,SOURCES) passes only on the
-# checker's own verdict of not equal (1) or no answer (2), so that a job that
-# could not run fails it
+# $(call prove_unequal,NETLIST,FOLDER,STAGES,SOURCES[,REGISTER=NET ..]) runs
+# the same job on a netlist that must differ. It passes only on the checker's
+# verdict of not equal (exit 1) with a difference and its trace, so that no
+# answer (2), a pass or a job that could not run fails it.
 define prove_unequal
-rm -f $(2)/report.json
+rm -f $(2)/report.json $(2)/difference.vcd
 status=0; \
-$(call prove_equal,$(1),$(2),$(3),$(4)) || status=$$?; \
+$(call prove_equal,$(1),$(2),$(3),$(4),$(5)) || status=$$?; \
 echo "status $$status"; \
-test $$status -eq 1 -o $$status -eq 2
-grep -q '"verdict":"\(NOT-EQUIVALENT\|INCONCLUSIVE\)"' $(2)/report.json
+test $$status -eq 1
+grep -q '"verdict":"NOT-EQUIVALENT"' $(2)/report.json
+grep -q '"differences_found":[1-9]' $(2)/report.json
+grep -o '"why":"[^"]*"' $(2)/report.json
+test -s $(2)/difference.vcd
 endef
 
 # The equivalence targets under the tool's name. Saving the default goal

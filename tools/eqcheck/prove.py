@@ -209,6 +209,7 @@ def main():
         "budget_wall_s": options.wall,
         "report_json": "report.json",
         "log_file": "eqcheck.log",
+        "trace_vcd": "difference.vcd",
     }
     with open(os.path.join(folder, "job.yaml"), "w") as file:
         for key, value in job.items():
