@@ -509,12 +509,15 @@ pipeline model are the two protocol models.
      - the sign-off of stepping B on the base of run r16 (run b2): its
        equivalence check passed 6 of 6 items, and its rtl check 6 of 6.
        ``make equiv-stepping-b`` proves stepping B's routed netlist equal to
-       the patched RTL in 45 s on 4 threads, and ``make
-       equiv-stepping-b-fails`` sees the unpatched RTL not proved equal to it
-       (run e1). The earlier proofs without a verdict came from the clock
-       tree's copies of clock gates and from the flag's spare flop, which no
-       name paired with its register, not from scan, lockup latches or
-       spares.
+       the patched RTL in 45 s on 4 threads (run e1). ``make
+       equiv-stepping-b-fails`` runs the same proof on a copy of that netlist
+       whose gate on the flag's D pin is a NOR2 instead of a NAND2. On run
+       r18's netlist it found the two not equivalent at ``cfg_rdata[3]``
+       (STATUS[3]) with a trace in 370 s and 478 s (two runs on 4 threads),
+       and the unchanged netlist was proved equal in 33 s. The earlier proofs
+       without a verdict came from the clock tree's copies of clock gates and
+       from the flag's spare flop, which no name paired with its register,
+       not from scan, lockup latches or spares.
    * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is
