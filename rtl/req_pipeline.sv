@@ -136,7 +136,7 @@ module req_pipeline
   localparam logic [1:0] KIND_RESEND = 2'd1;
   localparam logic [1:0] KIND_TAG_WRITE = 2'd2;
 
-  // Jobs carried through L1 and L2
+  // Jobs carried through L1 and L2, one in each lane
   typedef enum logic [2:0] {
     JOB_NONE,
     JOB_HELD,
@@ -147,81 +147,116 @@ module req_pipeline
     JOB_TAG_WRITE
   } job_t;
 
-  // Admission into stage D. The credit comes late, with the ready of the ring output,
-  // so the rest of the admission is formed without it.
-  logic ring_take;
-  logic i_through;
-  logic d_load;
-  logic admission_ready;
-  logic admission_open;
+  // Stage I: what the ring request will need in stage D
+  logic [3:0] i_opcode;
+  logic       i_leg;
+  logic       i_for_me;
+  logic       i_mine;
+  logic       i_lookup;
+  logic       i_reads;
+  logic       i_ends;
+  logic       i_ready;
 
-  // A request waits only for what it may need: an ordering-leg request for the tracker's
-  // response queue, and one with a lookup for the update queue and the command table.
-  logic i_for_me;
-  logic i_lookup;
-  logic local_lookup;
-  logic i_ready;
-  logic local_ready;
-
-  // Only an ordering-leg request for this home may need the tracker's response queue
+  assign i_opcode = i_req_flit[REQ_OP_HI:REQ_OP_LO];
+  assign i_leg = i_req_flit[REQ_LEG];
   assign i_for_me = {add_mod3(i_residue_a, i_residue_b), i_fold} == stop_id;
-  assign i_lookup = enable && i_req_flit[REQ_LEG];
-  assign local_lookup = local_kind != KIND_RESEND;
-  assign i_ready = !(enable && !i_req_flit[REQ_LEG] && i_for_me && !response_space)
+  assign i_mine = i_req_flit[REQ_STOP_HI:REQ_STOP_LO] == stop_id;
+  assign i_lookup = enable && i_leg;
+  assign i_reads = i_lookup && !i_mine;
+
+  // A snoop leg back at its home and a writeback for this home end here and send nothing
+  // on, so they take no stage E credit
+  assign i_ends = enable && i_for_me && (i_leg || i_opcode == ROP_WB);
+
+  // A request waits only for what it may need: an ordering-leg request for this home for
+  // the tracker's response queue, and one with a lookup for the update queue and the
+  // command table.
+  assign i_ready = !(enable && !i_leg && i_for_me && !response_space)
                 && !(i_lookup && (queue_high || !command_space));
+
+  // Local operation
+  logic local_lookup;
+  logic local_ready;
+  logic local_credit;
+
+  assign local_lookup = local_kind != KIND_RESEND;
   assign local_ready = !(local_lookup && (queue_high || !command_space));
-  // A local operation that has been passed over 32 times goes ahead of the request at
-  // stage I, which waits in the input buffer.
+  assign local_credit = local_kind != KIND_TAG_WRITE;
+
+  // Admission. A local operation takes stage D alone in a cycle with no ring request, or
+  // after 32 passes ahead of it. It also joins a ring request in stage D when the two need
+  // one tag lookup at most and, unless it is a tag write, the ring request ends here. The
+  // credit comes late, with the ready of the ring output, so it only gates the valid bits.
+  logic i_through;
+  logic ring_take;
+  logic join_allowed;
+  logic local_alone;
+  logic local_join;
+
   assign i_through = i_req_valid && !(local_first && local_valid && local_ready);
-  assign admission_ready = i_through ? i_ready : local_ready;
-  assign admission_open = admission_ready && credit_available;
-  assign ring_take = i_through && admission_open;
-  assign local_take = !i_through && admission_open && local_valid;
+  assign ring_take = i_through && i_ready && (i_ends || credit_available);
+  assign join_allowed = local_valid && local_ready && !(local_lookup && i_reads)
+                     && (!local_credit || i_ends);
+  assign local_join = ring_take && join_allowed && (!local_credit || credit_available);
+  assign local_alone = !i_through && local_valid && local_ready && (!local_credit || credit_available);
+  assign local_take = local_alone || local_join;
   assign local_pending = local_valid && !local_take;
-  assign local_passed = local_valid && ring_take;
+  assign local_passed = local_valid && ring_take && !local_take;
   assign i_req_pop = ring_take;
-  assign credit_want = admission_ready && (i_through || (local_valid && local_kind != KIND_TAG_WRITE));
-  assign d_load = ring_take || local_take;
 
-  // Stage D data loads in every cycle and only its valid bit waits for the admission,
-  // which depends on the late ready of the ring output.
-  assign d_load_flit = i_through ? i_req_flit : local_flit;
+  // At most one of the pair takes a credit, since a local operation that takes one joins
+  // only a ring request that ends here
+  assign credit_want = i_through ? i_ready && (!i_ends || (join_allowed && local_credit))
+                                 : local_valid && local_ready && local_credit;
 
-  // Stage D registers
+  assign d_load_flit = i_req_flit;
+
+  // Stage D registers, ring lane
   logic                 d_valid;
-  logic                 d_local;
-  logic [1:0]           d_kind;
   logic [REQ_W-1:0]     d_flit;
   logic                 d_has_slot;
   logic [REC_IDX_W-1:0] d_slot;
   logic                 d_for_me;
-  logic [RTAG_W-1:0]    d_local_index;
-  logic [2:0]           d_way;
-  logic [1:0]           d_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
-      d_local <= 1'b0;
-      d_kind <= '0;
       d_flit <= '0;
       d_has_slot <= 1'b0;
       d_slot <= '0;
       d_for_me <= 1'b0;
-      d_local_index <= '0;
-      d_way <= '0;
-      d_state <= '0;
     end else begin
-      d_valid <= d_load;
-      d_local <= !i_through;
-      d_kind <= local_kind;
-      d_flit <= d_load_flit;
-      d_has_slot <= i_through && i_req_has_slot;
+      d_valid <= ring_take;
+      d_flit <= i_req_flit;
+      d_has_slot <= i_req_has_slot;
       d_slot <= i_req_slot;
       d_for_me <= i_for_me;
-      d_local_index <= local_index;
-      d_way <= local_way;
-      d_state <= local_state;
+    end
+  end
+
+  // Stage D registers, local lane
+  logic              dl_valid;
+  logic [1:0]        dl_kind;
+  logic [REQ_W-1:0]  dl_flit;
+  logic [RTAG_W-1:0] dl_index;
+  logic [2:0]        dl_way;
+  logic [1:0]        dl_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dl_valid <= 1'b0;
+      dl_kind <= '0;
+      dl_flit <= '0;
+      dl_index <= '0;
+      dl_way <= '0;
+      dl_state <= '0;
+    end else begin
+      dl_valid <= local_take;
+      dl_kind <= local_kind;
+      dl_flit <= local_flit;
+      dl_index <= local_index;
+      dl_way <= local_way;
+      dl_state <= local_state;
     end
   end
 
@@ -231,7 +266,6 @@ module req_pipeline
   logic [STOP_W-1:0] d_requester;
   logic              d_mine;
   logic              d_attached;
-  logic              d_ring;
   logic              d_pass;
   logic              d_order;
   logic              d_snoop_home;
@@ -245,12 +279,11 @@ module req_pipeline
   assign d_requester = d_flit[REQ_STOP_HI:REQ_STOP_LO];
   assign d_mine = d_requester == stop_id;
   assign d_attached = d_flit[REQ_ATTACHED];
-  assign d_ring = d_valid && !d_local;
 
-  assign d_pass = d_ring && (!enable || (!d_flit[REQ_LEG] && !d_for_me));
-  assign d_order = d_ring && enable && !d_flit[REQ_LEG] && d_for_me;
-  assign d_snoop_home = d_ring && enable && d_flit[REQ_LEG] && d_for_me;
-  assign d_snoop_pass = d_ring && enable && d_flit[REQ_LEG] && !d_for_me;
+  assign d_pass = d_valid && (!enable || (!d_flit[REQ_LEG] && !d_for_me));
+  assign d_order = d_valid && enable && !d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_home = d_valid && enable && d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_pass = d_valid && enable && d_flit[REQ_LEG] && !d_for_me;
 
   // Predictor: mode 1 always forwards, mode 2 always holds
   always_comb begin
@@ -284,14 +317,15 @@ module req_pipeline
   assign d_snoop_opcode = d_opcode;
   assign d_snoop_mine = d_mine;
 
-  // Stage D: forward path to stage E
+  // Stage D: forward path to stage E. A resend joins only a ring request that ends here,
+  // so the two lanes never forward in one cycle.
   logic forward_snoop;
   logic forward_ordered;
   logic forward_resend;
 
   assign forward_snoop = d_snoop_pass && !d_hold;
   assign forward_ordered = d_ordered && d_opcode != ROP_WB;
-  assign forward_resend = d_valid && d_local && d_kind == KIND_RESEND;
+  assign forward_resend = dl_valid && dl_kind == KIND_RESEND;
   assign forward_valid = d_pass || forward_snoop || forward_ordered || forward_resend;
   assign forward_has_slot = forward_snoop && !d_keep_attached;
   assign forward_slot = d_slot;
@@ -300,7 +334,9 @@ module req_pipeline
   // for the tracker's decision.
   always_comb begin
     forward_flit = d_flit_out;
-    if (d_order) begin
+    if (forward_resend) begin
+      forward_flit = dl_flit;
+    end else if (d_order) begin
       forward_flit[REQ_LEG] = 1'b1;
       forward_flit[REQ_ATTACHED] = 1'b1;
       forward_flit[REQ_REC_HI:REQ_REC_LO] = '0;
@@ -311,12 +347,14 @@ module req_pipeline
     end
   end
 
-  // Stage D: consumed flits give their stage E credit back
-  assign credit_return = (d_order && d_consumed) || d_snoop_home;
+  // Stage D: an ordering-leg request retried here gives its stage E credit back
+  assign credit_return = d_order && d_consumed && d_opcode != ROP_WB;
 
-  // Stage D: lookup
-  logic d_lookup;
+  // Stage D: jobs and the tag lookup. Admission leaves the lookup port to one lane.
   job_t d_job;
+  job_t dl_job;
+  logic d_lookup;
+  logic dl_lookup;
 
   always_comb begin
     d_job = JOB_NONE;
@@ -328,16 +366,22 @@ module req_pipeline
       end
     end else if (d_snoop_home) begin
       d_job = d_attached ? JOB_HOME_FINAL : JOB_HOME_SLOT;
-    end else if (d_valid && d_local && d_kind == KIND_NEW) begin
-      d_job = JOB_CHECK;
-    end else if (d_valid && d_local && d_kind == KIND_TAG_WRITE) begin
-      d_job = JOB_TAG_WRITE;
     end
   end
 
-  assign d_lookup = (d_job != JOB_NONE) && !((d_snoop_pass || d_snoop_home) && d_mine);
-  assign lookup_valid = d_lookup;
-  assign lookup_line = d_line;
+  always_comb begin
+    dl_job = JOB_NONE;
+    if (dl_valid && dl_kind == KIND_NEW) begin
+      dl_job = JOB_CHECK;
+    end else if (dl_valid && dl_kind == KIND_TAG_WRITE) begin
+      dl_job = JOB_TAG_WRITE;
+    end
+  end
+
+  assign d_lookup = d_job != JOB_NONE && !d_mine;
+  assign dl_lookup = dl_job != JOB_NONE;
+  assign lookup_valid = d_lookup || dl_lookup;
+  assign lookup_line = d_lookup ? d_line : dl_flit[REQ_ADDR_HI:REQ_ADDR_LO];
 
   // Stage L1 registers
   job_t                 l1_job;
@@ -346,6 +390,8 @@ module req_pipeline
   logic [REC_IDX_W-1:0] l1_slot;
   logic [TRK_IDX_W-1:0] l1_tracker_index;
   logic                 l1_home_found;
+  job_t                 l1_local_job;
+  logic [REQ_W-1:0]     l1_local_flit;
   logic [RTAG_W-1:0]    l1_local_index;
   logic [2:0]           l1_way;
   logic [1:0]           l1_state;
@@ -358,6 +404,8 @@ module req_pipeline
       l1_slot <= '0;
       l1_tracker_index <= '0;
       l1_home_found <= 1'b0;
+      l1_local_job <= JOB_NONE;
+      l1_local_flit <= '0;
       l1_local_index <= '0;
       l1_way <= '0;
       l1_state <= '0;
@@ -374,9 +422,11 @@ module req_pipeline
       l1_slot <= d_slot;
       l1_tracker_index <= d_home_index;
       l1_home_found <= d_home_found;
-      l1_local_index <= d_local_index;
-      l1_way <= d_way;
-      l1_state <= d_state;
+      l1_local_job <= dl_job;
+      l1_local_flit <= dl_flit;
+      l1_local_index <= dl_index;
+      l1_way <= dl_way;
+      l1_state <= dl_state;
 
       // Record slot of the request, settled one cycle after stage D
       resolve_valid <= d_has_slot && (d_snoop_pass || d_snoop_home);
@@ -398,6 +448,8 @@ module req_pipeline
   logic [REC_IDX_W-1:0] l2_slot;
   logic [TRK_IDX_W-1:0] l2_tracker_index;
   logic                 l2_home_found;
+  job_t                 l2_local_job;
+  logic [REQ_W-1:0]     l2_local_flit;
   logic [RTAG_W-1:0]    l2_local_index;
   logic [2:0]           l2_way;
   logic [1:0]           l2_state;
@@ -410,6 +462,8 @@ module req_pipeline
       l2_slot <= '0;
       l2_tracker_index <= '0;
       l2_home_found <= 1'b0;
+      l2_local_job <= JOB_NONE;
+      l2_local_flit <= '0;
       l2_local_index <= '0;
       l2_way <= '0;
       l2_state <= '0;
@@ -420,13 +474,15 @@ module req_pipeline
       l2_slot <= l1_slot;
       l2_tracker_index <= l1_tracker_index;
       l2_home_found <= l1_home_found;
+      l2_local_job <= l1_local_job;
+      l2_local_flit <= l1_local_flit;
       l2_local_index <= l1_local_index;
       l2_way <= l1_way;
       l2_state <= l1_state;
     end
   end
 
-  // Stage L2: snoop outcome
+  // Stage L2: snoop outcome of the ring lane
   logic [3:0]       l2_opcode;
   logic             l2_snoop;
   logic             l2_hit;
@@ -504,17 +560,17 @@ module req_pipeline
 
   assign l2_merged_record = l2_flit[REQ_REC_HI:REQ_REC_LO] | l2_own_record;
 
-  // Stage L2: tag update
+  // Stage L2: tag update of the lane that looked up
   always_comb begin
     update_valid = 1'b0;
     update_way = result_way;
     update_state = l2_new_state;
-    if (l2_snoop) begin
+    if (l2_lookup) begin
       update_valid = l2_change;
-    end else if (l2_job == JOB_CHECK) begin
+    end else if (l2_local_job == JOB_CHECK) begin
       update_valid = check_invalidate;
       update_state = ST_I;
-    end else if (l2_job == JOB_TAG_WRITE) begin
+    end else if (l2_local_job == JOB_TAG_WRITE) begin
       update_valid = 1'b1;
       update_way = l2_way;
       update_state = l2_state;
@@ -534,23 +590,25 @@ module req_pipeline
   assign train_supplied = l2_supplied;
 
   // Stage L2: entry check of a local request
-  assign check_valid = l2_job == JOB_CHECK;
+  assign check_valid = l2_local_job == JOB_CHECK;
   assign check_index = l2_local_index;
-  assign check_hit = l2_hit;
+  assign check_hit = result_valid && result_hit;
   assign check_state = result_state;
 
   // Stage L2: a local request that is not sent gives its credit back
-  assign credit_return_late = l2_job == JOB_CHECK && !check_send;
+  assign credit_return_late = l2_local_job == JOB_CHECK && !check_send;
 
-  // Stage L2: held requests and checked local requests leave for stage E
+  // Stage L2: held requests and checked local requests leave for stage E. A checked
+  // request joins only a ring request that ends here, so the two never leave together.
   always_comb begin
     held_valid = 1'b0;
     held_flit = l2_flit;
     if (l2_job == JOB_HELD) begin
       held_valid = 1'b1;
       held_flit[REQ_REC_HI:REQ_REC_LO] = l2_merged_record;
-    end else if (l2_job == JOB_CHECK && check_send) begin
+    end else if (l2_local_job == JOB_CHECK && check_send) begin
       held_valid = 1'b1;
+      held_flit = l2_local_flit;
       if (check_as_rdx) begin
         held_flit[REQ_OP_HI:REQ_OP_LO] = ROP_RDX;
       end

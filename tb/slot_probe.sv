@@ -20,12 +20,14 @@ module slot_probe (
     "local operation waits for tag queue or command table room",
     "ordering-leg request ended here (retry or writeback)",
     "snoop-leg request back at its home",
-    "tag write",
+    "tag write alone",
     "local request dropped after its check"
   };
   longint req_lost [REQ_CAUSES];
   longint req_sent;
   longint req_deferred;
+  longint joined;
+  longint tag_writes_joined;
 
   // Response and data channels: stage E cycles that take no flit
   localparam int SIDE_CAUSES = 4;
@@ -73,6 +75,8 @@ module slot_probe (
     slot_cycles = '{default: 0};
     req_sent = 0;
     req_deferred = 0;
+    joined = 0;
+    tag_writes_joined = 0;
     rsp_ended = 0;
     dat_ended = 0;
     rsp_local_waiting = 0;
@@ -90,6 +94,8 @@ module slot_probe (
     foreach (req_lost[k]) total += req_lost[k];
     $display("BENCH NOTE req causes: %0d stage D slots sent nothing in %0d cycles (%0d sent, %0d held or checked and sent later)",
              total, cycles, req_sent, req_deferred);
+    $display("BENCH NOTE req: %0d local requests and resends joined a ring request that ended here, %0d tag writes joined a ring request",
+             joined, tag_writes_joined);
     foreach (req_lost[k]) if (req_lost[k] > 0) $display("BENCH NOTE req cause %6d  %s", req_lost[k], REQ_CAUSE_TEXT[k]);
     $display("BENCH NOTE req: record table short of space in %0d cycles; slot-cycles by what the slot waits for:", table_low_cycles);
     foreach (slot_cycles[k])
@@ -132,15 +138,18 @@ module slot_probe (
       cycles++;
 
       // Stage D
-      if (tb_bayamo_rs.dut.u_req_pipeline.d_valid) begin
-        if (tb_bayamo_rs.dut.u_req_pipeline.forward_valid) req_sent++;
-        else if (!tb_bayamo_rs.dut.u_req_pipeline.d_local) begin
-          if (tb_bayamo_rs.dut.u_req_pipeline.d_hold) req_deferred++;
-          else if (tb_bayamo_rs.dut.u_req_pipeline.d_snoop_home) req_lost[10]++;
-          else req_lost[9]++;
-        end else if (tb_bayamo_rs.dut.u_req_pipeline.d_kind == 2'd2) req_lost[11]++;
-        else req_deferred++;
-      end else if (prev_i_valid) req_lost[prev_credit ? 6 : 5]++;
+      if (tb_bayamo_rs.dut.u_req_pipeline.forward_valid) begin
+        req_sent++;
+        if (tb_bayamo_rs.dut.u_req_pipeline.dl_valid && tb_bayamo_rs.dut.u_req_pipeline.d_valid) joined++;
+      end else if (tb_bayamo_rs.dut.u_req_pipeline.d_valid && tb_bayamo_rs.dut.u_req_pipeline.d_hold) req_deferred++;
+      else if (tb_bayamo_rs.dut.u_req_pipeline.dl_valid && tb_bayamo_rs.dut.u_req_pipeline.dl_kind == 2'd0) begin
+        req_deferred++;
+        if (tb_bayamo_rs.dut.u_req_pipeline.d_valid) joined++;
+      end else if (tb_bayamo_rs.dut.u_req_pipeline.d_valid) begin
+        if (tb_bayamo_rs.dut.u_req_pipeline.d_snoop_home) req_lost[10]++;
+        else req_lost[9]++;
+      end else if (tb_bayamo_rs.dut.u_req_pipeline.dl_valid) req_lost[11]++;
+      else if (prev_i_valid) req_lost[prev_credit ? 6 : 5]++;
       else if (prev_local_valid) req_lost[prev_credit ? 8 : 7]++;
       else begin
         case (refusal_history[1])
@@ -149,7 +158,9 @@ module slot_probe (
           default: req_lost[4]++;
         endcase
       end
-      if (tb_bayamo_rs.dut.u_req_pipeline.l2_job == 3'd5 && !tb_bayamo_rs.dut.u_req_pipeline.check_send) begin
+      if (tb_bayamo_rs.dut.u_req_pipeline.dl_valid && tb_bayamo_rs.dut.u_req_pipeline.dl_kind == 2'd2
+          && tb_bayamo_rs.dut.u_req_pipeline.d_valid) tag_writes_joined++;
+      if (tb_bayamo_rs.dut.u_req_pipeline.l2_local_job == 3'd5 && !tb_bayamo_rs.dut.u_req_pipeline.check_send) begin
         req_lost[12]++;
         req_deferred--;
       end
