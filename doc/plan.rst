@@ -624,10 +624,11 @@ goes I, D, L1, L2, E, O and leaves after 6.
        tag bank and row are computed, and a record slot is reserved for a
        snoop-leg request.
    * - D
-     - A local operation merges into an empty slot. The home tracker compares,
-       decides and updates in this one cycle. The local request table is
-       compared against the snoop, the predictor is read and chooses hold or
-       forward, and the tag row address goes to the memory of its bank.
+     - Two lanes: the ring request and a local operation. The home tracker
+       compares, decides and updates in this one cycle. The local request
+       table is compared against the snoop, the predictor is read and chooses
+       hold or forward, and the tag row address of the one lane that looks up
+       goes to the memory of its bank.
    * - L1
      - The tag memory is read, and its data is captured in flops beside the
        memory pins.
@@ -640,14 +641,52 @@ goes I, D, L1, L2, E, O and leaves after 6.
      - Ring output register.
 
 A forwarded request leaves stage D for E at once, while its lookup continues
-through L1 and L2 and ends in its record slot. Local operations take stage D
-only in a cycle with no through request. They are the tag writes that follow
-FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
+through L1 and L2 and ends in its record slot. A returning snoop leg at its
+home ends at L2 as well. Local operations are the tag writes that follow
+FILL_DONE, resends, and new cluster requests (EVICT included), offered in that
 order because the first two bring table entries nearer to being freed. A local
-request then travels the held path, so its L2 result decides what it sends,
-and a returning snoop leg at its home ends at L2 as well. A local operation
-that has waited too long may go ahead of a through request (see local
-injection below).
+request travels the held path, so its L2 result decides what it sends, and a
+resend is forwarded from stage D.
+
+Stage D has two lanes, one for the ring request and one for a local
+operation, and each lane carries its own job through L1 and L2. The tags still
+take one lookup per cycle, so at most one lane looks up. A local operation
+takes stage D in one of three ways:
+
+* alone, in a cycle with no ring request,
+* alone and ahead of the ring request, after it has been passed over 32 times
+  (see local injection below),
+* together with the ring request. A tag write joins any ring request that
+  does not read the tags (an ordering-leg request, or a snoop leg at its own
+  requester). A resend or a new request joins a ring request that ends here,
+  which is a snoop leg back at its home or a writeback for this home, and a
+  new request only if that ring request does not read the tags either.
+
+A ring request that ends here sends nothing on, so a local operation that
+joins it fills the output slot that it leaves. A tag write sends nothing, so it
+no longer takes a slot of its own. Whether a ring request ends here, and
+whether it reads the tags, follows from its leg, opcode, requester and home,
+which stage I already has. An ordering-leg request for this home other than a
+writeback may be ordered and sent on, so no local operation joins it.
+
+Every lane keeps one output slot per cycle at most. Stage D forwards a ring
+request or a resend, never both, because a resend joins only a ring request
+that ends here. At L2 a held ring request and a checked local request never
+leave together, because a new request joins only a ring request that ends
+here and a held request does not. Each request takes a stage E credit as it
+enters stage D, except one that ends here, and a local operation that takes a
+credit joins only such a request, so at most one credit is taken per cycle. An
+ordering-leg request retried by the home gives its credit back in stage D, and
+a checked request that is not sent gives its credit back at L2.
+
+We derived the lanes from the causes of empty request slots (run records w2
+and w5). With one operation per cycle, every tag write, every request that
+ended here and every input bubble after a refusal for record table space left
+an output slot empty, and without the refusals the workload run would still
+have been bounded at 962. In the workload run the local lane now takes 93 tag
+writes and 116 resends or new requests beside a ring request, and the slots
+left empty fall to the snoop legs back at their home that no local operation
+could join (run record w6).
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline

@@ -27,6 +27,8 @@ module slot_probe (
   longint req_sent;
   longint req_deferred;
   longint joined;
+  longint queue_cycles [5];
+  longint queue_high_cycles;
   longint tag_writes_joined;
 
   // Response and data channels: stage E cycles that take no flit
@@ -76,6 +78,8 @@ module slot_probe (
     req_sent = 0;
     req_deferred = 0;
     joined = 0;
+    queue_cycles = '{default: 0};
+    queue_high_cycles = 0;
     tag_writes_joined = 0;
     rsp_ended = 0;
     dat_ended = 0;
@@ -96,6 +100,8 @@ module slot_probe (
              total, cycles, req_sent, req_deferred);
     $display("BENCH NOTE req: %0d local requests and resends joined a ring request that ended here, %0d tag writes joined a ring request",
              joined, tag_writes_joined);
+    $display("BENCH NOTE tag update queue: cycles with 0 to 4 entries %0d %0d %0d %0d %0d, %0d cycles high",
+             queue_cycles[0], queue_cycles[1], queue_cycles[2], queue_cycles[3], queue_cycles[4], queue_high_cycles);
     foreach (req_lost[k]) if (req_lost[k] > 0) $display("BENCH NOTE req cause %6d  %s", req_lost[k], REQ_CAUSE_TEXT[k]);
     $display("BENCH NOTE req: record table short of space in %0d cycles; slot-cycles by what the slot waits for:", table_low_cycles);
     foreach (slot_cycles[k])
@@ -164,6 +170,9 @@ module slot_probe (
         req_lost[12]++;
         req_deferred--;
       end
+
+      queue_cycles[tb_bayamo_rs.dut.u_snoop_tags.queue_count]++;
+      if (tb_bayamo_rs.dut.u_snoop_tags.queue_high) queue_high_cycles++;
 
       // Record table
       if (!tb_bayamo_rs.dut.allow_req) table_low_cycles++;
