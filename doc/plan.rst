@@ -659,8 +659,13 @@ takes stage D in one of three ways:
 * together with the ring request. A tag write joins any ring request that
   does not read the tags (an ordering-leg request, or a snoop leg at its own
   requester). A resend or a new request joins a ring request that ends here,
-  which is a snoop leg back at its home or a writeback for this home, and a
-  new request only if that ring request does not read the tags either.
+  which is a snoop leg back at its home or a writeback for this home. A new
+  UPG, WB or EVICT reads the tags for its entry check, so it joins only if
+  that ring request does not read them.
+
+A new RDS or RDX is sent whatever its entry check finds, so its check reads no
+tags. This matters, because most new requests are reads and most ring requests
+that end here are snoop legs back at their home, which read the tags.
 
 A ring request that ends here sends nothing on, so a local operation that
 joins it fills the output slot that it leaves. A tag write sends nothing, so it
@@ -683,10 +688,10 @@ We derived the lanes from the causes of empty request slots (run records w2
 and w5). With one operation per cycle, every tag write, every request that
 ended here and every input bubble after a refusal for record table space left
 an output slot empty, and without the refusals the workload run would still
-have been bounded at 962. In the workload run the local lane now takes 93 tag
-writes and 116 resends or new requests beside a ring request, and the slots
-left empty fall to the snoop legs back at their home that no local operation
-could join (run record w6).
+have been bounded at 962. With the local lane the workload run reaches
+996 and seeds 2 to 9 reach 988 to 997, and the slots left empty are mostly
+retries of ordering-leg requests for this home, which no local operation can
+join (run record w6).
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline

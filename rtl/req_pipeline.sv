@@ -179,7 +179,13 @@ module req_pipeline
   logic local_ready;
   logic local_credit;
 
-  assign local_lookup = local_kind != KIND_RESEND;
+  // Only a tag write and the entry checks that depend on the line's state read the tags.
+  // A read or an exclusive read is sent whatever its check finds.
+  function automatic logic local_reads(input logic [1:0] kind, input logic [3:0] opcode);
+    return kind == KIND_TAG_WRITE || (kind == KIND_NEW && opcode != ROP_RDS && opcode != ROP_RDX);
+  endfunction
+
+  assign local_lookup = local_reads(local_kind, local_flit[REQ_OP_HI:REQ_OP_LO]);
   assign local_ready = !(local_lookup && (queue_high || !command_space));
   assign local_credit = local_kind != KIND_TAG_WRITE;
 
@@ -379,7 +385,7 @@ module req_pipeline
   end
 
   assign d_lookup = d_job != JOB_NONE && !d_mine;
-  assign dl_lookup = dl_job != JOB_NONE;
+  assign dl_lookup = dl_valid && local_reads(dl_kind, dl_flit[REQ_OP_HI:REQ_OP_LO]);
   assign lookup_valid = d_lookup || dl_lookup;
   assign lookup_line = d_lookup ? d_line : dl_flit[REQ_ADDR_HI:REQ_ADDR_LO];
 
@@ -391,6 +397,7 @@ module req_pipeline
   logic [TRK_IDX_W-1:0] l1_tracker_index;
   logic                 l1_home_found;
   job_t                 l1_local_job;
+  logic                 l1_local_lookup;
   logic [REQ_W-1:0]     l1_local_flit;
   logic [RTAG_W-1:0]    l1_local_index;
   logic [2:0]           l1_way;
@@ -405,6 +412,7 @@ module req_pipeline
       l1_tracker_index <= '0;
       l1_home_found <= 1'b0;
       l1_local_job <= JOB_NONE;
+      l1_local_lookup <= 1'b0;
       l1_local_flit <= '0;
       l1_local_index <= '0;
       l1_way <= '0;
@@ -423,6 +431,7 @@ module req_pipeline
       l1_tracker_index <= d_home_index;
       l1_home_found <= d_home_found;
       l1_local_job <= dl_job;
+      l1_local_lookup <= dl_lookup;
       l1_local_flit <= dl_flit;
       l1_local_index <= dl_index;
       l1_way <= dl_way;
@@ -449,6 +458,7 @@ module req_pipeline
   logic [TRK_IDX_W-1:0] l2_tracker_index;
   logic                 l2_home_found;
   job_t                 l2_local_job;
+  logic                 l2_local_lookup;
   logic [REQ_W-1:0]     l2_local_flit;
   logic [RTAG_W-1:0]    l2_local_index;
   logic [2:0]           l2_way;
@@ -463,6 +473,7 @@ module req_pipeline
       l2_tracker_index <= '0;
       l2_home_found <= 1'b0;
       l2_local_job <= JOB_NONE;
+      l2_local_lookup <= 1'b0;
       l2_local_flit <= '0;
       l2_local_index <= '0;
       l2_way <= '0;
@@ -475,6 +486,7 @@ module req_pipeline
       l2_tracker_index <= l1_tracker_index;
       l2_home_found <= l1_home_found;
       l2_local_job <= l1_local_job;
+      l2_local_lookup <= l1_local_lookup;
       l2_local_flit <= l1_local_flit;
       l2_local_index <= l1_local_index;
       l2_way <= l1_way;
@@ -592,7 +604,7 @@ module req_pipeline
   // Stage L2: entry check of a local request
   assign check_valid = l2_local_job == JOB_CHECK;
   assign check_index = l2_local_index;
-  assign check_hit = result_valid && result_hit;
+  assign check_hit = l2_local_lookup && result_valid && result_hit;
   assign check_state = result_state;
 
   // Stage L2: a local request that is not sent gives its credit back

@@ -27,6 +27,8 @@ module slot_probe (
   longint req_sent;
   longint req_deferred;
   longint joined;
+  longint home_unjoined [4];
+  int prev_local_kind;
   longint queue_cycles [5];
   longint queue_high_cycles;
   longint tag_writes_joined;
@@ -78,6 +80,7 @@ module slot_probe (
     req_sent = 0;
     req_deferred = 0;
     joined = 0;
+    home_unjoined = '{default: 0};
     queue_cycles = '{default: 0};
     queue_high_cycles = 0;
     tag_writes_joined = 0;
@@ -100,6 +103,8 @@ module slot_probe (
              total, cycles, req_sent, req_deferred);
     $display("BENCH NOTE req: %0d local requests and resends joined a ring request that ended here, %0d tag writes joined a ring request",
              joined, tag_writes_joined);
+    $display("BENCH NOTE snoop legs back at home with no local operation joined: %0d none offered, %0d new request, %0d resend, %0d tag write",
+             home_unjoined[0], home_unjoined[1], home_unjoined[2], home_unjoined[3]);
     $display("BENCH NOTE tag update queue: cycles with 0 to 4 entries %0d %0d %0d %0d %0d, %0d cycles high",
              queue_cycles[0], queue_cycles[1], queue_cycles[2], queue_cycles[3], queue_cycles[4], queue_high_cycles);
     foreach (req_lost[k]) if (req_lost[k] > 0) $display("BENCH NOTE req cause %6d  %s", req_lost[k], REQ_CAUSE_TEXT[k]);
@@ -152,7 +157,10 @@ module slot_probe (
         req_deferred++;
         if (tb_bayamo_rs.dut.u_req_pipeline.d_valid) joined++;
       end else if (tb_bayamo_rs.dut.u_req_pipeline.d_valid) begin
-        if (tb_bayamo_rs.dut.u_req_pipeline.d_snoop_home) req_lost[10]++;
+        if (tb_bayamo_rs.dut.u_req_pipeline.d_snoop_home) begin
+          req_lost[10]++;
+          home_unjoined[prev_local_valid ? prev_local_kind + 1 : 0]++;
+        end
         else req_lost[9]++;
       end else if (tb_bayamo_rs.dut.u_req_pipeline.dl_valid) req_lost[11]++;
       else if (prev_i_valid) req_lost[prev_credit ? 6 : 5]++;
@@ -205,6 +213,7 @@ module slot_probe (
 
     prev_i_valid = tb_bayamo_rs.dut.u_req_pipeline.i_req_valid && !tb_bayamo_rs.dut.u_req_pipeline.local_take;
     prev_local_valid = tb_bayamo_rs.dut.u_req_pipeline.local_valid;
+    prev_local_kind = tb_bayamo_rs.dut.u_req_pipeline.local_kind;
     prev_credit = tb_bayamo_rs.dut.u_req_pipeline.credit_available;
     prev_allow = tb_bayamo_rs.dut.allow_req;
     prev_new_waits = new_waits;
