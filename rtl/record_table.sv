@@ -2,9 +2,10 @@
 // A slot is reserved when a snoop-leg request is taken at the ring input (and written
 // one cycle later, before any record can arrive for it), and stage D decides whether
 // the request keeps its record attached (the slot is released) or leaves without it. The slot then merges the upstream record, which is matched by
-// requester stop and tag, with this stop's own outcome. The merged record is sent as a
-// REC once the request has been accepted by the next stop, or at the home it goes to
-// the tracker as the final record.
+// requester stop and tag, with this stop's own outcome. Once the request has been
+// accepted by the next stop, the merged record moves to the REC queue and the slot is
+// freed, or at the home it goes to the tracker as the final record. The queue sends the
+// RECs oldest first, so that slots do not wait for response slots.
 module record_table
   import bayamo_pkg::*;
 (
@@ -76,7 +77,7 @@ module record_table
   logic [REC_IDX_W-1:0]                 send_index;
   logic                                 home_any;
   logic [REC_IDX_W-1:0]                 home_index;
-  logic                                 send_taken;
+  logic                                 hand_over;
   logic                                 home_taken;
 
   // Reservation taken at the ring input, written into its slot one cycle later
@@ -133,9 +134,9 @@ module record_table
 
   assign upstream_match = |upstream_hit;
 
-  // RECs leave in turn: the first ready slot at or after the one behind the last REC
-  // sent, so that no slot waits behind a train of lower ones. Final records go lowest
-  // first, since the tracker takes one in every cycle.
+  // One slot a cycle moves to the REC queue: the first ready slot at or after the one
+  // behind the last slot moved, so that no slot waits behind a train of lower ones.
+  // Final records go lowest first, since the tracker takes one in every cycle.
   logic [REC_IDX_W-1:0] send_turn;
   logic                 send_above_any;
   logic [REC_IDX_W-1:0] send_above;
@@ -169,15 +170,59 @@ module record_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_turn <= '0;
-    end else if (send_taken) begin
+    end else if (hand_over) begin
       send_turn <= send_index + REC_IDX_W'(1);
     end
   end
 
+  // REC queue
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_W = STOP_W + RTAG_W + REC_W;
+
+  logic [QUEUE_DEPTH-1:0][QUEUE_W-1:0] queue_entry;
+  logic [QUEUE_PTR_W-1:0]              queue_head;
+  logic [QUEUE_PTR_W-1:0]              queue_tail;
+  logic [QUEUE_PTR_W:0]                queue_count;
+  logic                                queue_pop;
+  logic [STOP_W-1:0]                   queue_requester;
+  logic [RTAG_W-1:0]                   queue_tag;
+  logic [REC_W-1:0]                    queue_record;
+
+  // A full queue leaves the ready slots waiting in the table
+  assign hand_over = send_any && queue_count != (QUEUE_PTR_W + 1)'(QUEUE_DEPTH);
+  assign queue_pop = rec_valid && rec_ready;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_entry[entry] <= '0;
+      end else if (hand_over && queue_tail == QUEUE_PTR_W'(entry)) begin
+        queue_entry[entry] <= {requester[send_index], tag[send_index], record[send_index]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (hand_over) begin
+        queue_tail <= queue_tail == QUEUE_PTR_W'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_PTR_W'(1);
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head == QUEUE_PTR_W'(QUEUE_DEPTH - 1) ? '0 : queue_head + QUEUE_PTR_W'(1);
+      end
+      queue_count <= queue_count + (QUEUE_PTR_W + 1)'(hand_over) - (QUEUE_PTR_W + 1)'(queue_pop);
+    end
+  end
+
   // Outputs
-  assign rec_valid = send_any;
-  assign rec_data = make_response(POP_REC, requester[send_index], tag[send_index], '0, record[send_index], stop_id);
-  assign send_taken = send_any && rec_ready;
+  assign {queue_requester, queue_tag, queue_record} = queue_entry[queue_head];
+  assign rec_valid = queue_count != '0;
+  assign rec_data = make_response(POP_REC, queue_requester, queue_tag, '0, queue_record, stop_id);
 
   assign final_valid = home_any;
   assign final_index = tracker_index[home_index];
@@ -195,7 +240,7 @@ module record_table
     assign resolve_here = resolve_valid && resolve_slot == REC_IDX_W'(slot);
     assign own_here = own_valid && own_slot == REC_IDX_W'(slot);
     assign accepted_here = accepted_valid && accepted_slot == REC_IDX_W'(slot);
-    assign freed[slot] = (send_taken && send_index == REC_IDX_W'(slot))
+    assign freed[slot] = (hand_over && send_index == REC_IDX_W'(slot))
                       || (home_taken && home_index == REC_IDX_W'(slot))
                       || (resolve_here && resolve_release);
 
