@@ -50,11 +50,15 @@ module slot_probe (
     "its upstream REC",
     "its own lookup",
     "the next stop to accept the request",
-    "a response slot for its REC",
+    "its move to the REC queue",
     "the home tracker"
   };
   longint slot_cycles [SLOT_STATES];
   longint table_low_cycles;
+  int     send_wait_peak;
+  longint queue_entry_cycles;
+  longint queue_full_cycles;
+  int     queue_peak;
   longint cycles;
 
   // Previous-cycle admission state of stage I
@@ -79,6 +83,10 @@ module slot_probe (
     dat_local_waiting = 0;
     rec_waiting = 0;
     table_low_cycles = 0;
+    send_wait_peak = 0;
+    queue_entry_cycles = 0;
+    queue_full_cycles = 0;
+    queue_peak = 0;
     cycles = 0;
     active = 1;
   endfunction
@@ -95,6 +103,9 @@ module slot_probe (
     foreach (slot_cycles[k])
       $display("BENCH NOTE record slots %6d  (mean %0d.%0d)  %s", slot_cycles[k], slot_cycles[k] / cycles,
                (slot_cycles[k] * 10 / cycles) % 10, SLOT_STATE_TEXT[k]);
+    $display("BENCH NOTE record slots ready for the REC queue: peak %0d of %0d", send_wait_peak, bayamo_pkg::REC_DEPTH);
+    $display("BENCH NOTE REC queue: mean %0d.%0d, peak %0d of %0d entries, full in %0d cycles", queue_entry_cycles / cycles,
+             (queue_entry_cycles * 10 / cycles) % 10, queue_peak, tb_bayamo_rs.dut.u_record_table.QUEUE_DEPTH, queue_full_cycles);
     total = 0;
     foreach (rsp_lost[k]) total += rsp_lost[k];
     $display("BENCH NOTE rsp causes: %0d stage E cycles took no flit, %0d responses ended at the stop, %0d cycles a local response waited, %0d of them a REC",
@@ -118,6 +129,7 @@ module slot_probe (
     int refusal;
     bit new_waits;
     bit op_reloading;
+    int send_waits;
 
     // Refusal at the request input: 1 for record table space, 2 for a full buffer, 3 for nothing offered
     refusal = 0;
@@ -156,15 +168,23 @@ module slot_probe (
 
       // Record table
       if (!tb_bayamo_rs.dut.allow_req) table_low_cycles++;
-      for (int slot = 0; slot < 16; slot++) begin
+      send_waits = 0;
+      for (int slot = 0; slot < bayamo_pkg::REC_DEPTH; slot++) begin
         if (!tb_bayamo_rs.dut.u_record_table.used[slot]) continue;
         if (!tb_bayamo_rs.dut.u_record_table.resolved[slot]) slot_cycles[0]++;
         else if (tb_bayamo_rs.dut.u_record_table.to_home[slot] && tb_bayamo_rs.dut.u_record_table.complete[slot]) slot_cycles[5]++;
-        else if (tb_bayamo_rs.dut.u_record_table.send_ready[slot]) slot_cycles[4]++;
+        else if (tb_bayamo_rs.dut.u_record_table.send_ready[slot]) begin
+          slot_cycles[4]++;
+          send_waits++;
+        end
         else if (!tb_bayamo_rs.dut.u_record_table.upstream_done[slot]) slot_cycles[1]++;
         else if (!tb_bayamo_rs.dut.u_record_table.own_done[slot]) slot_cycles[2]++;
         else slot_cycles[3]++;
       end
+      if (send_waits > send_wait_peak) send_wait_peak = send_waits;
+      queue_entry_cycles += tb_bayamo_rs.dut.u_record_table.queue_count;
+      if (tb_bayamo_rs.dut.u_record_table.queue_count > queue_peak) queue_peak = tb_bayamo_rs.dut.u_record_table.queue_count;
+      if (tb_bayamo_rs.dut.u_record_table.queue_count == tb_bayamo_rs.dut.u_record_table.QUEUE_DEPTH) queue_full_cycles++;
 
       // Stage E of the response and data channels
       if (tb_bayamo_rs.dut.u_resp_path.r_valid && tb_bayamo_rs.dut.u_resp_path.r_class != 3'd0) rsp_ended++;
