@@ -39,6 +39,7 @@ A stop contains the following units, each a module of its own:
 * the snoop tags (512 sets of 8 ways in two banks, each bank two 256x128
   memories of four ways) with their update queue,
 * the record table, 16 slots for snoop outcomes that trail their request,
+  and a queue of 32 merged RECs waiting for response slots,
 * the command table, 32 entries for snoops and memory commands sent to the
   cluster,
 * the response path, the data path and the ring egress,
@@ -514,22 +515,43 @@ the stop's own outcome is the result of the local request table check.
      - WAIT
    * - WAIT
      - away from the home, all three have happened (an attached record
-       counts as the REC)
-     - queue the merged REC at the response egress
-     - SEND
+       counts as the REC), and the REC queue has room
+     - move the merged REC to the REC queue
+     - FREE
    * - WAIT
      - at the home, own outcome and the record complete
      - hand the record to the tracker entry
      - FREE
-   * - SEND
-     - the next stop accepts the REC
-     -
-     - FREE
 
-The ring request input is not ready while no slot is free. We size the table
-at 16 slots. A forwarded request's slot lives from acceptance until its REC
-leaves, which without contention is the 6-cycle lookup and a few cycles of
-REC lag, so 16 slots carry one snoop-leg request per cycle with room to spare.
+The ring request input is not ready while fewer than two slots are free. We
+size the table at 16 slots. A forwarded request's slot lives from acceptance
+until its merged REC is complete and the next stop has taken the request,
+which without contention is the 6-cycle lookup and a few cycles of REC lag, so
+16 slots carry one snoop-leg request per cycle with room to spare.
+
+On a saturated ring a REC gets a response slot only when a response ends at
+the stop, so RECs wait in numbers. While they waited in their slots (2.8 to
+8.3 of 16 on average in the workload run, seeds 1 to 9), the table ran short
+in up to 1,391 of 5,000 cycles, and the refused requests left empty request
+slots (review W13). A complete REC therefore moves to the REC queue, a FIFO
+of requester stop, tag and record (17 bits an entry), and its slot is freed.
+One slot moves per cycle, the first ready one at or after the slot behind the
+last one moved, so that no slot is passed over by a train of lower ones
+while the queue is full. The queue offers its oldest REC to the response
+arbiter.
+
+The depth comes from the slot probe on the workload run, seeds 1 to 9. With
+64 entries the queue's peak was 11 to 40 RECs and its mean 3.5 to 22.1. With
+16 entries it filled, and the table ran short again in four seeds (121 to 996
+cycles), with 24 entries in three seeds (583 to 1,099 cycles). With 32 entries
+it fills in seeds 5, 7 and 8 (95, 104 and 451 cycles), the free slots of the
+table hold the ready RECs meanwhile, and the table is short for at most 2
+cycles in eight of the seeds. When the queue is full, ready slots wait in the
+table as before, so a longer burst of RECs can again make the table short and
+hold the ring request input. Seed 6 is short in 1,235 cycles for another
+reason. Its queue never holds more than 11 RECs, but its slots wait for their
+upstream RECs (11.2 slots on average), which reach the stop late behind a
+backlog of responses at its input.
 
 Command table entry
 ~~~~~~~~~~~~~~~~~~~
@@ -680,7 +702,7 @@ slots among its local sources in turn.
    * - response
      - record table (REC), home tracker, local request table (ACK, ACK_W,
        NODATA_HOME), command table (NODATA)
-     - RECs in rotating order of their slots. The home serves its stage D
+     - RECs oldest first from the REC queue. The home serves its stage D
        answers, grants and WR_DONE queue in turn, except that a full WR_DONE
        queue goes first, and grants go in rotating order of their entries.
        ACKs and NODATA lowest entry first.
@@ -691,7 +713,7 @@ slots among its local sources in turn.
 Taking turns means that the source served last goes to the back: the arbiter
 keeps a pointer to the source after the last one served and serves the first
 offering source from there. The same rule, over slots or entries, orders the
-RECs and the grants.
+record slots into the REC queue and the grants.
 
 Each source has its own wait counter. It counts the flits, through or local,
 that take a slot ahead of it while it offers one, so a cycle in which the
@@ -725,8 +747,10 @@ once, and the through flit that then goes empties it, so every starved flit
 lets at most one more through flit pass. A flit at the head of a response
 source is therefore taken once at most 32 + 4 x 1 + 3 = 39 flits have passed
 it. A flit with k flits of its own source ahead of it in turn waits for at
-most k + 1 such head waits. A REC behind the 15 other record slots, for
-example, lets at most 16 x 39 = 624 flits pass. A grant needs at most
+most k + 1 such head waits. A REC that finds the REC queue full, with 15
+other ready slots ahead of it in turn, enters the queue after at most 16 head
+waits and then waits behind at most 31 others, so it lets at most
+48 x 39 = 1,872 flits pass. A grant needs at most
 TRACKER_DEPTH grant turns of the home, each one of at most three home turns,
 plus the 8 WR_DONE of a full queue, so it lets at most
 (TRACKER_DEPTH x 3 + 8) x 39 flits pass (3,120 at the built depth of 24,
@@ -753,8 +777,8 @@ row 4). The turns change only which local flit takes a slot.
 injection decide only among flits that are already allowed to leave, and
 every order that the protocol needs is settled before a flit is allowed:
 
-* A trailing REC is offered only after the next stop has accepted its request
-  (record slot state SEND), so it still cannot reach a stop ahead of it.
+* A trailing REC enters the REC queue only after the next stop has accepted
+  its request, so it still cannot reach a stop ahead of it.
 * The home offers a GRANT only after its merged record is complete, and the
   requester hands it to its cluster only after the cluster has answered the
   snoops owed before it. Neither depends on the order of responses at an
