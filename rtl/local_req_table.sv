@@ -425,6 +425,9 @@ module local_req_table
 
   // Snoop compare in stage D. A taking snoop marks the entry at once, so that a resend
   // that follows it into stage D carries the mark, and the writeback hit is used in L2.
+  // A WB or UPG counts from its entry check on, because the check may already have
+  // cleared the tag that a snoop in the next three cycles reads. A snoop that meets a WB
+  // still in its check takes the hit at L2 only if the check found the line owned.
   logic [1:0][LINE_W-1:0]       d_line_copy;
   logic [DEPTH-1:0]             d_match;
   logic [DEPTH-1:0]             d_owner_hit;
@@ -435,6 +438,8 @@ module local_req_table
   logic                         d_takes;
   logic [DEPTH-1:0]             pending_writeback;
   logic [DEPTH-1:0]             pending_upgrade;
+  logic [DEPTH-1:0]             checking_writeback;
+  logic [DEPTH-1:0]             checked_writeback;
   logic [DEPTH-1:0]             mark_stale;
   logic [DEPTH-1:0]             mark_upgrade_lost;
 
@@ -451,9 +456,12 @@ module local_req_table
   for (genvar e = 0; e < DEPTH; e++) begin : g_snoop
     assign pending_writeback[e] = opcode[e] == ROP_WB && (phase[e] == PHASE_SEND || phase[e] == PHASE_WAIT);
     assign pending_upgrade[e] = opcode[e] == ROP_UPG && !upgrade_lost[e]
-                             && (phase[e] == PHASE_SEND || phase[e] == PHASE_WAIT);
+                             && (phase[e] == PHASE_CHECK || phase[e] == PHASE_SEND || phase[e] == PHASE_WAIT);
+    assign checking_writeback[e] = opcode[e] == ROP_WB && phase[e] == PHASE_CHECK;
+    assign checked_writeback[e] = checking_writeback[e] && checked_valid && checked_index == RTAG_W'(e)
+                               && checked_send;
     assign d_match[e] = d_snoop_valid && line[e] == d_line_copy[e / 8];
-    assign d_owner_hit[e] = d_match[e] && pending_writeback[e] && !stale[e];
+    assign d_owner_hit[e] = d_match[e] && (pending_writeback[e] || checking_writeback[e]) && !stale[e];
     assign mark_stale[e] = d_takes && d_owner_hit[e];
     assign mark_upgrade_lost[e] = d_takes && !d_snoop_mine && d_match[e] && pending_upgrade[e];
   end
@@ -475,7 +483,7 @@ module local_req_table
   // A stale writeback owns nothing. The hit is taken in stage D, before the snoop's own
   // stale mark, and L2 checks only that the writeback is still pending.
   assign d_writeback_hit = |d_owner_hit;
-  assign l2_writeback_hit = l2_snoop_valid && |(l2_owner_hit & pending_writeback);
+  assign l2_writeback_hit = l2_snoop_valid && |(l2_owner_hit & (pending_writeback | checked_writeback));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

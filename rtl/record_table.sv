@@ -176,7 +176,7 @@ module record_table
   end
 
   // REC queue
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
   localparam int QUEUE_W = STOP_W + RTAG_W + REC_W;
 

@@ -217,7 +217,9 @@ module req_pipeline
 
   assign d_load_flit = i_req_flit;
 
-  // Stage D registers, ring lane
+  // Stage D registers, ring lane. Stage D classifies with the enable that stage I used,
+  // so that a request taken as ending here still ends here if enable changes between.
+  logic                 d_enable;
   logic                 d_valid;
   logic [REQ_W-1:0]     d_flit;
   logic                 d_has_slot;
@@ -226,12 +228,14 @@ module req_pipeline
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      d_enable <= 1'b0;
       d_valid <= 1'b0;
       d_flit <= '0;
       d_has_slot <= 1'b0;
       d_slot <= '0;
       d_for_me <= 1'b0;
     end else begin
+      d_enable <= enable;
       d_valid <= ring_take;
       d_flit <= i_req_flit;
       d_has_slot <= i_req_has_slot;
@@ -286,10 +290,10 @@ module req_pipeline
   assign d_mine = d_requester == stop_id;
   assign d_attached = d_flit[REQ_ATTACHED];
 
-  assign d_pass = d_valid && (!enable || (!d_flit[REQ_LEG] && !d_for_me));
-  assign d_order = d_valid && enable && !d_flit[REQ_LEG] && d_for_me;
-  assign d_snoop_home = d_valid && enable && d_flit[REQ_LEG] && d_for_me;
-  assign d_snoop_pass = d_valid && enable && d_flit[REQ_LEG] && !d_for_me;
+  assign d_pass = d_valid && (!d_enable || (!d_flit[REQ_LEG] && !d_for_me));
+  assign d_order = d_valid && d_enable && !d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_home = d_valid && d_enable && d_flit[REQ_LEG] && d_for_me;
+  assign d_snoop_pass = d_valid && d_enable && d_flit[REQ_LEG] && !d_for_me;
 
   // Predictor: mode 1 always forwards, mode 2 always holds
   always_comb begin
