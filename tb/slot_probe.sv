@@ -61,6 +61,7 @@ module slot_probe (
   };
   longint slot_cycles [SLOT_STATES];
   longint table_low_cycles;
+  int low_window [20];
   int     send_wait_peak;
   longint queue_entry_cycles;
   longint queue_full_cycles;
@@ -116,6 +117,7 @@ module slot_probe (
     $display("BENCH NOTE tag update queue: cycles with 0 to 4 entries %0d %0d %0d %0d %0d, %0d cycles high",
              queue_cycles[0], queue_cycles[1], queue_cycles[2], queue_cycles[3], queue_cycles[4], queue_high_cycles);
     foreach (req_lost[k]) if (req_lost[k] > 0) $display("BENCH NOTE req cause %6d  %s", req_lost[k], REQ_CAUSE_TEXT[k]);
+    $display("BENCH NOTE short by 500-cycle window: %p", low_window);
     $display("BENCH NOTE req: record table short of space in %0d cycles; slot-cycles by what the slot waits for:", table_low_cycles);
     foreach (slot_cycles[k])
       $display("BENCH NOTE record slots %6d  (mean %0d.%0d)  %s", slot_cycles[k], slot_cycles[k] / cycles,
@@ -195,7 +197,10 @@ module slot_probe (
       if (tb_bayamo_rs.dut.u_snoop_tags.queue_high) queue_high_cycles++;
 
       // Record table
-      if (!tb_bayamo_rs.dut.allow_req) table_low_cycles++;
+      if (!tb_bayamo_rs.dut.allow_req) begin
+        table_low_cycles++;
+        low_window[cycles / 500]++;
+      end
       send_waits = 0;
       for (int slot = 0; slot < bayamo_pkg::REC_DEPTH; slot++) begin
         if (!tb_bayamo_rs.dut.u_record_table.used[slot]) continue;
