@@ -39,7 +39,7 @@ A stop contains the following units, each a module of its own:
 * the snoop tags (512 sets of 8 ways in two banks, each bank two 256x128
   memories of four ways) with their update queue,
 * the record table, 16 slots for snoop outcomes that trail their request,
-  and a queue of 32 merged RECs waiting for response slots,
+  and a queue of 16 merged RECs waiting for response slots,
 * the command table, 32 entries for snoops and memory commands sent to the
   cluster,
 * the response path, the data path and the ring egress,
@@ -540,18 +540,21 @@ last one moved, so that no slot is passed over by a train of lower ones
 while the queue is full. The queue offers its oldest REC to the response
 arbiter.
 
-The depth comes from the slot probe on the workload run, seeds 1 to 9. With
-64 entries the queue's peak was 11 to 40 RECs and its mean 3.5 to 22.1. With
-16 entries it filled, and the table ran short again in four seeds (121 to 996
-cycles), with 24 entries in three seeds (583 to 1,099 cycles). With 32 entries
-it fills in seeds 5, 7 and 8 (95, 104 and 451 cycles), the free slots of the
-table hold the ready RECs meanwhile, and the table is short for at most 2
-cycles in eight of the seeds. When the queue is full, ready slots wait in the
-table as before, so a longer burst of RECs can again make the table short and
-hold the ring request input. Seed 6 is short in 1,235 cycles for another
-reason. Its queue never holds more than 11 RECs, but its slots wait for their
-upstream RECs (11.2 slots on average), which reach the stop late behind a
-backlog of responses at its input.
+The depth comes from the slot probe on the workload run, seeds 1 to 9, with
+the two lanes of stage D in place. With 32 entries the queue's peak was 9 to
+22 RECs and its mean 2.7 to 14.1. With 16 entries it is full in seeds 5, 7
+and 9 (1,622, 229 and 215 cycles), and the free slots of the table hold the
+ready RECs meanwhile, so the table never runs short for want of queue room.
+When the queue is full, ready slots wait in the table as before, so a longer
+burst of RECs can again make the table short and hold the ring request input.
+
+The table still runs short in seeds 3 and 6 (1,343 and 509 cycles) for
+another reason. There its slots wait for their upstream RECs, 11.6 of 16 on
+average in seed 3, because the testbench offers the stop's response input
+more than one response per cycle from about cycle 500 on, and the RECs for
+this stop wait behind 40 to 110 other responses. Sixteen slots are what the
+interface specification gives a stop for trailing records, so the design
+cannot absorb that wait (run record w6).
 
 Command table entry
 ~~~~~~~~~~~~~~~~~~~
@@ -710,10 +713,15 @@ We derived the lanes from the causes of empty request slots (run records w2
 and w5). With one operation per cycle, every tag write, every request that
 ended here and every input bubble after a refusal for record table space left
 an output slot empty, and without the refusals the workload run would still
-have been bounded at 962. With the local lane the workload run reaches
-996 and seeds 2 to 9 reach 988 to 997, and the slots left empty are mostly
-retries of ordering-leg requests for this home, which no local operation can
-join (run record w6).
+have been bounded at 962. With the local lane and the REC queue (see record
+table slot) the workload run reaches 994, and six of seeds 2 to 9 reach 968 to
+995. In those seeds the slots left empty are mostly retries of ordering-leg
+requests for this home, which no local operation can join. Seeds 3 and 6 stay
+at 767 and 921, held by record table space (run record w6).
+
+Stage D classifies the ring request with the enable that stage I saw, so a
+request admitted as ending here, without a credit and perhaps with a local
+operation beside it, still ends here if the configuration changes in between.
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline
@@ -793,8 +801,8 @@ source is therefore taken once at most 32 + 4 x 1 + 3 = 39 flits have passed
 it. A flit with k flits of its own source ahead of it in turn waits for at
 most k + 1 such head waits. A REC that finds the REC queue full, with 15
 other ready slots ahead of it in turn, enters the queue after at most 16 head
-waits and then waits behind at most 31 others, so it lets at most
-48 x 39 = 1,872 flits pass. A grant needs at most
+waits and then waits behind at most 15 others, so it lets at most
+32 x 39 = 1,248 flits pass. A grant needs at most
 TRACKER_DEPTH grant turns of the home, each one of at most three home turns,
 plus the 8 WR_DONE of a full queue, so it lets at most
 (TRACKER_DEPTH x 3 + 8) x 39 flits pass (3,120 at the built depth of 24,
