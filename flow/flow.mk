@@ -40,7 +40,8 @@ export CORE_UTILIZATION ?= 52
 export CORE_ASPECT_RATIO ?= 0.5
 export LAYOUT_GROWTH_PCT ?= 7.3
 export TAP_SHARE_PCT ?= 0.56
-# The outline band of the sign-off limits ends at 42,700 um2 of die.
+# The outline band of the sign-off limits ends at 42,700 um2 of die. The
+# floorplan reports a die above it and does not shrink the core for it.
 export DIE_AREA_MAX_UM2 ?= 42700
 export SPARE_AREA_PCT ?= 2
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
