@@ -969,6 +969,161 @@ design outside the change and stay with the open weaknesses above.
      - fixed in the text: (TRACKER_DEPTH x 3 + 8) x 39 passing flits
      - reasoning
 
+Review of the two-lane stage D
+------------------------------
+
+The plan of the local lane in stage D and of the REC queue (commits 791befe,
+2f5bf58 and e9acee4) was reviewed by a pass that had not seen them, from the
+requirements, the changed part of the specification and the RTL. It worked
+the cases of a lookup of a set whose write is queued, a full update queue, both
+lanes on one bank, a fill's tag write against an EVICT, a reset of each clock
+domain alone and the first access after it, and then the credits, the marks of
+a resend, the wait counter, the REC queue, W14 and the stepping B decode. It
+read the RTL named in each row and ran the bench, scratch directed tests in a
+copy of the testbench and the workload seeds. It did not read the command
+table, the cluster bridge, the data path or the constraints, and ran neither
+the models nor synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - A WB's entry check is in stage D in cycle c and clears the tag at L2.
+       A snoop of the line in stage D in c+1 to c+3 misses the tag through
+       the bypass and finds no pending writeback, which counted only from
+       SEND. In a scratch directed test (commit 2f5bf58 and the base d0f8029
+       alike) an RDX three cycles after the check got record 00, its
+       requester was granted memory data, and the WB later overwrote it. A
+       UPG in its check misses upgrade_lost the same way (by reading). Older
+       than the lanes.
+     - high
+     - fixed in commit 5a4f1cf: WB and UPG entries count for the snoop
+       compare from the check on, and a WB still in its check gives the hit
+       at L2 only if the check found the line owned
+     - unit bench of the entry-check window (tests/unit); the locked bench
+       holds snoops of a line while a cluster request for it is in flight,
+       so it cannot reach the window
+   * - V2
+     - Both lanes want the one lookup port.
+     - none
+     - the join requires that at most one of the pair reads the tags, the
+       starved local operation goes alone, and every update comes from the
+       lane that looked up
+     - ``+test=lookup``, the seed sweep, the unit bench of the request
+       pipeline
+   * - V3
+     - Stage I and stage D classified a request from the live enable. An
+       enable flip between them could leak a stage E credit (0 to 1), or
+       drop the ring flit beside a joined resend and free a credit never
+       taken (1 to 0). A stop number write could let both lanes look up in
+       one cycle.
+     - medium
+     - fixed for enable in commit 5a4f1cf: stage D uses the enable that
+       stage I saw. A stop number written under traffic is left open; the
+       configuration changes it only while the stop is disabled
+     - unit bench of the entry-check window (enable flips)
+   * - V4
+     - A full update queue under saturation.
+     - none
+     - every reading operation waits for queue room, so a cycle with the
+       queue high admits no lookup and the next one pops; the base's
+       argument for four entries holds. Measured peak 3 entries. A resend
+       or a read that needs no room cannot use an idle stage D while a ring
+       request waits at stage I for room (slots only)
+     - ``+test=lookup``, the probe's queue occupancy (run record w6)
+   * - V5
+     - A fill's tag write against an EVICT or WB of the line (W7, W8) and
+       against a snoop of the line.
+     - none
+     - operations still leave the operation register one at a time, so the
+       earliest later operation of the line is in stage D five cycles after
+       the tag write and finds the queued row; the protocol sends no snoop
+       of the line that close. The table's ACKING row said the ACK waits for
+       L2, but it leaves when the tag write is taken (text corrected)
+     - ``+test=fill_evict``
+   * - V6
+     - A reset of each clock domain alone with writes queued or a local
+       operation in the lane, and the first access after each reset.
+     - none
+     - the ring reset clears both lanes and the credits; a cluster reset's
+       walk drops the updates of operations in flight; the configuration
+       reset does not touch the lanes
+     - ``+test=ring_reset``, ``cluster_reset``, ``orphan``,
+       ``reset_tag_write``, ``reset_beats``, ``reset_backpressure``
+   * - V7
+     - Credits with requests that end here taken without one.
+     - none
+     - at most one of a pair takes a credit, the counter falls only when a
+       credit is taken, and every consumed request that took one returns it
+     - ``+test=backpressure``, ``+test=saturate``
+   * - V8
+     - A resend joins a snoop leg of its own line back at its home.
+     - low
+     - the resend leaves with the marks of the cycle before and the entry
+       takes the snoop's marks a cycle later, which is the order of a resend
+       one cycle earlier; a WB is then retried or dropped, a UPG resent as
+       RDX. The specification's wording was adjusted
+     - the seed sweep
+   * - V9
+     - A stop that is home of its own line: its UPG's snoop leg ends at the
+       home and is never rewritten to RDX, so an unmarked UPG resend that
+       reaches the home after the invalidating transaction would be granted
+       without data. Found by reading, outside the change.
+     - low
+     - open. It needs a request channel stalled for a whole transaction.
+       A rewrite at the home (or a check of upgrade_lost at the order) would
+       close it and needs its own model run
+     - none yet
+   * - V10
+     - The local operation's wait counter.
+     - none
+     - a join is a take, not a pass; the bound of 32 + 1 holds
+     - ``+test=saturate``
+   * - V11
+     - The REC queue: order, full queue, and the plan's figures.
+     - medium
+     - the queue is correct. W13's refusals remain in seeds whose RECs
+       trail behind the testbench's response backlog, a cause the queue
+       does not touch; the plan's figures were re-measured (run record w6)
+     - ``make workload-seeds``
+   * - V12
+     - The testbench flags a FILL_DONE taken in the cycle that a ring reset
+       begins (``+test=ring_reset`` at commit 791befe only).
+     - low
+     - testbench: it clears its table before it handles the event. The
+       specification allows the transfer. The bench is held as released,
+       so the item is listed in ``signoff/pending`` only if it recurs
+     - ``+test=ring_reset``
+   * - V13
+     - The plan's figures for the lanes did not match a run record.
+     - medium
+     - corrected from run record w6
+     - ``make workload-seeds``
+   * - V14
+     - W14, a full tracker retries without bound.
+     - medium
+     - not bounded by this change, which leaves the tracker alone; W14
+       stays open
+     - none checks a bound
+   * - V15
+     - The change alters the frozen base, so stepping B's spare-cell table,
+       ECO placement and proofs belong to the old base.
+     - medium
+     - stepping B is rebuilt on the new routed base
+     - stepping B's sign-off and ``make equiv-stepping-b``
+   * - V16
+     - Sentences of the specification that no longer matched (the CHECK row
+       for RDS and RDX, the entry check in the interface specification).
+     - low
+     - corrected
+     - reading
+
 Surviving mutants
 -----------------
 

@@ -681,9 +681,11 @@ A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
 is ordered is sent again as RDX. A resend that was already in the stop's
 pipeline when the snoop arrived is still sent as UPG. It leaves the ring
 output before the snoop does, or before the snoop's grant when this stop is
-the line's home, and the rewrite on its own snoop leg covers it. Each request
-is checked against the snoop tags as it enters the table, including updates
-still queued.
+the line's home, and the rewrite on its own snoop leg covers it. Each UPG, WB
+and EVICT is checked against the snoop tags as it enters the table, including
+updates still queued, and counts as pending for passing snoops from that check
+on. A resend that enters stage D together with a snoop of its line carries the
+marks of the cycle before, as a resend one cycle earlier would.
 
 A completion, GRANT or WB_DONE, is delivered to the cluster only after the
 cluster has answered every snoop that the stop owed before the completion was

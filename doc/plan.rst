@@ -165,8 +165,10 @@ A stop's tags record its cluster's copies, but the cluster acts on snoops
 later, after they cross its FIFO. Three rules keep the cluster's view in order
 with the ring's.
 
-* Each cluster request is checked against the snoop tags, including updates
-  still queued, as it enters the local request table. A writeback whose line is
+* Each cluster UPG, WB and EVICT is checked against the snoop tags,
+  including updates still queued, as it enters the local request table. A
+  snoop that passes in the three cycles after such a check meets the entry
+  already, because the check may have cleared the tag that the snoop reads. A writeback whose line is
   no longer in E or O is finished at once with WB_DONE, and an upgrade whose
   copy is gone is sent as RDX. Without this check, a writeback that waited in
   the cluster request FIFO while another stop took its line would later write
@@ -384,8 +386,8 @@ record, and the flags copy lost, stale and orphan.
      - allocate, keep the cluster tag
      - CHECK
    * - CHECK
-     - row at L2: RDS, RDX, UPG with the line in S or O, or WB with the line
-       in E or O
+     - at L2: RDS or RDX (no row read), UPG with the line in S or O, or WB
+       with the line in E or O
      - send the request (a WB also writes its tag to I)
      - ORDER
    * - CHECK
@@ -404,12 +406,13 @@ record, and the flags copy lost, stale and orphan.
      - empty slot at stage D
      - send again, as RDX if copy lost, with the stale bit if stale
      - ORDER
-   * - ORDER, RESEND
+   * - CHECK, ORDER, RESEND
      - another stop's RDX or UPG snoop of the line passes an UPG
      - set copy lost
      - unchanged
-   * - ORDER, RESEND
-     - another stop's snoop of the line passes a WB
+   * - CHECK, ORDER, RESEND
+     - another stop's snoop of the line passes a WB (in CHECK, only if the
+       check finds the line in E or O)
      - WBBUF to the cluster (RDS, RDX), set stale (RDX, UPG)
      - unchanged
    * - ORDER
@@ -425,7 +428,7 @@ record, and the flags copy lost, stale and orphan.
      - queue the tag write at stage D
      - ACKING
    * - ACKING
-     - the tag write passes L2
+     - the tag write is taken into stage D
      - send ACK to the home
      - FREE
    * - ORDER
