@@ -63,6 +63,9 @@ module tb_snoop_tags;
   int cycle = 0;
   logic high_before = 1'b0;
 
+  // Results whose updates the walk that has just begun drops
+  int walk_drops = 0;
+
   // Tag pool kept small so that lookups hit often
   logic [28:0] tag_pool [6] = '{29'h0000123, 29'h1abcdef0, 29'h0fedcba, 29'h1555aaa, 29'h0000001, 29'h1ffffff};
   logic [8:0]  set_pool [8];
@@ -101,8 +104,13 @@ module tb_snoop_tags;
     logic [1:0] new_state;
     logic [2:0] new_way;
     logic do_update;
+    logic dropped;
 
     update_valid = 1'b0;
+    dropped = walk_drops > 0;
+    if (walk_drops > 0) begin
+      walk_drops--;
+    end
     if (!result_valid) begin
       return;
     end
@@ -176,7 +184,9 @@ module tb_snoop_tags;
       update_valid = 1'b1;
       update_way = new_way;
       update_state = new_state;
-      reference[set][new_way] = make_entry(line[37:9], new_state);
+      if (!dropped) begin
+        reference[set][new_way] = make_entry(line[37:9], new_state);
+      end
       updates++;
     end else begin
       update_way = 3'($urandom_range(7));
@@ -214,7 +224,10 @@ module tb_snoop_tags;
     end
   endtask
 
-  // Walk start, with or without a lookup in the same cycle
+  // Walk start, with or without a lookup in the same cycle. A lookup that
+  // enters stage D from two cycles before walk_start to one cycle after it
+  // queues no update. The result of walk_start's own cycle is handled before
+  // the reference is cleared, so only the next three are left out of it.
   task automatic walk(input logic with_lookup, input logic [37:0] line);
     @(negedge clk);
     handle_result();
@@ -231,6 +244,7 @@ module tb_snoop_tags;
       end
     end
     high_before = queue_high;
+    walk_drops = 3;
     @(negedge clk);
     walk_start = 1'b0;
     handle_result();
