@@ -16,6 +16,7 @@ include flow/handoff.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 include models/model.mk
 include eco/eco.mk
 

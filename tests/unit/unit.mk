@@ -1,0 +1,53 @@
+# Block testbenches of the request pipeline and the snoop tags, built with Verilator
+
+UNIT_DIR ?= build/unit
+UNIT_JOBS ?= 2
+UNIT_SEEDS ?= 1 2 3
+UNIT_FAULT ?= tests/cases/unit_new_joins_reading.patch
+VERILATOR ?= verilator
+
+# The C++ is built without optimization, since each bench runs for well under
+# a second
+UNIT_BUILD := $(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(UNIT_JOBS) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/tag_update_queue.sv \
+  rtl/snoop_tags.sv
+
+.PHONY: unit unit-tags unit-pipeline unit-fails
+
+unit: unit-tags unit-pipeline
+
+unit-tags:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_BUILD) --top-module tb_snoop_tags -Mdir $(UNIT_DIR)/tb_snoop_tags $(UNIT_TAG_RTL) \
+	  tests/unit/tb_snoop_tags.sv > $(UNIT_DIR)/tb_snoop_tags.build.log 2>&1 \
+	  || { tail -n 20 $(UNIT_DIR)/tb_snoop_tags.build.log; exit 1; }
+	$(UNIT_DIR)/tb_snoop_tags/Vtb_snoop_tags > $(UNIT_DIR)/tb_snoop_tags.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(UNIT_DIR)/tb_snoop_tags.log | tail -n 4; \
+	  test $$status -eq 0 && grep -q '^tb_snoop_tags PASS' $(UNIT_DIR)/tb_snoop_tags.log
+
+# Every seed runs, and the target fails if any of them did
+unit-pipeline:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_BUILD) --top-module tb_req_pipeline -Mdir $(UNIT_DIR)/tb_req_pipeline $(UNIT_TAG_RTL) \
+	  rtl/req_pipeline.sv tests/unit/tb_req_pipeline.sv > $(UNIT_DIR)/tb_req_pipeline.build.log 2>&1 \
+	  || { tail -n 20 $(UNIT_DIR)/tb_req_pipeline.build.log; exit 1; }
+	@failed=0; for seed in $(UNIT_SEEDS); do \
+	  log=$(UNIT_DIR)/tb_req_pipeline_seed$$seed.log; \
+	  $(UNIT_DIR)/tb_req_pipeline/Vtb_req_pipeline +seed=$$seed > $$log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|tb_req_pipeline)' $$log | tail -n 4; \
+	  test $$status -eq 0 && grep -q '^tb_req_pipeline PASS' $$log || failed=1; \
+	done; exit $$failed
+
+# The pipeline bench on a copy of the RTL with a deliberate fault must fail
+unit-fails:
+	rm -rf $(UNIT_DIR)/fault
+	mkdir -p $(UNIT_DIR)/fault/rtl
+	cp rtl/req_pipeline.sv $(UNIT_DIR)/fault/rtl/
+	patch -s -p1 -d $(UNIT_DIR)/fault -i $(CURDIR)/$(UNIT_FAULT)
+	$(UNIT_BUILD) --top-module tb_req_pipeline -Mdir $(UNIT_DIR)/fault/obj $(UNIT_TAG_RTL) \
+	  $(UNIT_DIR)/fault/rtl/req_pipeline.sv tests/unit/tb_req_pipeline.sv > $(UNIT_DIR)/fault/build.log 2>&1 \
+	  || { tail -n 20 $(UNIT_DIR)/fault/build.log; exit 1; }
+	$(UNIT_DIR)/fault/obj/Vtb_req_pipeline +seed=1 > $(UNIT_DIR)/fault/run.log 2>&1; test $$? -ne 0
+	grep -m 3 '^ERROR' $(UNIT_DIR)/fault/run.log
+	grep '^tb_req_pipeline FAIL' $(UNIT_DIR)/fault/run.log
