@@ -3,10 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Three lines run side by side: the sign-off's function group, the seed
-# sample and the layout with its checks. The defaults share eight cores.
+# Four lines run side by side: the sign-off's function group, the seed
+# sample, the block benches and the layout with its checks. The defaults
+# share nine cores.
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-5}
 BENCH_JOBS=${BENCH_JOBS:-1}
+UNIT_JOBS=${UNIT_JOBS:-1}
 LAYOUT_THREADS=${LAYOUT_THREADS:-2}
 LOGS=build/ci
 rm -rf "$LOGS"
@@ -55,11 +57,12 @@ step model python3 -m pytest -q tests
 step function signoff run signoff/bayamo_rs.toml -j "$SIGNOFF_JOBS" \
     --only "${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci &
 step seeds make bench-seeds-sample BENCH_JOBS="$BENCH_JOBS" &
+step unit make unit UNIT_JOBS="$UNIT_JOBS" &
 layout_line &
 wait
 
 # Every step, in order, with the end of the log of each that failed
-steps=(model function seeds layout floorplan floorplan-fails equiv-place early)
+steps=(model function seeds unit layout floorplan floorplan-fails equiv-place early)
 failed=0
 echo
 for name in "${steps[@]}"; do
