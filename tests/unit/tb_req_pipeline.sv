@@ -1604,6 +1604,48 @@ module tb_req_pipeline;
     compare_memory("after the tag writes and checks");
   endtask
 
+  // Directed: an operation passed over 32 times goes ahead of the ring request
+  // when it has room, and lets ring requests pass while it has none
+  task automatic test_starved();
+    local_op_t op;
+    ring_op_t ring;
+    int ring_ids [$];
+    int passes;
+    phase = "operation passed over 32 times";
+    op = new_local(NEW, pool_line(20), AS_RDS, ST_I);
+    local_queue.push_back(op);
+    for (int i = 0; i < 40; i++) begin
+      ring = ring_of(SNOOP_PASS, pool_line(20));
+      ring_ids.push_back(ring.id);
+      ring_queue.push_back(ring);
+    end
+    drain_offers();
+    passes = 0;
+    foreach (ring_ids[i]) begin
+      if (taken_cycle[ring_ids[i]] < taken_cycle[op.id]) begin
+        passes++;
+      end
+    end
+    if (passes != FIRST_AFTER) begin
+      fail($sformatf("the operation went ahead after %0d passes", passes));
+    end
+    settle();
+
+    phase = "operation passed over without room";
+    command_percent = 0;
+    op = new_local(NEW, pool_line(20), AS_RDS, ST_I);
+    local_queue.push_back(op);
+    for (int i = 0; i < 40; i++) begin
+      ring_queue.push_back(ring_of(i % 2 == 0 ? ORD_PASS : WB_HOME, pool_line(20)));
+    end
+    idle(50);
+    if (ring_queue.size() != 0 || taken_cycle.exists(op.id)) begin
+      fail("an operation without room held the ring requests or went ahead");
+    end
+    command_percent = 100;
+    settle();
+  endtask
+
   // Random traffic over all request kinds and local operations
   task automatic random_traffic(int cycles, int spread);
     int start;
@@ -1810,6 +1852,7 @@ module tb_req_pipeline;
       test_lookup_refused();
       test_queue();
       test_write_then_check();
+      test_starved();
       test_random();
       test_reset(1'b1);
       test_reset(1'b0);
