@@ -1,10 +1,4 @@
 // Block testbench of the request pipeline with its snoop tags and update queue
-//
-// The bench drives stage I (the ring input flit and the local operation
-// register), answers for the tracker and the local request table from simple
-// models, and keeps its own stage E credits. Every cycle it predicts from the
-// plan which requests enter stage D and what each stage shows, and it keeps a
-// reference copy of the tags that every L2 compare is checked against.
 module tb_req_pipeline;
 
   import bayamo_pkg::*;
@@ -760,7 +754,10 @@ module tb_req_pipeline;
     end
   endtask
 
-  // One cycle: answers, offers, then every check and the model's next state
+  // One cycle: the neighbours' answers and stage I offers, then every check
+  // against what the plan predicts, and the model's next state. The tracker,
+  // the local request table and stage E are simple models, and every L2
+  // compare is checked against a reference copy of the tags.
   task automatic cycle_work();
     logic exp_ring_take;
     logic exp_local_take;
