@@ -19,6 +19,9 @@ module tb_req_pipeline;
   localparam int SNOOP_HOME_OWN = 7;
   localparam int RING_KINDS = 8;
 
+  // Any request taken while the stop is not enabled just passes
+  localparam int DISABLED = 8;
+
   // Local operation kinds, coded as local_kind
   localparam logic [1:0] NEW = 2'd0;
   localparam logic [1:0] RESEND = 2'd1;
@@ -309,6 +312,7 @@ module tb_req_pipeline;
   int response_percent = 100;
   int command_percent = 100;
   int table_final_percent = 0;
+  int disable_percent = 0;
   logic ring_closed = 1'b0;
 
   // Stage I offers
@@ -353,8 +357,8 @@ module tb_req_pipeline;
   int gap_ring_seen [9];
   int gap_check_seen [9];
   int queued_seen [5];
-  int join_seen [3][RING_KINDS];
-  int refused_seen [3][RING_KINDS];
+  int join_seen [3][RING_KINDS + 1];
+  int refused_seen [3][RING_KINDS + 1];
   int lookups = 0;
   int hits = 0;
   int updates = 0;
@@ -418,7 +422,8 @@ module tb_req_pipeline;
       SNOOP_PASS: return "snoop leg passing";
       SNOOP_OWN: return "snoop leg at its requester";
       SNOOP_HOME: return "snoop leg back at its home";
-      default: return "snoop leg at its home and requester";
+      SNOOP_HOME_OWN: return "snoop leg at its home and requester";
+      default: return "request with the stop disabled";
     endcase
   endfunction
 
@@ -527,6 +532,12 @@ module tb_req_pipeline;
       op.flit[REQ_RETRY_HI:REQ_RETRY_LO] = '0;
     end
     return op;
+  endfunction
+
+  // A tag write and an entry check that depends on the line's state read the tags.
+  // A new read or exclusive read is sent whatever its check finds.
+  function automatic logic local_reads(local_op_t op);
+    return op.kind == TAG_WRITE || (op.kind == NEW && op.request != AS_RDS && op.request != AS_RDX);
   endfunction
 
   function automatic logic [LINE_W-1:0] ring_line(ring_op_t op);
@@ -682,6 +693,7 @@ module tb_req_pipeline;
   // Stage I: the ring input head, the operation register and the admission inputs
   task automatic drive_offers();
     ring_op_t head;
+    enable = !($urandom_range(99) < disable_percent);
     response_space = $urandom_range(99) < response_percent;
     command_space = $urandom_range(99) < command_percent;
     credit_available = credits > 0;
@@ -724,29 +736,31 @@ module tb_req_pipeline;
     logic local_lookup;
     logic local_ahead;
     logic joins;
+    int kind;
     ring_take = 1'b0;
     local_take_expected = 1'b0;
-    local_lookup = local_reg.kind != RESEND;
+    local_lookup = local_reads(local_reg);
     local_room = !(local_lookup && (queue_high || !command_space));
     local_credit_ok = local_reg.kind == TAG_WRITE || credit_available;
     local_ahead = local_valid && local_first && local_room;
     if (i_req_valid && !local_ahead) begin
       head = ring_queue[0];
+      kind = enable ? head.kind : DISABLED;
       ring_ready = 1'b1;
-      if ((head.kind == ORD_HOME || head.kind == WB_HOME) && !response_space) begin
+      if ((kind == ORD_HOME || kind == WB_HOME) && !response_space) begin
         ring_ready = 1'b0;
       end
-      if (kind_leg(head.kind) && (queue_high || !command_space)) begin
+      if (kind_leg(kind) && (queue_high || !command_space)) begin
         ring_ready = 1'b0;
       end
-      if (!kind_ends(head.kind) && !credit_available) begin
+      if (!kind_ends(kind) && !credit_available) begin
         ring_ready = 1'b0;
       end
       ring_take = ring_ready;
       case (local_reg.kind)
-        TAG_WRITE: joins = !kind_reads(head.kind);
-        RESEND: joins = kind_ends(head.kind);
-        default: joins = kind_ends(head.kind) && !kind_reads(head.kind);
+        TAG_WRITE: joins = !kind_reads(kind);
+        RESEND: joins = kind_ends(kind);
+        default: joins = kind_ends(kind) && !(local_lookup && kind_reads(kind));
       endcase
       local_take_expected = ring_take && local_valid && local_room && local_credit_ok && joins;
     end else if (local_valid) begin
@@ -792,6 +806,7 @@ module tb_req_pipeline;
     logic as_rdx;
     logic invalidate;
     logic ring_looked_up;
+    logic local_hit;
     logic take;
     int pushes;
     logic drained;
@@ -838,7 +853,7 @@ module tb_req_pipeline;
       fail("local_passed is not a ring request passing the operation");
     end
     exp_take_credit = 1'b0;
-    if (exp_ring_take && !kind_ends(ring_queue[0].kind)) begin
+    if (exp_ring_take && !kind_ends(enable ? ring_queue[0].kind : DISABLED)) begin
       exp_take_credit = 1'b1;
     end
     if (exp_local_take && local_reg.kind != TAG_WRITE) begin
@@ -861,7 +876,7 @@ module tb_req_pipeline;
     exp_lookup_line = '0;
     if (d_ring_v) begin
       case (d_ring.kind)
-        ORD_PASS, WB_PASS: begin
+        ORD_PASS, WB_PASS, DISABLED: begin
           exp_forward = 1'b1;
           exp_forward_flit = d_ring.flit;
         end
@@ -926,7 +941,7 @@ module tb_req_pipeline;
         exp_forward = 1'b1;
         exp_forward_flit = d_local.flit;
         exp_has_slot = 1'b0;
-      end else begin
+      end else if (local_reads(d_local)) begin
         if (exp_lookup) begin
           fail("model: both lanes look up in one cycle");
         end
@@ -971,7 +986,7 @@ module tb_req_pipeline;
       end
       if (last_write_tag[lookup_line[8:0]] == lookup_line[37:9]
           && cycle - last_write_cycle[lookup_line[8:0]] <= 8) begin
-        if (d_local_v && d_local.kind == NEW) begin
+        if (d_local_v && d_local.kind == NEW && local_reads(d_local)) begin
           gap_check_seen[cycle - last_write_cycle[lookup_line[8:0]]]++;
         end else if (d_ring_v && kind_reads(d_ring.kind)) begin
           gap_ring_seen[cycle - last_write_cycle[lookup_line[8:0]]]++;
@@ -1007,7 +1022,7 @@ module tb_req_pipeline;
       exp_result = 1'b1;
       exp_result_line = ring_line(l2_ring);
     end
-    if (l2_local_v && l2_local.kind != RESEND) begin
+    if (l2_local_v && local_reads(l2_local)) begin
       exp_result = 1'b1;
       exp_result_line = local_line(l2_local);
     end
@@ -1110,12 +1125,13 @@ module tb_req_pipeline;
       exp_update_state = l2_local.state;
     end
     if (l2_local_v && l2_local.kind == NEW) begin
-      if (!check_valid || check_index !== l2_local.index || check_hit !== ref_hit
-          || (ref_hit && check_state !== ref_state)) begin
+      local_hit = local_reads(l2_local) && ref_hit;
+      if (!check_valid || check_index !== l2_local.index || check_hit !== local_hit
+          || (local_hit && check_state !== ref_state)) begin
         fail($sformatf("check of line %h: valid %b hit %b state %0d, expected hit %b state %0d",
-                       local_line(l2_local), check_valid, check_hit, check_state, ref_hit, ref_state));
+                       local_line(l2_local), check_valid, check_hit, check_state, local_hit, ref_state));
       end
-      table_answer(l2_local.request, ref_hit, ref_state, send, as_rdx, invalidate);
+      table_answer(l2_local.request, local_hit, ref_state, send, as_rdx, invalidate);
       if (send) begin
         if (exp_held) begin
           fail("model: a held request and a checked request leave L2 together");
@@ -1210,9 +1226,9 @@ module tb_req_pipeline;
     // Joins and refusals
     if (i_req_valid && local_valid) begin
       if (i_req_pop && local_take) begin
-        join_seen[local_reg.kind][ring_queue[0].kind]++;
+        join_seen[local_reg.kind][enable ? ring_queue[0].kind : DISABLED]++;
       end else if (i_req_pop) begin
-        refused_seen[local_reg.kind][ring_queue[0].kind]++;
+        refused_seen[local_reg.kind][enable ? ring_queue[0].kind : DISABLED]++;
       end
     end
 
@@ -1230,6 +1246,9 @@ module tb_req_pipeline;
     if (i_req_pop) begin
       d_ring = ring_queue.pop_front();
       taken_cycle[d_ring.id] = cycle + 1;
+      if (!enable) begin
+        d_ring.kind = DISABLED;
+      end
     end
     if (local_take) begin
       d_local = local_reg;
@@ -1341,7 +1360,7 @@ module tb_req_pipeline;
     step();
   endtask
 
-  // Lookup of a line by a passing snoop (RDS) or by a new request (a read)
+  // Lookup of a line by a passing snoop (RDS) or by the entry check of a new UPG
   task automatic look(logic by_ring, logic [LINE_W-1:0] line);
     ring_op_t op;
     if (by_ring) begin
@@ -1350,7 +1369,7 @@ module tb_req_pipeline;
       op.l2_wbhit = 1'b0;
       ring_queue.push_back(op);
     end else begin
-      local_queue.push_back(new_local(NEW, line, AS_RDS, ST_I));
+      local_queue.push_back(new_local(NEW, line, AS_UPG, ST_I));
     end
   endtask
 
@@ -1476,19 +1495,24 @@ module tb_req_pipeline;
     settle();
   endtask
 
-  // Directed: a new request joins only a request that ends here and reads no tags
+  // Directed: a new request joins a request that ends here, and a new UPG, WB or
+  // EVICT only one that reads no tags
   task automatic test_new_join();
     logic joined;
+    logic reads;
     ring_op_t ring;
     logic [LINE_W-1:0] line;
+    int request;
     phase = "new request joins";
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 24; trial++) begin
       line = pool_line(0);
       if (trial % 3 == 0) begin
         write_line(line, trial % 2 == 0 ? ST_E : ST_S);
       end
-      ring = ring_of(trial % 2 == 0 ? WB_HOME : SNOOP_HOME_OWN, pool_line(20));
-      pair(ring, new_local(NEW, line, $urandom_range(AS_RDS, AS_EVICT), ST_I), joined);
+      request = trial % 5;
+      reads = request != AS_RDS && request != AS_RDX;
+      ring = ring_of(trial % 2 == 0 ? WB_HOME : reads || trial % 4 == 1 ? SNOOP_HOME_OWN : SNOOP_HOME, pool_line(20));
+      pair(ring, new_local(NEW, line, request, ST_I), joined);
       if (!joined) begin
         fail($sformatf("a new request did not join a %s", kind_name(ring.kind)));
       end
@@ -1496,11 +1520,12 @@ module tb_req_pipeline;
     end
     phase = "new request refused";
     for (int kind = 0; kind < RING_KINDS; kind++) begin
-      if (kind != WB_HOME && kind != SNOOP_HOME_OWN) begin
-        for (int trial = 0; trial < 2; trial++) begin
+      for (request = AS_RDS; request <= AS_EVICT; request++) begin
+        reads = request != AS_RDS && request != AS_RDX;
+        if (!kind_ends(kind) || (reads && kind_reads(kind))) begin
           ring = ring_of(kind, pool_line(20));
-          ring.ordered = trial[0];
-          pair(ring, new_local(NEW, pool_line(20), AS_RDX, ST_I), joined);
+          ring.ordered = request[0];
+          pair(ring, new_local(NEW, pool_line(20), request, ST_I), joined);
           if (joined) begin
             fail($sformatf("a new request joined a %s", kind_name(kind)));
           end
@@ -1519,7 +1544,7 @@ module tb_req_pipeline;
     for (int trial = 0; trial < 16; trial++) begin
       line = pool_line(20);
       ring = ring_of(trial % 2 == 0 ? SNOOP_PASS : SNOOP_HOME, {tag_pool[3], line[8:1], line[0] ^ trial[1]});
-      pair(ring, new_local(trial[2] ? TAG_WRITE : NEW, line, AS_RDS, ST_S), joined);
+      pair(ring, new_local(trial[2] ? TAG_WRITE : NEW, line, $urandom_range(AS_UPG, AS_EVICT), ST_S), joined);
       if (joined) begin
         fail($sformatf("a local lookup joined a %s", kind_name(ring.kind)));
       end
@@ -1609,7 +1634,7 @@ module tb_req_pipeline;
     int ring_ids [$];
     int passes;
     phase = "operation passed over 32 times";
-    op = new_local(NEW, pool_line(20), AS_RDS, ST_I);
+    op = new_local(NEW, pool_line(20), AS_UPG, ST_I);
     local_queue.push_back(op);
     for (int i = 0; i < 40; i++) begin
       ring = ring_of(SNOOP_PASS, pool_line(20));
@@ -1630,7 +1655,7 @@ module tb_req_pipeline;
 
     phase = "operation passed over without room";
     command_percent = 0;
-    op = new_local(NEW, pool_line(20), AS_RDS, ST_I);
+    op = new_local(NEW, pool_line(20), AS_EVICT, ST_I);
     local_queue.push_back(op);
     for (int i = 0; i < 40; i++) begin
       ring_queue.push_back(ring_of(i % 2 == 0 ? ORD_PASS : WB_HOME, pool_line(20)));
@@ -1672,7 +1697,9 @@ module tb_req_pipeline;
     response_percent = 90;
     command_percent = 95;
     table_final_percent = 10;
+    disable_percent = 3;
     random_traffic(2500, 20);
+    disable_percent = 0;
     drain_percent = 30;
     random_traffic(1500, 5);
     drain_percent = 100;
@@ -1745,7 +1772,7 @@ module tb_req_pipeline;
       first_op = new_local(NEW, old_line, AS_WB, ST_I);
     end
     later_write = new_local(TAG_WRITE, later_line, AS_RDS, ST_O);
-    held_check = new_local(NEW, later_line, AS_RDS, ST_I);
+    held_check = new_local(NEW, later_line, AS_UPG, ST_I);
     ring_closed = 1'b1;
     ring_queue.push_back(ring_of(SNOOP_PASS, old_line));
     local_queue.push_back(first_op);
