@@ -1123,6 +1123,16 @@ the models nor synthesis.
      - low
      - corrected
      - reading
+   * - V17
+     - Found by the block bench of the request pipeline, older than the
+       lanes. A snoop leg back at its home with its record attached matches
+       no tracker entry (stage D raises ERROR[2]), and the record table
+       offers a final record in the cycle that the leg reaches L2. The
+       pipeline gave the tracker the leg's index (0) and record and held the
+       table's back, so entry 0 took a record that was not its own.
+     - low
+     - fixed: only a leg that matched an entry takes the final record port
+     - ``make unit`` (``+test=unexpected_home`` of the pipeline bench)
 
 Surviving mutants
 -----------------

@@ -636,11 +636,15 @@ module req_pipeline
   assign own_slot = l2_slot;
   assign own_record = l2_own_record;
 
-  // Final record to the tracker, from stage L2 first
-  assign final_valid = (l2_job == JOB_HOME_FINAL && l2_home_found) || table_final_valid;
-  assign final_index = (l2_job == JOB_HOME_FINAL) ? l2_tracker_index : table_final_index;
-  assign final_record = (l2_job == JOB_HOME_FINAL) ? l2_merged_record : table_final_record;
-  assign table_final_ready = l2_job != JOB_HOME_FINAL;
+  // Final record to the tracker, from stage L2 first. A snoop leg that matched no entry
+  // was dropped in stage D, so it leaves the port to the record table.
+  logic l2_final;
+
+  assign l2_final = l2_job == JOB_HOME_FINAL && l2_home_found;
+  assign final_valid = l2_final || table_final_valid;
+  assign final_index = l2_final ? l2_tracker_index : table_final_index;
+  assign final_record = l2_final ? l2_merged_record : table_final_record;
+  assign table_final_ready = !l2_final;
 
   // Events
   assign event_forwarded = forward_snoop && !d_mine;

@@ -26,15 +26,16 @@ unit-tags:
 	  grep -v '^- ' $(UNIT_DIR)/tb_snoop_tags.log | tail -n 4; \
 	  test $$status -eq 0 && grep -q '^tb_snoop_tags PASS' $(UNIT_DIR)/tb_snoop_tags.log
 
-# Every seed runs, and the target fails if any of them did
+# Every seed runs, then the snoop leg at its home that matches no tracker entry
+# (seed 1), and the target fails if any of them did
 unit-pipeline:
 	@mkdir -p $(UNIT_DIR)
 	$(UNIT_BUILD) --top-module tb_req_pipeline -Mdir $(UNIT_DIR)/tb_req_pipeline $(UNIT_TAG_RTL) \
 	  rtl/req_pipeline.sv tests/unit/tb_req_pipeline.sv > $(UNIT_DIR)/tb_req_pipeline.build.log 2>&1 \
 	  || { tail -n 20 $(UNIT_DIR)/tb_req_pipeline.build.log; exit 1; }
-	@failed=0; for seed in $(UNIT_SEEDS); do \
-	  log=$(UNIT_DIR)/tb_req_pipeline_seed$$seed.log; \
-	  $(UNIT_DIR)/tb_req_pipeline/Vtb_req_pipeline +seed=$$seed > $$log 2>&1; status=$$?; \
+	@failed=0; for run in $(addprefix +seed=,$(UNIT_SEEDS)) +test=unexpected_home; do \
+	  log=$(UNIT_DIR)/tb_req_pipeline_$$(echo $$run | tr -d '+=').log; \
+	  $(UNIT_DIR)/tb_req_pipeline/Vtb_req_pipeline $$run > $$log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|tb_req_pipeline)' $$log | tail -n 4; \
 	  test $$status -eq 0 && grep -q '^tb_req_pipeline PASS' $$log || failed=1; \
 	done; exit $$failed
