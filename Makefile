@@ -16,6 +16,8 @@ include flow/handoff.mk
 include flow/equiv.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/mutant_proofs.mk
+include tests/unit/unit.mk
 include models/model.mk
 include eco/eco.mk
 

@@ -39,6 +39,7 @@ A stop contains the following units, each a module of its own:
 * the snoop tags (512 sets of 8 ways in two banks, each bank two 256x128
   memories of four ways) with their update queue,
 * the record table, 16 slots for snoop outcomes that trail their request,
+  and a queue of 16 merged RECs waiting for response slots,
 * the command table, 32 entries for snoops and memory commands sent to the
   cluster,
 * the response path, the data path and the ring egress,
@@ -164,8 +165,10 @@ A stop's tags record its cluster's copies, but the cluster acts on snoops
 later, after they cross its FIFO. Three rules keep the cluster's view in order
 with the ring's.
 
-* Each cluster request is checked against the snoop tags, including updates
-  still queued, as it enters the local request table. A writeback whose line is
+* Each cluster UPG, WB and EVICT is checked against the snoop tags,
+  including updates still queued, as it enters the local request table. A
+  snoop that passes in the three cycles after such a check meets the entry
+  already, because the check may have cleared the tag that the snoop reads. A writeback whose line is
   no longer in E or O is finished at once with WB_DONE, and an upgrade whose
   copy is gone is sent as RDX. Without this check, a writeback that waited in
   the cluster request FIFO while another stop took its line would later write
@@ -383,8 +386,8 @@ record, and the flags copy lost, stale and orphan.
      - allocate, keep the cluster tag
      - CHECK
    * - CHECK
-     - row at L2: RDS, RDX, UPG with the line in S or O, or WB with the line
-       in E or O
+     - at L2: RDS or RDX (no row read), UPG with the line in S or O, or WB
+       with the line in E or O
      - send the request (a WB also writes its tag to I)
      - ORDER
    * - CHECK
@@ -403,12 +406,13 @@ record, and the flags copy lost, stale and orphan.
      - empty slot at stage D
      - send again, as RDX if copy lost, with the stale bit if stale
      - ORDER
-   * - ORDER, RESEND
+   * - CHECK, ORDER, RESEND
      - another stop's RDX or UPG snoop of the line passes an UPG
      - set copy lost
      - unchanged
-   * - ORDER, RESEND
-     - another stop's snoop of the line passes a WB
+   * - CHECK, ORDER, RESEND
+     - another stop's snoop of the line passes a WB (in CHECK, only if the
+       check finds the line in E or O)
      - WBBUF to the cluster (RDS, RDX), set stale (RDX, UPG)
      - unchanged
    * - ORDER
@@ -424,7 +428,7 @@ record, and the flags copy lost, stale and orphan.
      - queue the tag write at stage D
      - ACKING
    * - ACKING
-     - the tag write passes L2
+     - the tag write is taken into stage D
      - send ACK to the home
      - FREE
    * - ORDER
@@ -514,22 +518,46 @@ the stop's own outcome is the result of the local request table check.
      - WAIT
    * - WAIT
      - away from the home, all three have happened (an attached record
-       counts as the REC)
-     - queue the merged REC at the response egress
-     - SEND
+       counts as the REC), and the REC queue has room
+     - move the merged REC to the REC queue
+     - FREE
    * - WAIT
      - at the home, own outcome and the record complete
      - hand the record to the tracker entry
      - FREE
-   * - SEND
-     - the next stop accepts the REC
-     -
-     - FREE
 
-The ring request input is not ready while no slot is free. We size the table
-at 16 slots. A forwarded request's slot lives from acceptance until its REC
-leaves, which without contention is the 6-cycle lookup and a few cycles of
-REC lag, so 16 slots carry one snoop-leg request per cycle with room to spare.
+The ring request input is not ready while fewer than two slots are free. We
+size the table at 16 slots. A forwarded request's slot lives from acceptance
+until its merged REC is complete and the next stop has taken the request,
+which without contention is the 6-cycle lookup and a few cycles of REC lag, so
+16 slots carry one snoop-leg request per cycle with room to spare.
+
+On a saturated ring a REC gets a response slot only when a response ends at
+the stop, so RECs wait in numbers. While they waited in their slots (2.8 to
+8.3 of 16 on average in the workload run, seeds 1 to 9), the table ran short
+in up to 1,391 of 5,000 cycles, and the refused requests left empty request
+slots (review W13). A complete REC therefore moves to the REC queue, a FIFO
+of requester stop, tag and record (17 bits an entry), and its slot is freed.
+One slot moves per cycle, the first ready one at or after the slot behind the
+last one moved, so that no slot is passed over by a train of lower ones
+while the queue is full. The queue offers its oldest REC to the response
+arbiter.
+
+The depth comes from the slot probe on the workload run, seeds 1 to 9, with
+the two lanes of stage D in place. With 32 entries the queue's peak was 9 to
+22 RECs and its mean 2.7 to 14.1. With 16 entries it is full in seeds 5, 7
+and 9 (1,622, 229 and 215 cycles), and the free slots of the table hold the
+ready RECs meanwhile, so the table never runs short for want of queue room.
+When the queue is full, ready slots wait in the table as before, so a longer
+burst of RECs can again make the table short and hold the ring request input.
+
+The table still runs short in seeds 3 and 6 (1,343 and 509 cycles) for
+another reason. There its slots wait for their upstream RECs, 11.6 of 16 on
+average in seed 3, because the testbench offers the stop's response input
+more than one response per cycle from about cycle 500 on, and the RECs for
+this stop wait behind 40 to 110 other responses. Sixteen slots are what the
+interface specification gives a stop for trailing records, so the design
+cannot absorb that wait (run record w6).
 
 Command table entry
 ~~~~~~~~~~~~~~~~~~~
@@ -624,10 +652,11 @@ goes I, D, L1, L2, E, O and leaves after 6.
        tag bank and row are computed, and a record slot is reserved for a
        snoop-leg request.
    * - D
-     - A local operation merges into an empty slot. The home tracker compares,
-       decides and updates in this one cycle. The local request table is
-       compared against the snoop, the predictor is read and chooses hold or
-       forward, and the tag row address goes to the memory of its bank.
+     - Two lanes: the ring request and a local operation. The home tracker
+       compares, decides and updates in this one cycle. The local request
+       table is compared against the snoop, the predictor is read and chooses
+       hold or forward, and the tag row address of the one lane that looks up
+       goes to the memory of its bank.
    * - L1
      - The tag memory is read, and its data is captured in flops beside the
        memory pins.
@@ -640,14 +669,62 @@ goes I, D, L1, L2, E, O and leaves after 6.
      - Ring output register.
 
 A forwarded request leaves stage D for E at once, while its lookup continues
-through L1 and L2 and ends in its record slot. Local operations take stage D
-only in a cycle with no through request. They are the tag writes that follow
-FILL_DONE, resends, and new cluster requests (EVICT included), taken in that
+through L1 and L2 and ends in its record slot. A returning snoop leg at its
+home ends at L2 as well. Local operations are the tag writes that follow
+FILL_DONE, resends, and new cluster requests (EVICT included), offered in that
 order because the first two bring table entries nearer to being freed. A local
-request then travels the held path, so its L2 result decides what it sends,
-and a returning snoop leg at its home ends at L2 as well. A local operation
-that has waited too long may go ahead of a through request (see local
-injection below).
+request travels the held path, so its L2 result decides what it sends, and a
+resend is forwarded from stage D.
+
+Stage D has two lanes, one for the ring request and one for a local
+operation, and each lane carries its own job through L1 and L2. The tags still
+take one lookup per cycle, so at most one lane looks up. A local operation
+takes stage D in one of three ways:
+
+* alone, in a cycle with no ring request,
+* alone and ahead of the ring request, after it has been passed over 32 times
+  (see local injection below),
+* together with the ring request. A tag write joins any ring request that
+  does not read the tags (an ordering-leg request, or a snoop leg at its own
+  requester). A resend or a new request joins a ring request that ends here,
+  which is a snoop leg back at its home or a writeback for this home. A new
+  UPG, WB or EVICT reads the tags for its entry check, so it joins only if
+  that ring request does not read them.
+
+A new RDS or RDX is sent whatever its entry check finds, so its check reads no
+tags. This matters, because most new requests are reads and most ring requests
+that end here are snoop legs back at their home, which read the tags.
+
+A ring request that ends here sends nothing on, so a local operation that
+joins it fills the output slot that it leaves. A tag write sends nothing, so it
+no longer takes a slot of its own. Whether a ring request ends here, and
+whether it reads the tags, follows from its leg, opcode, requester and home,
+which stage I already has. An ordering-leg request for this home other than a
+writeback may be ordered and sent on, so no local operation joins it.
+
+Every lane keeps one output slot per cycle at most. Stage D forwards a ring
+request or a resend, never both, because a resend joins only a ring request
+that ends here. At L2 a held ring request and a checked local request never
+leave together, because a new request joins only a ring request that ends
+here and a held request does not. Each request takes a stage E credit as it
+enters stage D, except one that ends here, and a local operation that takes a
+credit joins only such a request, so at most one credit is taken per cycle. An
+ordering-leg request retried by the home gives its credit back in stage D, and
+a checked request that is not sent gives its credit back at L2.
+
+We derived the lanes from the causes of empty request slots (run records w2
+and w5). With one operation per cycle, every tag write, every request that
+ended here and every input bubble after a refusal for record table space left
+an output slot empty, and without the refusals the workload run would still
+have been bounded at 962. With the local lane and the REC queue (see record
+table slot) the workload run reaches 994, and six of seeds 2 to 9 reach 968 to
+995. In those seeds the slots left empty are mostly retries of ordering-leg
+requests for this home, which no local operation can join. Seeds 3 and 6 stay
+at 767 and 921, held by record table space (run record w6).
+
+Stage D classifies the ring request with the enable that stage I saw, so a
+request admitted as ending here, without a credit and perhaps with a local
+operation beside it, still ends here if the configuration changes in between.
 
 The response and data channels have their own paths. Through flits pass from
 the port register to the egress, and each channel has one extra pipeline
@@ -680,7 +757,7 @@ slots among its local sources in turn.
    * - response
      - record table (REC), home tracker, local request table (ACK, ACK_W,
        NODATA_HOME), command table (NODATA)
-     - RECs in rotating order of their slots. The home serves its stage D
+     - RECs oldest first from the REC queue. The home serves its stage D
        answers, grants and WR_DONE queue in turn, except that a full WR_DONE
        queue goes first, and grants go in rotating order of their entries.
        ACKs and NODATA lowest entry first.
@@ -691,7 +768,7 @@ slots among its local sources in turn.
 Taking turns means that the source served last goes to the back: the arbiter
 keeps a pointer to the source after the last one served and serves the first
 offering source from there. The same rule, over slots or entries, orders the
-RECs and the grants.
+record slots into the REC queue and the grants.
 
 Each source has its own wait counter. It counts the flits, through or local,
 that take a slot ahead of it while it offers one, so a cycle in which the
@@ -725,8 +802,10 @@ once, and the through flit that then goes empties it, so every starved flit
 lets at most one more through flit pass. A flit at the head of a response
 source is therefore taken once at most 32 + 4 x 1 + 3 = 39 flits have passed
 it. A flit with k flits of its own source ahead of it in turn waits for at
-most k + 1 such head waits. A REC behind the 15 other record slots, for
-example, lets at most 16 x 39 = 624 flits pass. A grant needs at most
+most k + 1 such head waits. A REC that finds the REC queue full, with 15
+other ready slots ahead of it in turn, enters the queue after at most 16 head
+waits and then waits behind at most 15 others, so it lets at most
+32 x 39 = 1,248 flits pass. A grant needs at most
 TRACKER_DEPTH grant turns of the home, each one of at most three home turns,
 plus the 8 WR_DONE of a full queue, so it lets at most
 (TRACKER_DEPTH x 3 + 8) x 39 flits pass (3,120 at the built depth of 24,
@@ -753,8 +832,8 @@ row 4). The turns change only which local flit takes a slot.
 injection decide only among flits that are already allowed to leave, and
 every order that the protocol needs is settled before a flit is allowed:
 
-* A trailing REC is offered only after the next stop has accepted its request
-  (record slot state SEND), so it still cannot reach a stop ahead of it.
+* A trailing REC enters the REC queue only after the next stop has accepted
+  its request, so it still cannot reach a stop ahead of it.
 * The home offers a GRANT only after its merged record is complete, and the
   requester hands it to its cluster only after the cluster has answered the
   snoops owed before it. Neither depends on the order of responses at an
