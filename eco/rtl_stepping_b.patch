@@ -113,7 +113,7 @@
    output logic                 d_order_valid,
    output logic                 d_home_snoop_valid,
    input  logic                 d_ordered,
-@@ -241,6 +242,7 @@
+@@ -285,6 +286,7 @@
    logic              d_keep_attached;
  
    assign d_opcode = d_flit[REQ_OP_HI:REQ_OP_LO];
