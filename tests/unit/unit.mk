@@ -15,7 +15,7 @@ UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/
 
 .PHONY: unit unit-tags unit-pipeline unit-fails
 
-unit: unit-tags unit-pipeline
+unit: unit-tags unit-pipeline unit-window
 
 unit-tags:
 	@mkdir -p $(UNIT_DIR)
@@ -51,3 +51,24 @@ unit-fails:
 	$(UNIT_DIR)/fault/obj/Vtb_req_pipeline +seed=1 > $(UNIT_DIR)/fault/run.log 2>&1; test $$? -ne 0
 	grep -m 3 '^ERROR' $(UNIT_DIR)/fault/run.log
 	grep '^tb_req_pipeline FAIL' $(UNIT_DIR)/fault/run.log
+
+# Block bench of the entry check window and of stage D's enable, with the table, the
+# tags and the ring egress
+UNIT_WINDOW_RTL := bayamo_pkg.sv mem/fakeram_256x128.sv tag_ram.sv tag_update_queue.sv snoop_tags.sv \
+  home_residue.sv req_pipeline.sv local_req_table.sv egress_queue.sv ring_egress.sv
+
+# $(call unit_window_build,RTL_DIR,OUT_DIR)
+define unit_window_build
+	rm -rf $(2)/obj
+	mkdir -p $(2)
+	$(UNIT_BUILD) --assert --top-module tb_entry_window -Mdir $(2)/obj $(addprefix $(1)/,$(UNIT_WINDOW_RTL)) \
+	  tests/unit/tb_entry_window.sv > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
+.PHONY: unit-window
+
+unit-window:
+	$(call unit_window_build,rtl,$(UNIT_DIR)/tb_entry_window)
+	$(UNIT_DIR)/tb_entry_window/obj/Vtb_entry_window > $(UNIT_DIR)/tb_entry_window/run.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|tb_entry_window)' $(UNIT_DIR)/tb_entry_window/run.log | head -n 20; \
+	  test $$status -eq 0 && grep -q '^tb_entry_window PASS' $(UNIT_DIR)/tb_entry_window/run.log
