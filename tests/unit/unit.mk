@@ -54,6 +54,7 @@ unit-fails:
 
 # Block bench of the entry check window and of stage D's enable, with the table, the
 # tags and the ring egress
+UNIT_WINDOW_FAULTS ?= $(sort $(wildcard tests/cases/window_*.patch))
 UNIT_WINDOW_RTL := bayamo_pkg.sv mem/fakeram_256x128.sv tag_ram.sv tag_update_queue.sv snoop_tags.sv \
   home_residue.sv req_pipeline.sv local_req_table.sv egress_queue.sv ring_egress.sv
 
@@ -65,10 +66,28 @@ define unit_window_build
 	  tests/unit/tb_entry_window.sv > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
 endef
 
-.PHONY: unit-window
+.PHONY: unit-window unit-window-fails
 
 unit-window:
 	$(call unit_window_build,rtl,$(UNIT_DIR)/tb_entry_window)
 	$(UNIT_DIR)/tb_entry_window/obj/Vtb_entry_window > $(UNIT_DIR)/tb_entry_window/run.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|tb_entry_window)' $(UNIT_DIR)/tb_entry_window/run.log | head -n 20; \
 	  test $$status -eq 0 && grep -q '^tb_entry_window PASS' $(UNIT_DIR)/tb_entry_window/run.log
+
+# Each patch puts a fault back into a scratch copy of the RTL, and the bench must stop
+# with a nonzero exit and its FAIL line, or an assertion of the RTL, on every one. A
+# patch that does not apply exactly or a build that fails stops the target.
+UNIT_WINDOW_FAULT_TARGETS := $(addprefix unit-window-fault-,$(basename $(notdir $(UNIT_WINDOW_FAULTS))))
+
+unit-window-fails: $(UNIT_WINDOW_FAULT_TARGETS)
+	@test -n "$(UNIT_WINDOW_FAULT_TARGETS)" || { echo "no fault patches"; exit 1; }
+
+unit-window-fault-%: tests/cases/%.patch
+	rm -rf $(UNIT_DIR)/$*
+	mkdir -p $(UNIT_DIR)/$*
+	cp -r rtl $(UNIT_DIR)/$*/rtl
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -s -d $(UNIT_DIR)/$* -i $(CURDIR)/$<
+	$(call unit_window_build,$(UNIT_DIR)/$*/rtl,$(UNIT_DIR)/$*)
+	$(UNIT_DIR)/$*/obj/Vtb_entry_window > $(UNIT_DIR)/$*/run.log 2>&1; status=$$?; \
+	  grep -m 6 '^ERROR' $(UNIT_DIR)/$*/run.log; \
+	  test $$status -ne 0 && grep -E '^tb_entry_window FAIL|Assertion failed in tb_entry_window[.]u_' $(UNIT_DIR)/$*/run.log
