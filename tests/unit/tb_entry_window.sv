@@ -18,11 +18,13 @@ module tb_entry_window;
   localparam int TOGETHER = 0;
   localparam int NO_SNOOP = -100;
 
-  // Ring requests of the enable cases: three that end here, and a snoop leg that passes
+  // Ring requests of the enable cases: three that end here, a read that this home orders
+  // and sends on as its snoop leg, and a snoop leg that passes
   localparam int WB_HOME = 0;
   localparam int LEG_HOME = 1;
   localparam int LEG_HOME_ATTACHED = 2;
-  localparam int LEG_PASS = 3;
+  localparam int READ_HOME = 3;
+  localparam int LEG_PASS = 4;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
@@ -451,8 +453,24 @@ module tb_entry_window;
     return flit[REQ_STOP_HI:REQ_STOP_LO];
   endfunction
 
-  function automatic logic ends_here(input logic [REQ_W-1:0] flit);
-    return line_home(line_of(flit)) == STOP && (flit[REQ_LEG] || opcode_of(flit) == ROP_WB);
+  // What an enabled stop does with a ring request: the tracker takes every request for
+  // this home, and the model orders a read at once, so that it leaves as its snoop leg
+  function automatic logic for_here(input logic [REQ_W-1:0] flit);
+    return line_home(line_of(flit)) == STOP;
+  endfunction
+
+  function automatic logic leaves(input logic [REQ_W-1:0] flit);
+    return !for_here(flit) || (!flit[REQ_LEG] && opcode_of(flit) != ROP_WB);
+  endfunction
+
+  function automatic logic [REQ_W-1:0] as_snoop_leg(input logic [REQ_W-1:0] flit);
+    logic [REQ_W-1:0] leg;
+    leg = flit;
+    leg[REQ_LEG] = 1'b1;
+    leg[REQ_ATTACHED] = 1'b1;
+    leg[REQ_REC_HI:REQ_REC_LO] = '0;
+    leg[REQ_STALE] = 1'b0;
+    return leg;
   endfunction
 
   // Names for the log
@@ -806,7 +824,8 @@ module tb_entry_window;
 
   // WB taken as a local operation with the line in the given tag state, and a snoop of
   // the same line from another stop
-  task automatic writeback_case(input logic [1:0] state, input logic [3:0] opcode, input int offset, input logic held);
+  task automatic writeback_case(input logic [1:0] state, input logic [3:0] opcode, input int offset,
+                                input logic held);
     logic [LINE_W-1:0] line;
     logic [REQ_W-1:0]  snoop;
     logic [REQ_W-1:0]  writeback_out;
@@ -1003,8 +1022,9 @@ module tb_entry_window;
     return 1'b0;
   endfunction
 
-  // A ring request for this home taken at stage I with enable at one value and classified
-  // in stage D with enable at the other, alone or with a resend joined to it
+  // A ring request taken at stage I with enable at one value and classified in stage D
+  // with enable at the other, behind passing reads and with a resend waiting or not. A
+  // resend joins only a request that ends here, so only with enable set at stage I.
   logic [RTAG_W-1:0] filler_tag;
 
   function automatic logic [REQ_W-1:0] filler();
@@ -1027,14 +1047,16 @@ module tb_entry_window;
       WB_HOME: kind_name = "WB for this home";
       LEG_HOME: kind_name = "snoop leg back at its home";
       LEG_HOME_ATTACHED: kind_name = "attached snoop leg back at its home";
+      READ_HOME: kind_name = "RDS for this home";
       default: kind_name = "passing snoop leg, line in S";
     endcase
     start_case($sformatf("%s, enable %0d at I and %0d at D%s%s", kind_name, enable_at_i, enable_at_d,
                          choose(resend, ", resend waiting", ""),
                          choose(stall, ", output stalled", "")), 2'd1);
     filler_tag = '0;
-    target = request(kind == WB_HOME ? ROP_WB : ROP_RDX, next_line(kind != LEG_PASS), REQUESTER, REQUESTER_TAG,
-                     2'd0, kind != WB_HOME, kind == LEG_HOME_ATTACHED);
+    target = request(kind == WB_HOME ? ROP_WB : kind == READ_HOME ? ROP_RDS : ROP_RDX,
+                     next_line(kind != LEG_PASS), REQUESTER, REQUESTER_TAG, 2'd0,
+                     kind != WB_HOME && kind != READ_HOME, kind == LEG_HOME_ATTACHED);
     if (kind == LEG_PASS) begin
       preload(line_of(target), ST_S);
     end
@@ -1088,14 +1110,17 @@ module tb_entry_window;
     enable = 1'b1;
     run(40);
 
-    // Every ring request ends here or leaves once, as stage I classified it, and every
-    // local request that was sent leaves once
+    // Every ring request ends here, leaves, or both once, as stage I classified it, and
+    // every local request that was sent leaves once
     joined = 1'b0;
     foreach (pops[i]) begin
-      if (pops[i].enable && ends_here(pops[i].flit)) begin
-        expected_here.push_back(pops[i].flit);
-      end else begin
+      if (!pops[i].enable || !for_here(pops[i].flit)) begin
         expected_forward.push_back(pops[i].flit);
+      end else begin
+        expected_here.push_back(pops[i].flit);
+        if (leaves(pops[i].flit)) begin
+          expected_forward.push_back(as_snoop_leg(pops[i].flit));
+        end
       end
       if (pops[i].flit == target) begin
         joined = pops[i].joined;
@@ -1104,8 +1129,9 @@ module tb_entry_window;
     foreach (takes[i]) begin
       expected_forward.push_back(takes[i].flit);
     end
-    if (joined != (resend && enable_at_i && kind != LEG_PASS)) begin
-      fail(choose(joined, "the resend joined a request that takes a credit", "the resend did not join the target"));
+    if (joined != (resend && enable_at_i && kind != LEG_PASS && kind != READ_HOME)) begin
+      fail(choose(joined, "the resend joined a request that takes a credit",
+                  "the resend did not join the target"));
     end
 
     foreach (expected_here[i]) begin
