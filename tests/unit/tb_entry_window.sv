@@ -707,12 +707,43 @@ module tb_entry_window;
     run(1);
   endtask
 
+  function automatic string window_detail(input logic [RTAG_W-1:0] index, input int offset, input int gap);
+    return {$sformatf(", entry %0d", index),
+            choose(offset == NO_SNOOP, "", {", snoop in stage D at ", check_relative(gap)})};
+  endfunction
+
   task automatic end_case(input string detail);
     $display("- %s%s: %s", case_name, detail, choose(case_errors == 0, "ok", "FAILED"));
   endtask
 
+  // Entry check of the local operation for a line, as an index into takes, or -1
+  function automatic int check_of(input logic [LINE_W-1:0] line);
+    foreach (takes[i]) begin
+      if (takes[i].kind == 2'd0 && line_of(takes[i].flit) == line) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Reads of other lines that hold the lowest table entries, so that the operation under
+  // test takes entry count. They are sent and then wait for their home.
+  task automatic occupy(input int count);
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      creq_queue.push_back({COP_RDS, next_line(1'b0), 5'(i)});
+    end
+    waited = 0;
+    while (takes.size() < count && waited < TIMEOUT) begin
+      tick();
+      waited++;
+    end
+    run(6);
+  endtask
+
   // Offers a ring request at stage I so that it enters stage D the given number of
-  // cycles after the first local operation, or together with it at stage I
+  // cycles after the entry check of the local operation for its line, or together with
+  // that operation at stage I
   task automatic place(input logic [REQ_W-1:0] flit, input int offset);
     int waited;
     waited = 0;
@@ -725,7 +756,7 @@ module tb_entry_window;
         waited++;
       end
     end else begin
-      while (takes.size() == 0 && waited < TIMEOUT) begin
+      while (check_of(line_of(flit)) < 0 && waited < TIMEOUT) begin
         tick();
         waited++;
       end
@@ -753,11 +784,11 @@ module tb_entry_window;
       return NO_SNOOP;
     end
     popped = pop_cycle(snoop);
-    if (popped < 0 || takes.size() == 0) begin
+    if (popped < 0 || check_of(line_of(snoop)) < 0) begin
       fail("snoop or entry check never entered stage D");
       return NO_SNOOP;
     end
-    return popped - takes[0].cycle;
+    return popped - takes[check_of(line_of(snoop))].cycle;
   endfunction
 
   // Ring output flits of one request, told apart by line, requester and leg
@@ -830,6 +861,7 @@ module tb_entry_window;
     logic [REQ_W-1:0]  snoop;
     logic [REQ_W-1:0]  writeback_out;
     logic [RTAG_W-1:0] index;
+    int                entries;
     int                gap;
     int                snoop_d;
     logic              behind;
@@ -843,6 +875,8 @@ module tb_entry_window;
                          choose(held, ", held", "")), held ? 2'd2 : 2'd1);
     line = next_line(1'b0);
     preload(line, state);
+    entries = cases % LRT_DEPTH;
+    occupy(entries);
     snoop = request(opcode, line, REQUESTER, REQUESTER_TAG, 2'd0, 1'b1, held);
     creq_queue.push_back({COP_WB, line, CLUSTER_TAG});
     place(snoop, offset);
@@ -850,7 +884,10 @@ module tb_entry_window;
 
     gap = snoop_gap(snoop, offset);
     snoop_d = pop_cycle(snoop) + 1;
-    index = takes.size() != 0 ? takes[0].index : '0;
+    index = check_of(line) >= 0 ? takes[check_of(line)].index : '0;
+    if (index != RTAG_W'(entries)) begin
+      fail($sformatf("the operation took entry %0d, not %0d", index, entries));
+    end
     if (offset > 0 && gap != offset) begin
       fail($sformatf("snoop entered stage D at %0d, not %0d", gap, offset));
     end
@@ -927,7 +964,7 @@ module tb_entry_window;
         end
       end
     end
-    end_case(choose(offset == NO_SNOOP, "", {", snoop in stage D at ", check_relative(gap)}));
+    end_case(window_detail(index, offset, gap));
   endtask
 
   // UPG taken as a local operation with the line shared, and a snoop of the line from
@@ -939,6 +976,7 @@ module tb_entry_window;
     logic [REQ_W-1:0]  sent_out;
     logic [REQ_W-1:0]  follow_out;
     logic [RTAG_W-1:0] index;
+    int                entries;
     int                gap;
     logic              taking;
     logic              lost_expected;
@@ -949,13 +987,18 @@ module tb_entry_window;
                          choose(resend, "a resend", "its own snoop leg")), 2'd1);
     line = next_line(1'b0);
     preload(line, ST_S);
+    entries = cases % LRT_DEPTH;
+    occupy(entries);
     snoop = request(opcode, line, REQUESTER, REQUESTER_TAG, 2'd0, 1'b1, 1'b0);
     creq_queue.push_back({COP_UPG, line, CLUSTER_TAG});
     place(snoop, offset);
     run(30);
 
     gap = snoop_gap(snoop, offset);
-    index = takes.size() != 0 ? takes[0].index : '0;
+    index = check_of(line) >= 0 ? takes[check_of(line)].index : '0;
+    if (index != RTAG_W'(entries)) begin
+      fail($sformatf("the operation took entry %0d, not %0d", index, entries));
+    end
     if (offset > 0 && gap != offset) begin
       fail($sformatf("snoop entered stage D at %0d, not %0d", gap, offset));
     end
@@ -997,7 +1040,7 @@ module tb_entry_window;
         fail($sformatf("the own snoop leg left as opcode %0d", opcode_of(follow_out)));
       end
     end
-    end_case(choose(offset == NO_SNOOP, "", {", snoop in stage D at ", check_relative(gap)}));
+    end_case(window_detail(index, offset, gap));
   endtask
 
   // One copy of a flit taken off what ended here or what left, if there is one. A snoop
