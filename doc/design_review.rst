@@ -1006,7 +1006,8 @@ the models nor synthesis.
      - fixed in commit 5a4f1cf: WB and UPG entries count for the snoop
        compare from the check on, and a WB still in its check gives the hit
        at L2 only if the check found the line owned
-     - unit bench of the entry-check window (tests/unit); the locked bench
+     - ``make unit-window`` (238 cases; ``make unit-window-fails`` fails on the
+       fix reverted); the locked bench
        holds snoops of a line while a cluster request for it is in flight,
        so it cannot reach the window
    * - V2
@@ -1027,7 +1028,7 @@ the models nor synthesis.
      - fixed for enable in commit 5a4f1cf: stage D uses the enable that
        stage I saw. A stop number written under traffic is left open; the
        configuration changes it only while the stop is disabled
-     - unit bench of the entry-check window (enable flips)
+     - ``make unit-window`` (enable flips at every request class)
    * - V4
      - A full update queue under saturation.
      - none
