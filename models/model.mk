@@ -9,3 +9,5 @@ model:
 	MODEL_PROGRESS=0 $(MODEL_RUN) messages_reader_writer models/ring_messages.m stuck READER_WRITER=true
 	MODEL_PROGRESS=0 MODEL_BOUND=56 $(MODEL_RUN) messages_two_lines models/ring_messages.m stuck
 	$(MODEL_RUN) stop_pipeline models/stop_pipeline.m off
+	$(MODEL_RUN) stop_pipeline_evict models/stop_pipeline.m off ARRIVALS=3 FILLS=0 EVICTIONS=1
+	$(MODEL_RUN) stop_pipeline_fill models/stop_pipeline.m off ARRIVALS=2 EVICTIONS=2
