@@ -69,6 +69,15 @@ messages_two_lines       2 lines, 2 entries, all operations,             deadloc
                          searched to a depth of 56 rules
 =======================  ==============================================  ========================
 
+The two lanes of stage D change no message and no order of messages on the
+ring, so the message model is unchanged. A local operation that joins a ring
+request that ends here takes the slot that the request leaves, which the model
+already has as a request that ends at a stop followed by an injection into its
+empty input. A resend that joins a snoop leg back at its home takes its flit a
+cycle before that snoop marks the resend's entry, so it leaves as a resend sent
+just ahead of the snoop would, and the rules for marks that come after the
+send (rules 2 and 15 below) cover it.
+
 The full two-line configuration has more than 20 million states and does not
 finish in five minutes, so it is searched to a depth of 56 rules, about half
 again as deep as its longest counterexample (41 rules). The reader-writer
@@ -80,22 +89,73 @@ Pipeline model
 --------------
 
 The pipeline model has one stop with the stages I (2-entry skid buffer), D, L1,
-L2, E (two entries) and O. Lines P and Q share one tag row of bank 0, so every
-lookup competes with the update queue for that bank. The tables are:
+L2, E and O, cycle by cycle. Stage D has the two lanes of the plan, one for the
+ring request and one for a local operation, and each lane carries its own job
+through L1 and L2. Nothing stalls between D and L2. Lines P and Q share one tag
+row of bank 0, so every lookup competes with the update queue for that bank.
+The tables are:
 
 * the tag memory and a 4-entry update queue, written in a cycle in which stage
-  D reads the other bank or nothing, with the ring input held for a cycle
-  while the queue holds three updates,
+  D reads the other bank or nothing. While the queue holds three updates, no
+  snoop-leg request and no local operation with a lookup enters stage D.
+* the stage E credits, one for each place in E and O. The model's stage E has
+  two entries, so there are three credits. A request takes its credit as it
+  enters D and frees it in the cycle in which it leaves O. A request retried at
+  D, and a checked request that is not sent at L2, give their credit back, and
+  it is free a cycle later.
 * the home tracker (two entries) with its free entry found a cycle early,
-* one local request table entry for a cluster writeback, which enters the
-  table at D and gets its stale check at L2.
+* the local request table's operation register, which offers one tag write,
+  resend or new cluster request at a time, and one writeback entry, which
+  enters the table at D and gets its check at L2.
 
-Each cycle the environment chooses an arrival (an ordering-leg request for P
-or Q, or an exclusive snoop of P or Q, held or forwarded), whether the ring
-output is ready, a local writeback or fill and a tracker acknowledgement. A run
-has at most four arrivals and one fill, which bounds the search. A request that
-enters an empty stop is followed as a probe while nothing else is inside and
-the output stays ready.
+The ring requests are ordering-leg requests for this home (P or Q), a
+writeback of P for this home, exclusive snoops of P or Q that pass the stop
+(held or forwarded) or are back at their home, and a held snoop at its own
+requester. The writeback and the snoop back at its home end here, and every
+snoop but the one at its own requester reads the tags. The local operations
+are the tag write of a fill, a resend, and a cluster writeback or EVICT of P
+or Q. Stage D admits them with the RTL's terms (``i_ends``, ``i_reads``,
+``join_allowed``, ``local_join``, ``local_alone`` and ``local_first``). A tag
+write takes no credit, goes through the lookup port, L1 and L2 like every
+lookup and queues its row there. The count of 32 passes is not modelled, so a
+waiting operation may go first in any cycle in which a ring request waits.
+
+The model also follows what the cluster holds. P starts in E in the tags and
+in the cluster, and Q starts invalid. The fill data of a line reach the
+cluster before FILL_DONE, which puts the tag write into the operation register,
+so the cluster can issue a writeback or EVICT of the line in between. The home
+orders no other transaction of a line before the ACK that follows the tag
+write into stage D, so no snoop of the line arrives before that.
+
+Each cycle the environment chooses an arrival, whether the ring output is
+ready, one local event and a tracker acknowledgement. The numbers of arrivals,
+fills, resends and cluster writebacks or EVICTs bound the search, and the model
+is checked in three configurations.
+
+=====================  ========  =====  =======  =====================
+check                  arrivals  fills  resends  writebacks and EVICTs
+=====================  ========  =====  =======  =====================
+stop_pipeline          4         1      1        0
+stop_pipeline_evict    3         0      1        1
+stop_pipeline_fill     2         1      1        2
+=====================  ========  =====  =======  =====================
+
+A run with three arrivals, one fill, one resend and two writebacks or EVICTs
+did not finish in 300 s. The first check puts the most ring traffic beside a
+tag write and a resend, and the last one is where a fill meets the cluster's
+own requests of the same row. We checked with temporary assertions that each
+check reaches every join that its operations allow: a tag write beside an
+ordering-leg request, the writeback for this home and the held snoop at its
+requester, a resend beside both requests that end here, and a writeback or
+EVICT beside the writeback for this home. Each check also reaches a local
+operation going first, a join refused for want of a credit, a full stage E,
+two flits into E in one cycle and a ring request waiting for a credit. The
+hold of the update queue is reached in stop_pipeline and stop_pipeline_fill
+only.
+
+A request that enters an empty stop is followed as a probe while nothing else
+that takes an output place is inside, the update queue does not hold the
+input, no local operation goes first and the output stays ready.
 
 Properties
 ----------
@@ -118,14 +178,34 @@ messages (protocol)    Every message finds a state that expects it (assertions o
 messages (progress)    No state is stuck. In the one-line runs every state can reach
                        a state with no active tracker entry, no table entry and an
                        empty memory queue.
-pipeline               Every lookup compares at L2 against the newest row. The tag
+pipeline (ownership)   A snoop at L2 finds E for every line that the cluster holds, and
+                       no E for a line that the cluster neither holds nor has a
+                       writeback or EVICT of in flight. No tracker entry is allocated
+                       twice. An exclusive snoop never leaves a checked, unmarked
+                       writeback behind.
+pipeline (data)        Every lookup compares at L2 against the newest row. The tag
                        memory plus the queued updates always equals the newest rows.
-                       The update queue never overflows. No tracker entry is
-                       allocated twice. An exclusive snoop never leaves a checked,
-                       unmarked writeback behind. A forwarded request leaves within
-                       4 cycles and a held one within 6 without contention. Every
-                       cycle with the output ready and no new input moves something.
+                       A writeback or EVICT check finds its line in E unless a snoop
+                       took it after the cluster sent the request.
+pipeline (order)       No writeback or EVICT check passes L2 while a tag write of its
+                       line is still to come. Stage D sends at most one lookup per
+                       cycle, and L2 queues at most one row update.
+pipeline (outputs)     Stage E never takes more flits than it has room for. Stage D
+                       never forwards two requests in one cycle, and L2 never sends
+                       two held requests in one cycle. The credit count never falls
+                       below zero or rises above the places in E and O, and every
+                       credit is either free or owed by exactly one request inside
+                       the stop or by a return on its way.
+pipeline (latency)     A forwarded request leaves within 4 cycles and a held one
+                       within 6 without contention.
+pipeline (progress)    The update queue never overflows. Every cycle with the output
+                       ready and no new input moves something.
 =====================  ==============================================================
+
+Each pipeline property was seen to fail once on a changed copy of the model or
+with a switch off, for example with a credit taken as always available, a
+credit never given back after a retry, a tag write that writes nothing, a
+queue of two entries, or a latency bound one cycle lower.
 
 What the models leave out
 -------------------------
@@ -140,28 +220,56 @@ What the models leave out
 * Cluster resets other than the two named above, a ring reset and the tag walk
   (lookups simply miss after the reset).
 * In the pipeline model, the response path and the record table timing, shared
-  snoops (downgrades) and the second bank's contents.
+  snoops (downgrades), the second bank's contents, the tag walk and parity
+  repairs. Requests carry no contents, so the stale bit and the RDX rewrite of
+  a resend, and RDS, RDX and UPG as new requests, are not followed.
+* The pipeline model's tags queue an update at the end of L2, a cycle ahead of
+  the RTL's L3, so the queue's level is checked a cycle early. At the model's
+  sizes no run fills the queue. A run of stop_pipeline_fill without the hold
+  (``QUEUE=3 QUEUE_HOLD=4``) also passes, so the hold is reached but its need
+  is not shown.
+* Stage E has two entries and three credits in the model, against four and
+  five in the RTL. The tracker's response queue and the command table always
+  have room, so no request waits for them.
+* The operation register may offer the waiting operations in any order, and a
+  waiting operation may go first in any cycle, which covers the RTL's order
+  (tag writes, then resends, then new requests) and its count of 32 passes.
 * The two-line configurations have no progress check, and the full one is
   searched to a bounded depth only.
 
 Run figures
 -----------
 
-The figures below are from ``make -f models/model.mk model`` run on
-2026-12-19 on the build machine with four threads. The whole target took 8 min
-33 s with compilation. The states are those explored and the seconds are the
-wall time of each check. The depth-bounded run spreads its last level over the
-threads, so its state count moves by about 1% from run to run.
+The figures below are from ``make model`` run on 2026-12-21 (UTC) after commit
+67b199f, on the build machine (15 cores, 48 GiB) with four threads, while other
+jobs ran beside it (load average 5 to 10). The whole target took 11 min 45 s
+with compilation, the stepping B checks included. The states are those
+explored and the seconds are the wall time of each check. The depth-bounded run
+spreads its last level over the threads, so its state count moves by about 1%
+from run to run.
 
 =======================  ===========  =======
 check                    states       seconds
 =======================  ===========  =======
-messages_one_line        1,717,899    88
+messages_one_line        1,717,899    76
 messages_stepping_b      485,925      13
-messages_reader_writer   5,596,712    106
-messages_two_lines       5,175,814    95
-stop_pipeline            3,495,654    113
+messages_reader_writer   5,596,712    94
+messages_two_lines       5,201,160    77
+stop_pipeline            1,710,072    104
+stop_pipeline_evict      460,105      25
+stop_pipeline_fill       862,550      43
 =======================  ===========  =======
+
+Every check above passed. The same run ran the stepping B checks first.
+stepping_b_one_line failed as described under Stepping B (at 97,200 states),
+so the target ended with an error, and stepping_b_atomic_release (486,040
+states, 11 s), stepping_b_without_override (79,355 states, 2 s) and
+stepping_b_resets (13,633,552 states, 144 s) passed.
+
+Before the two lanes the pipeline model was one check of 3,495,654 states with
+four arrivals and a fill. The local lane, the credits and the cluster's own
+requests make every state larger and the search wider, so the runs are now
+smaller and split over three checks.
 
 Findings and decisions
 ----------------------
@@ -175,6 +283,10 @@ The trace is in ``build/models/cex.log``. The two-line runs also need
 ``MODEL_PROGRESS=0`` in the environment. Every switch below was seen to fail
 within about a minute, and the latency bounds were seen to fail when set one cycle
 lower. Each counterexample has a directed test description in ``tests/cases``.
+The pipeline model was written with the RTL's admission and hold rules, and its
+last three switches turn one rule off each. The traces of a multi-threaded run
+change from run to run, so a switch can show its fault through another pair
+of operations than the one that its test description gives.
 
 =================  ============================================  =====================================
 switch             run with                                      test description
@@ -192,6 +304,10 @@ FIX_HOLD_RETRY     LINES=1 TRACKER=1 DRAIN_RESET=true            model_cex_hold_
 FIX_ORPHAN_WB      LINES=1 TRACKER=1 ORPHAN_RESET=true           model_cex_orphan_write.txt
 FIX_TAG_BYPASS     stop_pipeline.m, deadlock ``off``             model_cex_tag_bypass.txt
 FIX_FREE_SEARCH    stop_pipeline.m, deadlock ``off``             model_cex_free_search.txt
+FIX_JOIN_LOOKUP    stop_pipeline.m, deadlock ``off``             model_cex_join_lookup.txt
+FIX_JOIN_ENDS      stop_pipeline.m, deadlock ``off``             model_cex_join_ends.txt
+FIX_FILL_HOLD      stop_pipeline.m, deadlock ``off``,            model_cex_fill_order.txt
+                   ARRIVALS=2 EVICTIONS=2
 =================  ============================================  =====================================
 
 The rules that the specification and the RTL must follow:
@@ -257,6 +373,18 @@ The rules that the specification and the RTL must follow:
     drain is answered with no data. Dirty data that was only in the L2, the
     writeback buffer or a queued completion of that cluster is lost and the
     line's memory value stands.
+17. A local operation with a lookup (a tag write or a new request) joins a
+    ring request in stage D only when the ring request reads no tags, so the
+    tags take one lookup per cycle and L2 queues at most one row update.
+18. A local operation that takes a stage E credit (a resend or a new request)
+    joins only a ring request that ends here, a snoop leg back at its home or
+    a writeback for this home. Such a request takes no credit and sends
+    nothing on, so the pair takes one credit, stage D forwards one request at
+    most and L2 sends one held request at most in a cycle.
+19. A cluster writeback or EVICT of a line whose fill still waits for FILL_DONE
+    or for its tag write to be taken stays in the holding register (review
+    rows W7 and W8). Both then travel the local lane in order, so the tag
+    write reaches L2 ahead of the check.
 
 Stepping B
 ----------
