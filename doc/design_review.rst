@@ -851,20 +851,20 @@ W11, W14 and W15 were found by these runs.
        runs short of space in 844 of 5,000 cycles, and each request refused
        for it leaves an empty request slot that no local operation fills
        (492 of the 757 empty slots, run record w2).
-     - open. A REC that finds its slot waiting for nothing else (own outcome
-       merged, request accepted by the next stop) could take the merged
-       record on in its own ring slot and free the slot. Tried on the bench
-       (record table, response path): the workload's request figure rose
-       from 848 to 923 and the lowest of seeds 2 to 9 from 762 to 756 with
-       five seeds above 940, but random seeds 10 and 158 failed (a home
-       RETRY where the model allowed only an order, and a run that did not
-       drain), so the change was not kept. Removing every refusal would not
-       meet the goal either. Tag writes and requests that end here take the
-       stage D cycles that a local request could have filled, which bounds
-       the workload run at 962 and seeds 1 to 9 at 917 to 971 (run record
-       w5). Meeting 980 needs stage D to carry two operations in a cycle,
-       an architecture change that has not been started.
-     - ``make workload-seeds``, run records w2 and w5 (slot probe)
+     - fixed for the response-slot wait, open for a second cause. A complete
+       REC now moves to a 16-entry REC queue and frees its slot, and stage D
+       has a local lane that fills the slots that tag writes and requests
+       ending here left empty (commit 3307453, run record w6): the workload
+       run reaches 994 and six of seeds 2 to 9 reach 968 to 995. In seeds 3
+       and 6 (767 and 921) the slots wait for their upstream RECs, which the
+       testbench queues behind a response backlog of 40 to 109, and 16 slots
+       for trailing records are what the specification allows, so the
+       table still runs short there. Earlier attempts (a REC merged in
+       flight, responses in turn, a starved flit going ahead) are in run
+       records w1 and w2; the REC merged in flight was tried again on the
+       current testbench and lowered seed 1 to 788, because its upstream
+       RECs then waited longer (10.7 slots on average)
+     - ``make workload-seeds``, run records w2, w5 and w6 (slot probe)
    * - W14
      - A request that meets a full tracker is retried without a reservation,
        so under steady traffic to one home it can lose the race for a freed
