@@ -1409,74 +1409,84 @@ reset, which the flag's own reset gate makes redundant.
 
    * - Net
      - Cell
-     - Spare (e09c85d)
+     - Spare
      - Inputs
      - Load
    * - ``retry_three``
      - NOR2
-     - ``spare_75_0_2``
+     - ``spare_67_0_2``
      - ``d_flit[12]`` QN, ``d_flit[11]`` QN
      - INV
    * - ``retry_three_n``
      - INV
-     - ``spare_74_1_4``
+     - ``spare_77_2_4``
      - ``retry_three``
      - ``override_enable``
    * - ``link_ok``
      - NOR2
-     - ``spare_81_0_2``
+     - ``spare_84_0_2``
      - ``link_up`` QN, ring link reset synchronizer QN
      - ``override_blocked``
    * - ``override_blocked``
      - NAND2
-     - ``spare_79_0_1``
+     - ``spare_89_0_1``
      - ``hold`` QN (CTRL[12]), ``link_ok``
      - ``override_enable``
    * - ``override_enable``
      - NOR2
-     - ``spare_79_2_2``
+     - ``spare_95_0_2``
      - ``retry_three_n``, ``override_blocked``
      - input A of ``u_release_hook_and``, in place of the tie
    * - ``take_reserved_n``
-     - INV
-     - ``spare_79_2_4``
-     - ``take_reserved``, the AND gate that the hook's output drives
+     - NAND2
+     - ``spare_95_0_1``
+     - the reservation match (input A of ``u_reserved_match_keep``), the
+       release gate's output (input B of the hook)
      - ``reserved_other``
    * - ``reserved_other``
      - NOR2
-     - ``spare_79_1_2``
+     - ``spare_95_1_2``
      - ``take_reserved_n``, ``reserved_for_this_requester`` (input A of
        the hook)
      - AO22
    * - ``override_next``
      - AO22
-     - ``spare_79_0_5``
+     - ``spare_89_0_5``
      - A1 and A2 ``override_flag``, B1 the order strobe, B2
        ``reserved_other``
      - NAND2
    * - ``ring_reset_n``
      - INV
-     - ``spare_80_0_4``
+     - ``spare_83_0_3``
      - ``u_ring_reset_sync`` output QN
      - NAND2
    * - ``override_flag_d``
      - NAND2
-     - ``spare_79_1_1``
+     - ``spare_82_0_1``
      - ``ring_reset_n``, ``override_next``
      - D of the flop
    * - ``override_flag``
      - SDFHx1, ``ring_clk``
-     - ``spare_79_0_0``
+     - ``spare_82_0_0``
      - D ``override_flag_d``
      - QN to STATUS[3], in place of the tie, and to the AO22
 
-That is eleven cells: four NOR2, two NAND2, three inverters, an AO22 and a
+That is eleven cells: four NOR2, three NAND2, two inverters, an AO22 and a
 scan flop. The script gives each cell the free spare of its kind nearest the
 cells it connects to, so the names above are those of the run on the routed
-base of commit e09c85d and follow the base's placement. The hook and the flag
-take eight cells of ``spare_79``, which lies between the hook and the status
-multiplexer and holds three copies with its flops on ``ring_clk``. Both ties
-stay in place, unconnected, and the flop stays on its scan chain.
+base of the two-lane pipeline (run r19) and follow the base's placement. The
+cells come from seven spare groups between the hook, the stage D register
+and the status multiplexer. Both ties stay in place, unconnected, and the
+flop stays on its scan chain.
+
+With the requester's own reservation ruled out, the hook is open only through
+the release gate, so ``take_reserved`` AND NOT ``reserved_for_this_requester``
+equals the reservation match AND the release gate's output AND NOT
+``reserved_for_this_requester``, which the NAND2 and the NOR2 build. Synthesis
+of the two-lane base spread the reservation match over the entries' own order
+logic and left no gate where the hook meets it, so the base holds the match on
+one net with a kept gate, ``u_reserved_match_keep`` (an AND2 with one input
+tied high and no load).
 
 The patched RTL (``eco/rtl_stepping_b.patch``) states the same logic, gate for
 gate where polarity matters. It keeps the flag in a register of the top
@@ -1497,21 +1507,19 @@ hook, so the tracker loop keeps its length. The release state reaches the
 gate's input B with the reservation check and goes on through the hook's
 input B. That path is in the base and is timed there with the tie at 1, so
 stepping B adds no cell to it. The loop nets gain two loads
-(``reserved_for_this_requester`` and ``take_reserved``), which the 30 ps kept
+(``reserved_for_this_requester`` and the reservation match), which the 30 ps kept
 for stepping B covers. The order strobe is taken behind the gate that already
 feeds the ORDERED event register, off the loop. The flag's new path starts
 late in the loop and ends at one flop after the AO22 and the NAND2.
 
-``take_reserved`` and ``d_ordered`` are not kept by name in the base. They
-exist only as unnamed nets of the flattened netlist. The ECO script finds
-``take_reserved`` as the one AND gate that the hook's output drives (through
-buffers), and the order strobe at the D pin of ``u_cfg_regs.events[3]``, and
-the equivalence proof against the patched RTL confirms both choices. Before
-any edit the script also checks the release gate by query: the hook's tie
-must load input A of ``u_release_hook_and`` alone, and input B must read the
-release register of every tracker entry and none of their reserved stop
-numbers. The ECO of the table has not yet run on a base with the release
-gate, because no such base has been routed.
+``d_ordered`` is not kept by name in the base and exists only as an unnamed
+net of the flattened netlist. The ECO script finds the reservation match at
+the kept gate's input and the order strobe at the D pin of
+``u_cfg_regs.events[3]``, and the equivalence proof against the patched RTL
+confirms both. Before any edit the script also checks the release gate by
+query: the hook's tie must load input A of ``u_release_hook_and`` alone, and
+input B must read the release register of every tracker entry and none of
+their reserved stop numbers.
 
 
 Sizes and margins

@@ -30,7 +30,7 @@
      .d_order_valid        (d_order_valid),
      .d_home_snoop_valid   (d_home_snoop_valid),
      .d_ordered            (d_ordered),
-@@ -576,6 +580,15 @@
+@@ -578,6 +582,15 @@
    logic                 tracker_idle;
    logic                 tracker_lost_write;
  
@@ -46,7 +46,7 @@
    eco_tie_low u_reservation_hook_tie (
      .low(reservation_hook_low)
    );
-@@ -585,7 +598,7 @@
+@@ -587,7 +600,7 @@
    // back into its waiting set. The release state arrives with the reservation check, so
    // its gate is kept here rather than built from spare cells on the tracker loop.
    eco_and2 u_release_hook_and (
@@ -55,15 +55,15 @@
      .b(!match_releasing),
      .y(override_hook)
    );
-@@ -618,6 +631,7 @@
-     .reserved_for_this_requester(reserved_for_this_requester),
+@@ -630,6 +643,7 @@
      .match_releasing            (match_releasing),
+     .reserved_match             (reserved_match),
      .may_take_reserved          (may_take_reserved),
 +    .take_reserved              (take_reserved),
      .response_space             (response_space),
      .final_valid                (final_valid),
      .final_index                (final_index),
-@@ -654,6 +668,21 @@
+@@ -666,6 +680,21 @@
      .error_lost_write           (tracker_lost_write)
    );
  
@@ -87,15 +87,15 @@
    logic [RSP_W-1:0]     table_response_data;
 --- a/rtl/home_tracker.sv
 +++ b/rtl/home_tracker.sv
-@@ -37,6 +37,7 @@
-   output logic                 reserved_for_this_requester,
+@@ -38,6 +38,7 @@
    output logic                 match_releasing,
+   output logic                 reserved_match,
    input  logic                 may_take_reserved,
 +  output logic                 take_reserved,
    output logic                 response_space,
  
    // Final record at the end of the snoop leg
-@@ -274,7 +275,6 @@
+@@ -275,7 +276,6 @@
    logic blocked;
    logic join_allowed;
    logic decide;

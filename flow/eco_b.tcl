@@ -16,13 +16,6 @@ set_propagated_clock [all_clocks]
 # pin joins.
 #   cell ROLE PIN         the net on a pin of another cell of this table
 #   pin INST PIN          the net on a pin of the one instance that INST matches
-#   gate INST PIN MASTERS LOAD CONE
-#                         the output of the cell of one of MASTERS whose pin
-#                         LOAD (* for any) the net on that pin drives, through
-#                         buffers (clones with the same inputs count as one).
-#                         CONE, a pair of register name patterns, keeps only
-#                         the cell whose other inputs come from registers that
-#                         match the first and none that match the second.
 #   loads INST PIN        every load of the net on that pin moves to this output
 #   clock NAME            a flop keeps its clock pin, and must be clocked by NAME
 # Inputs that are not listed stay on their group's tie. An output without a
@@ -38,12 +31,12 @@ set_propagated_clock [all_clocks]
 # comes from the request pipeline's stage D register, which is loaded from
 # the same flit in every cycle. The order strobe is taken at the D pin of the
 # ordered-event register, where it is gated by the ring reset; the flag's own
-# reset makes that gate redundant. take_reserved has no name in the netlist.
-# Its complement is the gate that the hook's output enters together with the
-# reservation match, an OAI21 or a NAND2 as synthesis and repair left it. The
-# match is told from the other signals that the hook meets (the decision
-# enable, the requester's own reservation) by its registers: the entries'
-# reserved flags, and none of their reserved stop numbers.
+# reset makes that gate redundant. take_reserved has no net of its own,
+# because synthesis spreads the reservation match over the entries' order
+# logic, so the base keeps the match on the input of u_reserved_match_keep.
+# With the requester's own reservation ruled out, the hook is open only
+# through the release gate, so the match and that gate's output give
+# take_reserved.
 set netlist {
     override_enable   NOR2x1   A    {cell retry_three_n Y}
     override_enable   NOR2x1   B    {cell override_blocked Y}
@@ -55,7 +48,9 @@ set netlist {
     override_blocked  NAND2x1  B    {cell link_ok Y}
     link_ok           NOR2x1   A    {pin u_clu_bridge.link_up* QN}
     link_ok           NOR2x1   B    {pin u_clu_bridge.u_ring_link_reset.rst_out_n* QN}
-    reserved_other    NOR2x1   A    {gate u_reservation_hook_or.* Y {OAI21* NAND2*} * {*.u_entry.reserved$* *reserved_stop*}}
+    take_reserved_n   NAND2x1  A    {pin u_reserved_match_keep.* A}
+    take_reserved_n   NAND2x1  B    {pin u_reservation_hook_or.* B}
+    reserved_other    NOR2x1   A    {cell take_reserved_n Y}
     reserved_other    NOR2x1   B    {pin u_reservation_hook_or.* A}
     override_next     AO22x1   A1   {cell override_flag QN}
     override_next     AO22x1   A2   {cell override_flag QN}
@@ -122,67 +117,6 @@ proc cone_registers {start_net} {
         set nets $next
     }
     return $registers
-}
-
-proc gate_output {pattern pin masters load {cone {}}} {
-    set found {}
-    set nets [list [net_on [find_one $pattern $pin] $pin]]
-    set hook_nets {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        lappend hook_nets [$net getName]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[string match BUF* $name]} {
-                lappend nets [net_on $inst Y]
-                continue
-            }
-            set kind_matches 0
-            foreach master $masters {
-                if {[string match $master $name]} {
-                    set kind_matches 1
-                }
-            }
-            if {!$kind_matches} {
-                continue
-            }
-            if {$load ne "*" && [[$iterm getMTerm] getName] ne $load} {
-                continue
-            }
-            set inputs {}
-            set others {}
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal]} {
-                    lappend inputs [[$input getMTerm] getName] [[$input getNet] getName]
-                    if {$input ne $iterm} {
-                        lappend others [$input getNet]
-                    }
-                }
-            }
-            if {[llength $cone]} {
-                lassign $cone wanted unwanted
-                set registers {}
-                foreach other $others {
-                    lappend registers {*}[cone_registers $other]
-                }
-                if {![llength [lsearch -all -glob $registers $wanted]]
-                    || [llength [lsearch -all -glob $registers $unwanted]]} {
-                    continue
-                }
-            }
-            dict set found $inputs [$inst getName] $inst
-        }
-    }
-    if {[dict size $found] != 1} {
-        error "eco_b: $pattern/$pin drives [dict size $found] different cells $masters at $load"
-    }
-    puts "eco_b: [lindex [dict keys [lindex [dict values $found] 0]] 0] taken for $masters behind $pattern/$pin"
-    set clones [dict get [lindex [dict values $found] 0]]
-    return [dict get $clones [lindex [lsort [dict keys $clones]] 0]]
 }
 
 # Release gate
@@ -282,8 +216,6 @@ proc neighbours {role} {
         lassign $link kind what detail
         if {$kind in {pin loads}} {
             lappend points [centre [find_one $what $detail]]
-        } elseif {$kind eq "gate"} {
-            lappend points [centre [gate_output $what $detail {*}[lrange $link 3 end]]]
         } elseif {$kind eq "cell" && [dict exists $::chosen $what]} {
             lappend points [centre [dict get $::chosen $what]]
         }
@@ -401,14 +333,6 @@ dict for {role spare} $chosen {
             }
             pin {
                 reconnect [$spare findITerm $pin] [net_on [find_one $what $detail] $detail]
-            }
-            gate {
-                set inst [gate_output $what $detail {*}[lrange $link 3 end]]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        reconnect [$spare findITerm $pin] [$iterm getNet]
-                    }
-                }
             }
             loads {
                 set driver [[find_one $what $detail] findITerm $detail]

@@ -541,6 +541,8 @@ module bayamo_rs
   // Home tracker, with the stepping B hook on its reservation check
   logic                 reserved_for_this_requester;
   logic                 match_releasing;
+  logic                 reserved_match;
+  logic                 reserved_match_kept;
   logic                 reservation_hook_low;
   logic                 override_hook;
   logic                 may_take_reserved;
@@ -596,6 +598,15 @@ module bayamo_rs
     .y(may_take_reserved)
   );
 
+  // Synthesis spreads the reservation match over the entries' own order logic, so a
+  // kept gate holds it on one net for the override flag of stepping B. Its output has
+  // no load in the base.
+  eco_and2 u_reserved_match_keep (
+    .a(reserved_match),
+    .b(1'b1),
+    .y(reserved_match_kept)
+  );
+
   home_tracker #(
     .DEPTH(TRACKER_DEPTH)
   ) u_home_tracker (
@@ -617,6 +628,7 @@ module bayamo_rs
     .d_retry_count              (d_retry_count),
     .reserved_for_this_requester(reserved_for_this_requester),
     .match_releasing            (match_releasing),
+    .reserved_match             (reserved_match),
     .may_take_reserved          (may_take_reserved),
     .response_space             (response_space),
     .final_valid                (final_valid),

@@ -36,6 +36,7 @@ module home_tracker
   output logic [1:0]           d_retry_count,
   output logic                 reserved_for_this_requester,
   output logic                 match_releasing,
+  output logic                 reserved_match,
   input  logic                 may_take_reserved,
   output logic                 response_space,
 
@@ -284,6 +285,9 @@ module home_tracker
   // For the stepping B hook only: the matched entry is handing on a reservation that a
   // WB_DROP gave up. It enters a kept gate that the base holds closed.
   assign match_releasing = |(match & releasing);
+
+  // For the override flag of stepping B only: a reserved entry matches the line
+  assign reserved_match = any_reserved_match;
 
   assign stale_writeback = d_writeback && d_stale;
   assign blocked = hold || !link_ok;
