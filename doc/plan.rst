@@ -1914,7 +1914,16 @@ free entry leaves out the entry allocated in the same cycle.
 RTL freeze
 ----------
 
-The RTL is frozen at the sources of commit e6fbdf4, which the commit that
+The RTL is frozen again at the sources of commit 78950ee, the two-lane
+request pipeline. Run record w5 showed that with one operation per cycle in
+stage D the workload run was bounded at 962 even without the refusals of
+review W13, so the request goal needed a second operation per cycle and
+slots freed of their wait for response slots. The changes of that freeze are
+the last rows of the table below (W13 with V1, V3 and V17, and row 43 with
+the reservation match kept for stepping B), and run r19 is the sign-off of
+the frozen sources. The rules of the first freeze stay in force from here.
+
+The first freeze was at the sources of commit e6fbdf4, which the commit that
 declares the freeze leaves unchanged. With the bench of commit 829b148 the 12
 bench runs, the 85 runs of the seed sweep and the random run with seeds 1 to
 200 pass, the bench covers 98.8% of lines and 97.4% of branches, and the
@@ -1984,6 +1993,22 @@ Changes since the freeze:
        (the tracker proved equal to its old version apart from the new
        output, and the synthesized netlist proved equal to the old RTL). The
        functional constraints time the tie at 1.
+   * - W13, V1, V3, V17
+     - ``req_pipeline``, ``record_table``, ``local_req_table``
+     - The second freeze (run records w5 and w6). Stage D gains a local lane
+       beside the ring lane: a tag write joins a ring request that reads no
+       tags, and a resend or a new request joins a ring request that ends
+       here; requests that end here take no stage E credit, and stage D
+       classifies with the enable that stage I saw (V3). A new RDS or RDX
+       checks its entry without reading the tags. A complete REC moves to a
+       16-entry REC queue and frees its slot. Snoops meet a WB or UPG from
+       its entry check on (V1), and a snoop leg that matched no tracker
+       entry leaves the final record port to the record table (V17).
+   * - 43
+     - ``home_tracker``, ``bayamo_rs``
+     - The tracker brings the reservation match out to a kept AND2 with no
+       load, so that stepping B's flag finds it on one net after synthesis
+       spread it over the entries.
    * - 44 to 53
      - none
      - Stepping B changes no frozen source. Its RTL, bench and
