@@ -1412,15 +1412,10 @@ reset, which the flag's own reset gate makes redundant.
      - Spare
      - Inputs
      - Load
-   * - ``retry_three``
-     - NOR2
-     - ``spare_67_0_2``
-     - ``d_flit[12]`` QN, ``d_flit[11]`` QN
-     - INV
    * - ``retry_three_n``
-     - INV
-     - ``spare_77_2_4``
-     - ``retry_three``
+     - AO22
+     - ``spare_72_2_5``
+     - A1 and A2 ``d_flit[12]`` QN, B1 and B2 ``d_flit[11]`` QN
      - ``override_enable``
    * - ``link_ok``
      - NOR2
@@ -1471,8 +1466,13 @@ reset, which the flag's own reset gate makes redundant.
      - D ``override_flag_d``
      - QN to STATUS[3], in place of the tie, and to the AO22
 
-That is eleven cells: four NOR2, three NAND2, two inverters, an AO22 and a
-scan flop. The script gives each cell the free spare of its kind nearest the
+That is ten cells: three NOR2, three NAND2, an inverter, two AO22 and a scan
+flop. The count decode is one AO22 used as an OR of the two inverted count
+bits. A NOR2 and an inverter in its place, as in the first version of the
+script, made the path from the stage D register through the hook 51 ps too
+slow for the flag and the tracker entries at sign-off, since the stage D
+register lies about 150 um from the hook and each of the two x1 cells drove
+half of that wire. The script gives each cell the free spare of its kind nearest the
 cells it connects to, so the names above are those of the run on the routed
 base of the two-lane pipeline (run r19) and follow the base's placement. The
 cells come from seven spare groups between the hook, the stage D register

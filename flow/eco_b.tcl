@@ -41,9 +41,10 @@ set netlist {
     override_enable   NOR2x1   A    {cell retry_three_n Y}
     override_enable   NOR2x1   B    {cell override_blocked Y}
     override_enable   NOR2x1   Y    {loads u_reservation_hook_tie.* L}
-    retry_three       NOR2x1   A    {pin u_req_pipeline.d_flit[12]* QN}
-    retry_three       NOR2x1   B    {pin u_req_pipeline.d_flit[11]* QN}
-    retry_three_n     INVx1    A    {cell retry_three Y}
+    retry_three_n     AO22x1   A1   {pin u_req_pipeline.d_flit[12]* QN}
+    retry_three_n     AO22x1   A2   {pin u_req_pipeline.d_flit[12]* QN}
+    retry_three_n     AO22x1   B1   {pin u_req_pipeline.d_flit[11]* QN}
+    retry_three_n     AO22x1   B2   {pin u_req_pipeline.d_flit[11]* QN}
     override_blocked  NAND2x1  A    {pin u_cfg_regs.hold* QN}
     override_blocked  NAND2x1  B    {cell link_ok Y}
     link_ok           NOR2x1   A    {pin u_clu_bridge.link_up* QN}

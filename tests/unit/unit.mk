@@ -13,7 +13,7 @@ UNIT_BUILD := $(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(UNIT_JOBS)
 UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/tag_update_queue.sv \
   rtl/snoop_tags.sv
 
-.PHONY: unit unit-tags unit-pipeline unit-fails
+.PHONY: unit unit-tags unit-pipeline unit-fails unit-mutant-92
 
 unit: unit-tags unit-pipeline unit-window
 
@@ -52,6 +52,11 @@ unit-fails:
 	$(UNIT_DIR)/fault/obj/Vtb_req_pipeline +seed=1 > $(UNIT_DIR)/fault/run.log 2>&1; test $$? -ne 0
 	grep -m 3 '^ERROR' $(UNIT_DIR)/fault/run.log
 	grep '^tb_req_pipeline FAIL' $(UNIT_DIR)/fault/run.log
+
+# Mutant 92 of the sign-off's draw for run r19 (a new RDS taken to read the tags)
+# survives the testbench, and the pipeline bench must fail on it
+unit-mutant-92:
+	$(MAKE) --no-print-directory unit-fails UNIT_FAULT=tests/cases/mutant_92_local_lookup.patch
 
 # Block bench of the entry check window and of stage D's enable, with the table, the
 # tags and the ring egress
