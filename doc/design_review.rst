@@ -1174,15 +1174,19 @@ the models nor synthesis.
 Surviving mutants
 -----------------
 
+The mutants are drawn again for each RTL, so their numbers differ between
+runs. On the two-lane RTL (commit 742a7ed, the function group of CI from a
+clean clone, and run r19) the mutant check passes with five survivors: 8, 15,
+99 and 109, which are the earlier 8, 15, 100 and 109 with the same changes,
+and 92, which is new. The rows below first give the survivors of that draw,
+then the earlier ones that a bench run now catches.
+
 The mutant check of run f1 (the function group of the sign-off at commit
 34f630c, on the layout of run r16) caught 90% of the mutants over all
-modules and 85% of those in control logic, above both bars. The mutants are
-drawn again for each RTL, so their numbers differ from those of earlier
-runs. Six survived it. Two of them, 25 and 92, now fail a bench run of the
-sign-off. The mutant check ran again on the bench of commit 760896b (run
-record m1) with the same draw and caught 28 of 30 mutants over all modules
-(93%) and 18 of 20 in control logic (90%). The other four survivors are
-correct behaviour or change no output:
+modules and 85% of those in control logic, above both bars. Six survived it.
+Two of them, 25 and 92 of that draw, fail a bench run of the sign-off since
+run m1, which caught 28 of 30 mutants over all modules (93%) and 18 of 20 in
+control logic (90%) with the same draw.
 
 .. list-table::
    :header-rows: 1
@@ -1235,7 +1239,19 @@ correct behaviour or change no output:
        entry 1 is answered from the writeback buffer (merged record 89 and
        a WBBUF command for a line in no buffer entry), and run m1 catches
        it there.
-   * - 100
+   * - 92 (two-lane draw)
+     - in ``local_reads`` of the request pipeline, ``ROP_RDS`` taken as 0,
+       so a new RDS reads the tags for its entry check
+     - the check of an RDS ignores what the tags hold, so the only change
+       is that a new RDS no longer joins a snoop leg back at its home that
+       reads the tags, and waits for the next empty slot. The testbench sees
+       only the timing of its requests, which the specification leaves free,
+       so no top-level run fails. The block bench of the request pipeline
+       checks each join: ``make unit-mutant-92`` applies the change as
+       ``tests/cases/mutant_92_local_lookup.patch`` and passes because the
+       bench fails on it ("new request joins: lookup 1, expected 0"). The
+       testbench is held as released, so no top-level test was added.
+   * - 100 (99 in the two-lane draw)
      - the memory command pick of the home tracker always finds a read
        pending
      - the only change is that a memory read of tracker entry 0 that
