@@ -276,6 +276,42 @@ while {[dict size $chosen] < [dict size $roles]} {
               [microns [lindex [centre $best] 1]] [microns $distance] [llength $points]]
 }
 
+# Status read input
+# Synthesis knew the status tie to be 0 and could tie the other inputs of
+# the product that it enters to anything. Those that it tied low are found
+# here, before any edit, and raised to 1 by a spare inverter on its group's
+# tie, so that the product passes the flag.
+set status_net [net_on [find_one u_status_reserved_tie.* L] L]
+set status_loads {}
+foreach iterm [$status_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend status_loads $iterm
+    }
+}
+if {[llength $status_loads] != 1} {
+    error "eco_b: the status tie drives [llength $status_loads] inputs, not one"
+}
+set status_pin [lindex $status_loads 0]
+set status_mux [$status_pin getInst]
+set status_group [string index [[$status_pin getMTerm] getName] 0]
+set status_tied {}
+foreach iterm [$status_mux getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $iterm eq $status_pin || [string index $name 0] ne $status_group} {
+        continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+        }
+    }
+    if {[string match TIELO* $driver]} {
+        lappend status_tied $iterm
+    }
+}
+puts "eco_b: status tie enters [$status_mux getName] ([[$status_mux getMaster] getName])/[[$status_pin getMTerm] getName], [llength $status_tied] more inputs of its product tied low"
+
 # Edits
 # The global router follows the edits from here, so that it routes again
 # only the nets that they touch.
@@ -345,6 +381,32 @@ dict for {role spare} $chosen {
             }
         }
     }
+}
+if {[llength $status_tied]} {
+    lassign [centre $status_mux] x y
+    set best ""
+    set distance 1e12
+    foreach inst [free_spares INVx1 {A} ""] {
+        lassign [centre $inst] cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "eco_b: no free spare INVx1 for the status read input"
+    }
+    lift_dont_touch $best
+    dict set chosen status_one $best
+    set one [odb::dbNet_create $block eco_b_status_one]
+    reconnect [$best findITerm Y] $one
+    foreach iterm $status_tied {
+        reconnect $iterm $one
+    }
+    puts [format "eco_b: status_one   %-20s %-14s at (%.2f, %.2f), %.2f um from the read multiplexer" \
+              [[$best getMaster] getName] [$best getName] [microns [lindex [centre $best] 0]] \
+              [microns [lindex [centre $best] 1]] [microns $distance]]
 }
 foreach object $lifted {
     $object setDoNotTouch 1
