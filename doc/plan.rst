@@ -1465,9 +1465,15 @@ reset, which the flag's own reset gate makes redundant.
      - ``spare_82_0_0``
      - D ``override_flag_d``
      - QN to STATUS[3], in place of the tie, and to the AO22
+   * - ``status_one``
+     - INV
+     - ``spare_75_2_4``
+     - its group's tie
+     - the inputs of the read multiplexer's STATUS[3] product that
+       synthesis tied low
 
-That is ten cells: three NOR2, three NAND2, an inverter, two AO22 and a scan
-flop. The count decode is one AO22 used as an OR of the two inverted count
+That is eleven cells: three NOR2, three NAND2, two inverters, two AO22 and a
+scan flop. The count decode is one AO22 used as an OR of the two inverted count
 bits. A NOR2 and an inverter in its place, as in the first version of the
 script, made the path from the stage D register through the hook 51 ps too
 slow for the flag and the tracker entries at sign-off, since the stage D
@@ -1511,6 +1517,14 @@ stepping B adds no cell to it. The loop nets gain two loads
 for stepping B covers. The order strobe is taken behind the gate that already
 feeds the ORDERED event register, off the loop. The flag's new path starts
 late in the loop and ends at one flop after the AO22 and the NAND2.
+
+Synthesis knew the status tie to be 0, so it was free to tie the other
+inputs of the read multiplexer's product that the tie enters to anything. In
+the two-lane base it tied one of them low, and the flag would never have
+reached STATUS[3]: the sign-off's equivalence check of run r19 found
+``ring_rdata[3]`` unequal to the patched RTL. The script therefore finds,
+before any edit, the inputs of that product that a tie cell holds low, and
+drives them from a spare inverter whose input stays on its group's tie.
 
 ``d_ordered`` is not kept by name in the base and exists only as an unnamed
 net of the flattened netlist. The ECO script finds the reservation match at
