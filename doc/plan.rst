@@ -1412,15 +1412,10 @@ reset, which the flag's own reset gate makes redundant.
      - Spare
      - Inputs
      - Load
-   * - ``retry_three``
-     - NOR2
-     - ``spare_67_0_2``
-     - ``d_flit[12]`` QN, ``d_flit[11]`` QN
-     - INV
    * - ``retry_three_n``
-     - INV
-     - ``spare_77_2_4``
-     - ``retry_three``
+     - AO22
+     - ``spare_72_2_5``
+     - A1 and A2 ``d_flit[12]`` QN, B1 and B2 ``d_flit[11]`` QN
      - ``override_enable``
    * - ``link_ok``
      - NOR2
@@ -1470,9 +1465,20 @@ reset, which the flag's own reset gate makes redundant.
      - ``spare_82_0_0``
      - D ``override_flag_d``
      - QN to STATUS[3], in place of the tie, and to the AO22
+   * - ``status_one``
+     - INV
+     - ``spare_75_2_4``
+     - its group's tie
+     - the inputs of the read multiplexer's STATUS[3] product that
+       synthesis tied low
 
-That is eleven cells: four NOR2, three NAND2, two inverters, an AO22 and a
-scan flop. The script gives each cell the free spare of its kind nearest the
+That is eleven cells: three NOR2, three NAND2, two inverters, two AO22 and a
+scan flop. The count decode is one AO22 used as an OR of the two inverted count
+bits. A NOR2 and an inverter in its place, as in the first version of the
+script, made the path from the stage D register through the hook 51 ps too
+slow for the flag and the tracker entries at sign-off, since the stage D
+register lies about 150 um from the hook and each of the two x1 cells drove
+half of that wire. The script gives each cell the free spare of its kind nearest the
 cells it connects to, so the names above are those of the run on the routed
 base of the two-lane pipeline (run r19) and follow the base's placement. The
 cells come from seven spare groups between the hook, the stage D register
@@ -1511,6 +1517,14 @@ stepping B adds no cell to it. The loop nets gain two loads
 for stepping B covers. The order strobe is taken behind the gate that already
 feeds the ORDERED event register, off the loop. The flag's new path starts
 late in the loop and ends at one flop after the AO22 and the NAND2.
+
+Synthesis knew the status tie to be 0, so it was free to tie the other
+inputs of the read multiplexer's product that the tie enters to anything. In
+the two-lane base it tied one of them low, and the flag would never have
+reached STATUS[3]: the sign-off's equivalence check of run r19 found
+``ring_rdata[3]`` unequal to the patched RTL. The script therefore finds,
+before any edit, the inputs of that product that a tie cell holds low, and
+drives them from a spare inverter whose input stays on its group's tie.
 
 ``d_ordered`` is not kept by name in the base and exists only as an unnamed
 net of the flattened netlist. The ECO script finds the reservation match at
