@@ -2,25 +2,25 @@ name,figure,value
 bayamo_rs,bench_adjacent_home_arrivals,6
 bayamo_rs,bench_bank_train_requests_per_kcycle,526
 bayamo_rs,bench_cycles,5000
-bayamo_rs,bench_dat_flits_per_kcycle,984
-bayamo_rs,bench_max_injection_wait_cycles,312
+bayamo_rs,bench_dat_flits_per_kcycle,986
+bayamo_rs,bench_max_injection_wait_cycles,553
 bayamo_rs,bench_max_wait_register_cycles,33
-bayamo_rs,bench_req_flits_per_kcycle,938
+bayamo_rs,bench_req_flits_per_kcycle,994
 bayamo_rs,bench_ring_walk_cycles,262
-bayamo_rs,bench_rsp_flits_per_kcycle,998
-bayamo_rs,cell_area_um2,13483.4
-bayamo_rs,core_area_um2,40637.4
-bayamo_rs,die_area_um2,42512.9
+bayamo_rs,bench_rsp_flits_per_kcycle,995
+bayamo_rs,cell_area_um2,13860
+bayamo_rs,core_area_um2,41570.5
+bayamo_rs,die_area_um2,43450.7
 bayamo_rs,excepted_endpoints,1154
-bayamo_rs,exceptions,21
-bayamo_rs,hold_slack_ns,0.009137
+bayamo_rs,exceptions,22
+bayamo_rs,hold_slack_ns,0.008962
 bayamo_rs,max_delays_ns,1
 bayamo_rs,period_ns,1
-bayamo_rs,power_mw,132.963
-bayamo_rs,setup_slack_ns,0.040146
-bayamo_rs,synth_cells,79978
-bayamo_rs,timed_endpoints,55015
-bayamo_rs,wire_length_um,660023
+bayamo_rs,power_mw,133.92
+bayamo_rs,setup_slack_ns,0.050137
+bayamo_rs,synth_cells,81436
+bayamo_rs,timed_endpoints,56493
+bayamo_rs,wire_length_um,670527
 bayamo_rs_b,bench_adjacent_home_arrivals,6
 bayamo_rs_b,bench_bank_train_requests_per_kcycle,526
 bayamo_rs_b,bench_cycles,5000
