@@ -253,7 +253,8 @@ and ``build/signoff/bayamo_rs``, and stepping B from ``build/stepping_b/pnr``
 ``build/handoff/base`` and ``build/handoff/stepping_b`` under the same names,
 and are not committed. The set handed over with release 1.0 is the one
 built from run r18 of ``runs/runs.rst``, which ran the sign-off of both
-revisions from one clean clone.
+revisions from one clean clone. The two-lane design of release 1.1 has its
+views from runs r19 and r19b, and is not signed off (``README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +359,10 @@ override has fired, so the registers do not tell the two apart.
 Not yet known
 -------------
 
-Run r15 of ``runs/runs.rst`` gives a die of 290.52 x 144.72 um and a core
-of 286.2 x 140.4 um, which the floorplan sizes from the netlist's area, so a
-changed netlist moves them by a few um. The flow writes each chain's length
+Run r19 of ``runs/runs.rst`` gives a die of 289.44 x 150.12 um and a core
+of 285.12 x 145.80 um, which the floorplan sizes from the netlist's area, so a
+changed netlist moves them by a few um. That die is above the outline band of
+the sign-off limits (``signoff/pending``), so the top should plan for it. The flow writes each chain's length
 and inversion to ``build/pnr/2_place.chains``. Pin
 positions come from ``flow/pins.tcl`` and change with the outline, so the top
 should read them from the block's LEF rather than from this document. The
