@@ -513,9 +513,16 @@ pipeline model are the two protocol models.
        as ports, so its registers are those of the base plus the flag, and
        the equivalence proof of stepping B confirms the choice. On the base
        of run r16 the hook meets the match in a NAND2, not the AND2 or OAI21
-       of earlier bases, so the script now picks the gate whose other inputs
+       of earlier bases, so the script picked the gate whose other inputs
        come from the entries' reserved flags and from none of their reserved
-       stop numbers.
+       stop numbers. Synthesis of the two-lane base spread the match over the
+       entries and left no such gate, so that base keeps the match on the
+       input of a kept AND2 (``u_reserved_match_keep``), and the flag builds
+       ``take_reserved`` from it and the release gate's output. The same
+       base showed that synthesis may tie the other inputs of the read
+       multiplexer's product that the status tie enters to anything, since
+       it knows the tie is 0 (run r19: ``ring_rdata[3]`` unequal); the script
+       now raises those that a tie holds low.
      - the sign-off of stepping B on the base of run r16 (run b2): its
        equivalence check passed 6 of 6 items, and its rtl check 6 of 6.
        ``make equiv-stepping-b`` proves stepping B's routed netlist equal to
@@ -527,7 +534,10 @@ pipeline model are the two protocol models.
        and the unchanged netlist was proved equal in 33 s. The earlier proofs
        without a verdict came from the clock tree's copies of clock gates and
        from the flag's spare flop, which no name paired with its register,
-       not from scan, lockup latches or spares.
+       not from scan, lockup latches or spares. On the two-lane base (the
+       ECO of commit e30afac) ``make equiv-stepping-b`` proved the netlist
+       equal in under a minute, and ``make equiv-stepping-b-fails`` found
+       the copy not equivalent at ``cfg_rdata[3]`` with a trace in 284 s.
    * - 45
      - Stepping B. With the hook driven by the retry count alone, a request
        with a count of 3 that meets another stop's reservation while hold is
