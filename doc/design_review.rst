@@ -489,7 +489,7 @@ pipeline model are the two protocol models.
        functional constraints time its tie at 1 so that the base closes the
        path. The spare cells are those of before, with the override at the
        gate's input A, and the ECO script checks the gate by query. The ECO
-       has not run yet, because no base with the gate has been routed.
+       ran on the routed base of run r19 (run r19b).
      - ``make model-stepping-b``, check ``stepping_b_one_line`` (passes, and
        fails with ``RELEASE_GATE=false``); ``+test=release_window`` on
        stepping B's RTL, which passes in ``make bench-stepping-b`` and with

@@ -723,8 +723,9 @@ Ordering rules where requests meet
      - retried; no reservation is made
    * - a request for a line whose entry completes, which happens 1 to 8
        ring cycles after the ACK or ACK_W is taken (up to 16 after the
-       cluster answers the MEM_ACK of a writeback), and at the latest 4
-       cycles after a WB_DROP that gives up a reservation has left
+       cluster answers the MEM_ACK of a writeback), and 4 cycles after the
+       later of a WB_DROP that gives up a reservation and the last RETRY for
+       the line that follows it has left
      - either order is correct. Compared first, the request is retried and
        joins the waiting set. Compared after, it meets the reserved or free
        entry, and a full tracker retries it without a reservation. In

@@ -260,11 +260,14 @@ stop_pipeline_evict      460,105      25
 stop_pipeline_fill       862,550      43
 =======================  ===========  =======
 
-Every check above passed. The same run ran the stepping B checks first.
-stepping_b_one_line failed as described under Stepping B (at 97,200 states),
-so the target ended with an error, and stepping_b_atomic_release (486,040
-states, 11 s), stepping_b_without_override (79,355 states, 2 s) and
-stepping_b_resets (13,633,552 states, 144 s) passed.
+Every check above passed. That run was made before the release gate of
+stepping B was merged, so its stepping_b_one_line failed as then described
+(at 97,200 states). ``make model`` on the merged sources (commit e3f3b60,
+2026-12-21, four threads, 12 minutes in all) passed every check, the stepping
+B checks included: stepping_b_one_line 495,564 states in 12 s,
+stepping_b_atomic_release 486,040 in 10 s, stepping_b_without_override
+79,355 in 2 s and stepping_b_resets 13,633,552 in 140 s, and the base checks
+within a few percent of the figures above.
 
 Before the two lanes the pipeline model was one check of 3,495,654 states with
 four arrivals and a fill. The local lane, the credits and the cluster's own

@@ -1504,16 +1504,18 @@ as ``d_flit_retry_count``, and the tracker brings ``take_reserved`` out, so
 that no register is added or duplicated. The flag is the only register that
 the layout names differently (after its spare), so the equivalence check of
 stepping B has to pair it with the spare flop by its next-state function,
-while every other register keeps its name. That proof is still open (review
-row 44).
+while every other register keeps its name. The sign-off's equivalence and
+rtl checks and the project's own proof settle it (review row 44, run r19b).
 
-The decode reaches input A of the release gate from registers, through about
-60 um of wire from ``spare_75``, long before the reservation check reaches the
-hook, so the tracker loop keeps its length. The release state reaches the
+The decode reaches input A of the release gate from the stage D register,
+about 150 um away, through the AO22 (``spare_72``) and the NOR2
+(``spare_95``), before the reservation check reaches the hook, so the tracker
+loop keeps its length. The release state reaches the
 gate's input B with the reservation check and goes on through the hook's
 input B. That path is in the base and is timed there with the tie at 1, so
-stepping B adds no cell to it. The loop nets gain two loads
-(``reserved_for_this_requester`` and the reservation match), which the 30 ps kept
+stepping B adds no cell to it. The loop nets gain three loads
+(``reserved_for_this_requester``, the reservation match and the release
+gate's output), which the 30 ps kept
 for stepping B covers. The order strobe is taken behind the gate that already
 feeds the ORDERED event register, off the loop. The flag's new path starts
 late in the loop and ends at one flop after the AO22 and the NAND2.
