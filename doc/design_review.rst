@@ -1181,6 +1181,71 @@ the models nor synthesis.
      - fixed: only a leg that matched an entry takes the final record port
      - ``make unit`` (``+test=unexpected_home`` of the pipeline bench)
 
+Review of the release gate
+--------------------------
+
+The base change for review row 43 (the release state on a kept AND gate in
+front of the hook, the tie timed at 1) and the later ECO changes (the kept
+reservation match, the count decode as an AO22, the status read fix) were
+reviewed by a pass that had not seen them, from the specification, the RTL,
+the RTL patch, the constraints and the ECO script. It ran the stepping B
+bench runs ``release_window`` (seeds 1 to 3) and ``override``, the model
+check ``stepping_b_one_line`` with and without the gate, a scratch block
+bench of the patched tracker (15 cases, the flag's set condition as the RTL
+and as the ECO build it) and a timing test of the constraint. It found the
+base's order unchanged with the tie low, the override closed in every cycle
+of the window, and the ECO's flag equal to the RTL's. It did not run the
+sign-off, the layout or the proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The interface specification ended the WB_DROP window 4 cycles after
+       the WB_DROP left, but each join restarts the count, so a count-3
+       request 8 cycles after it could still be retried.
+     - medium
+     - corrected: the window ends 4 cycles after the later of the WB_DROP and
+       the last RETRY for the line that follows it
+     - the scratch tracker bench; no committed run drives a stretched window
+   * - G2
+     - If the tie's pin names in ``constraints/func.sdc`` stopped matching,
+       ``set_case_analysis`` would quietly do nothing and the release path
+       would go untimed in the base.
+     - low
+     - open. The names match in synthesis, layout and sign-off (run g2: +75.6
+       ps on the path); a check that exactly one pin matches is to come
+     - run g2
+   * - G3
+     - The status read fix raises every input that a tie holds low in the
+       tie's product of the read multiplexer. That is right for AND-OR
+       cells only, and on an OR-AND cell it could raise an input that must
+       stay low.
+     - low
+     - open. The equivalence checks guard it (run r19b); the script should
+       check the cell's kind and list the pins that it raised
+     - the sign-off's equiv and rtl checks, ``make equiv-stepping-b``
+   * - G4
+     - Only the first cycle of the release window is reached by a committed
+       run; the hand-over cycle, the cycle after it, a window stretched by
+       joins and hold over the window are reached only by the scratch bench.
+     - low
+     - open: a block bench of the tracker (the testbench is held as released)
+     - none committed
+   * - G5
+     - Stale sentences (the proof called open, the ECO called not run, the
+       decode's spares and wire, two loads where there are three, a model
+       figure from before the gate).
+     - low
+     - corrected
+     - reading
+
 Surviving mutants
 -----------------
 
