@@ -24,22 +24,22 @@ bayamo_rs,wire_length_um,670527
 bayamo_rs_b,bench_adjacent_home_arrivals,6
 bayamo_rs_b,bench_bank_train_requests_per_kcycle,526
 bayamo_rs_b,bench_cycles,5000
-bayamo_rs_b,bench_dat_flits_per_kcycle,984
-bayamo_rs_b,bench_max_injection_wait_cycles,312
+bayamo_rs_b,bench_dat_flits_per_kcycle,986
+bayamo_rs_b,bench_max_injection_wait_cycles,553
 bayamo_rs_b,bench_max_wait_register_cycles,33
-bayamo_rs_b,bench_req_flits_per_kcycle,938
+bayamo_rs_b,bench_req_flits_per_kcycle,994
 bayamo_rs_b,bench_ring_walk_cycles,262
-bayamo_rs_b,bench_rsp_flits_per_kcycle,998
-bayamo_rs_b,cell_area_um2,13483.4
-bayamo_rs_b,core_area_um2,40637.4
-bayamo_rs_b,die_area_um2,42512.9
+bayamo_rs_b,bench_rsp_flits_per_kcycle,995
+bayamo_rs_b,cell_area_um2,13860
+bayamo_rs_b,core_area_um2,41570.5
+bayamo_rs_b,die_area_um2,43450.7
 bayamo_rs_b,excepted_endpoints,1154
-bayamo_rs_b,exceptions,21
-bayamo_rs_b,hold_slack_ns,0.009137
+bayamo_rs_b,exceptions,22
+bayamo_rs_b,hold_slack_ns,0.008962
 bayamo_rs_b,max_delays_ns,1
 bayamo_rs_b,period_ns,1
-bayamo_rs_b,power_mw,132.964
-bayamo_rs_b,setup_slack_ns,0.041686
-bayamo_rs_b,synth_cells,79552
-bayamo_rs_b,timed_endpoints,55016
-bayamo_rs_b,wire_length_um,660523
+bayamo_rs_b,power_mw,133.921
+bayamo_rs_b,setup_slack_ns,0.050173
+bayamo_rs_b,synth_cells,81380
+bayamo_rs_b,timed_endpoints,56494
+bayamo_rs_b,wire_length_um,670980
