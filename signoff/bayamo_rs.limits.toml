@@ -94,10 +94,11 @@ min = 980
 figure = "bench_dat_flits_per_kcycle"
 min = 980
 
-# Outline at RTL freeze: 52% utilization of the frozen netlist's routed cell
-# and memory area (20,963 um2) gives a core of about 40,310 um2 at 2:1, and a
-# die of about 42,170 um2 with its 2.16 um margins.
+# Outline at the second RTL freeze (the two-lane request pipeline): 52%
+# utilization of the re-frozen netlist's routed cell and memory area
+# (21,780 um2) gives a core of about 41,880 um2 at 2:1, and a die of about
+# 43,780 um2 with its 2.16 um margins. The band spans 51.4% to 52.6%.
 [[goal]]
 figure = "die_area_um2"
-min = 41700
-max = 42700
+min = 43250
+max = 44300
