@@ -99,9 +99,10 @@ set margin 2.16
 # over the tags for the ring inputs and stage D. The height is a whole pitch
 # of the M5 and M6 straps (5.4 um, 100 sites or 20 rows), and the width a
 # whole step of 2.16 um like the margin, so the utilization lands within
-# 0.2 point of the aim. The utilization is the requirement, so a netlist that
-# needs more die than the outline band of the sign-off limits gets it, and
-# the log says so.
+# 0.2 point of the aim. The width is then held so that the die stays inside
+# the outline band of the sign-off limits. A netlist that needs a die outside
+# the band at the aim is placed denser or sparser instead, and the floorplan
+# check then fails on its utilization.
 set tag_height 84.0
 set north_band 10.80
 set strap_pitch 5.4
@@ -112,11 +113,20 @@ set least_height [expr {$tag_height + 35.0}]
 set core_height [expr {max(round(sqrt($core_area * $aspect) / $strap_pitch),
                            ceil($least_height / $strap_pitch)) * $strap_pitch}]
 set width_step 2.16
+set die_height [expr {$core_height + 2 * $margin}]
+set narrowest [expr {ceil(($::env(DIE_AREA_MIN_UM2) / $die_height - 2 * $margin) / $width_step) * $width_step}]
+set widest [expr {floor(($::env(DIE_AREA_MAX_UM2) / $die_height - 2 * $margin) / $width_step) * $width_step}]
 set core_width [expr {max(round($core_area / $core_height / $width_step) * $width_step,
                           ceil($least_width / $width_step) * $width_step)}]
-set die_area [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
-if {$die_area > $::env(DIE_AREA_MAX_UM2)} {
-    puts [format "die %.0f um2, above the outline band's %d um2" $die_area $::env(DIE_AREA_MAX_UM2)]
+if {$core_width > $widest} {
+    puts [format "core width held at %.2f um by the outline band's %d um2 of die" $widest $::env(DIE_AREA_MAX_UM2)]
+    set core_width $widest
+} elseif {$core_width < $narrowest} {
+    puts [format "core width raised to %.2f um by the outline band's %d um2 of die" $narrowest $::env(DIE_AREA_MIN_UM2)]
+    set core_width $narrowest
+}
+if {$core_width < $least_width} {
+    error [format "the memory rows need %.2f um of core, more than the outline band allows" $least_width]
 }
 if {$core_width * $core_height > 1.01 * $core_area} {
     puts "core set by the memory rows, not by the area"

@@ -40,9 +40,9 @@ export CORE_UTILIZATION ?= 52
 export CORE_ASPECT_RATIO ?= 0.5
 export LAYOUT_GROWTH_PCT ?= 7.3
 export TAP_SHARE_PCT ?= 0.56
-# The outline band of the sign-off limits ends at 42,700 um2 of die. The
-# floorplan reports a die above it and does not shrink the core for it.
-export DIE_AREA_MAX_UM2 ?= 42700
+# The outline band of the sign-off limits, in um2 of die
+export DIE_AREA_MIN_UM2 ?= 43250
+export DIE_AREA_MAX_UM2 ?= 44300
 export SPARE_AREA_PCT ?= 2
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export MIN_ROUTING_LAYER := M2
@@ -93,17 +93,21 @@ place: $(PNR_DIR)/2_place.odb
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_4_scan.def
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --utilization $(CORE_UTILIZATION) \
-  --aspect $(CORE_ASPECT_RATIO) --layout-growth $(LAYOUT_GROWTH_PCT) --scan-chains $(SCAN_CHAINS) \
+  --aspect $(CORE_ASPECT_RATIO) --die-band $(DIE_AREA_MIN_UM2) $(DIE_AREA_MAX_UM2) --layout-growth $(LAYOUT_GROWTH_PCT) --scan-chains $(SCAN_CHAINS) \
   --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/2_place.def
 
-# The check must fail on a layout with one ring pin on the south edge
+# The check must fail on a layout with one ring pin on the south edge, and
+# on the same layout with its die 10.8 um shorter, below the outline band
 check-floorplan-fails: $(PNR_DIR)/2_place.odb
 	$(PYTHON) tests/cases/bad_floorplan.py $(PNR_DIR)/2_place.def $(PNR_DIR)/bad_pin.def
 	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/bad_pin.def > $(PNR_DIR)/bad_pin.log
 	grep "^FAIL  every ring and cluster pin on the north edge" $(PNR_DIR)/bad_pin.log
+	$(PYTHON) tests/cases/small_die.py $(PNR_DIR)/2_place.def $(PNR_DIR)/small_die.def 10.8
+	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/small_die.def > $(PNR_DIR)/small_die.log
+	grep "^FAIL  die .* um2 ($(DIE_AREA_MIN_UM2) to $(DIE_AREA_MAX_UM2))" $(PNR_DIR)/small_die.log
 
 # The picture in doc/ is committed; this makes it again from the final
 # layout, the ECO stage's

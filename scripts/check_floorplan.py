@@ -192,6 +192,8 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="planned, in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed miss, in percent points")
     parser.add_argument("--aspect", type=float, required=True, help="core height over width")
+    parser.add_argument("--die-band", type=float, nargs=2, required=True, metavar=("MIN", "MAX"),
+                        help="outline band of the die, in um2")
     parser.add_argument("--layout-growth", type=float, required=True,
                         help="cell area that layout adds beside the spares, in percent of the synthesized")
     parser.add_argument("--scan-chains", type=int, required=True)
@@ -212,6 +214,10 @@ def main():
     target = 1.0 / args.aspect
     check(abs(ratio - target) <= 0.05 * target,
           "outline %.1f x %.1f um, ratio %.2f:1 (%.1f:1 within 5%%)" % (core_width, core_height, ratio, target))
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check(args.die_band[0] <= die_area <= args.die_band[1],
+          "die %.0f um2 (%.0f to %.0f)" % (die_area, args.die_band[0], args.die_band[1]))
 
     # Utilization
     # A placed layout is counted with the area that later stages still add.
@@ -291,7 +297,6 @@ def main():
                   % (name, side, " (pins)" if pin_side else "", depth, 100 * cover))
 
     # Pins
-    die = design["die"]
     placed = {n: p for n, p in design["pins"].items() if p["place"]}
     check(len(placed) == len(design["pins"]), "%d of %d pins placed" % (len(placed), len(design["pins"])))
     north = sorted((p["place"][0], n) for n, p in placed.items() if abs(p["place"][1] - die[3]) < 1.0)
