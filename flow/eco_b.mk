@@ -4,7 +4,8 @@ ECO_B_DIR ?= build/stepping_b/pnr
 export ECO_B_DIR
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: stepping-b stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails
+.PHONY: stepping-b stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails \
+  stepping-b-status-fails
 
 # The base's final views must be those of its own ECO, so they are made by
 # that target first. Every target here reads them, and a plain finish would
@@ -12,7 +13,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 stepping-b: eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) stepping-b-layout base-layer-xor
 
-stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails: FINISH_FROM = 5_eco
+stepping-b-layout stepping-b-report base-layer-xor base-layer-xor-fails stepping-b-status-fails: FINISH_FROM = 5_eco
 
 # Spare cells rewired on the base's final database
 $(ECO_B_DIR)/final.inputs: FORCE | $(PNR_DIR)/final.odb
@@ -54,6 +55,16 @@ base-layer-xor-fails: $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	$(KLAYOUT_PYTHON) tests/cases/moved_cell_gds.py $(ECO_B_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds
 	! $(BASE_LAYER_XOR) $(PNR_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds > $(ECO_B_DIR)/moved_cell_xor.log
 	grep "^FAIL base layers" $(ECO_B_DIR)/moved_cell_xor.log
+
+# The status read fix must stop on a base whose status product is an OR-AND cell
+stepping-b-status-fails: $(PNR_DIR)/final.odb
+	rm -rf $(ECO_B_DIR)/or_and
+	mkdir -p $(ECO_B_DIR)/or_and/eco
+	CASE_DB=$(ECO_B_DIR)/or_and/final.odb $(PNR) tests/cases/status_mux_or_and.tcl \
+	  > $(ECO_B_DIR)/or_and/case.log 2>&1 || { tail -20 $(ECO_B_DIR)/or_and/case.log; false; }
+	! RESULTS_DIR=$(ECO_B_DIR)/or_and ECO_B_DIR=$(ECO_B_DIR)/or_and/eco $(PNR) flow/eco_b.tcl \
+	  > $(ECO_B_DIR)/or_and/eco_b.log 2>&1
+	grep "^eco_b: the status tie enters OA.*, not an AND-OR cell" $(ECO_B_DIR)/or_and/eco_b.log
 
 # Patched sources
 # eco/*.patch is applied to a copy of the sources in STEPPING_B_DIR, whose

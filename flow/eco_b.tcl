@@ -280,7 +280,9 @@ while {[dict size $chosen] < [dict size $roles]} {
 # Synthesis knew the status tie to be 0 and could tie the other inputs of
 # the product that it enters to anything. Those that it tied low are found
 # here, before any edit, and raised to 1 by a spare inverter on its group's
-# tie, so that the product passes the flag.
+# tie, so that the product passes the flag. Raising an input is right only
+# where the tie's group is an AND term, so any cell but an AND-OR one (AO or
+# AOI) stops the script.
 set status_net [net_on [find_one u_status_reserved_tie.* L] L]
 set status_loads {}
 foreach iterm [$status_net getITerms] {
@@ -310,7 +312,11 @@ foreach iterm [$status_mux getITerms] {
         lappend status_tied $iterm
     }
 }
-puts "eco_b: status tie enters [$status_mux getName] ([[$status_mux getMaster] getName])/[[$status_pin getMTerm] getName], [llength $status_tied] more inputs of its product tied low"
+set status_master [[$status_mux getMaster] getName]
+puts "eco_b: status tie enters [$status_mux getName] ($status_master)/[[$status_pin getMTerm] getName], [llength $status_tied] more inputs of its product tied low"
+if {[llength $status_tied] && ![regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
+    error "eco_b: the status tie enters $status_master, not an AND-OR cell, so its tied inputs are left alone"
+}
 
 # Edits
 # The global router follows the edits from here, so that it routes again
@@ -403,6 +409,7 @@ if {[llength $status_tied]} {
     reconnect [$best findITerm Y] $one
     foreach iterm $status_tied {
         reconnect $iterm $one
+        puts "eco_b: status_one raises [$status_mux getName]/[[$iterm getMTerm] getName]"
     }
     puts [format "eco_b: status_one   %-20s %-14s at (%.2f, %.2f), %.2f um from the read multiplexer" \
               [[$best getMaster] getName] [$best getName] [microns [lindex [centre $best] 0]] \
