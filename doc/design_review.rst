@@ -1219,9 +1219,13 @@ sign-off, the layout or the proofs.
        ``set_case_analysis`` would quietly do nothing and the release path
        would go untimed in the base.
      - low
-     - open. The names match in synthesis, layout and sign-off (run g2: +75.6
-       ps on the path); a check that exactly one pin matches is to come
-     - run g2
+     - fixed: the constraint check reads the SDC of both modes on the placed
+       design and fails on a search that matches nothing, ``-quiet`` or not,
+       on a constraint given an empty list and on any warning of the read.
+       The names match in synthesis, layout and sign-off (run g2: +75.6 ps on
+       the path).
+     - ``make check-constraints`` and ``make check-constraints-fails`` (the
+       tie's pin names misspelt), both in CI's layout line; run g2
    * - G3
      - The status read fix raises every input that a tie holds low in the
        tie's product of the read multiplexer. That is right for AND-OR

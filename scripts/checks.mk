@@ -17,7 +17,8 @@ RESET_CHECK := $(PYTHON) scripts/reset_check.py --rtl-sim '$(RTL_SIM_CMD)'
 SPARE_COVERAGE := $(PYTHON) scripts/spare_coverage.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
 
 .PHONY: own-checks own-checks-fail check-scan check-reset check-spares check-vt check-utilization \
-  check-scan-fails check-reset-fails check-spares-fails check-vt-fails check-utilization-fails
+  check-scan-fails check-reset-fails check-spares-fails check-vt-fails check-utilization-fails \
+  check-constraints check-constraints-fails
 
 # Every check runs, and the target fails if any of them did
 own-checks:
@@ -72,3 +73,23 @@ check-utilization-fails:
 	$(PYTHON) tests/cases/small_die.py $(FINAL_DEF) $(CHECKS_DIR)/small_die.def 10.8
 	$(CHECK_FLOORPLAN) --routed --def $(CHECKS_DIR)/small_die.def > $(CHECKS_DIR)/small_die.log; test $$? -eq 1
 	grep "^FAIL  routed utilization" $(CHECKS_DIR)/small_die.log
+
+# Every search and constraint in both modes' SDC matches the placed design
+check-constraints: $(PNR_DIR)/2_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR) scripts/check_constraints.tcl > $(CHECKS_DIR)/constraints.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/constraints.log; false; }
+	grep "^constraints:" $(CHECKS_DIR)/constraints.log
+	grep "^pass  constraints" $(CHECKS_DIR)/constraints.log
+
+# The check must fail on a copy of the functional SDC with the hook tie's pin
+# names misspelt
+check-constraints-fails: $(PNR_DIR)/2_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	sed -e 's#_hook_tie/low #_hook_tie/lwo #' -e 's#_hook_tie.u_tie/L}#_hook_tie.u_tie/LL}#' \
+	  $(SDC_FILE) > $(CHECKS_DIR)/misspelt_tie.sdc
+	SDC_FILE=$(CHECKS_DIR)/misspelt_tie.sdc $(PNR) scripts/check_constraints.tcl \
+	  > $(CHECKS_DIR)/misspelt_tie.log 2>&1; test $$? -eq 1
+	grep "^FAIL" $(CHECKS_DIR)/misspelt_tie.log
+	grep -q "^FAIL  .*: get_pins -quiet {u_reservation_hook_tie/lwo u_reservation_hook_tie.u_tie/LL} matches nothing$$" \
+	  $(CHECKS_DIR)/misspelt_tie.log

@@ -39,7 +39,7 @@ layout_line() {
         SYNTH_THREADS="$LAYOUT_THREADS"
     local name
     if ! passed layout; then
-        for name in floorplan floorplan-fails equiv-place early; do
+        for name in floorplan floorplan-fails constraints constraints-fails equiv-place early; do
             echo "not run, since the layout failed" > "$LOGS/$name.log"
             echo "FAIL 0" > "$LOGS/$name.status"
         done
@@ -47,6 +47,8 @@ layout_line() {
     fi
     step floorplan make check-floorplan
     step floorplan-fails make check-floorplan-fails
+    step constraints make check-constraints PNR_THREADS="$LAYOUT_THREADS"
+    step constraints-fails make check-constraints-fails PNR_THREADS="$LAYOUT_THREADS"
     step equiv-place make equiv-place EQUIV_THREADS="$LAYOUT_THREADS"
     step early signoff run signoff/bayamo_rs.toml -j "$LAYOUT_THREADS" \
         --early build/pnr/2_place.def --out build/signoff/ci_early
@@ -62,7 +64,8 @@ layout_line &
 wait
 
 # Every step, in order, with the end of the log of each that failed
-steps=(model function seeds unit layout floorplan floorplan-fails equiv-place early)
+steps=(model function seeds unit layout floorplan floorplan-fails constraints constraints-fails equiv-place
+    early)
 failed=0
 echo
 for name in "${steps[@]}"; do
@@ -71,7 +74,7 @@ for name in "${steps[@]}"; do
     if [ -f "$LOGS/$name.status" ]; then
         read -r verdict seconds < "$LOGS/$name.status"
     fi
-    printf '%-4s  %-16s %5d s  %s\n' "$verdict" "$name" "$seconds" "$LOGS/$name.log"
+    printf '%-4s  %-17s %5d s  %s\n' "$verdict" "$name" "$seconds" "$LOGS/$name.log"
     if [ "$verdict" != pass ]; then
         failed=$((failed + 1))
         tail -n 20 "$LOGS/$name.log" 2> /dev/null | sed 's/^/      /'
