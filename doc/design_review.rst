@@ -1232,9 +1232,12 @@ sign-off, the layout or the proofs.
        cells only, and on an OR-AND cell it could raise an input that must
        stay low.
      - low
-     - open. The equivalence checks guard it (run r19b); the script should
-       check the cell's kind and list the pins that it raised
-     - the sign-off's equiv and rtl checks, ``make equiv-stepping-b``
+     - fixed: the fix acts only where the product is an AND-OR cell (AO or
+       AOI), names each pin that it raises in the ECO log, and stops before
+       any edit on any other kind of cell
+     - ``make stepping-b-status-fails`` (the product swapped for its OR-AND
+       twin on a copy of the base); the sign-off's equiv and rtl checks,
+       ``make equiv-stepping-b``
    * - G4
      - Only the first cycle of the release window is reached by a committed
        run; the hand-over cycle, the cycle after it, a window stretched by
