@@ -64,7 +64,7 @@ stepping-b-status-fails: $(PNR_DIR)/final.odb
 	  > $(ECO_B_DIR)/or_and/case.log 2>&1 || { tail -20 $(ECO_B_DIR)/or_and/case.log; false; }
 	! RESULTS_DIR=$(ECO_B_DIR)/or_and ECO_B_DIR=$(ECO_B_DIR)/or_and/eco $(PNR) flow/eco_b.tcl \
 	  > $(ECO_B_DIR)/or_and/eco_b.log 2>&1
-	grep "^eco_b: the status tie enters OA.*, not an AND-OR cell" $(ECO_B_DIR)/or_and/eco_b.log
+	grep "eco_b: the status tie enters OA.*, not an AND-OR cell" $(ECO_B_DIR)/or_and/eco_b.log
 
 # Patched sources
 # eco/*.patch is applied to a copy of the sources in STEPPING_B_DIR, whose
