@@ -1213,7 +1213,8 @@ sign-off, the layout or the proofs.
      - medium
      - corrected: the window ends 4 cycles after the later of the WB_DROP and
        the last RETRY for the line that follows it
-     - the scratch tracker bench; no committed run drives a stretched window
+     - ``make unit`` (``unit-tracker`` and ``unit-tracker-stepping-b``, windows
+       stretched by joins)
    * - G2
      - If the tie's pin names in ``constraints/func.sdc`` stopped matching,
        ``set_case_analysis`` would quietly do nothing and the release path
@@ -1243,8 +1244,18 @@ sign-off, the layout or the proofs.
        run; the hand-over cycle, the cycle after it, a window stretched by
        joins and hold over the window are reached only by the scratch bench.
      - low
-     - open: a block bench of the tracker (the testbench is held as released)
-     - none committed
+     - fixed by a block bench of the tracker with the stop's reservation
+       hook, on the base RTL and on stepping B's patched copy. It reaches
+       the hand-over cycle, the cycle after it, windows stretched by joins
+       two cycles apart and in every cycle, another stale WB in the window,
+       and hold or a down link over the whole window. In each it checks the
+       outcome of every compare, the answers, and the entry with its
+       waiting set, last winner and reservation. With the release gate's
+       input B held high on stepping B's RTL it fails 6 cases that pass
+       without the fault, the hand-over cycle with a count of 3 among them.
+       The bench's first version also found row G6.
+     - ``make unit`` (``unit-tracker``, ``unit-tracker-stepping-b``) and
+       ``make unit-tracker-fails``
    * - G5
      - Stale sentences (the proof called open, the ECO called not run, the
        decode's spares and wire, two loads where there are three, a model
@@ -1252,6 +1263,20 @@ sign-off, the layout or the proofs.
      - low
      - corrected
      - reading
+   * - G6
+     - The plan's entry table handed a released reservation on after two
+       cycles with the waiting set unchanged, but the RTL restarts that count
+       on every WB_DROP for the line, also of a stop that is not waiting.
+       The tracker bench, written from the table, failed its case of a
+       second stale WB in the window on both RTLs (hand-over one cycle later
+       than the table gave).
+     - low
+     - corrected in the plan (specification): the count restarts on every
+       join and WB_DROP for the line. The RTL is frozen, the hand-over comes
+       at most one cycle later for each stale WB of the line, and the
+       interface specification's window allows either order there. The
+       bench follows the corrected table.
+     - ``make unit`` (the case of a stale WB of a stop that is not waiting)
 
 Surviving mutants
 -----------------

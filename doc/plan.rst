@@ -331,11 +331,12 @@ than FREE and RESERVED.
      - send RETRY, set its waiting bit
      - unchanged
    * - RELEASING
-     - waiting set unchanged for two cycles, and empty
+     - no join or WB_DROP for the line for two cycles, waiting set empty
      -
      - FREE
    * - RELEASING
-     - waiting set unchanged for two cycles, and not empty
+     - no join or WB_DROP for the line for two cycles, waiting set not
+       empty
      - reserve for the first waiting stop after the last winner and clear
        its bit
      - RESERVED
@@ -350,11 +351,12 @@ is retried and joins the set, so it is counted in the reservation that
 follows.
 
 RELEASING is the entry's RESERVED state with its reservation given up. The
-entry hands the reservation on only in a cycle whose two previous cycles left
-the waiting set unchanged, because the set and the registered choice of the
-next stop are written one cycle after each decision. That is the third cycle
-after the stale WB was compared if no stop joins meanwhile, and otherwise the
-third cycle after the last join. The last winner stays the stop last ordered
+entry hands the reservation on only in a cycle whose two previous cycles had
+no join and no WB_DROP for the line, because the set and the registered
+choice of the next stop are written one cycle after each decision. A WB_DROP
+counts whether or not its stop was waiting. That is the third cycle after the
+stale WB was compared if nothing else arrives for the line, and otherwise the
+third cycle after the last join or WB_DROP. The last winner stays the stop last ordered
 in the entry. The interface specification gives the window as seen at the
 ports.
 

@@ -1,4 +1,4 @@
-# Block testbenches of the request pipeline and the snoop tags, built with Verilator
+# Block testbenches of the request pipeline, the snoop tags and the home tracker, built with Verilator
 
 UNIT_DIR ?= build/unit
 UNIT_JOBS ?= 2
@@ -15,7 +15,7 @@ UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/
 
 .PHONY: unit unit-tags unit-pipeline unit-fails unit-mutant-92
 
-unit: unit-tags unit-pipeline unit-window
+unit: unit-tags unit-pipeline unit-window unit-tracker unit-tracker-stepping-b
 
 unit-tags:
 	@mkdir -p $(UNIT_DIR)
@@ -97,3 +97,61 @@ unit-window-fault-%: tests/cases/%.patch
 	$(UNIT_DIR)/$*/obj/Vtb_entry_window > $(UNIT_DIR)/$*/run.log 2>&1; status=$$?; \
 	  grep -m 6 '^ERROR' $(UNIT_DIR)/$*/run.log; \
 	  test $$status -ne 0 && grep -E '^tb_entry_window FAIL|Assertion failed in tb_entry_window[.]u_' $(UNIT_DIR)/$*/run.log
+
+# Block bench of the home tracker around the hand-over of a reservation that a WB_DROP
+# gave up, with the reservation hook of the stop. Stepping B's bench runs on a scratch
+# copy of the RTL with the stepping's RTL patch, and the bench takes its rules with
+# STEPPING_B defined.
+UNIT_TRACKER_RTL := bayamo_pkg.sv clock_gate.sv eco_tie_low.sv eco_and2.sv eco_or2.sv tracker_entry.sv \
+  home_tracker.sv
+UNIT_TRACKER_FAULT ?= tests/cases/tracker_release_gate_open.patch
+
+# $(call unit_tracker_copy,OUT_DIR,PATCHES)
+define unit_tracker_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	for patch in $(2); do \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -s -d $(1) -i $(CURDIR)/$$patch || exit 1; \
+	done
+endef
+
+# $(call unit_tracker_build,RTL_DIR,OUT_DIR,DEFINES)
+define unit_tracker_build
+	rm -rf $(2)/obj
+	mkdir -p $(2)
+	$(UNIT_BUILD) -Wno-SPECIFYIGN $(3) -GDEPTH=$(TRACKER_DEPTH) --top-module tb_home_tracker -Mdir $(2)/obj \
+	  $(addprefix $(1)/,$(UNIT_TRACKER_RTL)) $(addprefix -v ,$(KIT_CELL_FILES)) tests/unit/tb_home_tracker.sv \
+	  > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
+# $(call unit_tracker_pass,OUT_DIR)
+define unit_tracker_pass
+	$(1)/obj/Vtb_home_tracker > $(1)/run.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|tb_home_tracker)' $(1)/run.log | head -n 20; \
+	  test $$status -eq 0 && grep -q '^tb_home_tracker PASS' $(1)/run.log
+endef
+
+.PHONY: unit-tracker unit-tracker-stepping-b unit-tracker-fails
+
+unit-tracker:
+	$(call unit_tracker_build,rtl,$(UNIT_DIR)/tb_home_tracker)
+	$(call unit_tracker_pass,$(UNIT_DIR)/tb_home_tracker)
+
+unit-tracker-stepping-b:
+	$(call unit_tracker_copy,$(UNIT_DIR)/tracker_stepping_b,eco/rtl_stepping_b.patch)
+	$(call unit_tracker_build,$(UNIT_DIR)/tracker_stepping_b/rtl,$(UNIT_DIR)/tracker_stepping_b,+define+STEPPING_B)
+	$(call unit_tracker_pass,$(UNIT_DIR)/tracker_stepping_b)
+
+# Stepping B's bench on its RTL with the release gate's input B held high must fail, and
+# in the case that the fault breaks (a count of 3 compared in the hand-over cycle), so
+# that a miss of another case cannot stand in for it
+UNIT_TRACKER_FAULT_CASE := hand-over cycle, stop 15 with count 3:
+
+unit-tracker-fails:
+	$(call unit_tracker_copy,$(UNIT_DIR)/tracker_fault,eco/rtl_stepping_b.patch $(UNIT_TRACKER_FAULT))
+	$(call unit_tracker_build,$(UNIT_DIR)/tracker_fault/rtl,$(UNIT_DIR)/tracker_fault,+define+STEPPING_B)
+	$(UNIT_DIR)/tracker_fault/obj/Vtb_home_tracker > $(UNIT_DIR)/tracker_fault/run.log 2>&1; status=$$?; \
+	  grep -m 6 '^ERROR' $(UNIT_DIR)/tracker_fault/run.log; \
+	  test $$status -ne 0 && grep '^tb_home_tracker FAIL' $(UNIT_DIR)/tracker_fault/run.log \
+	  && grep '^- $(UNIT_TRACKER_FAULT_CASE) .*FAILED' $(UNIT_DIR)/tracker_fault/run.log
