@@ -1141,12 +1141,19 @@ the models nor synthesis.
      - ``make workload-seeds``
    * - V12
      - The testbench flags a FILL_DONE taken in the cycle that a ring reset
-       begins (``+test=ring_reset`` at commit 791befe only).
+       begins (``+test=ring_reset`` at commit 791befe). It recurs on the
+       re-frozen design: ``+test=ring_reset`` with seeds 1 to 300 at cluster
+       periods of 1.0, 0.7, 1.3 and 1.6 ns failed 30 of the 1,200 runs (9,
+       13, 8 and 0), each at ring cycle 1524, one of them on a WB_DONE in
+       the same way. Seeds 1 to 20 and every committed run pass.
      - low
-     - testbench: it clears its table before it handles the event. The
-       specification allows the transfer. The bench is held as released,
-       so the item is listed in ``signoff/pending`` only if it recurs
-     - ``+test=ring_reset``
+     - testbench, open: it clears its table before it handles the cluster
+       events of that cycle. The specification allows the transfer. A
+       scratch copy that handles the pending events first passed all 1,200
+       runs, ``make bench`` and ``make bench-seeds-sample``. The bench is
+       held as released. No sign-off run fails on it, so it has no row in
+       ``signoff/pending``
+     - ``+test=ring_reset`` with seeds 1 to 300 (30 fail)
    * - V13
      - The plan's figures for the lanes did not match a run record.
      - medium
@@ -1357,7 +1364,16 @@ control logic (90%) with the same draw.
        checks each join: ``make unit-mutant-92`` applies the change as
        ``tests/cases/mutant_92_local_lookup.patch`` and passes because the
        bench fails on it ("new request joins: lookup 1, expected 0"). The
-       testbench is held as released, so no top-level test was added.
+       testbench is held as released, so no top-level test was added. A
+       scratch copy of the testbench with a phase in ``+test=lookup`` (a
+       snoop leg homed here held back while a cluster RDS waits behind
+       through traffic) saw the RDS leave 7 cycles after the leg in every
+       round on the design, 6 on the held path plus one cycle behind a
+       through request, and 23 to 26 cycles after it with the mutant, which
+       it failed in all 21 runs tried. The copy passed ``make bench`` and
+       ``make bench-seeds-sample``. The join rule that the phase checks is
+       the plan's, since the interface specification leaves the request's
+       timing free.
    * - 100 (99 in the two-lane draw)
      - the memory command pick of the home tracker always finds a read
        pending
