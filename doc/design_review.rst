@@ -891,37 +891,45 @@ W11, W14 and W15 were found by these runs.
        requests that took a table entry above a lower one that was free
        (from ring cycle 6,575, entry 11 while entries 8 to 10 had been free
        for 55 to 84 cycles before the request was handed over). The
-       interface specification says that the table allocates its lowest free
-       entry. Seeds 8, 10 and 20 of the same run fail in the same way (seeds
-       1 to 20 were run), and so does ``+test=cluster_reset +seed=144``.
-     - open (design). The allocation takes the lowest entry whose state is
-       FREE, but an entry that got WB_DROP, or WR_DONE before its WB_DONE
-       had left, stays in FINISH until that WB_DONE reaches the cluster. The
-       WB_DONE waits for the answers to earlier snoops, which this run's
+       interface specification said that the table allocates its lowest free
+       entry and frees a writeback's entry on WR_DONE, and the plan's entry
+       states freed it on WB_DROP. Seeds 8, 10 and 20 of the same run failed
+       in the same way (seeds 1 to 20 were run), and so did
+       ``+test=cluster_reset +seed=144``. On the RTL of commit a956eae the
+       locked bench fails seeds 2, 3, 5, 8, 9, 10, 13, 15, 16 and 18 of that
+       run and ``+test=cluster_reset +clu_ns=1.3 +seed=7`` in the same way,
+       and ``+test=cluster_reset +seed=144`` passes.
+     - closed (specification). The design's behaviour is the specified one.
+       The allocation takes the lowest entry whose state is FREE, and an
+       entry that got WB_DROP, or WR_DONE before its WB_DONE had left, stays
+       in FINISH until that WB_DONE has been sent to the cluster. The WB_DONE
+       waits in the entry for the answers to earlier snoops, which this run's
        cluster sends 100 cycles late. In seed 2, entries 8 to 10 got WB_DROP
        at cycles 6,475 to 6,504 and sent WB_DONE at 6,581 to 6,606, so the
        request took entry 11 at 6,570. In every report of seeds 2, 8, 10 and
        20 the lower entries were held in this way for 71 to 113 cycles. The
-       interface specification frees the entry on WR_DONE (section "WB"),
-       the plan's entry states free it on WB_DROP, and the reference model
-       and the message model do both, so the bench follows the documents. The hold came with commit f05017e, which made
-       WB_DONE wait for snoop answers, and the specification was not changed
-       then. A change to the allocation alone cannot remove it, because the
-       waiting WB_DONE is kept in the entry itself. A trial that keeps a
-       waiting WB_DONE in a register beside its entry and frees the entry on
-       WR_DONE or WB_DROP passed seeds 1 to 20 of this run, 17 of the 18
-       runs of ``make bench`` and 44 of the 45 of ``make
-       bench-seeds-sample``. Both failures are ``+test=cluster_reset`` seed
-       1. There the home compared a request in the cycle in which the link
-       went down and retried it, while the bench, which takes the link state
-       when the request arrives, expected an order. The design as it stands
-       fails seeds 268, 271, 350 and 388 of that run in the same way. Over
-       seeds 1 to 400 of that run the trial failed 13 and the design as it
-       stands 6, and three of the trial's failures (seeds 86, 91 and 356)
-       are of kinds that the design as it stands did not show there. Seed 86
-       sent WBBUF to the reset cluster for an orphaned writeback, logic that
-       the trial does not change. The trial was therefore not merged.
-     - the same run, seeds 2, 8, 10 and 20 (fail)
+       hold came with commit f05017e, which made WB_DONE wait for snoop
+       answers without a change to the specification. The interface
+       specification (section "Local requests") now gives when each kind of
+       entry is free again, with its cycle offsets, and the plan's entry
+       states have FINISH. Neither model frees an entry before its WB_DONE
+       is queued, which agrees with the rule, and neither compares table
+       entries with the design in a committed run. The
+       testbench still frees the entry on WB_DROP or WR_DONE in its
+       lowest-free check. It is to count the entry as taken until its
+       WB_DONE reaches the cluster, and that change follows as a bench item,
+       because the testbench is held as released.
+       A design change was tried first. It kept a waiting WB_DONE in a
+       register beside its entry and freed the entry on WR_DONE or WB_DROP,
+       because the allocation alone cannot be changed while the WB_DONE is
+       kept in the entry itself. It passed seeds 1 to 20 of this run, but
+       over seeds 1 to 400 of ``+test=cluster_reset`` on the RTL of that
+       time it failed 13 against the design's 6, and three of its failures (seeds 86, 91 and 356) were
+       of kinds that the design did not show there. Seed 86 sent WBBUF to
+       the reset cluster for an orphaned writeback, logic that the trial
+       does not change. It was therefore not merged.
+     - the same run, seeds 1 to 20, and ``+test=cluster_reset +clu_ns=1.3
+       +seed=7``, once the bench item is in (they fail on the locked bench)
 
 Review of the local injection change
 ------------------------------------

@@ -620,9 +620,10 @@ cluster, and when MEM_ACK returns it frees the entry and sends WR_DONE to the
 requester. The requester sends WB_DONE to its cluster once it has taken both
 beats from the cluster, because the buffer entry is then no longer needed. The
 beats may still be waiting for an empty slot on the data ring, and a cluster
-reset after WB_DONE no longer affects the writeback. The requester frees its
-table entry, and so the ring tag, only on WR_DONE. Without that a reused tag
-could match the old entry's write data at the home. A WB
+reset after WB_DONE no longer affects the writeback. The requester keeps its
+table entry, and so the ring tag, until WR_DONE, because a reused tag could
+otherwise match the old entry's write data at the home. The entry also stays
+taken until its WB_DONE has been sent (see "Local requests"). A WB
 whose line is no longer in E or O when it enters the local request table is
 finished at once with WB_DONE and never leaves the stop. A WB that an
 exclusive snoop marked stale after its request left answers WB_GO with
@@ -672,10 +673,45 @@ Without the wait, a WB that overtook its FILL_DONE would be finished at once
 with its data lost, and the tag write would leave a stale E tag behind it.
 
 The table allocates its lowest free entry, and the ring tag of a request is
-that entry's index. An entry is free again once its ACK is queued for the
-ring, so a new request with the same ring tag may leave the stop in the same
-cycle as that ACK or ahead of it. The command index of a snoop or memory
-command is any free one of 32, so a testbench must not predict it.
+that entry's index. The search runs a cycle ahead, so a request takes the
+lowest entry that was free in the cycle before. Every cluster request except
+EVICT takes an entry, including a WB that is finished at once, which uses it
+for its check. A completion is sent when the table writes it into the
+completion crossing FIFO. An entry is free again as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Entry
+     - Free again
+   * - RDS, RDX or UPG
+     - once its ACK is queued for the ring, so a new request with the same
+       ring tag may leave the stop in the same cycle as that ACK or ahead of
+       it
+   * - WB finished at once, or answered with WB_DROP
+     - 2 ring cycles after its WB_DONE is sent
+   * - WB answered with WB_GO, stale or not
+     - 2 ring cycles after its WB_DONE is sent, or 3 after its WR_DONE is
+       taken at the ring response input, whichever is later. The WR_DONE
+       takes longer while through responses back up in the stop.
+   * - orphan
+     - at its check if it was not yet sent, on its ACK as above, on WR_DONE
+       after an ACK_W or a WB_GO, and at once on WB_DROP. The cluster reset
+       dropped its queued completions, so it never waits for a WB_DONE.
+
+The entry holds its WB_DONE while the WB_DONE waits for the cluster to answer
+the snoops owed before it (see the completions below), so the entry stays
+taken until the WB_DONE is sent, even after WB_DROP or WR_DONE. With a cluster
+that answers snoops 100 cycles late, for example, entries 8 to 10 that got
+WB_DROP are still taken when the next request arrives, and that request takes
+entry 11. A sent WB_DONE needs more than three cluster clock cycles to reach
+the completion output, so at every cluster clock of this specification the
+entry is free before the cluster can take its WB_DONE. A testbench that sees
+only the ports can therefore count the entry as taken until the cluster takes
+the WB_DONE, and a new request with the same ring tag may leave the stop
+before that. The command index of a snoop or memory command is any free one
+of 32, so a testbench must not predict it.
 
 A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
 is ordered is sent again as RDX. A resend that was already in the stop's

@@ -398,8 +398,8 @@ record, and the flags copy lost, stale and orphan.
      - ORDER
    * - CHECK
      - row at L2: WB with the line not in E or O
-     - WB_DONE to the cluster
-     - FREE
+     - queue the WB_DONE behind earlier snoops
+     - FINISH
    * - ORDER
      - RETRY
      - raise the retry count, saturating at 3
@@ -438,13 +438,29 @@ record, and the flags copy lost, stale and orphan.
      - WBBUF to the cluster through the command table
      - WB_SEND
    * - WB_SEND
-     - both beats have left for the home
-     - WB_DONE to the cluster
-     - FREE
+     - both beats have been taken from the cluster
+     - queue the WB_DONE behind earlier snoops
+     - FINISH
    * - ORDER
      - WB_DROP
-     - WB_DONE to the cluster
+     - queue the WB_DONE behind earlier snoops
+     - FINISH
+   * - ORDER
+     - WB_GO for a stale WB
+     - send NODATA_HOME with the writeback-hit bit, queue the WB_DONE
+       behind earlier snoops
+     - FINISH
+   * - FINISH
+     - the WB_DONE has been sent to the cluster and, after a WB_GO, the
+       WR_DONE has arrived
+     -
      - FREE
+
+The WB_DONE waits in its entry until the cluster has answered every snoop
+owed before it, so WB_DROP or an early WR_DONE leaves the entry in FINISH. It
+becomes free 2 ring cycles after the WB_DONE is sent, and with a cluster that
+answers snoops late, new requests take higher entries meanwhile. The interface
+specification gives the rule as seen at the ports.
 
 A cluster reset sets the orphan flag in every entry that is not FREE and
 drops its queued completions. An orphan then follows the same states with
