@@ -700,7 +700,7 @@ was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
 reference model. The freeze note of the plan lists the RTL changes. W10,
-W11, W14 and W15 were found by these runs.
+W11, W14 and W15 were found by these runs, and W16 by longer seed runs.
 
 .. list-table::
    :header-rows: 1
@@ -930,6 +930,22 @@ W11, W14 and W15 were found by these runs.
        does not change. It was therefore not merged.
      - the same run, seeds 1 to 20, and ``+test=cluster_reset +clu_ns=1.3
        +seed=7``, once the bench item is in (they fail on the locked bench)
+   * - W16
+     - Seeds beyond the sweep fail on the re-frozen design with the locked
+       testbench: ``+test=writeback_stream`` 7 of seeds 1 to 100 (the home
+       answered an order where a retry was expected, or tracker entry
+       errors), ``+test=cluster_reset +clu_ns=1.3`` 18 of seeds 1 to 400
+       (12 with the home retrying where an order was expected, the link-down
+       case of W15's trial, the others with a WR_DONE for no finished memory
+       write or a ring request with no cluster request behind it), and
+       ``+test=writeback_stream +env_home_percent=10`` seeds 35, 45, 57 and
+       199 besides W15 (a latency of 5 where 4 was expected, a tracker
+       lowest-free error, a request forwarded where it should be held).
+     - open. Found while W15 was examined; the causes were not examined,
+       and it is not known which are design faults and which are testbench
+       checks stricter than the specification. Every run of ``make
+       bench-seeds`` passes.
+     - the runs named, with those seeds (fail)
 
 Review of the local injection change
 ------------------------------------
