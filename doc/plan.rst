@@ -484,16 +484,16 @@ these differences.
      - FREE when all three have left
    * - ORDER
      - WB_GO
-     - send NODATA with the writeback-hit bit
-     - FREE
+     - send NODATA_HOME with the writeback-hit bit
+     - FREE once WR_DONE has arrived
    * - ORDER
      - WB_DROP
      -
      - FREE
    * - WB_SEND
      - the WBBUF data is lost in the reset
-     - the command table sends NODATA
-     - FREE
+     - send NODATA_HOME
+     - FREE once WR_DONE has arrived
 
 Record table slot
 ~~~~~~~~~~~~~~~~~
