@@ -700,7 +700,8 @@ was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
 reference model. The freeze note of the plan lists the RTL changes. W10,
-W11, W14 and W15 were found by these runs, and W16 by longer seed runs.
+W11, W14 and W15 were found by these runs, W16 by longer seed runs and
+W17 in the team's simulator.
 
 .. list-table::
    :header-rows: 1
@@ -946,6 +947,26 @@ W11, W14 and W15 were found by these runs, and W16 by longer seed runs.
        checks stricter than the specification. Every run of ``make
        bench-seeds`` passes.
      - the runs named, with those seeds (fail)
+   * - W17
+     - The team's simulator (``tools/README.rst``) no longer builds the
+       testbench as released, and on a scratch copy that it builds, the
+       workload run with seed 1 gives 825 request flits per 1,000 cycles
+       against 994 in the sign-off's simulator (Verilator), with 993 and 989
+       on the other channels. Request figures for seeds 1 to 9 are 825, 995,
+       982, 994, 995, 783, 990, 995 and 991 there, against 994, 995, 767,
+       994, 968, 921, 993, 995 and 990. The simulators differ in timing from
+       the first configuration access, because Verilator lets a register see
+       a nonblocking assignment that the configuration driver made on the
+       same clock edge, which the standard does not. Every bench run passes
+       in both.
+     - open. The 980 goal of the workload run is met in the sign-off's
+       simulator only, and in neither for every seed. In seed 1 the stop
+       owed 29 request flits from ring cycle 366 and left 871 request slots
+       empty, the refusal that W13 describes for seeds 3 and 6. The
+       testbench is held as released, so its fix for the team's simulator
+       is a bench item.
+     - ``+test=workload`` with seeds 1 to 9, in both simulators, on the
+       scratch copy
 
 Review of the local injection change
 ------------------------------------
