@@ -960,11 +960,12 @@ W17 in the team's simulator.
        same clock edge, which the standard does not. Every bench run passes
        in both.
      - open. The 980 goal of the workload run is met in the sign-off's
-       simulator only, and in neither for every seed. In seed 1 the stop
-       owed 29 request flits from ring cycle 366 and left 871 request slots
-       empty, the refusal that W13 describes for seeds 3 and 6. The
-       testbench is held as released, so its fix for the team's simulator
-       is a bench item.
+       simulator only, and in neither for every seed. In seed 1 the
+       testbench reports an empty request slot at ring cycle 2,314 while the
+       stop owed 29 request flits since cycle 366, and 871 empty request
+       slots in all. That is a stall of the kind that W1 describes, not the
+       refusal of W13, and its cause was not examined. The testbench is held
+       as released, so its fix for the team's simulator is a bench item.
      - ``+test=workload`` with seeds 1 to 9, in both simulators, on the
        scratch copy
 
