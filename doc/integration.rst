@@ -253,8 +253,8 @@ and ``build/signoff/bayamo_rs``, and stepping B from ``build/stepping_b/pnr``
 ``build/handoff/base`` and ``build/handoff/stepping_b`` under the same names,
 and are not committed. The set handed over with release 1.0 is the one
 built from run r18 of ``runs/runs.rst``, which ran the sign-off of both
-revisions from one clean clone. The two-lane design of release 1.1 has its
-views from runs r19 and r19b, and is not signed off (``README.rst``).
+revisions from one clean clone. Release 1.1, the two-lane design, has its
+views from run r20, which signed both revisions off from one clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +359,12 @@ override has fired, so the registers do not tell the two apart.
 Not yet known
 -------------
 
-Run r19 of ``runs/runs.rst`` gives a die of 289.44 x 150.12 um and a core
-of 285.12 x 145.80 um, which the floorplan sizes from the netlist's area, so a
-changed netlist moves them by a few um. That die is above the outline band of
-the sign-off limits (``signoff/pending``), so the top should plan for it. The flow writes each chain's length
+Run r20 of ``runs/runs.rst`` gives a die of 289.44 x 150.12 um and a core
+of 285.12 x 145.80 um, which the floorplan sizes from the netlist's area
+within the outline band of the sign-off limits (43,250 to 44,300 um2 of
+die), so a changed netlist moves them by a few um. The flow writes each chain's length
 and inversion to ``build/pnr/2_place.chains``. Pin
 positions come from ``flow/pins.tcl`` and change with the outline, so the top
 should read them from the block's LEF rather than from this document. The
-power of the cells from the workload's activity is not measured yet.
+sign-off's power figure, 133.9 mW at TT in run r20, comes from the workload
+run's activity.

@@ -1113,9 +1113,9 @@ Floorplan
 Outline and split
 ~~~~~~~~~~~~~~~~~
 
-The core is 286.2 x 140.4 um (2.04:1) with the origin at its south west
-corner, inside a die of 290.52 x 144.72 um, as derived under Sizes and
-margins below. Every ring and cluster pin is on the north edge, and
+The core is 285.12 x 145.80 um (1.96:1) with the origin at its south west
+corner, inside a die of 289.44 x 150.12 um (43,451 um2), as derived under
+Core area below. Every ring and cluster pin is on the north edge, and
 the configuration, test, clock and reset pins are on the south edge.
 
 The tag memories are 84 um tall. Stacked under the north band (about 35 um)
@@ -1619,13 +1619,13 @@ what the later stages are known to add:
 * the well taps, 0.56% of the core.
 
 The last two were measured on run r8 (``runs/runs.rst``), which routed the
-frozen netlist. Layout added 11,613 cells there, of 1,119 um2, and 245 um2 of
+netlist of the first freeze. Layout added 11,613 cells there, of 1,119 um2, and 245 um2 of
 that was spares. The other 874 um2 is 7.3% of the synthesized 11,929 um2. We
 plan by area, not by a count of buffers, because the added cells are of mixed
 sizes. Most of them are small, so r8 averaged 0.082 um2 a cell against the
 0.073 um2 of the BUFx2 that the first plan assumed. The area also scales with
 the netlist, so the same settings hold when the RTL changes a little. For the
-frozen netlist this gives:
+netlist of the second freeze (the two-lane request pipeline) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -1633,12 +1633,12 @@ frozen netlist this gives:
 
    * - Item
      - Area
-   * - synthesized cells, 77,094, scan flops counted
-     - 11,929 um2
+   * - synthesized cells, 81,436, scan flops counted
+     - 12,539 um2
    * - spare groups, 2%
-     - 239 um2
+     - 251 um2
    * - layout additions, 7.3%
-     - 871 um2
+     - 915 um2
    * - 4 x 256x128 memories, 16.72 x 84 um
      - 5,618 um2
    * - 8 x 64x64 memories, 8.36 x 28 um
@@ -1646,20 +1646,25 @@ frozen netlist this gives:
    * - 2 x 32x46 memories, 6.08 x 16.8 um
      - 204 um2
    * - total
-     - 20,734 um2
+     - 21,400 um2
    * - core at 52% less the taps' 0.56%
-     - 40,307 um2, 283.9 x 142.0 um at 2:1
-   * - core on whole strap pitches of 5.4 um
-     - 286.2 x 140.4 um, 40,182 um2
+     - 41,602 um2, 288.4 x 144.2 um at 2:1
+   * - core, height on whole strap pitches of 5.4 um, width on 2.16 um
+     - 285.12 x 145.80 um, 41,570 um2
    * - die with 2.16 um margins
-     - 290.52 x 144.72 um, 42,044 um2
+     - 289.44 x 150.12 um, 43,451 um2
 
-Both sides are whole pitches of the M5 and M6 straps, which are also whole
-sites and rows, so the grid meets every edge the same way. That step moves the
-area by at most 0.9%, or half a point of utilization. The routed layout of
-run r9 filled 52.17% of this core, and there layout added 872 um2 beside the
-spares, again 7.3%. The project's own check holds the routed layout within 1
-point of 52%.
+The height is a whole pitch of the M5 and M6 straps, which is also whole
+sites and rows, and the width a whole step of 2.16 um like the margins, so
+the utilization lands within 0.2 point of the aim. The die must also stay in
+the outline band of the sign-off limits, 43,250 to 44,300 um2, and the
+floorplan script holds the width between the band's two ends (285.12 and
+289.44 um at this height), so a netlist that needs a die outside the band
+fails the floorplan check on its utilization. The routed layout of run r20
+filled 52.39% of this core. At the first freeze (77,094 cells) the same rule
+gave a core of 286.2 x 140.4 um and a die of 42,044 um2, and run r9 filled
+52.17% of it. The project's own check holds the routed layout within 1 point
+of 52%.
 
 The core is also no smaller than the floorplan needs. The tag column needs
 84 um of memory, about 35 um of north band and a few um of halo, about
