@@ -960,12 +960,22 @@ W17 in the team's simulator.
        same clock edge, which the standard does not. Every bench run passes
        in both.
      - open. The 980 goal of the workload run is met in the sign-off's
-       simulator only, and in neither for every seed. In seed 1 the
-       testbench reports an empty request slot at ring cycle 2,314 while the
-       stop owed 29 request flits since cycle 366, and 871 empty request
-       slots in all. That is a stall of the kind that W1 describes, not the
-       refusal of W13, and its cause was not examined. The testbench is held
-       as released, so its fix for the team's simulator is a bench item.
+       simulator only, and in neither for every seed. Seed 1 in the team's
+       simulator loses its slots to the refusal of W13, as seeds 3 and 6 do
+       in Verilator. From about ring cycle 2,300 the record table holds 11
+       to 16 slots that wait for upstream RECs behind a testbench response
+       queue of up to 148, the ring request input is refused, and 387 of the
+       872 empty stage D slots are such refusal bubbles (slot probe). The
+       stop never refuses a response. Before that the request output had no
+       empty slot. A further 318 empty slots came in the cycle after a
+       local request was taken, because the table's operation register
+       cannot reload in that cycle (398 of 1,162 in Verilator's seed 3).
+       The specification does not require every empty slot to be used, so
+       that reload is a throughput weakness, and removing it was not tried.
+       The bench's "owed" count of 29 since cycle 366 counts requests
+       waiting in the cluster crossing and is above zero in every workload
+       run, the passing ones included. The testbench is held as released,
+       so its fix for the team's simulator is a bench item.
      - ``+test=workload`` with seeds 1 to 9, in both simulators, on the
        scratch copy
 
