@@ -42,10 +42,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Registers of one clock whose names match a pattern
-proc registers_of {clock pattern} {
+proc registers_of {clock pattern {except ""}} {
     set found {}
     foreach cell [all_registers -clock $clock -cells] {
-        if {[string match $pattern [get_full_name $cell]]} {
+        set name [get_full_name $cell]
+        if {[string match $pattern $name] && ($except eq "" || ![string match $except $name])} {
             lappend found $cell
         }
     }
@@ -103,16 +104,26 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $config
 set_false_path -hold -from [get_clocks ring_clk] -to $configuration_registers
 
 # Crossings between ring_clk and clu_clk
-# Gray pointers and single flags enter the first stage of a two-flop
-# synchronizer (sync_cell, instances u_*_sync). A bound of one period of the
-# faster clock (1000 ps) keeps the skew between the bits of a pointer under
-# one receiving edge, so that at most one bit changes in a sample.
-set ring_first_stages [registers_of ring_clk *_sync?first*]
-set cluster_first_stages [registers_of clu_clk *_sync?first*]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clu_clk] -to $ring_first_stages
-set_false_path -hold -from [get_clocks clu_clk] -to $ring_first_stages
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $cluster_first_stages
-set_false_path -hold -from [get_clocks ring_clk] -to $cluster_first_stages
+# Gray pointers enter the first stage of a two-flop synchronizer (sync_cell,
+# instances u_*_gray_sync). The bits of one pointer must arrive well within
+# one source period (1000 ps at the fastest), so that a sample sees the old
+# or the new code, and half a period leaves room for launch skew and derates.
+set ring_pointer_stages [registers_of ring_clk *_gray_sync?first*]
+set cluster_pointer_stages [registers_of clu_clk *_gray_sync?first*]
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clu_clk] -to $ring_pointer_stages
+set_false_path -hold -from [get_clocks clu_clk] -to $ring_pointer_stages
+set_max_delay 500 -ignore_clock_latency -from [get_clocks ring_clk] -to $cluster_pointer_stages
+set_false_path -hold -from [get_clocks ring_clk] -to $cluster_pointer_stages
+
+# The single flags of the link state (u_clu_side_sync, u_ring_open_sync,
+# u_enable_sync) are levels that change only at resets or by configuration,
+# so one period of the faster clock (1000 ps) is enough.
+set ring_flag_stages [registers_of ring_clk *_sync?first* *_gray_sync?first*]
+set cluster_flag_stages [registers_of clu_clk *_sync?first* *_gray_sync?first*]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clu_clk] -to $ring_flag_stages
+set_false_path -hold -from [get_clocks clu_clk] -to $ring_flag_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $cluster_flag_stages
+set_false_path -hold -from [get_clocks ring_clk] -to $cluster_flag_stages
 
 # A FIFO entry held in flops (the store of cdc_fifo_flops, and the header
 # store beside the macros) is read only after its write pointer has passed
