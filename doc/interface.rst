@@ -238,7 +238,10 @@ Ring response, 32 bits
 In every response the source stop is the sender, and a field that the
 opcode does not use is 0. A REC carries only its stop, tag, record and
 source. RETRY, WB_GO and WB_DROP carry no record, and RETRY and WB_DROP no
-index. A grant carries the final record.
+index. A grant carries the final record. ACK, ACK_W and NODATA_HOME carry the
+home as stop, the requester tag and the tracker index, and NODATA_HOME also
+record bit 0. WR_DONE carries the requester stop, tag and tracker index,
+and NODATA the requester stop and tag with an empty record.
 
 Ring data, 272 bits
 ~~~~~~~~~~~~~~~~~~~
@@ -332,8 +335,9 @@ Cluster request in and snoop out, 46 bits
        beats of kind memory read
    * - 6
      - MEM_WR
-     - memory write of the line; two data beats of kind memory write follow
-       on the data channel; answer MEM_ACK
+     - memory write of the line; its two data beats of kind memory write
+       come before or after it on the data channel, paired with it by
+       command index; answer MEM_ACK
 
 A cluster answers SHARE and TAKE from its writeback buffer when the line has
 left the L2 and its WB is not finished. The tag of a snoop or memory command
@@ -501,15 +505,16 @@ the event and writes the way back as invalid.
      - supplied, supplier
    * - any
      - I, with a pending WB of the line in the local request table that is
-       not stale
+       not stale and not an orphan
      - I
      - WBBUF
      - supplied, supplier, writeback hit; RDX and UPG also mark the
        writeback stale
 
 A snoop-leg request at its own requester is passed without lookup, apart from
-the local request table check in the last row. A stale WB owns nothing, so no
-snoop matches it. An UPG whose copy was lost
+the local request table check in the last row. A stale WB owns nothing, and an
+orphan's data went with the reset cluster, so no snoop matches either. An UPG
+whose copy was lost
 after it was sent (an RDX or UPG snoop of another stop invalidated it) is
 rewritten to RDX as its own snoop leg passes its requester, so that the stops
 after it and the home treat it as RDX. An owner supplies on an UPG so that an
@@ -672,6 +677,10 @@ that tag write has entered stage D. The cluster may therefore give a line up
 Without the wait, a WB that overtook its FILL_DONE would be finished at once
 with its data lost, and the tag write would leave a stale E tag behind it.
 
+The cluster may send a request for a line whose WB is still open. The
+request's own snoop leg then finds the pending WB at its requester, as in the
+last row of the snoop outcome table.
+
 The table allocates its lowest free entry, and the ring tag of a request is
 that entry's index. The search runs a cycle ahead, so a request takes the
 lowest entry that was free in the cycle before. Every cluster request except
@@ -692,9 +701,9 @@ completion crossing FIFO. An entry is free again as follows.
    * - WB finished at once, or answered with WB_DROP
      - 2 ring cycles after its WB_DONE is sent
    * - WB answered with WB_GO, stale or not
-     - 2 ring cycles after its WB_DONE is sent, or 3 after its WR_DONE is
-       taken at the ring response input, whichever is later. The WR_DONE
-       takes longer while through responses back up in the stop.
+     - 2 ring cycles after its WB_DONE is sent, or 2 after the stop's
+       response path takes its WR_DONE (see "Ordering rules where requests
+       meet"), whichever is later
    * - orphan
      - at its check if it was not yet sent, on its ACK as above, on WR_DONE
        after an ACK_W or a WB_GO, and at once on WB_DROP. The cluster reset
@@ -758,10 +767,14 @@ Ordering rules where requests meet
    * - full tracker
      - retried; no reservation is made
    * - a request for a line whose entry completes, which happens 1 to 8
-       ring cycles after the ACK or ACK_W is taken (up to 16 after the
-       cluster answers the MEM_ACK of a writeback), and 4 cycles after the
-       later of a WB_DROP that gives up a reservation and the last RETRY for
-       the line that follows it has left
+       ring cycles after the stop's response path takes the ACK or ACK_W
+       (up to 16 after the cluster answers the MEM_ACK of a writeback) and
+       only in a cycle whose two previous cycles had no request for the line
+       compared, and 4 cycles after the later of a WB_DROP that gives up a
+       reservation and the last RETRY for the line that follows it has left.
+       The response path takes a response in the cycle after the ring input
+       does, or later while a through response ahead of it waits for a held
+       response output
      - either order is correct. Compared first, the request is retried and
        joins the waiting set. Compared after, it meets the reserved or free
        entry, and a full tracker retries it without a reservation. In
@@ -772,7 +785,8 @@ Ordering rules where requests meet
      - the RETRY of a later request may leave before the snoop leg or
        WB_GO of an earlier one, which may have taken the last free entry
    * - full local request table
-     - the cluster request input stays not ready
+     - cluster requests wait in the 32-entry crossing FIFO, and the cluster
+       request input closes once that FIFO is full
    * - full record table
      - the ring request input stays not ready
    * - one tag bank used by a train of updates
@@ -844,15 +858,22 @@ has left. A requester therefore receives every beat of a line exactly once,
 and a home never receives half a line as write data. The cluster sends the
 beats of a line in order and together, beat 0 first.
 
+A write beat that reaches the home while its link is down is dropped. A memory
+write that loses a beat in this way, or in the crossing FIFO, is given up
+whole. The home sets ERROR[1] and sends WR_DONE, and the cluster receives
+neither beat nor a MEM_WR of that write after the reset, even if the other
+beat arrives once the link is up.
+
 A fill whose tag write was still on its way when the cluster was reset writes
 no tag, and its ACK is still sent, so the tags after the walk hold nothing of
 the old cluster.
 
-An answer or beat that the cluster sent in the last ring cycle or so before
-its reset may or may not be taken, because the reset and the data cross to the
-ring clock separately. The stop then treats the command as answered or as
-lost, and both outcomes are correct. A MEM_ACK taken in that cycle, for
-example, leaves ERROR[1] clear.
+An answer that the cluster port took less than one cluster cycle plus seven
+ring cycles before the reset may be lost, because it still crosses to the ring
+clock when the reset flushes the FIFO. The stop then treats the command as
+answered or as lost, and both outcomes are correct. A MEM_ACK taken in that
+window, for example, can leave ERROR[1] clear. A beat counts only if its line
+leaves the stop, as above.
 
 An orphan WB that gets WB_GO answers NODATA_HOME with record bit 0 set and
 sets its own lost memory write flag, and the home frees the entry and answers
@@ -909,11 +930,13 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
    * - 0x04
      - FORWARDED
      - RW
-     - requests forwarded at once
+     - snoop-leg requests that the stop looks up as neither requester nor
+       home, forwarded at once
    * - 0x05
      - HELD
      - RW
-     - requests held for the lookup
+     - snoop-leg requests that the stop looks up as neither requester nor
+       home, held for the lookup
    * - 0x06
      - RETRIES
      - RW
@@ -929,7 +952,8 @@ waits for ``cfg_ack``, takes ``cfg_rdata``, lowers ``cfg_req`` and waits for
    * - 0x09
      - COMMANDS
      - RW
-     - snoops and memory commands sent to the cluster
+     - snoops and memory commands, counted as each enters the crossing FIFO,
+       so commands that a cluster reset flushes are counted too
    * - 0x0A
      - MAX_WAIT
      - RW
