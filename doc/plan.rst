@@ -198,8 +198,9 @@ the crossing FIFOs are empty and no tracker entry still needs a memory command
 or its answer.
 
 A cluster reset without the drain is survived, though the data that the
-cluster held is lost. The stop answers NODATA to the home for every snoop that
-still owed data, and the home then reads memory and sends the line itself. A
+cluster held is lost. The stop answers NODATA to the requester of every snoop
+that still owed data, the requester passes it to the home as NODATA_HOME, and
+the home then reads memory and sends the line itself. A
 supplier sends a line onto the ring only when both of its beats have crossed,
 so a reset loses both beats of a supply or neither, and a requester never
 receives three beats. Memory reads that were not answered are sent again when
@@ -214,8 +215,9 @@ supplier, that data may be the only current copy, so the orphan sends both
 beats back to the home with the write flag set and acknowledges with ACK_W.
 The home then keeps the tracker entry until the memory write has completed,
 and only then can another request for the line be ordered. An orphan writeback
-that gets WB_GO has no data to send and answers NODATA with the writeback-hit
-bit set, and the home completes the entry and sets ERROR[1].
+that gets WB_GO has no data to send, so it sets ERROR[1] at its own stop and
+answers NODATA_HOME with the writeback-hit bit set, and the home completes the
+entry without a flag, as for a stale writeback.
 
 Unexpected messages
 ~~~~~~~~~~~~~~~~~~~
@@ -264,7 +266,7 @@ than FREE and RESERVED.
      - FINAL
    * - SNOOP, FINAL
      - NODATA for this transaction
-     - set supplier failed, and ERROR[1] when its writeback-hit bit is set
+     - set supplier failed
      - unchanged
    * - FINAL
      - own outcome known and the record complete
@@ -273,7 +275,7 @@ than FREE and RESERVED.
      - WAIT_ACK
    * - WAIT_ACK
      - NODATA
-     - send MEM_RD, and set ERROR[1] when its writeback-hit bit is set
+     - send MEM_RD
      - WAIT_ACK
    * - WAIT_ACK
      - memory read data from the own cluster
@@ -298,18 +300,19 @@ than FREE and RESERVED.
      - WB_MEM after the second beat
    * - WB_DATA
      - NODATA with writeback hit
-     - set ERROR[1]
+     - give the write up without a flag
      - DONE
    * - WB_MEM
      - MEM_ACK, or the write lost in a cluster reset (ERROR[1] set)
      -
      - DONE
    * - DONE
-     - next cycle, waiting set empty
+     - no join or WB_DROP for the line for two cycles, waiting set empty
      -
      - FREE
    * - DONE
-     - next cycle, waiting set not empty
+     - no join or WB_DROP for the line for two cycles, waiting set not
+       empty
      - reserve for the first waiting stop after the last winner and clear
        its bit
      - RESERVED
@@ -346,8 +349,9 @@ takes no entry, and only leaves the waiting set. With hold set or the link
 down, every other ordering-leg request is retried. One that meets a busy
 entry, or an entry reserved for another stop, still joins the waiting set,
 while the reserved stop's own request leaves the set as it is, so its
-reservation stays. DONE lasts one cycle, and a request compared in that cycle
-is retried and joins the set, so it is counted in the reservation that
+reservation stays. DONE lasts until the line has had no join or WB_DROP for
+two cycles, and a request compared in it is retried and joins the set, so it
+is counted in the reservation that
 follows.
 
 RELEASING is the entry's RESERVED state with its reservation given up. The
@@ -581,8 +585,8 @@ Command table entry
 ~~~~~~~~~~~~~~~~~~~
 
 The entry index is the tag of the command at the cluster. Commands are issued
-in order through the 32x46 snoop FIFO, and each MEM_WR is followed by its two
-beats in the ring to cluster data FIFO.
+in order through the 32x46 snoop FIFO. The two beats of a MEM_WR cross apart
+from it, in the ring to cluster data FIFO, and can reach the cluster first.
 
 Entry 31 is kept for MEM_WR, and a MEM_WR waits in a holding register of its
 own rather than behind a MEM_RD or WBBUF. The write beat that asks for the
@@ -632,7 +636,8 @@ kept entry frees on MEM_ACK, which does not wait for the ring.
      - FREE
    * - ISSUED
      - cluster reset, SHARE, TAKE or WBBUF
-     - send NODATA to the home (writeback-hit bit for WBBUF)
+     - send NODATA to the requester (for a WBBUF of the stop's own WB, the
+       local request table gives the write up)
      - FREE
    * - ISSUED
      - cluster reset, MEM_RD
@@ -1091,7 +1096,7 @@ logic behind it, or the far side of its FIFO, is in reset.
        unanswered memory reads once the link is up, sets ERROR[1] for a lost
        memory write, makes outstanding local requests orphans, and clears the
        tags by a walk during which lookups answer a miss. The link comes up
-       when the walk has ended.
+       a few cycles after the release, while the walk may still run.
      - Every transaction that the ring is owed still completes, so the rest
        of the chip carries on. The walk may use only the bank that stage D
        leaves free, so it takes 256 to 512 cycles.
@@ -1101,8 +1106,10 @@ logic behind it, or the far side of its FIFO, is in reset.
      - The registers live in the ring domain. Only the handshake side on
        cfg_clk is reset, and the ring side sees the request fall.
 
-The link is up when both domains are out of reset, a cluster reset has
-followed the last ring reset, and no tag walk is running. While it is down the
+The link is up when both domains are out of reset and a cluster reset has
+followed the last ring reset. It may come up while a tag walk still runs,
+because lookups meanwhile answer a miss, tag writes wait in the update queue
+until the walk ends, and a reset cluster holds no line. While it is down the
 cluster request input is not ready and the home retries every request for its
 lines.
 
