@@ -99,7 +99,8 @@ Power-up
 ~~~~~~~~
 
 1. Hold ``ring_rst_n``, ``clu_rst_n`` and ``cfg_rst_n`` low while the clocks
-   start.
+   start, and then for at least 4 cycles of the slowest of the three clocks,
+   because every flop but the synchronizers resets on a clock edge.
 2. Release ``ring_rst_n``. The stop clears its tags by a walk of 256 ring
    cycles, during which its ring request input is not ready.
 3. Release ``clu_rst_n`` at least 4 ``ring_clk`` cycles later. The cluster
@@ -109,8 +110,9 @@ Power-up
    the cluster reset, and one for the sampling of an asynchronous edge.
 4. Release ``cfg_rst_n`` at any time.
 5. Configure the stop as described below.
-6. The link comes up (STATUS[1]) when the tag walk has ended, and the cluster
-   request input then becomes ready.
+6. The link comes up (STATUS[1]) a few cycles after ``clu_rst_n`` is
+   released, while the tag walk may still run, and the cluster request input
+   then becomes ready.
 
 Ring reset
 ~~~~~~~~~~
@@ -141,7 +143,8 @@ link is lost.
 
 A cluster reset without the drain does not stop the ring. The transactions
 that the stop owed still complete, but dirty data that the cluster held is
-lost, and a lost writeback sets ERROR[1] at its home.
+lost, and a writeback or memory write that the reset loses sets ERROR[1] at
+the stop that was reset.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
