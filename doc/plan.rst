@@ -486,6 +486,10 @@ these differences.
      - both beats received, record supplied
      - send both beats to the home with the write flag, then ACK_W
      - FREE when all three have left
+   * - CHECK, ORDER, RESEND
+     - another stop's snoop of the line passes a WB
+     - none, the WB owns no data
+     - unchanged
    * - ORDER
      - WB_GO
      - send NODATA_HOME with the writeback-hit bit

@@ -461,7 +461,7 @@ module local_req_table
     assign checked_writeback[e] = checking_writeback[e] && checked_valid && checked_index == RTAG_W'(e)
                                && checked_send;
     assign d_match[e] = d_snoop_valid && line[e] == d_line_copy[e / 8];
-    assign d_owner_hit[e] = d_match[e] && (pending_writeback[e] || checking_writeback[e]) && !stale[e];
+    assign d_owner_hit[e] = d_match[e] && (pending_writeback[e] || checking_writeback[e]) && !stale[e] && !orphan[e];
     assign mark_stale[e] = d_takes && d_owner_hit[e];
     assign mark_upgrade_lost[e] = d_takes && !d_snoop_mine && d_match[e] && pending_upgrade[e];
   end
@@ -480,8 +480,8 @@ module local_req_table
 
   assign d_takes = d_snoop_opcode == ROP_RDX || d_snoop_opcode == ROP_UPG;
   assign d_own_upgrade_lost = upgrade_lost[d_own_tag];
-  // A stale writeback owns nothing. The hit is taken in stage D, before the snoop's own
-  // stale mark, and L2 checks only that the writeback is still pending.
+  // A stale or orphaned writeback owns nothing. The hit is taken in stage D, before the
+  // snoop's own stale mark, and L2 checks only that the writeback is still pending.
   assign d_writeback_hit = |d_owner_hit;
   assign l2_writeback_hit = l2_snoop_valid && |(l2_owner_hit & (pending_writeback | checked_writeback));
 

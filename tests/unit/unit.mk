@@ -15,7 +15,7 @@ UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/
 
 .PHONY: unit unit-tags unit-pipeline unit-fails unit-mutant-92
 
-unit: unit-tags unit-pipeline unit-window unit-tracker unit-tracker-stepping-b
+unit: unit-tags unit-pipeline unit-window unit-tracker unit-tracker-stepping-b unit-local-table
 
 unit-tags:
 	@mkdir -p $(UNIT_DIR)
@@ -155,3 +155,16 @@ unit-tracker-fails:
 	  grep -m 6 '^ERROR' $(UNIT_DIR)/tracker_fault/run.log; \
 	  test $$status -ne 0 && grep '^tb_home_tracker FAIL' $(UNIT_DIR)/tracker_fault/run.log \
 	  && grep '^- $(UNIT_TRACKER_FAULT_CASE) .*FAILED' $(UNIT_DIR)/tracker_fault/run.log
+
+# Directed bench of the local request table, driving the whole stop at its ports
+.PHONY: unit-local-table
+
+unit-local-table:
+	rm -rf $(UNIT_DIR)/tb_local_table
+	mkdir -p $(UNIT_DIR)/tb_local_table
+	$(UNIT_BUILD) -Wno-fatal -Wno-lint -Wno-style --top-module tb_local_table -Mdir $(UNIT_DIR)/tb_local_table/obj \
+	  $(RTL_FILES) $(addprefix -v ,$(KIT_CELL_FILES)) tests/unit/tb_local_table.sv \
+	  > $(UNIT_DIR)/tb_local_table/build.log 2>&1 || { tail -n 20 $(UNIT_DIR)/tb_local_table/build.log; exit 1; }
+	$(UNIT_DIR)/tb_local_table/obj/Vtb_local_table > $(UNIT_DIR)/tb_local_table/run.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|case |tb_local_table)' $(UNIT_DIR)/tb_local_table/run.log | head -n 20; \
+	  test $$status -eq 0 && grep -q '^tb_local_table PASS' $(UNIT_DIR)/tb_local_table/run.log
