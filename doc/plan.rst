@@ -422,9 +422,14 @@ record, and the flags copy lost, stale and orphan.
      - WBBUF to the cluster (RDS, RDX), set stale (RDX, UPG)
      - unchanged
    * - ORDER
-     - GNT_S, GNT_E or GNT_U
+     - GNT_S, GNT_E or GNT_U for an RDS, RDX or UPG
      - queue the GRANT completion behind earlier snoops
      - GRANTED
+   * - ORDER, GRANTED
+     - NODATA for an RDS, RDX or UPG
+     - send NODATA_HOME with the grant's tracker index once the grant has
+       come
+     - unchanged
    * - GRANTED
      - fill beat
      - pass it to the cluster as a fill with the cluster tag
@@ -438,7 +443,7 @@ record, and the flags copy lost, stale and orphan.
      - send ACK to the home
      - FREE
    * - ORDER
-     - WB_GO
+     - WB_GO for a WB
      - WBBUF to the cluster through the command table
      - WB_SEND
    * - WB_SEND
@@ -446,7 +451,7 @@ record, and the flags copy lost, stale and orphan.
      - queue the WB_DONE behind earlier snoops
      - FINISH
    * - ORDER
-     - WB_DROP
+     - WB_DROP for a WB
      - queue the WB_DONE behind earlier snoops
      - FINISH
    * - ORDER

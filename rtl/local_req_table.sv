@@ -506,15 +506,41 @@ module local_req_table
 
   assign response_opcode = response_data[RSP_OP_HI:RSP_OP_LO];
   assign response_index = response_data[RSP_TAG_HI:RSP_TAG_LO];
-  // WR_DONE can come back while the entry still waits to send its WB_DONE
-  assign response_known = response_opcode == POP_WR_DONE ? (phase[response_index] == PHASE_WRITE_WAIT
-                                                            || (phase[response_index] == PHASE_FINISH
-                                                                && then_wait[response_index]
-                                                                && !write_done_seen[response_index]))
-                        : response_opcode == POP_NODATA ? (phase[response_index] == PHASE_WAIT
-                                                           || phase[response_index] == PHASE_GRANTED)
-                        : phase[response_index] == PHASE_WAIT;
-  assign response_unexpected = response_valid && !response_known;
+  // Grants and NODATA are for reads, WB_GO and WB_DROP for writebacks, and any
+  // other response is dropped. WR_DONE can come back while the entry still waits
+  // to send its WB_DONE.
+  logic                 response_writeback;
+  logic [DEPTH-1:0]     fill_done_match;
+
+  assign response_writeback = opcode[response_index] == ROP_WB;
+
+  always_comb begin
+    case (response_opcode)
+      POP_RETRY: begin
+        response_known = phase[response_index] == PHASE_WAIT;
+      end
+      POP_GNT_S, POP_GNT_E, POP_GNT_U: begin
+        response_known = phase[response_index] == PHASE_WAIT && !response_writeback;
+      end
+      POP_WB_GO, POP_WB_DROP: begin
+        response_known = phase[response_index] == PHASE_WAIT && response_writeback;
+      end
+      POP_NODATA: begin
+        response_known = (phase[response_index] == PHASE_WAIT || phase[response_index] == PHASE_GRANTED)
+                      && !response_writeback;
+      end
+      POP_WR_DONE: begin
+        response_known = phase[response_index] == PHASE_WRITE_WAIT
+                      || (phase[response_index] == PHASE_FINISH && then_wait[response_index]
+                          && !write_done_seen[response_index]);
+      end
+      default: begin
+        response_known = 1'b0;
+      end
+    endcase
+  end
+
+  assign response_unexpected = (response_valid && !response_known) || (fill_done_valid && !(|fill_done_match));
 
   // Fill data
   assign fill_expected = (opcode[fill_index] == ROP_RDS || opcode[fill_index] == ROP_RDX
@@ -669,9 +695,11 @@ module local_req_table
     assign take_new = taken && op_kind == KIND_NEW && !taken_evict && op_index == RTAG_W'(e);
     assign take_local = taken && op_kind != KIND_NEW && op_index == RTAG_W'(e);
     assign checked = checked_valid && checked_index == RTAG_W'(e);
-    assign response_here = response_valid && response_index == RTAG_W'(e);
+    assign response_here = response_valid && response_known && response_index == RTAG_W'(e);
     assign fill_done_here = fill_done_valid && phase[e] == PHASE_GRANTED && !orphan[e]
-                         && cluster_tag[e] == fill_done_tag && !completion_grant[e];
+                         && cluster_tag[e] == fill_done_tag && !completion_grant[e]
+                         && (!grant_data[e] || beats_seen[e] == 2'b11);
+    assign fill_done_match[e] = fill_done_here;
     assign beat_here = fill_beat_valid && fill_beat_index == RTAG_W'(e);
     assign wbbuf_issued = wbbuf_valid && wbbuf_ready && wbbuf_pick == RTAG_W'(e);
     assign wbbuf_done = wbbuf_sent_valid && wbbuf_sent_index == RTAG_W'(e);

@@ -148,6 +148,18 @@ module tb_local_table;
     $display("ERROR at cycle %0d, %s: %s", cycle, test_case, what);
   endtask
 
+  // Case boundaries, with a verdict for each
+  int unsigned case_start_errors = 0;
+
+  task automatic start_case(input string name);
+    test_case = name;
+    case_start_errors = errors;
+  endtask
+
+  task automatic end_case();
+    $display("case %s: %s", test_case, errors == case_start_errors ? "passed" : "FAILED");
+  endtask
+
   task automatic wait_ring(input int cycles);
     repeat (cycles) @(posedge ring_clk);
   endtask
@@ -301,9 +313,83 @@ module tb_local_table;
     cfg_access(1'b0, 8'h02, '0, rdata);
     if (!rdata[1]) fail($sformatf("STATUS reads %h, link down", rdata));
 
+    // A FILL_DONE that matches no request
+    start_case("unmatched FILL_DONE");
+    expect_unexpected(1'b0, "the setup");
+    send_clu_rsp({CRS_FILL_DONE, 5'd17, 3'd1, ST_S, 2'd0, 9'd0});
+    expect_unexpected(1'b1, "a FILL_DONE with no request");
+    end_case();
+
+    // Answers for a writeback, and a FILL_DONE before the beats, sent to a read in
+    // flight are dropped, and the read then completes as usual
+    start_case("stray messages to a read");
+    flush_monitors();
+    line = line_of(HOME, 38'h01_0203_0400);
+    send_clu_req({COP_RDS, line, 5'd3});
+    next_request(flit);
+    tag = flit[REQ_TAG_HI:REQ_TAG_LO];
+    send_rsp(make_response(POP_WR_DONE, STOP, tag, 6'd4, 8'd0, HOME));
+    expect_unexpected(1'b1, "WR_DONE");
+    send_rsp(make_response(POP_WB_DROP, STOP, tag, 6'd4, 8'd0, HOME));
+    expect_unexpected(1'b1, "WB_DROP");
+    send_rsp(make_response(POP_WB_GO, STOP, tag, 6'd4, 8'd0, HOME));
+    expect_unexpected(1'b1, "WB_GO");
+    if (cmp_out.size() != 0) fail($sformatf("completion %h sent", cmp_out[0]));
+    if (snp_out.size() != 0) fail($sformatf("command %h sent", snp_out[0]));
+    if (rsp_out.size() != 0) fail($sformatf("response %h sent", rsp_out[0]));
+    send_rsp(make_response(POP_GNT_S, STOP, tag, 6'd4, 8'd0, HOME));
+    wait_ring(40);
+    if (cmp_out.size() != 1 || cmp_out[0] != {CCP_GRANT, 5'd3, 3'd0, ST_S, 2'd2, 9'd0})
+      fail($sformatf("%0d completions, the first %h", cmp_out.size(), cmp_out[0]));
+    send_clu_rsp({CRS_FILL_DONE, 5'd3, 3'd1, ST_S, 2'd0, 9'd0});
+    expect_unexpected(1'b1, "FILL_DONE before the beats");
+    if (rsp_out.size() != 0) fail($sformatf("response %h sent before the beats", rsp_out[0]));
+    send_dat(fill_beat(tag, 1'b0));
+    send_dat(fill_beat(tag, 1'b1));
+    wait_ring(40);
+    if (fill_out.size() != 2) fail($sformatf("%0d fill beats at the cluster", fill_out.size()));
+    send_clu_rsp({CRS_FILL_DONE, 5'd3, 3'd1, ST_S, 2'd0, 9'd0});
+    expect_response(make_response(POP_ACK, HOME, tag, 6'd4, 8'd0, STOP), "ACK of the read");
+    expect_unexpected(1'b0, "the read");
+    end_case();
+
+    // A grant and a NODATA sent to a writeback in flight are dropped, and the
+    // writeback then completes as usual
+    start_case("stray messages to a writeback");
+    line = line_of(HOME, 38'h03_0405_0600);
+    take_exclusive(line, 5'd4, 6'd5);
+    flush_monitors();
+    send_clu_req({COP_WB, line, 5'd5});
+    next_request(flit);
+    if (flit[REQ_OP_HI:REQ_OP_LO] != ROP_WB) fail($sformatf("writeback left as %h", flit));
+    tag = flit[REQ_TAG_HI:REQ_TAG_LO];
+    send_rsp(make_response(POP_GNT_E, STOP, tag, 6'd6, 8'd0, HOME));
+    expect_unexpected(1'b1, "GNT_E");
+    send_rsp(make_response(POP_NODATA, STOP, tag, 6'd0, 8'd0, 5'd12));
+    expect_unexpected(1'b1, "NODATA");
+    if (cmp_out.size() != 0) fail($sformatf("completion %h sent", cmp_out[0]));
+    send_rsp(make_response(POP_WB_GO, STOP, tag, 6'd6, 8'd0, HOME));
+    wait_ring(40);
+    if (snp_out.size() != 1 || snp_out[0] != make_command(SOP_WBBUF, line, snp_out[0][CREQ_TAG_HI:CREQ_TAG_LO])) begin
+      fail($sformatf("%0d commands at the cluster, not one WBBUF", snp_out.size()));
+    end else begin
+      send_clu_rsp({CRS_SNOOP_ACK, snp_out[0][CREQ_TAG_HI:CREQ_TAG_LO], 3'd0, 2'd0, 2'd2, 9'd0});
+      send_clu_dat({{8{32'hB222_0000}}, snp_out[0][CREQ_TAG_HI:CREQ_TAG_LO], 1'b0, KIND_SUPPLY});
+      send_clu_dat({{8{32'hB222_0001}}, snp_out[0][CREQ_TAG_HI:CREQ_TAG_LO], 1'b1, KIND_SUPPLY});
+      wait_ring(40);
+      if (dat_out.size() != 2 || dat_out[1] != {{8{32'hB222_0001}}, HOME, tag, 1'b1, STOP, 1'b1})
+        fail($sformatf("%0d write beats to the home", dat_out.size()));
+    end
+    send_rsp(make_response(POP_WR_DONE, STOP, tag, 6'd6, 8'd0, HOME));
+    wait_ring(20);
+    if (cmp_out.size() != 1 || cmp_out[0] != {CCP_WB_DONE, 5'd5, 16'd0})
+      fail($sformatf("%0d completions, the first %h", cmp_out.size(), cmp_out[0]));
+    expect_unexpected(1'b0, "the writeback");
+    end_case();
+
     // An orphan WB owns nothing: a snoop after the cluster reset misses it. The
     // snoops are held, so their record leaves attached.
-    test_case = "orphan writeback";
+    start_case("orphan writeback");
     cfg_access(1'b1, 8'h01, 32'h0000_0500 | 32'(STOP), rdata);
     line = line_of(HOME, 38'h05_0607_0800);
     take_exclusive(line, 5'd1, 6'd3);
@@ -327,7 +413,7 @@ module tb_local_table;
     wait_ring(60);
     if (snp_out.size() != 0) fail($sformatf("command %h sent to the new cluster", snp_out[0]));
     cfg_access(1'b1, 8'h01, 32'h0000_0100 | 32'(STOP), rdata);
-    $display("case %s: %s", test_case, errors == 0 ? "passed" : "FAILED");
+    end_case();
 
     if (errors == 0) $display("tb_local_table PASS after %0d ring cycles", cycle);
     else $display("tb_local_table FAIL: %0d errors", errors);
