@@ -769,12 +769,12 @@ Ordering rules where requests meet
    * - a request for a line whose entry completes, which happens 1 to 8
        ring cycles after the stop's response path takes the ACK or ACK_W
        (up to 16 after the cluster answers the MEM_ACK of a writeback) and
-       only in a cycle whose two previous cycles had no request for the line
-       compared, and 4 cycles after the later of a WB_DROP that gives up a
-       reservation and the last RETRY for the line that follows it has left.
-       The response path takes a response in the cycle after the ring input
-       does, or later while a through response ahead of it waits for a held
-       response output
+       only in a cycle that compares no stale WB of the line and whose two
+       previous cycles had no request for the line compared, and 4 cycles
+       after the later of a WB_DROP that gives up a reservation and the last
+       RETRY or WB_DROP for the line that follows it has left. The response
+       path takes a response in the cycle after the ring input does, or later
+       while a through response ahead of it waits for a held response output
      - either order is correct. Compared first, the request is retried and
        joins the waiting set. Compared after, it meets the reserved or free
        entry, and a full tracker retries it without a reservation. In

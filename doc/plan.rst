@@ -350,15 +350,16 @@ down, every other ordering-leg request is retried. One that meets a busy
 entry, or an entry reserved for another stop, still joins the waiting set,
 while the reserved stop's own request leaves the set as it is, so its
 reservation stays. DONE lasts until the line has had no join or WB_DROP for
-two cycles, and a request compared in it is retried and joins the set, so it
-is counted in the reservation that
-follows.
+two cycles and has no WB_DROP in the current one, so that the reservation
+cannot go to a stop that a WB_DROP has just taken out of the set. A request
+compared in DONE is retried and joins the set, so it is counted in the
+reservation that follows.
 
 RELEASING is the entry's RESERVED state with its reservation given up. The
-entry hands the reservation on only in a cycle whose two previous cycles had
-no join and no WB_DROP for the line, because the set and the registered
-choice of the next stop are written one cycle after each decision. A WB_DROP
-counts whether or not its stop was waiting. That is the third cycle after the
+entry hands the reservation on only in a cycle that has no WB_DROP for the
+line and whose two previous cycles had no join and no WB_DROP, because the set
+and the registered choice of the next stop are written one cycle after each
+decision. A WB_DROP counts whether or not its stop was waiting. That is the third cycle after the
 stale WB was compared if nothing else arrives for the line, and otherwise the
 third cycle after the last join or WB_DROP. The last winner stays the stop last ordered
 in the entry. The interface specification gives the window as seen at the

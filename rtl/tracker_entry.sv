@@ -120,14 +120,16 @@ module tracker_entry
 
   // Completion and the release of a reservation wait while the waiting set and the
   // registered choice of the next stop catch up with a decision of the two cycles before.
+  // They also wait out a WB_DROP of the same cycle, because the next stop was chosen
+  // before its stop left the set and may be that stop.
   assign done = active_flag && !in_snoop_leg && !grant_pending && !memory_read_pending && !memory_read_out
              && !ack_wait && !memory_write_pending && !memory_write_open
              && (!write_expected || write_done) && !write_done_pending
              && (!needs_write_done || write_closed);
-  assign complete = done && !owner_changed;
+  assign complete = done && !owner_changed && !leave_wait;
 
   // A stop that joins in the cycle of the hand-over is taken up by the rejoin above
-  assign hand_over = complete || (release_pending && !owner_changed);
+  assign hand_over = complete || (release_pending && !owner_changed && !leave_wait);
 
   // Next waiting stop after the last winner, counting upwards modulo 24: the lowest
   // waiting stop above the last winner, or else the lowest waiting stop. The choice is
@@ -180,7 +182,10 @@ module tracker_entry
   assign write_done_pending = active_flag && !in_snoop_leg && needs_write_done && write_closed && !write_done_sent_flag;
 
   // Clock gates
-  assign owner_enable = !rst_n || (d_order_valid && (free_next || busy)) || complete || release_pending || owner_changed;
+  // The enable leaves out the WB_DROP that holds a completion back, to keep the compare
+  // off it. That cycle opens the gate anyway as a request for a busy entry.
+  assign owner_enable = !rst_n || (d_order_valid && (free_next || busy)) || (done && !owner_changed) || release_pending
+                     || owner_changed;
   assign transaction_enable = !rst_n || ordered || final_valid || grant_sent
                            || memory_read_issued || memory_read_done || memory_write_issued || memory_ack
                            || ack || ack_write || nodata || nodata_writeback || write_seen || write_lost

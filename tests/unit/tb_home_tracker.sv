@@ -1,4 +1,4 @@
-// Block testbench of the home tracker around the hand-over of a reservation that a WB_DROP gave up
+// Block testbench of the home tracker around the hand-over of a reservation, after a WB_DROP and at completion
 module tb_home_tracker #(
   parameter int DEPTH = 24
 );
@@ -702,9 +702,9 @@ module tb_home_tracker #(
     check_entries(where);
   endtask
 
-  // Transaction of an active entry to its end: snoop leg back at the home, final record
-  // with a supplier, grant and ACK
-  task automatic finish(input int e);
+  // Transaction of an active entry up to its grant: snoop leg back at the home, final
+  // record with a supplier, and the grant
+  task automatic serve(input int e);
     logic [REQ_W-1:0] leg;
     logic [REC_W-1:0] record;
     int               waited;
@@ -738,7 +738,11 @@ module tb_home_tracker #(
       fail($sformatf("no grant from entry %0d", e));
       grants.delete();
     end
+  endtask
 
+  // Transaction of an active entry to its end
+  task automatic finish(input int e);
+    serve(e);
     ack_valid = 1'b1;
     response_index = TRK_IDX_W'(e);
     tick();
@@ -969,6 +973,17 @@ module tb_home_tracker #(
     scenario.detail = $sformatf(", hand-over at drop+%0d", hand_over);
   endfunction
 
+  // A waiting stop's stale writeback compared in the hand-over cycle. The entry must not
+  // hand the reservation to that stop, so the window starts again from the drop.
+  function automatic void plan_drop_at_hand_over(input int fillers, input string order_base, input string order_b);
+    window_case scenario;
+    scenario = new_case($sformatf("stale writeback of stop %0d (waiting) in the hand-over cycle", FIRST), fillers,
+                        1'b0, order_base, order_b);
+    scenario.add(3, stale_writeback(FIRST));
+    scenario.add(6, read(LATE, 2'd3));
+    scenario.detail = ", hand-over at drop+6";
+  endfunction
+
   // Hold, or the link down, over the whole window. The stale writeback is still dropped and
   // the reservation handed on, a new line is not ordered, and after the hand-over the
   // reservation stays: a count of 3 joins and the reserved stop's own request is retried.
@@ -1018,6 +1033,42 @@ module tb_home_tracker #(
                                                                scenario.detail));
   endtask
 
+  // A stale writeback of the first waiting stop compared offset cycles after the cycle in
+  // which the line's transaction completes. Compared while the entry is active or in
+  // that cycle, the stop only leaves the waiting set. Compared after it, the stop gives up
+  // the reservation that the completion made for it. Either way the next stop is served.
+  task automatic run_completion_case(input int offset, input int fillers);
+    int e;
+    int completion;
+    start_case($sformatf("stale writeback of stop %0d (first waiting) at completion%s", DROPPED,
+                         offset == 0 ? "" : $sformatf("%s%0d", offset > 0 ? "+" : "", offset)), next_line(), next_line());
+    occupy(fillers);
+    compare(request(ROP_RDX, line_x, WINNER, 2'd0, 1'b0));
+    compare(request(ROP_WB, line_x, DROPPED, 2'd0, 1'b0));
+    compare(read(FIRST, 2'd1));
+    compare(read(LATE, 2'd1));
+    settle("before the completion");
+    e = model.find(line_x);
+    serve(e);
+
+    // The ACK is taken in the cycle before completion
+    completion = cycle + 3;
+    at(completion + offset, stale_writeback(DROPPED));
+    run_to(completion - 1);
+    ack_valid = 1'b1;
+    response_index = TRK_IDX_W'(e);
+    tick();
+    ack_valid = 1'b0;
+    if (offset <= 0) begin
+      run_to(completion + 1);
+    end
+    model.complete(e, cycle);
+    run_to(completion + offset + 1);
+    settle("after the completion");
+    drain();
+    end_case("2 9 20", "2 9 20", $sformatf(", line X in entry %0d", e));
+  endtask
+
   initial begin
     // Hand-over cycle
     plan_hand_over(SECOND, 2'd3, 1'b0, 1, "2 9 15", "2 15 9");
@@ -1039,6 +1090,7 @@ module tb_home_tracker #(
     // Other stale writebacks in the window
     plan_drop_in_window(SECOND, 4, "2 9 20", "2 20 9");
     plan_drop_in_window(5'd17, 5, "2 9 15 20", "2 20 9 15");
+    plan_drop_at_hand_over(6, "2 15 20", "2 15 20");
 
     // Hold and link over the window
     plan_blocked(1'b0, 1, "2 9 15 20", "2 15 20 9");
@@ -1046,6 +1098,11 @@ module tb_home_tracker #(
 
     foreach (planned[i]) begin
       run_case(planned[i]);
+    end
+
+    // Completion of the line's transaction
+    for (int offset = -1; offset <= 2; offset++) begin
+      run_completion_case(offset, offset + 2);
     end
 
     if (errors == 0) begin

@@ -98,8 +98,8 @@ unit-window-fault-%: tests/cases/%.patch
 	  grep -m 6 '^ERROR' $(UNIT_DIR)/$*/run.log; \
 	  test $$status -ne 0 && grep -E '^tb_entry_window FAIL|Assertion failed in tb_entry_window[.]u_' $(UNIT_DIR)/$*/run.log
 
-# Block bench of the home tracker around the hand-over of a reservation that a WB_DROP
-# gave up, with the reservation hook of the stop. Stepping B's bench runs on a scratch
+# Block bench of the home tracker around the hand-over of a reservation, after a WB_DROP
+# gave it up and at the completion of a transaction, with the reservation hook of the stop. Stepping B's bench runs on a scratch
 # copy of the RTL with the stepping's RTL patch, and the bench takes its rules with
 # STEPPING_B defined.
 UNIT_TRACKER_RTL := bayamo_pkg.sv clock_gate.sv eco_tie_low.sv eco_and2.sv eco_or2.sv tracker_entry.sv \
