@@ -226,6 +226,13 @@ Each of the four tables below lists every message that a state accepts. A
 message that matches an entry in a state that does not expect it, or matches
 no entry, sets ERROR[2] and is dropped.
 
+The tracker checks ACK, ACK_W and NODATA_HOME against the state of the entry
+that their index names, and an index beyond the depth matches no entry. A
+snoop leg that comes back to its home and matches no active entry is flagged
+in stage D. Its tag lookup has already started by then, so stage L2 drops the
+outcome: no tag changes, no snoop goes to the cluster and no counter is
+trained.
+
 
 State machines
 --------------
@@ -265,7 +272,7 @@ than FREE and RESERVED.
      - home lookup, take the attached record or open the REC match
      - FINAL
    * - SNOOP, FINAL
-     - NODATA for this transaction
+     - NODATA for this transaction, writeback-hit bit clear
      - set supplier failed
      - unchanged
    * - FINAL
@@ -274,7 +281,7 @@ than FREE and RESERVED.
        failed
      - WAIT_ACK
    * - WAIT_ACK
-     - NODATA
+     - NODATA, writeback-hit bit clear
      - send MEM_RD
      - WAIT_ACK
    * - WAIT_ACK

@@ -575,6 +575,7 @@ module bayamo_rs
   logic                 home_response_valid;
   logic                 home_response_ready;
   logic [RSP_W-1:0]     home_response_data;
+  logic                 tracker_unexpected;
   logic                 tracker_idle;
   logic                 tracker_lost_write;
 
@@ -663,6 +664,7 @@ module bayamo_rs
     .idle                       (tracker_idle),
     .event_ordered              (event_ordered),
     .event_retry                (event_retry),
+    .error_unexpected           (tracker_unexpected),
     .error_lost_write           (tracker_lost_write)
   );
 
@@ -1094,7 +1096,7 @@ module bayamo_rs
   assign error_lost_write = tracker_lost_write || table_lost_write;
 
   assign error_unexpected = pipeline_unexpected || table_unexpected || answer_unexpected
-                         || response_unexpected || data_unexpected;
+                         || response_unexpected || data_unexpected || tracker_unexpected;
 
   // Scan chains are stitched in layout
   assign scan_out = '0;

@@ -83,7 +83,8 @@ module home_tracker
   output logic                 idle,
   output logic                 event_ordered,
   output logic                 event_retry,
-  output logic                 error_lost_write
+  output logic                 error_lost_write,
+  output logic                 error_unexpected
 );
 
   localparam int COPIES = (DEPTH + 7) / 8;
@@ -167,6 +168,9 @@ module home_tracker
   logic [DEPTH-1:0][REC_W-1:0]      entry_record;
   logic [DEPTH-1:0]                 in_snoop_leg;
   logic [DEPTH-1:0]                 grant_pending;
+  logic [DEPTH-1:0]                 ack_expected;
+  logic [DEPTH-1:0]                 nodata_expected;
+  logic [DEPTH-1:0]                 writeback_nodata_expected;
   logic [DEPTH-1:0]                 read_pending;
   logic [DEPTH-1:0]                 write_pending;
   logic [DEPTH-1:0]                 write_window;
@@ -215,6 +219,9 @@ module home_tracker
       .record                (entry_record[e]),
       .in_snoop_leg          (in_snoop_leg[e]),
       .grant_pending         (grant_pending[e]),
+      .ack_expected          (ack_expected[e]),
+      .nodata_expected       (nodata_expected[e]),
+      .writeback_nodata_expected(writeback_nodata_expected[e]),
       .memory_read_pending   (read_pending[e]),
       .memory_write_pending  (write_pending[e]),
       .write_done_pending    (write_done_pending[e]),
@@ -661,13 +668,20 @@ module home_tracker
   assign final_select = {DEPTH{final_valid}} & (DEPTH'(1) << final_index);
   assign read_done_select = {DEPTH{memory_read_done}} & (DEPTH'(1) << memory_read_index);
   assign memory_ack_select = {DEPTH{memory_ack}} & (DEPTH'(1) << memory_ack_index);
-  assign ack_select = {DEPTH{ack_valid}} & (DEPTH'(1) << response_index);
-  assign ack_write_select = {DEPTH{ack_write_valid}} & (DEPTH'(1) << response_index);
   assign write_seen_select = {DEPTH{write_seen}} & (DEPTH'(1) << write_index);
   assign write_lost_select = {DEPTH{write_lost}} & (DEPTH'(1) << write_index);
 
-  assign nodata_select = {DEPTH{nodata_valid && !nodata_writeback}} & (DEPTH'(1) << response_index);
-  assign nodata_writeback_select = {DEPTH{nodata_valid && nodata_writeback}} & (DEPTH'(1) << response_index);
+  // Responses by index. One that its entry's state does not expect, or that names no
+  // entry, is dropped and flagged.
+  logic [DEPTH-1:0] response_entry;
+  logic [DEPTH-1:0] response_taken;
+
+  assign response_entry = DEPTH'(1) << response_index;
+  assign ack_select = {DEPTH{ack_valid}} & response_entry & ack_expected;
+  assign ack_write_select = {DEPTH{ack_write_valid}} & response_entry & ack_expected;
+  assign nodata_select = {DEPTH{nodata_valid && !nodata_writeback}} & response_entry & nodata_expected;
+  assign nodata_writeback_select = {DEPTH{nodata_valid && nodata_writeback}} & response_entry & writeback_nodata_expected;
+  assign response_taken = ack_select | ack_write_select | nodata_select | nodata_writeback_select;
 
   // Write data match. A requester frees its ring tag once the ACK of a read is queued,
   // so a writeback under the same tag can reach this home while that ACK is still on the
@@ -699,5 +713,6 @@ module home_tracker
   assign event_ordered = d_ordered;
   assign event_retry = d_order_valid && !d_ordered && !stale_writeback;
   assign error_lost_write = |lost_write;
+  assign error_unexpected = (ack_valid || ack_write_valid || nodata_valid) && !(|response_taken);
 
 endmodule

@@ -512,10 +512,13 @@ module req_pipeline
   logic [REC_W-1:0] l2_own_record;
   logic [REC_W-1:0] l2_merged_record;
 
+  // A snoop leg back at its home that matched no tracker entry still reads the tags,
+  // because the match comes too late for the lookup port. Its outcome is dropped here:
+  // no tag change, no snoop to the cluster and no training.
   assign l2_opcode = l2_flit[REQ_OP_HI:REQ_OP_LO];
-  assign l2_snoop = l2_job == JOB_HELD || l2_job == JOB_SHADOW || l2_job == JOB_HOME_FINAL
-                 || l2_job == JOB_HOME_SLOT;
-  assign l2_hit = l2_lookup && result_valid && result_hit;
+  assign l2_snoop = l2_job == JOB_HELD || l2_job == JOB_SHADOW
+                 || ((l2_job == JOB_HOME_FINAL || l2_job == JOB_HOME_SLOT) && l2_home_found);
+  assign l2_hit = l2_lookup && l2_snoop && result_valid && result_hit;
   assign l2_owner = l2_hit && (result_state == ST_E || result_state == ST_O);
   assign l2_buffer_hit = l2_snoop && !l2_hit && l2_writeback_hit;
 

@@ -57,6 +57,9 @@ module tracker_entry
   output logic [REC_W-1:0]     record,
   output logic                 in_snoop_leg,
   output logic                 grant_pending,
+  output logic                 ack_expected,
+  output logic                 nodata_expected,
+  output logic                 writeback_nodata_expected,
   output logic                 memory_read_pending,
   output logic                 memory_write_pending,
   output logic                 write_done_pending,
@@ -417,6 +420,13 @@ module tracker_entry
   end
 
   assign write_window = active_flag && !in_snoop_leg && !write_done;
+
+  // Responses that the state accepts. A read takes NODATA_HOME from its order until its
+  // ACK, and ACK or ACK_W once its grant has left. A writeback takes NODATA_HOME with
+  // the writeback hit until its memory write is issued or closed.
+  assign ack_expected = ack_wait && !in_snoop_leg && !grant_pending;
+  assign nodata_expected = ack_wait;
+  assign writeback_nodata_expected = active_flag && opcode == ROP_WB && !memory_write_open && !write_closed;
 
   // Lost write flag pulse
   always_ff @(posedge transaction_clk) begin

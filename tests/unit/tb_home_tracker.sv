@@ -63,6 +63,7 @@ module tb_home_tracker #(
   logic                 event_ordered;
   logic                 event_retry;
   logic                 error_lost_write;
+  logic                 error_unexpected;
 
   always #0.5 clk = ~clk;
 
@@ -153,7 +154,8 @@ module tb_home_tracker #(
     .idle                       (idle),
     .event_ordered              (event_ordered),
     .event_retry                (event_retry),
-    .error_lost_write           (error_lost_write)
+    .error_lost_write           (error_lost_write),
+    .error_unexpected           (error_unexpected)
   );
 
   // The flag's set condition of stepping B. The base has no take_reserved, but there an
@@ -560,6 +562,9 @@ module tb_home_tracker #(
       end
       if (error_lost_write) begin
         fail("lost write flagged");
+      end
+      if (error_unexpected) begin
+        fail("unexpected message flagged");
       end
     end
     cycle <= cycle + 1;

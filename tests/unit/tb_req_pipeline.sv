@@ -413,6 +413,11 @@ module tb_req_pipeline;
     return kind == WB_HOME || kind == SNOOP_HOME || kind == SNOOP_HOME_OWN;
   endfunction
 
+  // A snoop leg back at its home that matched no tracker entry: its lookup has no outcome
+  function automatic logic leg_unmatched(ring_op_t op);
+    return (op.kind == SNOOP_HOME || op.kind == SNOOP_HOME_OWN) && !op.home_found;
+  endfunction
+
   function automatic string kind_name(int kind);
     case (kind)
       ORD_PASS: return "ordering leg passing";
@@ -1059,7 +1064,7 @@ module tb_req_pipeline;
     exp_late = 1'b0;
     command = '0;
     own = '0;
-    if (l2_ring_v && kind_leg(l2_ring.kind) && !ring_keeps_record(l2_ring)) begin
+    if (l2_ring_v && kind_leg(l2_ring.kind) && !ring_keeps_record(l2_ring) && !leg_unmatched(l2_ring)) begin
       snoop_outcome(l2_ring.flit[REQ_OP_HI:REQ_OP_LO], ring_looked_up && ref_hit, ref_state,
                     !(ring_looked_up && ref_hit) && l2_ring.l2_wbhit, command, new_state, supplied, shared);
       own[REC_SUPPLIED] = supplied;
@@ -1816,22 +1821,33 @@ module tb_req_pipeline;
 
   // A snoop leg back at its home that matches no tracker entry is dropped with
   // ERROR[2], while the record table's final record of the same cycle goes to
-  // the tracker. The tracker answers index 0 for such a snoop leg.
+  // the tracker. The tracker answers index 0 for such a snoop leg. Its lookup
+  // changes no tag and sends no snoop to the cluster, also for a line that the
+  // cluster owns or that a pending writeback holds, and trains no counter.
   task automatic test_unexpected_home();
     ring_op_t ring;
+    logic [LINE_W-1:0] line;
     phase = "snoop leg at its home matching no entry";
     table_final_percent = 100;
-    for (int trial = 0; trial < 4; trial++) begin
-      ring = ring_of(trial < 2 ? SNOOP_HOME : SNOOP_HOME_OWN, pool_line(20));
+    for (int trial = 0; trial < 10; trial++) begin
+      line = pool_line(20);
+      if (trial >= 4 && trial < 8) begin
+        write_line(line, trial[0] ? ST_E : ST_O);
+        settle();
+      end
+      ring = ring_of(trial < 2 || trial >= 4 ? SNOOP_HOME : SNOOP_HOME_OWN, line);
       ring.flit[REQ_ATTACHED] = trial[0];
       ring.flit[REQ_REC_HI:REQ_REC_LO] = trial[0] ? 8'h02 : 8'h00;
+      ring.flit[REQ_OP_HI:REQ_OP_LO] = trial[1] ? ROP_RDX : ROP_RDS;
       ring.home_found = 1'b0;
       ring.home_index = '0;
+      ring.l2_wbhit = trial >= 8;
       ring_queue.push_back(ring);
       settle();
     end
     table_final_percent = 0;
     settle();
+    compare_memory("after the snoop legs that matched no entry");
   endtask
 
   initial begin

@@ -168,3 +168,20 @@ unit-local-table:
 	$(UNIT_DIR)/tb_local_table/obj/Vtb_local_table > $(UNIT_DIR)/tb_local_table/run.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|case |tb_local_table)' $(UNIT_DIR)/tb_local_table/run.log | head -n 20; \
 	  test $$status -eq 0 && grep -q '^tb_local_table PASS' $(UNIT_DIR)/tb_local_table/run.log
+
+# Directed test of the stop: tracker messages that the entry's state does not expect are
+# dropped with ERROR[2], and the transaction in progress goes on
+UNIT_STOP_BUILD := $(UNIT_BUILD) -Wno-fatal -Wno-lint -Wno-style $(RTL_FILES) $(addprefix -v ,$(KIT_CELL_FILES))
+
+.PHONY: unit-unexpected
+
+unit: unit-unexpected
+
+unit-unexpected:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_STOP_BUILD) --top-module tb_unexpected_messages -Mdir $(UNIT_DIR)/tb_unexpected_messages \
+	  tests/unit/tb_unexpected_messages.sv > $(UNIT_DIR)/tb_unexpected_messages.build.log 2>&1 \
+	  || { tail -n 20 $(UNIT_DIR)/tb_unexpected_messages.build.log; exit 1; }
+	$(UNIT_DIR)/tb_unexpected_messages/Vtb_unexpected_messages > $(UNIT_DIR)/tb_unexpected_messages.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|- .*: (ok|FAILED)|tb_unexpected_messages)' $(UNIT_DIR)/tb_unexpected_messages.log | head -n 40; \
+	  test $$status -eq 0 && grep -q '^tb_unexpected_messages PASS' $(UNIT_DIR)/tb_unexpected_messages.log
