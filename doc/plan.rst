@@ -626,6 +626,10 @@ kept entry frees on MEM_ACK, which does not wait for the ring.
        MEM_WR
      - write the command into the snoop FIFO
      - ISSUED
+   * - FREE
+     - cluster reset, a lookup needs SHARE or TAKE
+     - send NODATA to the requester
+     - FREE
    * - ISSUED
      - SNOOP_ACK
      - release the GRANTs that wait for this entry

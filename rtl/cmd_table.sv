@@ -180,7 +180,7 @@ module cmd_table
       snoop_requester_q <= '0;
       snoop_tag_q <= '0;
     end else begin
-      snoop_q <= snoop_valid && !link_reset;
+      snoop_q <= snoop_valid;
       snoop_opcode_q <= snoop_opcode;
       snoop_line_q <= snoop_line;
       snoop_requester_q <= snoop_requester;
@@ -356,7 +356,7 @@ module cmd_table
     end else begin
       snoops_sent <= snoops_sent + 6'(allocate_snoop);
       if (link_reset) begin
-        snoops_answered <= snoops_sent;
+        snoops_answered <= snoops_sent + 6'(allocate_snoop);
       end else if (answer_q && answer_opcode_q == CRS_SNOOP_ACK) begin
         snoops_answered <= snoops_answered + 6'd1;
       end
@@ -445,6 +445,7 @@ module cmd_table
     logic nodata_sent;
     logic [1:0] beats_next;
     logic owes_data;
+    logic supply_in_reset;
 
     assign allocate_here = allocate && allocate_index == CMD_IDX_W'(e);
     assign answer_here = answer_q && answer_index_q == CMD_IDX_W'(e) && used[e];
@@ -455,6 +456,9 @@ module cmd_table
     // A writeback of this stop's own is given up by the local request table instead. A
     // supply whose first beat has left is sent whole, so it owes nothing.
     assign owes_data = kind[e] == COMMAND_SUPPLY && beats_sent[e] == 2'b00;
+    // A supply that stage L2 sends during a link reset never reaches the cluster, and its
+    // lookup has already announced it, so the entry owes NODATA at once.
+    assign supply_in_reset = allocate_here && snoop_q && snoop_opcode_q != SOP_INV;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -469,7 +473,11 @@ module cmd_table
         nodata_owed[e] <= 1'b0;
       end else if (link_reset) begin
         used[e] <= 1'b0;
-        nodata_owed[e] <= (nodata_owed[e] && !nodata_sent) || (used[e] && owes_data);
+        nodata_owed[e] <= (nodata_owed[e] && !nodata_sent) || (used[e] && owes_data) || supply_in_reset;
+        if (supply_in_reset) begin
+          tag[e] <= snoop_tag_q;
+          requester[e] <= snoop_requester_q;
+        end
         // Beats already past the crossing still leave during a link reset, and a memory
         // read whose second beat leaves then is answered, so it is not sent again.
         if (sent_late) begin

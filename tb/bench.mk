@@ -56,6 +56,7 @@ BENCH_RUNS := \
   test=grant_count \
   test=reset_beats \
   test=reset_backpressure \
+  test=reset_supply \
   test=writeback_stream \
   test=reset_tag_write
 

@@ -1383,6 +1383,7 @@
       "fill_evict": test_fill_evict();
       "grant_count": test_grant_count();
       "reset_beats": test_reset_beats();
+      "reset_supply": test_reset_supply();
       "reset_backpressure": test_reset_backpressure();
       "writeback_stream": test_writeback_stream();
       "reset_tag_write": test_reset_tag_write();
