@@ -141,7 +141,9 @@ set_false_path -hold -from $cluster_entries -to [get_clocks ring_clk]
 # (reset_sync), directly or through the AND that joins ring and cluster resets
 # for the FIFO links, and clu_rst_n also enters a sync_cell in ring_clk. Their
 # release is resolved by two flops in each receiving domain, so removal and
-# hold are not timed. Recovery is bounded at 1000 ps so that every
+# hold are not timed. The ring logic takes the link reset from a sync_cell
+# behind the ring side's link reset synchronizer, a ring_clk path that needs
+# no exception. Recovery is bounded at 1000 ps so that every
 # synchronizer of one reset sees its release within a period of the fastest
 # clock.
 set resets [get_ports {ring_rst_n clu_rst_n cfg_rst_n}]

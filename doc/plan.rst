@@ -1095,6 +1095,16 @@ in the cycle in which its reset is asserted. A crossing FIFO is flushed on
 both sides when either side is reset, and no port accepts a transfer while the
 logic behind it, or the far side of its FIFO, is in reset.
 
+A cluster reset does not clear the ring domain, so the ring logic (tag walk,
+command table, local request table, data path and tracker) takes the link
+reset through two more ``ring_clk`` flops, assertion included, and every
+register sees its first cycle together. Only the ring side's FIFO pointers
+and port gates take the link reset at once. For two ring cycles the FIFOs are
+therefore flushed while the ring logic still sees the link up. Responses and
+data from the cluster stop at once, and a command or beat that the ring side
+offers then is not taken or is flushed, so the ring logic treats it as lost
+when it sees the reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 44 40
@@ -1466,7 +1476,7 @@ reset, which the flag's own reset gate makes redundant.
    * - ``link_ok``
      - NOR2
      - ``spare_84_0_2``
-     - ``link_up`` QN, ring link reset synchronizer QN
+     - ``link_up`` QN, ``u_link_rst_sync.q`` QN (link reset of the ring logic)
      - ``override_blocked``
    * - ``override_blocked``
      - NAND2

@@ -48,7 +48,7 @@ set netlist {
     override_blocked  NAND2x1  A    {pin u_cfg_regs.hold* QN}
     override_blocked  NAND2x1  B    {cell link_ok Y}
     link_ok           NOR2x1   A    {pin u_clu_bridge.link_up* QN}
-    link_ok           NOR2x1   B    {pin u_clu_bridge.u_ring_link_reset.rst_out_n* QN}
+    link_ok           NOR2x1   B    {pin u_clu_bridge.u_link_rst_sync.q* QN}
     take_reserved_n   NAND2x1  A    {pin u_reserved_match_keep.* A}
     take_reserved_n   NAND2x1  B    {pin u_reservation_hook_or.* B}
     reserved_other    NOR2x1   A    {cell take_reserved_n Y}

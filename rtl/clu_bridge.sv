@@ -93,7 +93,21 @@ module clu_bridge
     .rst_out_n(clu_link_rst_n)
   );
 
-  assign link_in_reset = ~ring_link_rst_n;
+  // Ring-domain logic sees the link reset through two more flops, assertion included,
+  // so that every register takes its edge in the same cycle. Only the FIFO pointers
+  // and the port gates below take ring_link_rst_n itself.
+  logic link_reset_seen_n;
+
+  sync_cell #(
+    .WIDTH(1)
+  ) u_link_rst_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_sync_n),
+    .d    (ring_link_rst_n),
+    .q    (link_reset_seen_n)
+  );
+
+  assign link_in_reset = ~link_reset_seen_n;
 
   // Link up after a cluster reset seen by a running ring domain
   // Integration rule: at power-up clu_rst_n is released at least 4 ring_clk cycles after ring_rst_n

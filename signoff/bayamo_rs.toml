@@ -56,10 +56,14 @@ from = ["clu_rst_n"]
 to = ["u_clu_bridge.u_clu_reset_sync.first*"]
 reason = "the raw cluster reset, sampled in ring_clk so that the link comes up only after a cluster reset"
 
+# A reset synchronizer's output asserts at once, so the entry names only the
+# synchronizers themselves. Ring-domain logic takes the link reset from
+# u_link_rst_sync, two ring edges after u_ring_link_reset.
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n", "clu_rst_n", "cfg_rst_n"]
-reason = "asynchronous resets, released through two-flop reset synchronizers in each domain they clear"
+to = ["u_ring_reset_sync.*", "u_ring_port_reset_sync.*", "u_cfg_reset_sync.*", "u_clu_bridge.u_ring_link_reset.*", "u_clu_bridge.u_clu_link_reset.*"]
+reason = "asynchronous resets into two-flop reset synchronizers, which release them in each domain they clear"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -185,3 +185,23 @@ unit-unexpected:
 	$(UNIT_DIR)/tb_unexpected_messages/Vtb_unexpected_messages > $(UNIT_DIR)/tb_unexpected_messages.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|- .*: (ok|FAILED)|tb_unexpected_messages)' $(UNIT_DIR)/tb_unexpected_messages.log | head -n 40; \
 	  test $$status -eq 0 && grep -q '^tb_unexpected_messages PASS' $(UNIT_DIR)/tb_unexpected_messages.log
+
+# Link reset in the ring domain: for a cluster reset asserted at ten points of a ring
+# period, the ring logic's copy changes only at ring edges and starts one tag walk
+UNIT_LINK_RTL := bayamo_pkg.sv mem/fakeregfile_32x46.sv mem/fakeregfile_64x64.sv fifo_ram_32x46.sv \
+  fifo_ram_64x64.sv reset_sync.sv sync_cell.sv cdc_fifo_ctrl.sv cdc_fifo_flops.sv cdc_fifo_macro.sv \
+  skid_buffer.sv clu_bridge.sv stop_control.sv
+
+.PHONY: unit-link-reset
+
+unit: unit-link-reset
+
+unit-link-reset:
+	rm -rf $(UNIT_DIR)/tb_link_reset
+	mkdir -p $(UNIT_DIR)/tb_link_reset
+	$(UNIT_BUILD) --top-module tb_link_reset -Mdir $(UNIT_DIR)/tb_link_reset/obj $(addprefix rtl/,$(UNIT_LINK_RTL)) \
+	  tests/unit/tb_link_reset.sv > $(UNIT_DIR)/tb_link_reset/build.log 2>&1 \
+	  || { tail -n 20 $(UNIT_DIR)/tb_link_reset/build.log; exit 1; }
+	$(UNIT_DIR)/tb_link_reset/obj/Vtb_link_reset > $(UNIT_DIR)/tb_link_reset/run.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|tb_link_reset)' $(UNIT_DIR)/tb_link_reset/run.log | head -n 20; \
+	  test $$status -eq 0 && grep -q '^tb_link_reset PASS' $(UNIT_DIR)/tb_link_reset/run.log
