@@ -229,7 +229,8 @@ no entry, sets ERROR[2] and is dropped.
 The tracker checks ACK, ACK_W and NODATA_HOME against the state of the entry
 that their index names, and an index beyond the depth matches no entry. A
 snoop leg that comes back to its home and matches no active entry is flagged
-in stage D. Its tag lookup has already started by then, so stage L2 drops the
+in stage D, and it marks no writeback of the local request table stale and no
+upgrade lost. Its tag lookup has already started by then, so stage L2 drops the
 outcome: no tag changes, no snoop goes to the cluster and no counter is
 trained.
 

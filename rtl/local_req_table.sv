@@ -45,6 +45,7 @@ module local_req_table
   input  logic                 d_snoop_valid,
   input  logic [3:0]           d_snoop_opcode,
   input  logic                 d_snoop_mine,
+  input  logic                 d_snoop_stray,
   output logic                 d_writeback_hit,
   output logic                 l2_writeback_hit,
   input  logic                 d_own_upgrade,
@@ -428,6 +429,8 @@ module local_req_table
   // A WB or UPG counts from its entry check on, because the check may already have
   // cleared the tag that a snoop in the next three cycles reads. A snoop that meets a WB
   // still in its check takes the hit at L2 only if the check found the line owned.
+  // A snoop leg back at its home with no tracker entry marks nothing. That match is late
+  // in stage D, so it gates the marks alone and not the hit or the compare.
   logic [1:0][LINE_W-1:0]       d_line_copy;
   logic [DEPTH-1:0]             d_match;
   logic [DEPTH-1:0]             d_owner_hit;
@@ -462,8 +465,8 @@ module local_req_table
                                && checked_send;
     assign d_match[e] = d_snoop_valid && line[e] == d_line_copy[e / 8];
     assign d_owner_hit[e] = d_match[e] && (pending_writeback[e] || checking_writeback[e]) && !stale[e] && !orphan[e];
-    assign mark_stale[e] = d_takes && d_owner_hit[e];
-    assign mark_upgrade_lost[e] = d_takes && !d_snoop_mine && d_match[e] && pending_upgrade[e];
+    assign mark_stale[e] = d_takes && d_owner_hit[e] && !d_snoop_stray;
+    assign mark_upgrade_lost[e] = d_takes && !d_snoop_mine && d_match[e] && pending_upgrade[e] && !d_snoop_stray;
   end
 
   // A resend takes the entry's marks as they are when it enters stage D, including

@@ -82,6 +82,7 @@ module req_pipeline
   output logic                 d_snoop_valid,
   output logic [3:0]           d_snoop_opcode,
   output logic                 d_snoop_mine,
+  output logic                 d_snoop_stray,
   input  logic                 d_writeback_hit,
   input  logic                 l2_writeback_hit,
   output logic                 d_own_upgrade,
@@ -326,6 +327,7 @@ module req_pipeline
   assign d_snoop_valid = d_snoop_pass || d_snoop_home;
   assign d_snoop_opcode = d_opcode;
   assign d_snoop_mine = d_mine;
+  assign d_snoop_stray = d_snoop_home && !d_home_found;
 
   // Stage D: forward path to stage E. A resend joins only a ring request that ends here,
   // so the two lanes never forward in one cycle.

@@ -98,6 +98,7 @@ module tb_entry_window;
   logic                 d_snoop_valid;
   logic [3:0]           d_snoop_opcode;
   logic                 d_snoop_mine;
+  logic                 d_snoop_stray;
   logic                 d_writeback_hit;
   logic                 l2_writeback_hit;
   logic                 d_own_upgrade;
@@ -200,6 +201,7 @@ module tb_entry_window;
     .d_snoop_valid        (d_snoop_valid),
     .d_snoop_opcode       (d_snoop_opcode),
     .d_snoop_mine         (d_snoop_mine),
+    .d_snoop_stray        (d_snoop_stray),
     .d_writeback_hit      (d_writeback_hit),
     .l2_writeback_hit     (l2_writeback_hit),
     .d_own_upgrade        (d_own_upgrade),
@@ -311,6 +313,7 @@ module tb_entry_window;
     .d_snoop_valid      (d_snoop_valid),
     .d_snoop_opcode     (d_snoop_opcode),
     .d_snoop_mine       (d_snoop_mine),
+    .d_snoop_stray      (d_snoop_stray),
     .d_writeback_hit    (d_writeback_hit),
     .l2_writeback_hit   (l2_writeback_hit),
     .d_own_upgrade      (d_own_upgrade),

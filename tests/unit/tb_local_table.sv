@@ -297,6 +297,47 @@ module tb_local_table;
     expect_response(make_response(POP_ACK, HOME, tag, index, 8'd0, STOP), "ACK of the RDX");
   endtask
 
+  // The cluster takes a line of this stop's own home, granted as given, and holds it in
+  // way 3. The request and the ACK stay on the ring output, so the home never sees them.
+  task automatic take_own(input logic [2:0] cluster_opcode, input logic [3:0] grant,
+                          input logic [1:0] state, input logic [LINE_W-1:0] line,
+                          input logic [CTAG_W-1:0] cluster_tag, input logic [5:0] index);
+    logic [REQ_W-1:0] flit;
+    logic [RTAG_W-1:0] tag;
+    send_clu_req({cluster_opcode, line, cluster_tag});
+    next_request(flit);
+    tag = flit[REQ_TAG_HI:REQ_TAG_LO];
+    send_rsp(make_response(grant, STOP, tag, index, 8'd0, STOP));
+    send_dat({{8{32'hF333_0000}}, STOP, tag, 1'b0, STOP, 1'b0});
+    send_dat({{8{32'hF333_0001}}, STOP, tag, 1'b1, STOP, 1'b0});
+    wait_ring(40);
+    send_clu_rsp({CRS_FILL_DONE, cluster_tag, 3'd3, state, 2'd0, 9'd0});
+    expect_response(make_response(POP_ACK, STOP, tag, index, 8'd0, STOP), "ACK of the fill");
+    flush_monitors();
+  endtask
+
+  // Next ring response out, within 200 cycles, with the opcode checked
+  task automatic next_response(input logic [3:0] opcode, output logic [RSP_W-1:0] flit);
+    for (int n = 0; n < 200 && rsp_out.size() == 0; n++) @(posedge ring_clk);
+    flit = '0;
+    if (rsp_out.size() == 0) begin
+      fail($sformatf("no response, expected opcode %0d", opcode));
+    end else begin
+      flit = rsp_out.pop_front();
+      if (flit[RSP_OP_HI:RSP_OP_LO] != opcode) fail($sformatf("response %h, expected opcode %0d", flit, opcode));
+    end
+  endtask
+
+  // A snoop leg of stop 8's RDX at this home with no transaction: it is reported and
+  // leaves nothing behind
+  task automatic stray_leg(input logic [LINE_W-1:0] line);
+    send_req(request(ROP_RDX, line, 5'd8, 4'd3, 1'b1, 1'b1));
+    expect_unexpected(1'b1, "a snoop leg with no transaction");
+    if (req_out.size() != 0) fail($sformatf("request %h sent after the stray leg", req_out[0]));
+    if (rsp_out.size() != 0) fail($sformatf("response %h sent after the stray leg", rsp_out[0]));
+    if (snp_out.size() != 0) fail($sformatf("command %h sent after the stray leg", snp_out[0]));
+  endtask
+
   logic [31:0]       rdata;
   logic [REQ_W-1:0]  flit;
   logic [LINE_W-1:0] line;
@@ -413,6 +454,83 @@ module tb_local_table;
     wait_ring(60);
     if (snp_out.size() != 0) fail($sformatf("command %h sent to the new cluster", snp_out[0]));
     cfg_access(1'b1, 8'h01, 32'h0000_0100 | 32'(STOP), rdata);
+    end_case();
+
+    // The cluster's WB of a line of this home is on its way round the ring when a stray
+    // snoop leg of the line arrives. The WB must still write its data.
+    start_case("stray snoop leg and a writeback to this home");
+    line = line_of(STOP, 38'h07_0809_0a00);
+    take_own(COP_RDX, POP_GNT_E, ST_E, line, 5'd6, 6'd7);
+    send_clu_req({COP_WB, line, 5'd7});
+    next_request(flit);
+    if (flit[REQ_OP_HI:REQ_OP_LO] != ROP_WB || flit[REQ_STALE]) fail($sformatf("writeback left as %h", flit));
+    stray_leg(line);
+    send_req(flit);
+    begin
+      logic [RSP_W-1:0]  rsp;
+      logic [CREQ_W-1:0] command;
+      next_response(POP_WB_GO, rsp);
+      send_rsp(rsp);
+      wait_ring(40);
+      if (snp_out.size() != 1 || snp_out[0] != make_command(SOP_WBBUF, line, snp_out[0][CREQ_TAG_HI:CREQ_TAG_LO])) begin
+        fail($sformatf("%0d commands at the cluster, not one WBBUF, %0d responses (first %h)", snp_out.size(),
+                       rsp_out.size(), rsp_out.size() != 0 ? rsp_out[0] : '0));
+      end else begin
+        command = snp_out.pop_front();
+        send_clu_rsp({CRS_SNOOP_ACK, command[CREQ_TAG_HI:CREQ_TAG_LO], 3'd0, 2'd0, 2'd2, 9'd0});
+        send_clu_dat({{8{32'hB444_0000}}, command[CREQ_TAG_HI:CREQ_TAG_LO], 1'b0, KIND_SUPPLY});
+        send_clu_dat({{8{32'hB444_0001}}, command[CREQ_TAG_HI:CREQ_TAG_LO], 1'b1, KIND_SUPPLY});
+        wait_ring(40);
+        if (dat_out.size() != 2) fail($sformatf("%0d write beats to the home", dat_out.size()));
+        while (dat_out.size() != 0) send_dat(dat_out.pop_front());
+        wait_ring(40);
+        if (snp_out.size() != 1 || snp_out[0][CREQ_OP_HI:CREQ_OP_LO] != SOP_MEM_WR) begin
+          fail($sformatf("%0d commands at the cluster, not one MEM_WR", snp_out.size()));
+        end
+        if (fill_out.size() != 2 || fill_out[0][CDAT_W-1 -: 256] != {8{32'hB444_0000}} || fill_out[1][CDAT_W-1 -: 256] != {8{32'hB444_0001}}) begin
+          fail($sformatf("%0d write beats at the cluster", fill_out.size()));
+        end
+        if (snp_out.size() != 0) begin
+          command = snp_out.pop_front();
+          send_clu_rsp({CRS_MEM_ACK, command[CREQ_TAG_HI:CREQ_TAG_LO], 3'd0, 2'd0, 2'd0, 9'd0});
+        end
+        next_response(POP_WR_DONE, rsp);
+        send_rsp(rsp);
+        wait_ring(20);
+        if (cmp_out.size() != 1 || cmp_out[0] != {CCP_WB_DONE, 5'd7, 16'd0})
+          fail($sformatf("%0d completions, the first %h", cmp_out.size(), cmp_out[0]));
+      end
+    end
+    expect_unexpected(1'b0, "the writeback");
+    flush_monitors();
+    end_case();
+
+    // The cluster's UPG of a line of this home is on its way round the ring when a stray
+    // snoop leg of the line arrives. Stop 9's read then holds the line, so the UPG is
+    // retried, and it must go again as a UPG.
+    start_case("stray snoop leg and an upgrade to this home");
+    line = line_of(STOP, 38'h09_0a0b_0c00);
+    take_own(COP_RDS, POP_GNT_S, ST_S, line, 5'd8, 6'd9);
+    send_clu_req({COP_UPG, line, 5'd9});
+    next_request(flit);
+    if (flit[REQ_OP_HI:REQ_OP_LO] != ROP_UPG) fail($sformatf("upgrade left as %h", flit));
+    stray_leg(line);
+    begin
+      logic [REQ_W-1:0] leg;
+      logic [RSP_W-1:0] rsp;
+      send_req(request(ROP_RDS, line, 5'd9, 4'd2, 1'b0, 1'b0));
+      next_request(leg);
+      send_req(flit);
+      next_response(POP_RETRY, rsp);
+      send_rsp(rsp);
+      next_request(flit);
+      if (flit[REQ_OP_HI:REQ_OP_LO] != ROP_UPG || flit[REQ_LEG] || flit[REQ_RETRY_HI:REQ_RETRY_LO] != 2'd1)
+        fail($sformatf("upgrade sent again as %h", flit));
+    end
+    wait_ring(20);
+    if (cmp_out.size() != 0) fail($sformatf("completion %h sent", cmp_out[0]));
+    if (snp_out.size() != 0) fail($sformatf("command %h sent", snp_out[0]));
+    expect_unexpected(1'b0, "the upgrade");
     end_case();
 
     if (errors == 0) $display("tb_local_table PASS after %0d ring cycles", cycle);

@@ -122,6 +122,7 @@ module tb_req_pipeline;
   logic                 d_snoop_valid;
   logic [3:0]           d_snoop_opcode;
   logic                 d_snoop_mine;
+  logic                 d_snoop_stray;
   logic                 d_writeback_hit = 1'b0;
   logic                 l2_writeback_hit = 1'b0;
   logic                 d_own_upgrade;
@@ -228,6 +229,7 @@ module tb_req_pipeline;
     .d_snoop_valid        (d_snoop_valid),
     .d_snoop_opcode       (d_snoop_opcode),
     .d_snoop_mine         (d_snoop_mine),
+    .d_snoop_stray        (d_snoop_stray),
     .d_writeback_hit      (d_writeback_hit),
     .l2_writeback_hit     (l2_writeback_hit),
     .d_own_upgrade        (d_own_upgrade),
