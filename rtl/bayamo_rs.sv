@@ -250,6 +250,7 @@ module bayamo_rs
   // Memory commands wait while a beat from before a link reset is still carried
   logic              data_carried;
   logic [CMD_IDX_W-1:0] data_carried_index;
+  logic              memory_hold;
 
   // Ring ingress
   logic                 allow_req;
@@ -619,7 +620,7 @@ module bayamo_rs
     .stop_id                    (stop_id),
     .hold                       (hold),
     .link_ok                    (link_ok),
-    .command_hold               (data_carried),
+    .command_hold               (memory_hold),
     .link_reset                 (link_in_reset),
     .i_flit                     (d_load_flit),
     .d_order_valid              (d_order_valid),
@@ -1022,6 +1023,7 @@ module bayamo_rs
     .local_data         (dat_local_data),
     .data_carried       (data_carried),
     .data_carried_index (data_carried_index),
+    .memory_hold        (memory_hold),
     .error_unexpected   (data_unexpected)
   );
 

@@ -71,6 +71,7 @@ module data_path
 
   output logic                 data_carried,
   output logic [CMD_IDX_W-1:0] data_carried_index,
+  output logic                 memory_hold,
 
   output logic                 error_unexpected
 );
@@ -312,8 +313,22 @@ module data_path
     end
   end
 
+  // The hold on memory commands lasts one cycle past the carried beat, until the done
+  // notice that the beat raises has reached its tracker entry. A read completed by the
+  // beat would otherwise be picked for its resend in that cycle.
+  logic c_carried_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_carried_sent <= 1'b0;
+    end else begin
+      c_carried_sent <= c_carried && c_send;
+    end
+  end
+
   assign data_carried = c_carried;
   assign data_carried_index = c_index;
+  assign memory_hold = c_carried || c_carried_sent;
   assign local_data = c_flit;
   assign command_sent = c_send;
   assign command_sent_index = c_index;

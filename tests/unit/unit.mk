@@ -15,7 +15,7 @@ UNIT_TAG_RTL := rtl/bayamo_pkg.sv rtl/mem/fakeram_256x128.sv rtl/tag_ram.sv rtl/
 
 .PHONY: unit unit-tags unit-pipeline unit-fails unit-mutant-92
 
-unit: unit-tags unit-pipeline unit-window unit-tracker unit-tracker-stepping-b unit-local-table
+unit: unit-tags unit-pipeline unit-window unit-tracker unit-tracker-stepping-b unit-local-table unit-home-data unit-home-data-stepping-b
 
 unit-tags:
 	@mkdir -p $(UNIT_DIR)
@@ -205,3 +205,37 @@ unit-link-reset:
 	$(UNIT_DIR)/tb_link_reset/obj/Vtb_link_reset > $(UNIT_DIR)/tb_link_reset/run.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|tb_link_reset)' $(UNIT_DIR)/tb_link_reset/run.log | head -n 20; \
 	  test $$status -eq 0 && grep -q '^tb_link_reset PASS' $(UNIT_DIR)/tb_link_reset/run.log
+
+# Directed bench of the home's memory reads and writes at the stop's ports. Stepping B's run uses a scratch copy of the RTL
+# with the stepping's RTL patch.
+UNIT_HOME_DATA_TESTS := read_carried
+UNIT_HOME_DATA_RTL = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
+
+# $(call unit_home_data_build,RTL_DIR,OUT_DIR)
+define unit_home_data_build
+	rm -rf $(2)/obj
+	mkdir -p $(2)
+	$(UNIT_BUILD) -Wno-fatal -Wno-lint -Wno-style --top-module tb_home_data -Mdir $(2)/obj \
+	  $(call UNIT_HOME_DATA_RTL,$(1)) $(addprefix -v ,$(KIT_CELL_FILES)) tests/unit/tb_home_data.sv \
+	  > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
+# $(call unit_home_data_runs,OUT_DIR)
+define unit_home_data_runs
+	@failed=0; for test in $(UNIT_HOME_DATA_TESTS); do \
+	  $(1)/obj/Vtb_home_data +test=$$test > $(1)/$$test.log 2>&1; status=$$?; \
+	  echo "$$test:"; grep -E '^(ERROR|FIGURE|tb_home_data)' $(1)/$$test.log | head -n 12; \
+	  test $$status -eq 0 && grep -q '^tb_home_data PASS' $(1)/$$test.log || failed=1; \
+	done; exit $$failed
+endef
+
+.PHONY: unit-home-data unit-home-data-stepping-b
+
+unit-home-data:
+	$(call unit_home_data_build,rtl,$(UNIT_DIR)/tb_home_data)
+	$(call unit_home_data_runs,$(UNIT_DIR)/tb_home_data)
+
+unit-home-data-stepping-b:
+	$(call unit_tracker_copy,$(UNIT_DIR)/home_data_stepping_b,eco/rtl_stepping_b.patch)
+	$(call unit_home_data_build,$(UNIT_DIR)/home_data_stepping_b/rtl,$(UNIT_DIR)/home_data_stepping_b)
+	$(call unit_home_data_runs,$(UNIT_DIR)/home_data_stepping_b)
