@@ -608,8 +608,10 @@ from it, in the ring to cluster data FIFO, and can reach the cluster first.
 
 Entry 31 is kept for MEM_WR, and a MEM_WR waits in a holding register of its
 own rather than behind a MEM_RD or WBBUF. The write beat that asks for the
-MEM_WR sits at the head of the ring data input, so data beats queue behind it
-and the stop cannot inject while that input is full. Supply and memory read
+MEM_WR steps aside into a write queue of two beats, so through beats pass it.
+A write beat that finds the queue full waits at the head of the ring data
+input, data beats queue behind it and the stop cannot inject while that input
+is full. Supply and memory read
 entries free only when their beats have been injected, so without the kept
 entry they could fill the table and no MEM_WR could ever be allocated. The
 kept entry frees on MEM_ACK, which does not wait for the ring.

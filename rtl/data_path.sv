@@ -1,7 +1,8 @@
 // Data path: the ring data channel and the data that crosses to and from the cluster.
 // A beat at the head of the ring input is classified, and the next stage passes it on,
 // delivers it to the cluster or drops it: fills go to the cluster under the request's
-// cluster tag, write data for this home under its MEM_WR tag, and an orphan's supplied
+// cluster tag, write data for this home steps aside into a write queue that sends it
+// under its MEM_WR tag, and an orphan's supplied
 // fill goes back to the home as write data once its grant has named the supplier. Beats from the cluster take their destination from
 // the command table and enter the ring in empty slots, and through beats cross the
 // middle of the die in a pipeline register.
@@ -116,28 +117,12 @@ module data_path
   logic [TRK_IDX_W-1:0] r_write_index;
   logic                 r_to_cluster;
   logic                 r_through;
-  logic                 r_write_wait;
+  logic                 r_write;
   logic                 r_advance;
   logic                 m_ready;
   logic [DAT_W-1:0]     r_through_flit;
-  logic                 r_fresh;
-  logic                 r_write_open;
-  logic [CMD_IDX_W-1:0] r_write_command;
-
-  assign write_index = r_write_index;
-
-  // A write beat waits for its MEM_WR to be issued, and is dropped while the link is down.
-  // The MEM_WR is looked up from stage R and registered, so a write beat spends at least
-  // two cycles there.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_write_open <= 1'b0;
-      r_write_command <= '0;
-    end else begin
-      r_write_open <= write_open;
-      r_write_command <= write_command;
-    end
-  end
+  logic                 w_room;
+  logic                 r_entry;
 
   // A fill is classified again in every cycle that it waits, so that a cluster reset
   // turns it into an orphan's beat before it can reach the new cluster. An orphan keeps
@@ -159,11 +144,13 @@ module data_path
     end
   end
 
-  assign r_write_wait = r_kind == CLASS_WRITE && link_ok && (r_fresh || !r_write_open);
-  assign r_to_cluster = r_kind == CLASS_FILL || (r_kind == CLASS_WRITE && link_ok && !r_fresh && r_write_open);
+  // A write beat leaves stage R for the write queue whenever the queue has a free place,
+  // so through beats never wait behind a write whose MEM_WR is not yet issued.
+  assign r_write = r_kind == CLASS_WRITE;
+  assign r_to_cluster = r_kind == CLASS_FILL;
   assign r_through = r_kind == CLASS_PASS || r_kind == CLASS_REDIRECT;
-  assign r_advance = r_valid && !r_write_wait && r_kind != CLASS_WAIT
-                  && (r_to_cluster ? cdout_ready : r_through ? m_ready : 1'b1);
+  assign r_advance = r_valid && r_kind != CLASS_WAIT
+                  && (r_to_cluster ? cdout_ready : r_through ? m_ready : r_write ? w_room : 1'b1);
   assign i_pop = i_valid && (!r_valid || r_advance);
 
   always_ff @(posedge clk) begin
@@ -172,33 +159,97 @@ module data_path
       r_class <= CLASS_PASS;
       r_flit <= '0;
       r_write_index <= '0;
-      r_fresh <= 1'b0;
     end else if (!r_valid || r_advance) begin
       r_valid <= i_valid;
-      r_fresh <= i_valid;
       if (i_valid) begin
         r_class <= i_class;
         r_flit <= i_flit;
         r_write_index <= write_match_index;
       end
-    end else begin
-      r_fresh <= 1'b0;
     end
   end
 
-  // To the cluster
-  assign cdout_valid = r_valid && r_to_cluster;
+  // Write queue, two beats in arrival order. The head asks for its MEM_WR, waits until
+  // the MEM_WR has a command entry and then goes to the cluster, and is dropped while the
+  // link is down. The MEM_WR is looked up from the head and registered, so a new head
+  // waits at least one cycle.
+  logic [1:0]           w_valid;
+  logic [DAT_W-1:0]     w_flit [2];
+  logic [TRK_IDX_W-1:0] w_index [2];
+  logic                 w_fresh;
+  logic                 w_open;
+  logic [CMD_IDX_W-1:0] w_command;
+  logic                 w_push;
+  logic                 w_send;
+  logic                 w_drop;
+  logic                 w_pop;
+  logic                 w_shift;
+
+  assign w_room = !w_valid[1];
+  assign w_push = r_advance && r_write;
+  assign w_drop = w_valid[0] && !link_ok;
+  assign w_send = w_valid[0] && link_ok && !w_fresh && w_open && cdout_ready && !r_entry;
+  assign w_pop = w_send || w_drop;
+  assign w_shift = !w_valid[0] || w_pop;
+  assign write_index = w_index[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= '0;
+      w_flit[0] <= '0;
+      w_flit[1] <= '0;
+      w_index[0] <= '0;
+      w_index[1] <= '0;
+      w_fresh <= 1'b0;
+    end else if (w_shift) begin
+      w_valid[0] <= w_valid[1] || w_push;
+      w_valid[1] <= 1'b0;
+      w_fresh <= w_valid[1] || w_push;
+      if (w_valid[1]) begin
+        w_flit[0] <= w_flit[1];
+        w_index[0] <= w_index[1];
+      end else if (w_push) begin
+        w_flit[0] <= r_flit;
+        w_index[0] <= r_write_index;
+      end
+    end else begin
+      w_fresh <= 1'b0;
+      if (w_push) begin
+        w_valid[1] <= 1'b1;
+        w_flit[1] <= r_flit;
+        w_index[1] <= r_write_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_open <= 1'b0;
+      w_command <= '0;
+    end else begin
+      w_open <= write_open;
+      w_command <= write_command;
+    end
+  end
+
+  // To the cluster. A beat in stage R that may be a fill goes first, and the choice comes
+  // from its registered class rather than from the fill lookup, to keep that lookup off
+  // the select of the wide data multiplexer.
+  assign r_entry = r_valid && r_class == CLASS_ENTRY;
+  assign cdout_valid = (r_valid && r_to_cluster) || w_send;
 
   always_comb begin
     cdout_data = '0;
-    cdout_data[CDAT_DATA_HI:CDAT_DATA_LO] = r_flit[DAT_DATA_HI:DAT_DATA_LO];
-    cdout_data[CDAT_BEAT] = r_flit[DAT_BEAT];
-    if (r_class == CLASS_WRITE) begin
-      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = r_write_command;
-      cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_MEM_WR;
-    end else begin
+    if (r_entry) begin
+      cdout_data[CDAT_DATA_HI:CDAT_DATA_LO] = r_flit[DAT_DATA_HI:DAT_DATA_LO];
+      cdout_data[CDAT_BEAT] = r_flit[DAT_BEAT];
       cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = fill_cluster_tag;
       cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_FILL;
+    end else begin
+      cdout_data[CDAT_DATA_HI:CDAT_DATA_LO] = w_flit[0][DAT_DATA_HI:DAT_DATA_LO];
+      cdout_data[CDAT_BEAT] = w_flit[0][DAT_BEAT];
+      cdout_data[CDAT_TAG_HI:CDAT_TAG_LO] = w_command;
+      cdout_data[CDAT_KIND_HI:CDAT_KIND_LO] = KIND_MEM_WR;
     end
   end
 
@@ -207,8 +258,8 @@ module data_path
   assign fill_beat_index = r_flit[DAT_TAG_HI:DAT_TAG_LO];
   assign fill_beat = r_flit[DAT_BEAT];
   assign fill_redirected = r_kind == CLASS_REDIRECT;
-  assign write_seen = r_valid && r_write_wait && !r_fresh;
-  assign write_lost = r_valid && r_kind == CLASS_WRITE && !link_ok;
+  assign write_seen = w_valid[0] && link_ok && !w_open;
+  assign write_lost = w_drop;
 
   // An orphan's fill goes back to the home as write data
   always_comb begin

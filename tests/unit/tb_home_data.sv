@@ -1,4 +1,4 @@
-// Home data at the stop's ports: memory reads across a cluster reset
+// Home data at the stop's ports: memory reads across a cluster reset, and the data channel under writebacks
 `timescale 1ns / 1ps
 
 module tb_home_data;
@@ -196,6 +196,21 @@ module tb_home_data;
       end else begin
         ring_in_dat_valid <= 1'b0;
       end
+    end
+  end
+
+  // Data channel counts: beats taken in, beats out, and cycles in which the output is
+  // empty while an offered beat is refused
+  bit          counting = 1'b0;
+  int unsigned count_in = 0;
+  int unsigned count_out = 0;
+  int unsigned count_lost = 0;
+
+  always @(posedge ring_clk) begin
+    if (counting) begin
+      count_in <= count_in + 32'(ring_in_dat_valid && ring_in_dat_ready);
+      count_out <= count_out + 32'(ring_out_dat_valid && ring_out_dat_ready);
+      count_lost <= count_lost + 32'(!ring_out_dat_valid && ring_in_dat_valid && !ring_in_dat_ready);
     end
   end
 
@@ -493,6 +508,67 @@ module tb_home_data;
     $display("round %0d (output released %0d cycles after the link) done", round, extra);
   endtask
 
+  // Ten stops read lines of this home with RDX and write them back, one writeback
+  // every 45 to 70 cycles, while through beats are offered in every cycle
+  task automatic writeback_window(input int window, input int delay);
+    int unsigned in_rate;
+    int unsigned out_rate;
+    int unsigned usable;
+    int unsigned writes_before;
+    int          next_writer;
+    int          holds [10];
+    bit          stop_run;
+    ack_delay = delay;
+    writes_before = writes_done;
+    count_in = 0;
+    count_out = 0;
+    count_lost = 0;
+    counting = 1'b1;
+    stop_run = 1'b0;
+    fork
+      begin
+        wait_ring(window);
+        counting = 1'b0;
+        stop_run = 1'b1;
+      end
+      while (!stop_run) begin
+        for (int s = 0; s < 10; s++) begin
+          int rkey;
+          int wkey;
+          rkey = key_of(5'(s + 1), 4'd0);
+          wkey = key_of(5'(s + 1), 4'd1);
+          if (!remote.exists(rkey) || (remote[rkey].acked && (!remote.exists(wkey) || remote[wkey].done)
+                                        && holds[s] == 0)) begin
+            issue(5'(s + 1), 4'd0, ROP_RDX, fresh_line(), 1'b0);
+            holds[s] = 1;
+          end
+        end
+        wait_ring($urandom_range(45, 70));
+        for (int tries = 0; tries < 10; tries++) begin
+          int s;
+          int rkey;
+          s = (next_writer + tries) % 10;
+          rkey = key_of(5'(s + 1), 4'd0);
+          if (holds[s] == 1 && remote[rkey].acked) begin
+            issue(5'(s + 1), 4'd1, ROP_WB, remote[rkey].line, 1'b0);
+            holds[s] = 0;
+            next_writer = s + 1;
+            break;
+          end
+        end
+      end
+    join
+    in_rate = count_in * 1000 / window;
+    out_rate = count_out * 1000 / window;
+    usable = 1000 - count_lost * 1000 / window;
+    $display("FIGURE dat_in_per_kcycle %0d (MEM_ACK %0d cycles after MEM_WR)", in_rate, delay);
+    $display("FIGURE dat_out_per_kcycle %0d (MEM_ACK %0d cycles after MEM_WR)", out_rate, delay);
+    $display("FIGURE dat_usable_slots_per_kcycle %0d (%0d writebacks in %0d cycles)", usable, writes_done - writes_before, window);
+    if (writes_done - writes_before < window / 75) fail($sformatf("only %0d writebacks finished", writes_done - writes_before));
+    if (in_rate < 980) fail($sformatf("data input took %0d beats per 1000 cycles", in_rate));
+    if (out_rate < 980) fail($sformatf("data output sent %0d beats per 1000 cycles", out_rate));
+  endtask
+
   initial begin
     #200000;
     $display("tb_home_data FAIL: watchdog");
@@ -505,6 +581,15 @@ module tb_home_data;
     case (test_name)
       "read_carried": begin
         for (int round = 0; round < 4; round++) read_carried_round(round);
+      end
+      "writeback_rate": begin
+        through_on = 1'b1;
+        wait_ring(200);
+        writeback_window(4000, 1);
+        writeback_window(4000, 8);
+        through_on = 1'b0;
+        wait_ring(500);
+        check_error(1'b0);
       end
       default: fail($sformatf("no test %s", test_name));
     endcase

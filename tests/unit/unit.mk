@@ -208,7 +208,7 @@ unit-link-reset:
 
 # Directed bench of the home's memory reads and writes at the stop's ports. Stepping B's run uses a scratch copy of the RTL
 # with the stepping's RTL patch.
-UNIT_HOME_DATA_TESTS := read_carried
+UNIT_HOME_DATA_TESTS := read_carried writeback_rate
 UNIT_HOME_DATA_RTL = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
 
 # $(call unit_home_data_build,RTL_DIR,OUT_DIR)
