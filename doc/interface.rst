@@ -855,7 +855,10 @@ a supply then gets NODATA, a memory read is sent again once the link is up,
 and a writeback answers its WB_GO with NODATA_HOME. Once beat 0 has left, beat
 1 follows even across the reset, and the home sends no memory command until it
 has left. A requester therefore receives every beat of a line exactly once,
-and a home never receives half a line as write data. The cluster sends the
+and a home never receives half a line as write data. In the other direction, a
+memory write that loses a beat in a reset of the home's cluster is given up
+whole. The home drops its other beat whenever it arrives, sends no MEM_WR for
+it and answers WR_DONE once both beats have arrived. The cluster sends the
 beats of a line in order and together, beat 0 first.
 
 A write beat that reaches the home while its link is down is dropped. A memory

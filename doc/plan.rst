@@ -205,7 +205,9 @@ supplier sends a line onto the ring only when both of its beats have crossed,
 so a reset loses both beats of a supply or neither, and a requester never
 receives three beats. Memory reads that were not answered are sent again when
 the link is up. A memory write that was lost sets ERROR[1] at the home, and its
-tracker entry completes anyway.
+tracker entry completes anyway. The home gives such a write up whole, so once
+one beat is lost the other is dropped too when it arrives, even with the link
+up again, and the entry sends WR_DONE once both beats have come.
 
 Local requests that were outstanding become orphans. An orphan keeps its ring
 tag, so its home can still match it, and is sent again after a retry, because
@@ -311,7 +313,8 @@ than FREE and RESERVED.
      - give the write up without a flag
      - DONE
    * - WB_MEM
-     - MEM_ACK, or the write lost in a cluster reset (ERROR[1] set)
+     - MEM_ACK, or the write lost in a cluster reset (ERROR[1] set) once
+       both of its beats have come
      -
      - DONE
    * - DONE

@@ -564,6 +564,9 @@ module bayamo_rs
   logic [CMD_IDX_W-1:0] write_command;
   logic                 write_seen;
   logic                 write_lost;
+  logic                 write_taken;
+  logic                 write_beat;
+  logic                 write_given_up;
   logic                 memory_valid;
   logic                 memory_ready;
   logic [2:0]           memory_opcode;
@@ -650,6 +653,9 @@ module bayamo_rs
     .write_index                (write_index),
     .write_seen                 (write_seen),
     .write_lost                 (write_lost),
+    .write_taken                (write_taken),
+    .write_beat                 (write_beat),
+    .write_given_up             (write_given_up),
     .command_valid              (memory_valid),
     .command_ready              (memory_ready),
     .command_opcode             (memory_opcode),
@@ -1001,6 +1007,9 @@ module bayamo_rs
     .write_command      (write_command),
     .write_seen         (write_seen),
     .write_lost         (write_lost),
+    .write_taken        (write_taken),
+    .write_beat         (write_beat),
+    .write_given_up     (write_given_up),
     .cdout_valid        (cdout_valid),
     .cdout_ready        (cdout_ready),
     .cdout_data         (cdout_data),

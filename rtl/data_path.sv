@@ -43,6 +43,9 @@ module data_path
   input  logic [CMD_IDX_W-1:0] write_command,
   output logic                 write_seen,
   output logic                 write_lost,
+  output logic                 write_taken,
+  output logic                 write_beat,
+  input  logic                 write_given_up,
 
   // Ring data to the cluster
   output logic                 cdout_valid,
@@ -171,13 +174,14 @@ module data_path
 
   // Write queue, two beats in arrival order. The head asks for its MEM_WR, waits until
   // the MEM_WR has a command entry and then goes to the cluster, and is dropped while the
-  // link is down. The MEM_WR is looked up from the head and registered, so a new head
-  // waits at least one cycle.
+  // link is down or once its write has been given up. The MEM_WR and the given-up flag
+  // are looked up from the head and registered, so a new head waits at least one cycle.
   logic [1:0]           w_valid;
   logic [DAT_W-1:0]     w_flit [2];
   logic [TRK_IDX_W-1:0] w_index [2];
   logic                 w_fresh;
   logic                 w_open;
+  logic                 w_closed;
   logic [CMD_IDX_W-1:0] w_command;
   logic                 w_push;
   logic                 w_send;
@@ -187,8 +191,10 @@ module data_path
 
   assign w_room = !w_valid[1];
   assign w_push = r_advance && r_write;
-  assign w_drop = w_valid[0] && !link_ok;
-  assign w_send = w_valid[0] && link_ok && !w_fresh && w_open && cdout_ready && !r_entry;
+  // A write loses both beats or none: once a beat is lost in a link reset, its partner
+  // finds the write given up and is dropped too, whenever it comes.
+  assign w_drop = w_valid[0] && (!link_ok || (!w_fresh && w_closed));
+  assign w_send = w_valid[0] && link_ok && !w_fresh && w_open && !w_closed && cdout_ready && !r_entry;
   assign w_pop = w_send || w_drop;
   assign w_shift = !w_valid[0] || w_pop;
   assign write_index = w_index[0];
@@ -225,9 +231,11 @@ module data_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_open <= 1'b0;
+      w_closed <= 1'b0;
       w_command <= '0;
     end else begin
       w_open <= write_open;
+      w_closed <= write_given_up;
       w_command <= write_command;
     end
   end
@@ -259,7 +267,9 @@ module data_path
   assign fill_beat = r_flit[DAT_BEAT];
   assign fill_redirected = r_kind == CLASS_REDIRECT;
   assign write_seen = w_valid[0] && link_ok && !w_open;
-  assign write_lost = w_drop;
+  assign write_lost = w_valid[0] && !link_ok;
+  assign write_taken = w_pop;
+  assign write_beat = w_flit[0][DAT_BEAT];
 
   // An orphan's fill goes back to the home as write data
   always_comb begin

@@ -60,6 +60,9 @@ module home_tracker
   input  logic [TRK_IDX_W-1:0] write_index,
   input  logic                 write_seen,
   input  logic                 write_lost,
+  input  logic                 write_taken,
+  input  logic                 write_beat,
+  output logic                 write_given_up,
 
   // Memory commands
   output logic                 command_valid,
@@ -161,6 +164,8 @@ module home_tracker
   logic [DEPTH-1:0]                 write_done_pending;
   logic [DEPTH-1:0]                 write_seen_select;
   logic [DEPTH-1:0]                 write_lost_select;
+  logic [DEPTH-1:0]                 write_taken_select;
+  logic [DEPTH-1:0]                 given_up;
   logic [DEPTH-1:0][LINE_W-1:0]     entry_line;
   logic [DEPTH-1:0][STOP_W-1:0]     entry_stop;
   logic [DEPTH-1:0][RTAG_W-1:0]     entry_tag;
@@ -210,6 +215,8 @@ module home_tracker
       .write_done_sent       (write_done_select[e]),
       .write_seen            (write_seen_select[e]),
       .write_lost            (write_lost_select[e]),
+      .write_taken           (write_taken_select[e]),
+      .write_beat            (write_beat),
       .link_reset            (link_reset_q),
       .busy                  (busy[e]),
       .line                  (entry_line[e]),
@@ -226,6 +233,7 @@ module home_tracker
       .memory_write_pending  (write_pending[e]),
       .write_done_pending    (write_done_pending[e]),
       .write_window          (write_window[e]),
+      .write_given_up        (given_up[e]),
       .lost_write            (lost_write[e])
     );
   end
@@ -238,6 +246,7 @@ module home_tracker
   logic [SLOTS-1:0]             write_done_pending_slot;
   logic [SLOTS-1:0]             write_pending_slot;
   logic [SLOTS-1:0]             read_pending_slot;
+  logic [SLOTS-1:0]             given_up_slot;
   logic [SLOTS-1:0][LINE_W-1:0] line_slot;
   logic [SLOTS-1:0][STOP_W-1:0] stop_slot;
   logic [SLOTS-1:0][RTAG_W-1:0] tag_slot;
@@ -248,6 +257,7 @@ module home_tracker
   assign write_done_pending_slot = SLOTS'(write_done_pending);
   assign write_pending_slot = SLOTS'(write_pending);
   assign read_pending_slot = SLOTS'(read_pending);
+  assign given_up_slot = SLOTS'(given_up);
   assign line_slot = (SLOTS * LINE_W)'(entry_line);
   assign stop_slot = (SLOTS * STOP_W)'(entry_stop);
   assign tag_slot = (SLOTS * RTAG_W)'(entry_tag);
@@ -670,6 +680,8 @@ module home_tracker
   assign memory_ack_select = {DEPTH{memory_ack}} & (DEPTH'(1) << memory_ack_index);
   assign write_seen_select = {DEPTH{write_seen}} & (DEPTH'(1) << write_index);
   assign write_lost_select = {DEPTH{write_lost}} & (DEPTH'(1) << write_index);
+  assign write_taken_select = {DEPTH{write_taken}} & (DEPTH'(1) << write_index);
+  assign write_given_up = given_up_slot[write_index[INDEX_W-1:0]];
 
   // Responses by index. One that its entry's state does not expect, or that names no
   // entry, is dropped and flagged.

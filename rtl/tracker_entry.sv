@@ -46,6 +46,8 @@ module tracker_entry
   input  logic                 write_done_sent,
   input  logic                 write_seen,
   input  logic                 write_lost,
+  input  logic                 write_taken,
+  input  logic                 write_beat,
   input  logic                 link_reset,
 
   // State
@@ -64,6 +66,7 @@ module tracker_entry
   output logic                 memory_write_pending,
   output logic                 write_done_pending,
   output logic                 write_window,
+  output logic                 write_given_up,
   output logic                 lost_write
 );
 
@@ -86,6 +89,8 @@ module tracker_entry
   logic                 write_expected;
   logic                 write_done;
   logic                 write_closed;
+  logic [1:0]           write_beats;
+  logic                 write_over;
   logic                 write_done_sent_flag;
   logic                 needs_write_done;
   logic                 ack_write_seen;
@@ -128,7 +133,7 @@ module tracker_entry
   assign done = active_flag && !in_snoop_leg && !grant_pending && !memory_read_pending && !memory_read_out
              && !ack_wait && !memory_write_pending && !memory_write_open
              && (!write_expected || write_done) && !write_done_pending
-             && (!needs_write_done || write_closed);
+             && (!needs_write_done || write_closed) && (!write_closed || write_over);
   assign complete = done && !owner_changed && !leave_wait;
 
   // A stop that joins in the cycle of the hand-over is taken up by the rejoin above
@@ -180,9 +185,11 @@ module tracker_entry
   assign write_lost_now = write_lost || (link_reset && memory_write_open);
 
   // A writeback, and an orphan's returned data, end with WR_DONE to the requester once
-  // the memory write is done, lost or given up.
+  // the memory write is done, or lost or given up and both of its beats have reached
+  // the home, so that no beat of it can come after the entry is freed.
   assign needs_write_done = opcode == ROP_WB || ack_write_seen;
-  assign write_done_pending = active_flag && !in_snoop_leg && needs_write_done && write_closed && !write_done_sent_flag;
+  assign write_over = write_closed && (write_done || write_beats == 2'b11);
+  assign write_done_pending = active_flag && !in_snoop_leg && needs_write_done && write_over && !write_done_sent_flag;
 
   // Clock gates
   // The enable leaves out the WB_DROP that holds a completion back, to keep the compare
@@ -192,7 +199,7 @@ module tracker_entry
   assign transaction_enable = !rst_n || ordered || final_valid || grant_sent
                            || memory_read_issued || memory_read_done || memory_write_issued || memory_ack
                            || ack || ack_write || nodata || nodata_writeback || write_seen || write_lost
-                           || write_done_sent || link_reset
+                           || write_taken || write_done_sent || link_reset
                            || lost_write;
 
   clock_gate u_line_gate (
@@ -375,12 +382,14 @@ module tracker_entry
 
   // Memory write, for a writeback or for the data that an orphan returns. MEM_WR is
   // asked for by the first write beat, because the cluster answers its commands in
-  // order and would hold every later snoop while it waits for the beats.
+  // order and would hold every later snoop while it waits for the beats. A write that is
+  // closed stays closed, so a beat or an ACK_W after a lost beat asks for nothing.
   always_ff @(posedge transaction_clk) begin
     if (!rst_n) begin
       write_expected <= 1'b0;
       write_done <= 1'b0;
       write_closed <= 1'b0;
+      write_beats <= '0;
       write_done_sent_flag <= 1'b0;
       ack_write_seen <= 1'b0;
       memory_write_pending <= 1'b0;
@@ -389,6 +398,7 @@ module tracker_entry
       write_expected <= opcode == ROP_WB;
       write_done <= 1'b0;
       write_closed <= 1'b0;
+      write_beats <= '0;
       write_done_sent_flag <= 1'b0;
       ack_write_seen <= 1'b0;
       memory_write_pending <= 1'b0;
@@ -399,6 +409,11 @@ module tracker_entry
       end
       if (ack_write) begin
         ack_write_seen <= 1'b1;
+      end
+      if (nodata_writeback && opcode == ROP_WB) begin
+        write_beats <= 2'b11;
+      end else if (write_taken) begin
+        write_beats <= write_beats | (write_beat ? 2'b10 : 2'b01);
       end
       if (write_lost_now || (nodata_writeback && opcode == ROP_WB)) begin
         write_expected <= 1'b0;
@@ -412,7 +427,7 @@ module tracker_entry
         memory_write_open <= 1'b0;
         write_done <= 1'b1;
         write_closed <= 1'b1;
-      end else if (ack_write || write_seen) begin
+      end else if ((ack_write || write_seen) && !write_closed) begin
         write_expected <= 1'b1;
         memory_write_pending <= memory_write_pending || (!memory_write_open && !write_done);
       end
@@ -420,6 +435,7 @@ module tracker_entry
   end
 
   assign write_window = active_flag && !in_snoop_leg && !write_done;
+  assign write_given_up = write_closed && !write_done;
 
   // Responses that the state accepts. A read takes NODATA_HOME from its order until its
   // ACK, and ACK or ACK_W once its grant has left. A writeback takes NODATA_HOME with

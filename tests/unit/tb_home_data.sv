@@ -1,4 +1,4 @@
-// Home data at the stop's ports: memory reads across a cluster reset, and the data channel under writebacks
+// Home data at the stop's ports: memory writes and reads across a cluster reset, and the data channel under writebacks
 `timescale 1ns / 1ps
 
 module tb_home_data;
@@ -113,7 +113,7 @@ module tb_home_data;
 
   int unsigned cycle = 0;
   int unsigned errors = 0;
-  string       test_name = "read_carried";
+  string       test_name = "write_reset";
 
   task automatic fail(input string what);
     errors++;
@@ -440,6 +440,11 @@ module tb_home_data;
     wait_link();
   endtask
 
+  // A cluster reset lasts 8 ring cycles, or 4 cluster cycles on a slower cluster clock
+  function automatic int reset_cycles();
+    return clu_half * 8.0 > 8.0 ? int'(clu_half * 8.0) : 8;
+  endfunction
+
   task automatic wait_link();
     logic [31:0] rdata;
     for (int tries = 0; tries < 200; tries++) begin
@@ -469,6 +474,78 @@ module tb_home_data;
     if (rdata[1] != expect_lost) fail($sformatf("ERROR reads %h, lost-write flag expected %0d", rdata, expect_lost));
     if (rdata[2]) fail($sformatf("ERROR reads %h, unexpected message flagged", rdata));
     if (rdata != 0) cfg_access(1'b1, 8'h03, rdata, rdata);
+  endtask
+
+  // A memory write that meets a cluster reset of this home. Beat 0 is taken while the
+  // cluster is in reset and beat 1 at the release or some cycles after it, or both
+  // during the reset with an orphan's ACK_W after it. Beat 0 taken one cycle before
+  // the release may still find the link up at the write queue. The write is given up
+  // whole (WR_DONE, the lost-write flag, no MEM_WR and no beat at the new cluster) or
+  // written whole, never flagged as unexpected, and the line is free again.
+  int write_offsets [8] = '{0, 1, 2, 3, 5, 9, 17, 40};
+
+  task automatic write_reset_round(input int round);
+    logic [LINE_W-1:0] line;
+    logic [4:0]        source;
+    logic [3:0]        tag;
+    int                key;
+    int unsigned       writes_before;
+    int unsigned       beats_before;
+    bit                orphan;
+    int                lead;
+    int                offset;
+    int unsigned       writes;
+    int unsigned       beats;
+    bit                whole;
+    orphan = round >= 16;
+    lead = round % 2 ? (orphan ? 6 : 1) : 4;
+    offset = write_offsets[(round / 2) % 8];
+    line = fresh_line();
+    source = 5'(1 + round % 10);
+    tag = 4'(round % 16);
+    key = key_of(source, tag);
+    if (orphan) begin
+      // The requester's RDX, supplied by stop 3 and granted; the requester became an orphan
+      leg_record[key] = {1'b1, 5'd3, 2'b00};
+      issue(source, tag, ROP_RDX, line, 1'b1);
+      for (int waited = 0; waited < 300 && !remote[key].granted; waited++) wait_ring(1);
+      if (!remote[key].granted) fail($sformatf("round %0d: RDX not granted", round));
+      remote[key].acked = 1'b1;
+    end else begin
+      issue(source, tag, ROP_WB, line, 1'b1);
+      for (int waited = 0; waited < 300 && !remote[key].go; waited++) wait_ring(1);
+      if (!remote[key].go) fail($sformatf("round %0d: no WB_GO", round));
+    end
+    writes_before = mem_wr_seen.exists(line) ? mem_wr_seen[line] : 0;
+    beats_before = mem_wr_beats_seen;
+    @(negedge ring_clk);
+    clu_rst_n = 1'b0;
+    wait_ring(reset_cycles() - lead);
+    send_write(key, 0, 0);
+    if (orphan) send_write(key, 1, 0);
+    wait_ring(lead);
+    @(negedge ring_clk);
+    clu_rst_n = 1'b1;
+    if (!orphan) send_write(key, 1, offset);
+    wait_link();
+    if (orphan) rsp_in_queue.push_back(make_response(POP_ACK_W, STOP, tag, remote[key].index, 8'd0, source));
+    for (int waited = 0; waited < 400 && !remote[key].done; waited++) wait_ring(1);
+    wait_ring(100);
+    if (!remote[key].done) fail($sformatf("round %0d: no WR_DONE for stop %0d tag %0d", round, source, tag));
+    else if (wr_done_count[key] != 1) fail($sformatf("round %0d: %0d WR_DONE", round, wr_done_count[key]));
+    writes = (mem_wr_seen.exists(line) ? mem_wr_seen[line] : 0) - writes_before;
+    beats = mem_wr_beats_seen - beats_before;
+    whole = writes == 1 && beats == 2;
+    if (!whole && (writes != 0 || beats != 0))
+      fail($sformatf("round %0d: %0d MEM_WR and %0d beats of line %h sent to the new cluster", round, writes, beats, line));
+    else if (whole && (orphan || lead > 1))
+      fail($sformatf("round %0d: line %h written whole after a beat was taken in the reset", round, line));
+    check_error(!whole);
+    check_line_free(line, 5'd20, tag);
+    check_error(1'b0);
+    if (orphan) $display("round %0d (orphan, both beats in the reset) done", round);
+    else $display("round %0d (writeback, beat 0 %0d cycles before the release, beat 1 %0d after) done, %s", round, lead, offset,
+                  whole ? "written whole" : "given up");
   endtask
 
   // A memory read whose beat 1 waits for a slot across a cluster reset, after beat 0
@@ -576,9 +653,14 @@ module tb_home_data;
   end
 
   initial begin
+    real clu_ns;
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("clu_ns=%f", clu_ns)) clu_half = clu_ns / 2.0;
     bring_up();
     case (test_name)
+      "write_reset": begin
+        for (int round = 0; round < 20; round++) write_reset_round(round);
+      end
       "read_carried": begin
         for (int round = 0; round < 4; round++) read_carried_round(round);
       end

@@ -206,9 +206,11 @@ unit-link-reset:
 	  grep -E '^(ERROR|tb_link_reset)' $(UNIT_DIR)/tb_link_reset/run.log | head -n 20; \
 	  test $$status -eq 0 && grep -q '^tb_link_reset PASS' $(UNIT_DIR)/tb_link_reset/run.log
 
-# Directed bench of the home's memory reads and writes at the stop's ports. Stepping B's run uses a scratch copy of the RTL
-# with the stepping's RTL patch.
-UNIT_HOME_DATA_TESTS := read_carried writeback_rate
+# Directed bench of the home's memory reads and writes at the stop's ports: a write
+# that meets a cluster reset (also on a 20 ns cluster clock), a read whose beat 1 is
+# carried across one, and the data channel under a stream of writebacks. Stepping B's
+# run uses a scratch copy of the RTL with the stepping's RTL patch.
+UNIT_HOME_DATA_RUNS := test=write_reset test=write_reset:clu_ns=20 test=read_carried test=writeback_rate
 UNIT_HOME_DATA_RTL = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
 
 # $(call unit_home_data_build,RTL_DIR,OUT_DIR)
@@ -222,10 +224,11 @@ endef
 
 # $(call unit_home_data_runs,OUT_DIR)
 define unit_home_data_runs
-	@failed=0; for test in $(UNIT_HOME_DATA_TESTS); do \
-	  $(1)/obj/Vtb_home_data +test=$$test > $(1)/$$test.log 2>&1; status=$$?; \
-	  echo "$$test:"; grep -E '^(ERROR|FIGURE|tb_home_data)' $(1)/$$test.log | head -n 12; \
-	  test $$status -eq 0 && grep -q '^tb_home_data PASS' $(1)/$$test.log || failed=1; \
+	@failed=0; for run in $(UNIT_HOME_DATA_RUNS); do \
+	  log=$(1)/$$(echo $$run | tr ':=' '__').log; \
+	  $(1)/obj/Vtb_home_data $$(echo +$$run | sed 's/:/ +/g') > $$log 2>&1; status=$$?; \
+	  echo "$$run:"; grep -E '^(ERROR|FIGURE|tb_home_data)' $$log | head -n 12; \
+	  test $$status -eq 0 && grep -q '^tb_home_data PASS' $$log || failed=1; \
 	done; exit $$failed
 endef
 
