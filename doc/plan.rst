@@ -293,7 +293,8 @@ than FREE and RESERVED.
      - WAIT_ACK
    * - WAIT_ACK
      - write beat from the requester (an orphan)
-     - pass it to the cluster, and send MEM_WR with the second beat
+     - send MEM_WR on the first beat, and pass each beat to the cluster
+       once the MEM_WR has its command entry
      - WAIT_ACK
    * - WAIT_ACK
      - ACK
@@ -306,7 +307,8 @@ than FREE and RESERVED.
        acknowledged)
    * - WB_DATA
      - write beat matched by source stop and tag
-     - pass it to the cluster, and send MEM_WR with the second beat
+     - send MEM_WR on the first beat, and pass each beat to the cluster
+       once the MEM_WR has its command entry
      - WB_MEM after the second beat
    * - WB_DATA
      - NODATA with writeback hit
@@ -318,12 +320,13 @@ than FREE and RESERVED.
      -
      - DONE
    * - DONE
-     - no join or WB_DROP for the line for two cycles, waiting set empty
+     - no WB_DROP for the line in this cycle, no join or WB_DROP in the two
+       before, waiting set empty
      -
      - FREE
    * - DONE
-     - no join or WB_DROP for the line for two cycles, waiting set not
-       empty
+     - no WB_DROP for the line in this cycle, no join or WB_DROP in the two
+       before, waiting set not empty
      - reserve for the first waiting stop after the last winner and clear
        its bit
      - RESERVED
@@ -345,12 +348,13 @@ than FREE and RESERVED.
      - send RETRY, set its waiting bit
      - unchanged
    * - RELEASING
-     - no join or WB_DROP for the line for two cycles, waiting set empty
+     - no WB_DROP for the line in this cycle, no join or WB_DROP in the two
+       before, waiting set empty
      -
      - FREE
    * - RELEASING
-     - no join or WB_DROP for the line for two cycles, waiting set not
-       empty
+     - no WB_DROP for the line in this cycle, no join or WB_DROP in the two
+       before, waiting set not empty
      - reserve for the first waiting stop after the last winner and clear
        its bit
      - RESERVED
