@@ -347,19 +347,12 @@
   // A supply looked up as a cluster reset begins. Another stop's RDX snoop leg finds a line
   // that the cluster holds in E, at another home and at this home's own lookup. The reset is
   // placed so that the ring side's link reset starts 1 to 4 cycles after the stage L2 snoop
-  // of that lookup, from the latency of the leg to stage L2 and of the reset to the ring side
-  // measured at the start. The supply must reach the requester whole or become a NODATA, so
-  // every line goes quiet.
-  line_t supply_line = '0;
-  longint supply_snoop_cycle = -1;
-  longint link_reset_cycle = -1;
-  bit link_reset_before = 0;
-
-  always @(negedge ring_clk) begin
-    if (dut.u_cmd_table.snoop_valid && dut.u_cmd_table.snoop_line == supply_line) supply_snoop_cycle = ring_cycle;
-    if (dut.link_in_reset && !link_reset_before) link_reset_cycle = ring_cycle;
-    link_reset_before = dut.link_in_reset;
-  end
+  // of that lookup. The supply must reach the requester whole or become a NODATA, so every
+  // line goes quiet. The bench sees only the ports, so the two latencies are the design's:
+  // the leg reaches stage L2 4 ring cycles after it is taken, and the ring logic sees a
+  // cluster reset 2 ring cycles after it is asserted.
+  localparam int SUPPLY_SNOOP_DELAY = 4;
+  localparam int SUPPLY_RESET_DELAY = 2;
 
   // Cluster reset asserted between ring edges, a quarter period after a falling edge
   task automatic supply_reset_pulse();
@@ -388,51 +381,26 @@
   task automatic test_reset_supply();
     line_t lines [$];
     longint leg_cycle;
-    longint asserted;
-    int reset_delay;
-    int snoop_delay [2];
     bring_up(16, 0);
     make_pools(200, 60, 0, 5, 10);
     quiet_traffic();
 
-    // Ring cycles from the assertion to the ring side's link reset
-    @(negedge ring_clk);
-    asserted = ring_cycle;
-    supply_reset_pulse();
-    reset_delay = int'(link_reset_cycle - asserted);
-    ring_cycles(100);
-
-    // Rounds 0 and 1 measure the leg's latency to stage L2, the others reset
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 8; round++) begin
       line_t x;
       int at_home;
       int shift;
       at_home = round % 2;
-      shift = round / 2;
+      shift = round / 2 + 1;
       x = fresh_line(at_home ? dut_stop : other_stop());
       u_cluster.issue(CQ_RDX, x, -1);
       lines = '{x};
       wait_cluster_holds(lines, 3000);
       ring_cycles(100);
-      supply_line = x;
-      supply_snoop_cycle = -1;
       u_ring.issue_request(other_stop_than(home_of(x), -1), x, OP_RDX, 0);
       supply_leg_taken(x, leg_cycle);
-      if (shift == 0) begin
-        wait_quiet(lines, 4000);
-        snoop_delay[at_home] = int'(supply_snoop_cycle - leg_cycle);
-        if (supply_snoop_cycle < 0) bench_error($sformatf("no stage L2 snoop of line %h", x));
-        $display("BENCH NOTE %s lookup: stage L2 snoop %0d cycles after the leg, link reset %0d cycles after the cluster reset",
-                 at_home ? "home" : "other", snoop_delay[at_home], reset_delay);
-      end else begin
-        if (snoop_delay[at_home] + shift - reset_delay < 1) bench_error("reset would have to come before the leg");
-        repeat (snoop_delay[at_home] + shift - reset_delay) @(negedge ring_clk);
-        supply_reset_pulse();
-        if (link_reset_cycle - supply_snoop_cycle != shift)
-          bench_error($sformatf("link reset %0d cycles after the stage L2 snoop of line %h, meant %0d",
-                                link_reset_cycle - supply_snoop_cycle, x, shift));
-        wait_quiet(lines, 4000);
-      end
+      repeat (SUPPLY_SNOOP_DELAY + shift - SUPPLY_RESET_DELAY) @(negedge ring_clk);
+      supply_reset_pulse();
+      wait_quiet(lines, 4000);
       ring_cycles(100);
     end
     finish_run(0);
