@@ -700,8 +700,8 @@ was run on the design as it stood at the freeze. Where that run failed, the
 failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
 reference model. The freeze note of the plan lists the RTL changes. W10,
-W11, W14 and W15 were found by these runs, W16 by longer seed runs and
-W17 in the team's simulator.
+W11, W14 and W15 were found by these runs, W16 by longer seed runs,
+W17 in the team's simulator and W18 to W23 with the repairs of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -978,6 +978,50 @@ W17 in the team's simulator.
        so its fix for the team's simulator is a bench item.
      - ``+test=workload`` with seeds 1 to 9, in both simulators, on the
        scratch copy
+   * - W18
+     - The ring side of each crossing FIFO is still opened and closed by
+       the asynchronous link reset (``ring_open``), so a response offered
+       in the cycle in which a cluster reset is asserted can reach some
+       registers of the response path and the command queue and not others.
+     - open. The repair of R6 kept the asynchronous form at the ports, as
+       the plan allows for port gating. Taking ``ring_open`` from its flop
+       alone would remove the case. Found by reasoning.
+     - no run
+   * - W19
+     - A cluster reset seen in the very cycle in which a supply snoop
+       reaches stage L2 is not tested, and a supply snoop registered in the
+       last cycle of a link reset would be allocated after the reset and
+       sent to the new cluster.
+     - open. The testbench's ring model cannot take the miss that the stop
+       then rightly answers. The second case needs a lookup that hits
+       during the walk, which the tags do not give, so it is taken as
+       unreachable. Found by reasoning.
+     - ``+test=reset_supply`` covers resets 1 to 4 cycles after stage L2
+   * - W20
+     - The local request table accepts any grant for a waiting read (a
+       GNT_U for an RDS, for example).
+     - open. The plan's tables do not separate the grant kinds, and an UPG
+       rewritten to RDX on its way is legally granted as RDX.
+     - no run
+   * - W21
+     - A NODATA_HOME for a read still on its snoop leg is accepted with no
+       effect, where the plan's table sets the supplier failed.
+     - open. It cannot arrive there in a legal sequence.
+     - no run
+   * - W22
+     - The stray-leg gate of R8 brings the tracker compare of stage D, in
+       structure, to the opcode bits of the local resend bypass and so to
+       the request input's admission. Logically the opcode of a resend does
+       not reach the admission, and a resend in the cycle after a stray leg
+       cannot be timed from the ports, so it is not tested.
+     - open. The layout's timing includes the path (run r21).
+     - no run for the resend
+   * - W23
+     - The checks added for R8 are exercised by block benches only. The
+       top-level testbench sends no unexpected message, so mutants of those
+       checks can survive the sign-off's draw.
+     - open
+     - ``make unit`` (block benches)
 
 Review of the local injection change
 ------------------------------------
@@ -1340,6 +1384,99 @@ sign-off, the layout or the proofs.
        interface specification's window allows either order there. The
        bench follows the corrected table.
      - ``make unit`` (the case of a stale WB of a stop that is not waiting)
+
+Defects of release 1.1
+----------------------
+
+These cases were found on release 1.1 with the ring driven around one stop,
+each in a legal sequence of the interface specification or with a message
+that the stop must reject. Each was mended at its cause and has a run that
+failed on the release's RTL and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A stale WB compared in the cycle in which its line's entry completes,
+       or in the cycle in which a released reservation is handed on, left
+       the entry reserved for the stop that the WB_DROP had just taken out
+       of the waiting set, and every later request for the line was retried.
+     - high
+     - fixed: completion and the hand-over also wait out a WB_DROP of the
+       same cycle
+     - ``make unit-tracker`` and ``unit-tracker-stepping-b`` (stale WB one
+       cycle before, in, and after the completion and the hand-over cycle)
+   * - R2
+     - A SHARE or TAKE looked up as a cluster reset began was dropped while
+       its record already said supplied, so the requester got a grant and
+       no data and the home kept the entry.
+     - high
+     - fixed: the command table keeps the snoop and owes NODATA for it
+     - ``+test=reset_supply`` in ``make bench``
+   * - R3
+     - An orphan WB answered a passing snoop, and the stop sent WBBUF to the
+       new cluster.
+     - high
+     - fixed: a snoop misses an orphan WB, as it misses a stale one
+     - ``make unit-local-table`` (orphan writeback)
+   * - R4
+     - A memory write that lost a beat in the home's cluster reset was given
+       up and then reopened by its other beat or its ACK_W, so a MEM_WR with
+       one beat or none reached the new cluster and the line stayed busy.
+     - high
+     - fixed: a given-up write stays closed, its later beats are dropped,
+       and WR_DONE waits until both beats have come
+     - ``make unit-home-data`` and ``unit-home-data-stepping-b``
+       (``write_reset``, also at a 20 ns cluster clock)
+   * - R5
+     - A memory read whose beat 1 left after a cluster reset was sent again,
+       and the requester got the line twice.
+     - high
+     - fixed: memory commands wait one more cycle after a carried beat
+       leaves, until its done notice has reached the entry
+     - ``make unit-home-data`` (``read_carried``)
+   * - R6
+     - The ring logic used the link reset's asynchronous assertion as data,
+       so registers could see it in different cycles (a skipped tag walk, a
+       lost NODATA).
+     - medium
+     - fixed: the ring logic takes the link reset through two ring_clk
+       flops, and the crossing entry for resets names only the reset
+       synchronizers. The sign-off's crossing check does not follow a reset
+       synchronizer's clear to its output, so it passes before and after.
+     - ``make unit-link-reset`` (ten reset offsets across a ring period)
+   * - R7
+     - Each writeback to the home stopped the ring data channel for about
+       six cycles (878 to 885 beats per 1,000 cycles with one writeback
+       every 45 to 70 cycles).
+     - medium
+     - fixed: write beats step aside into a two-beat write queue (996 beats
+       in and 1,000 out)
+     - ``make unit-home-data`` (``writeback_rate``, fails below 980)
+   * - R8
+     - Messages that no state expects were acted on or not reported: an ACK
+       to a free entry or one in SNOOP or WB_DATA, a NODATA_HOME to a free
+       entry, a FILL_DONE that matches no request, WB_GO, WB_DROP or
+       WR_DONE to a read, and a snoop leg back at its home with no
+       transaction, which sent TAKE or SHARE, trained the predictor and
+       marked a pending WB stale.
+     - medium
+     - fixed: each state takes only the messages of the plan's tables, and
+       any other sets ERROR[2] and changes nothing
+     - ``make unit-unexpected``, ``unit-local-table``, ``unit-pipeline``
+       (``+test=unexpected_home``)
+   * - R9
+     - The Gray pointers into their first synchronizer flop were bounded at
+       1000 ps against the plan's 500 ps.
+     - low
+     - fixed in the constraints
+     - the sign-off's timing checks
 
 Surviving mutants
 -----------------
