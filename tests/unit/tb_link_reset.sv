@@ -148,6 +148,15 @@ module tb_link_reset;
       #(0.1 * offset + 0.05);
       /* verilator lint_on ZERODLY */
       clu_rst_n = 1'b0;
+
+      // The FIFO pointers and port gates take the link reset asynchronously, on both sides
+      #0.01;
+      if (dut.ring_link_rst_n !== 1'b0 || dut.clu_link_rst_n !== 1'b0) begin
+        errors++;
+        $display("ERROR offset %0d: link resets %b (ring side) and %b (cluster side) 10 ps after the cluster reset",
+                 offset, dut.ring_link_rst_n, dut.clu_link_rst_n);
+      end
+
       edges = 0;
       while (!link_in_reset && edges < 10) begin
         @(posedge ring_clk);
