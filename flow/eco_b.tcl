@@ -57,11 +57,11 @@ set netlist {
     override_next     AO22x1   A2   {cell override_flag QN}
     override_next     AO22x1   B1   {pin u_cfg_regs.events[3]* D}
     override_next     AO22x1   B2   {cell reserved_other Y}
+    override_flag_d   NAND2x1  A    {cell ring_reset_n Y}
+    override_flag_d   NAND2x1  B    {cell override_next Y}
     override_flag     SDFHx1   D    {cell override_flag_d Y}
     override_flag     SDFHx1   CLK  {clock ring_clk}
     override_flag     SDFHx1   QN   {loads u_status_reserved_tie.* L}
-    override_flag_d   NAND2x1  A    {cell ring_reset_n Y}
-    override_flag_d   NAND2x1  B    {cell override_next Y}
     ring_reset_n      INVx1    A    {pin u_ring_reset_sync.rst_out_n* QN}
 }
 
@@ -210,8 +210,18 @@ proc free_spares {master inputs clock} {
 # Roles take spares one at a time, in the order of the table. The next is
 # the first role with a placed neighbour: a cell of the base it connects to,
 # or a role already placed that it reads or that reads it. It takes the free
-# spare nearest the mean of its neighbours.
+# spare nearest the mean of its neighbours. A flop whose D driver is placed
+# takes the spare nearest that driver alone, because the path into D is the
+# tight one. The flag's status read has about 500 ps to spare, and pulled
+# towards it the flag missed setup by 8 ps at SS (run r21).
 proc neighbours {role} {
+    set pins [dict get $::roles $role pins]
+    if {[dict exists $pins CLK] && [dict exists $pins D]} {
+        lassign [dict get $pins D] kind what
+        if {$kind eq "cell" && [dict exists $::chosen $what]} {
+            return [list [centre [dict get $::chosen $what]]]
+        }
+    }
     set points {}
     dict for {pin link} [dict get $::roles $role pins] {
         lassign $link kind what detail
