@@ -1482,11 +1482,14 @@ Surviving mutants
 -----------------
 
 The mutants are drawn again for each RTL, so their numbers differ between
-runs. On the two-lane RTL (commit 742a7ed, the function group of CI from a
-clean clone, and run r19) the mutant check passes with five survivors: 8, 15,
-99 and 109, which are the earlier 8, 15, 100 and 109 with the same changes,
-and 92, which is new. The rows below first give the survivors of that draw,
-then the earlier ones that a bench run now catches.
+runs. On the RTL of release 1.2 (run r21, and the function group run on the
+same RTL before it) the mutant check passes with 28 of 30 caught over all
+modules and 17 of 20 in control logic, and five survivors: 8 and 92 with the
+changes of the rows below, 14 and 99, which are the earlier 15 and 100 with
+the same changes, and 102, which is new. On the two-lane RTL (commit 742a7ed
+and run r19) the survivors were 8, 15, 92, 99 and 109. The rows below first
+give the survivors of those draws, then the earlier ones that a bench run
+now catches.
 
 The mutant check of run f1 (the function group of the sign-off at commit
 34f630c, on the layout of run r16) caught 90% of the mutants over all
@@ -1508,9 +1511,12 @@ control logic (90%) with the same draw.
        instead of at once, so it may take one more answer or beat that
        crossed just before the reset. That shift is within the crossing
        uncertainty that any asynchronous cluster clock gives, and the
-       interface specification allows both outcomes, so the mutant is
-       correct behaviour and no sound test can fail on it.
-   * - 15
+       interface specification allows both outcomes, so no top-level run
+       can fail on it. The plan asserts every reset asynchronously, and
+       ``make unit-link-reset`` checks that rule: 10 ps after each cluster
+       reset both sides' link resets must be low. With the synchronizer's
+       output left out of its reset the bench fails at every offset.
+   * - 15 (14 in the release 1.2 draw)
      - in the response arbiter's pick, the search for an offering source at
        or after the turn taken as successful whenever the record table
        (source 0) offers
@@ -1567,13 +1573,23 @@ control logic (90%) with the same draw.
        ``make bench-seeds-sample``. The join rule that the phase checks is
        the plan's, since the interface specification leaves the request's
        timing free.
-   * - 100 (99 in the two-lane draw)
+   * - 100 (99 in the two-lane and release 1.2 draws)
      - the memory command pick of the home tracker always finds a read
        pending
      - the only change is that a memory read of tracker entry 0 that
        becomes pending after a cycle with no command pending leaves one
        cycle earlier. The interface specification states that memory
        commands have no fixed latency, so the mutant is correct behaviour.
+   * - 102 (release 1.2 draw)
+     - the data path's hold on memory commands lasts one cycle past every
+       beat that the stop sends, not only past a beat 1 carried across a
+       cluster reset
+     - the only change is that memory commands wait while the stop sends
+       beats onto the ring and one cycle after the last. Those beats answer
+       commands already sent, so the wait ends, and memory commands have no
+       fixed latency, so the mutant is correct behaviour.
+       ``make unit-home-data`` (``read_carried``) checks the hold where it
+       matters, after a carried beat.
    * - 109
      - the RETRY case of the local table's retry count taken for every
        response
