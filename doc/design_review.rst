@@ -1486,7 +1486,9 @@ runs. On the RTL of release 1.2 (run r21, and the function group run on the
 same RTL before it) the mutant check passes with 28 of 30 caught over all
 modules and 17 of 20 in control logic, and five survivors: 8 and 92 with the
 changes of the rows below, 14 and 99, which are the earlier 15 and 100 with
-the same changes, and 102, which is new. On the two-lane RTL (commit 742a7ed
+the same changes, and 102, which is new. Stepping B's draw (run r21b) has
+the same five and 110, the earlier 109 (16 of 20 caught in control logic).
+On the two-lane RTL (commit 742a7ed
 and run r19) the survivors were 8, 15, 92, 99 and 109. The rows below first
 give the survivors of those draws, then the earlier ones that a bench run
 now catches.
@@ -1590,7 +1592,7 @@ control logic (90%) with the same draw.
        fixed latency, so the mutant is correct behaviour.
        ``make unit-home-data`` (``read_carried``) checks the hold where it
        matters, after a carried beat.
-   * - 109
+   * - 109 (110 in stepping B's release 1.2 draw)
      - the RETRY case of the local table's retry count taken for every
        response
      - the count is read only when the entry sends again, which it does only
