@@ -861,11 +861,13 @@ whole. The home drops its other beat whenever it arrives, sends no MEM_WR for
 it and answers WR_DONE once both beats have arrived. The cluster sends the
 beats of a line in order and together, beat 0 first.
 
-A write beat that reaches the home while its link is down is dropped. A memory
+A write beat taken at the home's ring data input while its link is down is
+dropped, unless it still waits in that input when the link comes up. A memory
 write that loses a beat in this way, or in the crossing FIFO, is given up
 whole. The home sets ERROR[1] and sends WR_DONE, and the cluster receives
 neither beat nor a MEM_WR of that write after the reset, even if the other
-beat arrives once the link is up.
+beat arrives once the link is up. Either way the cluster receives a memory
+write whole or not at all.
 
 A fill whose tag write was still on its way when the cluster was reset writes
 no tag, and its ACK is still sent, so the tags after the walk hold nothing of
