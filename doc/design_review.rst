@@ -1478,6 +1478,34 @@ failed on the release's RTL and passes now.
      - fixed in the constraints
      - the sign-off's timing checks
 
+Defects of release 1.2
+----------------------
+
+These were found on release 1.2 in the same way, with the ring driven around
+one stop. Each was mended at its cause and has a bench run that failed on the
+release's RTL, on both revisions, and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R10
+     - A SNOOP_ACK that matched no waiting command was flagged but still
+       counted as a snoop answer, so later grants and WB_DONEs passed the
+       snoops that they had to wait for. A MEM_ACK to a snoop and a
+       SNOOP_ACK to a memory command were also taken, which freed the entry
+       and left the snoop count behind for good or the tracker without its
+       MEM_ACK.
+     - high
+     - fixed: an answer counts only when its entry waits for that kind of
+       answer, and any other sets ERROR[2] and changes nothing
+     - ``+test=stray_answer``
+
 Surviving mutants
 -----------------
 

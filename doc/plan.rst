@@ -229,7 +229,10 @@ message that matches an entry in a state that does not expect it, or matches
 no entry, sets ERROR[2] and is dropped.
 
 The tracker checks ACK, ACK_W and NODATA_HOME against the state of the entry
-that their index names, and an index beyond the depth matches no entry. A
+that their index names, and an index beyond the depth matches no entry. The
+command table takes a SNOOP_ACK only for an INV, SHARE, TAKE or WBBUF that is
+still unanswered, and a MEM_ACK only for a MEM_WR. Any other answer leaves the
+snoop count alone, because the grants wait on that count. A
 snoop leg that comes back to its home and matches no active entry is flagged
 in stage D, and it marks no writeback of the local request table stale and no
 upgrade lost. Its tag lookup has already started by then, so stage L2 drops the

@@ -331,6 +331,7 @@ module cmd_table
   logic [2:0]           answer_opcode_q;
   logic [CMD_IDX_W-1:0] answer_index_q;
   logic                 answer_memory_ack;
+  logic                 answer_memory_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,9 +345,19 @@ module cmd_table
     end
   end
 
-  assign answer_memory_ack = answer_q && answer_opcode_q == CRS_MEM_ACK && used[answer_index_q]
-                          && kind[answer_index_q] == COMMAND_MEMORY_WRITE;
-  assign answer_unexpected = answer_q && (!used[answer_index_q] || answered[answer_index_q]);
+  // An answer counts only when its entry waits for that kind of answer. Any other answer
+  // is flagged and changes nothing, since a stray SNOOP_ACK counted here would let later
+  // grants overtake the snoops that they wait for.
+  logic answer_snoop;
+  logic answer_expected;
+
+  assign answer_snoop = answer_opcode_q == CRS_SNOOP_ACK && (kind[answer_index_q] == COMMAND_INVALIDATE
+                     || kind[answer_index_q] == COMMAND_SUPPLY || kind[answer_index_q] == COMMAND_OWN_WRITEBACK);
+  assign answer_memory_write = answer_opcode_q == CRS_MEM_ACK && kind[answer_index_q] == COMMAND_MEMORY_WRITE;
+  assign answer_expected = answer_q && used[answer_index_q] && !answered[answer_index_q]
+                        && (answer_snoop || answer_memory_write);
+  assign answer_memory_ack = answer_expected && answer_memory_write;
+  assign answer_unexpected = answer_q && !answer_expected;
 
   // Snoop counts. A link reset counts every snoop as answered.
   always_ff @(posedge clk) begin
@@ -357,7 +368,7 @@ module cmd_table
       snoops_sent <= snoops_sent + 6'(allocate_snoop);
       if (link_reset) begin
         snoops_answered <= snoops_sent + 6'(allocate_snoop);
-      end else if (answer_q && answer_opcode_q == CRS_SNOOP_ACK) begin
+      end else if (answer_expected && answer_snoop) begin
         snoops_answered <= snoops_answered + 6'd1;
       end
     end
@@ -448,7 +459,7 @@ module cmd_table
     logic supply_in_reset;
 
     assign allocate_here = allocate && allocate_index == CMD_IDX_W'(e);
-    assign answer_here = answer_q && answer_index_q == CMD_IDX_W'(e) && used[e];
+    assign answer_here = answer_expected && answer_index_q == CMD_IDX_W'(e);
     assign sent_here = data_sent && sent_index == CMD_IDX_W'(e) && used[e];
     assign sent_late = data_sent && sent_index == CMD_IDX_W'(e);
     assign nodata_sent = nodata_valid && nodata_ready && nodata_pick == CMD_IDX_W'(e);

@@ -58,7 +58,8 @@ BENCH_RUNS := \
   test=reset_backpressure \
   test=reset_supply \
   test=writeback_stream \
-  test=reset_tag_write
+  test=reset_tag_write \
+  test=stray_answer
 
 bench_args = +$(subst :, +,$(1))
 

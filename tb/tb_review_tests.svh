@@ -405,3 +405,110 @@
     end
     finish_run(0);
   endtask
+
+  // Cluster answers that no waiting command expects: a SNOOP_ACK to a free index and to a
+  // memory read, a MEM_ACK to an INV that waits for its answer, and a SNOOP_ACK to a MEM_WR
+  // that waits for its beats. Each is flagged and changes nothing. After each, the cluster
+  // writes a line back and answers its WBBUF late, and a GRANT taken meanwhile must wait
+  // for that answer.
+  task automatic stray_answer(logic [2:0] op, int index);
+    logic [31:0] value;
+    u_cluster.answer_response(op, index, 0, 0, u_cluster.ANSWER_NONE, '0, 0);
+    ring_cycles(60);
+    config_read(REG_ERROR, value);
+    if (!value[2]) bench_error($sformatf("answer op %0d to command index %0d not flagged", op, index));
+    config_write(REG_ERROR, 32'h4);
+  endtask
+
+  function automatic int command_waiting(logic [2:0] op, line_t line);
+    foreach (u_cluster.commands[k])
+      if (u_cluster.commands[k].command.op == op && u_cluster.commands[k].command.line == line)
+        return u_cluster.commands[k].command.tag;
+    return -1;
+  endfunction
+
+  task automatic wait_command(logic [2:0] op, line_t line, output int index);
+    longint start;
+    start = ring_cycle;
+    do ring_cycles(1); while (command_waiting(op, line) < 0 && ring_cycle - start < 3000);
+    index = command_waiting(op, line);
+    if (index < 0) bench_error($sformatf("no command op %0d for line %h reached the cluster", op, line));
+  endtask
+
+  task automatic grant_behind_wbbuf();
+    line_t x;
+    line_t y;
+    line_t lines [$];
+    longint start;
+    longint seen;
+    x = fresh_line(other_stop());
+    u_cluster.issue(CQ_RDX, x, -1);
+    lines = '{x};
+    wait_cluster_holds(lines, 3000);
+    u_cluster.issue(3'd7, x, -1);
+    ring_cycles(100);
+    knob_cluster_answer_delay = 300;
+    seen = u_cluster.wbbufs_seen;
+    u_cluster.issue(CQ_WB, x, -1);
+    start = ring_cycle;
+    do ring_cycles(1); while (u_cluster.wbbufs_seen == seen && ring_cycle - start < 3000);
+    if (u_cluster.wbbufs_seen == seen) bench_error($sformatf("no WBBUF of line %h reached the cluster", x));
+    y = fresh_line(other_stop());
+    u_cluster.issue(CQ_RDX, y, -1);
+    lines = '{x, y};
+    wait_quiet(lines, 6000);
+    knob_cluster_answer_delay = 2;
+    drain(8000);
+  endtask
+
+  task automatic test_stray_answer();
+    bring_up(12, 0);
+    make_pools(200, 60, 0, 5, 10);
+    quiet_traffic();
+    for (int round = 0; round < 8; round++) begin
+      line_t x;
+      line_t lines [$];
+      line_t shared [$];
+      int sharers [$];
+      int index;
+      drain(8000);
+      case (round % 4)
+        0: stray_answer(CR_SNOOP_ACK, 3 + round);
+        1: begin
+          hold_shared_lines(1, shared, sharers);
+          knob_cluster_inv_delay = 300;
+          u_ring.issue_request(other_stop_than(home_of(shared[0]), sharers[0]), shared[0], OP_RDX, 0);
+          wait_command(SN_INV, shared[0], index);
+          if (index >= 0) stray_answer(CR_MEM_ACK, index);
+          wait_quiet(shared, 6000);
+          knob_cluster_inv_delay = 0;
+        end
+        2: begin
+          int writer;
+          x = fresh_line(dut_stop);
+          writer = other_stop();
+          u_ring.env_own(writer, x, ST_E, 1);
+          lines = '{x};
+          knob_cluster_answer_delay = 300;
+          u_ring.issue_request(writer, x, OP_WB, 0);
+          wait_command(SN_MEM_WR, x, index);
+          if (index >= 0) stray_answer(CR_SNOOP_ACK, index);
+          wait_quiet(lines, 6000);
+          knob_cluster_answer_delay = 2;
+        end
+        default: begin
+          x = fresh_line(dut_stop);
+          knob_cluster_answer_delay = 300;
+          u_ring.issue_request(other_stop(), x, OP_RDS, 0);
+          wait_command(SN_MEM_RD, x, index);
+          if (index >= 0) stray_answer(CR_SNOOP_ACK, index);
+          knob_cluster_answer_delay = 2;
+          lines = '{x};
+          wait_quiet(lines, 6000);
+        end
+      endcase
+      drain(8000);
+      grant_behind_wbbuf();
+    end
+    finish_run(1);
+  endtask

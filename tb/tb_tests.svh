@@ -1384,6 +1384,7 @@
       "grant_count": test_grant_count();
       "reset_beats": test_reset_beats();
       "reset_supply": test_reset_supply();
+      "stray_answer": test_stray_answer();
       "reset_backpressure": test_reset_backpressure();
       "writeback_stream": test_writeback_stream();
       "reset_tag_write": test_reset_tag_write();
