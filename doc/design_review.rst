@@ -1219,14 +1219,17 @@ the models nor synthesis.
      - the seed sweep
    * - V9
      - A stop that is home of its own line: its UPG's snoop leg ends at the
-       home and is never rewritten to RDX, so an unmarked UPG resend that
-       reaches the home after the invalidating transaction would be granted
-       without data. Found by reading, outside the change.
-     - low
-     - open. It needs a request channel stalled for a whole transaction.
-       A rewrite at the home (or a check of upgrade_lost at the order) would
-       close it and needs its own model run
-     - none yet
+       home and is never rewritten to RDX, so an UPG resend that waited in
+       the stalled request egress while another stop's RDX took the line
+       leaves after that grant and is granted GNT_U without data. In
+       stepping B the other stop's writeback can reach memory meanwhile, and
+       the cluster ends in E without valid data.
+     - high
+     - fixed: the home orders an UPG of its own cluster whose table entry is
+       marked copy lost as RDX, in the tracker entry and on the snoop leg.
+       Not in the protocol models
+     - ``+test=upgrade_home``, and ``make unit`` (own orders in the
+       pipeline bench)
    * - V10
      - The local operation's wait counter.
      - none

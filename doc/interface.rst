@@ -517,8 +517,9 @@ orphan's data went with the reset cluster, so no snoop matches either. An UPG
 whose copy was lost
 after it was sent (an RDX or UPG snoop of another stop invalidated it) is
 rewritten to RDX as its own snoop leg passes its requester, so that the stops
-after it and the home treat it as RDX. An owner supplies on an UPG so that an
-upgrade whose copy was lost still gets the current data.
+after it and the home treat it as RDX. A requester that is the line's home
+orders such an UPG as RDX, and its snoop leg leaves as RDX. An owner supplies
+on an UPG so that an upgrade whose copy was lost still gets the current data.
 
 Grant at the home
 ~~~~~~~~~~~~~~~~~
@@ -724,9 +725,10 @@ of 32, so a testbench must not predict it.
 
 A pending UPG that an RDX or UPG snoop of another stop passes before the UPG
 is ordered is sent again as RDX. A resend that was already in the stop's
-pipeline when the snoop arrived is still sent as UPG. It leaves the ring
-output before the snoop does, or before the snoop's grant when this stop is
-the line's home, and the rewrite on its own snoop leg covers it. Each UPG, WB
+pipeline when the snoop arrived is still sent as UPG. At another home it
+leaves the ring output before the snoop does, and the rewrite on its own snoop
+leg covers it. When this stop is the line's home, the order as RDX covers it,
+whenever it arrives. Each UPG, WB
 and EVICT is checked against the snoop tags as it enters the table, including
 updates still queued, and counts as pending for passing snoops from that check
 on. A resend that enters stage D together with a snoop of its line carries the

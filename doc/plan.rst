@@ -362,6 +362,16 @@ than FREE and RESERVED.
        its bit
      - RESERVED
 
+An UPG of this stop's own cluster whose local request table entry is marked
+copy lost is recorded as RDX and sent on its snoop leg as RDX, so the home
+reads memory or takes the supplier's data and grants GNT_E. At another home
+an upgrade is rewritten as its snoop leg passes the requester, but here the
+leg ends without passing it. An UPG resend that waited in stage E while
+another stop's transaction took the line would otherwise be granted GNT_U
+without data. The mark is read in stage D from the table entry that the
+request's tag names. It changes only the opcode written into the entry and
+onto the leg, so it stays out of the tracker loop.
+
 A stale WB for a line without a reservation for its stop gets WB_DROP and
 takes no entry, and only leaves the waiting set. With hold set or the link
 down, every other ordering-leg request is retried. One that meets a busy
@@ -907,7 +917,8 @@ every order that the protocol needs is settled before a flit is allowed:
   would have had anyway. An UPG resend that leaves ahead of an RDX or UPG
   snoop of its line is retried or ordered after that snoop's transaction,
   whose home holds the line, and its own snoop leg rewrites it to RDX as it
-  passes its requester.
+  passes its requester. When this stop is the line's home, the home orders
+  it as RDX.
 
 The tracker loop
 ~~~~~~~~~~~~~~~~

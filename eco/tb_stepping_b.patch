@@ -1,8 +1,8 @@
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -59,6 +59,13 @@
-   test=writeback_stream \
-   test=reset_tag_write
+@@ -62,6 +62,13 @@
+   test=stray_answer \
+   test=upgrade_home
  
 +# Runs of stepping B. The sign-off takes twelve runs at most, so these are not
 +# in design.json's list.
@@ -489,7 +489,7 @@
    // Run selection and watchdog
    initial begin
      real value;
-@@ -1386,6 +1571,8 @@
+@@ -1388,6 +1573,8 @@
        "reset_backpressure": test_reset_backpressure();
        "writeback_stream": test_writeback_stream();
        "reset_tag_write": test_reset_tag_write();

@@ -374,6 +374,7 @@ module bayamo_rs
   logic                 d_own_upgrade;
   logic [RTAG_W-1:0]    d_own_tag;
   logic                 d_own_upgrade_lost;
+  logic                 d_lost_upgrade;
   logic                 resolve_valid;
   logic [REC_IDX_W-1:0] resolve_slot;
   logic                 resolve_release;
@@ -475,6 +476,7 @@ module bayamo_rs
     .d_own_upgrade        (d_own_upgrade),
     .d_own_tag            (d_own_tag),
     .d_own_upgrade_lost   (d_own_upgrade_lost),
+    .d_lost_upgrade       (d_lost_upgrade),
     .resolve_valid        (resolve_valid),
     .resolve_slot         (resolve_slot),
     .resolve_release      (resolve_release),
@@ -627,6 +629,7 @@ module bayamo_rs
     .link_reset                 (link_in_reset),
     .i_flit                     (d_load_flit),
     .d_order_valid              (d_order_valid),
+    .d_lost_upgrade             (d_lost_upgrade),
     .d_home_snoop_valid         (d_home_snoop_valid),
     .d_ordered                  (d_ordered),
     .d_consumed                 (d_consumed),

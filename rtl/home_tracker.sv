@@ -28,6 +28,7 @@ module home_tracker
 
   // Stage D decision
   input  logic                 d_order_valid,
+  input  logic                 d_lost_upgrade,
   input  logic                 d_home_snoop_valid,
   output logic                 d_ordered,
   output logic                 d_consumed,
@@ -127,6 +128,12 @@ module home_tracker
     end
   end
 
+  // An upgrade of this stop's own cluster that lost its copy is ordered as RDX. The
+  // mark comes from registers of stage D, so it stays off the compare and the decision.
+  logic [3:0] d_order_opcode;
+
+  assign d_order_opcode = d_lost_upgrade ? ROP_RDX : d_opcode;
+
   // The link reset reaches the entries from a register of its own
   logic link_reset_q;
 
@@ -199,7 +206,7 @@ module home_tracker
       .join_wait             (join_wait[e]),
       .leave_wait            (leave_wait[e]),
       .release_reservation   (release_reservation[e]),
-      .d_opcode              (d_opcode),
+      .d_opcode              (d_order_opcode),
       .d_tag                 (d_tag),
       .final_valid           (final_select[e]),
       .final_record          (final_record),

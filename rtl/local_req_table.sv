@@ -777,7 +777,8 @@ module local_req_table
           snapshot[e] <= snoops_sent;
         end
 
-        // Snoop effects, and an upgrade rewritten as its snoop leg passes here
+        // Snoop effects, and an upgrade rewritten as its snoop leg passes here or, at
+        // the line's home, as it is ordered here
         if (mark_stale[e]) begin
           stale[e] <= 1'b1;
         end

@@ -88,6 +88,7 @@ module req_pipeline
   output logic                 d_own_upgrade,
   output logic [RTAG_W-1:0]    d_own_tag,
   input  logic                 d_own_upgrade_lost,
+  output logic                 d_lost_upgrade,
 
   // Record table
   output logic                 resolve_valid,
@@ -306,18 +307,23 @@ module req_pipeline
   end
 
   // The requester passes its own snoop without a lookup, and holds it only when a
-  // pending writeback of the line has to add to its attached record. An upgrade that
-  // lost its copy after it was sent leaves its requester as RDX.
+  // pending writeback of the line has to add to its attached record.
   assign d_hold = d_snoop_pass && d_attached && (d_mine ? d_writeback_hit : d_predict_hold);
   assign d_keep_attached = d_snoop_pass && d_mine && d_attached && !d_writeback_hit;
-  assign d_own_upgrade = d_snoop_pass && d_mine && d_opcode == ROP_UPG;
+
+  // An upgrade that lost its copy after it was sent leaves its requester as RDX, and at
+  // the line's home it is ordered as RDX. The home needs its own rewrite because that
+  // snoop leg ends here without passing its requester, and a resend that waited in
+  // stage E while another stop took the line would otherwise be granted without data.
+  assign d_own_upgrade = (d_snoop_pass || d_order) && d_mine && d_opcode == ROP_UPG;
   assign d_own_tag = d_flit[REQ_TAG_HI:REQ_TAG_LO];
+  assign d_lost_upgrade = d_own_upgrade && d_own_upgrade_lost;
 
   logic [REQ_W-1:0] d_flit_out;
 
   always_comb begin
     d_flit_out = d_flit;
-    if (d_own_upgrade && d_own_upgrade_lost) begin
+    if (d_lost_upgrade) begin
       d_flit_out[REQ_OP_HI:REQ_OP_LO] = ROP_RDX;
     end
   end

@@ -59,7 +59,8 @@ BENCH_RUNS := \
   test=reset_supply \
   test=writeback_stream \
   test=reset_tag_write \
-  test=stray_answer
+  test=stray_answer \
+  test=upgrade_home
 
 bench_args = +$(subst :, +,$(1))
 

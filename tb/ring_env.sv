@@ -1538,7 +1538,7 @@ module ring_env
         e.active = 1;
         e.requester = a.request.stop;
         e.tag = a.request.tag;
-        e.op = a.request.op;
+        e.op = own_upgrade_lost(a.request) ? OP_RDX : a.request.op;
         e.last_winner = a.request.stop;
         e.reserved_for = -1;
         e.done_cycle = -1;
@@ -1557,6 +1557,7 @@ module ring_env
         if (seen.kind == SEEN_ORDER) begin
           req_t want;
           want = a.request;
+          want.op = e.op;
           want.leg = 1;
           want.attached = 1;
           want.rec = 8'd0;
@@ -1643,7 +1644,6 @@ module ring_env
       end
       default: begin
         bit found;
-        lost_snoop_left(key_of(p.stop, p.tag));
         home_resolve();
         // A requester may reuse its tag before its last ACK arrives, so only entries owed a grant match
         found = 0;
@@ -1877,7 +1877,7 @@ module ring_env
       if (r.line != e.line) bench_error($sformatf("resent request changed its line: %s", request_text(r)));
       if (e.op == OP_UPG && e.upgrade_lost) begin
         if (r.op == OP_RDX) e.op = OP_RDX;
-        else if (!e.lost_snoop_inside)
+        else if (!e.lost_snoop_inside && e.home != dut_stop)
           bench_error($sformatf("upgrade that lost its copy not sent as RDX: %s", request_text(r)));
       end else if (e.op == OP_UPG && r.op == OP_RDX) begin
         if (mirror_of(e.line) != ST_I) bench_error($sformatf("upgrade resent as RDX while the copy is kept: %s", request_text(r)));
@@ -1899,13 +1899,18 @@ module ring_env
     transaction_line[key_of(dut_stop, t)] = r.line;
   endfunction
 
-  // The snoop that took a pending upgrade's copy passes stage D before it leaves the stop, or before
-  // the grant when this stop is its home. A resend that leaves ahead of it entered stage D first and
-  // may still be an UPG.
+  // The snoop that took a pending upgrade's copy passes stage D before it leaves the stop. A resend
+  // that leaves ahead of it entered stage D first and may still be an UPG. When this stop is the line's
+  // home, an UPG may leave at any time, and the home orders it as RDX.
   function automatic void lost_snoop_left(int key);
     for (int t = 0; t < 16; t++)
       if (local_table[t].valid && local_table[t].lost_snoop_inside && local_table[t].lost_snoop_key == key)
         local_table[t].lost_snoop_inside = 0;
+  endfunction
+
+  function automatic bit own_upgrade_lost(req_t r);
+    return r.stop == dut_stop && r.op == OP_UPG && local_table[r.tag].valid && local_table[r.tag].op == OP_UPG &&
+           local_table[r.tag].upgrade_lost;
   endfunction
 
   // Resolve cluster requests in order up to the one that produced this ring request

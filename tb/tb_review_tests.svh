@@ -512,3 +512,110 @@
     end
     finish_run(1);
   endtask
+
+  // Review V9: the cluster's UPG of a line homed here meets another stop's RDX at this home and is
+  // retried, and its resend waits in the stop while the ring request output is held. The RDX's
+  // snoop leg then takes the cluster's copy, the other stop is granted, and in the later rounds
+  // it writes the line back to memory. When the output is ready again the resend leaves as UPG,
+  // and the home must order it as RDX and grant the cluster E with the line's current data. The
+  // rounds alternate between a cluster copy in O and one in S.
+  task automatic wait_request_out(line_t x, int stop, bit leg, int limit, output bit seen);
+    req_t r;
+    longint start;
+    start = ring_cycle;
+    do begin
+      @(negedge ring_clk);
+      r = req_t'(ring_out_req_data);
+      seen = ring_out_req_valid && ring_out_req_ready && r.line == x && r.stop == stop && r.leg == leg;
+    end while (!seen && ring_cycle - start < limit);
+  endtask
+
+  task automatic wait_resend_offered(line_t x, int limit, output bit offered);
+    req_t r;
+    longint start;
+    start = ring_cycle;
+    do begin
+      @(negedge ring_clk);
+      r = req_t'(ring_out_req_data);
+      offered = ring_out_req_valid && r.line == x && r.stop == dut_stop && !r.leg && r.retry != 0;
+    end while (!offered && ring_cycle - start < limit);
+  endtask
+
+  task automatic test_upgrade_home();
+    line_t lines [$];
+    bring_up(5, 0);
+    make_pools(200, 60, 0, 5, 10);
+    quiet_traffic();
+    knob_env_write_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      line_t x;
+      int reader;
+      int taker;
+      bit seen;
+      longint start;
+      x = fresh_line(dut_stop);
+      reader = other_stop();
+      taker = other_stop_than(reader, -1);
+
+      // The cluster's copy, in O after a write and another stop's read, or in S
+      if (round % 2 == 0) begin
+        u_cluster.issue(CQ_RDX, x, -1);
+        lines = '{x};
+        wait_cluster_holds(lines, 3000);
+        u_cluster.issue(3'd7, x, -1);
+        ring_cycles(20);
+        u_ring.issue_request(reader, x, OP_RDS, 0);
+      end else begin
+        u_ring.env_own(reader, x, ST_S, 0);
+        u_cluster.issue(CQ_RDS, x, -1);
+      end
+      lines = '{x};
+      wait_quiet(lines, 4000);
+      if (u_cluster.state_of(x) != (round % 2 == 0 ? ST_O : ST_S))
+        bench_error($sformatf("cluster holds line %h in state %0d before its upgrade", x, u_cluster.state_of(x)));
+
+      // The other stop's RDX is ordered here, and its snoop leg waits at this stop's input
+      races_allowed = 1;
+      u_ring.hold_lookups = 1;
+      u_ring.issue_request(taker, x, OP_RDX, 0);
+      wait_request_out(x, taker, 1, 3000, seen);
+      if (!seen) bench_error($sformatf("no snoop leg of stop %0d for line %h left the stop", taker, x));
+
+      // The UPG meets the active entry and is retried, and the output is held before the RETRY
+      // comes back round the ring
+      u_cluster.issue(CQ_UPG, x, -1);
+      wait_request_out(x, dut_stop, 0, 3000, seen);
+      if (!seen) bench_error($sformatf("no UPG of line %h left the stop", x));
+      knob_out_block[CH_REQ] = 1;
+      wait_resend_offered(x, 3000, seen);
+      if (!seen) bench_error($sformatf("no resend of line %h waits at the ring request output", x));
+
+      // The snoop leg takes the cluster's copy and the other stop is granted
+      u_ring.hold_lookups = 0;
+      start = ring_cycle;
+      do ring_cycles(4); while (u_ring.env_state_of(taker, x) == ST_I && ring_cycle - start < 3000);
+      if (u_ring.env_state_of(taker, x) == ST_I) bench_error($sformatf("stop %0d never got line %h", taker, x));
+      ring_cycles(100);
+      if (u_cluster.state_of(x) != ST_I) bench_error($sformatf("cluster kept line %h after the RDX of stop %0d", x, taker));
+
+      // In the later rounds the other stop writes the line back, which takes a reservation that
+      // only stepping B's retry override wins
+      if (round >= 2) begin
+        u_ring.issue_request(taker, x, OP_WB, 0);
+        start = ring_cycle;
+        do ring_cycles(4); while (u_ring.env_line_busy(taker, x) && ring_cycle - start < 1200);
+      end else ring_cycles(300);
+
+      // The resend leaves after the grant
+      knob_out_block[CH_REQ] = 0;
+      wait_quiet(lines, 6000);
+      if (u_cluster.state_of(x) != ST_E) bench_error($sformatf("cluster holds line %h in state %0d after its upgrade", x, u_cluster.state_of(x)));
+
+      // A read by another stop takes the cluster's data, which must be the last written value
+      u_ring.issue_request(other_stop_than(taker, reader), x, OP_RDS, 0);
+      wait_quiet(lines, 4000);
+      races_allowed = 0;
+      ring_cycles(100);
+    end
+    finish_run(1);
+  endtask

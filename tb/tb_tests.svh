@@ -1385,6 +1385,7 @@
       "reset_beats": test_reset_beats();
       "reset_supply": test_reset_supply();
       "stray_answer": test_stray_answer();
+      "upgrade_home": test_upgrade_home();
       "reset_backpressure": test_reset_backpressure();
       "writeback_stream": test_writeback_stream();
       "reset_tag_write": test_reset_tag_write();

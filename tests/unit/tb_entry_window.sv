@@ -104,6 +104,7 @@ module tb_entry_window;
   logic                 d_own_upgrade;
   logic [RTAG_W-1:0]    d_own_tag;
   logic                 d_own_upgrade_lost;
+  logic                 d_lost_upgrade;
   logic                 resolve_valid;
   logic [REC_IDX_W-1:0] resolve_slot;
   logic                 resolve_release;
@@ -207,6 +208,7 @@ module tb_entry_window;
     .d_own_upgrade        (d_own_upgrade),
     .d_own_tag            (d_own_tag),
     .d_own_upgrade_lost   (d_own_upgrade_lost),
+    .d_lost_upgrade       (d_lost_upgrade),
     .resolve_valid        (resolve_valid),
     .resolve_slot         (resolve_slot),
     .resolve_release      (resolve_release),

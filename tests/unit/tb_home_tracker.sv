@@ -108,6 +108,7 @@ module tb_home_tracker #(
     .link_reset                 (1'b0),
     .i_flit                     (i_flit),
     .d_order_valid              (d_order_valid),
+    .d_lost_upgrade             (1'b0),
     .d_home_snoop_valid         (d_home_snoop_valid),
     .d_ordered                  (d_ordered),
     .d_consumed                 (d_consumed),

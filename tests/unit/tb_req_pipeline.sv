@@ -128,6 +128,7 @@ module tb_req_pipeline;
   logic                 d_own_upgrade;
   logic [RTAG_W-1:0]    d_own_tag;
   logic                 d_own_upgrade_lost = 1'b0;
+  logic                 d_lost_upgrade;
   logic                 resolve_valid;
   logic [REC_IDX_W-1:0] resolve_slot;
   logic                 resolve_release;
@@ -235,6 +236,7 @@ module tb_req_pipeline;
     .d_own_upgrade        (d_own_upgrade),
     .d_own_tag            (d_own_tag),
     .d_own_upgrade_lost   (d_own_upgrade_lost),
+    .d_lost_upgrade       (d_lost_upgrade),
     .resolve_valid        (resolve_valid),
     .resolve_slot         (resolve_slot),
     .resolve_release      (resolve_release),
@@ -473,7 +475,7 @@ module tb_req_pipeline;
       opcode = 4'($urandom_range(1, 3));
     end
     requester = 5'($urandom_range(STOPS - 1));
-    if (kind_mine(kind)) begin
+    if (kind_mine(kind) || (kind == ORD_HOME && $urandom_range(3) == 0)) begin
       requester = STOP;
     end else if (requester == STOP) begin
       requester = STOP + 5'd1;
@@ -508,7 +510,7 @@ module tb_req_pipeline;
     op.home_index = 6'($urandom);
     op.count = 2'($urandom);
     op.d_wbhit = kind_leg(kind) && $urandom_range(3) == 0;
-    op.upgrade_lost = kind == SNOOP_OWN && opcode == ROP_UPG && $urandom_range(1) == 1;
+    op.upgrade_lost = own_upgrade(op) && $urandom_range(1) == 1;
     op.l2_wbhit = op.d_wbhit && $urandom_range(4) != 0;
     return op;
   endfunction
@@ -627,11 +629,17 @@ module tb_req_pipeline;
     end
   endtask
 
+  // An upgrade of this stop's cluster, as its snoop leg passes here or as this home orders it
+  function automatic logic own_upgrade(ring_op_t op);
+    return (op.kind == SNOOP_OWN || (op.kind == ORD_HOME && op.flit[REQ_STOP_HI:REQ_STOP_LO] == STOP))
+        && op.flit[REQ_OP_HI:REQ_OP_LO] == ROP_UPG;
+  endfunction
+
   // Ring request as it leaves stage D or L2
   function automatic logic [REQ_W-1:0] ring_out_flit(ring_op_t op);
     logic [REQ_W-1:0] flit;
     flit = op.flit;
-    if (op.kind == SNOOP_OWN && op.upgrade_lost && flit[REQ_OP_HI:REQ_OP_LO] == ROP_UPG) begin
+    if (own_upgrade(op) && op.upgrade_lost) begin
       flit[REQ_OP_HI:REQ_OP_LO] = ROP_RDX;
     end
     return flit;
@@ -890,7 +898,7 @@ module tb_req_pipeline;
         ORD_HOME: begin
           exp_forward = d_ring.ordered;
           exp_return = !d_ring.ordered;
-          exp_forward_flit = d_ring.flit;
+          exp_forward_flit = ring_out_flit(d_ring);
           exp_forward_flit[REQ_LEG] = 1'b1;
           exp_forward_flit[REQ_ATTACHED] = 1'b1;
           exp_forward_flit[REQ_REC_HI:REQ_REC_LO] = '0;
@@ -925,9 +933,12 @@ module tb_req_pipeline;
                                     || d_snoop_mine !== kind_mine(d_ring.kind))) begin
         fail("snoop compare of the local request table fed wrong");
       end
-      if (d_own_upgrade !== (d_ring.kind == SNOOP_OWN && d_ring.flit[REQ_OP_HI:REQ_OP_LO] == ROP_UPG)
+      if (d_own_upgrade !== own_upgrade(d_ring)
           || (d_own_upgrade && d_own_tag !== d_ring.flit[REQ_TAG_HI:REQ_TAG_LO])) begin
         fail("d_own_upgrade wrong");
+      end
+      if (d_lost_upgrade !== (own_upgrade(d_ring) && d_ring.upgrade_lost)) begin
+        fail("d_lost_upgrade wrong");
       end
       if (event_forwarded !== (d_ring.kind == SNOOP_PASS && !ring_held(d_ring))
           || event_held !== (d_ring.kind == SNOOP_PASS && ring_held(d_ring))) begin
