@@ -290,9 +290,9 @@ while {[dict size $chosen] < [dict size $roles]} {
 # Synthesis knew the status tie to be 0 and could tie the other inputs of
 # the product that it enters to anything. Those that it tied low are found
 # here, before any edit, and raised to 1 by a spare inverter on its group's
-# tie, so that the product passes the flag. Raising an input is right only
-# where the tie's group is an AND term, so any cell but an AND-OR one (AO or
-# AOI) stops the script.
+# tie, so that the product passes the flag. The flag and a raised input are
+# right only where the tie's group is an AND term, so any cell but an AND-OR
+# one (AO or AOI) stops the script.
 set status_net [net_on [find_one u_status_reserved_tie.* L] L]
 set status_loads {}
 foreach iterm [$status_net getITerms] {
@@ -300,16 +300,27 @@ foreach iterm [$status_net getITerms] {
         lappend status_loads $iterm
     }
 }
-if {[llength $status_loads] != 1} {
-    error "eco_b: the status tie drives [llength $status_loads] inputs, not one"
+# Synthesis may give the tie two inputs of one product (B2 and B3 of an
+# AO332, say), which the flag then drives both. Inputs of two cells or of two
+# groups stop the script.
+if {![llength $status_loads]} {
+    error "eco_b: the status tie drives no input"
 }
 set status_pin [lindex $status_loads 0]
 set status_mux [$status_pin getInst]
 set status_group [string index [[$status_pin getMTerm] getName] 0]
+set status_pins {}
+foreach iterm $status_loads {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getInst] ne $status_mux || [string index $name 0] ne $status_group} {
+        error "eco_b: the status tie drives [llength $status_loads] inputs, not inputs of one product of one cell"
+    }
+    lappend status_pins $name
+}
 set status_tied {}
 foreach iterm [$status_mux getITerms] {
     set name [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $iterm eq $status_pin || [string index $name 0] ne $status_group} {
+    if {![$iterm isInputSignal] || $iterm in $status_loads || [string index $name 0] ne $status_group} {
         continue
     }
     set driver ""
@@ -323,9 +334,9 @@ foreach iterm [$status_mux getITerms] {
     }
 }
 set status_master [[$status_mux getMaster] getName]
-puts "eco_b: status tie enters [$status_mux getName] ($status_master)/[[$status_pin getMTerm] getName], [llength $status_tied] more inputs of its product tied low"
-if {[llength $status_tied] && ![regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
-    error "eco_b: the status tie enters $status_master, not an AND-OR cell, so its tied inputs are left alone"
+puts "eco_b: status tie enters [$status_mux getName] ($status_master)/[join $status_pins /], [llength $status_tied] more inputs of its product tied low"
+if {![regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
+    error "eco_b: the status tie enters $status_master, not an AND-OR cell, so the flag would not enter an AND term"
 }
 
 # Edits
@@ -333,8 +344,9 @@ if {[llength $status_tied] && ![regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
 # only the nets that they touch.
 global_route -start_incremental
 
-# The spares and their ties are kept from repair by dont_touch, which also
-# refuses these edits, so it is lifted for them and set again afterwards.
+# The spares, their ties and the kept gates are kept from repair by
+# dont_touch, which also refuses these edits, so it is lifted for them and set
+# again afterwards.
 set lifted {}
 proc lift_dont_touch {object} {
     if {[$object isDoNotTouch]} {
@@ -349,6 +361,7 @@ dict for {role spare} $chosen {
 # Nets whose pins change are collected, so that only they are routed again.
 set touched {}
 proc reconnect {iterm net} {
+    lift_dont_touch [$iterm getInst]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lift_dont_touch $old

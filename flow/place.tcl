@@ -20,6 +20,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_placement_padding -instances [get_cells $room] -left 1 -right 1
 
+# Kept gates of stepping B
+# Setup repair rebuilds cones of logic and can absorb a kept gate into them,
+# and the metal-only change wires spares to these exact pins, so repair may
+# neither rebuild nor resize them.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_*_hook_* $name] || [string match u_reserved_match_keep.* $name]
+        || [string match u_status_reserved_tie.* $name]} {
+        lappend kept $name
+    }
+}
+if {[llength $kept] != 5} {
+    error "place: [llength $kept] kept gates of stepping B, expected 5: $kept"
+}
+set_dont_touch [get_cells $kept]
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
