@@ -1508,6 +1508,14 @@ release's RTL, on both revisions, and passes now.
      - fixed: an answer counts only when its entry waits for that kind of
        answer, and any other sets ERROR[2] and changes nothing
      - ``+test=stray_answer``
+   * - R11
+     - An UPG resend of a stop that is home of its own line, held in stage E
+       while another stop's RDX took the line, was ordered as UPG and
+       granted without data (row V9).
+     - high
+     - fixed: the home orders its own cluster's UPG that lost its copy as
+       RDX
+     - ``+test=upgrade_home``
 
 Surviving mutants
 -----------------
