@@ -54,7 +54,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
-synthesize -stages $folder/stages
+# At the default effort the netlist's area moved by 1.4% between two RTL
+# versions that differ in a few gates, enough to push the routed utilization
+# past 53%. The high effort also builds at the default and keeps the better.
+synthesize -effort high -stages $folder/stages
 
 # Reports
 report_results
