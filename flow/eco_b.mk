@@ -56,7 +56,8 @@ base-layer-xor-fails: $(PNR_DIR)/final.gds $(ECO_B_DIR)/final.gds
 	! $(BASE_LAYER_XOR) $(PNR_DIR)/final.gds $(ECO_B_DIR)/moved_cell.gds > $(ECO_B_DIR)/moved_cell_xor.log
 	grep "^FAIL base layers" $(ECO_B_DIR)/moved_cell_xor.log
 
-# The status read fix must stop on a base whose status product is an OR-AND cell
+# The status read fix must stop on a base whose status product is an OR-AND
+# or OR cell
 stepping-b-status-fails: $(PNR_DIR)/final.odb
 	rm -rf $(ECO_B_DIR)/or_and
 	mkdir -p $(ECO_B_DIR)/or_and/eco
@@ -64,7 +65,7 @@ stepping-b-status-fails: $(PNR_DIR)/final.odb
 	  > $(ECO_B_DIR)/or_and/case.log 2>&1 || { tail -20 $(ECO_B_DIR)/or_and/case.log; false; }
 	! RESULTS_DIR=$(ECO_B_DIR)/or_and ECO_B_DIR=$(ECO_B_DIR)/or_and/eco $(PNR) flow/eco_b.tcl \
 	  > $(ECO_B_DIR)/or_and/eco_b.log 2>&1
-	grep "eco_b: the status tie enters OA.*, not an AND-OR cell" $(ECO_B_DIR)/or_and/eco_b.log
+	grep "eco_b: the status tie enters [N]*O[AR].*, not an AND-OR cell" $(ECO_B_DIR)/or_and/eco_b.log
 
 # Patched sources
 # eco/*.patch is applied to a copy of the sources in STEPPING_B_DIR, whose

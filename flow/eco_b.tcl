@@ -291,8 +291,9 @@ while {[dict size $chosen] < [dict size $roles]} {
 # the product that it enters to anything. Those that it tied low are found
 # here, before any edit, and raised to 1 by a spare inverter on its group's
 # tie, so that the product passes the flag. The flag and a raised input are
-# right only where the tie's group is an AND term, so any cell but an AND-OR
-# one (AO or AOI) stops the script.
+# right only where the tie enters an AND term: a group of an AND-OR cell (AO
+# or AOI, whose pin letter names the group) or an AND or NAND cell, whose
+# inputs are all one group. Any other cell stops the script.
 set status_net [net_on [find_one u_status_reserved_tie.* L] L]
 set status_loads {}
 foreach iterm [$status_net getITerms] {
@@ -300,19 +301,30 @@ foreach iterm [$status_net getITerms] {
         lappend status_loads $iterm
     }
 }
-# Synthesis may give the tie two inputs of one product (B2 and B3 of an
-# AO332, say), which the flag then drives both. Inputs of two cells or of two
-# groups stop the script.
 if {![llength $status_loads]} {
     error "eco_b: the status tie drives no input"
 }
 set status_pin [lindex $status_loads 0]
 set status_mux [$status_pin getInst]
-set status_group [string index [[$status_pin getMTerm] getName] 0]
+set status_master [[$status_mux getMaster] getName]
+if {[regexp {^N?AND[0-9]+x[0-9]+_} $status_master]} {
+    set status_group ""
+} elseif {[regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
+    set status_group [string index [[$status_pin getMTerm] getName] 0]
+} else {
+    error "eco_b: the status tie enters $status_master, not an AND-OR cell, so the flag would not enter an AND term"
+}
+proc in_status_group {name} {
+    return [expr {$::status_group eq "" || [string index $name 0] eq $::status_group}]
+}
+
+# Synthesis may give the tie two inputs of one product (B2 and B3 of an
+# AO332, say), which the flag then drives both. Inputs of two cells or of two
+# groups stop the script.
 set status_pins {}
 foreach iterm $status_loads {
     set name [[$iterm getMTerm] getName]
-    if {[$iterm getInst] ne $status_mux || [string index $name 0] ne $status_group} {
+    if {[$iterm getInst] ne $status_mux || ![in_status_group $name]} {
         error "eco_b: the status tie drives [llength $status_loads] inputs, not inputs of one product of one cell"
     }
     lappend status_pins $name
@@ -320,7 +332,7 @@ foreach iterm $status_loads {
 set status_tied {}
 foreach iterm [$status_mux getITerms] {
     set name [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $iterm in $status_loads || [string index $name 0] ne $status_group} {
+    if {![$iterm isInputSignal] || $iterm in $status_loads || ![in_status_group $name]} {
         continue
     }
     set driver ""
@@ -333,11 +345,7 @@ foreach iterm [$status_mux getITerms] {
         lappend status_tied $iterm
     }
 }
-set status_master [[$status_mux getMaster] getName]
 puts "eco_b: status tie enters [$status_mux getName] ($status_master)/[join $status_pins /], [llength $status_tied] more inputs of its product tied low"
-if {![regexp {^AOI?[0-9]+x[0-9]+_} $status_master]} {
-    error "eco_b: the status tie enters $status_master, not an AND-OR cell, so the flag would not enter an AND term"
-}
 
 # Edits
 # The global router follows the edits from here, so that it routes again

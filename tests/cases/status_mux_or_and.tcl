@@ -1,4 +1,4 @@
-# Copy of the base's final database whose status read product is an OR-AND cell
+# Copy of the base's final database whose status read product is the OR twin of its cell
 
 read_db $::env(RESULTS_DIR)/final.odb
 set block [ord::get_db_block]
@@ -16,8 +16,8 @@ if {$product eq ""} {
 }
 
 set name [[$product getMaster] getName]
-if {![regsub {^AO([0-9]+x[0-9]+_)} $name {OA\1} twin]} {
-    error "the status tie enters $name, which has no OR-AND twin"
+if {![regsub {^AO([0-9I]*x[0-9]+_)} $name {OA\1} twin] && ![regsub {^(N?)AND([0-9]+x[0-9]+_)} $name {\1OR\2} twin]} {
+    error "the status tie enters $name, which has no OR twin"
 }
 set master [[ord::get_db] findMaster $twin]
 if {$master eq "NULL"} {
