@@ -213,7 +213,11 @@ proc free_spares {master inputs clock} {
 # spare nearest the mean of its neighbours. A flop whose D driver is placed
 # takes the spare nearest that driver alone, because the path into D is the
 # tight one. The flag's status read has about 500 ps to spare, and pulled
-# towards it the flag missed setup by 8 ps at SS (run r21).
+# towards it the flag missed setup by 8 ps at SS (run r21). An inverter of a
+# net of the base takes the spare nearest that net's driver, so that the net
+# gains a pin and little wire. Midway to the flag, the inverter of the ring
+# reset added 8.7 fF to a reset net that also starts a tracker path, which
+# then missed setup by 3 ps at SS (run r23).
 proc neighbours {role} {
     set pins [dict get $::roles $role pins]
     if {[dict exists $pins CLK] && [dict exists $pins D]} {
@@ -221,6 +225,10 @@ proc neighbours {role} {
         if {$kind eq "cell" && [dict exists $::chosen $what]} {
             return [list [centre [dict get $::chosen $what]]]
         }
+    }
+    if {[dict get $::roles $role master] eq "INVx1" && [lindex [dict get $pins A] 0] eq "pin"} {
+        lassign [dict get $pins A] kind what detail
+        return [list [centre [find_one $what $detail]]]
     }
     set points {}
     dict for {pin link} [dict get $::roles $role pins] {
