@@ -701,7 +701,8 @@ failing case is given, the design was fixed at its cause, and the rule went
 into the interface specification and, where it models the case, the
 reference model. The freeze note of the plan lists the RTL changes. W10,
 W11, W14 and W15 were found by these runs, W16 by longer seed runs,
-W17 in the team's simulator and W18 to W23 with the repairs of release 1.1.
+W17 in the team's simulator, W18 to W23 with the repairs of release 1.1
+and W24 to W26 with those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1022,6 +1023,29 @@ W17 in the team's simulator and W18 to W23 with the repairs of release 1.1.
        checks can survive the sign-off's draw.
      - open
      - ``make unit`` (block benches)
+   * - W24
+     - The run for R10 sends a SNOOP_ACK to a free index and to a MEM_RD, a
+       MEM_ACK to an INV and a SNOOP_ACK to a MEM_WR. A second SNOOP_ACK to
+       a SHARE or TAKE that is answered but still sending its beats is not
+       sent, since its window cannot be timed from the ports.
+     - open. The same check refuses it (the entry is marked answered).
+     - ``+test=stray_answer`` for the other cases
+   * - W25
+     - The run for R11 holds a resend of the UPG. A first UPG held in
+       stage E past the other stop's grant takes the same path in the RTL
+       but is not built at the top level, and the protocol models do not
+       include the home's rewrite of its own upgrade.
+     - open
+     - ``+test=upgrade_home``; the pipeline block bench sends own orders
+       at the home
+   * - W26
+     - The fault cases of ``make unit-fails`` and of the reset check are
+       applied with fuzz, so a stale patch can still apply, and the fault
+       targets accept any failure of their bench rather than the cases
+       that the fault should break.
+     - open. The patches now apply exactly, and the failing cases were
+       compared by hand with those of the commit that wrote them.
+     - the fault targets
 
 Review of the local injection change
 ------------------------------------

@@ -259,7 +259,8 @@ built from run r18 of ``runs/runs.rst``, which ran the sign-off of both
 revisions from one clean clone. Release 1.1, the two-lane design, has its
 views from run r20, which signed both revisions off from one clean clone.
 Release 1.2 has its views from runs r21 (the base) and r21b (stepping B),
-each from a clean clone.
+each from a clean clone, and release 1.3 from run r24, which signed both
+revisions off from one clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +365,12 @@ override has fired, so the registers do not tell the two apart.
 Not yet known
 -------------
 
-Run r21 of ``runs/runs.rst`` gives a die of 293.76 x 150.12 um and a core
-of 289.44 x 145.80 um, which the floorplan sizes from the netlist's area
+Run r24 of ``runs/runs.rst`` gives a die of 291.60 x 150.12 um and a core
+of 287.28 x 145.80 um, which the floorplan sizes from the netlist's area
 within the outline band of the sign-off limits (43,250 to 44,300 um2 of
 die), so a changed netlist moves them by a few um. The flow writes each chain's length
 and inversion to ``build/pnr/2_place.chains``. Pin
 positions come from ``flow/pins.tcl`` and change with the outline, so the top
 should read them from the block's LEF rather than from this document. The
-sign-off's power figure, 134.3 mW at TT in run r21, comes from the workload
+sign-off's power figure, 134.2 mW at TT in run r24, comes from the workload
 run's activity.

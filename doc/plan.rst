@@ -1175,8 +1175,8 @@ Floorplan
 Outline and split
 ~~~~~~~~~~~~~~~~~
 
-The core is 289.44 x 145.80 um (1.99:1) with the origin at its south west
-corner, inside a die of 293.76 x 150.12 um (44,099 um2), as derived under
+The core is 287.28 x 145.80 um (1.97:1) with the origin at its south west
+corner, inside a die of 291.60 x 150.12 um (43,775 um2), as derived under
 Core area below. Every ring and cluster pin is on the north edge, and
 the configuration, test, clock and reset pins are on the south edge.
 
@@ -1687,7 +1687,7 @@ plan by area, not by a count of buffers, because the added cells are of mixed
 sizes. Most of them are small, so r8 averaged 0.082 um2 a cell against the
 0.073 um2 of the BUFx2 that the first plan assumed. The area also scales with
 the netlist, so the same settings hold when the RTL changes a little. For the
-netlist of release 1.2 this gives:
+netlist of release 1.3 this gives:
 
 .. list-table::
    :header-rows: 1
@@ -1695,12 +1695,12 @@ netlist of release 1.2 this gives:
 
    * - Item
      - Area
-   * - synthesized cells, 82,525, scan flops counted
-     - 12,891 um2
+   * - synthesized cells, 79,696, scan flops counted
+     - 12,652 um2
    * - spare groups, 2%
-     - 258 um2
+     - 253 um2
    * - layout additions, 7.3%
-     - 941 um2
+     - 924 um2
    * - 4 x 256x128 memories, 16.72 x 84 um
      - 5,618 um2
    * - 8 x 64x64 memories, 8.36 x 28 um
@@ -1708,13 +1708,13 @@ netlist of release 1.2 this gives:
    * - 2 x 32x46 memories, 6.08 x 16.8 um
      - 204 um2
    * - total
-     - 21,785 um2
+     - 21,524 um2
    * - core at 52% less the taps' 0.56%
-     - 42,130 um2, 290.3 x 145.1 um at 2:1
+     - 41,625 um2, 288.5 x 144.3 um at 2:1
    * - core, height on whole strap pitches of 5.4 um, width on 2.16 um
-     - 289.44 x 145.80 um, 42,200 um2
+     - 287.28 x 145.80 um, 41,885 um2
    * - die with 2.16 um margins
-     - 293.76 x 150.12 um, 44,099 um2
+     - 291.60 x 150.12 um, 43,775 um2
 
 The height is a whole pitch of the M5 and M6 straps, which is also whole
 sites and rows, and the width a whole step of 2.16 um like the margins, so
@@ -1722,8 +1722,8 @@ the utilization lands within 0.2 point of the aim. The die must also stay in
 the outline band of the sign-off limits, 43,250 to 44,300 um2, and the
 floorplan script holds the width between the band's two ends (285.12 and
 289.44 um at this height), so a netlist that needs a die outside the band
-fails the floorplan check on its utilization. The routed layout of run r21
-filled 52.59% of this core. At the first freeze (77,094 cells) the same rule
+fails the floorplan check on its utilization. The routed layout of run r24
+filled 52.43% of this core. At the first freeze (77,094 cells) the same rule
 gave a core of 286.2 x 140.4 um and a die of 42,044 um2, and run r9 filled
 52.17% of it. The project's own check holds the routed layout within 1 point
 of 52%.
